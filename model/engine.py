@@ -351,7 +351,7 @@ class Engine:
             bad = self.stereo < 2 or (ins.a != "SWZ" and a <= 0)
             self.line_reserved = bad
         elif op == "DROPQ":
-            drop = (r["WORST"] > r["THR"] and self.refits < self.refit_limit and sum(self.kept) > 3)
+            drop = (a > b and self.refits < self.refit_limit and sum(self.kept) > 3)
             self.flags["DROP"] = drop
             if drop:
                 self.refits += 1

@@ -421,8 +421,10 @@ def pass_pool(op, start, hits=24):
 
 # cycles from a pass instruction to the first use of each coefficient it reads
 PASS_READS = {"RUNR": {"N0": 4, "N1": 4, "N2": 4, "CF": 6}, "RUNS": {"T0": 4, "T1": 4, "KC": 4}}
-FLAG_WRITERS = {"SGN": "O", "OCT": "OCT", "NORM": "Z"}
-FLAG_READERS = {"NEGC": "O", "ANG": "OCT"}
+FLAG_WRITERS = {"SGN": "O", "OCT": "OCT", "NORM": "Z", "DROPQ": "DROP"}
+FLAG_READERS = {"NEGC": "O", "ANG": "OCT", "BRF": "DROP"}
+# a pass or the fit pulse of the final block never issues before the drop branch
+AFTER_BRANCH = {"RUNS", "DONE"}
 
 
 def effects(ins):
@@ -505,6 +507,11 @@ def schedule_block(block, pass_hold=0):
                 delay = max(delay or 0, 0)
             if delay is not None:
                 preds[j][i] = max(preds[j].get(i, 0), delay)
+    branches = [i for i, ins in enumerate(block) if ins.op == "BRF"]
+    for j, ins in enumerate(block):
+        if ins.op in AFTER_BRANCH:
+            for i in branches:
+                preds[j][i] = max(preds[j].get(i, 0), 1)
     # an accumulating product follows the product it adds to as the next product issued
     from isa import canonical
     follower = {}
@@ -519,12 +526,20 @@ def schedule_block(block, pass_hold=0):
     height = [0] * count
     for j in range(count - 1, -1, -1):
         height[j] = info[j][2] + max([height[k] for k in range(j + 1, count) if j in preds[k]] or [0])
+    # the drop decision and what it waits for come first, because a dropped hit's refit waits for them
+    critical = set(branches)
+    for j in range(count - 1, -1, -1):
+        if j in critical:
+            critical.update(preds[j])
+    for j in critical:
+        height[j] += 1000
     issued = {}
     out = []
     cycle = 0
     hold = None
     pool_busy = set()
     pass_ready = {}
+    last_flag = -isa.FLAG_LATENCY
     while len(issued) < count:
         if cycle > 50 * count + 100:
             raise RuntimeError("block does not schedule")
@@ -533,7 +548,8 @@ def schedule_block(block, pass_hold=0):
         for j in ready:
             if block[j].op in PASSES:
                 pass_ready.setdefault(j, cycle)
-        ready = [j for j in ready if block[j].op not in PASSES or cycle >= pass_ready[j] + pass_hold]
+        ready = [j for j in ready if block[j].op != "RUNS" or cycle >= pass_ready[j] + pass_hold]
+        ready = [j for j in ready if block[j].op != "BRF" or cycle >= last_flag + isa.FLAG_LATENCY]
         products = [j for j in ready if block[j].op == "MUL"
                     and cycle + isa.POOL_OFFSET not in pool_busy
                     and (hold is None or j == hold)
@@ -559,6 +575,8 @@ def schedule_block(block, pass_hold=0):
                 pool_busy |= pass_pool(block[j].op, cycle + isa.RUN_DELAY)
                 if block[j].op == "MUL":
                     hold = follower.get(j)
+                if block[j].op in isa.FLAG_OPS:
+                    last_flag = cycle
             out.append([block[j] for j in chosen])
         cycle += 1
     order = [ins for bundle in out for ins in bundle]
@@ -578,13 +596,28 @@ def best_schedule(block):
 
 
 def scheduled():
-    """Bundles of every straight block, with the labels and barriers between them."""
+    """Bundles of every straight block, with the labels and barriers between them.
+
+    The block from the residual pass to the fit pulse keeps the drop decision and its
+    branch inside, so that the final fit starts during the residual pass. What issues
+    before the branch also runs when a hit is dropped, and it writes only registers that
+    the refit forms again.
+    """
     out = []
     block = []
+    final = False
     for ins in build() + [label("end")]:
+        if ins.op == "RUNR":
+            final = True
+        if final and ins.op in ("DROPQ", "BRF"):
+            block.append(ins)
+            continue
         if ins.op in BARRIERS:
+            final = False
             if any(item.op == "RUNS" for item in block):
-                out += allocate(best_schedule(rename(block)))
+                bundles = allocate(best_schedule(rename(block)))
+                check_speculation(bundles)
+                out += bundles
             else:
                 out += schedule_block(block)[0]
             block = []
@@ -594,11 +627,42 @@ def scheduled():
     return out[:-1]
 
 
+def refit_inputs():
+    """Registers that the fit reads before it writes them, from the fit label to the residual pass."""
+    from isa import canonical
+    inputs = set()
+    written = set()
+    inside = False
+    for ins in build():
+        if ins.op == "LABEL" and ins.target == "fit":
+            inside = True
+        elif inside and ins.op == "RUNR":
+            break
+        elif inside:
+            inputs |= {canonical(n) for n in ins.raw_sources()} - written
+            # on a refit the start column is not selected, so the previous normal is read
+            if ins.op != "COLSEL":
+                written |= ins.destinations()
+    return inputs - set(isa.STREAM_REGISTERS)
+
+
+def check_speculation(bundles):
+    """Nothing issued before the drop branch may change what a refit starts from."""
+    for bundle in bundles:
+        if any(ins.op == "BRF" for ins in bundle):
+            return
+        for ins in bundle:
+            clash = ins.destinations() & refit_inputs()
+            if clash:
+                raise RuntimeError("%s written before the drop branch: %s" % (sorted(clash), ins.text))
+    raise RuntimeError("final block has no drop branch")
+
+
 # the final block is scheduled on values rather than registers: every write of a temporary
 # starts a new value, and the values are placed on registers after scheduling, in issue
 # order, so that no write lands before the last read of the value it replaces
 TEMPORARIES = {"P0", "P1", "P2", "P3", "P4", "P5", "P6", "P7", "RM", "RX", "RH", "RQ", "RU", "HH",
-               "E1", "E3", "C00", "C01"}
+               "E1", "E3", "C00", "C01", "N0", "N1", "N2", "CF"}
 GENERAL_POOL = ("P0", "P1", "P2", "P3", "P4", "P5", "P6", "P7", "RM", "RX", "RH", "RQ", "RU", "HH",
                 "C00", "C01", "C02", "C11", "C12", "C22", "MX", "MY", "MR",
                 "A00", "A01", "A02", "A11", "A12", "A22")

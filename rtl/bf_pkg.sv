@@ -198,14 +198,14 @@ package bf_pkg;
   localparam logic [6:0] FLAG_ITERATED = 7'd3;
 
   // registers each read port reaches, written by model/microcode.py --masks from the program
-  localparam logic [REGISTERS-1:0] PORT0_READS = 68'h7c8015a7967598801;
-  localparam logic [REGISTERS-1:0] PORT1_READS = 68'hd0966a488c020604a;
-  localparam logic [REGISTERS-1:0] PORT2_READS = 68'h8128d0115608247a0;
-  localparam logic [REGISTERS-1:0] PORT3_READS = 68'h2a4d2606280041016;
+  localparam logic [REGISTERS-1:0] PORT0_READS = 68'hbe9211a5967798801;
+  localparam logic [REGISTERS-1:0] PORT1_READS = 68'hd8906a488c020604a;
+  localparam logic [REGISTERS-1:0] PORT2_READS = 68'h8128d0535608247a0;
+  localparam logic [REGISTERS-1:0] PORT3_READS = 68'h306d2602200041016;
 
   // registers each write source reaches, written the same way
-  localparam logic [REGISTERS-1:0] ALU_WRITES = 68'hf7dfff7fffe000000;
-  localparam logic [REGISTERS-1:0] GROUP0_WRITES = 68'hedd9f89ffe0000000;
+  localparam logic [REGISTERS-1:0] ALU_WRITES = 68'hfffff77fbfe000000;
+  localparam logic [REGISTERS-1:0] GROUP0_WRITES = 68'hffd5f89ffe0000000;
   localparam logic [REGISTERS-1:0] GROUP1_WRITES = 68'h4220600d340000000;
 
   // register groups normalized by one exponent
