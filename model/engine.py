@@ -118,11 +118,11 @@ class Engine:
         for i in range(self.n):
             for key, value in self.contributions(i).items():
                 totals[key] += value
-        # prologue reads the middle, first and last hit; the stream then reads one hit every 3 cycles
-        count = self.n - 1
+        # prologue reads the middle, first and last hit; the stream then reads two hits every 5 cycles
+        pairs = self.n // 2
         # the scalar unit stays off the pool for the whole issue window of a pass
-        self.busy.update(range(start + 6, start + 3 * count + 12))
-        done = start + 3 * count + 14
+        self.busy.update(range(start + 6, start + 5 * pairs + 9))
+        done = start + 5 * pairs + 11
         for key, value in totals.items():
             self.write(key, value, done, "stream")
         return done
@@ -131,12 +131,12 @@ class Engine:
         i = self.worst_index
         contribution = self.contributions(i)
         for key in isa.STREAM_REGISTERS[:10]:
-            self.write(key, self.regs[key] - contribution.get(key, 0), start + 14, "stream")
-        self.busy.update(range(start + 3, start + 12))
+            self.write(key, self.regs[key] - contribution.get(key, 0), start + 13, "stream")
+        self.busy.update(range(start + 3, start + 11))
         self.kept[i] = False
         if self.hits[i]["wz"]:
             self.stereo -= 1
-        return start + 14
+        return start + 13
 
     def value_at(self, name, cycle):
         """Value of a register as the streaming unit reads it in a later cycle."""

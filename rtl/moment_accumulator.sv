@@ -35,16 +35,17 @@ module moment_accumulator
   output logic [9:0][REGISTER_BITS-1:0] moments
 );
 
-  // One hit every three cycles. Phase 0 issues the four level-1 products of a hit, phase 1
-  // four level-2 products of the hit before, phase 2 the last level-2 product of that hit
-  // and the level-3 product of the hit before it.
+  // Two hits, A and B, every five cycles. Phases 0 and 1 issue the level-1 products of A
+  // and B, phase 2 the level-3 products and the q_y r products of the pair before, phases 3
+  // and 4 the other level-2 products of A and B. Every sum but q_y r and q_r r takes one
+  // lane, and those two add A's and B's lanes of phase 2.
   logic active;
   logic subtract;
   logic [7:0] step;
   logic [7:0] done_step;
   logic [7:0] first_issue;
-  logic [1:0] phase;
-  logic [LANES-1:0][2:0] lane_phase;
+  logic [2:0] phase;
+  logic [LANES-1:0][4:0] lane_phase;
   logic [HIT_INDEX_WIDTH-1:0] stream_count;
   logic [HIT_INDEX_WIDTH-1:0] middle;
   logic [HIT_INDEX_WIDTH-1:0] reads_left;
@@ -52,33 +53,48 @@ module moment_accumulator
   logic reading;
 
   logic level1_valid;
-  logic [15:0] level1_x;
-  logic [15:0] level1_y;
-  logic [HIT_INDEX_WIDTH-1:0] level1_index;
-  logic level2_valid;
-  logic [15:0] level2_x;
-  logic [15:0] level2_y;
-  logic [15:0] level2_qx;
-  logic [15:0] level2_qy;
-  logic [15:0] level2_r;
-  logic level3_valid;
-  logic [15:0] level3_r;
-  logic [15:0] level3_qr;
-  logic [1:0] result_valid;
+  logic [1:0] valid_operands;
+  logic [1:0] valid_moments;
+  logic [1:0] valid_products;
+  logic [1:0] valid_last;
+  logic [15:0] a_x;
+  logic [15:0] a_y;
+  logic [15:0] b_x;
+  logic [15:0] b_y;
+  logic [HIT_INDEX_WIDTH-1:0] a_index;
+  logic [HIT_INDEX_WIDTH-1:0] b_index;
+  logic [15:0] a_qx;
+  logic [15:0] a_qy;
+  logic [15:0] a_r;
+  logic [15:0] b_qx;
+  logic [15:0] b_qy;
+  logic [15:0] b_r;
+  logic [15:0] a_qr;
+  logic [15:0] b_qr;
   logic [LANES-1:0][15:0] phase0_a;
   logic [LANES-1:0][15:0] phase0_b;
-  logic [LANES-1:0][15:0] phase1_a;
-  logic [LANES-1:0][15:0] phase1_b;
   logic [LANES-1:0][15:0] phase2_a;
   logic [LANES-1:0][15:0] phase2_b;
-  logic [1:0] late_valid;
+  logic [LANES-1:0][15:0] phase3_a;
+  logic [LANES-1:0][15:0] phase3_b;
+  logic [LANES-1:0][15:0] phase4_a;
+  logic [LANES-1:0][15:0] phase4_b;
+  logic r_pick_b;
 
   logic [9:0] sum_enable_next;
   logic sum_subtract_next;
   logic [9:0] sum_enable;
   logic [9:0] sum_subtract;
   logic [9:0] sum_clear;
+  logic [2:0] pick_b;
+  logic [1:0] take_a;
+  logic [1:0] take_b;
   logic [15:0] weight_w;
+  logic [15:0] term_x;
+  logic [15:0] term_y;
+  logic [15:0] term_r;
+  logic signed [REGISTER_BITS-1:0] term_yr;
+  logic signed [REGISTER_BITS-1:0] term_rr;
   logic signed [REGISTER_BITS-1:0] sum_w;
   logic signed [REGISTER_BITS-1:0] sum_x;
   logic signed [REGISTER_BITS-1:0] sum_y;
@@ -107,14 +123,14 @@ module moment_accumulator
     end else if (start) begin
       active <= 1'b1;
       step <= 8'd1;
-      done_step <= 8'd3 * {3'd0, count - 1'b1} + 8'd14;
+      done_step <= 8'd5 * {3'd0, count >> 1} + 8'd11;
       first_issue <= 8'd6;
       stream_count <= count - 1'b1;
       middle <= count >> 1;
     end else if (start_drop) begin
       active <= 1'b1;
       step <= 8'd1;
-      done_step <= 8'd14;
+      done_step <= 8'd13;
       first_issue <= 8'd3;
       stream_count <= 5'd1;
     end else if (active) begin
@@ -140,7 +156,8 @@ module moment_accumulator
 
   assign busy = active;
 
-  // hit reads: middle, first and last hit, then every hit but the middle in index order
+  // hit reads: middle, first and last hit, then every hit but the middle in index order,
+  // in phases 2 and 3 so that the operands arrive in phases 0 and 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
@@ -150,7 +167,7 @@ module moment_accumulator
       reading <= 1'b1;
       reads_left <= count - 1'b1;
       next_read <= '0;
-    end else if (reading && step >= 8'd3 && phase == 2'd0 && !subtract) begin
+    end else if (reading && step >= 8'd3 && (phase == 3'd2 || phase == 3'd3) && !subtract) begin
       reads_left <= reads_left - 1'b1;
       next_read <= (next_read + 1'b1 == middle) ? next_read + 5'd2 : next_read + 1'b1;
       if (reads_left == 5'd1) begin
@@ -174,7 +191,7 @@ module moment_accumulator
     end else if (active && !subtract && step == 8'd2) begin
       read_en = 1'b1;
       read_index = stream_count;
-    end else if (reading && step >= 8'd3 && phase == 2'd0 && !subtract) begin
+    end else if (reading && step >= 8'd3 && (phase == 3'd2 || phase == 3'd3) && !subtract) begin
       // next_read already steps over the middle hit
       read_en = 1'b1;
       read_index = next_read;
@@ -186,14 +203,16 @@ module moment_accumulator
   assign capture_last = active && !subtract && step == 8'd4;
   assign track_weights = active & ~subtract;
 
-  // phase of the three-cycle issue pattern; each lane has its own one-hot copy for the
+  // phase of the five-cycle issue pattern; each lane has its own one-hot copy for the
   // operand select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-    end else if (start || start_drop) begin
-      phase <= 2'd1;
-    end else if (phase == 2'd2) begin
+    end else if (start) begin
+      phase <= 3'd0;
+    end else if (start_drop) begin
+      phase <= 3'd3;
+    end else if (phase == 3'd4) begin
       phase <= '0;
     end else begin
       phase <= phase + 1'b1;
@@ -204,23 +223,33 @@ module moment_accumulator
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lane_phase[lane] <= 3'b001;
-      end else if (start || start_drop) begin
-        lane_phase[lane] <= 3'b010;
+        lane_phase[lane] <= 5'b00001;
+      end else if (start) begin
+        lane_phase[lane] <= 5'b00001;
+      end else if (start_drop) begin
+        lane_phase[lane] <= 5'b01000;
       end else begin
-        lane_phase[lane] <= {lane_phase[lane][1:0], lane_phase[lane][2]};
+        lane_phase[lane] <= {lane_phase[lane][3:0], lane_phase[lane][4]};
       end
     end
   end
 
-  // level-1 operands arrive in phase 0
+  // level-1 operands: A in phase 0, B in phase 1
   assign level1_valid = operand_valid & active & (step >= first_issue);
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      level1_x <= operand_x;
-      level1_y <= operand_y;
-      level1_index <= operand_index;
+    if (phase == 3'd0) begin
+      a_x <= operand_x;
+      a_y <= operand_y;
+      a_index <= operand_index;
+    end
+    if (phase == 3'd1) begin
+      b_x <= operand_x;
+      b_y <= operand_y;
+      b_index <= operand_index;
+    end
+    if (phase == 3'd0 || phase == 3'd1) begin
+      weight_w <= operand_weight;
     end
   end
 
@@ -232,91 +261,115 @@ module moment_accumulator
   assign qr_next = saturate16($signed(add3(33'($signed(pool_product[0])), 33'($signed(pool_product[1])),
                                            33'd32768)) >>> 16);
 
+  // valid flags of A (bit 0) and B (bit 1): operands, level-1 results, level-2 results and
+  // level-3 products, each taken in the phase its values are
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid <= '0;
-      late_valid <= '0;
-      level2_valid <= 1'b0;
-      level3_valid <= 1'b0;
+      valid_operands <= '0;
+      valid_moments <= '0;
+      valid_products <= '0;
+      valid_last <= '0;
+    end else if (start || start_drop) begin
+      valid_operands <= '0;
+      valid_moments <= '0;
+      valid_products <= '0;
+      valid_last <= '0;
     end else begin
-      if (phase == 2'd0) begin
-        result_valid[0] <= level1_valid;
-      end
-      if (phase == 2'd2) begin
-        level2_valid <= result_valid[0];
-        level3_valid <= level2_valid;
-        late_valid <= {late_valid[0], level2_valid};
-      end
-      if (phase == 2'd1) begin
-        result_valid[1] <= level2_valid;
-      end
+      case (phase)
+        3'd0: begin
+          valid_operands[0] <= level1_valid;
+          valid_products[0] <= valid_moments[0];
+        end
+        3'd1: begin
+          valid_operands[1] <= level1_valid;
+          valid_products[1] <= valid_moments[1];
+        end
+        3'd2: begin
+          valid_moments[0] <= valid_operands[0];
+          valid_last <= valid_products;
+        end
+        3'd3: valid_moments[1] <= valid_operands[1];
+        default: ;
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
-      level2_x <= level1_x;
-      level2_y <= level1_y;
-      level2_qx <= qx_next;
-      level2_qy <= qy_next;
-      level2_r <= r_next;
-      level3_r <= level2_r;
-    end
-    if (phase == 2'd0) begin
-      level3_qr <= qr_next;
-    end
+    case (phase)
+      3'd0: a_qr <= qr_next;
+      3'd1: b_qr <= qr_next;
+      3'd2: begin
+        a_qx <= qx_next;
+        a_qy <= qy_next;
+        a_r <= r_next;
+      end
+      3'd3: begin
+        b_qx <= qx_next;
+        b_qy <= qy_next;
+        b_r <= r_next;
+      end
+      default: ;
+    endcase
   end
 
-  // r goes to the operand stage's file a cycle after level2_r takes it
+  // r goes to the operand stage's file a cycle after A or B takes it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_write <= 1'b0;
+      r_pick_b <= 1'b0;
     end else begin
-      r_write <= (phase == 2'd2) & result_valid[0] & ~subtract;
+      r_write <= ((phase == 3'd2) & valid_operands[0] | (phase == 3'd3) & valid_operands[1]) & ~subtract;
+      r_pick_b <= phase == 3'd3;
     end
   end
 
-  always_ff @(posedge clk) begin
-    r_write_index <= level1_index;
-  end
-
-  assign r_write_value = level2_r;
+  assign r_write_index = r_pick_b ? b_index : a_index;
+  assign r_write_value = r_pick_b ? b_r : a_r;
 
   // issue
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      pool_a[lane] = ({16{lane_phase[lane][0]}} & phase0_a[lane])
-                   | ({16{lane_phase[lane][1]}} & phase1_a[lane])
-                   | ({16{lane_phase[lane][2]}} & phase2_a[lane]);
-      pool_b[lane] = ({16{lane_phase[lane][0]}} & phase0_b[lane])
-                   | ({16{lane_phase[lane][1]}} & phase1_b[lane])
-                   | ({16{lane_phase[lane][2]}} & phase2_b[lane]);
+      pool_a[lane] = ({16{lane_phase[lane][0] | lane_phase[lane][1]}} & phase0_a[lane])
+                   | ({16{lane_phase[lane][2]}} & phase2_a[lane])
+                   | ({16{lane_phase[lane][3]}} & phase3_a[lane])
+                   | ({16{lane_phase[lane][4]}} & phase4_a[lane]);
+      pool_b[lane] = ({16{lane_phase[lane][0] | lane_phase[lane][1]}} & phase0_b[lane])
+                   | ({16{lane_phase[lane][2]}} & phase2_b[lane])
+                   | ({16{lane_phase[lane][3]}} & phase3_b[lane])
+                   | ({16{lane_phase[lane][4]}} & phase4_b[lane]);
     end
   end
 
   assign phase0_a = {operand_y, operand_x, operand_weight, operand_weight};
   assign phase0_b = {operand_y, operand_x, operand_y, operand_x};
-  assign phase1_a = {level2_qx, level2_qx, level2_qy, level2_qx};
-  assign phase1_b = {level2_r, level2_y, level2_y, level2_x};
-  assign phase2_a = {16'd0, 16'd0, level3_qr, level2_qy};
-  assign phase2_b = {16'd0, 16'd0, level3_r, level2_r};
+  assign phase2_a = {b_qr, a_qr, b_qy, a_qy};
+  assign phase2_b = {b_r, a_r, b_r, a_r};
+  assign phase3_a = {a_qx, a_qx, a_qy, a_qx};
+  assign phase3_b = {a_r, a_y, a_y, a_x};
+  assign phase4_a = {b_qx, b_qx, b_qy, b_qx};
+  assign phase4_b = {b_r, b_y, b_y, b_x};
 
   // the issue window, two cycles ahead, keeps the scalar unit off the pool
   assign pool_busy_ahead = active && (step + 8'd2 >= first_issue) && (step + 8'd2 <= done_step - 8'd3);
 
   // Accumulation. Every sum has its own registered enable, subtract flag and clear, set a
   // cycle ahead from the phase and the valid flags, to keep those fanouts low. A sum is
-  // cleared in the cycle after start, before its first term.
-  assign sum_enable_next[0] = (phase == 2'd0) & level1_valid;
-  assign sum_enable_next[1] = (phase == 2'd2) & result_valid[0] & ~start & ~start_drop;
+  // cleared in the cycle after start, before its first term. The weight of A and B is
+  // added in phases 1 and 2, q_x and q_y in 3 and 4, q_r in 1 and 2, the level-2 products
+  // in 0 and 1, and the level-3 products in 4.
+  assign sum_enable_next[0] = ((phase == 3'd0) | (phase == 3'd1)) & level1_valid;
+  assign sum_enable_next[1] = ((phase == 3'd2) & valid_operands[0] | (phase == 3'd3) & valid_operands[1])
+                            & ~start & ~start_drop;
   assign sum_enable_next[2] = sum_enable_next[1];
-  assign sum_enable_next[3] = (phase == 2'd0) & result_valid[1] & ~start & ~start_drop;
-  assign sum_enable_next[4] = (phase == 2'd2) & result_valid[1] & ~start & ~start_drop;
+  assign sum_enable_next[3] = ((phase == 3'd0) & valid_moments[0] | (phase == 3'd1) & valid_moments[1])
+                            & ~start & ~start_drop;
+  assign sum_enable_next[4] = ((phase == 3'd4) & valid_moments[0] | (phase == 3'd0) & valid_moments[1])
+                            & ~start & ~start_drop;
   assign sum_enable_next[5] = sum_enable_next[4];
   assign sum_enable_next[6] = sum_enable_next[4];
   assign sum_enable_next[7] = sum_enable_next[4];
-  assign sum_enable_next[8] = (phase == 2'd0) & late_valid[0] & ~start & ~start_drop;
-  assign sum_enable_next[9] = (phase == 2'd0) & late_valid[1] & ~start & ~start_drop;
+  assign sum_enable_next[8] = (phase == 3'd3) & (|valid_last) & ~start & ~start_drop;
+  assign sum_enable_next[9] = sum_enable_next[8];
   assign sum_subtract_next = start_drop | (subtract & ~start);
 
   for (genvar sum = 0; sum < 10; sum++) begin : g_sum_control
@@ -334,12 +387,45 @@ module moment_accumulator
     end
   end
 
+  // which of A and B a sum takes: q_x and q_y, q_r; and which level-3 lanes count
+  for (genvar copy = 0; copy < 3; copy++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pick_b[copy] <= 1'b0;
+      end else begin
+        pick_b[copy] <= (copy == 2) ? (phase == 3'd1) : (phase == 3'd3);
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_take
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take_a[copy] <= 1'b0;
+        take_b[copy] <= 1'b0;
+      end else begin
+        take_a[copy] <= valid_last[0];
+        take_b[copy] <= valid_last[1];
+      end
+    end
+  end
+
+  assign term_x = pick_b[0] ? b_qx : a_qx;
+  assign term_y = pick_b[1] ? b_qy : a_qy;
+  assign term_r = pick_b[2] ? b_qr : a_qr;
+  assign term_yr = (take_a[0] ? REGISTER_BITS'($signed(pool_product[0])) : '0)
+                 + (take_b[0] ? REGISTER_BITS'($signed(pool_product[1])) : '0);
+  assign term_rr = (take_a[1] ? REGISTER_BITS'($signed(pool_product[2])) : '0)
+                 + (take_b[1] ? REGISTER_BITS'($signed(pool_product[3])) : '0);
+
   // sum_w takes a hit's weight in the cycle after its operands and the middle hit's weight at
-  // step 8, which is never such a cycle
+  // step 9, which is never such a cycle
   always_ff @(posedge clk) begin
     if (sum_clear[0]) begin
       sum_w <= '0;
-    end else if (active && !subtract && step == 8'd8) begin
+    end else if (active && !subtract && step == 8'd9) begin
       sum_w <= sum_w + {5'd0, middle_weight[15:0], 15'd0};
     end else if (sum_enable[0]) begin
       sum_w <= accumulate(sum_w, {5'd0, weight_w, 15'd0}, sum_subtract[0]);
@@ -347,26 +433,20 @@ module moment_accumulator
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      weight_w <= operand_weight;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (sum_clear[1]) begin
       sum_x <= '0;
     end else if (sum_enable[1]) begin
-      sum_x <= accumulate(sum_x, {{5{level2_qx[15]}}, level2_qx, 15'd0}, sum_subtract[1]);
+      sum_x <= accumulate(sum_x, {{5{term_x[15]}}, term_x, 15'd0}, sum_subtract[1]);
     end
     if (sum_clear[2]) begin
       sum_y <= '0;
     end else if (sum_enable[2]) begin
-      sum_y <= accumulate(sum_y, {{5{level2_qy[15]}}, level2_qy, 15'd0}, sum_subtract[2]);
+      sum_y <= accumulate(sum_y, {{5{term_y[15]}}, term_y, 15'd0}, sum_subtract[2]);
     end
     if (sum_clear[3]) begin
       sum_r <= '0;
     end else if (sum_enable[3]) begin
-      sum_r <= accumulate(sum_r, {{5{level3_qr[15]}}, level3_qr, 15'd0}, sum_subtract[3]);
+      sum_r <= accumulate(sum_r, {{5{term_r[15]}}, term_r, 15'd0}, sum_subtract[3]);
     end
     if (sum_clear[4]) begin
       sum_xx <= '0;
@@ -391,12 +471,12 @@ module moment_accumulator
     if (sum_clear[8]) begin
       sum_yr <= '0;
     end else if (sum_enable[8]) begin
-      sum_yr <= accumulate(sum_yr, REGISTER_BITS'($signed(pool_product[0])), sum_subtract[8]);
+      sum_yr <= accumulate(sum_yr, term_yr, sum_subtract[8]);
     end
     if (sum_clear[9]) begin
       sum_rr <= '0;
     end else if (sum_enable[9]) begin
-      sum_rr <= accumulate(sum_rr, REGISTER_BITS'($signed(pool_product[1])), sum_subtract[9]);
+      sum_rr <= accumulate(sum_rr, term_rr, sum_subtract[9]);
     end
   end
 
