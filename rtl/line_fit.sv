@@ -35,6 +35,7 @@ module line_fit
   logic [6:0] step;
   logic [6:0] done_step;
   logic phase;
+  logic [LANES-1:0][1:0] lane_phase;
   logic [HIT_INDEX_WIDTH-1:0] next_read;
   logic reading;
 
@@ -63,6 +64,8 @@ module line_fit
   logic [15:0] cubic_next;
   logic [15:0] s_next;
   logic [15:0] qs_next;
+  logic [1:0][LANES-1:0][15:0] issue_a;
+  logic [1:0][LANES-1:0][15:0] issue_b;
 
   logic signed [REGISTER_BITS-1:0] sum_w;
   logic signed [REGISTER_BITS-1:0] sum_s;
@@ -109,6 +112,19 @@ module line_fit
       phase <= 1'b0;
     end else begin
       phase <= ~phase;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_phase
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_phase[lane] <= 2'b01;
+      end else if (start) begin
+        lane_phase[lane] <= 2'b01;
+      end else begin
+        lane_phase[lane] <= {lane_phase[lane][0], lane_phase[lane][1]};
+      end
     end
   end
 
@@ -170,24 +186,30 @@ module line_fit
     end
   end
 
-  // issue
+  // issue, each lane selected by its own phase copy
+  assign pool_claim = phase ? (history[3] | history[7] | history[11]) : first_issue;
+  assign issue_a[1] = {qs_d, qs_d, weight_d, cubic_b};
+  assign issue_b[1] = {dz_f, s_e, s_c, t_b};
+  assign issue_a[0] = {operand_weight_z, cubic, tangent[1], tangent[0]};
+  assign issue_b[0] = {operand_dz, operand_r, operand_y, operand_x};
+
   always_comb begin
-    pool_a = '0;
-    pool_b = '0;
-    pool_claim = 1'b0;
-    if (!phase) begin
-      pool_claim = first_issue;
-      pool_a = {operand_weight_z, cubic, tangent[1], tangent[0]};
-      pool_b = {operand_dz, operand_r, operand_y, operand_x};
-    end else begin
-      pool_claim = history[3] | history[7] | history[11];
-      pool_a = {qs_d, qs_d, weight_d, cubic_b};
-      pool_b = {dz_f, s_e, s_c, t_b};
+    for (int lane = 0; lane < LANES; lane++) begin
+      pool_a[lane] = ({16{lane_phase[lane][0]}} & issue_a[0][lane]) | ({16{lane_phase[lane][1]}} & issue_a[1][lane]);
+      pool_b[lane] = ({16{lane_phase[lane][0]}} & issue_b[0][lane]) | ({16{lane_phase[lane][1]}} & issue_b[1][lane]);
     end
   end
 
-  // the issue window, two cycles ahead
-  assign pool_busy_ahead = active && (step + 7'd2 >= 7'd3) && (step + 7'd2 <= done_step - 7'd3);
+  // The issue window two cycles ahead, registered from the cycle before so that the
+  // scalar unit's stall starts at a flop here.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pool_busy_ahead <= 1'b0;
+    end else begin
+      pool_busy_ahead <= start | (active && step + 7'd6 <= done_step);
+    end
+  end
 
   // sums: w, w s, w dz, qs s, qs dz
   always_ff @(posedge clk) begin
