@@ -455,8 +455,11 @@ class Engine:
                         next_pc = labels[ins.target]
                 elif ins.op == "RUNR":
                     pass_end = self.residual_pass(cycle + isa.RUN_DELAY)
-                elif ins.op == "RUND":
-                    pass_end = self.drop_pass(cycle + isa.RUN_DELAY)
+                elif ins.op == "DROPQ":
+                    self.alu(ins, cycle)
+                    # the sequencer starts the drop pass from the registered decision
+                    if self.flags["DROP"]:
+                        pass_end = self.drop_pass(cycle + 2)
                 elif ins.op == "RUNS":
                     pass_end = self.sweep_pass(cycle + isa.RUN_DELAY)
                 elif ins.op == "DONE":

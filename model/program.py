@@ -180,7 +180,7 @@ def build():
     p.append(alu("RUNR"))
     p.append(alu("SHVN", "THR", "THR", "SHW", imm=6))
     p.append(alu("DROPQ", a="WORST", b="THR"))
-    p.append(alu("BRF", imm="DROP", target="drop"))
+    p.append(alu("BRF", imm="DROP", target="fit"))
 
     # final fit: orientation so that the direction of motion points outward at the middle hit
     p.append(mul("orientation", [lane("N0", "YM"), lane("N1", "XM", negate=True)], "P0"))
@@ -314,10 +314,6 @@ def build():
     p.append(alu("ADD", "P4", "P4", "P6"))
     p.append(alu("SHI", "OZ", "P4", imm=9))
     p.append(alu("DONE"))
-
-    p.append(label("drop"))
-    p.append(alu("RUND"))
-    p.append(alu("BR", target="fit"))
 
     p.append(label("reserved"))
     p.append(alu("DONE", imm="RESERVED"))

@@ -198,8 +198,8 @@ package bf_pkg;
   localparam logic [6:0] FLAG_ITERATED = 7'd3;
 
   // registers each read port reaches, written by model/microcode.py --masks from the program
-  localparam logic [REGISTERS-1:0] PORT0_READS = 68'hbe9211a5967798801;
-  localparam logic [REGISTERS-1:0] PORT1_READS = 68'hd8906a488c020604a;
+  localparam logic [REGISTERS-1:0] PORT0_READS = 68'hb69211a5967798801;
+  localparam logic [REGISTERS-1:0] PORT1_READS = 68'h58906a488c020604a;
   localparam logic [REGISTERS-1:0] PORT2_READS = 68'h8128d0535608247a0;
   localparam logic [REGISTERS-1:0] PORT3_READS = 68'h306d2602200041016;
 

@@ -27,8 +27,8 @@ module engine_sequencer
   output logic                          drop_allowed,
   output logic                          stereo_enough,
   output logic                          done_hold,
-  input  logic                          run_drop,
   input  logic                          drop,
+  output logic                          drop_start,
   input  logic                          done,
   input  logic [HIT_INDEX_WIDTH-1:0]    worst_index,
   input  logic [SLOT_HITS-1:0]          stereo,
@@ -96,9 +96,19 @@ module engine_sequencer
       if (drop) begin
         refits <= refits + 1'b1;
       end
-      if (run_drop) begin
+      if (drop_start) begin
         kept[worst_index] <= 1'b0;
       end
+    end
+  end
+
+  // The drop pass starts from the registered drop decision, in the cycle the branch to
+  // the refit issues, to keep the comparison off the hit store's read address.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_start <= 1'b0;
+    end else begin
+      drop_start <= drop;
     end
   end
 

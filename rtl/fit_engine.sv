@@ -58,6 +58,7 @@ module fit_engine
   logic done_hold;
   logic run_residual;
   logic run_drop;
+  logic drop_start;
   logic run_sweep;
   logic drop;
   logic done;
@@ -228,8 +229,8 @@ module fit_engine
     .drop_allowed(drop_allowed),
     .stereo_enough(stereo_enough),
     .done_hold(done_hold),
-    .run_drop(run_drop),
     .drop(drop),
+    .drop_start(drop_start),
     .done(done),
     .worst_index(worst_index),
     .stereo(stereo),
@@ -282,7 +283,7 @@ module fit_engine
     .clk(clk_fit),
     .rst_n(unit_rst_n[2]),
     .start(start & (count >= 5'd3)),
-    .start_drop(run_drop),
+    .start_drop(drop_start),
     .count(count),
     .drop_index(worst_index),
     .read_en(pass_read_en[0]),
