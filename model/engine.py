@@ -162,7 +162,6 @@ class Engine:
         total = 0
         worst = -1
         worst_index = 0
-        last = start
         for i in range(n):
             f = n0 * self.X[i] + n1 * self.Y[i] + n2 * self.r[i] + c
             f16 = sat(rnd(f, kf), 16)
@@ -173,10 +172,8 @@ class Engine:
                 if chi > worst:
                     worst = chi
                     worst_index = i
-            period, slot = divmod(i, 2)
-            last = max(last, start + 3 + 3 * period + 8)
-        self.busy.update(range(start + 3, last + 1))
-        done = last + 3
+        self.busy.update(stream.residual_pool(start, n))
+        done = start + 6 * ((n + 3) // 4) + 17
         self.worst_index = worst_index
         self.write("CHI", total, done, "stream")
         self.write("WORST", worst, done, "stream")

@@ -5,6 +5,7 @@ import os
 import re
 
 import isa
+import stream
 from isa import Instruction, Lane, Group, READS_A, READS_B, ADDRESS as ADDRESSES
 
 READS_PORT = READS_A | READS_B
@@ -404,12 +405,12 @@ def bundles():
 # order of issue inside each straight-line block: a list schedule with the pool latency
 BARRIERS = {"LABEL", "BRF", "BR", "NORMV", "RUND", "DONE", "DROPQ"}
 # registers a pass reads when it starts and writes when it ends, with its nominal length
-PASSES = {"RUNR": ({"N0", "N1", "N2", "CF"}, {"CHI", "WORST"}, 48),
+PASSES = {"RUNR": ({"N0", "N1", "N2", "CF"}, {"CHI", "WORST"}, 54),
           "RUNS": ({"T0", "T1", "KC"}, {"SWZ", "SS", "SZ", "SSS", "SSZ"}, 64)}
 def pass_pool(op, start, hits=24):
     """Cycles in which a pass started at start holds the pool, for a full candidate."""
     if op == "RUNR":
-        return set(range(start + 3, start + 3 * ((hits + 1) // 2) + 9))
+        return stream.residual_pool(start, hits)
     if op == "RUNS":
         return set(range(start + 3, start + 2 * hits + 13))
     return set()

@@ -72,3 +72,16 @@ def split_candidates(beats):
 
 def hex_line(value, digits=28):
     return "%0*x" % (digits, value)
+
+
+def residual_pool(start, count):
+    """Pool cycles of a residual pass started in cycle start.
+
+    Four hits a period of six cycles from start + 3: the plane products and the weighted
+    residuals of the group before in phases 0 to 3, the chi-square terms in phase 4 of the
+    next two periods, and phase 5 left to the scalar unit.
+    """
+    groups = (count + 3) // 4
+    first = start + 3
+    busy = {first + 6 * period + phase for period in range(groups + 1) for phase in range(4)}
+    return busy | {first + 6 * period + 4 for period in range(1, groups + 2)}

@@ -324,7 +324,6 @@ module fit_engine
     .operand_y(operand_y),
     .operand_r(operand_r),
     .operand_weight(operand_weight),
-    .operand_index(operand_index),
     .operand_kept(operand_kept),
     .pool_busy_ahead(stream_busy_ahead[1]),
     .pool_a(stream_a[1]),

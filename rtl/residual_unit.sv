@@ -16,7 +16,6 @@ module residual_unit
   input  logic [15:0]                   operand_y,
   input  logic [15:0]                   operand_r,
   input  logic [15:0]                   operand_weight,
-  input  logic [HIT_INDEX_WIDTH-1:0]    operand_index,
   input  logic                          operand_kept,
 
   output logic                          pool_busy_ahead,
@@ -30,48 +29,54 @@ module residual_unit
   output logic [HIT_INDEX_WIDTH-1:0]    worst_index
 );
 
-  // Two hits every three cycles, an even hit A and an odd hit B. Phases 0 and 1 issue the
-  // plane products of A and B. Phase 2 issues the weighted residuals of the pair before
-  // and the chi-square terms of the pair before that. The plane sum takes the cycle its
-  // products arrive, and its shift and saturation the next one.
+  // Four hits, slots 0 to 3, every six cycles. Phase k issues the plane products of slot k
+  // in lanes 0 to 2 and the weighted residual of slot k of the group before in lane 3.
+  // Phase 4 issues the chi-square terms of slots 0 and 1 of the group before and of slots 2
+  // and 3 of the group before that, which are four hits in index order. Phase 5 leaves the
+  // pool to the scalar unit. A hit's index is its group and slot.
   logic active;
   logic [6:0] step;
   logic [6:0] done_step;
-  logic [1:0] phase;
-  logic [LANES-1:0][2:0] lane_phase;
+  logic [2:0] last_group;
+  logic [2:0] phase;
+  logic [3:0] period;
+  logic [LANES-1:0][5:0] lane_phase;
   logic [HIT_INDEX_WIDTH-1:0] next_read;
   logic reading;
+  logic [2:0] ahead_phase;
+  logic [3:0] ahead_period;
 
-  // per slot, stage 1: operands; 2 to 4: one period later each, moved at the end of phase 2
-  logic [1:0] valid_1;
-  logic [1:0] valid_2;
-  logic [1:0] valid_3;
-  logic [1:0] valid_4;
-  logic [1:0] kept_1;
-  logic [1:0] kept_2;
-  logic [1:0] kept_3;
-  logic [1:0] kept_4;
-  logic [1:0][HIT_INDEX_WIDTH-1:0] index_1;
-  logic [1:0][HIT_INDEX_WIDTH-1:0] index_2;
-  logic [1:0][HIT_INDEX_WIDTH-1:0] index_3;
-  logic [1:0][HIT_INDEX_WIDTH-1:0] index_4;
-  logic [1:0][15:0] weight_1;
-  logic [1:0][15:0] weight_2;
-  logic [1:0][15:0] residual_2;
-  logic [1:0][15:0] residual_3;
-  logic [1:0][15:0] weighted_3;
+  // per slot: weight and take flag from the operands, the residual F16 with its take flag,
+  // and the weighted residual; slots 0, 2 and 3 keep the F16 and take flag before as well
+  logic [3:0][15:0] weight_1;
+  logic [3:0] take_1;
+  logic [3:0][15:0] residual_1;
+  logic [3:0] take_2;
+  logic [2:0][15:0] residual_2;
+  logic [2:0] take_3;
+  logic [3:0][15:0] weighted;
+  logic [3:0] take_terms;
+  logic [2:0] group_early;
+  logic [2:0] group_late;
 
   logic [4:0] round_position;
   logic [37:0] round_bit;
   logic [37:0] plane_sum;
   logic signed [37:0] plane_q;
   logic [15:0] residual_next;
-  logic signed [31:0] chi_a;
-  logic signed [31:0] chi_b;
-  logic [1:0] chi_enable;
-  logic [1:0] chi_clear;
-  logic take_a;
-  logic take_b;
+  logic signed [15:0] weighted_next;
+  logic [3:0][15:0] term_b;
+
+  // chi-square terms by pairs in index order, then the sum and the worst hit
+  logic [1:0] pair_enable;
+  logic [1:0] total_enable;
+  logic [1:0] total_clear;
+  logic [30:0] pair_chi [2];
+  logic [HIT_INDEX_WIDTH-1:0] pair_index [2];
+  logic [1:0] pair_take;
+  logic [32:0] pair_sum;
+  logic [30:0] chi_a;
+  logic [30:0] chi_b;
   logic a_over_worst;
   logic b_over_worst;
   logic b_over_a;
@@ -83,12 +88,14 @@ module residual_unit
       active <= 1'b0;
       step <= '0;
       done_step <= '0;
+      last_group <= '0;
       reading <= 1'b0;
       next_read <= '0;
     end else if (start) begin
       active <= 1'b1;
       step <= 7'd1;
-      done_step <= 7'd3 * 7'(({2'd0, count} + 7'd1) >> 1) + 7'd11;
+      done_step <= 7'd6 * (({2'd0, count} + 7'd3) >> 2) + 7'd17;
+      last_group <= 3'(({2'd0, count} + 7'd3) >> 2);
       reading <= count != 5'd1;
       next_read <= 5'd1;
     end else if (active) begin
@@ -96,7 +103,7 @@ module residual_unit
       if (step == done_step - 1'b1) begin
         active <= 1'b0;
       end
-      if (reading && phase != 2'd2) begin
+      if (reading && phase != 3'd1 && phase != 3'd2) begin
         next_read <= next_read + 1'b1;
         if (next_read == count - 1'b1) begin
           reading <= 1'b0;
@@ -106,18 +113,21 @@ module residual_unit
   end
 
   assign busy = active;
-  assign read_en = start | (reading & active & (phase != 2'd2));
+  assign read_en = start | (reading & active & (phase != 3'd1) & (phase != 3'd2));
   assign read_index = start ? '0 : next_read;
 
-  // phase 0 is the cycle of an even hit's operands, three cycles after its read; each lane
-  // has its own one-hot copy for the operand select
+  // phase 0 is the cycle of slot 0's operands, three cycles after its read; period 0 holds
+  // the first group's operands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
+      period <= '0;
     end else if (start) begin
-      phase <= 2'd1;
-    end else if (phase == 2'd2) begin
+      phase <= 3'd4;
+      period <= 4'd15;
+    end else if (phase == 3'd5) begin
       phase <= '0;
+      period <= period + 1'b1;
     end else begin
       phase <= phase + 1'b1;
     end
@@ -127,11 +137,11 @@ module residual_unit
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lane_phase[lane] <= 3'b001;
+        lane_phase[lane] <= 6'b000001;
       end else if (start) begin
-        lane_phase[lane] <= 3'b010;
+        lane_phase[lane] <= 6'b010000;
       end else begin
-        lane_phase[lane] <= {lane_phase[lane][1:0], lane_phase[lane][2]};
+        lane_phase[lane] <= {lane_phase[lane][4:0], lane_phase[lane][5]};
       end
     end
   end
@@ -148,77 +158,83 @@ module residual_unit
   end
 
   assign residual_next = saturate38(plane_q >>> (round_position + 5'd1));
+  assign weighted_next = saturate33((33'($signed(pool_product[3])) + 33'sd16384) >>> 15);
 
+  // Slot k takes its operands in phase k, its F16 in phase k + 3 and its weighted residual
+  // in phase k + 2 of the next period. The take flags are cleared at start, so the chi-square
+  // terms of the first two periods count nothing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_1 <= '0;
-      valid_2 <= '0;
-      valid_3 <= '0;
-      valid_4 <= '0;
+      take_1 <= '0;
+      take_2 <= '0;
+      take_3 <= '0;
     end else if (start) begin
-      valid_1 <= '0;
-      valid_2 <= '0;
-      valid_3 <= '0;
-      valid_4 <= '0;
+      take_1 <= '0;
+      take_2 <= '0;
+      take_3 <= '0;
     end else begin
-      case (phase)
-        2'd0: valid_1[0] <= operand_valid & active;
-        2'd1: valid_1[1] <= operand_valid & active;
-        default: begin
-          valid_2 <= valid_1;
-          valid_3 <= valid_2;
-          valid_4 <= valid_3;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (phase == 3'(slot)) begin
+          take_1[slot] <= operand_valid & operand_kept & active;
         end
-      endcase
+        if (phase == 3'((slot + 3) % 6)) begin
+          take_2[slot] <= take_1[slot];
+        end
+      end
+      if (phase == 3'd3) begin
+        take_3[0] <= take_2[0];
+      end
+      if (phase == 3'd5) begin
+        take_3[1] <= take_2[2];
+      end
+      if (phase == 3'd0) begin
+        take_3[2] <= take_2[3];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    case (phase)
-      2'd0: begin
-        kept_1[0] <= operand_kept;
-        index_1[0] <= operand_index;
-        weight_1[0] <= operand_weight;
-        residual_2[0] <= residual_next;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (phase == 3'(slot)) begin
+        weight_1[slot] <= operand_weight;
       end
-      2'd1: begin
-        kept_1[1] <= operand_kept;
-        index_1[1] <= operand_index;
-        weight_1[1] <= operand_weight;
-        residual_2[1] <= residual_next;
-        weighted_3[0] <= saturate33((33'($signed(pool_product[2])) + 33'sd16384) >>> 15);
-        weighted_3[1] <= saturate33((33'($signed(pool_product[3])) + 33'sd16384) >>> 15);
+      if (phase == 3'((slot + 3) % 6)) begin
+        residual_1[slot] <= residual_next;
       end
-      default: begin
-        kept_2 <= kept_1;
-        index_2 <= index_1;
-        weight_2 <= weight_1;
-        kept_3 <= kept_2;
-        index_3 <= index_2;
-        residual_3 <= residual_2;
-        kept_4 <= kept_3;
-        index_4 <= index_3;
+      if (phase == 3'(slot + 2)) begin
+        weighted[slot] <= weighted_next;
       end
-    endcase
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd3) begin
+      residual_2[0] <= residual_1[0];
+    end
+    if (phase == 3'd5) begin
+      residual_2[1] <= residual_1[2];
+    end
+    if (phase == 3'd0) begin
+      residual_2[2] <= residual_1[3];
+    end
+  end
+
+  // the residual of each chi-square term: slot 1's is still in its first register in phase 4
+  assign term_b = {residual_2[2], residual_2[1], residual_1[1], residual_2[0]};
 
   // issue
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      pool_a[lane] = '0;
-      pool_b[lane] = '0;
+      pool_a[lane] = {16{lane_phase[lane][4]}} & weighted[lane];
+      pool_b[lane] = {16{lane_phase[lane][4]}} & term_b[lane];
       if (lane < 3) begin
-        pool_a[lane] = {16{lane_phase[lane][0] | lane_phase[lane][1]}} & normal[lane];
-        pool_b[lane] = ({16{lane_phase[lane][0] | lane_phase[lane][1]}} & operand_field(lane))
-                     | ({16{lane_phase[lane][2]}} & (lane < 2 ? residual_3[lane & 1] : residual_2[0]));
-        if (lane < 2) begin
-          pool_a[lane] = pool_a[lane] | ({16{lane_phase[lane][2]}} & weighted_3[lane & 1]);
-        end else begin
-          pool_a[lane] = pool_a[lane] | ({16{lane_phase[lane][2]}} & weight_2[0]);
-        end
+        pool_a[lane] = pool_a[lane] | ({16{|lane_phase[lane][3:0]}} & normal[lane]);
+        pool_b[lane] = pool_b[lane] | ({16{|lane_phase[lane][3:0]}} & operand_field(lane));
       end else begin
-        pool_a[lane] = {16{lane_phase[lane][2]}} & weight_2[1];
-        pool_b[lane] = {16{lane_phase[lane][2]}} & residual_2[1];
+        for (int slot = 0; slot < 4; slot++) begin
+          pool_a[lane] = pool_a[lane] | ({16{lane_phase[lane][slot]}} & weight_1[slot]);
+          pool_b[lane] = pool_b[lane] | ({16{lane_phase[lane][slot]}} & residual_1[slot]);
+        end
       end
     end
   end
@@ -231,56 +247,101 @@ module residual_unit
     endcase
   endfunction
 
-  // the issue window, two cycles ahead
-  assign pool_busy_ahead = active && (step + 7'd2 >= 7'd3) && (step + 7'd2 <= done_step - 7'd3);
+  // The pool is taken in phases 0 to 3 of periods 0 to last_group and in phase 4 of periods
+  // 1 to last_group + 1. The flag is registered from the phase three cycles on, to keep the
+  // scalar unit's stall path short.
+  assign ahead_phase = (phase >= 3'd3) ? phase - 3'd3 : phase + 3'd3;
+  assign ahead_period = (phase >= 3'd3) ? period + 1'b1 : period;
 
-  // chi-square sum and the worst kept hit, the first of equal ones: A before B; the three
-  // comparisons run side by side
-  assign chi_a = $signed(pool_product[0]);
-  assign chi_b = $signed(pool_product[1]);
-  assign take_a = valid_4[0] & kept_4[0];
-  assign take_b = valid_4[1] & kept_4[1];
-  // A chi-square term is never negative (qf carries the sign of F16) and stays below 2^31,
-  // and worst is one of them or -1, so 31-bit unsigned comparisons give the same order.
-  assign a_over_worst = worst[REGISTER_BITS-1] | (chi_a[30:0] > worst[30:0]);
-  assign b_over_worst = worst[REGISTER_BITS-1] | (chi_b[30:0] > worst[30:0]);
-  assign b_over_a = chi_b[30:0] > chi_a[30:0];
-  assign a_wins = take_a & a_over_worst;
-  assign b_wins = take_b & (a_wins ? b_over_a : b_over_worst);
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pool_busy_ahead <= 1'b0;
+    end else if (start) begin
+      pool_busy_ahead <= 1'b1;
+    end else begin
+      pool_busy_ahead <= active
+                       & ((ahead_phase < 3'd4) & (ahead_period <= {1'b0, last_group})
+                          | (ahead_phase == 3'd4) & (ahead_period != 4'd0) & (ahead_period <= {1'b0, last_group} + 4'd1));
+    end
+  end
 
-  // the sum and the worst hit each have their own registered enable and clear
+  // the terms of phase 4 and the groups they belong to, kept for their products
+  always_ff @(posedge clk) begin
+    if (phase == 3'd4) begin
+      take_terms <= {take_3[2], take_3[1], take_2[1], take_3[0]};
+      group_early <= 3'(period - 4'd2);
+      group_late <= 3'(period - 4'd1);
+    end
+  end
+
   for (genvar copy = 0; copy < 2; copy++) begin : g_chi_control
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        chi_enable[copy] <= 1'b0;
-        chi_clear[copy] <= 1'b0;
+        pair_enable[copy] <= 1'b0;
+        total_enable[copy] <= 1'b0;
+        total_clear[copy] <= 1'b0;
       end else begin
-        chi_enable[copy] <= (phase == 2'd0) & ~start;
-        chi_clear[copy] <= start;
+        pair_enable[copy] <= (phase == 3'd5) & ~start;
+        total_enable[copy] <= pair_enable[copy];
+        total_clear[copy] <= start;
       end
     end
   end
 
+  // A chi-square term is never negative (qf carries the sign of F16) and stays below 2^31,
+  // and worst is one of them or -1, so 31-bit unsigned comparisons give the same order. Of
+  // two equal terms the earlier hit is kept.
   always_ff @(posedge clk) begin
-    if (chi_clear[0]) begin
+    if (pair_enable[0]) begin
+      if (take_terms[3] && (!take_terms[2] || pool_product[3][30:0] > pool_product[2][30:0])) begin
+        pair_chi[0] <= pool_product[3][30:0];
+        pair_index[0] <= {group_early, 2'd3};
+      end else begin
+        pair_chi[0] <= pool_product[2][30:0];
+        pair_index[0] <= {group_early, 2'd2};
+      end
+      if (take_terms[1] && (!take_terms[0] || pool_product[1][30:0] > pool_product[0][30:0])) begin
+        pair_chi[1] <= pool_product[1][30:0];
+        pair_index[1] <= {group_late, 2'd1};
+      end else begin
+        pair_chi[1] <= pool_product[0][30:0];
+        pair_index[1] <= {group_late, 2'd0};
+      end
+      pair_take <= {take_terms[1] | take_terms[0], take_terms[3] | take_terms[2]};
+      pair_sum <= (take_terms[0] ? 33'(pool_product[0][30:0]) : '0) + (take_terms[1] ? 33'(pool_product[1][30:0]) : '0)
+                + (take_terms[2] ? 33'(pool_product[2][30:0]) : '0) + (take_terms[3] ? 33'(pool_product[3][30:0]) : '0);
+    end
+  end
+
+  assign chi_a = pair_chi[0];
+  assign chi_b = pair_chi[1];
+  assign a_over_worst = worst[REGISTER_BITS-1] | (chi_a > worst[30:0]);
+  assign b_over_worst = worst[REGISTER_BITS-1] | (chi_b > worst[30:0]);
+  assign b_over_a = chi_b > chi_a;
+  assign a_wins = pair_take[0] & a_over_worst;
+  assign b_wins = pair_take[1] & (a_wins ? b_over_a : b_over_worst);
+
+  always_ff @(posedge clk) begin
+    if (total_clear[0]) begin
       chi_sum <= '0;
-    end else if (chi_enable[0]) begin
-      chi_sum <= chi_sum + (take_a ? REGISTER_BITS'(chi_a) : '0) + (take_b ? REGISTER_BITS'(chi_b) : '0);
+    end else if (total_enable[0]) begin
+      chi_sum <= chi_sum + REGISTER_BITS'(pair_sum);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (chi_clear[1]) begin
+    if (total_clear[1]) begin
       worst <= '1;
       worst_index <= '0;
-    end else if (chi_enable[1]) begin
+    end else if (total_enable[1]) begin
       if (b_wins) begin
         worst <= REGISTER_BITS'(chi_b);
-        worst_index <= index_4[1];
+        worst_index <= pair_index[1];
       end else if (a_wins) begin
         worst <= REGISTER_BITS'(chi_a);
-        worst_index <= index_4[0];
+        worst_index <= pair_index[0];
       end
     end
   end
