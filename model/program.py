@@ -552,6 +552,9 @@ def schedule_block(block, pass_hold=0):
                     and (hold is None or j == hold)
                     and (j not in follower or all(i in issued for i in preds[follower[j]] if i != j))]
         others = [j for j in ready if block[j].op != "MUL"]
+        # no flag is written between the drop decision and its branch, which would hold the branch
+        if any(block[i].op == "DROPQ" for i in issued) and not any(block[i].op == "BRF" for i in issued):
+            others = [j for j in others if block[j].op not in isa.FLAG_OPS or block[j].op == "DROPQ"]
         rank = lambda j: (height[j], -j)
         chosen = []
         product = max(products, key=rank) if products else None
