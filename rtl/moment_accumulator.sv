@@ -349,8 +349,20 @@ module moment_accumulator
   assign phase4_a = {b_qx, b_qx, b_qy, b_qx};
   assign phase4_b = {b_r, b_y, b_y, b_x};
 
-  // the issue window, two cycles ahead, keeps the scalar unit off the pool
-  assign pool_busy_ahead = active && (step + 8'd2 >= first_issue) && (step + 8'd2 <= done_step - 8'd3);
+  // The issue window two cycles ahead keeps the scalar unit off the pool. It is registered
+  // from the cycle before, so that the scalar unit's stall starts at a flop here.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pool_busy_ahead <= 1'b0;
+    end else if (start) begin
+      pool_busy_ahead <= 1'b0;
+    end else if (start_drop) begin
+      pool_busy_ahead <= 1'b1;
+    end else begin
+      pool_busy_ahead <= active && (step + 8'd3 >= first_issue) && (step + 8'd6 <= done_step);
+    end
+  end
 
   // Accumulation. Every sum has its own registered enable, subtract flag and clear, set a
   // cycle ahead from the phase and the valid flags, to keep those fanouts low. A sum is
@@ -415,10 +427,11 @@ module moment_accumulator
   assign term_x = pick_b[0] ? b_qx : a_qx;
   assign term_y = pick_b[1] ? b_qy : a_qy;
   assign term_r = pick_b[2] ? b_qr : a_qr;
-  assign term_yr = (take_a[0] ? REGISTER_BITS'($signed(pool_product[0])) : '0)
-                 + (take_b[0] ? REGISTER_BITS'($signed(pool_product[1])) : '0);
-  assign term_rr = (take_a[1] ? REGISTER_BITS'($signed(pool_product[2])) : '0)
-                 + (take_b[1] ? REGISTER_BITS'($signed(pool_product[3])) : '0);
+
+  // q_y r and q_r r add A's and B's products to the sum in carry-save form with one adder.
+  // A drop pass has only A, whose product is inverted, with the +1 in the free carry bit.
+  assign term_yr = add_pair(sum_yr, pool_product[0], pool_product[1], take_a[0], take_b[0], sum_subtract[8]);
+  assign term_rr = add_pair(sum_rr, pool_product[2], pool_product[3], take_a[1], take_b[1], sum_subtract[9]);
 
   // sum_w takes a hit's weight in the cycle after its operands and the middle hit's weight at
   // step 9, which is never such a cycle
@@ -471,12 +484,12 @@ module moment_accumulator
     if (sum_clear[8]) begin
       sum_yr <= '0;
     end else if (sum_enable[8]) begin
-      sum_yr <= accumulate(sum_yr, term_yr, sum_subtract[8]);
+      sum_yr <= term_yr;
     end
     if (sum_clear[9]) begin
       sum_rr <= '0;
     end else if (sum_enable[9]) begin
-      sum_rr <= accumulate(sum_rr, term_rr, sum_subtract[9]);
+      sum_rr <= term_rr;
     end
   end
 
@@ -486,6 +499,23 @@ module moment_accumulator
                                                                  input logic signed [REGISTER_BITS-1:0] term,
                                                                  input logic negative);
     accumulate = negative ? sum - term : sum + term;
+  endfunction
+
+  function automatic logic signed [REGISTER_BITS-1:0] add_pair(input logic signed [REGISTER_BITS-1:0] sum,
+                                                               input logic [31:0] first,
+                                                               input logic [31:0] second,
+                                                               input logic take_first,
+                                                               input logic take_second,
+                                                               input logic negative);
+    logic [REGISTER_BITS-1:0] a;
+    logic [REGISTER_BITS-1:0] b;
+    logic [REGISTER_BITS-1:0] partial;
+    logic [REGISTER_BITS-1:0] carry;
+    a = take_first ? (REGISTER_BITS'($signed(first)) ^ {REGISTER_BITS{negative}}) : '0;
+    b = take_second ? REGISTER_BITS'($signed(second)) : '0;
+    partial = sum ^ a ^ b;
+    carry = (((sum & a) | (sum & b) | (a & b)) << 1) | REGISTER_BITS'(take_first & negative);
+    add_pair = partial + carry;
   endfunction
 
   function automatic logic [32:0] add3(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
