@@ -61,8 +61,8 @@ so the mapped point of a hit is ``(X_n, Y_n, r_n)``.
 Moment pass
 -----------
 
-Each hit other than the middle one costs ten products in three dependent levels, one hit
-every three cycles:
+Each hit other than the middle one costs ten products in three dependent levels, two hits
+every five cycles:
 
 #. ``wn X``, ``wn Y``, ``X X``, ``Y Y``: ``qX = sat16(rnd(wn X, 15))``,
    ``qY = sat16(rnd(wn Y, 15))``, ``r`` from ``X X + Y Y``.
@@ -118,7 +118,7 @@ The plane passes through the weighted centroid ``MU = M1 / SW``, kept in units o
 Residual pass and refit
 -----------------------
 
-Two hits every three cycles, in three levels:
+Four hits every six cycles, in three levels:
 
 #. ``N0 X + N1 Y + N2 r``: ``F16 = sat16(rnd(F + CF, 24 - e))``, about 64 times the
    distance to the circle in LSB.
@@ -139,8 +139,9 @@ The default cut of 900 is a contribution of 14.06, 3.75 standard deviations. The
 uses ``|N_xy|^2`` where the distance uses ``D = |N_xy|^2 - N2 CF / 2^14``; the two differ
 by the ratio of the middle hit's residual to the radius. The residual pass and the sweep
 read ``r`` from a 24-entry register file written by the moment pass. Recomputing it would
-cost two more products per hit, which the two-hits-per-three-cycles pattern has no lanes
-for (it uses 10 of 12); the file costs 384 flip-flops and a 24-way read.
+cost two more products per hit, for which the four-hits-per-six-cycles pattern has no
+lanes (it uses 20 of 24 and leaves the other four to the scalar unit); the file costs 384
+flip-flops and a 24-way read.
 
 Circle parameters
 -----------------
@@ -242,7 +243,7 @@ The scalar unit holds 43 registers of 36 bits and sees the stream results and th
 candidate constants as 25 more. A micro-instruction word (163 bits) issues up to four
 pool lanes summed into one or two result groups, and one scalar operation. Registers are
 read through four read ports. Each port reaches only the registers that the program
-reads through it (86 of the 272 port-register pairs), and each write source only the
+reads through it (93 of the 272 port-register pairs), and each write source only the
 registers it writes. ``python3 model/microcode.py --masks`` writes these reaches into
 ``rtl/bf_pkg.sv`` from the program.
 
@@ -279,47 +280,84 @@ registers by address modulo 4, each gated by its bank's write. Issue is in order
 scoreboard holds an instruction while a source is still being written, and a product
 instruction waits while a streaming pass has the pool two cycles later.
 
-The program (164 words) is written in ``model/program.py``, which also schedules it.
+The program (173 words) is written in ``model/program.py``, which also schedules it.
 ``model/microcode.py`` places the reads on the ports, checks the write sources and writes
 ``rtl/engine_microcode.sv``; the model runs the same bundles.
 
 Schedule
 --------
 
-A streaming pass owns the pool from its first to its last product. The sweep takes one
-hit every two cycles and uses every lane: the projection, cubic term and ``wzn dz`` of a
-hit issue in its operand cycle, and its arc length, weighted arc length and second
-moments 3, 7 and 11 cycles later, each in the lanes of one level. The scalar unit is
-pipelined for the clock. A scalar operation reads its operands in the issue cycle and
-writes its register in the next, so a dependent instruction issues two cycles later. The
-start column and the renormalized iterate are written three cycles after issue, and a
-product six cycles after issue (register read and window shift, operand parts, two pool
-stages, group sum, rounding and accumulation). A product takes the pool two cycles after
-issue. The candidate starts in the cycle after it is taken, a pass starts and the fit
-pulse leaves from registers in the cycle after their instruction, a taken branch leaves
-one empty issue cycle, and a branch issues no earlier than two cycles after an
-instruction that writes a flag.
+Each streaming pass issues a fixed pattern of products, and the scalar unit's products
+wait for the cycles that the pattern leaves free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Pattern
+     - Pool cycles left to the scalar unit
+   * - moment pass
+     - two hits every five cycles: level 1 of hit A and of hit B, then the level-3 and
+       ``qY r`` products of the pair before, then the other level-2 products of A and of B
+     - none
+   * - residual pass
+     - four hits every six cycles: in phase k the plane products of slot k (lanes 0 to 2)
+       and the weighted residual of slot k of the group before (lane 3), in phase 4 the
+       chi-square terms of four consecutive hits, in phase 5 nothing
+     - phase 5 of every period, and every cycle outside the pattern
+   * - drop pass
+     - the moment pass's pattern for one hit
+     - none
+   * - sweep
+     - one hit every two cycles: projection, cubic term and ``wzn dz`` in the operand cycle,
+       arc length, weighted arc length and second moments 3, 7 and 11 cycles later
+     - none
+
+A hit's residual-pass index is its group and slot. The chi-square terms of one phase 4
+are compared in pairs in the cycle after their products, and the pair results are added
+to the sum and compared with the worst hit in the next, in index order, so that the first
+of equal terms is kept. A residual pass of ``n`` hits ends ``6 ceil(n/4) + 17`` cycles
+after its start, a moment pass ``5 floor(n/2) + 11`` cycles after its start and a drop
+pass 13 cycles after its start.
+
+The scalar unit is pipelined for the clock. A scalar operation reads its operands in the
+issue cycle and writes its register in the next, so a dependent instruction issues two
+cycles later. The start column and the renormalized iterate are written three cycles
+after issue, and a product six cycles after issue (register read and window shift,
+operand parts, two pool stages, group sum, rounding and accumulation). A product takes
+the pool two cycles after issue. The candidate starts in the cycle after it is taken, a
+pass starts and the fit pulse leaves from registers in the cycle after their instruction,
+a taken branch leaves one empty issue cycle, and a branch issues no earlier than two
+cycles after an instruction that writes a flag. The drop pass is started by the sequencer
+from the registered drop decision, two cycles after ``DROPQ`` issues, and the drop branch
+goes straight to the fit.
 
 Each straight block of the program is list-scheduled cycle by cycle with these
-latencies. Every cycle takes the ready product and the ready scalar operation of
-greatest height (the longest latency path to the end of the block), in one bundle where
-the read ports allow. Products stay out of the cycles in which a pass started in the
-block holds the pool, counted for 24 hits. A pass is issued as soon as the writes of its
-coefficients land before its first use of them (four cycles after issue for the normal
-and the tangent, six for the offset). The first two power iterations and the plane
-offset are in the fit's block, predicated by the iteration count, so the centroid fills
-their waits. The final fit, from the last drop decision to the fit pulse, is one block
-without branches: a line fit that cannot be solved is reported through
-``line_reserved``, which the result already honours. This block is scheduled on values
-rather than registers. Every write of a temporary starts a new value, and after
-scheduling the values are placed on the scalar registers that are free in the final fit,
-in issue order, so that no write lands before the last read of the value it replaces.
-The circle parameters then overlap the tangent and the line solve. The final fit's block
-is scheduled with the sweep held back by 0 to 46 cycles, and the hold that ends the
-block soonest is kept.
+latencies. Every cycle takes the ready product and the ready scalar operation of greatest
+height (the longest latency path to the end of the block), in one bundle where the read
+ports allow. Products stay out of the cycles in which a pass started in the block holds
+the pool, counted for 24 hits. A pass is issued as soon as the writes of its coefficients
+land before its first use of them (four cycles after issue for the normal and the
+tangent, six for the offset). The first two power iterations and the plane offset are in
+the fit's block, predicated by the iteration count, so the centroid fills their waits.
+
+The final block runs from the residual pass to the fit pulse and holds the drop decision
+and its branch. The tangent, the cubic term and the circle parameters do not depend on
+the residual pass, so they are issued during it, in its free cycles, before the drop
+decision is known. When a hit is dropped, the branch leaves this work behind. Nothing
+issued before the branch may write a register that the refit reads before writing it (the
+previous normal), so the orientation writes copies of the normal and the offset, and
+``model/program.py`` stops on any such write. The drop decision and everything it waits
+for take precedence, no flag is written between the decision and its branch, and the
+sweep and the fit pulse come after the branch. The block is scheduled on values rather
+than registers. Every write of a temporary starts a new value, and after scheduling the
+values are placed on the scalar registers that are free in the final block, in issue
+order, so that no write lands before the last read of the value it replaces. The block is
+scheduled with the sweep held back by 0 to 46 cycles, and the hold that ends the block
+soonest is kept.
 
 The figures below are from ``python3 model/schedule.py`` at ``POOL_WIDTH`` 4, at commit
-3e59147, and equal the RTL's cycle for cycle (``EXTRA=+serial tests/engine/run.sh`` checks
+7c74c0c, and equal the RTL's cycle for cycle (``EXTRA=+serial tests/engine/run.sh`` checks
 every candidate of every vector set against the model). Time is counted from the cycle
 after a candidate's last hit is written to its fit pulse.
 
@@ -330,74 +368,78 @@ after a candidate's last hit is written to its fit pulse.
      - Cycles
      - Limit
    * - no refit
-     - 382
+     - 341
      -
    * - one refit
-     - 515
+     - 476
      - 360
    * - two refits, plus 14 cycles at the top
-     - 648 + 14 = 662
+     - 611 + 14 = 625
      - 560
 
-Neither limit is met. The top-level bench (``signoff run signoff/blackfish_tf.toml --only
-bench``, run sched_9 at 3e59147) measures 526 cycles from the last hit in to the result
-out for one refit and 659 for two (``latency_cycles``), so the top adds 11, and 128.8
-cycles a candidate on the sustained workload. The one-refit case splits as follows.
+Neither limit is met. The top-level bench figures are in the engine schedule run record.
+The one-refit case splits as follows, against commit 3e59147.
 
 .. list-table::
    :header-rows: 1
 
    * - Phase
-     - Cycles
-     - Plan
+     - 3e59147
+     - 7c74c0c
    * - moment pass
      - 84
-     - 71
+     - 72
    * - fit (covariance, adjugate, two iterations, offset)
      - 66
-     - 38
-   * - residual pass and cut
-     - 48
-     - 39
-   * - drop decision and drop pass
-     - 19
-     - 12
-   * - refit and its residual pass
-     - 114
-     - 77
-   * - tangent and cubic term, and the hold before the sweep
-     - 51
-     - 20
+     - 66
+   * - residual pass to the drop branch
+     - 50
+     - 56
+   * - drop pass
+     - 17
+     - 13
+   * - refit
+     - 66
+     - 66
+   * - second residual pass to the drop branch
+     - 50
+     - 56
+   * - wait for the tangent before the sweep
+     - 49
+     - 3
    * - sweep
      - 64
-     - 66
+     - 64
    * - circle parameters and line solve after the sweep
      - 69
-     - 22
+     - 80
    * - total
      - 515
-     - 345
+     - 476
 
-The streaming passes alone (moment pass, two residual passes, drop and sweep) take 263
-cycles, so the 360-cycle limit leaves 97 cycles for two fits and the final fit's scalar
-work, against 252 now. A fit is two chains that end together: covariance, adjugate, two
-iterations and offset (five product levels with three normalizations and three vector
-steps), and the centroid through ``rsqrt(Sw)`` into the same offset (seven product
-levels). At six cycles a product level, the fit time is set by the product latency of
-the scalar unit and not by the pool. In the final fit the circle parameters are a chain
-of about 116 cycles from the drop decision (gradient at the origin, its reciprocal
-square root, phi0, d0 and the arc length to the point of closest approach that z0
-needs), and the sweep holds every lane for 64 cycles, so the final fit cannot end before
-about 180 cycles however the two are placed. The limits need both shorter passes and a
-shorter product latency. The reserves not yet used are scalar products in the lanes that
-the residual pass leaves free (two lanes every third cycle), so that the final fit's
-chains could run during the last residual pass; two hits every five cycles in the moment
-pass (about 12 cycles); a seed table with interpolation, so that one Newton step
-suffices (about 6 cycles on each reciprocal square root on a critical path); and the
-covariance exponent from its diagonal alone (about 4 cycles a fit). Merging the sweep
-into the last residual pass saves only the fill and drain of one pass, because the pool
-time of the two is the same, and the sweep needs the tangent of the final fit, which
-comes from a reciprocal square root after the fit.
+The streaming passes hold the pool for about 250 of the 476 cycles, and the fits are
+chains of six-cycle product levels, so the 360-cycle limit cannot be reached by
+scheduling alone. A fit takes 66 cycles, of which the product latency sets all but a
+few: covariance, adjugate, two iterations and offset are five product levels with three
+normalizations and three vector steps, and the centroid through ``rsqrt(Sw)`` is seven
+product levels into the same offset. After the sweep, the line solve (the normal
+equations, ``rsqrt`` of the determinant, its square and the slope) and the end of the
+circle chain (``rsqrt`` of the gradient, phi0, d0 and the arc length to the point of
+closest approach that z0 needs) run side by side, and the circle chain is held by the
+sweep. A sweep that held no pool cycle would save 18 cycles at one refit (model with the
+sweep's pool cycles taken out).
+
+Merging the sweep into the last residual pass once the refit limit is reached gains
+nothing here. The sweep needs the final tangent, a reciprocal square root three to four
+product levels after the fit, and the residual pass now hides that wait: the sweep starts
+three cycles after the drop branch. A merged pass would carry 13 products a hit on four
+lanes (at least 78 cycles for 24 hits) against the 56 + 64 of the two passes that
+already overlap the scalar work, and it would only apply to the last fit when the refit
+limit is reached. The reserves that remain are a shorter product latency (every fit level
+and every ``rsqrt`` step), the covariance and adjugate exponents from their diagonals
+(about 4 cycles a fit, a change to the scalar unit's normalization groups), a seed table
+with interpolation so that one Newton step suffices, and pool cycles left free in the
+sweep.
 
 Precision
 ---------

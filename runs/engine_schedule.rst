@@ -66,6 +66,21 @@ and ``tests/top/run.sh``:
    * - 3e59147
      - 515
      - 662
+   * - c95d220
+     - 507
+     - 654
+   * - 0e6ca99
+     - 494
+     - 640
+   * - 3099632
+     - 491
+     - 634
+   * - 77b3cc6
+     - 478
+     - 627
+   * - 7c74c0c
+     - 476
+     - 625
 
 Only the cubic-term change alters results: three vector sets change in tan(lambda) and z0
 codes, and ``model/precision.py`` gives a tan(lambda) maximum error of 0.038 and a z0 rms
@@ -106,3 +121,136 @@ is a chain of six-cycle product levels, so the remaining gap needs shorter passe
 shorter product latency (Fit engine arithmetic, section Schedule). The top-level bench and its
 ``latency_cycles`` figure were not run on these commits, and no synthesis was run on the
 changed read and write reaches.
+
+Final fit during the residual pass
+----------------------------------
+
+At 3e59147 a trace of the one-refit candidate showed the pool idle for the scalar unit
+from the start of each residual pass to its drop decision (48 cycles), and then 49 cycles
+from the last drop decision to the sweep, in which the tangent's reciprocal square root
+ran alone. The tangent, the cubic term and the circle parameters depend only on the
+plane, which is known when the residual pass starts. The moment pass used 30 of every 36
+lane cycles, and the drop branch went through a ``RUND`` word and a second branch.
+
+The fixes, each checked by ``tests/engine/run.sh``, ``EXTRA=+serial tests/engine/run.sh``
+and ``tests/top/run.sh`` (16 of 16 sets, BENCH PASS):
+
+* the final block runs from the residual pass to the fit pulse with the drop decision and
+  branch inside, so the final fit starts during the pass; the orientation writes copies of
+  the normal and the offset, and the program stops on any write before the branch to a
+  register that a refit reads first (c95d220);
+* the moment pass takes two hits every five cycles with every lane used, and the drop
+  pass ends a cycle sooner (0e6ca99);
+* the sequencer starts the drop pass from the registered drop decision, and the drop
+  branch goes straight to the fit (3099632);
+* the residual pass takes four hits every six cycles and leaves the sixth cycle of each
+  period to the scalar unit, so the tangent chain runs in the pass, one product level a
+  period; its chi-square terms go through a pair stage, which makes the pass six cycles
+  longer (77b3cc6);
+* no flag is written between the drop decision and its branch (7c74c0c).
+
+None of these changes a result: ``model/gen_vectors.py`` regenerates identical vector
+sets, so the precision figures of commit 223ce1f stand and ``model/precision.py`` was
+not run again. The new check was seen to fail once, in a copy of ``model/`` outside the
+repository with a ``NEG N1 N1`` after ``RUNR`` and ``N1`` taken out of the renamed
+temporaries::
+
+  RuntimeError: ['N1'] written before the drop branch: NEG N1 N1 0
+
+The top-level bench at 63d281f (``signoff run signoff/blackfish_tf.toml --only
+lock,design,bench``, run sched_16) gives::
+
+  latency latency[0]: 622 cycles
+  FIGURE latency_cycles 622
+  FIGURE latency_one_refit_cycles 487
+  [48166541] edge 6744: MISS one-refit latency 487 cycles exceeds 374
+  figures: bench_cycles_per_candidate=119
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - sched_9 (3e59147)
+     - sched_16 (63d281f)
+     - Limit
+   * - engine, one refit (model)
+     - 515
+     - 476
+     - 360
+   * - engine, two refits (model)
+     - 648
+     - 611
+     - 546
+   * - bench, one refit
+     - 526
+     - 487
+     - 374
+   * - bench, two refits (``latency_cycles``)
+     - 659
+     - 622
+     - 560
+   * - bench, cycles a candidate
+     - 128.8
+     - 119
+     - 90
+
+The top still adds 11 cycles. The model misses the one-refit limit by 116 cycles, and the
+bench misses the latency limit by 62. The Schedule
+section of the fit engine document gives the split and the reserves that remain.
+
+The stall path from ``line_fit`` (-8.36 ns at etime_9p) is gone: ``pool_busy_ahead`` is a
+kept flop computed a cycle earlier and every lane's operand select has a one-hot phase
+copy. ``make engine-place NUM_CORES=2`` at 3099632 and
+``scripts/report_placed_timing.tcl`` on ``3_place.odb`` (run sched_15) report::
+
+  placed timing fit_engine func: setup WNS -6.501 ns, TNS -9816.97 ns, hold WNS -0.622 ns
+  u_scalar -> u_scalar                           1928    -6.50
+  u_moments -> u_scalar                           212    -4.40
+  u_sequencer -> u_scalar                         142    -5.74
+  u_moments -> u_moments                          102    -4.16
+  u_pool -> u_line                                 81    -1.59
+
+No violating path starts in ``u_line``. The same run showed the moment accumulator's
+issue window (``u_moments/step``) reaching the stall at -4.40 ns and its new two-product
+sums at -4.16 ns, so 63d281f registers that window too and adds the two products in
+carry-save form.
+
+Cells and flops of the changed units, from a generic ``yosys`` synthesis of each module
+alone (``read_slang``, ``synth -flatten``), before at 08e5d0f and after at 63d281f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Flops before
+     - Flops after
+   * - ``moment_accumulator``
+     - 4,206
+     - 5,251
+     - 559
+     - 627
+   * - ``residual_unit``
+     - 3,016
+     - 4,206
+     - 364
+     - 537
+   * - ``line_fit``
+     - 2,040
+     - 2,297
+     - 472
+     - 481
+   * - ``engine_sequencer``
+     - 1,889
+     - 1,884
+     - 70
+     - 71
+
+The four units grow by 2,507 cells and 251 flops. The residual pass holds two F16 values
+for three of its slots and a weighted residual for each, and the moment pass keeps hit A
+and hit B apart. The flow's synthesis at 3099632 gives 64,105 cells without buffers and
+ties and 6,448 flops for the engine.
+
+Not run: ``model/precision.py`` (no result changed), a full sign-off run of either level,
+and the engine flow past detailed placement.

@@ -99,3 +99,10 @@ top_route_3,2026-12-22,046f27b,blackfish_tf,detailed route (stopped),,,,,9005,,,
 top_grt_3,2026-12-22,6fa5ebb,blackfish_tf,global route,,,,799,,,,"on the routed engine's views (engine latency 1.74 ns); R6 report: spine middle 561, west port gap 10, east port gap 1, channels 0; 938 diodes at the engines' edges"
 top_route_4,2026-12-22,6fa5ebb,blackfish_tf,GDS,-2.924,-520.2,-0.210,799,5310,,,"detailed route ended after 3 passes; engine GDS merged; timing figures from signoff_top_2 at slow_1p08V_125C_aged"
 signoff_top_2,2026-12-22,6fa5ebb,blackfish_tf,signoff,-2.924,-520.2,-0.210,799,5310,265690,,"SIGNOFF FAIL in 92 min: 16 checks pass (placement, grid, ir, power 22.36 mW, clocks, sdc, macros, equiv, rtl); fail coverage, mutants, gatesim, structure, crossings, routing, antenna, drc (deck killed), lvs, slack, electrical, levels, goals, record; 0 of 14,949 signal nets open"
+sched_10,2026-12-22,c95d220,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 507 (515 at 3e59147) against 360, two refits 640 + 14 (654) against 560; final block from the residual pass to the fit pulse with the drop branch inside; 91 port-register pairs; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_11,2026-12-22,0e6ca99,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 494, two refits 626 + 14 (640); moment pass two hits every five cycles, drop pass 13 cycles; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_12,2026-12-22,3099632,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 491, two refits 620 + 14 (634); drop pass started by the sequencer from the registered drop decision, no RUND word; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_13,2026-12-22,77b3cc6,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 478, two refits 613 + 14 (627); residual pass four hits every six cycles with one cycle a period left to the scalar unit; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_14,2026-12-22,7c74c0c,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 476, two refits 611 + 14 (625) against 560; no flag between the drop decision and its branch; 173 words, 93 port-register pairs; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_15,2026-12-22,3099632,fit_engine,detailed place,-6.501,-9816.97,-0.622,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl on 3_place.odb; 64,105 cells without buffers and ties, 6,448 flops; no violating path starts in u_line (-8.36 ns at etime_9p); u_moments/step to the scalar stall -4.40 ns and take_b to sum_rr -4.16 ns, both changed at 63d281f"
+sched_16,2026-12-22,63d281f,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 622 (659 at sched_9) against 560, one refit 487 (526) against 374, bench_cycles_per_candidate 119 (128.8); latency run fails on the one-refit limit"
