@@ -126,5 +126,19 @@ exited 1::
   MISS func slow_1p08V_125C_aged: 5948 unclocked register pins, first u_engine1/cut_q[0]$_DFF_PN0_/CLK
   MISS func slow_1p08V_125C_aged: 12032 unconstrained endpoints, first scan_out[10]
 
-``gate_forced_open.tcl`` ties the datapath clock gate's enable high for
-``check_power_ratio.tcl``. It was written but not run.
+``engine_gates_forced_open.tcl`` ties the enables of the engine's two clock
+gates high in the engine's clock-tree database (set B, engine ``4_cts.odb``),
+so all four engines are clocked through the idle window. The bench and
+vectors came from ``git archive ddd91a8 tb tests/cases``, as for the good
+run. ``check_power_ratio.tcl`` exited 1 (run ``checks_13``, 40 minutes at two
+threads)::
+
+  window      sequential mW     combin. mW       clock mW       macro mW     std cells mW
+  load             144.7136        55.7226       177.3334         1.0269         377.7696
+  idle             144.7727         8.4564       166.8677         0.0068         320.0968
+  idle against full load, standard cells only: 84.7% (limit 15%)
+  MISS idle standard-cell power is 84.7% of full load, above 15%
+
+``gate_forced_open.tcl`` ties only the top's datapath clock gate high. It was
+not run. The top's own 1,953 flops are under a tenth of all registers, so
+this input is not expected to move the idle figure past 15%.

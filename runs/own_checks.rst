@@ -158,10 +158,10 @@ Not run
 -------
 
 Flat timing and the power check did not run on routed databases, and the
-clock tree check read the routed engine only (set C). The power check's bad
-input (``gate_forced_open.tcl``) was not run, because the bench must be built
-again on the changed netlist. The other four scripts each failed on theirs
-(``check_bad_inputs.rst``).
+clock tree check read the routed engine only (set C). The power check failed on its bad input,
+the engine's clock gates tied open (84.7% idle against full load, run
+``checks_13``), and the other four scripts each failed on theirs (Placement
+checks on bad inputs).
 Each run took about 8 min (scan shift), 6 min (clock tree, three sessions at
 a time), 12 min (flat timing) and 45 min (idle power, of which 15 min build
 the bench on the netlists).
