@@ -106,3 +106,4 @@ sched_13,2026-12-22,77b3cc6,fit_engine,model schedule and RTL cycle check,,,,,,,
 sched_14,2026-12-22,7c74c0c,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 476, two refits 611 + 14 (625) against 560; no flag between the drop decision and its branch; 173 words, 93 port-register pairs; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
 sched_15,2026-12-22,3099632,fit_engine,detailed place,-6.501,-9816.97,-0.622,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl on 3_place.odb; 64,105 cells without buffers and ties, 6,448 flops; no violating path starts in u_line (-8.36 ns at etime_9p); u_moments/step to the scalar stall -4.40 ns and take_b to sum_rr -4.16 ns, both changed at 63d281f"
 sched_16,2026-12-22,63d281f,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 622 (659 at sched_9) against 560, one refit 487 (526) against 374, bench_cycles_per_candidate 119 (128.8); latency run fails on the one-refit limit"
+checks_13,2026-12-22,08e5d0f,both,bad input,,,,,,,,"check_power_ratio FAIL on engine_gates_forced_open as intended: idle 84.7% of full load against 15% (set B clock-tree databases, engine gates tied open)"
