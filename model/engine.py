@@ -173,7 +173,7 @@ class Engine:
                     worst = chi
                     worst_index = i
         self.busy.update(stream.residual_pool(start, n))
-        done = start + 6 * ((n + 3) // 4) + 17
+        done = start + 6 * ((n + 3) // 4) + 13
         self.worst_index = worst_index
         self.write("CHI", total, done, "stream")
         self.write("WORST", worst, done, "stream")

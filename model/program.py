@@ -405,7 +405,7 @@ def bundles():
 # order of issue inside each straight-line block: a list schedule with the pool latency
 BARRIERS = {"LABEL", "BRF", "BR", "NORMV", "RUND", "DONE", "DROPQ"}
 # registers a pass reads when it starts and writes when it ends, with its nominal length
-PASSES = {"RUNR": ({"N0", "N1", "N2", "CF"}, {"CHI", "WORST"}, 54),
+PASSES = {"RUNR": ({"N0", "N1", "N2", "CF"}, {"CHI", "WORST"}, 50),
           "RUNS": ({"T0", "T1", "KC"}, {"SWZ", "SS", "SZ", "SSS", "SSZ"}, 64)}
 def pass_pool(op, start, hits=24):
     """Cycles in which a pass started at start holds the pool, for a full candidate."""

@@ -79,9 +79,11 @@ def residual_pool(start, count):
 
     Four hits a period of six cycles from start + 3: the plane products and the weighted
     residuals of the group before in phases 0 to 3, the chi-square terms in phase 4 of the
-    next two periods, and phase 5 left to the scalar unit.
+    next two periods, and phase 5 left to the scalar unit. The last group's slots 2 and 3
+    take phase 0 of the period after the weighted residuals of that group.
     """
     groups = (count + 3) // 4
     first = start + 3
     busy = {first + 6 * period + phase for period in range(groups + 1) for phase in range(4)}
-    return busy | {first + 6 * period + 4 for period in range(1, groups + 2)}
+    busy |= {first + 6 * period + 4 for period in range(1, groups + 1)}
+    return busy | {first + 6 * (groups + 1)}

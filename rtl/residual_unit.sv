@@ -33,7 +33,8 @@ module residual_unit
   // in lanes 0 to 2 and the weighted residual of slot k of the group before in lane 3.
   // Phase 4 issues the chi-square terms of slots 0 and 1 of the group before and of slots 2
   // and 3 of the group before that, which are four hits in index order. Phase 5 leaves the
-  // pool to the scalar unit. A hit's index is its group and slot.
+  // pool to the scalar unit. The last group's slots 2 and 3 take lanes 2 and 3 in phase 0
+  // after it, four cycles before their phase 4. A hit's index is its group and slot.
   logic active;
   logic [6:0] step;
   logic [6:0] done_step;
@@ -43,6 +44,9 @@ module residual_unit
   logic [LANES-1:0][5:0] lane_phase;
   logic [HIT_INDEX_WIDTH-1:0] next_read;
   logic reading;
+  logic drain;
+  logic drain_late;
+  logic [1:0] lane_drain;
   logic [2:0] ahead_phase;
   logic [3:0] ahead_period;
 
@@ -94,7 +98,7 @@ module residual_unit
     end else if (start) begin
       active <= 1'b1;
       step <= 7'd1;
-      done_step <= 7'd6 * (({2'd0, count} + 7'd3) >> 2) + 7'd17;
+      done_step <= 7'd6 * (({2'd0, count} + 7'd3) >> 2) + 7'd13;
       last_group <= 3'(({2'd0, count} + 7'd3) >> 2);
       reading <= count != 5'd1;
       next_read <= 5'd1;
@@ -142,6 +146,28 @@ module residual_unit
         lane_phase[lane] <= 6'b010000;
       end else begin
         lane_phase[lane] <= {lane_phase[lane][4:0], lane_phase[lane][5]};
+      end
+    end
+  end
+
+  // the drain cycle, phase 0 after the last group's period
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= 1'b0;
+      drain_late <= 1'b0;
+    end else begin
+      drain <= active & ~start & (phase == 3'd5) & (period == {1'b0, last_group});
+      drain_late <= drain;
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_drain
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_drain[lane] <= 1'b0;
+      end else begin
+        lane_drain[lane] <= active & ~start & (phase == 3'd5) & (period == {1'b0, last_group});
       end
     end
   end
@@ -219,7 +245,8 @@ module residual_unit
     end
   end
 
-  // the residual of each chi-square term: slot 1's is still in its first register in phase 4
+  // the residual of each chi-square term: slot 1's is still in its first register in phase 4,
+  // and in the drain cycle slot 3's is too
   assign term_b = {residual_2[2], residual_2[1], residual_1[1], residual_2[0]};
 
   // issue
@@ -227,14 +254,21 @@ module residual_unit
     for (int lane = 0; lane < LANES; lane++) begin
       pool_a[lane] = {16{lane_phase[lane][4]}} & weighted[lane];
       pool_b[lane] = {16{lane_phase[lane][4]}} & term_b[lane];
-      if (lane < 3) begin
+      if (lane < 2) begin
         pool_a[lane] = pool_a[lane] | ({16{|lane_phase[lane][3:0]}} & normal[lane]);
         pool_b[lane] = pool_b[lane] | ({16{|lane_phase[lane][3:0]}} & operand_field(lane));
+      end else if (lane == 2) begin
+        pool_a[lane] = pool_a[lane] | ({16{|lane_phase[lane][3:1] | lane_phase[lane][0] & ~lane_drain[0]}} & normal[lane])
+                     | ({16{lane_drain[0]}} & weighted[2]);
+        pool_b[lane] = pool_b[lane] | ({16{|lane_phase[lane][3:1] | lane_phase[lane][0] & ~lane_drain[0]}} & operand_r)
+                     | ({16{lane_drain[0]}} & residual_2[1]);
       end else begin
         for (int slot = 0; slot < 4; slot++) begin
-          pool_a[lane] = pool_a[lane] | ({16{lane_phase[lane][slot]}} & weight_1[slot]);
-          pool_b[lane] = pool_b[lane] | ({16{lane_phase[lane][slot]}} & residual_1[slot]);
+          pool_a[lane] = pool_a[lane] | ({16{lane_phase[lane][slot] & (slot != 0 || !lane_drain[1])}} & weight_1[slot]);
+          pool_b[lane] = pool_b[lane] | ({16{lane_phase[lane][slot] & (slot != 0 || !lane_drain[1])}} & residual_1[slot]);
         end
+        pool_a[lane] = pool_a[lane] | ({16{lane_drain[1]}} & weighted[3]);
+        pool_b[lane] = pool_b[lane] | ({16{lane_drain[1]}} & residual_1[3]);
       end
     end
   end
@@ -247,9 +281,9 @@ module residual_unit
     endcase
   endfunction
 
-  // The pool is taken in phases 0 to 3 of periods 0 to last_group and in phase 4 of periods
-  // 1 to last_group + 1. The flag is registered from the phase three cycles on, to keep the
-  // scalar unit's stall path short.
+  // The pool is taken in phases 0 to 3 of periods 0 to last_group, in phase 4 of periods 1
+  // to last_group and in the drain cycle. The flag is registered from the phase three cycles
+  // on, to keep the scalar unit's stall path short.
   assign ahead_phase = (phase >= 3'd3) ? phase - 3'd3 : phase + 3'd3;
   assign ahead_period = (phase >= 3'd3) ? period + 1'b1 : period;
 
@@ -262,13 +296,17 @@ module residual_unit
     end else begin
       pool_busy_ahead <= active
                        & ((ahead_phase < 3'd4) & (ahead_period <= {1'b0, last_group})
-                          | (ahead_phase == 3'd4) & (ahead_period != 4'd0) & (ahead_period <= {1'b0, last_group} + 4'd1));
+                          | (ahead_phase == 3'd4) & (ahead_period != 4'd0) & (ahead_period <= {1'b0, last_group})
+                          | (ahead_phase == 3'd0) & (ahead_period == {1'b0, last_group} + 4'd1));
     end
   end
 
   // the terms of phase 4 and the groups they belong to, kept for their products
   always_ff @(posedge clk) begin
-    if (phase == 3'd4) begin
+    if (drain) begin
+      take_terms <= {take_2[3], take_3[1], 2'b00};
+      group_early <= 3'(period - 4'd2);
+    end else if (phase == 3'd4) begin
       take_terms <= {take_3[2], take_3[1], take_2[1], take_3[0]};
       group_early <= 3'(period - 4'd2);
       group_late <= 3'(period - 4'd1);
@@ -283,7 +321,7 @@ module residual_unit
         total_enable[copy] <= 1'b0;
         total_clear[copy] <= 1'b0;
       end else begin
-        pair_enable[copy] <= (phase == 3'd5) & ~start;
+        pair_enable[copy] <= active & ((phase == 3'd5) | drain_late) & ~start;
         total_enable[copy] <= pair_enable[copy];
         total_clear[copy] <= start;
       end
