@@ -63,7 +63,7 @@ module residual_unit
   logic [2:0] group_early;
   logic [2:0] group_late;
 
-  logic [4:0] round_position;
+  logic [4:0] round_shift;
   logic [37:0] round_bit;
   logic [37:0] plane_sum;
   logic signed [37:0] plane_q;
@@ -174,8 +174,14 @@ module residual_unit
 
   // plane sum F = n.(x, y, r) + c with the rounding bit of the shift to 2^(24-e), kept in
   // carry-save form until one adder
-  assign round_position = 5'd23 - extent;
-  assign round_bit = 38'd1 << round_position;
+  // the shift to 2^(24-e) and its rounding bit, taken at start, as e holds for the candidate
+  always_ff @(posedge clk) begin
+    if (start) begin
+      round_shift <= 5'd24 - extent;
+      round_bit <= 38'd1 << (5'd23 - extent);
+    end
+  end
+
   assign plane_sum = add5(38'($signed(pool_product[0])), 38'($signed(pool_product[1])),
                           38'($signed(pool_product[2])), 38'($signed(offset)), round_bit);
 
@@ -183,7 +189,7 @@ module residual_unit
     plane_q <= plane_sum;
   end
 
-  assign residual_next = saturate38(plane_q >>> (round_position + 5'd1));
+  assign residual_next = saturate38(plane_q >>> round_shift);
   assign weighted_next = saturate33((33'($signed(pool_product[3])) + 33'sd16384) >>> 15);
 
   // Slot k takes its operands in phase k, its F16 in phase k + 3 and its weighted residual
@@ -348,8 +354,8 @@ module residual_unit
         pair_index[1] <= {group_late, 2'd0};
       end
       pair_take <= {take_terms[1] | take_terms[0], take_terms[3] | take_terms[2]};
-      pair_sum <= (take_terms[0] ? 33'(pool_product[0][30:0]) : '0) + (take_terms[1] ? 33'(pool_product[1][30:0]) : '0)
-                + (take_terms[2] ? 33'(pool_product[2][30:0]) : '0) + (take_terms[3] ? 33'(pool_product[3][30:0]) : '0);
+      pair_sum <= add4(take_terms[0] ? 33'(pool_product[0][30:0]) : '0, take_terms[1] ? 33'(pool_product[1][30:0]) : '0,
+                       take_terms[2] ? 33'(pool_product[2][30:0]) : '0, take_terms[3] ? 33'(pool_product[3][30:0]) : '0);
     end
   end
 
@@ -399,6 +405,19 @@ module residual_unit
     sum3 = sum2 ^ carry2 ^ e;
     carry3 = ((sum2 & carry2) | (sum2 & e) | (carry2 & e)) << 1;
     add5 = sum3 + carry3;
+  endfunction
+
+  function automatic logic [32:0] add4(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c,
+                                       input logic [32:0] d);
+    logic [32:0] sum1;
+    logic [32:0] carry1;
+    logic [32:0] sum2;
+    logic [32:0] carry2;
+    sum1 = a ^ b ^ c;
+    carry1 = ((a & b) | (a & c) | (b & c)) << 1;
+    sum2 = sum1 ^ carry1 ^ d;
+    carry2 = ((sum1 & carry1) | (sum1 & d) | (carry1 & d)) << 1;
+    add4 = sum2 + carry2;
   endfunction
 
   function automatic logic [15:0] saturate38(input logic signed [37:0] value);
