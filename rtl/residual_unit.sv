@@ -64,6 +64,7 @@ module residual_unit
   logic [2:0] group_late;
 
   logic [4:0] round_shift;
+  logic [4:0] round_position;
   logic [37:0] round_bit;
   logic [37:0] plane_sum;
   logic signed [37:0] plane_q;
@@ -178,9 +179,11 @@ module residual_unit
   always_ff @(posedge clk) begin
     if (start) begin
       round_shift <= 5'd24 - extent;
-      round_bit <= 38'd1 << (5'd23 - extent);
+      round_position <= 5'd23 - extent;
     end
   end
+
+  assign round_bit = 38'd1 << round_position;
 
   assign plane_sum = add5(38'($signed(pool_product[0])), 38'($signed(pool_product[1])),
                           38'($signed(pool_product[2])), 38'($signed(offset)), round_bit);
