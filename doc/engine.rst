@@ -316,9 +316,10 @@ wait for the cycles that the pattern leaves free.
 A hit's residual-pass index is its group and slot. The chi-square terms of one phase 4
 are compared in pairs in the cycle after their products, and the pair results are added
 to the sum and compared with the worst hit in the next, in index order, so that the first
-of equal terms is kept. A residual pass of ``n`` hits ends ``6 ceil(n/4) + 17`` cycles
-after its start, a moment pass ``5 floor(n/2) + 11`` cycles after its start and a drop
-pass 13 cycles after its start.
+of equal terms is kept. The last group's slots 2 and 3 take lanes 2 and 3 in phase 0 of
+the period after its weighted residuals, four cycles before their phase 4. A residual
+pass of ``n`` hits ends ``6 ceil(n/4) + 13`` cycles after its start, a moment pass
+``5 floor(n/2) + 11`` cycles after its start and a drop pass 13 cycles after its start.
 
 The scalar unit is pipelined for the clock. A scalar operation reads its operands in the
 issue cycle and writes its register in the next, so a dependent instruction issues two
@@ -357,7 +358,7 @@ scheduled with the sweep held back by 0 to 46 cycles, and the hold that ends the
 soonest is kept.
 
 The figures below are from ``python3 model/schedule.py`` at ``POOL_WIDTH`` 4, at commit
-7c74c0c, and equal the RTL's cycle for cycle (``EXTRA=+serial tests/engine/run.sh`` checks
+884e6a2, and equal the RTL's cycle for cycle (``EXTRA=+serial tests/engine/run.sh`` checks
 every candidate of every vector set against the model). Time is counted from the cycle
 after a candidate's last hit is written to its fit pulse.
 
@@ -368,13 +369,13 @@ after a candidate's last hit is written to its fit pulse.
      - Cycles
      - Limit
    * - no refit
-     - 341
+     - 343
      -
    * - one refit
-     - 476
+     - 474
      - 360
    * - two refits, plus 14 cycles at the top
-     - 611 + 14 = 625
+     - 605 + 14 = 619
      - 560
 
 Neither limit is met. The top-level bench figures are in the engine schedule run record.
@@ -385,7 +386,7 @@ The one-refit case splits as follows, against commit 3e59147.
 
    * - Phase
      - 3e59147
-     - 7c74c0c
+     - 884e6a2
    * - moment pass
      - 84
      - 72
@@ -394,7 +395,7 @@ The one-refit case splits as follows, against commit 3e59147.
      - 66
    * - residual pass to the drop branch
      - 50
-     - 56
+     - 52
    * - drop pass
      - 17
      - 13
@@ -403,21 +404,21 @@ The one-refit case splits as follows, against commit 3e59147.
      - 66
    * - second residual pass to the drop branch
      - 50
-     - 56
+     - 52
    * - wait for the tangent before the sweep
      - 49
-     - 3
+     - 6
    * - sweep
      - 64
      - 64
    * - circle parameters and line solve after the sweep
      - 69
-     - 80
+     - 83
    * - total
      - 515
-     - 476
+     - 474
 
-The streaming passes hold the pool for about 250 of the 476 cycles, and the fits are
+The streaming passes hold the pool for about 250 of the 474 cycles, and the fits are
 chains of six-cycle product levels, so the 360-cycle limit cannot be reached by
 scheduling alone. A fit takes 66 cycles, of which the product latency sets all but a
 few: covariance, adjugate, two iterations and offset are five product levels with three
@@ -426,16 +427,19 @@ product levels into the same offset. After the sweep, the line solve (the normal
 equations, ``rsqrt`` of the determinant, its square and the slope) and the end of the
 circle chain (``rsqrt`` of the gradient, phi0, d0 and the arc length to the point of
 closest approach that z0 needs) run side by side, and the circle chain is held by the
-sweep. A sweep that held no pool cycle would save 18 cycles at one refit (model with the
-sweep's pool cycles taken out).
+sweep. A sweep that held no pool cycle would save 23 cycles at one refit (451 in a copy of
+the model at 884e6a2 with the sweep's pool cycles taken out). A sweep of four hits every
+nine cycles with one cycle left free gave 465 in the same way, but its levels no longer
+fall on fixed offsets from a hit's first products.
 
-Merging the sweep into the last residual pass once the refit limit is reached gains
-nothing here. The sweep needs the final tangent, a reciprocal square root three to four
+Merging the sweep into the last residual pass once the refit limit is reached loses
+cycles here. The sweep needs the final tangent, a reciprocal square root three to four
 product levels after the fit, and the residual pass now hides that wait: the sweep starts
-three cycles after the drop branch. A merged pass would carry 13 products a hit on four
-lanes (at least 78 cycles for 24 hits) against the 56 + 64 of the two passes that
-already overlap the scalar work, and it would only apply to the last fit when the refit
-limit is reached. The reserves that remain are a shorter product latency (every fit level
+six cycles after the drop branch. A merged pass carries 13 products a hit, and the scalar
+unit loses the residual pass's free cycles. A copy of the model at 884e6a2 with such a
+pass after the last allowed refit (every lane used, ``ceil(13n/4) + 13`` cycles) and a
+branch to it gave 616 cycles with two refits against 605, and 476 at one refit against
+474 for the extra branch. The reserves that remain are a shorter product latency (every fit level
 and every ``rsqrt`` step), the covariance and adjugate exponents from their diagonals
 (about 4 cycles a fit, a change to the scalar unit's normalization groups), a seed table
 with interpolation so that one Newton step suffices, and pool cycles left free in the

@@ -81,6 +81,9 @@ and ``tests/top/run.sh``:
    * - 7c74c0c
      - 476
      - 625
+   * - 884e6a2
+     - 474
+     - 619
 
 Only the cubic-term change alters results: three vector sets change in tan(lambda) and z0
 codes, and ``model/precision.py`` gives a tan(lambda) maximum error of 0.038 and a z0 rms
@@ -147,7 +150,10 @@ and ``tests/top/run.sh`` (16 of 16 sets, BENCH PASS):
   period to the scalar unit, so the tangent chain runs in the pass, one product level a
   period; its chi-square terms go through a pair stage, which makes the pass six cycles
   longer (77b3cc6);
-* no flag is written between the drop decision and its branch (7c74c0c).
+* no flag is written between the drop decision and its branch (7c74c0c);
+* the last group's slots 2 and 3 take their chi-square lanes in phase 0 after the group's
+  period rather than in phase 4, four cycles sooner, which gives back most of the pair
+  stage's cycles (884e6a2).
 
 None of these changes a result: ``model/gen_vectors.py`` regenerates identical vector
 sets, so the precision figures of commit 223ce1f stand and ``model/precision.py`` was
@@ -157,45 +163,45 @@ temporaries::
 
   RuntimeError: ['N1'] written before the drop branch: NEG N1 N1 0
 
-The top-level bench at 63d281f (``signoff run signoff/blackfish_tf.toml --only
-lock,design,bench``, run sched_16) gives::
+The top-level bench at 0ce2207 (``signoff run signoff/blackfish_tf.toml --only
+lock,design,bench``, run sched_19; sched_16 at 63d281f gave 622, 487 and 119) gives::
 
-  latency latency[0]: 622 cycles
-  FIGURE latency_cycles 622
-  FIGURE latency_one_refit_cycles 487
-  [48166541] edge 6744: MISS one-refit latency 487 cycles exceeds 374
-  figures: bench_cycles_per_candidate=119
+  latency latency[0]: 616 cycles
+  FIGURE latency_cycles 616
+  FIGURE latency_one_refit_cycles 485
+  [47880861] edge 6704: MISS one-refit latency 485 cycles exceeds 374
+  figures: bench_cycles_per_candidate=118.5
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - sched_9 (3e59147)
-     - sched_16 (63d281f)
+     - sched_19 (0ce2207)
      - Limit
    * - engine, one refit (model)
      - 515
-     - 476
+     - 474
      - 360
    * - engine, two refits (model)
      - 648
-     - 611
+     - 605
      - 546
    * - bench, one refit
      - 526
-     - 487
+     - 485
      - 374
    * - bench, two refits (``latency_cycles``)
      - 659
-     - 622
+     - 616
      - 560
    * - bench, cycles a candidate
      - 128.8
-     - 119
+     - 118.5
      - 90
 
-The top still adds 11 cycles. The model misses the one-refit limit by 116 cycles, and the
-bench misses the latency limit by 62. The Schedule
+The top still adds 11 cycles. The model misses the one-refit limit by 114 cycles, and the
+bench misses the latency limit by 56. The Schedule
 section of the fit engine document gives the split and the reserves that remain.
 
 The stall path from ``line_fit`` (-8.36 ns at etime_9p) is gone: ``pool_busy_ahead`` is a
@@ -213,10 +219,24 @@ copy. ``make engine-place NUM_CORES=2`` at 3099632 and
 No violating path starts in ``u_line``. The same run showed the moment accumulator's
 issue window (``u_moments/step``) reaching the stall at -4.40 ns and its new two-product
 sums at -4.16 ns, so 63d281f registers that window too and adds the two products in
-carry-save form.
+carry-save form. The run at 63d281f (sched_17p) then showed the residual unit's four-term
+chi-square sum at -3.96 ns and ``u_operands/extent`` through the residual shift at
+-3.21 ns, so edfa077 adds the four terms in carry-save form and registers the shift at
+start. At edfa077 (run sched_18)::
+
+  placed timing fit_engine func: setup WNS -5.948 ns, TNS -7700.18 ns, hold WNS -0.602 ns
+  u_scalar -> u_scalar                           2106    -5.95
+  u_sequencer -> u_scalar                         147    -4.55
+  u_moments -> u_moments                           84    -3.19
+  u_residual -> u_residual                        105    -1.96
+
+No violating path starts in ``u_line`` or ends in the scalar unit from a stream unit. The
+worst path is the scalar unit's own, and a whole run moves single paths by 1 to 2 ns, so
+the WNS of the three runs (-6.501, -5.238, -5.948 ns) is not compared path by path; the
+TNS fell from -9,817 to -7,700 ns.
 
 Cells and flops of the changed units, from a generic ``yosys`` synthesis of each module
-alone (``read_slang``, ``synth -flatten``), before at 08e5d0f and after at 63d281f:
+alone (``read_slang``, ``synth -flatten``), before at 08e5d0f and after at 0ce2207:
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +253,9 @@ alone (``read_slang``, ``synth -flatten``), before at 08e5d0f and after at 63d28
      - 627
    * - ``residual_unit``
      - 3,016
-     - 4,206
+     - 4,297
      - 364
-     - 537
+     - 549
    * - ``line_fit``
      - 2,040
      - 2,297
@@ -247,10 +267,23 @@ alone (``read_slang``, ``synth -flatten``), before at 08e5d0f and after at 63d28
      - 70
      - 71
 
-The four units grow by 2,507 cells and 251 flops. The residual pass holds two F16 values
-for three of its slots and a weighted residual for each, and the moment pass keeps hit A
-and hit B apart. The flow's synthesis at 3099632 gives 64,105 cells without buffers and
-ties and 6,448 flops for the engine.
+The four units grow by 2,598 cells and 263 flops. The residual pass holds two F16 values
+for three of its slots, a weighted residual for each and a pair stage, and the moment
+pass keeps hit A and hit B apart. The flow's synthesis gives 64,105 cells without buffers
+and ties and 6,448 flops for the engine at 3099632 (old residual unit), and 65,985 cells
+and 6,661 flops at edfa077, against the specification's 54,000 cells and the 4,000 flops
+that four scan chains hold. The residual unit costs about 1,500 cells and 210 flops of
+that for 15 cycles at one refit and 13 at two.
+
+The plan's first reserve, the sweep merged into the last residual pass once the refit
+limit is reached, was tried in a copy of ``model/`` outside the repository at 884e6a2: a
+pass that reads each hit once and issues its 13 products on every lane
+(``ceil(13n/4) + 13`` cycles), a final block for it after a branch on the refit count,
+and the same scheduler. It gave 616 cycles with two refits against 605 and 476 at one
+refit against 474, because the merged pass holds the pool through the scalar work that
+the residual pass's free cycles now carry. It was not built. A sweep with a free cycle
+(four hits every nine cycles) gave 465 at one refit in the same way and was not built
+either, because its levels lose the fixed offsets that ``line_fit`` is built on.
 
 Not run: ``model/precision.py`` (no result changed), a full sign-off run of either level,
 and the engine flow past detailed placement.

@@ -107,3 +107,7 @@ sched_14,2026-12-22,7c74c0c,fit_engine,model schedule and RTL cycle check,,,,,,,
 sched_15,2026-12-22,3099632,fit_engine,detailed place,-6.501,-9816.97,-0.622,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl on 3_place.odb; 64,105 cells without buffers and ties, 6,448 flops; no violating path starts in u_line (-8.36 ns at etime_9p); u_moments/step to the scalar stall -4.40 ns and take_b to sum_rr -4.16 ns, both changed at 63d281f"
 sched_16,2026-12-22,63d281f,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 622 (659 at sched_9) against 560, one refit 487 (526) against 374, bench_cycles_per_candidate 119 (128.8); latency run fails on the one-refit limit"
 checks_13,2026-12-22,08e5d0f,both,bad input,,,,,,,,"check_power_ratio FAIL on engine_gates_forced_open as intended: idle 84.7% of full load against 15% (set B clock-tree databases, engine gates tied open)"
+sched_17,2026-12-22,884e6a2,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 474, two refits 605 + 14 (619) against 560, no refit 343; the residual pass's last group takes its chi-square lanes four cycles sooner; 170 words; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_17p,2026-12-22,63d281f,fit_engine,detailed place,-5.238,-8502.48,-0.646,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl; 72,810 cells with buffers, 6,622 flops; no path from u_line or u_moments into the scalar unit; residual pair_sum -3.96 ns and u_operands/extent into residual_1 -3.21 ns, both changed at edfa077"
+sched_18,2026-12-22,edfa077,fit_engine,detailed place,-5.948,-7700.18,-0.602,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl; 65,985 cells without buffers and ties, 6,661 flops; worst u_scalar -> u_scalar; u_residual -> u_residual -1.96 ns; no violating path starts in u_line"
+sched_19,2026-12-22,0ce2207,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 616 (659 at sched_9) against 560, one refit 485 (526) against 374, bench_cycles_per_candidate 118.5 (128.8); latency run fails on the one-refit limit"
