@@ -569,6 +569,16 @@ def schedule_block(block, pass_hold=0):
                 chosen = [max((product, other), key=rank)]
         elif product is not None or other is not None:
             chosen = [product if product is not None else other]
+        merged = None
+        if chosen and block[chosen[0]].op == "MUL" and hold is None:
+            first = chosen[0]
+            partner = chosen[1] if len(chosen) > 1 else None
+            candidates = [j for j in products if j != first and j not in follower and first not in follower
+                          and mergeable(block[first], block[j], block[partner] if partner is not None else None)]
+            if candidates:
+                second = max(candidates, key=rank)
+                merged = merge(block[first], block[second])
+                chosen.insert(1, second)
         if chosen:
             for j in chosen:
                 issued[j] = cycle
@@ -577,12 +587,54 @@ def schedule_block(block, pass_hold=0):
                     hold = follower.get(j)
                 if block[j].op in isa.FLAG_OPS:
                     last_flag = cycle
-            out.append([block[j] for j in chosen])
+            if merged is not None:
+                out.append([merged] + [block[j] for j in chosen[2:]])
+            else:
+                out.append([block[j] for j in chosen])
         cycle += 1
     order = [ins for bundle in out for ins in bundle]
     if not forwarding_holds(order):
         raise RuntimeError("accumulating product lost its base")
     return out, max(issued[j] + info[j][2] for j in range(count))
+
+
+def mergeable(first, second, partner=None):
+    """Two product instructions share a bundle when their lanes, groups and read ports fit one word."""
+    if len(first.lanes) + len(second.lanes) > isa.LANES or len(first.groups) + len(second.groups) > 2:
+        return False
+    for ins in (first, second):
+        if any(g.accumulate for g in ins.groups) or any(direct_iterate(ln) for ln in ins.lanes):
+            return False
+    if {isa.canonical(g.dest) for g in first.groups} & {isa.canonical(g.dest) for g in second.groups}:
+        return False
+    exponents = {}
+    lows = {}
+    for ln in first.lanes + second.lanes:
+        for name, kind, exponent in ((ln.a, ln.a_field, ln.a_exp), (ln.b, ln.b_field, ln.b_exp)):
+            name = isa.canonical(name)
+            if kind != "L" and exponents.setdefault(name, exponent) != exponent:
+                return False
+            if kind in ("L", "W") and lows.setdefault(name, kind) != kind:
+                return False
+    names = port_registers(first) | port_registers(second)
+    if partner is not None:
+        names |= port_registers(partner)
+    try:
+        place(sorted(names))
+    except ValueError:
+        return False
+    return True
+
+
+def merge(first, second):
+    import copy
+    lanes = [copy.copy(ln) for ln in first.lanes]
+    for ln in second.lanes:
+        ln = copy.copy(ln)
+        ln.group += len(first.groups)
+        lanes.append(ln)
+    groups = [copy.copy(g) for g in first.groups + second.groups]
+    return Instruction("MUL", "pair %s; %s" % (first.text, second.text), lanes=lanes, groups=groups)
 
 
 def best_schedule(block):
@@ -778,6 +830,6 @@ def describe(ins):
     kind = ins.text.split()[0]
     if kind in ("wide", "half"):
         return "%s %s %s %s" % (kind, ins.groups[0].dest, ins.lanes[0].a, ins.lanes[0].b)
-    if kind == "pack":
-        return "pack " + " ".join(g.dest for g in ins.groups)
+    if kind in ("pack", "pair"):
+        return kind + " " + " ".join(g.dest for g in ins.groups)
     return ins.text

@@ -198,15 +198,15 @@ package bf_pkg;
   localparam logic [6:0] FLAG_ITERATED = 7'd3;
 
   // registers each read port reaches, written by model/microcode.py --masks from the program
-  localparam logic [REGISTERS-1:0] PORT0_READS = 68'ha6863101967788801;
-  localparam logic [REGISTERS-1:0] PORT1_READS = 68'h5a116ad88c021604a;
+  localparam logic [REGISTERS-1:0] PORT0_READS = 68'ha68631019e7788801;
+  localparam logic [REGISTERS-1:0] PORT1_READS = 68'h5b116ad80c021604a;
   localparam logic [REGISTERS-1:0] PORT2_READS = 68'h8128d0315608247a0;
-  localparam logic [REGISTERS-1:0] PORT3_READS = 68'h304d0606200441016;
+  localparam logic [REGISTERS-1:0] PORT3_READS = 68'h144d0606220441016;
 
   // registers each write source reaches, written the same way
   localparam logic [REGISTERS-1:0] ALU_WRITES = 68'hfffff77fffe000000;
-  localparam logic [REGISTERS-1:0] GROUP0_WRITES = 68'hffddf89ffe0000000;
-  localparam logic [REGISTERS-1:0] GROUP1_WRITES = 68'h41a0600db40000000;
+  localparam logic [REGISTERS-1:0] GROUP0_WRITES = 68'hbdd4f89ffe0000000;
+  localparam logic [REGISTERS-1:0] GROUP1_WRITES = 68'h4121601df40000000;
 
   // register groups normalized by one exponent
   localparam logic [2:0] GROUP_MOMENTS = 3'd0;
