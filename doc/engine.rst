@@ -243,7 +243,7 @@ The scalar unit holds 43 registers of 36 bits and sees the stream results and th
 candidate constants as 25 more. A micro-instruction word (163 bits) issues up to four
 pool lanes summed into one or two result groups, and one scalar operation. Registers are
 read through four read ports. Each port reaches only the registers that the program
-reads through it (93 of the 272 port-register pairs), and each write source only the
+reads through it (90 of the 272 port-register pairs), and each write source only the
 registers it writes. ``python3 model/microcode.py --masks`` writes these reaches into
 ``rtl/bf_pkg.sv`` from the program.
 
@@ -336,7 +336,9 @@ goes straight to the fit.
 Each straight block of the program is list-scheduled cycle by cycle with these
 latencies. Every cycle takes the ready product and the ready scalar operation of greatest
 height (the longest latency path to the end of the block), in one bundle where the read
-ports allow. Products stay out of the cycles in which a pass started in the block holds
+ports allow. A second ready product joins the bundle when the two together need at most
+four lanes, two result groups and four read ports, and neither accumulates or is the base
+of an accumulation. Products stay out of the cycles in which a pass started in the block holds
 the pool, counted for 24 hits. A pass is issued as soon as the writes of its coefficients
 land before its first use of them (four cycles after issue for the normal and the
 tangent, six for the offset). The first two power iterations and the plane offset are in
@@ -358,7 +360,7 @@ scheduled with the sweep held back by 0 to 46 cycles, and the hold that ends the
 soonest is kept.
 
 The figures below are from ``python3 model/schedule.py`` at ``POOL_WIDTH`` 4, at commit
-884e6a2, and equal the RTL's cycle for cycle (``EXTRA=+serial tests/engine/run.sh`` checks
+5aa0d01, and equal the RTL's cycle for cycle (``EXTRA=+serial tests/engine/run.sh`` checks
 every candidate of every vector set against the model). Time is counted from the cycle
 after a candidate's last hit is written to its fit pulse.
 
@@ -369,13 +371,13 @@ after a candidate's last hit is written to its fit pulse.
      - Cycles
      - Limit
    * - no refit
-     - 343
+     - 336
      -
    * - one refit
-     - 474
+     - 467
      - 360
    * - two refits, plus 14 cycles at the top
-     - 605 + 14 = 619
+     - 598 + 14 = 612
      - 560
 
 Neither limit is met. The top-level bench figures are in the engine schedule run record.
@@ -386,7 +388,7 @@ The one-refit case splits as follows, against commit 3e59147.
 
    * - Phase
      - 3e59147
-     - 884e6a2
+     - 5aa0d01
    * - moment pass
      - 84
      - 72
@@ -407,18 +409,18 @@ The one-refit case splits as follows, against commit 3e59147.
      - 52
    * - wait for the tangent before the sweep
      - 49
-     - 6
+     - 2
    * - sweep
      - 64
      - 64
    * - circle parameters and line solve after the sweep
      - 69
-     - 83
+     - 80
    * - total
      - 515
-     - 474
+     - 467
 
-The streaming passes hold the pool for about 250 of the 474 cycles, and the fits are
+The streaming passes hold the pool for about 250 of the 467 cycles, and the fits are
 chains of six-cycle product levels, so the 360-cycle limit cannot be reached by
 scheduling alone. A fit takes 66 cycles, of which the product latency sets all but a
 few: covariance, adjugate, two iterations and offset are five product levels with three
@@ -427,15 +429,15 @@ product levels into the same offset. After the sweep, the line solve (the normal
 equations, ``rsqrt`` of the determinant, its square and the slope) and the end of the
 circle chain (``rsqrt`` of the gradient, phi0, d0 and the arc length to the point of
 closest approach that z0 needs) run side by side, and the circle chain is held by the
-sweep. A sweep that held no pool cycle would save 23 cycles at one refit (451 in a copy of
-the model at 884e6a2 with the sweep's pool cycles taken out). A sweep of four hits every
+sweep. A sweep that held no pool cycle would save 23 cycles at one refit (451 against 474
+in a copy of the model at 884e6a2 with the sweep's pool cycles taken out). A sweep of four hits every
 nine cycles with one cycle left free gave 465 in the same way, but its levels no longer
 fall on fixed offsets from a hit's first products.
 
 Merging the sweep into the last residual pass once the refit limit is reached loses
 cycles here. The sweep needs the final tangent, a reciprocal square root three to four
 product levels after the fit, and the residual pass now hides that wait: the sweep starts
-six cycles after the drop branch. A merged pass carries 13 products a hit, and the scalar
+two cycles after the drop branch. A merged pass carries 13 products a hit, and the scalar
 unit loses the residual pass's free cycles. A copy of the model at 884e6a2 with such a
 pass after the last allowed refit (every lane used, ``ceil(13n/4) + 13`` cycles) and a
 branch to it gave 616 cycles with two refits against 605, and 476 at one refit against

@@ -84,6 +84,9 @@ and ``tests/top/run.sh``:
    * - 884e6a2
      - 474
      - 619
+   * - 5aa0d01
+     - 467
+     - 612
 
 Only the cubic-term change alters results: three vector sets change in tan(lambda) and z0
 codes, and ``model/precision.py`` gives a tan(lambda) maximum error of 0.038 and a z0 rms
@@ -153,7 +156,10 @@ and ``tests/top/run.sh`` (16 of 16 sets, BENCH PASS):
 * no flag is written between the drop decision and its branch (7c74c0c);
 * the last group's slots 2 and 3 take their chi-square lanes in phase 0 after the group's
   period rather than in phase 4, four cycles sooner, which gives back most of the pair
-  stage's cycles (884e6a2).
+  stage's cycles (884e6a2);
+* two product instructions share a bundle when their lanes, result groups and read ports
+  fit one word, so the small products of the tangent and circle chains share the residual
+  pass's free cycles; the RTL runs such words unchanged (5aa0d01).
 
 None of these changes a result: ``model/gen_vectors.py`` regenerates identical vector
 sets, so the precision figures of commit 223ce1f stand and ``model/precision.py`` was
@@ -163,45 +169,46 @@ temporaries::
 
   RuntimeError: ['N1'] written before the drop branch: NEG N1 N1 0
 
-The top-level bench at 0ce2207 (``signoff run signoff/blackfish_tf.toml --only
-lock,design,bench``, run sched_19; sched_16 at 63d281f gave 622, 487 and 119) gives::
+The top-level bench at 5aa0d01 (``signoff run signoff/blackfish_tf.toml --only
+lock,design,bench``, run sched_21; sched_16 at 63d281f gave 622, 487 and 119, sched_19 at
+0ce2207 gave 616, 485 and 118.5) gives::
 
-  latency latency[0]: 616 cycles
-  FIGURE latency_cycles 616
-  FIGURE latency_one_refit_cycles 485
-  [47880861] edge 6704: MISS one-refit latency 485 cycles exceeds 374
-  figures: bench_cycles_per_candidate=118.5
+  latency latency[0]: 609 cycles
+  FIGURE latency_cycles 609
+  FIGURE latency_one_refit_cycles 478
+  [47280933] edge 6620: MISS one-refit latency 478 cycles exceeds 374
+  figures: bench_cycles_per_candidate=116.8
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - sched_9 (3e59147)
-     - sched_19 (0ce2207)
+     - sched_21 (5aa0d01)
      - Limit
    * - engine, one refit (model)
      - 515
-     - 474
+     - 467
      - 360
    * - engine, two refits (model)
      - 648
-     - 605
+     - 598
      - 546
    * - bench, one refit
      - 526
-     - 485
+     - 478
      - 374
    * - bench, two refits (``latency_cycles``)
      - 659
-     - 616
+     - 609
      - 560
    * - bench, cycles a candidate
      - 128.8
-     - 118.5
+     - 116.8
      - 90
 
-The top still adds 11 cycles. The model misses the one-refit limit by 114 cycles, and the
-bench misses the latency limit by 56. The Schedule
+The top still adds 11 cycles. The model misses the one-refit limit by 107 cycles, and the
+bench misses the latency limit by 49. The Schedule
 section of the fit engine document gives the split and the reserves that remain.
 
 The stall path from ``line_fit`` (-8.36 ns at etime_9p) is gone: ``pool_busy_ahead`` is a

@@ -111,3 +111,5 @@ sched_17,2026-12-22,884e6a2,fit_engine,model schedule and RTL cycle check,,,,,,,
 sched_17p,2026-12-22,63d281f,fit_engine,detailed place,-5.238,-8502.48,-0.646,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl; 72,810 cells with buffers, 6,622 flops; no path from u_line or u_moments into the scalar unit; residual pair_sum -3.96 ns and u_operands/extent into residual_1 -3.21 ns, both changed at edfa077"
 sched_18,2026-12-22,edfa077,fit_engine,detailed place,-5.948,-7700.18,-0.602,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl; 65,985 cells without buffers and ties, 6,661 flops; worst u_scalar -> u_scalar; u_residual -> u_residual -1.96 ns; no violating path starts in u_line"
 sched_19,2026-12-22,0ce2207,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 616 (659 at sched_9) against 560, one refit 485 (526) against 374, bench_cycles_per_candidate 118.5 (128.8); latency run fails on the one-refit limit"
+sched_20,2026-12-22,5aa0d01,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 467, two refits 598 + 14 (612) against 560, no refit 336; two product instructions share a bundle where lanes, groups and ports fit; 173 words, 90 port-register pairs; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_21,2026-12-22,5aa0d01,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 609 (659 at sched_9) against 560, one refit 478 (526) against 374, bench_cycles_per_candidate 116.8 (128.8); latency run fails on the one-refit limit"

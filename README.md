@@ -32,9 +32,9 @@ work before the outlines can be fixed.
 | Engine hold WNS, routed | >= 0 ns | +0.089 ns | `engine_route_4` |
 | Top setup WNS, routed (engine by its routed views) | >= 0 ns | -2.924 ns (831 of 4,244 endpoints); hold -0.210 ns; 5,310 route violations after three passes | `signoff_top_2` |
 | Top setup WNS after placement (engine by its view) | >= -0.36 ns at placement | +0.011 ns (TNS 0) | `trtl_15`, c270202 |
-| Sustained rate | 90 cycles a candidate | 118.5 cycles a candidate (bench `test=workload`) | `sched_19`, 0ce2207 |
-| Engine time, 24 hits, one refit | 360 cycles | 474 cycles (`python3 model/schedule.py`), 485 on the bench with the top | model at 884e6a2, `sched_19` |
-| Latency, two refits, uncontended | 560 cycles | 605 + 14 = 619 cycles (model), 616 on the bench | model at 884e6a2, `sched_19` |
+| Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `sched_21`, 5aa0d01 |
+| Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
+| Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench | model at 5aa0d01, `sched_21` |
 | Engine size (signoff size check) | at most 54,000 cells | 64,975 cells, buffers and ties aside | `engine_route_4`, RTL ddd91a8 |
 | Top own size | 11,000 cells (plan) | 7,811 cells without buffers | `top_place_1`, b13d754 |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
@@ -59,7 +59,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - Engine timing. The scalar unit's ALU and its stall are the longest paths
   (`runs/engine_timing.rst`); the stall no longer starts in the line fit
   (`sched_18`).
-- Engine schedule, 474 cycles against 360 (`runs/engine_schedule.rst`).
+- Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`).
 - The engine's 6,299 flops do not fit four chains of 1,000.
 - Clock skew and insertion delay, and the trunks, which still leave Metal5 and
   TopMetal1 (`runs/own_checks.rst`).
