@@ -388,8 +388,18 @@ def direct_iterate(ln):
     return getattr(ln, "direct", False)
 
 
+SCHEDULES = {}
+
+
 def bundles():
-    """Issue bundles of one or two instructions, and the bundle index of every label."""
+    """Issue bundles and the bundle index of every label, scheduled once for each set of port reaches."""
+    key = tuple(MASKS)
+    if key not in SCHEDULES:
+        SCHEDULES[key] = schedule_program()
+    return SCHEDULES[key]
+
+
+def schedule_program():
     body = []
     labels = {}
     for item in scheduled():
