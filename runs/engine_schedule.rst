@@ -162,8 +162,10 @@ and ``tests/top/run.sh`` (16 of 16 sets, BENCH PASS):
   pass's free cycles; the RTL runs such words unchanged (5aa0d01).
 
 None of these changes a result: ``model/gen_vectors.py`` regenerates identical vector
-sets, so the precision figures of commit 223ce1f stand and ``model/precision.py`` was
-not run again. The new check was seen to fail once, in a copy of ``model/`` outside the
+sets, and ``python3 model/precision.py --tracks 40 --draws 25`` at c869c53 gives the
+figures of the fit engine document's Precision section (curvature rms 0.066 and maximum
+0.750 of the spread, tan(lambda) 0.007 and 0.038, kept hits equal to the double fit in
+all 2000 candidates, the outlier dropped in 999 of 1000). The new check was seen to fail once, in a copy of ``model/`` outside the
 repository with a ``NEG N1 N1`` after ``RUNR`` and ``N1`` taken out of the renamed
 temporaries::
 
@@ -292,5 +294,5 @@ the residual pass's free cycles now carry. It was not built. A sweep with a free
 (four hits every nine cycles) gave 465 at one refit in the same way and was not built
 either, because its levels lose the fixed offsets that ``line_fit`` is built on.
 
-Not run: ``model/precision.py`` (no result changed), a full sign-off run of either level,
-and the engine flow past detailed placement.
+Not run: a full sign-off run of either level, and the engine flow past detailed
+placement.
