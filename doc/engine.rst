@@ -314,9 +314,9 @@ wait for the cycles that the pattern leaves free.
      - none
 
 A hit's residual-pass index is its group and slot. The chi-square terms of one phase 4
-are compared in pairs in the cycle after their products, and the pair results are added
-to the sum and compared with the worst hit in the next, in index order, so that the first
-of equal terms is kept. The last group's slots 2 and 3 take lanes 2 and 3 in phase 0 of
+are added to the sum and compared in pairs in the cycle after their products, and the
+pair results are compared with the worst hit in the next, in index order, so that the
+first of equal terms is kept. The last group's slots 2 and 3 take lanes 2 and 3 in phase 0 of
 the period after its weighted residuals, four cycles before their phase 4. A residual
 pass of ``n`` hits ends ``6 ceil(n/4) + 13`` cycles after its start, a moment pass
 ``5 floor(n/2) + 11`` cycles after its start and a drop pass 13 cycles after its start.

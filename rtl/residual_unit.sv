@@ -72,14 +72,14 @@ module residual_unit
   logic signed [15:0] weighted_next;
   logic [3:0][15:0] term_b;
 
-  // chi-square terms by pairs in index order, then the sum and the worst hit
+  // chi-square sum of the four terms at once; the worst hit by pairs in index order, then
+  // against the worst so far
   logic [1:0] pair_enable;
-  logic [1:0] total_enable;
+  logic total_enable;
   logic [1:0] total_clear;
   logic [30:0] pair_chi [2];
   logic [HIT_INDEX_WIDTH-1:0] pair_index [2];
   logic [1:0] pair_take;
-  logic [32:0] pair_sum;
   logic [30:0] chi_a;
   logic [30:0] chi_b;
   logic a_over_worst;
@@ -327,13 +327,19 @@ module residual_unit
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pair_enable[copy] <= 1'b0;
-        total_enable[copy] <= 1'b0;
         total_clear[copy] <= 1'b0;
       end else begin
         pair_enable[copy] <= active & ((phase == 3'd5) | drain_late) & ~start;
-        total_enable[copy] <= pair_enable[copy];
         total_clear[copy] <= start;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_enable <= 1'b0;
+    end else begin
+      total_enable <= pair_enable[1];
     end
   end
 
@@ -357,8 +363,6 @@ module residual_unit
         pair_index[1] <= {group_late, 2'd0};
       end
       pair_take <= {take_terms[1] | take_terms[0], take_terms[3] | take_terms[2]};
-      pair_sum <= add4(take_terms[0] ? 33'(pool_product[0][30:0]) : '0, take_terms[1] ? 33'(pool_product[1][30:0]) : '0,
-                       take_terms[2] ? 33'(pool_product[2][30:0]) : '0, take_terms[3] ? 33'(pool_product[3][30:0]) : '0);
     end
   end
 
@@ -373,8 +377,10 @@ module residual_unit
   always_ff @(posedge clk) begin
     if (total_clear[0]) begin
       chi_sum <= '0;
-    end else if (total_enable[0]) begin
-      chi_sum <= chi_sum + REGISTER_BITS'(pair_sum);
+    end else if (pair_enable[1]) begin
+      chi_sum <= add5(38'(chi_sum), 38'(take_terms[0] ? pool_product[0][30:0] : '0), 38'(take_terms[1] ? pool_product[1][30:0] : '0),
+                      38'(take_terms[2] ? pool_product[2][30:0] : '0), 38'(take_terms[3] ? pool_product[3][30:0] : '0))
+                 [REGISTER_BITS-1:0];
     end
   end
 
@@ -382,7 +388,7 @@ module residual_unit
     if (total_clear[1]) begin
       worst <= '1;
       worst_index <= '0;
-    end else if (total_enable[1]) begin
+    end else if (total_enable) begin
       if (b_wins) begin
         worst <= REGISTER_BITS'(chi_b);
         worst_index <= pair_index[1];
@@ -408,19 +414,6 @@ module residual_unit
     sum3 = sum2 ^ carry2 ^ e;
     carry3 = ((sum2 & carry2) | (sum2 & e) | (carry2 & e)) << 1;
     add5 = sum3 + carry3;
-  endfunction
-
-  function automatic logic [32:0] add4(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c,
-                                       input logic [32:0] d);
-    logic [32:0] sum1;
-    logic [32:0] carry1;
-    logic [32:0] sum2;
-    logic [32:0] carry2;
-    sum1 = a ^ b ^ c;
-    carry1 = ((a & b) | (a & c) | (b & c)) << 1;
-    sum2 = sum1 ^ carry1 ^ d;
-    carry2 = ((sum1 & carry1) | (sum1 & d) | (carry1 & d)) << 1;
-    add4 = sum2 + carry2;
   endfunction
 
   function automatic logic [15:0] saturate38(input logic signed [37:0] value);

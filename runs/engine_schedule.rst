@@ -245,7 +245,8 @@ the WNS of the three runs (-6.501, -5.238, -5.948 ns) is not compared path by pa
 TNS fell from -9,817 to -7,700 ns.
 
 Cells and flops of the changed units, from a generic ``yosys`` synthesis of each module
-alone (``read_slang``, ``synth -flatten``), before at 08e5d0f and after at 0ce2207:
+alone (``read_slang``, ``synth -flatten``), before at 08e5d0f and after at the last
+commit of this record:
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +263,9 @@ alone (``read_slang``, ``synth -flatten``), before at 08e5d0f and after at 0ce22
      - 627
    * - ``residual_unit``
      - 3,016
-     - 4,297
+     - 4,279
      - 364
-     - 549
+     - 515
    * - ``line_fit``
      - 2,040
      - 2,297
@@ -276,13 +277,14 @@ alone (``read_slang``, ``synth -flatten``), before at 08e5d0f and after at 0ce22
      - 70
      - 71
 
-The four units grow by 2,598 cells and 263 flops. The residual pass holds two F16 values
-for three of its slots, a weighted residual for each and a pair stage, and the moment
-pass keeps hit A and hit B apart. The flow's synthesis gives 64,105 cells without buffers
+The four units grow by 2,580 cells and 229 flops. The residual pass holds two F16 values
+for three of its slots, a weighted residual for each and a pair stage for the worst hit,
+and the moment pass keeps hit A and hit B apart. The flow's synthesis gives 64,105 cells without buffers
 and ties and 6,448 flops for the engine at 3099632 (old residual unit), and 65,985 cells
 and 6,661 flops at edfa077, against the specification's 54,000 cells and the 4,000 flops
 that four scan chains hold. The residual unit costs about 1,500 cells and 210 flops of
-that for 15 cycles at one refit and 13 at two.
+that for 15 cycles at one refit and 13 at two, less the 61 flops that the two last
+commits of the residual unit gave back.
 
 The plan's first reserve, the sweep merged into the last residual pass once the refit
 limit is reached, was tried in a copy of ``model/`` outside the repository at 884e6a2: a

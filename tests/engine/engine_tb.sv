@@ -99,7 +99,7 @@ module engine_tb;
                $signed(dut.pool_product[0]), $signed(dut.pool_product[1]), $signed(dut.pool_product[2]),
                $signed(dut.pool_product[3]));
     end
-    if (trace && dut.u_residual.active && dut.u_residual.total_enable[0]) begin
+    if (trace && dut.u_residual.active && dut.u_residual.total_enable) begin
       $display("CHI %0d a t%0d i%0d %0d b t%0d i%0d %0d", cycle - start_cycle,
                dut.u_residual.pair_take[0], dut.u_residual.pair_index[0], dut.u_residual.chi_a,
                dut.u_residual.pair_take[1], dut.u_residual.pair_index[1], dut.u_residual.chi_b);
