@@ -241,8 +241,45 @@ start. At edfa077 (run sched_18)::
 
 No violating path starts in ``u_line`` or ends in the scalar unit from a stream unit. The
 worst path is the scalar unit's own, and a whole run moves single paths by 1 to 2 ns, so
-the WNS of the three runs (-6.501, -5.238, -5.948 ns) is not compared path by path; the
-TNS fell from -9,817 to -7,700 ns.
+the WNS of these runs is not compared path by path. At c869c53 (run sched_22) the
+engine places at -5.674 ns and -8,112 ns, and the residual unit's four-term sum is still
+at -4.02 ns (``u_residual/pair_sum``) although it went through carry-save counters: its
+last adder maps as a ripple chain, as the moment sums from the pool do (-3.07 ns). The
+sum now adds the four terms into ``chi_sum`` directly (83afb35), which was not placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - WNS
+     - TNS
+     - Worst path from a stream unit into the scalar unit
+   * - etime_9p
+     - 15c04e7
+     - -8.356 ns
+     - -8,174 ns
+     - ``u_line/phase``, -8.36 ns
+   * - sched_15
+     - 3099632
+     - -6.501 ns
+     - -9,817 ns
+     - ``u_moments/step``, -4.40 ns
+   * - sched_17p
+     - 63d281f
+     - -5.238 ns
+     - -8,502 ns
+     - none
+   * - sched_18
+     - edfa077
+     - -5.948 ns
+     - -7,700 ns
+     - none
+   * - sched_22
+     - c869c53
+     - -5.674 ns
+     - -8,112 ns
+     - none
 
 Cells and flops of the changed units, from a generic ``yosys`` synthesis of each module
 alone (``read_slang``, ``synth -flatten``), before at 08e5d0f and after at the last
