@@ -173,7 +173,8 @@ temporaries::
 
 The top-level bench at 5aa0d01 (``signoff run signoff/blackfish_tf.toml --only
 lock,design,bench``, run sched_21; sched_16 at 63d281f gave 622, 487 and 119, sched_19 at
-0ce2207 gave 616, 485 and 118.5) gives::
+0ce2207 gave 616, 485 and 118.5, and sched_23 on the last RTL gives the same as sched_21)
+gives::
 
   latency latency[0]: 609 cycles
   FIGURE latency_cycles 609

@@ -114,3 +114,4 @@ sched_19,2026-12-22,0ce2207,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,d
 sched_20,2026-12-22,5aa0d01,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 467, two refits 598 + 14 (612) against 560, no refit 336; two product instructions share a bundle where lanes, groups and ports fit; 173 words, 90 port-register pairs; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
 sched_21,2026-12-22,5aa0d01,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 609 (659 at sched_9) against 560, one refit 478 (526) against 374, bench_cycles_per_candidate 116.8 (128.8); latency run fails on the one-refit limit"
 sched_22,2026-12-22,c869c53,fit_engine,detailed place,-5.674,-8112.31,-0.623,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl; worst u_scalar -> u_scalar; no violating path from u_line or u_moments into the scalar unit; u_residual/pair_sum -4.02 ns (last adder a ripple chain)"
+sched_23,2026-12-22,533e423,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench on the last RTL of this work (83afb35): 14 of 15 items; latency_cycles 609, one refit 478, bench_cycles_per_candidate 116.8, as sched_21; latency run fails on the one-refit limit"
