@@ -77,6 +77,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's own chains are put in by the flow after synthesis; the RTL ties those scan_out bits low"
 
+# structure: port bits that the specification leaves unused
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (2'b00) or SLVERR (2'b10) and never EXOKAY or DECERR (Interface, Registers), so bit 0 of both responses stays 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+  "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+  "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no register has a writable bit above 15 (Interface, Registers: ENGINE_ENABLE 3:0, RESIDUAL_CUT 15:0, FIT_CONTROL 2:0 and 5:4), and unlisted bits ignore writes, so the upper two bytes of write data and their strobes are never used"
+
+[[allow]]
+what = "unread_input"
+names = ["hit_data[102]", "hit_data[103]", "hit_data[104]", "hit_data[105]", "hit_data[106]", "hit_data[107]",
+  "hit_data[108]", "hit_data[109]", "hit_data[110]", "hit_data[111]"]
+reason = "bits 111:102 of a hit beat are reserved and ignored (Interface, Hit beat)"
+
 # the four-state reset simulation fails when a control output loses its reset
 [[fault]]
 patch = "tests/faults/result_valid_no_reset.patch"
