@@ -20,6 +20,7 @@ module hit_ingress (
   logic [1:0] write_position;
   logic [1:0] read_position;
   logic [1:0] read_after;
+  logic [ENTRIES-1:0] read_select;
   logic [KEPT_BITS-1:0] head;
   logic [KEPT_BITS-1:0] behind;
   logic accept;
@@ -37,12 +38,20 @@ module hit_ingress (
 
   // head beat leaves once its end is known
   assign read_after = following(read_position);
-  assign head = entry[read_position];
   assign behind = entry[read_after];
   assign next_differs = number_changes[read_position];
   assign beat_valid = (count != 2'd0) & (head_end | (count >= 2'd2));
   assign beat_last = head_end | next_differs;
   assign beat = head[100:0];
+
+  // the head is selected by a one-hot copy of the read position, so that no decoder sits
+  // on the path into the dispatcher's write bus registers
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head = head | (entry[i] & {KEPT_BITS{read_select[i]}});
+    end
+  end
 
   assign count_next = count + {1'b0, accept} - {1'b0, beat_take};
 
@@ -65,6 +74,7 @@ module hit_ingress (
       head_end <= 1'b0;
       write_position <= 2'd0;
       read_position <= 2'd0;
+      read_select <= ENTRIES'(1);
     end else begin
       count <= count_next;
       hit_ready <= count_next != 2'd3;
@@ -73,6 +83,7 @@ module hit_ingress (
       end
       if (beat_take) begin
         read_position <= read_after;
+        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
         head_end <= after_write ? hit_data[101] : behind[101];
       end else if (head_write) begin
         head_end <= hit_data[101];
