@@ -99,3 +99,14 @@ top_route_3,2026-12-22,046f27b,blackfish_tf,detailed route (stopped),,,,,9005,,,
 top_grt_3,2026-12-22,6fa5ebb,blackfish_tf,global route,,,,799,,,,"on the routed engine's views (engine latency 1.74 ns); R6 report: spine middle 561, west port gap 10, east port gap 1, channels 0; 938 diodes at the engines' edges"
 top_route_4,2026-12-22,6fa5ebb,blackfish_tf,GDS,-2.924,-520.2,-0.210,799,5310,,,"detailed route ended after 3 passes; engine GDS merged; timing figures from signoff_top_2 at slow_1p08V_125C_aged"
 signoff_top_2,2026-12-22,6fa5ebb,blackfish_tf,signoff,-2.924,-520.2,-0.210,799,5310,265690,,"SIGNOFF FAIL in 92 min: 16 checks pass (placement, grid, ir, power 22.36 mW, clocks, sdc, macros, equiv, rtl); fail coverage, mutants, gatesim, structure, crossings, routing, antenna, drc (deck killed), lvs, slack, electrical, levels, goals, record; 0 of 14,949 signal nets open"
+trtl_17,2026-12-22,4941819,blackfish_tf,early,,,,,,,,"make early-top on the top netlist whose engine black box is its port list alone (no parameter strip): PARTIAL with sdc 22, constrained 19 and exceptions 3 items passed, 6,778 timed endpoints; netlist identical to the stripped one"
+trtl_18,2026-12-22,6a58eb8,blackfish_tf,signoff (structure),,,,,,,,"signoff --only structure on the routed database of signoff_top_2 with the [[allow]] entries: PASS 7 of 7 items, 2 constant outputs and 28 unread inputs listed (axi_wdata[31:16], axi_wstrb[3:2], hit_data[111:102]); 8 s"
+trtl_19,2026-12-23,08e5d0f,blackfish_tf,detailed place,0.009,0.00,-0.521,,,,52.0%,"baseline on the routed engine's views (those of signoff_top_2); before repair 60 endpoints failed (-0.882 ns, u_engine1/rst_n); own worst head_after to head_present 0.009 ns, res_data 0.125 ns; 80 endpoints below 0.5 ns, 247 below 1.0 ns; 8703 own cells; 1953 flops in 4 chains of 489"
+trtl_20,2026-12-23,6a58eb8,blackfish_tf,detailed place,0.058,0.00,-0.499,,,,52.0%,"working tree: one-hot row and column lookup of the present bit, credits from tag_release, side selects with enable from the arbiter, eight res_data read position copies; before repair 154 endpoints (-1.603 ns, u_rob3 B_MEN through read); 12 below 0.5 ns, 235 below 1.0 ns; 8455 cells; 1996 flops"
+trtl_21,2026-12-23,6a58eb8,blackfish_tf,detailed place,-0.018,-0.02,-0.484,,,,52.0%,"working tree as trtl_20 with memory read enables from head_present, side registers loaded every edge, four res_data copies, ingress head one-hot; before repair 3 endpoints (-0.795 ns); after repair side select to side_fit -0.018 ns; 55 below 0.5 ns, 285 below 1.0 ns; 8234 cells"
+trtl_22,2026-12-23,6a58eb8,blackfish_tf,detailed place,0.002,0.00,-0.491,,,,52.0%,"working tree with side selects from the side's own requests and the read tag cleared a cycle later; synthesis had merged the side select copies (an unpacked array) and head_present into a read enable copy; before repair 10 endpoints (-0.255 ns); 40 below 0.5 ns, 215 below 1.0 ns"
+trtl_23,2026-12-23,6a58eb8,blackfish_tf,detailed place,0.025,0.00,-0.506,,,,52.0%,"as trtl_22 with six kept side select copies and head_present kept apart; before repair 5 endpoints (-0.662 ns, engine rst_n); own worst fit_valid of u_engine0 to the side selects 0.025 ns; 23 below 0.5 ns, 204 below 1.0 ns; 8360 cells; 2009 flops"
+trtl_24,2026-12-23,6a58eb8,blackfish_tf,detailed place,0.027,0.00,-0.507,,,,52.0%,"working tree with the side select decoded from hold_valid and last_grant without copies: before repair 56 endpoints (-2.024 ns, hold_valid to side_fit across the spine); 54 below 0.5 ns, 219 below 1.0 ns; dropped"
+trtl_25,2026-12-23,6a58eb8,blackfish_tf,detailed place,0.089,0.00,-0.534,,,,52.0%,"working tree with kept copies of the request and order flags per fit memory slice: before repair 1 endpoint (-0.987 ns, u_engine3/rst_n); own worst res_data[84] 0.124 ns, where one read position copy served bits of u_rob2 and u_rob3; 33 below 0.5 ns, 228 below 1.0 ns; 2019 flops"
+trtl_26,2026-12-23,8e97f41,blackfish_tf,detailed place,0.122,0.00,-0.548,,,,52.0%,"res_data slices follow the memories: before repair 3 endpoints (-1.294 ns), on 3_4_place_resized.odb only the rst_n pins of u_engine3, u_engine1 and u_engine0; own worst res_data 0.198 ns, side select copies to side_fit 0.346 ns; 27 below 0.5 ns, 242 below 1.0 ns; 8266 own cells against 11000; 2019 flops in 4 chains of 505, 505, 505, 504"
+trtl_27,2026-12-23,8e97f41,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15, only test=latency fails (659 cycles); every run log the same as at 08e5d0f apart from simulator times; bench_cycles_per_candidate 128.8; tests/top/run.sh 6 of 6 with the same logs; reset_xcheck passes and fails with the result-valid fault patch applied to a copy; make early-top passes (7006 timed endpoints)"

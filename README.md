@@ -31,12 +31,12 @@ work before the outlines can be fixed.
 | Engine setup WNS after its clock tree, current RTL | >= 0 ns | -4.14 ns (TNS -19,674 ns) | `int_cts_2`, b24f8c1 |
 | Engine hold WNS, routed | >= 0 ns | +0.089 ns | `engine_route_4` |
 | Top setup WNS, routed (engine by its routed views) | >= 0 ns | -2.924 ns (831 of 4,244 endpoints); hold -0.210 ns; 5,310 route violations after three passes | `signoff_top_2` |
-| Top setup WNS after placement (engine by its view) | >= -0.36 ns at placement | +0.011 ns (TNS 0) | `trtl_15`, c270202 |
+| Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0); before repair only engine `rst_n` pins fail | `trtl_26`, 8e97f41 |
 | Sustained rate | 90 cycles a candidate | 128.8 cycles a candidate (bench `test=workload`) | `sched_9`, 3e59147 |
 | Engine time, 24 hits, one refit | 360 cycles | 515 cycles (`python3 model/schedule.py`) | model at 3e59147 |
 | Latency, two refits, uncontended | 560 cycles | 648 + 14 = 662 cycles (model), 659 on the bench | model at 3e59147, `sched_9` |
 | Engine size (signoff size check) | at most 54,000 cells | 64,975 cells, buffers and ties aside | `engine_route_4`, RTL ddd91a8 |
-| Top own size | 11,000 cells (plan) | 7,811 cells without buffers | `top_place_1`, b13d754 |
+| Top own size | 11,000 cells (plan) | 8,266 cells without buffers; 2,019 flops in four chains of at most 505 | `trtl_26`, 8e97f41 |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
 | Scan chains | four per level, at most 1,000 flops | engine chains of 1,486; the top's four of at most 489; all 24 flushed | `checks_11` |
 | Clock skew, flat | 0.6 ns | 2.855 ns | `checks_8` (engine routed, top at its tree) |
