@@ -211,7 +211,7 @@ signoff:
 
 # top: a netlist with the engine as a black box, for the early check until the top is placed
 TOP_SDC = constraints/blackfish_tf/blackfish_tf.sdc constraints/blackfish_tf/scan.sdc
-HASH_INPUTS_top_netlist = $(RTL) $(TOP_SDC) flow/blackfish_tf/config.mk
+HASH_INPUTS_top_netlist = $(TOP_RTL) rtl/fit_engine.sv $(TOP_SDC) flow/blackfish_tf/config.mk flow/blackfish_tf/units.mk
 
 $(BUILD)/blackfish_tf/flow.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
