@@ -99,6 +99,7 @@ top_route_3,2026-12-22,046f27b,blackfish_tf,detailed route (stopped),,,,,9005,,,
 top_grt_3,2026-12-22,6fa5ebb,blackfish_tf,global route,,,,799,,,,"on the routed engine's views (engine latency 1.74 ns); R6 report: spine middle 561, west port gap 10, east port gap 1, channels 0; 938 diodes at the engines' edges"
 top_route_4,2026-12-22,6fa5ebb,blackfish_tf,GDS,-2.924,-520.2,-0.210,799,5310,,,"detailed route ended after 3 passes; engine GDS merged; timing figures from signoff_top_2 at slow_1p08V_125C_aged"
 signoff_top_2,2026-12-22,6fa5ebb,blackfish_tf,signoff,-2.924,-520.2,-0.210,799,5310,265690,,"SIGNOFF FAIL in 92 min: 16 checks pass (placement, grid, ir, power 22.36 mW, clocks, sdc, macros, equiv, rtl); fail coverage, mutants, gatesim, structure, crossings, routing, antenna, drc (deck killed), lvs, slack, electrical, levels, goals, record; 0 of 14,949 signal nets open"
+checks_13,2026-12-22,08e5d0f,both,bad input,,,,,,,,"check_power_ratio FAIL on engine_gates_forced_open as intended: idle 84.7% of full load against 15% (set B clock-tree databases, engine gates tied open)"
 trtl_17,2026-12-22,4941819,blackfish_tf,early,,,,,,,,"make early-top on the top netlist whose engine black box is its port list alone (no parameter strip): PARTIAL with sdc 22, constrained 19 and exceptions 3 items passed, 6,778 timed endpoints; netlist identical to the stripped one"
 trtl_18,2026-12-22,6a58eb8,blackfish_tf,signoff (structure),,,,,,,,"signoff --only structure on the routed database of signoff_top_2 with the [[allow]] entries: PASS 7 of 7 items, 2 constant outputs and 28 unread inputs listed (axi_wdata[31:16], axi_wstrb[3:2], hit_data[111:102]); 8 s"
 trtl_19,2026-12-23,08e5d0f,blackfish_tf,detailed place,0.009,0.00,-0.521,,,,52.0%,"baseline on the routed engine's views (those of signoff_top_2); before repair 60 endpoints failed (-0.882 ns, u_engine1/rst_n); own worst head_after to head_present 0.009 ns, res_data 0.125 ns; 80 endpoints below 0.5 ns, 247 below 1.0 ns; 8703 own cells; 1953 flops in 4 chains of 489"
