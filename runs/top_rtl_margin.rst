@@ -6,9 +6,10 @@ The whole sign-off run of the routed top, ``signoff_top_2``, missed setup by
 at 6fa5ebb, whose top RTL is older than the drain rework of the run record Top
 RTL timing after placement (the fit was still taken through a 4:1 multiplexer
 of the four holding registers into ``write_fit``). The current RTL has no such
-path, and its write path into ``u_rob0`` to ``u_rob2`` has 3.6 to 3.9 ns of setup
-slack at placement (``trtl_19``). This record gives the rest of the top's paths more margin
-on the RTL as it stands, with the routed engine's own views.
+path, and its write path into ``u_rob0`` to ``u_rob2`` has 3.6 to 3.9 ns of
+setup slack at placement (``trtl_19``). This record gives the rest of the
+top's paths more margin on the RTL as it stands, with the routed engine's own
+views.
 
 Every run here is ``make top-place top-timing`` with
 ``ENGINE_VIEW_DIR`` set to a copy of the routed engine's views (the views of
@@ -34,8 +35,8 @@ endpoints failed before it and 80 ended below 0.5 ns::
    0.611     1  res_ready -> u_result_egress/res_valid
 
 Each of these is a select with a wide fanout. ``fit_present[head_after]`` went
-through five buffer levels on ``head_after`` and a decoder before the 256:1
-multiplexer (4.4 ns of the 6.6 ns path). One read position flop selected all
+through seven buffer levels on ``head_after`` and its decoder before the 256:1
+multiplexer (4.1 ns of the 6.6 ns path). One read position flop selected all
 112 bits of ``res_data`` through three buffer levels. The grant flops fed the
 arbiter and 192 drain multiplexer selects. Later runs showed two more of the
 same kind: the ingress head multiplexer into the write bus registers (decoded
@@ -65,8 +66,8 @@ every run log of ``signoff run --only lock,design,bench`` is the same as at
        has room, and only a read that issues is followed by ``result_load``.
    * - ``reorder_buffer``
      - ``credits`` leaves out the transfer of the cycle before, and ``read``
-       adds ``tag_release`` back, so ``res_ready`` no longer reaches the reorder
-       buffer. A read tag's present bit is cleared one cycle after the read.
+       adds ``tag_release`` back, so ``res_ready`` reaches only the
+       ``tag_release`` flop in the reorder buffer. A read tag's present bit is cleared one cycle after the read.
    * - ``reorder_buffer``
      - The side drain registers load on every edge, each 32-bit slice selected
        from copies of the flags that the grant was decided from (lower and
