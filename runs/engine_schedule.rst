@@ -173,8 +173,8 @@ temporaries::
 
 The top-level bench at 5aa0d01 (``signoff run signoff/blackfish_tf.toml --only
 lock,design,bench``, run sched_21; sched_16 at 63d281f gave 622, 487 and 119, sched_19 at
-0ce2207 gave 616, 485 and 118.5, and sched_23 on the last RTL gives the same as sched_21)
-gives::
+0ce2207 gave 616, 485 and 118.5, and sched_23 on the last RTL and sched_24 after the top's
+RTL was merged give the same as sched_21) gives::
 
   latency latency[0]: 609 cycles
   FIGURE latency_cycles 609
@@ -315,7 +315,12 @@ commit of this record:
      - 70
      - 71
 
-The four units grow by 2,580 cells and 229 flops. The residual pass holds two F16 values
+The four units grow by 2,580 cells and 229 flops. In the flow's own synthesis the whole
+engine goes from 62,688 cells without buffers and ties and 6,370 flops at 08e5d0f to
+65,644 cells and 6,634 flops at c869c53, and its area from 1,178,914 to 1,197,755 um2,
+about 0.8% more utilization of the engine's core. ``make check-engine`` on the placement
+of c869c53 passes the constraint and macro checks and fails the floorplan check on
+utilization (56.2% against 54%), the pool's position and the four chains of 1,656. The residual pass holds two F16 values
 for three of its slots, a weighted residual for each and a pair stage for the worst hit,
 and the moment pass keeps hit A and hit B apart. The flow's synthesis gives 64,105 cells without buffers
 and ties and 6,448 flops for the engine at 3099632 (old residual unit), and 65,985 cells

@@ -128,3 +128,4 @@ trtl_26,2026-12-23,8e97f41,blackfish_tf,detailed place,0.122,0.00,-0.548,,,,52.0
 trtl_27,2026-12-23,8e97f41,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15, only test=latency fails (659 cycles); every run log the same as at 08e5d0f apart from simulator times; bench_cycles_per_candidate 128.8; tests/top/run.sh 6 of 6 with the same logs; reset_xcheck passes and fails with the result-valid fault patch applied to a copy; make early-top passes (7006 timed endpoints)"
 trtl_28,2026-12-23,8e97f41,blackfish_tf,signoff (structure),,,,,,,,"signoff --only structure with the placed database of trtl_26 copied in as the final one and removed after: PASS 7 of 7, the same 2 constant outputs and 28 unread inputs listed and every [[allow]] name matched"
 trtl_29,2026-12-23,8e97f41,blackfish_tf,signoff (gatesim),,,,,,,,"signoff --only gatesim on the top synthesis of trtl_26 and its placed database copied in as the final one: 4 of 24 items pass (reset and backpressure); latency fails from every start; nine other runs fail from seed3 with a wrong fit; the synthesis of 08e5d0f gives the same logs; the RTL bench with random initial values fails gaps only with seed 3 of seeds 1 to 8, and a bound monitor shows the same write bus into u_engine3 for seeds 1 and 3 but a different fit for tag 02"
+sched_24,2026-12-22,1cee4ce,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench after main (top RTL of trtl) was merged: 14 of 15 items; latency_cycles 609, one refit 478, bench_cycles_per_candidate 116.8, as sched_21 and sched_23; tests/engine/run.sh and EXTRA=+serial 16 of 16, tests/top/run.sh BENCH PASS"
