@@ -99,7 +99,22 @@ top_route_3,2026-12-22,046f27b,blackfish_tf,detailed route (stopped),,,,,9005,,,
 top_grt_3,2026-12-22,6fa5ebb,blackfish_tf,global route,,,,799,,,,"on the routed engine's views (engine latency 1.74 ns); R6 report: spine middle 561, west port gap 10, east port gap 1, channels 0; 938 diodes at the engines' edges"
 top_route_4,2026-12-22,6fa5ebb,blackfish_tf,GDS,-2.924,-520.2,-0.210,799,5310,,,"detailed route ended after 3 passes; engine GDS merged; timing figures from signoff_top_2 at slow_1p08V_125C_aged"
 signoff_top_2,2026-12-22,6fa5ebb,blackfish_tf,signoff,-2.924,-520.2,-0.210,799,5310,265690,,"SIGNOFF FAIL in 92 min: 16 checks pass (placement, grid, ir, power 22.36 mW, clocks, sdc, macros, equiv, rtl); fail coverage, mutants, gatesim, structure, crossings, routing, antenna, drc (deck killed), lvs, slack, electrical, levels, goals, record; 0 of 14,949 signal nets open"
+sched_10,2026-12-22,c95d220,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 507 (515 at 3e59147) against 360, two refits 640 + 14 (654) against 560; final block from the residual pass to the fit pulse with the drop branch inside; 91 port-register pairs; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_11,2026-12-22,0e6ca99,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 494, two refits 626 + 14 (640); moment pass two hits every five cycles, drop pass 13 cycles; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_12,2026-12-22,3099632,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 491, two refits 620 + 14 (634); drop pass started by the sequencer from the registered drop decision, no RUND word; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_13,2026-12-22,77b3cc6,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 478, two refits 613 + 14 (627); residual pass four hits every six cycles with one cycle a period left to the scalar unit; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_14,2026-12-22,7c74c0c,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 476, two refits 611 + 14 (625) against 560; no flag between the drop decision and its branch; 173 words, 93 port-register pairs; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_15,2026-12-22,3099632,fit_engine,detailed place,-6.501,-9816.97,-0.622,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl on 3_place.odb; 64,105 cells without buffers and ties, 6,448 flops; no violating path starts in u_line (-8.36 ns at etime_9p); u_moments/step to the scalar stall -4.40 ns and take_b to sum_rr -4.16 ns, both changed at 63d281f"
+sched_16,2026-12-22,63d281f,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 622 (659 at sched_9) against 560, one refit 487 (526) against 374, bench_cycles_per_candidate 119 (128.8); latency run fails on the one-refit limit"
 checks_13,2026-12-22,08e5d0f,both,bad input,,,,,,,,"check_power_ratio FAIL on engine_gates_forced_open as intended: idle 84.7% of full load against 15% (set B clock-tree databases, engine gates tied open)"
+sched_17,2026-12-22,884e6a2,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 474, two refits 605 + 14 (619) against 560, no refit 343; the residual pass's last group takes its chi-square lanes four cycles sooner; 170 words; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_17p,2026-12-22,63d281f,fit_engine,detailed place,-5.238,-8502.48,-0.646,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl; 72,810 cells with buffers, 6,622 flops; no path from u_line or u_moments into the scalar unit; residual pair_sum -3.96 ns and u_operands/extent into residual_1 -3.21 ns, both changed at edfa077"
+sched_18,2026-12-22,edfa077,fit_engine,detailed place,-5.948,-7700.18,-0.602,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl; 65,985 cells without buffers and ties, 6,661 flops; worst u_scalar -> u_scalar; u_residual -> u_residual -1.96 ns; no violating path starts in u_line"
+sched_19,2026-12-22,0ce2207,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 616 (659 at sched_9) against 560, one refit 485 (526) against 374, bench_cycles_per_candidate 118.5 (128.8); latency run fails on the one-refit limit"
+sched_20,2026-12-22,5aa0d01,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 467, two refits 598 + 14 (612) against 560, no refit 336; two product instructions share a bundle where lanes, groups and ports fit; 173 words, 90 port-register pairs; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_21,2026-12-22,5aa0d01,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 609 (659 at sched_9) against 560, one refit 478 (526) against 374, bench_cycles_per_candidate 116.8 (128.8); latency run fails on the one-refit limit"
+sched_22,2026-12-22,c869c53,fit_engine,detailed place,-5.674,-8112.31,-0.623,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl; worst u_scalar -> u_scalar; no violating path from u_line or u_moments into the scalar unit; u_residual/pair_sum -4.02 ns (last adder a ripple chain)"
+sched_23,2026-12-22,533e423,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench on the last RTL of this work (83afb35): 14 of 15 items; latency_cycles 609, one refit 478, bench_cycles_per_candidate 116.8, as sched_21; latency run fails on the one-refit limit"
 trtl_17,2026-12-22,4941819,blackfish_tf,early,,,,,,,,"make early-top on the top netlist whose engine black box is its port list alone (no parameter strip): PARTIAL with sdc 22, constrained 19 and exceptions 3 items passed, 6,778 timed endpoints; netlist identical to the stripped one"
 trtl_18,2026-12-22,6a58eb8,blackfish_tf,signoff (structure),,,,,,,,"signoff --only structure on the routed database of signoff_top_2 with the [[allow]] entries: PASS 7 of 7 items, 2 constant outputs and 28 unread inputs listed (axi_wdata[31:16], axi_wstrb[3:2], hit_data[111:102]); 8 s"
 trtl_19,2026-12-23,08e5d0f,blackfish_tf,detailed place,0.009,0.00,-0.521,,,,52.0%,"baseline on the routed engine's views (those of signoff_top_2); before repair 60 endpoints failed (-0.882 ns, u_engine1/rst_n); own worst head_after to head_present 0.009 ns, res_data 0.125 ns; 80 endpoints below 0.5 ns, 247 below 1.0 ns; 8703 own cells; 1953 flops in 4 chains of 489"
@@ -113,3 +128,4 @@ trtl_26,2026-12-23,8e97f41,blackfish_tf,detailed place,0.122,0.00,-0.548,,,,52.0
 trtl_27,2026-12-23,8e97f41,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15, only test=latency fails (659 cycles); every run log the same as at 08e5d0f apart from simulator times; bench_cycles_per_candidate 128.8; tests/top/run.sh 6 of 6 with the same logs; reset_xcheck passes and fails with the result-valid fault patch applied to a copy; make early-top passes (7006 timed endpoints)"
 trtl_28,2026-12-23,8e97f41,blackfish_tf,signoff (structure),,,,,,,,"signoff --only structure with the placed database of trtl_26 copied in as the final one and removed after: PASS 7 of 7, the same 2 constant outputs and 28 unread inputs listed and every [[allow]] name matched"
 trtl_29,2026-12-23,8e97f41,blackfish_tf,signoff (gatesim),,,,,,,,"signoff --only gatesim on the top synthesis of trtl_26 and its placed database copied in as the final one: 4 of 24 items pass (reset and backpressure); latency fails from every start; nine other runs fail from seed3 with a wrong fit; the synthesis of 08e5d0f gives the same logs; the RTL bench with random initial values fails gaps only with seed 3 of seeds 1 to 8, and a bound monitor shows the same write bus into u_engine3 for seeds 1 and 3 but a different fit for tag 02"
+sched_24,2026-12-22,1cee4ce,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench after main (top RTL of trtl) was merged: 14 of 15 items; latency_cycles 609, one refit 478, bench_cycles_per_candidate 116.8, as sched_21 and sched_23; tests/engine/run.sh and EXTRA=+serial 16 of 16, tests/top/run.sh BENCH PASS"
