@@ -212,6 +212,8 @@ class Engine:
             raise AssertionError("scalar write to stream register %s" % name)
         if value != wrap(value):
             raise OverflowError("%s overflows 36 bits" % name)
+        if not isa.fits(isa.canonical(name), value):
+            raise AssertionError("%s = %d does not fit its narrow register" % (name, value))
         self.writes.append((cycle, name, value))
         self.ready[name] = max(self.ready[name], cycle)
         self.pending_kind[name] = kind
@@ -258,6 +260,8 @@ class Engine:
                 value = base + item[2]
                 if value != wrap(value):
                     raise OverflowError("%s overflows 36 bits" % group.dest)
+                if not isa.fits(isa.canonical(group.dest), value):
+                    raise AssertionError("%s = %d does not fit its narrow register" % (group.dest, value))
                 self.regs[group.dest] = value
             else:
                 keep.append(item)
@@ -497,6 +501,32 @@ class Engine:
         if self.overflow:
             out["chi2"] = stream.CHI2_OVERFLOW
         return out
+
+
+def check_plain_reads(body):
+    """The RTL takes a plain low part from the port's shifted value, so a port read plain in a
+    bundle must not be read at an exponent in that bundle."""
+    for bundle in body:
+        wanted = []
+        for ins in bundle:
+            for name in sorted(microprogram.port_registers(ins)):
+                if name not in wanted:
+                    wanted.append(name)
+        placement = microprogram.place(wanted)
+        kinds = {}
+        for ins in bundle:
+            for lane in ins.lanes:
+                reads = [(lane.a, lane.a_field, lane.a_exp)]
+                if not microprogram.direct_iterate(lane):
+                    reads.append((lane.b, lane.b_field, lane.b_exp))
+                for name, kind, exponent in reads:
+                    kinds.setdefault(placement[isa.canonical(name)], set()).add((kind, exponent))
+        for port, reads in kinds.items():
+            if any(kind == "L" for kind, _ in reads) and any(exponent for kind, exponent in reads if kind != "L"):
+                raise ValueError("port %d read plain and at an exponent: %s" % (port, [i.text for i in bundle]))
+
+
+check_plain_reads(microprogram.bundles()[0])
 
 
 def fit_candidate(hits, overflow, cut=900, iterations=2, refit_limit=2, trace=None):

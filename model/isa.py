@@ -45,6 +45,19 @@ REGISTERS = [
     "P0", "P1", "P2", "P3", "P4", "P5", "P6", "P7",
 ]
 
+# registers that the RTL keeps narrower than 36 bits: (bits, signed). The exponents hold
+# 0 to 36 and the normal a 16-bit window or its negation, so nothing else may be written there.
+NARROW = {"E0": (6, False), "E1": (6, False), "E2": (6, False), "E3": (6, False),
+          "N0": (17, True), "N1": (17, True), "N2": (17, True)}
+
+
+def fits(name, value):
+    bits, signed = NARROW.get(name, (REGISTER_BITS, True))
+    if signed:
+        return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
+    return 0 <= value < (1 << bits)
+
+
 # names that share a register: each pair is never live at the same time
 ALIASES = {"U0": "C00", "U1": "C01", "U2": "C02",
            "OK": "A00", "OP": "A01", "OD": "A02", "OT": "A11", "OZ": "A12", "OC": "A22",

@@ -208,6 +208,15 @@ package bf_pkg;
   localparam logic [REGISTERS-1:0] GROUP0_WRITES = 68'hedd9f89ffe0000000;
   localparam logic [REGISTERS-1:0] GROUP1_WRITES = 68'h4220600d340000000;
 
+  // post shifts of a product group, one-hot
+  localparam int SHIFTS = 6;
+  localparam int SHIFT_NONE = 0;
+  localparam int SHIFT_RIGHT1 = 1;
+  localparam int SHIFT_RIGHT15 = 2;
+  localparam int SHIFT_LEFT1 = 3;
+  localparam int SHIFT_LEFT2 = 4;
+  localparam int SHIFT_LEFT7 = 5;
+
   // register groups normalized by one exponent
   localparam logic [2:0] GROUP_MOMENTS = 3'd0;
   localparam logic [2:0] GROUP_COVARIANCE = 3'd1;

@@ -10,8 +10,8 @@ module covariance
   input  logic [LANES-1:0]                lane_negate,
   input  logic [LANES-1:0]                lane_pre15,
 
-  // post shift of each group, one cycle later
-  input  logic [1:0][5:0]                 group_shift,
+  // post shift of each group, one cycle later, one-hot per half of the word
+  input  logic [1:0][1:0][SHIFTS-1:0]     group_shift,
   output logic [1:0][REGISTER_BITS-1:0]   group_shifted,
   output logic [1:0]                      group_round
 );
@@ -57,24 +57,23 @@ module covariance
   // negative count; the program uses only these counts, which model/microcode.py checks
   always_comb begin
     for (int group = 0; group < 2; group++) begin
-      group_round[group] = 1'b0;
-      case (group_shift[group])
-        6'd1: begin
-          shifted[group] = sum_q[group] >>> 1;
-          group_round[group] = sum_q[group][0];
-        end
-        6'd15: begin
-          shifted[group] = sum_q[group] >>> 15;
-          group_round[group] = sum_q[group][14];
-        end
-        6'h3f: shifted[group] = sum_q[group] <<< 1;
-        6'h3e: shifted[group] = sum_q[group] <<< 2;
-        6'h39: shifted[group] = sum_q[group] <<< 7;
-        default: shifted[group] = sum_q[group];
-      endcase
+      for (int b = 0; b < 40; b++) begin
+        shifted[group][b] = post_shift(sum_q[group], group_shift[group][b < REGISTER_BITS / 2 ? 0 : 1], b);
+      end
+      group_round[group] = (group_shift[group][0][SHIFT_RIGHT1] & sum_q[group][0])
+                         | (group_shift[group][0][SHIFT_RIGHT15] & sum_q[group][14]);
       group_shifted[group] = shifted[group][REGISTER_BITS-1:0];
     end
   end
+
+  function automatic logic post_shift(input logic [39:0] value, input logic [SHIFTS-1:0] select, input int b);
+    post_shift = (select[SHIFT_RIGHT1] & value[b + 1 < 40 ? b + 1 : 39])
+               | (select[SHIFT_RIGHT15] & value[b + 15 < 40 ? b + 15 : 39])
+               | (select[SHIFT_LEFT1] & (b >= 1 ? value[b >= 1 ? b - 1 : 0] : 1'b0))
+               | (select[SHIFT_LEFT2] & (b >= 2 ? value[b >= 2 ? b - 2 : 0] : 1'b0))
+               | (select[SHIFT_LEFT7] & (b >= 7 ? value[b >= 7 ? b - 7 : 0] : 1'b0))
+               | (select[SHIFT_NONE] & value[b]);
+  endfunction
 
   function automatic logic [39:0] add5(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c,
                                        input logic [39:0] d, input logic [39:0] e);

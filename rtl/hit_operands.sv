@@ -53,7 +53,7 @@ module hit_operands
   logic signed [5:0] weight_z_shift;
   logic [REGISTER_BITS-1:0] gx;
   logic [REGISTER_BITS-1:0] gy;
-  logic [SLOT_HITS-1:0][15:0] r_file;
+  logic [SLOT_HITS-1:0][14:0] r_file;
 
   logic signed [15:0] hit_x;
   logic signed [15:0] hit_y;
@@ -167,10 +167,11 @@ module hit_operands
     middle_weight_q <= weight_scale(wm, weight_shift);
   end
 
-  // r of every hit, written by the moment pass
+  // r of every hit, written by the moment pass; r is limited to 32767, so its sign bit is
+  // not kept
   always_ff @(posedge clk) begin
     if (r_write) begin
-      r_file[r_write_index] <= r_write_value;
+      r_file[r_write_index] <= r_write_value[14:0];
     end
   end
 
@@ -187,7 +188,7 @@ module hit_operands
     index <= read_delay_index[1];
     x <= scale(dx, scale_exponent[0]);
     y <= scale(dy, scale_exponent[1]);
-    r <= (read_delay_index[1] == middle_index) ? 16'd0 : r_file[read_delay_index[1]];
+    r <= (read_delay_index[1] == middle_index) ? 16'd0 : {1'b0, r_file[read_delay_index[1]]};
     dz <= saturate16(17'($signed(hit_z)) - 17'($signed(zm)));
     weight <= weight_scale(hit_w, weight_shift);
     weight_z <= kept[read_delay_index[1]] ? weight_scale(hit_wz, weight_z_shift) : 16'd0;

@@ -41,9 +41,10 @@ module power_iteration
   logic a22_above_a00;
   logic a22_above_a11;
   logic [1:0] largest;
-  logic [2:0][REGISTER_BITS-1:0] column;
 
   logic select_valid;
+  logic select_iterate_q;
+  logic [2:0] column_select;
   logic [2:0][REGISTER_BITS-1:0] select_value;
   logic [5:0] select_exponent;
   logic shift_valid;
@@ -122,11 +123,6 @@ module power_iteration
     end else begin
       largest = a22_above_a00 ? 2'd2 : 2'd0;
     end
-    case (largest)
-      2'd1: column = {adjugate[4], adjugate[3], adjugate[1]};
-      2'd2: column = {adjugate[5], adjugate[4], adjugate[2]};
-      default: column = {adjugate[2], adjugate[1], adjugate[0]};
-    endcase
     // the zero test of each column runs beside the comparisons, not after the select
     case (largest)
       2'd1: column_zero = (adjugate[1] == '0) && (adjugate[3] == '0) && (adjugate[4] == '0);
@@ -143,7 +139,7 @@ module power_iteration
     iterate_zero = (covariance[0] == '0) && (covariance[1] == '0) && (covariance[2] == '0);
   end
 
-  // window stages: the vector and its exponent, then the shift, then rounding and saturation
+  // window stages: the choice and its exponent, then the shift, then rounding and saturation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
@@ -154,13 +150,26 @@ module power_iteration
     end
   end
 
+  // The column or iterate is chosen at issue and read from the registers a cycle later. Its
+  // registers cannot change in between, because the instruction waits for their writes and
+  // none issued with it or later lands before the end of that cycle.
   always_ff @(posedge clk) begin
+    select_iterate_q <= select_iterate;
+    column_select <= 3'(1 << largest);
     if (select_iterate) begin
-      select_value <= covariance[2:0];
       select_exponent <= iterate_exponent;
     end else begin
-      select_value <= column;
       select_exponent <= adjugate_exponent;
+    end
+  end
+
+  always_comb begin
+    if (select_iterate_q) begin
+      select_value = covariance[2:0];
+    end else begin
+      select_value = ({3 * REGISTER_BITS{column_select[0]}} & {adjugate[2], adjugate[1], adjugate[0]})
+                   | ({3 * REGISTER_BITS{column_select[1]}} & {adjugate[4], adjugate[3], adjugate[1]})
+                   | ({3 * REGISTER_BITS{column_select[2]}} & {adjugate[5], adjugate[4], adjugate[2]});
     end
   end
 

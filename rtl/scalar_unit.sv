@@ -44,16 +44,17 @@ module scalar_unit
 );
 
   localparam int SCALARS = REGISTERS - SCALAR_FIRST;
+  localparam logic [3:0][REGISTERS-1:0] PORT_READS = {PORT3_READS, PORT2_READS, PORT1_READS, PORT0_READS};
 
   // program word register slices
-  localparam int WORD_SLICES = 12;
+  localparam int WORD_SLICES = 20;
   localparam int SLICE_BITS = ($bits(micro_t) + WORD_SLICES - 1) / WORD_SLICES;
 
   // one-hot result select of the scalar operation
   localparam int SELECTS = 11;
-  localparam int SELECT_ADD = 0;
-  localparam int SELECT_SUB = 1;
-  localparam int SELECT_SHIFT = 2;
+  localparam int SELECT_SUM = 0;
+  localparam int SELECT_RIGHT = 1;
+  localparam int SELECT_LEFT = 2;
   localparam int SELECT_NEG = 3;
   localparam int SELECT_NEGC = 4;
   localparam int SELECT_ABS = 5;
@@ -62,6 +63,16 @@ module scalar_unit
   localparam int SELECT_NORM = 8;
   localparam int SELECT_RSQE = 9;
   localparam int SELECT_FUNCTION = 10;
+
+  // adders on single-cycle paths: the ALU sum, the two group sums, the rounding of the right
+  // shift and the negation
+  localparam int ADDERS = 5;
+  localparam int ADDER_BITS = REGISTER_BITS + 1;
+  localparam int ADDER_LEVELS = 6;
+  localparam int ADDER_ALU = 0;
+  localparam int ADDER_GROUP = 1;
+  localparam int ADDER_ROUND = 3;
+  localparam int ADDER_NEGATE = 4;
 
   // cycles from issue to the write of a result, less one, as the scoreboard counts them
   localparam logic [2:0] ALU_PENDING = 3'd1;
@@ -85,12 +96,11 @@ module scalar_unit
   logic issue_valid;
   logic [WORD_SLICES-1:0] slice_valid;
   logic [WORD_SLICES-1:0] slice_load;
-  logic address_valid;
-  logic [3:0][6:0] port_address_high;
+  logic [1:0][3:0] select_valid;
+  logic [1:0][3:0][REGISTERS-1:0] port_select;
   logic [3:0] pending_issue;
   logic [PROGRAM_BITS-1:0] pc;
   logic [PROGRAM_BITS-1:0] fetch_pc;
-  logic [PROGRAM_BITS-1:0] rom_address;
   logic running;
 
   logic [SCALARS-1:0][REGISTER_BITS-1:0] register_q;
@@ -115,6 +125,9 @@ module scalar_unit
   logic issue;
   logic taken;
   logic source_pending;
+  logic reads_moments;
+  logic reads_residual;
+  logic reads_sweep;
   logic dest_pending;
   logic moments_pending;
   logic residual_pending;
@@ -134,19 +147,29 @@ module scalar_unit
 
   // scalar operation: operands read at issue, executed and written in the next cycle
   logic signed [7:0] shift_amount;
+  logic signed [7:0] left_amount;
   logic execute_valid;
   logic [5:0] execute_op;
   logic [6:0] execute_dest;
   logic [15:0] execute_imm;
-  logic [3:0][7:0] execute_shift;
-  logic [REGISTER_BITS-1:0] shift_right;
-  logic shift_round;
+  logic [3:0][6:0] right_count;
+  logic [7:0] left_count;
+  logic [REGISTER_BITS:0] shift_right;
+  logic [REGISTER_BITS:0] shift_step;
+  logic [REGISTER_BITS-1:0] right_rounded;
   logic [REGISTER_BITS-1:0] shift_left;
-  logic [REGISTER_BITS-1:0] shift_result;
   logic [REGISTER_BITS-1:0] alu_a;
+  logic [REGISTER_BITS-1:0] adder_a;
+  logic [REGISTER_BITS-1:0] adder_b;
   logic [REGISTER_BITS-1:0] alu_b;
   logic [REGISTER_BITS-1:0] alu_a_magnitude;
   logic [REGISTER_BITS-1:0] alu_b_magnitude;
+  logic execute_invert;
+  logic [ADDER_BITS-1:0] alu_sum;
+  logic alu_less;
+  logic [REGISTER_BITS-1:0] alu_negated;
+  logic take_negated;
+  logic take_plain;
   logic [REGISTER_BITS-1:0] alu_result;
   logic alu_write;
   logic [REGISTER_BITS-1:0] function_result;
@@ -157,7 +180,6 @@ module scalar_unit
   logic read_valid;
   logic [3:0][REGISTER_BITS-1:0] read_shifted;
   logic [3:0] read_round;
-  logic [3:0][15:0] read_low;
   logic [3:0] read_rounded;
   lane_word_t [LANES-1:0] read_lane;
   logic [3:0][2:0][15:0] port_part;
@@ -177,12 +199,11 @@ module scalar_unit
   logic [LANES-1:0] lane_group;
   logic [LANES-1:0] lane_negate;
   logic [LANES-1:0] lane_pre15;
-  logic [1:0][5:0] group_shift;
+  logic [1:0][1:0][SHIFTS-1:0] group_shift;
   logic [1:0][REGISTER_BITS-1:0] group_shifted;
   logic [1:0] group_round;
   logic [1:0][REGISTER_BITS-1:0] group_write;
   logic [1:0][REGISTER_BITS-1:0] accumulate_base;
-  logic [1:0][REGISTER_BITS:0] group_sum;
   logic [3:0] recent_valid;
   logic [3:0][6:0] recent_dest;
   logic [3:0][REGISTER_BITS-1:0] recent_value;
@@ -194,8 +215,14 @@ module scalar_unit
   logic [1:0][3:0][REGISTER_BITS-1:0] group_bank;
   logic [REGISTER_BITS-1:0] shift_a;
   logic [1:0][6:0] shift_sign;
-  logic [REGISTER_BITS-1:0] shift_step;
   logic [SELECTS-1:0] select_next;
+  logic [ADDERS-1:0][ADDER_BITS-1:0] adder_left;
+  logic [ADDERS-1:0][ADDER_BITS-1:0] adder_right;
+  logic [ADDERS-1:0] adder_carry;
+  logic [ADDERS-1:0][ADDER_BITS-1:0] adder_propagate;
+  (* keep *) logic [ADDERS-1:0][ADDER_LEVELS:0][ADDER_BITS-1:0] adder_group_generate;
+  (* keep *) logic [ADDERS-1:0][ADDER_LEVELS:0][ADDER_BITS-1:0] adder_group_propagate;
+  logic [ADDERS-1:0][ADDER_BITS-1:0] adder_sum;
   logic [SELECTS-1:0] execute_select;
   logic execute_write;
   logic [3:0] execute_bank;
@@ -203,11 +230,10 @@ module scalar_unit
   logic [1:0] combine_write;
 
   // fetch: the program word is read from a register address, so a taken branch leaves one
-  // empty issue cycle while the target is read
-  assign rom_address = start ? '0 : fetch_pc;
-
+  // empty issue cycle while the target is read. The address returns to 0 at DONE, so that
+  // the first word is already read when the next candidate starts.
   engine_microcode u_microcode (
-    .pc(rom_address),
+    .pc(fetch_pc),
     .word(word)
   );
 
@@ -220,6 +246,9 @@ module scalar_unit
       if (start) begin
         pc <= '0;
         fetch_pc <= PROGRAM_BITS'(1);
+      end else if (issue && issue_word.op == OP_DONE) begin
+        pc <= fetch_pc;
+        fetch_pc <= '0;
       end else if (issue && taken) begin
         fetch_pc <= issue_word.imm[PROGRAM_BITS-1:0];
       end else if (running && (issue || !issue_valid)) begin
@@ -235,12 +264,13 @@ module scalar_unit
   end
 
   // Kept, like its slice copies below: synthesis otherwise moves the loads of an unkept
-  // register onto a kept copy with the same input and removes it.
+  // register onto a kept copy with the same input and removes it. While the unit is idle the
+  // word register reloads the first word, so start needs no path into it.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-    end else if (start) begin
+    end else if (!running) begin
       issue_valid <= 1'b1;
     end else if (issue && taken) begin
       issue_valid <= 1'b0;
@@ -257,7 +287,7 @@ module scalar_unit
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slice_valid[slice] <= 1'b0;
-      end else if (start) begin
+      end else if (!running) begin
         slice_valid[slice] <= 1'b1;
       end else if (issue && taken) begin
         slice_valid[slice] <= 1'b0;
@@ -266,29 +296,36 @@ module scalar_unit
       end
     end
 
-    assign slice_load[slice] = start | (running & (~slice_valid[slice] | ~stall));
+    assign slice_load[slice] = ~running | ~slice_valid[slice] | ~stall;
   end
 
-  // copies of the read addresses, loaded with the word through one more slice
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      address_valid <= 1'b0;
-    end else if (start) begin
-      address_valid <= 1'b1;
-    end else if (issue && taken) begin
-      address_valid <= 1'b0;
-    end else if (running && (issue || !address_valid)) begin
-      address_valid <= 1'b1;
-    end
-  end
+  // The read addresses are held decoded, one bit per register of the port's mask, in two
+  // copies: one for the low half of the port and the scoreboard, one for the high half. Each
+  // copy of each port loads through a slice of its own.
+  for (genvar half = 0; half < 2; half++) begin : g_select_half
+    for (genvar port = 0; port < 4; port++) begin : g_select_port
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          select_valid[half][port] <= 1'b0;
+        end else if (!running) begin
+          select_valid[half][port] <= 1'b1;
+        end else if (issue && taken) begin
+          select_valid[half][port] <= 1'b0;
+        end else if (running && (issue || !select_valid[half][port])) begin
+          select_valid[half][port] <= 1'b1;
+        end
+      end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_address_high <= '0;
-    end else if (start | (running & (~address_valid | ~stall))) begin
-      for (int k = 0; k < 4; k++) begin
-        port_address_high[k] <= word.port[k].address;
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          port_select[half][port] <= '0;
+        end else if (~running | ~select_valid[half][port] | ~stall) begin
+          for (int r = 0; r < REGISTERS; r++) begin
+            port_select[half][port][r] <= PORT_READS[port][r] & word.port_used[port]
+                                        & (word.port[port].address == 7'(r));
+          end
+        end
       end
     end
   end
@@ -305,37 +342,32 @@ module scalar_unit
     end
   end
 
-  // register file view: stream results, then the scalar registers
+  // Register file view: stream results, then the scalar registers. The exponents keep 6
+  // bits and the normal 17, which the model checks on every write.
   always_comb begin
     for (int r = 0; r < REGISTERS; r++) begin
       if (r < SCALAR_FIRST) begin
         value[r] = stream_value[r];
+      end else if (r >= R_E0 && r <= R_E3) begin
+        value[r] = {30'd0, register_q[r - SCALAR_FIRST][5:0]};
+      end else if (r >= R_N0 && r <= R_N2) begin
+        value[r] = REGISTER_BITS'($signed(register_q[r - SCALAR_FIRST][16:0]));
       end else begin
         value[r] = register_q[r - SCALAR_FIRST];
       end
     end
-    port_value[0] = {read_port(value, port_address_high[0], PORT0_READS, 1'b1),
-                     read_port(value, issue_word.port[0].address, PORT0_READS, 1'b0)};
-    port_value[1] = {read_port(value, port_address_high[1], PORT1_READS, 1'b1),
-                     read_port(value, issue_word.port[1].address, PORT1_READS, 1'b0)};
-    port_value[2] = {read_port(value, port_address_high[2], PORT2_READS, 1'b1),
-                     read_port(value, issue_word.port[2].address, PORT2_READS, 1'b0)};
-    port_value[3] = {read_port(value, port_address_high[3], PORT3_READS, 1'b1),
-                     read_port(value, issue_word.port[3].address, PORT3_READS, 1'b0)};
+    for (int k = 0; k < 4; k++) begin
+      port_value[k] = {read_port(value, port_select[1][k], 1'b1), read_port(value, port_select[0][k], 1'b0)};
+    end
   end
 
-  // Each read port reaches only the registers of its mask. The upper half of every port is
-  // selected by its own copy of the address, which halves the load of each decoded select.
   function automatic logic [REGISTER_BITS/2-1:0] read_port(input logic [REGISTERS-1:0][REGISTER_BITS-1:0] registers,
-                                                           input logic [6:0] address,
-                                                           input logic [REGISTERS-1:0] reach,
+                                                           input logic [REGISTERS-1:0] select,
                                                            input logic upper);
     read_port = '0;
     for (int r = 0; r < REGISTERS; r++) begin
-      if (reach[r] && address == 7'(r)) begin
-        read_port = read_port | (upper ? registers[r][REGISTER_BITS-1:REGISTER_BITS/2]
-                                       : registers[r][REGISTER_BITS/2-1:0]);
-      end
+      read_port = read_port | ({REGISTER_BITS/2{select[r]}} & (upper ? registers[r][REGISTER_BITS-1:REGISTER_BITS/2]
+                                                                      : registers[r][REGISTER_BITS/2-1:0]));
     end
   endfunction
 
@@ -357,6 +389,13 @@ module scalar_unit
       busy_register = 1'b0;
     end else begin
       busy_register = scalar_pending[address - 7'(SCALAR_FIRST)] != 3'd0;
+    end
+  endfunction
+
+  function automatic logic port_busy(input logic [REGISTERS-1:0] select, input logic [SCALARS-1:0][2:0] scalar_pending);
+    port_busy = 1'b0;
+    for (int r = SCALAR_FIRST; r < REGISTERS; r++) begin
+      port_busy = port_busy | (select[r] & (scalar_pending[r - SCALAR_FIRST] != 3'd0));
     end
   endfunction
 
@@ -394,12 +433,19 @@ module scalar_unit
     endcase
   end
 
+  // The stream busy flags arrive late, so the scoreboard finds from the word alone which
+  // streams it reads and gates each flag once at the end.
   always_comb begin
     source_pending = 1'b0;
+    reads_moments = is_run;
+    reads_residual = is_run;
+    reads_sweep = is_run;
     for (int k = 0; k < 4; k++) begin
       if (issue_word.port_used[k]) begin
-        source_pending = source_pending | busy_register(issue_word.port[k].address, moments_pending,
-                                                        residual_pending, sweep_pending, pending);
+        reads_moments = reads_moments | (|port_select[0][k][R_SRR:R_SW]);
+        reads_sweep = reads_sweep | (|port_select[0][k][R_SSZ:R_SWZ]);
+        reads_residual = reads_residual | (|port_select[0][k][R_WORST:R_CHI]);
+        source_pending = source_pending | port_busy(port_select[0][k], pending);
         if (issue_word.port[k].exponent[2]) begin
           source_pending = source_pending | (pending[R_E0 - 7'(SCALAR_FIRST) + 7'(issue_word.port[k].exponent[1:0])]
                                              != 3'd0);
@@ -414,24 +460,17 @@ module scalar_unit
     case (issue_word.op)
       OP_NORM: begin
         case (issue_word.imm[2:0])
-          GROUP_MOMENTS: source_pending = source_pending | busy_range(R_SW, 10, moments_pending, residual_pending,
-                                                                       sweep_pending, pending);
-          GROUP_COVARIANCE: source_pending = source_pending | busy_range(R_C00, 6, moments_pending,
-                                                                          residual_pending, sweep_pending, pending);
-          GROUP_ADJUGATE: source_pending = source_pending | busy_range(R_A00, 6, moments_pending,
-                                                                        residual_pending, sweep_pending, pending);
-          GROUP_ORIGIN: source_pending = source_pending | busy_range(R_GX, 2, moments_pending, residual_pending,
-                                                                      sweep_pending, pending);
-          GROUP_GRADIENT: source_pending = source_pending | busy_range(R_V0, 2, moments_pending,
-                                                                        residual_pending, sweep_pending, pending);
-          default: source_pending = source_pending | busy_range(R_SWZ, 5, moments_pending, residual_pending,
-                                                                 sweep_pending, pending);
+          GROUP_MOMENTS: reads_moments = 1'b1;
+          GROUP_COVARIANCE: source_pending = source_pending | busy_range(R_C00, 6, 1'b0, 1'b0, 1'b0, pending);
+          GROUP_ADJUGATE: source_pending = source_pending | busy_range(R_A00, 6, 1'b0, 1'b0, 1'b0, pending);
+          GROUP_ORIGIN: ;
+          GROUP_GRADIENT: source_pending = source_pending | busy_range(R_V0, 2, 1'b0, 1'b0, 1'b0, pending);
+          default: reads_sweep = 1'b1;
         endcase
       end
-      OP_COLSEL: source_pending = source_pending | busy_range(R_A00, 6, moments_pending, residual_pending,
-                                                               sweep_pending, pending) | scalar_busy(R_E2, pending);
-      OP_NORMV, OP_NORMVP: source_pending = source_pending | busy_range(R_C00, 3, moments_pending,
-                                                                         residual_pending, sweep_pending, pending);
+      OP_COLSEL: source_pending = source_pending | busy_range(R_A00, 6, 1'b0, 1'b0, 1'b0, pending)
+                                  | scalar_busy(R_E2, pending);
+      OP_NORMV, OP_NORMVP: source_pending = source_pending | busy_range(R_C00, 3, 1'b0, 1'b0, 1'b0, pending);
       default: ;
     endcase
   end
@@ -447,10 +486,10 @@ module scalar_unit
     end
   end
 
-  assign stall = source_pending | dest_pending | (is_product & pool_busy_ahead)
-               | (is_run & (moments_pending | residual_pending | sweep_pending))
-               | ((issue_word.op == OP_DONE) & done_hold)
-               | ((issue_word.op == OP_BRF) & flag_pending);
+  assign stall = source_pending | dest_pending | ((issue_word.op == OP_DONE) & done_hold)
+               | ((issue_word.op == OP_BRF) & flag_pending) | (is_product & pool_busy_ahead)
+               | (reads_moments & moments_pending) | (reads_residual & residual_pending)
+               | (reads_sweep & sweep_pending);
   assign issue = running & issue_valid & ~stall;
 
   // the pending counts take issue from four slice copies of issue_valid, by address modulo 4
@@ -592,13 +631,25 @@ module scalar_unit
     end
   end
 
-  // scalar operation: read and shift count at issue
+  // scalar operation: read and shift counts at issue
   always_comb begin
     case (issue_word.op)
-      OP_SHV: shift_amount = $signed(issue_word.imm[7:0]) + $signed(port_value[issue_word.b_port][7:0]);
-      OP_SHVN: shift_amount = $signed(issue_word.imm[7:0]) - $signed(port_value[issue_word.b_port][7:0]);
-      OP_SHVD: shift_amount = $signed(issue_word.imm[7:0]) + $signed({port_value[issue_word.b_port][6:0], 1'b0});
-      default: shift_amount = $signed(issue_word.imm[7:0]);
+      OP_SHV: begin
+        shift_amount = $signed(issue_word.imm[7:0]) + $signed(port_value[issue_word.b_port][7:0]);
+        left_amount = -$signed(issue_word.imm[7:0]) - $signed(port_value[issue_word.b_port][7:0]);
+      end
+      OP_SHVN: begin
+        shift_amount = $signed(issue_word.imm[7:0]) - $signed(port_value[issue_word.b_port][7:0]);
+        left_amount = -$signed(issue_word.imm[7:0]) + $signed(port_value[issue_word.b_port][7:0]);
+      end
+      OP_SHVD: begin
+        shift_amount = $signed(issue_word.imm[7:0]) + $signed({port_value[issue_word.b_port][6:0], 1'b0});
+        left_amount = -$signed(issue_word.imm[7:0]) - $signed({port_value[issue_word.b_port][6:0], 1'b0});
+      end
+      default: begin
+        shift_amount = $signed(issue_word.imm[7:0]);
+        left_amount = -$signed(issue_word.imm[7:0]);
+      end
     endcase
   end
 
@@ -613,30 +664,39 @@ module scalar_unit
   always_ff @(posedge clk) begin
     execute_op <= issue_word.op;
     execute_select <= select_next;
+    execute_invert <= (issue_word.op == OP_SUB) | (issue_word.op == OP_MIN);
     execute_write <= writes_register;
     execute_bank <= 4'(1 << issue_word.dest[1:0]);
     execute_dest <= issue_word.dest;
     execute_imm <= issue_word.imm;
     alu_b <= port_value[issue_word.b_port];
+    left_count <= left_amount;
   end
 
-  // kept beside its copy for the right shift
+  // kept beside its copies for the shifts and the adder
   (* keep *)
   always_ff @(posedge clk) begin
     alu_a <= port_value[issue_word.a_port];
   end
 
-  // The shift count has four copies: the right shift's low and high halves, its rounding
-  // bit, and the left shift with the direction, to keep each one's fanout low.
+  // the adder's second operand is inverted at issue for SUB and MIN
+  (* keep *)
+  always_ff @(posedge clk) begin
+    adder_a <= port_value[issue_word.a_port];
+    adder_b <= port_value[issue_word.b_port] ^ {REGISTER_BITS{(issue_word.op == OP_SUB) | (issue_word.op == OP_MIN)}};
+  end
+
+  // The right shift count has a copy for each quarter of the shifter, to keep each one's
+  // fanout low. Only positive counts reach it.
   for (genvar copy = 0; copy < 4; copy++) begin : g_shift_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      execute_shift[copy] <= shift_amount;
+      right_count[copy] <= shift_amount[6:0];
     end
   end
 
-  // The right shift has its own copy of the operand and a copy of the sign per stage and
-  // half, because the sign fill loads every stage.
+  // The shifts have their own copy of the operand and the right shift a copy of the sign
+  // per stage and half, because the sign fill loads every stage.
   (* keep *)
   always_ff @(posedge clk) begin
     shift_a <= port_value[issue_word.a_port];
@@ -651,34 +711,39 @@ module scalar_unit
     end
   end
 
+  // The right shift works on twice the operand, so that the rounding bit comes out as the
+  // lowest bit of the shifter and needs no separate select. The rounding add is a prefix
+  // increment. Counts of 37 and more leave only the sign, which rounds to zero.
   always_comb begin
-    shift_right = shift_a;
+    shift_right = {shift_a, 1'b0};
     for (int stage = 0; stage < 6; stage++) begin
       shift_step = shift_right;
-      for (int b = 0; b < REGISTER_BITS; b++) begin
-        if (execute_shift[b < REGISTER_BITS / 2 ? 0 : 3][stage]) begin
-          if (b + (1 << stage) < REGISTER_BITS) begin
+      for (int b = 0; b <= REGISTER_BITS; b++) begin
+        if (right_count[b * 4 / (REGISTER_BITS + 1)][stage]) begin
+          if (b + (1 << stage) <= REGISTER_BITS) begin
             shift_step[b] = shift_right[b + (1 << stage)];
           end else begin
-            shift_step[b] = shift_sign[b < REGISTER_BITS / 2 ? 0 : 1][stage];
+            shift_step[b] = shift_sign[b <= REGISTER_BITS / 2 ? 0 : 1][stage];
           end
         end
       end
       shift_right = shift_step;
     end
-    for (int b = 0; b < REGISTER_BITS; b++) begin
-      if (execute_shift[b < REGISTER_BITS / 2 ? 0 : 3][7:6] != 2'd0) begin
-        shift_right[b] = shift_sign[b < REGISTER_BITS / 2 ? 0 : 1][6];
+    for (int b = 0; b <= REGISTER_BITS; b++) begin
+      if (right_count[b * 4 / (REGISTER_BITS + 1)][6]) begin
+        shift_right[b] = shift_sign[b <= REGISTER_BITS / 2 ? 0 : 1][6];
       end
     end
   end
 
-  assign shift_round = alu_a[6'(execute_shift[1] - 8'd1)];
-  assign shift_left = alu_a << (-execute_shift[2]);
-  assign shift_result = ($signed(execute_shift[2]) > 8'sd0) ? shift_right + REGISTER_BITS'(shift_round) : shift_left;
+  assign adder_left[ADDER_ROUND] = shift_right[REGISTER_BITS:1];
+  assign adder_right[ADDER_ROUND] = '0;
+  assign adder_carry[ADDER_ROUND] = shift_right[0];
+  assign right_rounded = adder_sum[ADDER_ROUND][REGISTER_BITS-1:0];
+  assign shift_left = shift_a << left_count;
 
   // scalar operation: execute and write
-  assign alu_a_magnitude = alu_a[REGISTER_BITS-1] ? -alu_a : alu_a;
+  assign alu_a_magnitude = alu_a[REGISTER_BITS-1] ? alu_negated : alu_a;
   assign alu_b_magnitude = alu_b[REGISTER_BITS-1] ? -alu_b : alu_b;
   assign drop_next = ($signed(alu_a) > $signed(alu_b)) & drop_allowed;
   assign drop = execute_valid & (execute_op == OP_DROPQ) & drop_next;
@@ -692,17 +757,34 @@ module scalar_unit
     .result(function_result)
   );
 
+  // ADD, SUB and MIN share one adder on the sign-extended operands, and NEG, NEGC and ABS
+  // one negation
+  assign adder_left[ADDER_ALU] = ADDER_BITS'($signed(adder_a));
+  assign adder_right[ADDER_ALU] = ADDER_BITS'($signed(adder_b));
+  assign adder_carry[ADDER_ALU] = execute_invert;
+  assign alu_sum = adder_sum[ADDER_ALU];
+  assign alu_less = alu_sum[REGISTER_BITS];
+
+  assign adder_left[ADDER_NEGATE] = ADDER_BITS'(~alu_a);
+  assign adder_right[ADDER_NEGATE] = '0;
+  assign adder_carry[ADDER_NEGATE] = 1'b1;
+  assign alu_negated = adder_sum[ADDER_NEGATE][REGISTER_BITS-1:0];
+  assign take_negated = execute_select[SELECT_NEG] | (execute_select[SELECT_NEGC] & orientation_flag)
+                      | (execute_select[SELECT_ABS] & alu_a[REGISTER_BITS-1]);
+  assign take_plain = (execute_select[SELECT_NEGC] & ~orientation_flag)
+                    | (execute_select[SELECT_ABS] & ~alu_a[REGISTER_BITS-1])
+                    | (execute_select[SELECT_MIN] & alu_less);
+
   // the result select is one-hot and registered at issue, and so is the write
   assign alu_write = execute_valid & execute_write;
 
   always_comb begin
-    alu_result = ({REGISTER_BITS{execute_select[SELECT_ADD]}} & (alu_a + alu_b))
-               | ({REGISTER_BITS{execute_select[SELECT_SUB]}} & (alu_a - alu_b))
-               | ({REGISTER_BITS{execute_select[SELECT_SHIFT]}} & shift_result)
-               | ({REGISTER_BITS{execute_select[SELECT_NEG]}} & (-alu_a))
-               | ({REGISTER_BITS{execute_select[SELECT_NEGC]}} & (orientation_flag ? -alu_a : alu_a))
-               | ({REGISTER_BITS{execute_select[SELECT_ABS]}} & (alu_a[REGISTER_BITS-1] ? -alu_a : alu_a))
-               | ({REGISTER_BITS{execute_select[SELECT_MIN]}} & (($signed(alu_a) < $signed(alu_b)) ? alu_a : alu_b))
+    alu_result = ({REGISTER_BITS{execute_select[SELECT_SUM]}} & alu_sum[REGISTER_BITS-1:0])
+               | ({REGISTER_BITS{execute_select[SELECT_RIGHT]}} & right_rounded)
+               | ({REGISTER_BITS{execute_select[SELECT_LEFT]}} & shift_left)
+               | ({REGISTER_BITS{take_negated}} & alu_negated)
+               | ({REGISTER_BITS{take_plain}} & alu_a)
+               | ({REGISTER_BITS{execute_select[SELECT_MIN] & ~alu_less}} & alu_b)
                | ({REGISTER_BITS{execute_select[SELECT_LDI]}} & REGISTER_BITS'($signed(execute_imm)))
                | ({REGISTER_BITS{execute_select[SELECT_NORM]}} & {30'd0, norm_exponent})
                | ({REGISTER_BITS{execute_select[SELECT_RSQE]}} & REGISTER_BITS'(half_exponent(alu_a)))
@@ -712,9 +794,11 @@ module scalar_unit
   always_comb begin
     select_next = '0;
     case (issue_word.op)
-      OP_ADD: select_next[SELECT_ADD] = 1'b1;
-      OP_SUB: select_next[SELECT_SUB] = 1'b1;
-      OP_SHI, OP_SHV, OP_SHVN, OP_SHVD: select_next[SELECT_SHIFT] = 1'b1;
+      OP_ADD, OP_SUB: select_next[SELECT_SUM] = 1'b1;
+      OP_SHI, OP_SHV, OP_SHVN, OP_SHVD: begin
+        select_next[SELECT_RIGHT] = shift_amount > 8'sd0;
+        select_next[SELECT_LEFT] = shift_amount <= 8'sd0;
+      end
       OP_NEG: select_next[SELECT_NEG] = 1'b1;
       OP_NEGC: select_next[SELECT_NEGC] = 1'b1;
       OP_ABS: select_next[SELECT_ABS] = 1'b1;
@@ -761,24 +845,25 @@ module scalar_unit
     for (int k = 0; k < 4; k++) begin
       read_shifted[k] <= $signed(port_value[k]) >>> port_exponent[k];
       read_round[k] <= (port_exponent[k] != 6'd0) && port_value[k][port_exponent[k] - 6'd1];
-      read_low[k] <= port_value[k][15:0];
       read_rounded[k] <= issue_word.port[k].rounded;
     end
     read_lane <= issue_word.lane;
   end
 
-  // operand parts: low 16 bits or the rounded and saturated window, high and low halves of
-  // the 31-bit window; the power-iteration rows take the normal directly
+  // Operand parts: low 16 bits or the rounded and saturated window, high and low halves of
+  // the 31-bit window. The power-iteration rows take the normal directly. A port read plain
+  // is never read at an exponent in the same word (the model checks this), so its low bits
+  // come from the shifted value.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      port_part[k] = port_parts(read_shifted[k], read_round[k], read_low[k], read_rounded[k]);
+      port_part[k] = port_parts(read_shifted[k], read_round[k], read_rounded[k]);
     end
   end
 
   // The rounded window needs only a 16-bit increment; whether it saturates follows from the
   // bits above it.
   function automatic logic [2:0][15:0] port_parts(input logic [REGISTER_BITS-1:0] shifted, input logic round_bit,
-                                                  input logic [15:0] low, input logic round);
+                                                  input logic round);
     logic [15:0] incremented;
     logic above;
     logic below;
@@ -789,7 +874,7 @@ module scalar_unit
     port_parts[2] = {1'b0, shifted[14:0]};
     port_parts[1] = shifted[30:15];
     if (!round) begin
-      port_parts[0] = low;
+      port_parts[0] = shifted[15:0];
     end else if (above) begin
       port_parts[0] = 16'h7fff;
     end else if (below) begin
@@ -847,8 +932,29 @@ module scalar_unit
       lane_negate[lane] = sum_control.lane[lane].negate;
       lane_pre15[lane] = sum_control.lane[lane].pre15;
     end
-    group_shift = {combine_control.group[1].shift, combine_control.group[0].shift};
   end
+
+  // the post shift is decoded a stage ahead, one copy per group and half of the word
+  for (genvar group = 0; group < 2; group++) begin : g_post_shift
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      (* keep *)
+      always_ff @(posedge clk) begin
+        group_shift[group][half] <= shift_select(sum_control.group[group].shift);
+      end
+    end
+  end
+
+  function automatic logic [SHIFTS-1:0] shift_select(input logic [5:0] shift);
+    shift_select = '0;
+    case (shift)
+      6'd1: shift_select[SHIFT_RIGHT1] = 1'b1;
+      6'd15: shift_select[SHIFT_RIGHT15] = 1'b1;
+      6'h3f: shift_select[SHIFT_LEFT1] = 1'b1;
+      6'h3e: shift_select[SHIFT_LEFT2] = 1'b1;
+      6'h39: shift_select[SHIFT_LEFT7] = 1'b1;
+      default: shift_select[SHIFT_NONE] = 1'b1;
+    endcase
+  endfunction
 
   covariance u_combine (
     .clk(clk),
@@ -897,9 +1003,14 @@ module scalar_unit
       for (int k = 0; k < 4; k++) begin
         accumulate_base[group] = accumulate_base[group] | ({REGISTER_BITS{base_select[group][k]}} & recent_value[k]);
       end
-      group_sum[group] = {group_shifted[group], 1'b1} + {accumulate_base[group], group_round[group]};
-      group_write[group] = group_sum[group][REGISTER_BITS:1];
     end
+  end
+
+  for (genvar group = 0; group < 2; group++) begin : g_group_adder
+    assign adder_left[ADDER_GROUP + group] = ADDER_BITS'(group_shifted[group]);
+    assign adder_right[ADDER_GROUP + group] = ADDER_BITS'(accumulate_base[group]);
+    assign adder_carry[ADDER_GROUP + group] = group_round[group];
+    assign group_write[group] = adder_sum[ADDER_GROUP + group][REGISTER_BITS-1:0];
   end
 
   // entries 0 and 1: groups of the last product instruction, 2 and 3: the one before
@@ -943,6 +1054,34 @@ module scalar_unit
       for (int group = 0; group < 2; group++) begin
         group_bank[group][bank] = {REGISTER_BITS{combine_bank[group][bank]}} & group_write[group];
       end
+    end
+  end
+
+  // The adders are Kogge-Stone trees whose levels are kept, because the mapper otherwise
+  // trades the tree for a ripple chain that meets its own wireless delay model and not the
+  // placed one.
+  for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+    always_comb begin
+      adder_propagate[adder] = adder_left[adder] ^ adder_right[adder];
+      adder_group_generate[adder][0] = adder_left[adder] & adder_right[adder];
+      adder_group_generate[adder][0][0] = adder_group_generate[adder][0][0]
+                                        | (adder_propagate[adder][0] & adder_carry[adder]);
+      adder_group_propagate[adder][0] = adder_propagate[adder];
+      for (int level = 0; level < ADDER_LEVELS; level++) begin
+        for (int b = 0; b < ADDER_BITS; b++) begin
+          if (b >= (1 << level)) begin
+            adder_group_generate[adder][level + 1][b] = adder_group_generate[adder][level][b]
+              | (adder_group_propagate[adder][level][b] & adder_group_generate[adder][level][b - (1 << level)]);
+            adder_group_propagate[adder][level + 1][b] = adder_group_propagate[adder][level][b]
+                                                       & adder_group_propagate[adder][level][b - (1 << level)];
+          end else begin
+            adder_group_generate[adder][level + 1][b] = adder_group_generate[adder][level][b];
+            adder_group_propagate[adder][level + 1][b] = adder_group_propagate[adder][level][b];
+          end
+        end
+      end
+      adder_sum[adder] = adder_propagate[adder]
+                       ^ {adder_group_generate[adder][ADDER_LEVELS][ADDER_BITS-2:0], adder_carry[adder]};
     end
   end
 
