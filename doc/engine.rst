@@ -140,7 +140,8 @@ uses ``|N_xy|^2`` where the distance uses ``D = |N_xy|^2 - N2 CF / 2^14``; the t
 by the ratio of the middle hit's residual to the radius. The residual pass and the sweep
 read ``r`` from a 24-entry register file written by the moment pass. Recomputing it would
 cost two more products per hit, which the two-hits-per-three-cycles pattern has no lanes
-for (it uses 10 of 12); the file costs 384 flip-flops and a 24-way read.
+for (it uses 10 of 12); the file costs 360 flip-flops (15 bits a hit, as ``r`` never
+exceeds 32767) and a 24-way read.
 
 Circle parameters
 -----------------
@@ -239,12 +240,16 @@ Scalar unit and micro-program
 -----------------------------
 
 The scalar unit holds 43 registers of 36 bits and sees the stream results and the
-candidate constants as 25 more. A micro-instruction word (163 bits) issues up to four
-pool lanes summed into one or two result groups, and one scalar operation. Registers are
-read through four read ports. Each port reaches only the registers that the program
-reads through it (86 of the 272 port-register pairs), and each write source only the
-registers it writes. ``python3 model/microcode.py --masks`` writes these reaches into
-``rtl/bf_pkg.sv`` from the program.
+candidate constants as 25 more. The exponents ``E0`` to ``E3`` keep only 6 bits (0 to
+36) and the normal ``N0`` to ``N2`` only 17 (a 16-bit window or its negation), and the
+model stops on any write that does not fit. A micro-instruction word (163 bits) issues up
+to four pool lanes summed into one or two result groups, and one scalar operation.
+Registers are read through four read ports. Each port reaches only the registers that the
+program reads through it (86 of the 272 port-register pairs), and each write source only
+the registers it writes. ``python3 model/microcode.py --masks`` writes these reaches into
+``rtl/bf_pkg.sv`` from the program. A port whose low part is read plain must not be read
+at an exponent in the same word, because the plain low part is taken from the shifted
+value. The model checks this rule over the whole program when it loads.
 
 A product passes six stages, and its result can be read six cycles after issue
 (``PRODUCT_LATENCY``).

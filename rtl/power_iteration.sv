@@ -27,6 +27,8 @@ module power_iteration
   output logic [5:0]                      vector_exponent
 );
 
+  localparam int NIBBLES = REGISTER_BITS / 4;
+
   logic [REGISTER_BITS-1:0] spread;
   logic [REGISTER_BITS-1:0] spread_q;
   logic any_set_q;
@@ -34,6 +36,10 @@ module power_iteration
   logic [REGISTER_BITS-1:0] iterate_spread;
   logic [5:0] target;
   logic [5:0] bits;
+  logic [NIBBLES-1:0] nibble_set;
+  (* keep *) logic [NIBBLES-1:0] nibble_top;
+  logic [3:0] top_nibble;
+  logic [5:0] top_base;
   logic [5:0] iterate_bits;
   logic [5:0] iterate_exponent;
   logic any_set;
@@ -107,8 +113,33 @@ module power_iteration
     target_q <= target;
   end
 
+  // The bit length is found as the highest set nibble and the highest bit within it. The
+  // nibble flags are kept, because the mapper otherwise chains the 36-bit priority.
   always_comb begin
-    bits = bit_length(spread_q);
+    for (int n = 0; n < NIBBLES; n++) begin
+      nibble_set[n] = |spread_q[4 * n +: 4];
+    end
+    for (int n = 0; n < NIBBLES; n++) begin
+      nibble_top[n] = nibble_set[n];
+      for (int m = n + 1; m < NIBBLES; m++) begin
+        nibble_top[n] = nibble_top[n] & ~nibble_set[m];
+      end
+    end
+    top_nibble = '0;
+    top_base = '0;
+    for (int n = 0; n < NIBBLES; n++) begin
+      top_nibble = top_nibble | ({4{nibble_top[n]}} & spread_q[4 * n +: 4]);
+      top_base = top_base | ({6{nibble_top[n]}} & 6'(4 * n));
+    end
+    if (top_nibble[3]) begin
+      bits = top_base + 6'd4;
+    end else if (top_nibble[2]) begin
+      bits = top_base + 6'd3;
+    end else if (top_nibble[1]) begin
+      bits = top_base + 6'd2;
+    end else begin
+      bits = top_base + 6'(top_nibble[0]);
+    end
     norm_exponent = (bits > target_q) ? bits - target_q : 6'd0;
     norm_zero = ~any_set_q;
   end

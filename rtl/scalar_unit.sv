@@ -45,10 +45,13 @@ module scalar_unit
 
   localparam int SCALARS = REGISTERS - SCALAR_FIRST;
   localparam logic [3:0][REGISTERS-1:0] PORT_READS = {PORT3_READS, PORT2_READS, PORT1_READS, PORT0_READS};
+  localparam logic [1:0][REGISTERS-1:0] GROUP_WRITES = {GROUP1_WRITES, GROUP0_WRITES};
 
   // program word register slices
   localparam int WORD_SLICES = 20;
   localparam int SLICE_BITS = ($bits(micro_t) + WORD_SLICES - 1) / WORD_SLICES;
+  localparam int SELECT_PARTS = 3;
+  localparam int ADDRESS_HIGH = (REGISTERS + 15) / 16;
 
   // one-hot result select of the scalar operation
   localparam int SELECTS = 11;
@@ -96,15 +99,31 @@ module scalar_unit
   logic issue_valid;
   logic [WORD_SLICES-1:0] slice_valid;
   logic [WORD_SLICES-1:0] slice_load;
-  logic [1:0][3:0] select_valid;
+  logic [1:0][3:0][SELECT_PARTS-1:0] select_valid;
   logic [1:0][3:0][REGISTERS-1:0] port_select;
-  logic [3:0] pending_issue;
+  logic [1:0][3:0][ADDRESS_HIGH-1:0] address_high;
+  logic [1:0][3:0][15:0] address_low;
   logic [PROGRAM_BITS-1:0] pc;
   logic [PROGRAM_BITS-1:0] fetch_pc;
   logic running;
 
   logic [SCALARS-1:0][REGISTER_BITS-1:0] register_q;
   logic [SCALARS-1:0][2:0] pending;
+  logic [SCALARS-1:0][2:0] busy_count;
+  logic [3:0] issued;
+  logic [3:0] issued_count;
+  logic [SCALARS-1:0] writes_next;
+  logic [SCALARS-1:0] issued_writes;
+  logic issued_product;
+  logic issued_alu;
+  logic issued_vector;
+  logic [6:0] issued_dest;
+  logic [1:0] issued_group_enable;
+  logic [1:0][6:0] issued_group_dest;
+  logic [SCALARS-1:0] written_product;
+  logic [SCALARS-1:0] written_alu;
+  logic [SCALARS-1:0] written_vector;
+  logic [SCALARS-1:0] just_written;
   logic [REGISTERS-1:0][REGISTER_BITS-1:0] value;
   logic [3:0][REGISTER_BITS-1:0] port_value;
   logic [3:0][5:0] exponent_value;
@@ -121,6 +140,7 @@ module scalar_unit
   logic is_run;
   logic is_flag_write;
   logic writes_register;
+  (* keep *) logic stall_held;
   logic stall;
   logic issue;
   logic taken;
@@ -140,6 +160,7 @@ module scalar_unit
   logic norm_zero;
   logic column_zero;
   logic iterate_zero;
+  logic vector_kind;
   logic vector_issue;
   logic vector_write;
   logic [2:0][15:0] vector_normal;
@@ -210,7 +231,7 @@ module scalar_unit
   logic [3:0] next_recent_valid;
   logic [3:0][6:0] next_recent_dest;
   logic [1:0][3:0] base_select_next;
-  logic [1:0][3:0] base_select;
+  logic [1:0][3:0][3:0] base_select;
   logic [3:0][REGISTER_BITS-1:0] alu_bank;
   logic [1:0][3:0][REGISTER_BITS-1:0] group_bank;
   logic [REGISTER_BITS-1:0] shift_a;
@@ -227,7 +248,7 @@ module scalar_unit
   logic execute_write;
   logic [3:0] execute_bank;
   logic [1:0][3:0] combine_bank;
-  logic [1:0] combine_write;
+  logic [1:0][1:0][SCALARS-1:0] group_enable;
 
   // fetch: the program word is read from a register address, so a taken branch leaves one
   // empty issue cycle while the target is read. The address returns to 0 at DONE, so that
@@ -299,32 +320,53 @@ module scalar_unit
     assign slice_load[slice] = ~running | ~slice_valid[slice] | ~stall;
   end
 
-  // The read addresses are held decoded, one bit per register of the port's mask, in two
-  // copies: one for the low half of the port and the scoreboard, one for the high half. Each
-  // copy of each port loads through a slice of its own.
+  // The read addresses are held predecoded, address[6:4] and address[3:0] one-hot, in two
+  // copies: one for the low half of the port and the scoreboard, one for the high half. The
+  // last decoding level is left for the issue cycle, because the program ROM is slow. Each
+  // copy of each port loads in three parts, each through a slice of its own.
   for (genvar half = 0; half < 2; half++) begin : g_select_half
     for (genvar port = 0; port < 4; port++) begin : g_select_port
-      (* keep *)
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          select_valid[half][port] <= 1'b0;
-        end else if (!running) begin
-          select_valid[half][port] <= 1'b1;
-        end else if (issue && taken) begin
-          select_valid[half][port] <= 1'b0;
-        end else if (running && (issue || !select_valid[half][port])) begin
-          select_valid[half][port] <= 1'b1;
+      for (genvar part = 0; part < SELECT_PARTS; part++) begin : g_select_part
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            select_valid[half][port][part] <= 1'b0;
+          end else if (!running) begin
+            select_valid[half][port][part] <= 1'b1;
+          end else if (issue && taken) begin
+            select_valid[half][port][part] <= 1'b0;
+          end else if (running && (issue || !select_valid[half][port][part])) begin
+            select_valid[half][port][part] <= 1'b1;
+          end
         end
       end
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          port_select[half][port] <= '0;
-        end else if (~running | ~select_valid[half][port] | ~stall) begin
-          for (int r = 0; r < REGISTERS; r++) begin
-            port_select[half][port][r] <= PORT_READS[port][r] & word.port_used[port]
-                                        & (word.port[port].address == 7'(r));
+          address_high[half][port] <= '0;
+        end else if (~running | ~select_valid[half][port][0] | ~stall) begin
+          for (int high = 0; high < ADDRESS_HIGH; high++) begin
+            address_high[half][port][high] <= word.port_used[port] & (word.port[port].address[6:4] == 3'(high));
           end
+        end
+      end
+
+      for (genvar part = 1; part < SELECT_PARTS; part++) begin : g_low_part
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            address_low[half][port][8 * part - 8 +: 8] <= '0;
+          end else if (~running | ~select_valid[half][port][part] | ~stall) begin
+            for (int low = 8 * part - 8; low < 8 * part; low++) begin
+              address_low[half][port][low] <= word.port[port].address[3:0] == 4'(low);
+            end
+          end
+        end
+      end
+
+      always_comb begin
+        for (int r = 0; r < REGISTERS; r++) begin
+          port_select[half][port][r] = PORT_READS[port][r] & address_high[half][port][r / 16]
+                                     & address_low[half][port][r % 16];
         end
       end
     end
@@ -445,32 +487,32 @@ module scalar_unit
         reads_moments = reads_moments | (|port_select[0][k][R_SRR:R_SW]);
         reads_sweep = reads_sweep | (|port_select[0][k][R_SSZ:R_SWZ]);
         reads_residual = reads_residual | (|port_select[0][k][R_WORST:R_CHI]);
-        source_pending = source_pending | port_busy(port_select[0][k], pending);
+        source_pending = source_pending | port_busy(port_select[0][k], busy_count);
         if (issue_word.port[k].exponent[2]) begin
-          source_pending = source_pending | (pending[R_E0 - 7'(SCALAR_FIRST) + 7'(issue_word.port[k].exponent[1:0])]
+          source_pending = source_pending | (busy_count[R_E0 - 7'(SCALAR_FIRST) + 7'(issue_word.port[k].exponent[1:0])]
                                              != 3'd0);
         end
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
       if (issue_word.lane[lane].enable && issue_word.lane[lane].b_normal) begin
-        source_pending = source_pending | busy_range(R_N0, 3, 1'b0, 1'b0, 1'b0, pending);
+        source_pending = source_pending | busy_range(R_N0, 3, 1'b0, 1'b0, 1'b0, busy_count);
       end
     end
     case (issue_word.op)
       OP_NORM: begin
         case (issue_word.imm[2:0])
           GROUP_MOMENTS: reads_moments = 1'b1;
-          GROUP_COVARIANCE: source_pending = source_pending | busy_range(R_C00, 6, 1'b0, 1'b0, 1'b0, pending);
-          GROUP_ADJUGATE: source_pending = source_pending | busy_range(R_A00, 6, 1'b0, 1'b0, 1'b0, pending);
+          GROUP_COVARIANCE: source_pending = source_pending | busy_range(R_C00, 6, 1'b0, 1'b0, 1'b0, busy_count);
+          GROUP_ADJUGATE: source_pending = source_pending | busy_range(R_A00, 6, 1'b0, 1'b0, 1'b0, busy_count);
           GROUP_ORIGIN: ;
-          GROUP_GRADIENT: source_pending = source_pending | busy_range(R_V0, 2, 1'b0, 1'b0, 1'b0, pending);
+          GROUP_GRADIENT: source_pending = source_pending | busy_range(R_V0, 2, 1'b0, 1'b0, 1'b0, busy_count);
           default: reads_sweep = 1'b1;
         endcase
       end
-      OP_COLSEL: source_pending = source_pending | busy_range(R_A00, 6, 1'b0, 1'b0, 1'b0, pending)
-                                  | scalar_busy(R_E2, pending);
-      OP_NORMV, OP_NORMVP: source_pending = source_pending | busy_range(R_C00, 3, 1'b0, 1'b0, 1'b0, pending);
+      OP_COLSEL: source_pending = source_pending | busy_range(R_A00, 6, 1'b0, 1'b0, 1'b0, busy_count)
+                                  | scalar_busy(R_E2, busy_count);
+      OP_NORMV, OP_NORMVP: source_pending = source_pending | busy_range(R_C00, 3, 1'b0, 1'b0, 1'b0, busy_count);
       default: ;
     endcase
   end
@@ -479,23 +521,20 @@ module scalar_unit
   always_comb begin
     dest_pending = 1'b0;
     if (writes_register) begin
-      dest_pending = pending[issue_word.dest - 7'(SCALAR_FIRST)] != 3'd0;
+      dest_pending = busy_count[issue_word.dest - 7'(SCALAR_FIRST)] != 3'd0;
     end
     if (issue_word.op == OP_COLSEL || issue_word.op == OP_NORMV || issue_word.op == OP_NORMVP) begin
-      dest_pending = busy_range(R_N0, 3, 1'b0, 1'b0, 1'b0, pending) | scalar_busy(R_E3, pending);
+      dest_pending = busy_range(R_N0, 3, 1'b0, 1'b0, 1'b0, busy_count) | scalar_busy(R_E3, busy_count);
     end
   end
 
-  assign stall = source_pending | dest_pending | ((issue_word.op == OP_DONE) & done_hold)
-               | ((issue_word.op == OP_BRF) & flag_pending) | (is_product & pool_busy_ahead)
-               | (reads_moments & moments_pending) | (reads_residual & residual_pending)
-               | (reads_sweep & sweep_pending);
+  // the part of the stall known from registers is kept apart, so that the late busy flags
+  // enter only the last gates
+  assign stall_held = source_pending | dest_pending | ((issue_word.op == OP_DONE) & done_hold)
+                    | ((issue_word.op == OP_BRF) & flag_pending);
+  assign stall = stall_held | (is_product & pool_busy_ahead) | (reads_moments & moments_pending)
+               | (reads_residual & residual_pending) | (reads_sweep & sweep_pending);
   assign issue = running & issue_valid & ~stall;
-
-  // the pending counts take issue from four slice copies of issue_valid, by address modulo 4
-  for (genvar bank = 0; bank < 4; bank++) begin : g_pending_issue
-    assign pending_issue[bank] = running & slice_valid[bank] & ~stall;
-  end
 
   // branches
   always_comb begin
@@ -540,8 +579,9 @@ module scalar_unit
   assign run_sweep = run_sweep_q;
 
   // start column and renormalized iterate
-  assign vector_issue = issue & (((issue_word.op == OP_COLSEL) & ~refit) | (issue_word.op == OP_NORMV)
-                               | ((issue_word.op == OP_NORMVP) & (iteration_count != 3'd0)));
+  assign vector_kind = ((issue_word.op == OP_COLSEL) & ~refit) | (issue_word.op == OP_NORMV)
+                     | ((issue_word.op == OP_NORMVP) & (iteration_count != 3'd0));
+  assign vector_issue = issue & vector_kind;
 
   power_iteration u_power_iteration (
     .clk(clk),
@@ -993,15 +1033,24 @@ module scalar_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    base_select <= base_select_next;
+  // one copy of the entry select per group and quarter of the word
+  for (genvar group = 0; group < 2; group++) begin : g_base_select
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      (* keep *)
+      always_ff @(posedge clk) begin
+        base_select[group][quarter] <= base_select_next[group];
+      end
+    end
   end
 
   always_comb begin
     for (int group = 0; group < 2; group++) begin
       accumulate_base[group] = '0;
       for (int k = 0; k < 4; k++) begin
-        accumulate_base[group] = accumulate_base[group] | ({REGISTER_BITS{base_select[group][k]}} & recent_value[k]);
+        for (int b = 0; b < REGISTER_BITS; b++) begin
+          accumulate_base[group][b] = accumulate_base[group][b]
+                                    | (base_select[group][b * 4 / REGISTER_BITS][k] & recent_value[k][b]);
+        end
       end
     end
   end
@@ -1038,12 +1087,21 @@ module scalar_unit
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      combine_write <= '0;
-    end else begin
-      for (int group = 0; group < 2; group++) begin
-        combine_write[group] <= sum_valid & sum_control.group[group].enable;
+  // The write of each group is decoded to its register a stage ahead, one copy per half of
+  // the word.
+  for (genvar group = 0; group < 2; group++) begin : g_group_enable
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          group_enable[group][half] <= '0;
+        end else begin
+          for (int r = 0; r < SCALARS; r++) begin
+            group_enable[group][half][r] <= GROUP_WRITES[group][r + SCALAR_FIRST] & sum_valid
+                                          & sum_control.group[group].enable
+                                          & (sum_control.group[group].dest == 7'(r + SCALAR_FIRST));
+          end
+        end
       end
     end
   end
@@ -1085,34 +1143,88 @@ module scalar_unit
     end
   end
 
-  // scalar registers and their pending counts
+  // The pending counts take the destinations of an issued word a cycle late, from registers,
+  // so that the stall does not reach them. In that cycle the scoreboard sees them through
+  // just_written.
+  // copies of the issue flag per bank of registers, by address modulo 4, for the scoreboard
+  // and for the pending counts
+  for (genvar bank = 0; bank < 4; bank++) begin : g_issued
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issued[bank] <= 1'b0;
+      end else begin
+        issued[bank] <= issue;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issued_count[bank] <= 1'b0;
+      end else begin
+        issued_count[bank] <= issue;
+      end
+    end
+  end
+
+  // destinations of the word in the issue stage, decoded whether it issues or not
+  always_comb begin
+    for (int r = SCALAR_FIRST; r < REGISTERS; r++) begin
+      writes_next[r - SCALAR_FIRST] = (is_product & issue_word.group[0].enable & (issue_word.group[0].dest == 7'(r)))
+                                    | (is_product & issue_word.group[1].enable & (issue_word.group[1].dest == 7'(r)))
+                                    | (writes_register & (issue_word.dest == 7'(r)))
+                                    | (vector_kind & (((r >= R_N0) && (r <= R_N2)) || (r == R_E3)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_writes <= writes_next;
+    issued_product <= is_product;
+    issued_alu <= writes_register;
+    issued_vector <= vector_kind;
+    issued_dest <= issue_word.dest;
+    for (int group = 0; group < 2; group++) begin
+      issued_group_enable[group] <= issue_word.group[group].enable;
+      issued_group_dest[group] <= issue_word.group[group].dest;
+    end
+  end
+
+  always_comb begin
+    for (int r = SCALAR_FIRST; r < REGISTERS; r++) begin
+      written_product[r - SCALAR_FIRST] = issued_product
+                                        & ((issued_group_enable[0] & (issued_group_dest[0] == 7'(r)))
+                                           | (issued_group_enable[1] & (issued_group_dest[1] == 7'(r))));
+      written_alu[r - SCALAR_FIRST] = issued_alu & (issued_dest == 7'(r));
+      written_vector[r - SCALAR_FIRST] = issued_vector & (((r >= R_N0) && (r <= R_N2)) || (r == R_E3));
+      just_written[r - SCALAR_FIRST] = issued[r % 4] & issued_writes[r - SCALAR_FIRST];
+      busy_count[r - SCALAR_FIRST] = just_written[r - SCALAR_FIRST] ? 3'd1 : pending[r - SCALAR_FIRST];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      register_q <= '0;
       pending <= '0;
     end else begin
       for (int r = 0; r < SCALARS; r++) begin
-        if (pending[r] != 3'd0) begin
+        if (issued_count[(r + SCALAR_FIRST) % 4] && written_vector[r]) begin
+          pending[r] <= VECTOR_PENDING - 1'b1;
+        end else if (issued_count[(r + SCALAR_FIRST) % 4] && written_alu[r]) begin
+          pending[r] <= ALU_PENDING - 1'b1;
+        end else if (issued_count[(r + SCALAR_FIRST) % 4] && written_product[r]) begin
+          pending[r] <= PRODUCT_PENDING - 1'b1;
+        end else if (pending[r] != 3'd0) begin
           pending[r] <= pending[r] - 1'b1;
         end
       end
-      for (int r = SCALAR_FIRST; r < REGISTERS; r++) begin
-        for (int group = 0; group < 2; group++) begin
-          if (pending_issue[r % 4] && is_product && issue_word.group[group].enable
-              && issue_word.group[group].dest == 7'(r)) begin
-            pending[r - SCALAR_FIRST] <= PRODUCT_PENDING;
-          end
-        end
-        if (pending_issue[r % 4] && writes_register && issue_word.dest == 7'(r)) begin
-          pending[r - SCALAR_FIRST] <= ALU_PENDING;
-        end
-      end
-      if (vector_issue) begin
-        for (int k = 0; k < 3; k++) begin
-          pending[R_N0 + 7'(k) - 7'(SCALAR_FIRST)] <= VECTOR_PENDING;
-        end
-        pending[R_E3 - 7'(SCALAR_FIRST)] <= VECTOR_PENDING;
-      end
+    end
+  end
+
+  // scalar registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_q <= '0;
+    end else begin
       for (int r = SCALAR_FIRST; r < REGISTERS; r++) begin
         if (ALU_WRITES[r] && alu_write && execute_dest == 7'(r)) begin
           register_q[r - SCALAR_FIRST] <= alu_bank[r % 4];
@@ -1125,11 +1237,13 @@ module scalar_unit
         register_q[R_E3 - 7'(SCALAR_FIRST)] <= REGISTER_BITS'(vector_exponent);
       end
       for (int r = SCALAR_FIRST; r < REGISTERS; r++) begin
-        if (GROUP0_WRITES[r] && combine_write[0] && combine_control.group[0].dest == 7'(r)) begin
-          register_q[r - SCALAR_FIRST] <= group_bank[0][r % 4];
-        end
-        if (GROUP1_WRITES[r] && combine_write[1] && combine_control.group[1].dest == 7'(r)) begin
-          register_q[r - SCALAR_FIRST] <= group_bank[1][r % 4];
+        for (int group = 0; group < 2; group++) begin
+          for (int half = 0; half < 2; half++) begin
+            if (group_enable[group][half][r - SCALAR_FIRST]) begin
+              register_q[r - SCALAR_FIRST][half * REGISTER_BITS / 2 +: REGISTER_BITS / 2]
+                <= group_bank[group][r % 4][half * REGISTER_BITS / 2 +: REGISTER_BITS / 2];
+            end
+          end
         end
       end
     end

@@ -100,3 +100,11 @@ top_grt_3,2026-12-22,6fa5ebb,blackfish_tf,global route,,,,799,,,,"on the routed 
 top_route_4,2026-12-22,6fa5ebb,blackfish_tf,GDS,-2.924,-520.2,-0.210,799,5310,,,"detailed route ended after 3 passes; engine GDS merged; timing figures from signoff_top_2 at slow_1p08V_125C_aged"
 signoff_top_2,2026-12-22,6fa5ebb,blackfish_tf,signoff,-2.924,-520.2,-0.210,799,5310,265690,,"SIGNOFF FAIL in 92 min: 16 checks pass (placement, grid, ir, power 22.36 mW, clocks, sdc, macros, equiv, rtl); fail coverage, mutants, gatesim, structure, crossings, routing, antenna, drc (deck killed), lvs, slack, electrical, levels, goals, record; 0 of 14,949 signal nets open"
 checks_13,2026-12-22,08e5d0f,both,bad input,,,,,,,,"check_power_ratio FAIL on engine_gates_forced_open as intended: idle 84.7% of full load against 15% (set B clock-tree databases, engine gates tied open)"
+etime_10,2026-12-22,08e5d0f,fit_engine,global place and repair_design,-5.706,-8290.81,-0.643,,,,,"baseline on the merged RTL: 62,516 cells without buffers, 6,370 flops, 3,130 violating endpoints; worst u_scalar/alu_a to the registers through a ripple adder; see engine_timing.rst"
+etime_11,2026-12-22,08e5d0f+,fit_engine,global place and repair_design,-7.936,-9399.62,-0.621,,,,,"failed: prefix adders written as functions came out of the mapper as ripple chains, and prefix compares in the power iteration added fanout (u_scalar/fields to select_value -7.94 ns); working tree, replaced before 361c7fa"
+etime_12,2026-12-22,361c7fa-,fit_engine,global place and repair_design,-5.563,-8201.93,-0.635,,,,,"361c7fa without the decoded read selects and the inverted adder operand: 63,660 cells, 6,126 flops, 2,927 violating endpoints; worst the scoreboard into fetch_pc"
+etime_13,2026-12-22,361c7fa,fit_engine,global place and repair_design,-6.158,-6346.87,-0.631,,,,,"64,198 cells, 6,288 flops, 2,902 violating endpoints; read paths into alu_a within 0.1 ns; worst u_moments pool_busy_ahead through the stall into the pending counts"
+etime_14,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-8.024,-6634.80,-0.633,,,,,"working tree: pending counts a cycle late, stall held part kept apart; worst u_pool/product to u_residual/worst (-8.02 ns, -4.12 ns at etime_16); scalar worst the scoreboard from the issued flag -6.70 ns"
+etime_15,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-6.058,-5355.17,-0.638,,,,,"working tree: decoded destinations for the scoreboard, smaller load slices, entry select per quarter, bit length of NORM by nibbles; 64,993 cells, 6,376 flops, 2,795 violating endpoints; worst program ROM to the read selects"
+etime_16,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-6.065,-5888.54,-0.614,,,,,"working tree: read addresses predecoded, table indices of the function unit registered at issue, which synthesis turned into registers behind the tables on the issue path (-6.06 ns), so that change was taken back; 3,056 violating endpoints"
+etime_17,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-7.671,-6117.01,-0.639,,,,,"working tree as etime_16 with the function unit as at 361c7fa and the group writes decoded a stage ahead: 63,904 cells, 6,423 flops, 2,797 violating endpoints; worst the scoreboard (3.6 ns of repeated wire between the pending counts and the stall) into fetch_pc"
