@@ -129,3 +129,11 @@ trtl_27,2026-12-23,8e97f41,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,de
 trtl_28,2026-12-23,8e97f41,blackfish_tf,signoff (structure),,,,,,,,"signoff --only structure with the placed database of trtl_26 copied in as the final one and removed after: PASS 7 of 7, the same 2 constant outputs and 28 unread inputs listed and every [[allow]] name matched"
 trtl_29,2026-12-23,8e97f41,blackfish_tf,signoff (gatesim),,,,,,,,"signoff --only gatesim on the top synthesis of trtl_26 and its placed database copied in as the final one: 4 of 24 items pass (reset and backpressure); latency fails from every start; nine other runs fail from seed3 with a wrong fit; the synthesis of 08e5d0f gives the same logs; the RTL bench with random initial values fails gaps only with seed 3 of seeds 1 to 8, and a bound monitor shows the same write bus into u_engine3 for seeds 1 and 3 but a different fit for tag 02"
 sched_24,2026-12-22,1cee4ce,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench after main (top RTL of trtl) was merged: 14 of 15 items; latency_cycles 609, one refit 478, bench_cycles_per_candidate 116.8, as sched_21 and sched_23; tests/engine/run.sh and EXTRA=+serial 16 of 16, tests/top/run.sh BENCH PASS"
+etime_10,2026-12-22,08e5d0f,fit_engine,global place and repair_design,-5.706,-8290.81,-0.643,,,,,"baseline on the merged RTL: 62,516 cells without buffers, 6,370 flops, 3,130 violating endpoints; worst u_scalar/alu_a to the registers through a ripple adder; see engine_timing.rst"
+etime_11,2026-12-22,08e5d0f+,fit_engine,global place and repair_design,-7.936,-9399.62,-0.621,,,,,"failed: prefix adders written as functions came out of the mapper as ripple chains, and prefix compares in the power iteration added fanout (u_scalar/fields to select_value -7.94 ns); working tree, replaced before 361c7fa"
+etime_12,2026-12-22,361c7fa-,fit_engine,global place and repair_design,-5.563,-8201.93,-0.635,,,,,"361c7fa without the decoded read selects and the inverted adder operand: 63,660 cells, 6,126 flops, 2,927 violating endpoints; worst the scoreboard into fetch_pc"
+etime_13,2026-12-22,361c7fa,fit_engine,global place and repair_design,-6.158,-6346.87,-0.631,,,,,"64,198 cells, 6,288 flops, 2,902 violating endpoints; read paths into alu_a within 0.1 ns; worst u_moments pool_busy_ahead through the stall into the pending counts"
+etime_14,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-8.024,-6634.80,-0.633,,,,,"working tree: pending counts a cycle late, stall held part kept apart; worst u_pool/product to u_residual/worst (-8.02 ns, -4.12 ns at etime_16); scalar worst the scoreboard from the issued flag -6.70 ns"
+etime_15,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-6.058,-5355.17,-0.638,,,,,"working tree: decoded destinations for the scoreboard, smaller load slices, entry select per quarter, bit length of NORM by nibbles; 64,993 cells, 6,376 flops, 2,795 violating endpoints; worst program ROM to the read selects"
+etime_16,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-6.065,-5888.54,-0.614,,,,,"working tree: read addresses predecoded, table indices of the function unit registered at issue, which synthesis turned into registers behind the tables on the issue path (-6.06 ns), so that change was taken back; 3,056 violating endpoints"
+etime_17,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-7.671,-6117.01,-0.639,,,,,"working tree as etime_16 with the function unit as at 361c7fa and the group writes decoded a stage ahead: 63,904 cells, 6,423 flops, 2,797 violating endpoints; worst the scoreboard (3.6 ns of repeated wire between the pending counts and the stall) into fetch_pc"
