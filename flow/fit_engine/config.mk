@@ -21,10 +21,12 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(TECH_DIR)/$(SRAM)_slow_1p08V_125C_aged.lib
 
-# corners: the aged slow corner for setup, the fast one for hold, both from
-# the kit's own Liberty, which is newer than the platform's copy
-export CORNERS = aged fast
+# corners: the aged slow corner for setup, and hold at the aged slow, the
+# plain slow and the fast corner, all from the kit's own Liberty, which is
+# newer than the platform's copy
+export CORNERS = aged slow fast
 export AGED_LIB_FILES = $(TECH_DIR)/sg13g2_stdcell_slow_1p08V_125C_aged.lib $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export LIB_FILES = $(AGED_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/fit_engine/setup.tcl

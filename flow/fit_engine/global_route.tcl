@@ -1,8 +1,12 @@
 # fewer tracks on the crowded lower layers, so that detailed routing finds
-# room; 0.65 on Metal2 and 0.5 on Metal3 overflowed around the scalar unit
+# room. Metal3 and Metal5 are the only horizontal signal layers, and the
+# supply stacks under each TopMetal1 strap take tracks from both, so the
+# scalar unit's wiring overflowed them at every strap it crosses with 0.3
+# and 0.15; Metal5 holds no pins and gets its full capacity.
 set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
 
 # the flow's repair after global routing has no bound of its own, so every
 # call here gets the stage's setup bounds
