@@ -121,7 +121,8 @@ engine-cts: $(BUILD)/fit_engine/cts.done
 
 # engine: global route with its antenna repair; the router stops on any
 # overflow, so that detailed routing never starts on a congested design
-HASH_INPUTS_engine_global_route = flow/fit_engine/global_route.tcl flow/fit_engine/trunk_guides.tcl flow/common.tcl
+HASH_INPUTS_engine_global_route = flow/fit_engine/global_route.tcl flow/fit_engine/electrical.tcl flow/fit_engine/trunk_guides.tcl \
+  flow/common.tcl
 HASH_TEXT_engine_global_route = sed -n '/^\# global route/,/^\# detailed route/p' flow/fit_engine/config.mk;
 
 $(BUILD)/fit_engine/global_route.done: $(BUILD)/fit_engine/cts.done $(HASH)/engine_global_route.sha
