@@ -326,7 +326,8 @@ top-floorplan: $(TOPFLOW)/floorplan.done
 
 # placement, chains stitched after global placement, setup repaired after
 # detailed placement
-$(TOPFLOW)/place.done: $(TOPFLOW)/floorplan.done flow/blackfish_tf/scan_stitch.tcl flow/blackfish_tf/place_repair.tcl
+$(TOPFLOW)/place.done: $(TOPFLOW)/floorplan.done flow/blackfish_tf/scan_stitch.tcl flow/blackfish_tf/dispatcher_place.tcl \
+  flow/blackfish_tf/place_repair.tcl
 	$(ORFS_TOPFLOW) clean_place
 	$(ORFS_TOPFLOW) do-place
 	touch $@

@@ -9,9 +9,11 @@ reading of the plan against the requirements. Whether a covering run passes
 today is listed in the open items and in the README. In bench run wide_2
 (e121db4) the runs for R1, R2, R3, R4, R5, R7, R8, R9 and C1 passed on the RTL,
 and the run for R10 failed on the engine's schedule. For R6, the top's global
-route after its clock tree (top_grt_2) left an overflow of 712 in the middle
-of the spine and 3 at the west port gap, and none in the channels, so R6 is
-not yet met.
+route after its clock tree left an overflow of 712 in the middle of the spine
+in top_grt_2. With the reorder memories moved to the south edge of the spine
+(top_grt_5), global route has no overflow at the port gaps, in the spine or
+in the channels. That move changes the plan's floorplan and has not been
+reviewed.
 
 .. list-table::
    :header-rows: 1

@@ -228,9 +228,18 @@ the horizontal spine between the rows. The vertical channels between the
 engines of each row are plain routing channels of 40 um. The spine holds all
 of the top's logic: the hit ingress and dispatcher at its west end, the result
 egress at its east end, and the reorder buffer, control registers, clock gates
-and clock root in its middle. The four reorder SRAMs stand in the spine
-between two bands of logic and routing, placed so that none lies against an
-engine's port gap, and the write bus and fit buses run in those bands. AXI
+and clock root in its middle. The four reorder SRAMs stand in one row along
+the south edge of the spine with their pins facing north, placed so that none
+lies against an engine's port gap. Above them the spine is one band of logic
+and routing, which carries the write bus, the fit buses and the memories'
+ports. The port gaps take about 850 um of each engine's width, so the
+memories cannot move along the spine, and the two middle ones leave only a
+30 um gap between them at the mouths of the channels. With the memories in
+the middle of the spine and a band on each side, that gap was the only way
+between the bands, and global route overflowed there (561 in ``top_grt_3``,
+none in ``top_grt_5``). The dispatcher is held west of ``u_rob0`` after
+global placement, because the placer pulls it toward the middle of its write
+bus. AXI
 pins enter at the north mouth of the upper channel, and the clock, resets and
 scan pins at the south mouth of the lower one.
 

@@ -58,11 +58,23 @@ foreach index {0 1 2 3} {
   }
 }
 
-# the memories stand in one row, so their flops share one row below them:
-# under the pins where they are far enough apart, else side by side and
-# pushed back inside the core; each flop gets the width of the widest scan
-# flop, so that repair can size it up in place
-set row_y [snap [expr {[[$sram getBBox] yMin] - $pin_halo - $row_height}] [$core yMin] $row_height]
+# the memories stand in one row, so their flops share the first row beyond
+# the pin keep-out: at the pins where they are far enough apart, else side
+# by side and pushed back inside the core; each flop gets the width of the
+# widest scan flop, so that repair can size it up in place
+set box [$sram getBBox]
+set pin_box [[lindex [$sram getITerms] 0] getBBox]
+foreach iterm [$sram getITerms] {
+  if {[string match B_DOUT* [[$iterm getMTerm] getName]]} {
+    set pin_box [$iterm getBBox]
+    break
+  }
+}
+if {[$pin_box yMin] > ([$box yMin] + [$box yMax]) / 2} {
+  set row_y [snap [expr {[$box yMax] + $pin_halo + $row_height - 1}] [$core yMin] $row_height]
+} else {
+  set row_y [snap [expr {[$box yMin] - $pin_halo - $row_height}] [$core yMin] $row_height]
+}
 set flops [lsort -integer -index 0 $flops]
 set positions {}
 set next_x [$core xMin]

@@ -73,10 +73,13 @@ set east_gap [list [expr {$east_x + $port_x0}] [expr {$east_x + $port_x1}]]
 # along each port edge
 cut_rows -halo_width_x [to_um [expr {$channel / 2}]] -halo_width_y [to_um $halo]
 
-# reorder memories in one row across the spine, pins down, clear of both port
-# gaps: the candidate numbers at the west end beside the dispatcher, the last
-# fit word at the east end beside the egress; the lower band takes 60% of the
-# height, because it carries the hit path, the memory ports and the result path
+# reorder memories in one row along the south edge of the spine, pins up,
+# clear of both port gaps: the candidate numbers at the west end beside the
+# dispatcher, the last fit word at the east end beside the egress. Above them
+# the spine is one band of logic and routing. With the memories in the
+# middle of the spine (top_grt_3) the two middle ones left a 30 um gap at the
+# channel mouths as the only way between the two bands, and global route
+# overflowed there by 561.
 set rob_number [find_instance u_rob3 $::sram_master]
 set rob_low [find_instance u_rob0 $::sram_master]
 set rob_middle [find_instance u_rob1 $::sram_master]
@@ -85,9 +88,10 @@ set sram_master [$rob_number getMaster]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
 lassign [master_pin_box $sram_master] - sram_pin_y0 - sram_pin_y1
-set sram_orient [expr {$sram_pin_y0 == 0 ? "R0" : "MX"}]
+set sram_orient [expr {$sram_pin_y0 == 0 ? "MX" : "R0"}]
 
-set sram_y [snap [expr {$spine_bottom + round(0.6 * ($spine_top - $spine_bottom - $sram_height))}] [$core yMin] $row_height]
+set sram_y [snap [expr {$spine_bottom + $halo + $row_height - 1}] [$core yMin] $row_height]
+set sram_top [expr {$sram_y + $sram_height}]
 set centre_gap [um 30]
 set middle_room [expr {[lindex $east_gap 0] - [lindex $west_gap 1] - 2 * $sram_width - $centre_gap}]
 if {$middle_room < 2 * $pin_halo} {
@@ -104,13 +108,59 @@ place_fixed $rob_low $sram_orient $rob_low_x $sram_y
 place_fixed $rob_middle $sram_orient $rob_middle_x $sram_y
 place_fixed $rob_high $sram_orient $rob_high_x $sram_y
 
-foreach sram [list $rob_number $rob_low $rob_middle $rob_high] {
+set memories [list $rob_number $rob_low $rob_middle $rob_high]
+foreach sram $memories {
   set box [$sram getBBox]
-  odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {[$box yMin] - $pin_halo}] \
-    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {[$box yMax] + $halo}]
+  odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {[$box yMin] - $halo}] \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {[$box yMax] + $pin_halo}]
 }
 
-set lower_band [list $spine_bottom [expr {$sram_y - $pin_halo}]]
+# rows under the memories: cut_rows ran before they were placed, and the
+# tapcell step's own cut kept the rows along their edges, whose Metal1 rails
+# reached the memories' inner Metal1 (13,700 LVS faults in signoff_top_2)
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach sram $memories {
+    set memory [$sram getBBox]
+    if {[$memory yMin] - $halo >= [$box yMax] || [$memory yMax] + $halo <= [$box yMin]} {
+      continue
+    }
+    set low [expr {[$memory xMin] - $halo}]
+    set high [expr {[$memory xMax] + $halo}]
+    set kept {}
+    foreach span $spans {
+      lassign $span from to
+      if {$from < $low} {
+        lappend kept [list $from [expr {min($to, $low)}]]
+      }
+      if {$to > $high} {
+        lappend kept [list [expr {max($from, $high)}] $to]
+      }
+    }
+    set spans $kept
+  }
+  if {$spans eq [list [list [$box xMin] [$box xMax]]]} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set origin [$box xMin]
+  set index 0
+  odb::dbRow_destroy $row
+  foreach span $spans {
+    lassign $span from to
+    set start [expr {$origin + (($from - $origin + $site_width - 1) / $site_width) * $site_width}]
+    set sites [expr {($to - $start) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$index $site $start [$box yMin] $orient HORIZONTAL $sites $site_width
+      incr index
+    }
+  }
+}
+
+set band [list [expr {$sram_top + $pin_halo}] $spine_top]
 
 # ports: one pin for each name, evenly spaced along a span of an edge,
 # alternating over the layers given
@@ -158,9 +208,9 @@ proc ports_matching {pattern {except {}}} {
   return [lsort -dictionary $names]
 }
 
-# hits on the west edge and results on the east edge, in the lower band
-place_row [concat hit_valid hit_ready [bus hit_data 112]] west {Metal3 Metal5} {*}$lower_band
-place_row [concat res_valid res_ready [bus res_data 112]] east {Metal3 Metal5} {*}$lower_band
+# hits on the west edge and results on the east edge, along the band
+place_row [concat hit_valid hit_ready [bus hit_data 112]] west {Metal3 Metal5} {*}$band
+place_row [concat res_valid res_ready [bus res_data 112]] east {Metal3 Metal5} {*}$band
 
 # control port at the north mouth of the upper channel, test and clock at the
 # south mouth of the lower one
@@ -179,4 +229,4 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "floorplan: ports without a pin: $unplaced"
 }
-puts "floorplan: spine [to_um [expr {$spine_top - $spine_bottom}]] um, lower band [to_um [expr {$sram_y - $spine_bottom}]] um, port gaps at [to_um [lindex $west_gap 0]]-[to_um [lindex $west_gap 1]] and [to_um [lindex $east_gap 0]]-[to_um [lindex $east_gap 1]] um"
+puts "floorplan: spine [to_um [expr {$spine_top - $spine_bottom}]] um, band [to_um [expr {$spine_top - [lindex $band 0]}]] um, port gaps at [to_um [lindex $west_gap 0]]-[to_um [lindex $west_gap 1]] and [to_um [lindex $east_gap 0]]-[to_um [lindex $east_gap 1]] um"

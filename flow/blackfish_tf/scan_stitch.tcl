@@ -1,3 +1,5 @@
+source $::env(PROJECT_ROOT)/flow/blackfish_tf/dispatcher_place.tcl
+
 # the top's own chains; the engines' chains run straight between their ports
 scan_stitch 4 1000
 
