@@ -112,22 +112,64 @@ proc scan_swap {} {
   puts "scan_swap: $swapped flops replaced by scan flops"
 }
 
-# a first stage is a flop fed straight from a port whose output goes to one
-# flop alone; it is kept directly ahead of that flop in the chain, so that
-# no chain ends on it and its output still feeds nothing else
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] \
+    || [string match sg13g2_dlygate* $master]}]
+}
+
+# a net that a port drives, straight or through buffers and inverters
+proc port_fed {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set input "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+        set input [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $input
+  }
+  return 0
+}
+
+# a first stage is a flop fed from a port, also through an input buffer,
+# whose output goes to one flop alone; it is kept directly ahead of that
+# flop in the chain, so that no chain ends on it and its output still feeds
+# nothing else. Scan inputs and scan_out ports are not counted, and repair
+# buffers are followed, so that a stitched and repaired design reads the same.
 proc next_stage {inst} {
   set d_net [[$inst findITerm D] getNet]
-  if {$d_net eq "NULL" || [llength [$d_net getBTerms]] == 0} {
-    return ""
-  }
-  set q_net [[$inst findITerm Q] getNet]
-  if {$q_net eq "NULL" || [llength [$q_net getBTerms]] > 0} {
+  if {$d_net eq "NULL" || ![port_fed $d_net]} {
     return ""
   }
   set sinks {}
-  foreach iterm [$q_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
+  set queue [list [[$inst findITerm Q] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {![string match scan_out* [$bterm getName]]} {
+        return ""
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+        continue
+      }
+      if {[is_buffer [$iterm getInst]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend queue [$out getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
     }
   }
   if {[llength $sinks] != 1} {
