@@ -377,7 +377,8 @@ top-check-fault: $(TOPFLOW)/place.done
 # global route with diodes at the engines' edges, then detailed route and
 # fill; the stock global route step stops on overflow after its power
 # recovery, so the step is the project's own
-HASH_INPUTS_top_grt = flow/blackfish_tf/config.mk flow/blackfish_tf/engine_antennas.tcl flow/blackfish_tf/global_route.tcl
+HASH_INPUTS_top_grt = flow/blackfish_tf/config.mk flow/blackfish_tf/engine_antennas.tcl flow/blackfish_tf/global_route.tcl \
+  flow/blackfish_tf/trunk_guides.tcl flow/common.tcl
 
 $(TOPFLOW)/grt.done: $(TOPFLOW)/cts.done $(HASH)/top_grt.sha
 	$(ORFS_TOPFLOW) clean_route
@@ -402,12 +403,15 @@ top-grt-fault: $(TOPFLOW)/place.done
 	  echo "top_global_route.tcl passed a congested top"; exit 1; fi
 	grep "top_global_route: overflow in .*spine middle" $(TOPFLOW)/congested_check.log
 
-# antennas are repaired at global route alone, with diodes: the stock repair
-# after detailed route adds jumpers, which would take a trunk net off its
-# layers. ROUTE_ITERATIONS ends detailed route early, with its violations left.
+# antennas are repaired with diodes alone, at global route and after
+# detailed route (trunk_release.tcl): the stock repair after detailed route
+# adds jumpers, which would take a trunk net off its layers. ROUTE_ITERATIONS
+# ends detailed route early, with its violations left.
 ROUTE_ITERATIONS ?=
+HASH_INPUTS_top_route = flow/blackfish_tf/trunk_release.tcl
+HASH_SETTINGS_top_route = $(ROUTE_ITERATIONS)
 
-$(TOPFLOW)/route.done: $(TOPFLOW)/grt.done
+$(TOPFLOW)/route.done: $(TOPFLOW)/grt.done $(HASH)/top_route.sha
 	$(ORFS_TOPFLOW) SKIP_ANTENNA_REPAIR_POST_DRT=1 $(if $(ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

@@ -11,7 +11,7 @@ today is listed in the open items and in the README. In bench run wide_2
 and the run for R10 failed on the engine's schedule. For R6, the top's global
 route after its clock tree left an overflow of 712 in the middle of the spine
 in top_grt_2. With the reorder memories moved to the south edge of the spine
-(top_grt_5), global route has no overflow at the port gaps, in the spine or
+(top_grt_7), global route has no overflow at the port gaps, in the spine or
 in the channels. That move changes the plan's floorplan and has not been
 reviewed.
 

@@ -234,10 +234,10 @@ lies against an engine's port gap. Above them the spine is one band of logic
 and routing, which carries the write bus, the fit buses and the memories'
 ports. The port gaps take about 850 um of each engine's width, so the
 memories cannot move along the spine, and the two middle ones leave only a
-30 um gap between them at the mouths of the channels. With the memories in
+40 um gap between them at the mouths of the channels. With the memories in
 the middle of the spine and a band on each side, that gap was the only way
 between the bands, and global route overflowed there (561 in ``top_grt_3``,
-none in ``top_grt_5``). The dispatcher is held west of ``u_rob0`` after
+none in ``top_grt_7``). The dispatcher is held west of ``u_rob0`` after
 global placement, because the placer pulls it toward the middle of its write
 bus. AXI
 pins enter at the north mouth of the upper channel, and the clock, resets and

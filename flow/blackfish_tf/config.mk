@@ -75,5 +75,16 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # clock takes its slow latency to the gate at the fast corner too.
 export FASTROUTE_TCL = $(FLOW_DIR)/blackfish_tf/fastroute.tcl
 
-# detailed route and finish
+# global route (global_route.tcl) repairs slew, capacitance and fanout, then
+# setup and hold, each bounded so that a netlist that misses setup by
+# nanoseconds still reaches detailed route in bounded time; hold there has
+# both corners loaded, so its buffers are capped
+export SETUP_REPAIR_BOUNDS = -repair_tns 50 -max_iterations 30
+export HOLD_REPAIR_BOUNDS = -max_buffer_percent 2
+export GRT_HOLD_MARGIN = 0.1
+
+# detailed route and finish: the trunk's Metal3 obstructions are released,
+# and antennas repaired with diodes, after detailed route
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/blackfish_tf/trunk_release.tcl
+export ANTENNA_ROUTE_ITERATIONS ?= 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -27,6 +27,9 @@ if {$::env(STEP) eq "setup"} {
   source $::env(PROJECT_ROOT)/flow/blackfish_tf/clock_balance.tcl
   detailed_placement
   estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  detailed_placement
+  estimate_parasitics -placement
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -repair_tns 100 -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]

@@ -92,7 +92,7 @@ set sram_orient [expr {$sram_pin_y0 == 0 ? "MX" : "R0"}]
 
 set sram_y [snap [expr {$spine_bottom + $halo + $row_height - 1}] [$core yMin] $row_height]
 set sram_top [expr {$sram_y + $sram_height}]
-set centre_gap [um 30]
+set centre_gap [um 40]
 set middle_room [expr {[lindex $east_gap 0] - [lindex $west_gap 1] - 2 * $sram_width - $centre_gap}]
 if {$middle_room < 2 * $pin_halo} {
   error "floorplan: [to_um $middle_room] um between the port gaps and the middle memories"

@@ -1,17 +1,49 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+source $::env(PROJECT_ROOT)/flow/common.tcl
 
 # diodes at the engines' edges, then the route with its overflow left to
 # the detailed router
 source $::env(PROJECT_ROOT)/flow/blackfish_tf/engine_antennas.tcl
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 10 \
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 30 \
   -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# repair on global route parasitics, each step bounded so that a netlist far
+# from closing still reaches detailed route. Hold gets a bounded repair here
+# too, because the extracted top missed it by 0.2 ns at the memories' write
+# ports (signoff_top_2). The functional mode is repaired, as after the tree.
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup {*}$::env(SETUP_REPAIR_BOUNDS) -verbose
+# with both corners loaded the control clock takes the slow latency up to its
+# gate at the fast corner too, and its registers read hold misses of 1.5 ns
+# that a session of one corner does not see; they were repaired after the
+# tree, one corner a session, and are left out of this repair
+set_false_path -hold -from [get_clocks clk_ctrl]
+set_false_path -hold -to [get_clocks clk_ctrl]
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_BOUNDS) -verbose
+unset_path_exceptions -hold -from [get_clocks clk_ctrl]
+unset_path_exceptions -hold -to [get_clocks clk_ctrl]
+unset_case_analysis [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts [format "global_route: after repair setup WNS %.3f ns, hold WNS %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # antenna diodes only, because a jumper would take a trunk net off its
 # layers; the trunk's nets are released for the repair
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 set trunk {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isDoNotTouch]} {
@@ -27,5 +59,6 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 write_guides $::env(RESULTS_DIR)/route.guide
+source $::env(PROJECT_ROOT)/flow/blackfish_tf/trunk_guides.tcl
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
