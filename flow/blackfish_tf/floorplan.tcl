@@ -55,9 +55,19 @@ if {[$core dx] < 2 * $engine_width + $channel} {
   error "floorplan: the core is [to_um [$core dx]] um wide, less than two engines and a channel"
 }
 
+# the engines' Metal2 pins lie on their own 0.48 um tracks, so each engine
+# stands on a whole number of tracks from the die's edge: 932 engine pins
+# off the top's tracks (DRT-0419) left 2,502 Metal2 shorts after three passes
+# of detailed route in top_route_5. Engine width and channel together come
+# to a whole number of tracks, so the channel keeps its width.
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set west_x [expr {$middle_x - $channel / 2 - $engine_width}]
-set east_x [expr {$middle_x + $channel / 2}]
+set track [um 0.48]
+set west_x [snap [expr {$middle_x - $channel / 2 - $engine_width}] [$die xMin] $track]
+set east_x [expr {$west_x + $engine_width + $channel}]
+if {($east_x - [$die xMin]) % $track} {
+  error "floorplan: u_engine1 at [to_um $east_x] um is off the Metal2 tracks"
+}
+set middle_x [expr {$west_x + $engine_width + $channel / 2}]
 set north_y [expr {[$core yMax] - $engine_height}]
 place_fixed $engine0 $south_orient $west_x [$core yMin]
 place_fixed $engine1 $south_orient $east_x [$core yMin]
