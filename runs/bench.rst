@@ -231,3 +231,187 @@ longer in the RTL. The mutants reach 25 of 30 against 26, and 18 of 20 in
 control logic. Both stay listed as open. Gate-level simulation was not run. The model
 still stops with a 36-bit overflow on many circles of this kind, and what
 the engine returns for them is neither specified nor tested.
+
+Engine mutant survivors
+-----------------------
+
+The engine's mutants were run again on the RTL at 08e5d0f (bench_4) and
+caught 25 of 30 against 26, with 18 of 20 in control logic. Seven mutants
+survived::
+
+  survivor 5 (all): rtl/hit_operands.sv:206: bit 4 of a constant inverted in 'value < -17'sd32768', in the logic of u_operands.dx
+  survivor 18 (all): rtl/hit_operands.sv:221: bit 1 of the value after 'bits16 = 5'(k + 1);' stuck at 1, in the logic of u_operands.weight_bits
+  survivor 28 (all): rtl/scalar_unit.sv:962: 'pending_issue[r % 4] && is_product && issue_word.group[group].enable' stuck at 1
+  survivor 29 (all): rtl/scalar_unit.sv:962: u_scalar.issue_word[62] stuck at 0
+  survivor 31 (all): rtl/scalar_unit.sv:993: u_scalar.group_bank[215] inverted (bit 35 of 36)
+  survivor 93 (control): rtl/moment_accumulator.sv:324: u_moments.sum_enable is never reset
+  survivor 109 (control): rtl/scalar_unit.sv:950: u_scalar.pending[22] stuck at 0 (bit 1 of 3)
+
+Mutant 5 saturates ``dx`` from -32752 down instead of from -32768. No set
+had an offset from the middle hit between -32767 and -32753, because the
+wide set's first hits lie beyond -32768. ``tb/gen_bench_cases.py`` now adds
+four circles of radius 24,000 to 32,000 to the wide set, each with one kept
+inner hit at ``dx`` or ``dy`` of -32754, -32760 or -32767. A circle is kept
+only when its result differs from that of the same hit at exactly -32768,
+so a limit that is off by a few units shows in the result.
+
+Mutant 18 forces bit 1 of the bit length of a small weight scale, so that a
+scale of one bit is taken as three. Every set had a largest weight of the first, middle and last hit of 9 bits or
+more. The weights set now adds eight candidates whose scale comes from 1 to
+8 bits, with weights up to four times larger elsewhere, and keeps each only
+when its result differs from the one with every clipped hit lowered to the
+largest weight that does not clip. The engine arithmetic, section Hit
+operands, states both the scale and the clipping.
+
+Mutants 28, 29 and 109 act on the scalar unit's pending counts, so they
+could change only when an instruction issues. The gaps run now checks that
+every candidate sent into an idle engine returns its result exactly the
+reference model's fit time after its last beat, plus one top share that is
+the same for every candidate and at most the 14 cycles of the plan's cycle
+budget. ``tb/gen_fit_cycles.py`` writes the model's fit times of the mixed
+set. The measured top share is 11 cycles. With one count raised by one in a
+copy of the cases, the run failed (bench_faults_2)::
+
+  MISS mixed[3]: result valid 380 cycles after its last beat, the model's fit time is 370 and the top adds 11
+
+The check catches none of the three. A build of the engine test
+(``tests/engine/engine_tb.sv``, without its trace, which reaches inside the
+engine) on the mutated netlist of bench_5 matched every fit and every cycle
+count of all 16 manifest sets with ``+serial`` for each of the five
+survivors, and caught mutant 0 on the workload set. What is known of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Finding
+   * - 28
+     - a pending count set for a product group's destination field whether
+       or not the word issues
+     - No input can show it. In every word of ``engine_microcode`` a group's
+       destination names a scalar register only when that group is enabled
+       in a product, so the count is set only on registers that the waiting
+       word itself will write, and issue is in order.
+   * - 29
+     - no pending count for the destinations of the second sum group
+     - Not shown to be undetectable. The model waits on the second group's
+       P6 in 13 cycles of the iterations7 set, but the RTL keeps its cycle
+       counts, so another condition holds that product.
+   * - 31
+     - bit 35 inverted on writes of the second sum group to C12, MY, RQ and
+       P1
+     - Probably none. In the model, bit 35 flipped on those writes changes
+       no result of any set for MY or RQ, whose readers never see that bit,
+       and nearly every result for C12 or P1. The mutated multiplexer is
+       therefore most likely that of MY or RQ, but this was not traced.
+   * - 93
+     - ``sum_enable`` of the moment pass without reset
+     - No input can show it. Every sum is cleared in the cycle after a
+       start, ahead of its first term, and the clear takes priority over the
+       enable, so a term added after a reset is gone before anything reads
+       the sums.
+   * - 109
+     - the pending count of CF shortened from 5 to 3 after a product
+     - Not proven, but the model issues exactly as before on every set of
+       ``tests/cases`` with CF ready two cycles early, because each reader of
+       CF also waits for a register written no earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - bench_4 (08e5d0f)
+     - bench_6 (014602e)
+   * - mutants, all
+     - 25 of 30 (bar 26)
+     - 27 of 30
+   * - mutants, control
+     - 18 of 20 (bar 14)
+     - 18 of 20
+   * - lines
+     - 99.59% (wide_3, e121db4)
+     - 99.59% (1,707 of 1,714)
+   * - branches
+     - 99.54% (wide_3)
+     - 99.54% (868 of 872)
+   * - ``test=gaps``
+     - passes, no timing check
+     - passes, top share 11 cycles
+
+bench_5 was the same mutant run on the working tree that became 50d739a,
+with the same survivors. The engine's coverage and mutants are now part of
+CI. The top's are still not judged while ``test=latency`` fails.
+
+Control clock run at gate level
+-------------------------------
+
+In the top's sign-off run signoff_top_2 the aclken run failed on both
+netlists from seed3 alone, while it passed on RTL::
+
+  [4621767] edge 647: MISS register 10 reads 38, the ports show 39 to 39
+  [5457381] edge 764: MISS STATUS 00249a6a: 36 tags in use, the port shows 37 to 37
+
+These are the misses of the first beats held in the ingress, described
+above. That run built the testbench of 6fa5ebb, which is older than the
+correction of bench_2. The gate-level runs reseed ``$urandom``, and the
+random AXI accesses of seed 3 read ``CANDIDATES_IN`` and ``STATUS`` while a
+first beat waited in the ingress. The RTL run uses no seed, so it never met
+the case. The testbench and RTL of 6fa5ebb, run on RTL with
+``+verilator+seed+3``, gave the same two misses at the same edges (647 and
+764), so the fault was the testbench's and neither the netlist nor the flow.
+The current testbench passes that run from every start.
+
+The same random starts found a second fault of the testbench. Both reset pins
+were low from time zero. The synchronizers then start at a random level,
+and where their output starts low the internal resets never fall. In
+simulation an asynchronous reset without a falling edge reaches only flops
+whose clock runs, so the engines' slot counters behind their closed clock
+gates kept random values. Silicon resets them, because the reset acts on its
+level. On RTL with ``+verilator+seed+3 +verilator+rand+reset+2`` the first
+result of the workload and aclken runs was wrong (chi-square 12'hfff and a
+hit mask of 0x0003f3, the engine's hit count having started at 14). The
+testbench now holds both pins high for four cycles and then asserts them, so
+the internal resets fall on a ``clk`` edge (8c2cc5f). No RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - aclken on both netlists of signoff_top_2
+     - fails from seed3 (signoff_top_2, testbench of 6fa5ebb)
+     - passes from seed1, seed2, seed3 and ones (bench_8)
+   * - reset, backpressure, control on both netlists
+     - fail from every start (signoff_top_2)
+     - pass from every start (bench_8)
+   * - twelve top runs on RTL from seed1 to seed3, ones and no seed
+     - workload and aclken fail from seed3 with random values (bench_7)
+     - all pass but latency (bench_7, 8c2cc5f)
+   * - nine runs on both netlists of trtl_29
+     - wrong fit from seed3 (trtl_29)
+     - pass from every start (bench_10)
+   * - workload, aclken and gaps on RTL from seed4 to seed12
+     - not run
+     - pass (bench_7)
+
+The top's gate-level run trtl_29 (RTL of 8e97f41) met the same reset fault
+with the older testbench: nine runs returned a wrong fit from seed3 on both
+netlists, which that run traced into ``u_engine3`` because its write bus was
+the same as with seed1. With the current testbench the same two netlists pass
+every run but latency from all four starts (bench_10).
+
+In bench_8 the top was the netlist of signoff_top_2 (RTL of 6fa5ebb) and the
+engines were the current RTL, as the configuration gives the hardened engine
+no simulation model. The latency run fails there as on RTL, at 526 cycles
+with one refit and 659 with two. The top with the routed engine netlist was
+not simulated.
+
+The top's coverage and mutants were run on a copy without the latency run at
+9628cb9 (scratch_5). Lines reach 99.45% and branches 99.40%, and the mutants
+25 of 30 against 26, with 18 of 20 in control logic. Two of the five
+survivors stick the carry into the upper half of ``RESULTS_OUT``, which only
+65,536 results reach, far beyond a run of the budget. The others sit in an
+engine's scalar read port, the bit length of the power iteration's iterate
+and the arcsine index limit of ``circle_params``, and are not yet answered.

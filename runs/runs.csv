@@ -137,3 +137,14 @@ etime_14,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-8.024,-6
 etime_15,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-6.058,-5355.17,-0.638,,,,,"working tree: decoded destinations for the scoreboard, smaller load slices, entry select per quarter, bit length of NORM by nibbles; 64,993 cells, 6,376 flops, 2,795 violating endpoints; worst program ROM to the read selects"
 etime_16,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-6.065,-5888.54,-0.614,,,,,"working tree: read addresses predecoded, table indices of the function unit registered at issue, which synthesis turned into registers behind the tables on the issue path (-6.06 ns), so that change was taken back; 3,056 violating endpoints"
 etime_17,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-7.671,-6117.01,-0.639,,,,,"working tree as etime_16 with the function unit as at 361c7fa and the group writes decoded a stage ahead: 63,904 cells, 6,423 flops, 2,797 violating endpoints; worst the scoreboard (3.6 ns of repeated wire between the pending counts and the stall) into fetch_pc"
+bench_4,2026-12-22,08e5d0f,fit_engine,RTL mutants,,,,,,,,"signoff --only lock,design,bench,mutants: mutants 25 of 30 against 26, control 18 of 20; survivors 5 and 18 in hit_operands, 28, 29, 31 and 109 in the scalar unit, 93 in the moment pass"
+bench_5,2026-12-22,50d739a,fit_engine,RTL mutants,,,,,,,,"working tree that became 50d739a, with the near-limit and clipped-weight candidates and the fit time check of test=gaps: mutants 27 of 30, control 18 of 20; survivors 28, 29, 31, 93, 109"
+bench_faults_2,2026-12-22,50d739a,blackfish_tf,RTL bench,,,,,,,,"bad input on a copy of tests/cases: one fit time of mixed.cycles.txt raised by one fails test=gaps with 3 misses as intended"
+bench_6,2026-12-22,014602e,fit_engine,RTL coverage and mutants,,,,,,,,"signoff --only lock,design,bench,coverage,mutants (the CI step): 10 runs pass, lines 99.59% (1707 of 1714), branches 99.54% (868 of 872), mutants 27 of 30, control 18 of 20; top share of latency 11 cycles"
+bench_7,2026-12-22,8c2cc5f,blackfish_tf,RTL bench from random starts,,,,,,,,"own Verilator builds: the bench of 6fa5ebb fails test=aclken from +verilator+seed+3 with the two misses of signoff_top_2; at 08e5d0f workload and aclken fail their first result from seed 3 with random values (resets low from time zero); at 8c2cc5f every run but latency passes from seeds 1 to 3, ones and no seed, and workload, aclken, gaps from seeds 4 to 12"
+bench_8,2026-12-22,9628cb9,blackfish_tf,gate-level simulation,,,,,,,,"signoff --only gatesim on the netlists of signoff_top_2 with the engines as RTL: 22 of 24 items; aclken, reset, backpressure and control pass from every start; latency fails on both as on RTL (526 and 659 cycles)"
+bench_9,2026-12-23,9628cb9,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency fails at 526 cycles with one refit and 659 with two; bench_cycles_per_candidate 128.8; runs take 8.9 s together"
+scratch_5,2026-12-23,9628cb9,blackfish_tf,coverage and mutants,,,,,,,,"copy without the latency run: lines 99.45% (1995 of 2006), branches 99.40% (987 of 993), mutants 25 of 30 against 26, control 18 of 20; survivors in RESULTS_OUT's upper half (2), a scalar read port, the iterate bit length, the arcsine index limit; not project figures"
+bench_10,2026-12-23,d7a380a,blackfish_tf,gate-level simulation,,,,,,,,"signoff --only gatesim on a copy with the netlists of trtl_29 (synthesis of trtl_26 and its placed database, RTL 8e97f41): 22 of 24 items; every run but latency passes from seed1, seed2, seed3 and ones on both, where trtl_29 failed nine runs from seed3 with the older testbench"
+bench_11,2026-12-23,d7a380a,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench after the merge of the top's margin work (RTL 8e97f41): 14 of 15 items, latency fails at 526 and 659 cycles; top share of latency 11 cycles; bench_cycles_per_candidate 128.8"
+scratch_6,2026-12-23,d05922c,blackfish_tf,coverage and mutants,,,,,,,,"copy without the latency run and with every configuration set of the degenerate run sent to every engine: mutants 25 of 30 with the same survivors as scratch_5, so the change was dropped; not project figures"

@@ -16,7 +16,7 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# coverage: case defaults and a select that no input reaches
+# coverage: case defaults that no input reaches
 [[coverage.exclude]]
 module = "circle_params"
 text = ["default: rsqrt_seed = 15'd16134;"]
@@ -26,11 +26,6 @@ reason = "the seed index is at least 16, because an operand below 2^28 selects i
 module = "circle_params"
 text = ["default: asin_base = 14'd0;", "default: asin_slope = 15'd0;"]
 reason = "the arcsine index is limited to 45 before the case, and items 0 to 45 are all listed"
-
-[[coverage.exclude]]
-module = "moment_accumulator"
-text = ["read_index = (next_read == middle) ? next_read + 1'b1 : next_read;"]
-reason = "next_read starts at 0 and steps over the middle hit, and the moment pass starts only for three hits or more, so the middle index is at least 1 and next_read never equals it"
 
 # layout: views, modes, corners, macros and crossings
 

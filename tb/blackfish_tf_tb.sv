@@ -13,8 +13,10 @@ module blackfish_tf_tb;
   localparam int RELEASE_SLACK = 4;
   // cycles from a write response to the dispatcher acting on a new ENGINE_ENABLE
   localparam int ENABLE_SLACK = 4;
+  // top's share of the latency, from the last beat in to the result out
+  localparam int TOP_OVERHEAD_MAX = 14;
   // one refit at the engine's 360 cycles plus the top's 14
-  localparam int ONE_REFIT_LATENCY_MAX = 374;
+  localparam int ONE_REFIT_LATENCY_MAX = 360 + TOP_OVERHEAD_MAX;
 
   localparam int ACLKEN_ALTERNATE = 0;
   localparam int ACLKEN_HIGH = 1;
@@ -26,8 +28,8 @@ module blackfish_tf_tb;
 
   // ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axi_aresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic axi_aresetn = 1'b1;
   logic axi_aclken = 1'b0;
   logic hit_valid = 1'b0;
   logic hit_ready;
@@ -505,6 +507,25 @@ module blackfish_tf_tb;
     return set;
   endfunction
 
+  // fit pulse cycles of a set's candidates from the reference model, counted from the cycle after
+  // the last hit is written into an idle engine
+  function automatic void need_cycles(string name, ref int cycles[$]);
+    case_set set = need(name);
+    string path = $sformatf("%s/%s.cycles.txt", CASES, name);
+    int fd = $fopen(path, "r");
+    string line;
+    if (fd == 0) fail($sformatf("cannot open %s", path));
+    while ($fgets(line, fd) != 0) begin
+      int value;
+      if (line.len() < 2 || line.substr(0, 1) == "//") continue;
+      if ($sscanf(line, "%d", value) != 1) fail($sformatf("%s: line not understood: %s", path, line));
+      cycles.push_back(value);
+    end
+    $fclose(fd);
+    if (cycles.size() != set.cands.size())
+      fail($sformatf("%s holds %0d cycle counts for %0d candidates", path, cycles.size(), set.cands.size()));
+  endfunction
+
   // a candidate that ends with its end flag, so it can be sent alone
   function automatic candidate pick(string name, int kept_min, int kept_max, int dropped, int skip = 0);
     case_set set = need(name);
@@ -800,8 +821,12 @@ module blackfish_tf_tb;
 
   // resets
 
+  // The pins start high so that both synchronized resets fall on a clk edge. A reset that is
+  // low from time zero has no falling edge, and in simulation it never reaches a flop whose
+  // gated clock stays off, such as the engines' slot counters.
   task automatic start_run(int limit);
     watchdog_edges = limit;
+    wait_cycles(4);
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
     wait_cycles(6);
@@ -910,9 +935,14 @@ module blackfish_tf_tb;
   endtask
 
   // idle gaps after each result, to one engine at a time, so that its clock gate has closed
+  // Every candidate goes into an idle engine, so its result follows its last beat by the model's
+  // fit time plus the top's share, which must be the same each time and at most 14 cycles.
   task automatic run_gaps();
     case_set set = need("mixed");
+    int cycles[$];
     int index = 0;
+    longint overhead = -1;
+    need_cycles("mixed", cycles);
     start_run(200000);
     for (int gap = 1; gap <= 100; gap++) begin
       int engine = gap % ENGINES;
@@ -925,6 +955,15 @@ module blackfish_tf_tb;
       end while (!cand.closed());
       owner = send(cand, gap);
       wait_out(owner, 3000);
+      if (overhead < 0) begin
+        overhead = owner.valid_edge - owner.last_edge - cycles[cand.index];
+        $display("FIGURE top_overhead_cycles %0d", overhead);
+        if (overhead > TOP_OVERHEAD_MAX)
+          miss($sformatf("%s: the top adds %0d cycles to the engine's %0d, more than %0d",
+                         cand.label(), overhead, cycles[cand.index], TOP_OVERHEAD_MAX));
+      end else if (owner.valid_edge - owner.last_edge - cycles[cand.index] != overhead)
+        miss($sformatf("%s: result valid %0d cycles after its last beat, the model's fit time is %0d and the top adds %0d",
+                       cand.label(), owner.valid_edge - owner.last_edge, cycles[cand.index], overhead));
     end
     reg_write(ADDR_ENGINE_ENABLE, ENABLE_RESET);
     drain(1000);

@@ -43,8 +43,9 @@ work before the outlines can be fixed.
 | Insertion delay, flat | 5.1 ns | 5.833 ns | `checks_8` |
 | Idle against full-load power | 15% | 4.3% (clock-tree databases, placement parasitics) | `checks_6` |
 | Engine DRC, LVS, antenna, equivalence | clean | pass (the first run, `engine_signoff_1`, had Metal1 rails across the SRAMs) | `engine_route_4` |
-| Engine coverage | 90% of lines and branches | 99.59% and 99.54% | `wide_3`, e121db4 |
-| Engine mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | `wide_3`, e121db4 |
+| Engine coverage | 90% of lines and branches | 99.59% and 99.54% | `bench_6`, 014602e |
+| Engine mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `bench_6`, 014602e |
+| Top gate-level simulation | every run on both netlists | 11 of 12 runs from all four starts; latency fails as on RTL | `bench_10`, netlists of `trtl_29` (RTL 8e97f41) |
 | IR drop | 1.8% engine, 1.2% top | 0.09% in the engine at 87.3 mW; top not measured | `engine_route_4` |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
