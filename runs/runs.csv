@@ -148,3 +148,4 @@ scratch_5,2026-12-23,9628cb9,blackfish_tf,coverage and mutants,,,,,,,,"copy with
 bench_10,2026-12-23,d7a380a,blackfish_tf,gate-level simulation,,,,,,,,"signoff --only gatesim on a copy with the netlists of trtl_29 (synthesis of trtl_26 and its placed database, RTL 8e97f41): 22 of 24 items; every run but latency passes from seed1, seed2, seed3 and ones on both, where trtl_29 failed nine runs from seed3 with the older testbench"
 bench_11,2026-12-23,d7a380a,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench after the merge of the top's margin work (RTL 8e97f41): 14 of 15 items, latency fails at 526 and 659 cycles; top share of latency 11 cycles; bench_cycles_per_candidate 128.8"
 scratch_6,2026-12-23,d05922c,blackfish_tf,coverage and mutants,,,,,,,,"copy without the latency run and with every configuration set of the degenerate run sent to every engine: mutants 25 of 30 with the same survivors as scratch_5, so the change was dropped; not project figures"
+ci_1,2026-12-23,a66c928,fit_engine,global place,,,,,,,56.3%,"make ci on the merged main: 14 of 15 steps pass in 28 min; engine_place failed check_floorplan_scan on utilization (56.3% against 54%) and the pool position (centre 1,098, 908 um, band 141 to 865 um), both now listed as open; chains of 1,662 for 6,646 flops; engine coverage and mutants pass"
