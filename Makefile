@@ -409,7 +409,7 @@ top-grt-fault: $(TOPFLOW)/place.done
 # ends detailed route early, with its violations left.
 ROUTE_ITERATIONS ?=
 HASH_INPUTS_top_route = flow/blackfish_tf/trunk_release.tcl
-HASH_SETTINGS_top_route = $(ROUTE_ITERATIONS)
+HASH_SETTINGS_top_route = $(ROUTE_ITERATIONS) $(ANTENNA_REPAIR_ROUNDS) $(ANTENNA_ROUTE_ITERATIONS)
 
 $(TOPFLOW)/route.done: $(TOPFLOW)/grt.done $(HASH)/top_route.sha
 	$(ORFS_TOPFLOW) SKIP_ANTENNA_REPAIR_POST_DRT=1 $(if $(ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)) \

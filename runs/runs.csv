@@ -99,3 +99,10 @@ top_route_3,2026-12-22,046f27b,blackfish_tf,detailed route (stopped),,,,,9005,,,
 top_grt_3,2026-12-22,6fa5ebb,blackfish_tf,global route,,,,799,,,,"on the routed engine's views (engine latency 1.74 ns); R6 report: spine middle 561, west port gap 10, east port gap 1, channels 0; 938 diodes at the engines' edges"
 top_route_4,2026-12-22,6fa5ebb,blackfish_tf,GDS,-2.924,-520.2,-0.210,799,5310,,,"detailed route ended after 3 passes; engine GDS merged; timing figures from signoff_top_2 at slow_1p08V_125C_aged"
 signoff_top_2,2026-12-22,6fa5ebb,blackfish_tf,signoff,-2.924,-520.2,-0.210,799,5310,265690,,"SIGNOFF FAIL in 92 min: 16 checks pass (placement, grid, ir, power 22.36 mW, clocks, sdc, macros, equiv, rtl); fail coverage, mutants, gatesim, structure, crossings, routing, antenna, drc (deck killed), lvs, slack, electrical, levels, goals, record; 0 of 14,949 signal nets open"
+top_grt_4,2026-12-22,9d66b52,blackfish_tf,global route,,,,0,,,,"memories along the south edge of the spine, pins up, one band; without the dispatcher shift; R6 report: no overflow in any region (spine middle Metal3 87.8%, Metal5 70.6%); u_dispatcher centred at 1,632 um, east of u_rob0, so check_top_floorplan failed on it"
+top_grt_5,2026-12-22,9d66b52,blackfish_tf,global route,,,,0,,,,"dispatcher shifted 165 um west after global placement (centre 1,475 um); check_top_floorplan fails only on the engine views' port edge; engine views of engine_route_4"
+top_grt_6,2026-12-22,d665753,blackfish_tf,global route,,,,64,,,,"with slew repair after the tree and repair at global route, before the 40 um centre gap and 30 congestion iterations: Metal5 24, TopMetal1 40, at the centre gap; hold repair with both corners chased control-clock misses of -1.5 ns"
+top_grt_7,2026-12-22,d665753,blackfish_tf,global route,-0.205,,0.101,0,,,,"figures at global route with the aged and fast corners, functional mode; 43 hold buffers at the memories' write ports; 938 diodes at the engines' edges and 186 from antenna repair, 0 nets left; trunk guides on Metal5 and TopMetal1"
+top_route_5,2026-12-22,d665753,blackfish_tf,detailed route (stopped),,,,0,6275,,,"from top_grt_7; 15,698 violations after the first pass, 6,275 after the third (Metal2 2,502 shorts and 1,087 spacing); 932 engine pins off the top's Metal2 tracks (DRT-0419); stopped to put the engines on the tracks"
+top_grt_8,2026-12-23,c897b67,blackfish_tf,global route,-1.076,,0.104,43,,,,"engines on whole Metal2 tracks; overflow all on TopMetal1 (west port gap 5, east port gap 11, spine middle 5); 53 hold buffers at the memories' write ports; functional figures with the aged and fast corners in one session"
+top_route_6,2026-12-23,c897b67,blackfish_tf,detailed route (stopped),-1.076,,0.104,43,,,,"from top_grt_8; no DRT-0419 left, 2,219 Metal2 shorts after two passes; stopped to leave time for the routed run's sign-off"

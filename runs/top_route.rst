@@ -234,3 +234,118 @@ the engines' clock pins, which are 11.6 um of Metal2 pin access with no
 trunk-layer wire. The flat clock tree, flat timing, scan shift and power
 ratio scripts were not run, because they need the engine's final database in
 this build.
+
+Floorplan for the spine's routing
+---------------------------------
+
+The congestion map of ``top_grt_3`` put the overflow at the mouths of the
+two channels and in the 30 um gap between ``u_rob0`` and ``u_rob1``. The
+engines' port gaps take about 850 um of each engine's width, so the four
+memories have exactly one place each along the spine, and the two middle
+ones filled the middle of the spine but for that gap. With the memories in
+the middle of the spine, pins down, the lower band carried the write bus,
+the fit buses and all memory ports, and the only way between the two bands
+near the AXI and test pins was the gap. The memories now stand in one row
+along the south edge of the spine with their pins up, and the rest of the
+spine above them is one band. The rows under the memories are cut as in the
+engine, because ``cut_rows`` ran before the memories were placed and the
+tapcell step's own cut kept the rows along their edges.
+
+With one band the placer pulled the dispatcher to the middle of its write
+bus (centre 1,632 um, east of ``u_rob0``), which ``check_top_floorplan.tcl``
+rejects. A region did not serve: global placement counted the memories'
+area inside it (``GPL-0301`` at 133%), and detailed placement then kept
+every other cell out of it (``DPL-0036``). ``dispatcher_place.tcl`` shifts
+the dispatcher's cells 165 um west after global placement instead::
+
+  dispatcher_place: 1257 cells centred at 1654 um, shifted by -165 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Overflow
+     - Spine middle, Metal3 / Metal5 use
+   * - ``top_grt_3``
+     - memories in the middle of the spine, two bands
+     - 799 (spine middle 561)
+     - 95.8% / 82.9%
+   * - ``top_grt_5``
+     - memories on the south edge, one band
+     - 0
+     - 87.8% / 70.6%
+   * - ``top_grt_7``
+     - the same, with repair at global route, 40 um centre gap
+     - 0
+     - 86.7% / 70.0%
+   * - ``top_grt_8``
+     - the same, engines on whole Metal2 tracks
+     - 43, all TopMetal1
+     - 86.8% / 70.2%
+
+The global router's result moves by a few dozen on TopMetal1 with small
+changes: ``top_grt_6`` (the repair at global route before the wider centre
+gap and 30 congestion iterations) gave 64 on Metal5 and TopMetal1 at the
+centre gap, and ``top_grt_8`` 43, at the port gaps (16) and the spine
+middle (5)::
+
+  west port gap    TopMetal1    4838      44.0     133.3         5         5
+  east port gap    TopMetal1    4838      45.5     166.7        11        10
+  spine middle     TopMetal1    2501      43.4     150.0         5         4
+
+``check_top_floorplan.tcl`` passes every item of the floorplan on
+``top_grt_8`` except the engines' orientation: the routed engine's views
+(``engine_route_4``) have their ports on the south edge, so the engines
+stand FS below and N above the spine, against the plan's N and FS.
+
+Repair after the tree and at global route
+-----------------------------------------
+
+The aged corner's session after the tree now repairs slew, capacitance and
+fanout before setup. Global route repairs the same again on its own
+parasitics, then setup and hold, each bounded (``SETUP_REPAIR_BOUNDS``,
+``HOLD_REPAIR_BOUNDS``). With the aged and fast corners in one session the
+control clock's registers read hold misses of 1.5 ns that a session of one
+corner does not see (``top_grt_6`` spent its hold buffers on them), so the
+control clock is left out of that hold repair. The hold misses at the
+memories' write ports, which the extracted ``top_route_4`` showed at
+-0.21 ns, are repaired there::
+
+  final |       0 |      53 |            0 |    +0.0% |   0.104 |   0.000 | u_reorder_buffer/u_rob1/u_mem/A_DIN[24]
+
+The figures that the flow prints after the tree and at global route with the
+test pins free (setup -5.2 ns) are paths from ``test_mode`` and ``scan_en``;
+the functional mode read -0.135 ns after the tree and -1.08 ns at global
+route (``u_engine0/rst_n``).
+
+The trunk nets get guides on Metal5 and TopMetal1 alone after global route,
+one run along each net's longer side with a stub to each pin, and Metal3 is
+blocked under the Metal5 run of ``clk_root_net`` until detailed route ends.
+Antennas are repaired with diodes after detailed route as well, followed by
+a bounded detailed route of the changed nets.
+
+Scan stitch
+-----------
+
+A first stage was recognized only when a port drove its D pin directly, and
+``rst_n`` reaches ``u_core_reset.stage1`` through its input buffer, so chain 1
+ended on it in ``signoff_top_2``. The test in ``flow/common.tcl`` now follows
+buffers back to the port and forward to the second stage, and ignores scan
+inputs and ``scan_out`` ports, so that it reads a stitched and repaired
+design as it reads the placed one. ``check_top_floorplan.tcl`` uses the same
+test and now rejects the old stitch::
+
+  FAIL chain 1 ends on the first stage u_clock_reset/u_core_reset/stage1$_DFF_P_
+
+Detailed route
+--------------
+
+``top_route_5`` (from ``top_grt_7``) had 6,275 violations after three passes,
+2,502 of them Metal2 shorts. 932 engine pins were off the top's Metal2
+tracks (``DRT-0419``), because the engines stood 7.52 um from the die's edge,
+which is not a whole number of 0.48 um tracks. The floorplan now puts the
+west engines on the tracks, and the east ones follow, because an engine and
+the channel together are 4,822 tracks wide. ``top_route_6`` had no
+``DRT-0419`` but still 2,219 Metal2 shorts after two passes, and was stopped
+so that the routed run would leave time for its sign-off.

@@ -86,5 +86,6 @@ export GRT_HOLD_MARGIN = 0.1
 # detailed route and finish: the trunk's Metal3 obstructions are released,
 # and antennas repaired with diodes, after detailed route
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/blackfish_tf/trunk_release.tcl
+export ANTENNA_REPAIR_ROUNDS ?= 3
 export ANTENNA_ROUTE_ITERATIONS ?= 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -19,7 +19,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < $::env(ANTENNA_REPAIR_ROUNDS)} {
   repair_antennas -diode_only
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 -droute_end_iter $::env(ANTENNA_ROUTE_ITERATIONS)
   incr rounds
