@@ -198,15 +198,24 @@ package bf_pkg;
   localparam logic [6:0] FLAG_ITERATED = 7'd3;
 
   // registers each read port reaches, written by model/microcode.py --masks from the program
-  localparam logic [REGISTERS-1:0] PORT0_READS = 68'h7c8015a7967598801;
-  localparam logic [REGISTERS-1:0] PORT1_READS = 68'hd0966a488c020604a;
-  localparam logic [REGISTERS-1:0] PORT2_READS = 68'h8128d0115608247a0;
-  localparam logic [REGISTERS-1:0] PORT3_READS = 68'h2a4d2606280041016;
+  localparam logic [REGISTERS-1:0] PORT0_READS = 68'ha28631019e7788801;
+  localparam logic [REGISTERS-1:0] PORT1_READS = 68'h5b116ad80c021604a;
+  localparam logic [REGISTERS-1:0] PORT2_READS = 68'h8128d0315608247a0;
+  localparam logic [REGISTERS-1:0] PORT3_READS = 68'h144d0606220441016;
 
   // registers each write source reaches, written the same way
-  localparam logic [REGISTERS-1:0] ALU_WRITES = 68'hf7dfff7fffe000000;
-  localparam logic [REGISTERS-1:0] GROUP0_WRITES = 68'hedd9f89ffe0000000;
-  localparam logic [REGISTERS-1:0] GROUP1_WRITES = 68'h4220600d340000000;
+  localparam logic [REGISTERS-1:0] ALU_WRITES = 68'hfffff77fffe000000;
+  localparam logic [REGISTERS-1:0] GROUP0_WRITES = 68'hbdd4f89ffe0000000;
+  localparam logic [REGISTERS-1:0] GROUP1_WRITES = 68'h4121601df40000000;
+
+  // post shifts of a product group, one-hot
+  localparam int SHIFTS = 6;
+  localparam int SHIFT_NONE = 0;
+  localparam int SHIFT_RIGHT1 = 1;
+  localparam int SHIFT_RIGHT15 = 2;
+  localparam int SHIFT_LEFT1 = 3;
+  localparam int SHIFT_LEFT2 = 4;
+  localparam int SHIFT_LEFT7 = 5;
 
   // register groups normalized by one exponent
   localparam logic [2:0] GROUP_MOMENTS = 3'd0;

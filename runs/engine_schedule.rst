@@ -66,6 +66,27 @@ and ``tests/top/run.sh``:
    * - 3e59147
      - 515
      - 662
+   * - c95d220
+     - 507
+     - 654
+   * - 0e6ca99
+     - 494
+     - 640
+   * - 3099632
+     - 491
+     - 634
+   * - 77b3cc6
+     - 478
+     - 627
+   * - 7c74c0c
+     - 476
+     - 625
+   * - 884e6a2
+     - 474
+     - 619
+   * - 5aa0d01
+     - 467
+     - 612
 
 Only the cubic-term change alters results: three vector sets change in tan(lambda) and z0
 codes, and ``model/precision.py`` gives a tan(lambda) maximum error of 0.038 and a z0 rms
@@ -106,3 +127,217 @@ is a chain of six-cycle product levels, so the remaining gap needs shorter passe
 shorter product latency (Fit engine arithmetic, section Schedule). The top-level bench and its
 ``latency_cycles`` figure were not run on these commits, and no synthesis was run on the
 changed read and write reaches.
+
+Final fit during the residual pass
+----------------------------------
+
+At 3e59147 a trace of the one-refit candidate showed the pool idle for the scalar unit
+from the start of each residual pass to its drop decision (48 cycles), and then 49 cycles
+from the last drop decision to the sweep, in which the tangent's reciprocal square root
+ran alone. The tangent, the cubic term and the circle parameters depend only on the
+plane, which is known when the residual pass starts. The moment pass used 30 of every 36
+lane cycles, and the drop branch went through a ``RUND`` word and a second branch.
+
+The fixes, each checked by ``tests/engine/run.sh``, ``EXTRA=+serial tests/engine/run.sh``
+and ``tests/top/run.sh`` (16 of 16 sets, BENCH PASS):
+
+* the final block runs from the residual pass to the fit pulse with the drop decision and
+  branch inside, so the final fit starts during the pass; the orientation writes copies of
+  the normal and the offset, and the program stops on any write before the branch to a
+  register that a refit reads first (c95d220);
+* the moment pass takes two hits every five cycles with every lane used, and the drop
+  pass ends a cycle sooner (0e6ca99);
+* the sequencer starts the drop pass from the registered drop decision, and the drop
+  branch goes straight to the fit (3099632);
+* the residual pass takes four hits every six cycles and leaves the sixth cycle of each
+  period to the scalar unit, so the tangent chain runs in the pass, one product level a
+  period; its chi-square terms go through a pair stage, which makes the pass six cycles
+  longer (77b3cc6);
+* no flag is written between the drop decision and its branch (7c74c0c);
+* the last group's slots 2 and 3 take their chi-square lanes in phase 0 after the group's
+  period rather than in phase 4, four cycles sooner, which gives back most of the pair
+  stage's cycles (884e6a2);
+* two product instructions share a bundle when their lanes, result groups and read ports
+  fit one word, so the small products of the tangent and circle chains share the residual
+  pass's free cycles; the RTL runs such words unchanged (5aa0d01).
+
+None of these changes a result: ``model/gen_vectors.py`` regenerates identical vector
+sets, and ``python3 model/precision.py --tracks 40 --draws 25`` at c869c53 gives the
+figures of the fit engine document's Precision section (curvature rms 0.066 and maximum
+0.750 of the spread, tan(lambda) 0.007 and 0.038, kept hits equal to the double fit in
+all 2000 candidates, the outlier dropped in 999 of 1000). The new check was seen to fail once, in a copy of ``model/`` outside the
+repository with a ``NEG N1 N1`` after ``RUNR`` and ``N1`` taken out of the renamed
+temporaries::
+
+  RuntimeError: ['N1'] written before the drop branch: NEG N1 N1 0
+
+The top-level bench at 5aa0d01 (``signoff run signoff/blackfish_tf.toml --only
+lock,design,bench``, run sched_21; sched_16 at 63d281f gave 622, 487 and 119, sched_19 at
+0ce2207 gave 616, 485 and 118.5, and sched_23 on the last RTL and sched_24 after the top's
+RTL was merged give the same as sched_21) gives::
+
+  latency latency[0]: 609 cycles
+  FIGURE latency_cycles 609
+  FIGURE latency_one_refit_cycles 478
+  [47280933] edge 6620: MISS one-refit latency 478 cycles exceeds 374
+  figures: bench_cycles_per_candidate=116.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - sched_9 (3e59147)
+     - sched_21 (5aa0d01)
+     - Limit
+   * - engine, one refit (model)
+     - 515
+     - 467
+     - 360
+   * - engine, two refits (model)
+     - 648
+     - 598
+     - 546
+   * - bench, one refit
+     - 526
+     - 478
+     - 374
+   * - bench, two refits (``latency_cycles``)
+     - 659
+     - 609
+     - 560
+   * - bench, cycles a candidate
+     - 128.8
+     - 116.8
+     - 90
+
+The top still adds 11 cycles. The model misses the one-refit limit by 107 cycles, and the
+bench misses the latency limit by 49. The Schedule
+section of the fit engine document gives the split and the reserves that remain.
+
+The stall path from ``line_fit`` (-8.36 ns at etime_9p) is gone: ``pool_busy_ahead`` is a
+kept flop computed a cycle earlier and every lane's operand select has a one-hot phase
+copy. ``make engine-place NUM_CORES=2`` at 3099632 and
+``scripts/report_placed_timing.tcl`` on ``3_place.odb`` (run sched_15) report::
+
+  placed timing fit_engine func: setup WNS -6.501 ns, TNS -9816.97 ns, hold WNS -0.622 ns
+  u_scalar -> u_scalar                           1928    -6.50
+  u_moments -> u_scalar                           212    -4.40
+  u_sequencer -> u_scalar                         142    -5.74
+  u_moments -> u_moments                          102    -4.16
+  u_pool -> u_line                                 81    -1.59
+
+No violating path starts in ``u_line``. The same run showed the moment accumulator's
+issue window (``u_moments/step``) reaching the stall at -4.40 ns and its new two-product
+sums at -4.16 ns, so 63d281f registers that window too and adds the two products in
+carry-save form. The run at 63d281f (sched_17p) then showed the residual unit's four-term
+chi-square sum at -3.96 ns and ``u_operands/extent`` through the residual shift at
+-3.21 ns, so edfa077 adds the four terms in carry-save form and registers the shift at
+start. At edfa077 (run sched_18)::
+
+  placed timing fit_engine func: setup WNS -5.948 ns, TNS -7700.18 ns, hold WNS -0.602 ns
+  u_scalar -> u_scalar                           2106    -5.95
+  u_sequencer -> u_scalar                         147    -4.55
+  u_moments -> u_moments                           84    -3.19
+  u_residual -> u_residual                        105    -1.96
+
+No violating path starts in ``u_line`` or ends in the scalar unit from a stream unit. The
+worst path is the scalar unit's own, and a whole run moves single paths by 1 to 2 ns, so
+the WNS of these runs is not compared path by path. At c869c53 (run sched_22) the
+engine places at -5.674 ns and -8,112 ns, and the residual unit's four-term sum is still
+at -4.02 ns (``u_residual/pair_sum``) although it went through carry-save counters: its
+last adder maps as a ripple chain, as the moment sums from the pool do (-3.07 ns). The
+sum now adds the four terms into ``chi_sum`` directly (83afb35), which was not placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - WNS
+     - TNS
+     - Worst path from a stream unit into the scalar unit
+   * - etime_9p
+     - 15c04e7
+     - -8.356 ns
+     - -8,174 ns
+     - ``u_line/phase``, -8.36 ns
+   * - sched_15
+     - 3099632
+     - -6.501 ns
+     - -9,817 ns
+     - ``u_moments/step``, -4.40 ns
+   * - sched_17p
+     - 63d281f
+     - -5.238 ns
+     - -8,502 ns
+     - none
+   * - sched_18
+     - edfa077
+     - -5.948 ns
+     - -7,700 ns
+     - none
+   * - sched_22
+     - c869c53
+     - -5.674 ns
+     - -8,112 ns
+     - none
+
+Cells and flops of the changed units, from a generic ``yosys`` synthesis of each module
+alone (``read_slang``, ``synth -flatten``), before at 08e5d0f and after at the last
+commit of this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Flops before
+     - Flops after
+   * - ``moment_accumulator``
+     - 4,206
+     - 5,251
+     - 559
+     - 627
+   * - ``residual_unit``
+     - 3,016
+     - 4,279
+     - 364
+     - 515
+   * - ``line_fit``
+     - 2,040
+     - 2,297
+     - 472
+     - 481
+   * - ``engine_sequencer``
+     - 1,889
+     - 1,884
+     - 70
+     - 71
+
+The four units grow by 2,580 cells and 229 flops. In the flow's own synthesis the whole
+engine goes from 62,688 cells without buffers and ties and 6,370 flops at 08e5d0f to
+65,644 cells and 6,634 flops at c869c53, and its area from 1,178,914 to 1,197,755 um2,
+about 0.8% more utilization of the engine's core. ``make check-engine`` on the placement
+of c869c53 passes the constraint and macro checks and fails the floorplan check on
+utilization (56.2% against 54%), the pool's position and the four chains of 1,656. The residual pass holds two F16 values
+for three of its slots, a weighted residual for each and a pair stage for the worst hit,
+and the moment pass keeps hit A and hit B apart. The flow's synthesis gives 64,105 cells without buffers
+and ties and 6,448 flops for the engine at 3099632 (old residual unit), and 65,985 cells
+and 6,661 flops at edfa077, against the specification's 54,000 cells and the 4,000 flops
+that four scan chains hold. The residual unit costs about 1,500 cells and 210 flops of
+that for 15 cycles at one refit and 13 at two, less the 61 flops that the two last
+commits of the residual unit gave back.
+
+The plan's first reserve, the sweep merged into the last residual pass once the refit
+limit is reached, was tried in a copy of ``model/`` outside the repository at 884e6a2: a
+pass that reads each hit once and issues its 13 products on every lane
+(``ceil(13n/4) + 13`` cycles), a final block for it after a branch on the refit count,
+and the same scheduler. It gave 616 cycles with two refits against 605 and 476 at one
+refit against 474, because the merged pass holds the pool through the scalar work that
+the residual pass's free cycles now carry. It was not built. A sweep with a free cycle
+(four hits every nine cycles) gave 465 at one refit in the same way and was not built
+either, because its levels lose the fixed offsets that ``line_fit`` is built on.
+
+Not run: a full sign-off run of either level, and the engine flow past detailed
+placement.
