@@ -169,7 +169,7 @@ $(ENGINE_VIEWS)/views.done: $(BUILD)/fit_engine/final.done scripts/write_engine_
 	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_VIEWS_NEW)/fit_engine.sdc
 	$(ENGINE_VIEWS_ENV) ENGINE_SOURCE=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb VIEW=abstract \
 	  $(OPENROAD) scripts/write_engine_views.tcl > $(ENGINE_VIEWS_NEW)/abstract.log
-	for corner in $(ENGINE_VIEW_CORNERS); do \
+	for corner in latency $(ENGINE_VIEW_CORNERS); do \
 	  $(ENGINE_VIEWS_ENV) ENGINE_SPEF=$(CURDIR)/$(ENGINE_VIEWS_NEW)/fit_engine.spef VIEW=$$corner \
 	    $(OPENROAD) scripts/write_engine_views.tcl > $(ENGINE_VIEWS_NEW)/$$corner.log; \
 	done
@@ -266,12 +266,13 @@ ORFS_TOPFLOW = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-grt-fault top-route top-final top-timing top-check top-check-fault top-early top-picture top
 
 # the engine's views come from the newest of its databases with placed pins:
-# placed, globally placed, or the floorplan with its pins. A copy is taken,
-# because the engine flow cleans its results when it starts again. The timing
-# views of an engine before its own repair come from a repaired copy.
-TOPFLOW_ENGINE_DB ?= $(firstword $(shell ls -t $(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_3_place_gp.odb \
-  $(ENGINE_RESULTS)/3_2_place_iop.odb 2>/dev/null))
-TOPFLOW_ENGINE_REPAIRED = $(filter %/3_place.odb,$(TOPFLOW_ENGINE_DB))
+# with its tree, placed, globally placed, or the floorplan with its pins. A
+# copy is taken, because the engine flow cleans its results when it starts
+# again. The timing views of an engine before its own repair come from a
+# repaired copy.
+TOPFLOW_ENGINE_DB ?= $(firstword $(shell ls -t $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/3_place.odb \
+  $(ENGINE_RESULTS)/3_3_place_gp.odb $(ENGINE_RESULTS)/3_2_place_iop.odb 2>/dev/null))
+TOPFLOW_ENGINE_REPAIRED = $(filter %/3_place.odb %/4_cts.odb,$(TOPFLOW_ENGINE_DB))
 TOPFLOW_VIEWS_ENV = VIEWS_DIR=$(CURDIR)/$(TOPFLOW_VIEWS)
 
 # a folder of ready views of the routed engine, as write_engine_views.tcl
@@ -291,6 +292,8 @@ $(TOPFLOW_VIEWS)/views.done: $(TOPFLOW_VIEWS)/source.txt scripts/write_engine_vi
 ifneq ($(ENGINE_VIEW_DIR),)
 	cp $(addprefix $(ENGINE_VIEW_DIR)/,fit_engine.lef fit_engine.area fit_engine.gds \
 	  $(foreach corner,$(TOPFLOW_CORNERS),fit_engine_$(corner).lib)) $(TOPFLOW_VIEWS)/
+	ENGINE_ODB=$(abspath $(ENGINE_VIEW_DIR))/fit_engine.odb ENGINE_SPEF=$(abspath $(ENGINE_VIEW_DIR))/fit_engine.spef \
+	  VIEW=latency $(TOPFLOW_VIEWS_ENV) $(TOPFLOW_OPENROAD) scripts/write_engine_views.tcl > $(TOPFLOW_VIEWS)/latency.log
 else
 	@test -n "$(TOPFLOW_ENGINE_DB)" || { echo "no engine database with placed pins"; exit 1; }
 	cp $(TOPFLOW_ENGINE_DB) $(TOPFLOW_VIEWS)/engine.odb
@@ -300,7 +303,7 @@ else
 	$(if $(TOPFLOW_ENGINE_REPAIRED),cp $(TOPFLOW_VIEWS)/engine.odb $(TOPFLOW_VIEWS)/fit_engine_repaired.odb, \
 	  ENGINE_ODB=$(CURDIR)/$(TOPFLOW_VIEWS)/engine.odb VIEW=repair $(TOPFLOW_VIEWS_ENV) \
 	  $(TOPFLOW_OPENROAD) scripts/write_engine_views.tcl > $(TOPFLOW_VIEWS)/repair.log)
-	for view in $(TOPFLOW_CORNERS); do \
+	for view in latency $(TOPFLOW_CORNERS); do \
 	  ENGINE_ODB=$(CURDIR)/$(TOPFLOW_VIEWS)/fit_engine_repaired.odb VIEW=$$view $(TOPFLOW_VIEWS_ENV) \
 	    $(TOPFLOW_OPENROAD) scripts/write_engine_views.tcl > $(TOPFLOW_VIEWS)/$$view.log; \
 	done
@@ -349,7 +352,11 @@ HASH_INPUTS_top_cts = flow/blackfish_tf/config.mk flow/blackfish_tf/clock_trunk.
 TOPFLOW_LOGS := $(TOPFLOW)/logs/ihp-sg13g2/blackfish_tf/base
 TOPFLOW_SDC := $(CURDIR)/$(BUILD)/blackfish_tf/flow.sdc
 HOLD_CORNERS := fast_1p32V_m40C slow_1p08V_125C
-CORNER_REPAIR = DESIGN_ODB=$(CURDIR)/$(TOPFLOW_RESULTS)/4_1_cts.odb HOLD_MARGIN=0.08 \
+# mean register latency of the routed engine at the aged slow corner, for
+# engine views without a tree
+ENGINE_CLOCK_LATENCY := 2.39
+HASH_SETTINGS_top_cts = $(ENGINE_CLOCK_LATENCY)
+CORNER_REPAIR = DESIGN_ODB=$(CURDIR)/$(TOPFLOW_RESULTS)/4_1_cts.odb HOLD_MARGIN=0.08 ENGINE_CLOCK_LATENCY=$(ENGINE_CLOCK_LATENCY) \
   ENGINE_VIEWS=$(CURDIR)/$(TOPFLOW_VIEWS) FLOW_SDC_FILE=$(TOPFLOW_SDC) $(TOPFLOW_OPENROAD) flow/blackfish_tf/corner_repair.tcl
 
 $(TOPFLOW)/cts.done: $(TOPFLOW)/place.done $(HASH)/top_cts.sha

@@ -1,5 +1,5 @@
 # openroad -exit scripts/write_engine_views.tcl, with ENGINE_ODB, VIEWS_DIR and VIEW
-# (abstract, repair, or the name of one corner; every corner needs a session of its own),
+# (abstract, repair, latency, or the name of one corner; every corner needs a session of its own),
 # and ENGINE_SPEF for a routed engine
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
@@ -165,7 +165,7 @@ if {$view eq "abstract"} {
 # timing: one corner, or the aged slow corner for a repair ahead of the
 # views; an engine before its own repair has unbuffered nets such as scan_en
 # to every flop, whose delay the model would carry into its port arcs
-set corner [expr {$view eq "repair" ? "slow_1p08V_125C_aged" : $view}]
+set corner [expr {$view in {repair latency} ? "slow_1p08V_125C_aged" : $view}]
 if {![dict exists $corner_libs $corner]} {
   error "write_engine_views: unknown corner $view"
 }
@@ -219,6 +219,54 @@ if {$view eq "repair"} {
   repair_design
   write_db $views_dir/fit_engine_repaired.odb
   puts "write_engine_views: repaired copy in fit_engine_repaired.odb"
+  exit
+}
+
+# register latency from the clock pin at the aged slow corner, which the
+# top's tree is balanced to; the model's clock tree paths give only its
+# shortest and longest branch. An engine without a tree gets no figure.
+if {$view eq "latency"} {
+  set_propagated_clock [all_clocks]
+  set widest 0
+  foreach net [get_nets -of_objects [all_registers -clock_pins]] {
+    set widest [expr {max($widest, [llength [get_pins -of_objects $net -filter "direction == input"]])}]
+  }
+  set out [open $views_dir/fit_engine.latency w]
+  if {$widest > 32} {
+    puts $out "tree 0"
+    puts $out "widest_clock_net $widest"
+    close $out
+    puts "write_engine_views: no clock tree, a clock net reaches $widest pins"
+    exit
+  }
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match sg13g2_*lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late] && abs($late) < 1e6} {
+      lappend latencies [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {![llength $latencies]} {
+    error "write_engine_views: no register of the engine has a clock arrival"
+  }
+  set total 0.0
+  foreach value $latencies {
+    set total [expr {$total + $value}]
+  }
+  set mean [expr {$total / [llength $latencies]}]
+  puts $out "tree 1"
+  puts $out "registers [llength $latencies]"
+  puts $out [format "min_ns %.3f" [tcl::mathfunc::min {*}$latencies]]
+  puts $out [format "mean_ns %.3f" $mean]
+  puts $out [format "max_ns %.3f" [tcl::mathfunc::max {*}$latencies]]
+  puts $out "parasitics [expr {$spef ne "" ? $spef : "placement"}]"
+  close $out
+  puts [format "write_engine_views: %d registers, latency %.3f to %.3f ns, mean %.3f ns" [llength $latencies] \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $mean]
   exit
 }
 

@@ -1,24 +1,21 @@
-# engine latency: the middle of the clock tree paths in its aged view. A view
-# written before the engine has a tree gives the delay of its unbuffered
-# clock nets, longer than a period, and is taken as no latency.
+# engine latency: the mean register latency from the engine's clock pin,
+# measured on the engine's database with the views. An engine without a tree
+# counts with ENGINE_CLOCK_LATENCY, the routed engine's figure, so that the
+# top's registers are not balanced 2 ns early against the engines' pins.
 proc view_latency {} {
-  set file $::env(ENGINE_VIEWS)/fit_engine_slow_1p08V_125C_aged.lib
+  set file $::env(ENGINE_VIEWS)/fit_engine.latency
+  if {![file readable $file]} {
+    error "clock_balance: no $file"
+  }
   set channel [open $file]
-  set text [read $channel]
+  set figures [dict create {*}[read $channel]]
   close $channel
-  set values {}
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "clock_balance: no ${kind}_clock_tree_path on the clock pin in $file"
-    }
-    lappend values $value
+  if {[dict get $figures tree]} {
+    puts "clock_balance: engine register latency [dict get $figures mean_ns] ns from its database"
+    return [dict get $figures mean_ns]
   }
-  if {[lindex $values 1] > 7.142} {
-    puts "clock_balance: the engine view gives clock tree paths of [join $values { to }] ns, a clock without a tree; its latency is taken as 0"
-    return 0.0
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  puts "clock_balance: the engine has no clock tree yet, its latency is taken as $::env(ENGINE_CLOCK_LATENCY) ns"
+  return $::env(ENGINE_CLOCK_LATENCY)
 }
 
 # clock pins below a net, through buffers and clock gates
@@ -161,7 +158,7 @@ for {set round 0} {$round < 80} {incr round} {
     break
   }
 }
-puts "clock_balance: engine latency $engine_latency ns from its view; delay buffers [join [lmap name [lsort [array names ::delays]] {set x "$name $::delays($name)"}] {, }]"
+puts "clock_balance: engine latency $engine_latency ns; delay buffers [join [lmap name [lsort [array names ::delays]] {set x "$name $::delays($name)"}] {, }]"
 dict for {name mean} $means {
   puts [format "clock_balance: %-9s mean latency %.3f ns over %d pins" $name $mean [llength [dict get $sinks $name]]]
 }
