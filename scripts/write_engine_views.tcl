@@ -227,10 +227,11 @@ if {$view eq "repair"} {
 # shortest and longest branch. An engine without a tree gets no figure.
 if {$view eq "latency"} {
   set_propagated_clock [all_clocks]
-  set widest 0
-  foreach net [get_nets -of_objects [all_registers -clock_pins]] {
-    set widest [expr {max($widest, [llength [get_pins -of_objects $net -filter "direction == input"]])}]
+  set loads {}
+  foreach pin [all_registers -clock_pins] {
+    dict incr loads [get_full_name [get_nets -of_objects $pin]]
   }
+  set widest [tcl::mathfunc::max {*}[dict values $loads]]
   set out [open $views_dir/fit_engine.latency w]
   if {$widest > 32} {
     puts $out "tree 0"
