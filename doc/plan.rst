@@ -282,8 +282,14 @@ TopMetal1.
 
 The four branches (engines, ungated, datapath, control) are balanced by
 delay cells at their heads until each branch's mean register latency is
-within 0.06 ns of the latest. The engines count with the latency of their own
-tree, taken as the middle of the clock tree paths in the engine's aged view.
+within 0.06 ns of the latest. The engines count with the mean register
+latency of their own tree at the aged slow corner, measured from the engine's
+clock pin on the database that its views come from. The clock tree paths of
+the engine's timing view give only its shortest and longest branch, and
+their middle is no mean: it was 1.74 ns on the routed engine's view in run
+``top_grt_3``, while the routed engine's own mean register latency was
+2.39 ns in run ``engine_route_4`` (commit 1b7c099). Views taken before the
+engine has a tree count with that figure of 2.39 ns.
 Balancing and setup repair run with the aged slow corner alone, and hold is
 repaired with each other corner alone, because with several corners in one
 session the control clock takes another corner's latency up to its gate.

@@ -83,6 +83,20 @@ set east_gap [list [expr {$east_x + $port_x0}] [expr {$east_x + $port_x1}]]
 # along each port edge
 cut_rows -halo_width_x [to_um [expr {$channel / 2}]] -halo_width_y [to_um $halo]
 
+# rows left between the die's edge and an engine are removed too: no
+# TopMetal1 strap reaches their rails (PDN-0179 with the 2,274.56 um engine),
+# and no logic belongs there
+set engine_boxes [lmap engine [list $engine0 $engine1 $engine2 $engine3] {$engine getBBox}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach engine_box $engine_boxes {
+    if {[$box yMin] < [$engine_box yMax] && [$box yMax] > [$engine_box yMin]} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+
 # reorder memories in one row along the south edge of the spine, pins up,
 # clear of both port gaps: the candidate numbers at the west end beside the
 # dispatcher, the last fit word at the east end beside the egress. Above them
