@@ -155,3 +155,5 @@ top_grt_7,2026-12-22,d665753,blackfish_tf,global route,-0.205,,0.101,0,,,,"figur
 top_route_5,2026-12-22,d665753,blackfish_tf,detailed route (stopped),,,,0,6275,,,"from top_grt_7; 15,698 violations after the first pass, 6,275 after the third (Metal2 2,502 shorts and 1,087 spacing); 932 engine pins off the top's Metal2 tracks (DRT-0419); stopped to put the engines on the tracks"
 top_grt_8,2026-12-23,c897b67,blackfish_tf,global route,-1.076,,0.104,43,,,,"engines on whole Metal2 tracks; overflow all on TopMetal1 (west port gap 5, east port gap 11, spine middle 5); 53 hold buffers at the memories' write ports; functional figures with the aged and fast corners in one session"
 top_route_6,2026-12-23,c897b67,blackfish_tf,detailed route (stopped),-1.076,,0.104,43,,,,"from top_grt_8; no DRT-0419 left, 2,219 Metal2 shorts after two passes; stopped to leave time for the routed run's sign-off"
+top_cts_2,2026-12-23,45d28f6,blackfish_tf,clock tree,-3.471,-13.7,0.079,,,,,"engine views from the engine's own 3_2_place_iop (no tree), counted with 2.39 ns; delay cells control 5, datapath 3, ungated 8, engines 0; branch means 3.783 to 3.839 ns; top registers 3.666 to 4.015 ns and engine clock pins 1.424 to 1.429 ns (placement parasitics, aged slow); setup figure functional, worst u_engine0/rst_n"
+top_grt_9,2026-12-23,45d28f6,blackfish_tf,global route,-3.733,-15.0,0.100,0,,,,"from top_cts_2; no overflow on any layer (spine middle Metal3 84.9%, upper channel TopMetal1 78.9%); GRT-0273 dropped the wide rule of clk in the router's cost; 126 hold buffers; 928 diodes at the engines' edges and 178 from antenna repair, 0 nets left; 8 setup endpoints, all engine rst_n pins on views without a tree"

@@ -214,6 +214,18 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
+# a tree is seen by the widest net on register clock pins; an engine with a
+# tree and no extraction (4_cts.odb) is timed with its propagated tree too, so
+# that the model's arcs carry the insertion delay that the top must allow for
+set loads {}
+foreach pin [all_registers -clock_pins] {
+  dict incr loads [get_full_name [get_nets -of_objects $pin]]
+}
+set widest [tcl::mathfunc::max {*}[dict values $loads]]
+if {$widest <= 32} {
+  set_propagated_clock [all_clocks]
+}
+
 if {$view eq "repair"} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
   repair_design
@@ -226,12 +238,6 @@ if {$view eq "repair"} {
 # top's tree is balanced to; the model's clock tree paths give only its
 # shortest and longest branch. An engine without a tree gets no figure.
 if {$view eq "latency"} {
-  set_propagated_clock [all_clocks]
-  set loads {}
-  foreach pin [all_registers -clock_pins] {
-    dict incr loads [get_full_name [get_nets -of_objects $pin]]
-  }
-  set widest [tcl::mathfunc::max {*}[dict values $loads]]
   set out [open $views_dir/fit_engine.latency w]
   if {$widest > 32} {
     puts $out "tree 0"
