@@ -356,7 +356,9 @@ HOLD_CORNERS := fast_1p32V_m40C slow_1p08V_125C
 # engine views without a tree
 ENGINE_CLOCK_LATENCY := 2.39
 HASH_SETTINGS_top_cts = $(ENGINE_CLOCK_LATENCY)
+CELL_PADDING = $(shell $(MAKE) --no-print-directory -s -f flow/blackfish_tf/config.mk -f flow/print.mk print-CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 CORNER_REPAIR = DESIGN_ODB=$(CURDIR)/$(TOPFLOW_RESULTS)/4_1_cts.odb HOLD_MARGIN=0.08 ENGINE_CLOCK_LATENCY=$(ENGINE_CLOCK_LATENCY) \
+  CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(CELL_PADDING) \
   ENGINE_VIEWS=$(CURDIR)/$(TOPFLOW_VIEWS) FLOW_SDC_FILE=$(TOPFLOW_SDC) $(TOPFLOW_OPENROAD) flow/blackfish_tf/corner_repair.tcl
 
 $(TOPFLOW)/cts.done: $(TOPFLOW)/place.done $(HASH)/top_cts.sha

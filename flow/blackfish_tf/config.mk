@@ -58,6 +58,13 @@ export PLACE_DENSITY = 0.60
 export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 256
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+# one site of padding on each side of every cell, in global and every
+# detailed placement: after repair the band's 50 x 20 um bins held cells at
+# up to 117% of their area (mean 40%) at the channel mouths and the memories'
+# ends, and those bins had most of the 5,397 violations after two passes of
+# detailed route (top_route_7)
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export HOLD_SLACK_MARGIN = 0.03
 export SKIP_REPORT_METRICS = 1
 
