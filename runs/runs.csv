@@ -157,3 +157,6 @@ top_grt_8,2026-12-23,c897b67,blackfish_tf,global route,-1.076,,0.104,43,,,,"engi
 top_route_6,2026-12-23,c897b67,blackfish_tf,detailed route (stopped),-1.076,,0.104,43,,,,"from top_grt_8; no DRT-0419 left, 2,219 Metal2 shorts after two passes; stopped to leave time for the routed run's sign-off"
 top_cts_2,2026-12-23,45d28f6,blackfish_tf,clock tree,-3.471,-13.7,0.079,,,,,"engine views from the engine's own 3_2_place_iop (no tree), counted with 2.39 ns; delay cells control 5, datapath 3, ungated 8, engines 0; branch means 3.783 to 3.839 ns; top registers 3.666 to 4.015 ns and engine clock pins 1.424 to 1.429 ns (placement parasitics, aged slow); setup figure functional, worst u_engine0/rst_n"
 top_grt_9,2026-12-23,45d28f6,blackfish_tf,global route,-3.733,-15.0,0.100,0,,,,"from top_cts_2; no overflow on any layer (spine middle Metal3 84.9%, upper channel TopMetal1 78.9%); GRT-0273 dropped the wide rule of clk in the router's cost; 126 hold buffers; 928 diodes at the engines' edges and 178 from antenna repair, 0 nets left; 8 setup endpoints, all engine rst_n pins on views without a tree"
+top_route_7,2026-12-23,45d28f6,blackfish_tf,detailed route (stopped),-3.733,,0.100,0,5397,,,"from top_grt_9; 14,391 violations after the first pass (13.6 min), 5,397 after the second (Metal2 2,571 shorts and 1,190 spacing, Metal3 795, Metal5 621 shorts); no DRT-0419; Metal2 violations follow the cells' packing in 50 x 20 um bins (correlation 0.51 with cell area, 0.62 with pin count); stopped to pad the cells"
+top_cts_3,2026-12-23,c31b68c,blackfish_tf,clock tree,-0.009,-0.0,0.080,,,,,"engine views from the engine's 4_cts.odb (engine at 616ee2b, placement parasitics): mean register latency 1.993 ns (0.743 to 2.010), clock tree paths 0.73 to 2.04 ns; delay cells control 5, datapath 3, ungated 6, engines 0; branch means 3.381 to 3.436 ns; cells padded one site; functional setup after repair, worst the core clock gate's enable; hold 0.080 ns fast, 0.081 ns slow"
+top_grt_10,2026-12-23,c31b68c,blackfish_tf,global route,-0.109,-0.1,0.100,0,,,,"from top_cts_3; core 4,688.16 x 2,343.60 um from the engine's measured area on 4_cts.odb; no overflow (spine middle Metal3 84.8%, Metal5 53.4%); 50 hold buffers; 943 diodes at the engines' edges and 189 from antenna repair; GRT-0273 dropped the wide rule of clk and clk_root_net in the router's cost"

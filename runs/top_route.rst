@@ -349,3 +349,33 @@ west engines on the tracks, and the east ones follow, because an engine and
 the channel together are 4,822 tracks wide. ``top_route_6`` had no
 ``DRT-0419`` but still 2,219 Metal2 shorts after two passes, and was stopped
 so that the routed run would leave time for its sign-off.
+
+Clock latency of the engines
+----------------------------
+
+``check_clock_tree.tcl`` read a flat skew of 2.855 ns in ``checks_8``, with
+the top's registers between 2.66 and 3.86 ns and the engine's between 4.76
+and 5.51 ns. The top's tree had been balanced on engine views written before
+the engine had a tree, and ``clock_balance.tcl`` then took the engine's
+latency as 0. The engines' branch was the earliest and was delayed to the top's
+own branches, and the engine's insertion delay of about 2.4 ns came on top of
+that. The same step read the middle of the timing view's clock tree paths
+when the views had a tree, which is no mean either (1.74 ns on the routed
+engine's view in ``top_grt_3``, against a mean of 2.39 ns over the routed
+engine's registers in ``engine_route_4``).
+
+The views now carry the engine's mean register latency from its clock pin
+at the aged slow corner (``fit_engine.latency``, written by
+``write_engine_views.tcl`` on the database that the views come from), and an
+engine without a tree counts with the routed engine's 2.39 ns. On the
+engine's floorplan database (``top_cts_2``) the engines' branch became the
+latest and the top's own branches were delayed to it::
+
+  clock_balance: the engine has no clock tree yet, its latency is taken as 2.39 ns
+  clock_balance: engine latency 2.39 ns; delay buffers control 5, datapath 3, engines 0, ungated 8
+  clock_balance: engines   mean latency 3.817 ns over 4 pins
+  clock_balance: datapath  mean latency 3.808 ns over 1907 pins
+
+The top's registers then lay between 3.67 and 4.02 ns with placement
+parasitics, and the engines' clock pins at 1.42 to 1.43 ns, where
+``checks_8`` had the engines' branch delayed by the missing latency.
