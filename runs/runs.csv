@@ -160,3 +160,4 @@ top_grt_9,2026-12-23,45d28f6,blackfish_tf,global route,-3.733,-15.0,0.100,0,,,,"
 top_route_7,2026-12-23,45d28f6,blackfish_tf,detailed route (stopped),-3.733,,0.100,0,5397,,,"from top_grt_9; 14,391 violations after the first pass (13.6 min), 5,397 after the second (Metal2 2,571 shorts and 1,190 spacing, Metal3 795, Metal5 621 shorts); no DRT-0419; Metal2 violations follow the cells' packing in 50 x 20 um bins (correlation 0.51 with cell area, 0.62 with pin count); stopped to pad the cells"
 top_cts_3,2026-12-23,c31b68c,blackfish_tf,clock tree,-0.009,-0.0,0.080,,,,,"engine views from the engine's 4_cts.odb (engine at 616ee2b, placement parasitics): mean register latency 1.993 ns (0.743 to 2.010), clock tree paths 0.73 to 2.04 ns; delay cells control 5, datapath 3, ungated 6, engines 0; branch means 3.381 to 3.436 ns; cells padded one site; functional setup after repair, worst the core clock gate's enable; hold 0.080 ns fast, 0.081 ns slow"
 top_grt_10,2026-12-23,c31b68c,blackfish_tf,global route,-0.109,-0.1,0.100,0,,,,"from top_cts_3; core 4,688.16 x 2,343.60 um from the engine's measured area on 4_cts.odb; no overflow (spine middle Metal3 84.8%, Metal5 53.4%); 50 hold buffers; 943 diodes at the engines' edges and 189 from antenna repair; GRT-0273 dropped the wide rule of clk and clk_root_net in the router's cost"
+top_route_8,2026-12-23,c31b68c,blackfish_tf,detailed route,,,,0,0,,,"from top_grt_10; 13,535 violations after the first pass, 3,563, 3,301, 100, 2 and 0 after the sixth (37.6 min, 4 threads); antenna repair after detailed route: 49 nets and 65 diodes, then 3 nets and 4 diodes, each followed by a bounded detailed route ending at 0; 0 nets over the antenna ratio at the end"

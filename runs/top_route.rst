@@ -379,3 +379,58 @@ latest and the top's own branches were delayed to it::
 The top's registers then lay between 3.67 and 4.02 ns with placement
 parasitics, and the engines' clock pins at 1.42 to 1.43 ns, where
 ``checks_8`` had the engines' branch delayed by the missing latency.
+
+Detailed route with padded cells
+--------------------------------
+
+``top_route_7`` (from ``top_grt_9``, no overflow) had 14,391 violations
+after the first pass and 5,397 after the second, nearly all in the band of
+the spine and 3,761 of them on Metal2::
+
+  Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5
+  Metal Spacing     1190     35     45     37
+  Short             2571    795    101    621
+
+No engine pin was off its track. Binned in 50 x 20 um squares, the Metal2
+violations followed the packing of the cells after repair (a correlation of
+0.51 with the cells' area and 0.62 with their pin count). The band's cells
+filled 40% of it on average, but up to 117% of a bin where the logic
+gathers: the AXI slave, the control registers and the AXI port buffers at
+the mouth of the upper channel (149 violations in one bin), the reorder
+buffer's fit write selects at the east end of ``u_rob1`` (a21oi and nand2
+cells, 88), and hold delay cells at the west end of ``u_rob0`` (271
+``sg13g2_dlygate4sd3_1`` in 300 x 120 um). Global placement packed to its
+target density of 0.60, and the buffers, delay cells and diodes of the later
+repairs were legalized into the same places.
+
+Every cell now has one site of padding on each side in global placement and
+in every detailed placement, the project's repair sessions after the tree and
+at global route included. The run was stopped and the top built again from
+placement, on the engine's clock tree database (``top_cts_3``,
+``top_grt_10``). Global route again ended with no overflow, and detailed
+route converged in six passes (37.6 minutes on 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ``top_route_7``
+     - ``top_route_8``
+   * - 1
+     - 14,391
+     - 13,535
+   * - 2
+     - 5,397
+     - 3,563
+   * - 3
+     - stopped
+     - 3,301
+   * - 4
+     -
+     - 100
+   * - 5
+     -
+     - 2
+   * - 6
+     -
+     - 0
