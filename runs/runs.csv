@@ -161,3 +161,4 @@ top_route_7,2026-12-23,45d28f6,blackfish_tf,detailed route (stopped),-3.733,,0.1
 top_cts_3,2026-12-23,c31b68c,blackfish_tf,clock tree,-0.009,-0.0,0.080,,,,,"engine views from the engine's 4_cts.odb (engine at 616ee2b, placement parasitics): mean register latency 1.993 ns (0.743 to 2.010), clock tree paths 0.73 to 2.04 ns; delay cells control 5, datapath 3, ungated 6, engines 0; branch means 3.381 to 3.436 ns; cells padded one site; functional setup after repair, worst the core clock gate's enable; hold 0.080 ns fast, 0.081 ns slow"
 top_grt_10,2026-12-23,c31b68c,blackfish_tf,global route,-0.109,-0.1,0.100,0,,,,"from top_cts_3; core 4,688.16 x 2,343.60 um from the engine's measured area on 4_cts.odb; no overflow (spine middle Metal3 84.8%, Metal5 53.4%); 50 hold buffers; 943 diodes at the engines' edges and 189 from antenna repair; GRT-0273 dropped the wide rule of clk and clk_root_net in the router's cost"
 top_route_8,2026-12-23,c31b68c,blackfish_tf,detailed route,,,,0,0,,,"from top_grt_10; 13,535 violations after the first pass, 3,563, 3,301, 100, 2 and 0 after the sixth (37.6 min, 4 threads); antenna repair after detailed route: 49 nets and 65 diodes, then 3 nets and 4 diodes, each followed by a bounded detailed route ending at 0; 0 nets over the antenna ratio at the end"
+signoff_top_3,2026-12-23,9b090d6,blackfish_tf,signoff,-0.694,-3.57,0.021,0,0,280494,,"whole run with --record on top_route_8 and its 6_final (GDS with the engines empty), engines by views of their clock tree database; SIGNOFF FAIL in 12 min: 14 checks pass (placement, parasitics, grid, macros, clocks, sdc, constrained, exceptions, corners, equiv, rtl, structure, size, design); routing, antenna and crossings pass but fail on their stale pending rows; drc, lvs, power, ir and levels could not run without the engine's GDS; setup -0.694 ns at the core clock gate's enable; 339 slew misses"

@@ -1,4 +1,23 @@
 name,figure,value
+blackfish_tf,bench_cycles,13736
+blackfish_tf,bench_cycles_per_candidate,116.8
+blackfish_tf,bench_idle_end_ns,98103.4
+blackfish_tf,bench_idle_start_ns,83819.4
+blackfish_tf,bench_load_end_ns,63767.3
+blackfish_tf,bench_load_start_ns,23743.6
+blackfish_tf,bench_top_overhead_cycles,11
+blackfish_tf,cell_area_um2,280494
+blackfish_tf,core_area_um2,1.09872e+07
+blackfish_tf,die_area_um2,1.10452e+07
+blackfish_tf,excepted_endpoints,1240
+blackfish_tf,exceptions,6
+blackfish_tf,hold_slack_ns,0.02129
+blackfish_tf,max_delays_ns,23.571
+blackfish_tf,period_ns,7.142
+blackfish_tf,setup_slack_ns,-0.694214
+blackfish_tf,synth_cells,8857
+blackfish_tf,timed_endpoints,10992
+blackfish_tf,wire_length_um,2.30721e+06
 fit_engine,bench_cycles,19996
 fit_engine,bench_cycles_per_candidate,182
 fit_engine,bench_idle_end_ns,142812
