@@ -162,3 +162,5 @@ top_cts_3,2026-12-23,c31b68c,blackfish_tf,clock tree,-0.009,-0.0,0.080,,,,,"engi
 top_grt_10,2026-12-23,c31b68c,blackfish_tf,global route,-0.109,-0.1,0.100,0,,,,"from top_cts_3; core 4,688.16 x 2,343.60 um from the engine's measured area on 4_cts.odb; no overflow (spine middle Metal3 84.8%, Metal5 53.4%); 50 hold buffers; 943 diodes at the engines' edges and 189 from antenna repair; GRT-0273 dropped the wide rule of clk and clk_root_net in the router's cost"
 top_route_8,2026-12-23,c31b68c,blackfish_tf,detailed route,,,,0,0,,,"from top_grt_10; 13,535 violations after the first pass, 3,563, 3,301, 100, 2 and 0 after the sixth (37.6 min, 4 threads); antenna repair after detailed route: 49 nets and 65 diodes, then 3 nets and 4 diodes, each followed by a bounded detailed route ending at 0; 0 nets over the antenna ratio at the end"
 signoff_top_3,2026-12-23,9b090d6,blackfish_tf,signoff,-0.694,-3.57,0.021,0,0,280494,,"whole run with --record on top_route_8 and its 6_final (GDS with the engines empty), engines by views of their clock tree database; SIGNOFF FAIL in 12 min: 14 checks pass (placement, parasitics, grid, macros, clocks, sdc, constrained, exceptions, corners, equiv, rtl, structure, size, design); routing, antenna and crossings pass but fail on their stale pending rows; drc, lvs, power, ir and levels could not run without the engine's GDS; setup -0.694 ns at the core clock gate's enable; 339 slew misses"
+checks_14,2026-12-23,bc812ca,both,engine clock tree; top routed,,,,,,,,"check_clock_tree PASS: skew 0.280 ns, insertion delay 3.655 ns at slow_1p08V_125C_aged (top registers 3.171 to 3.387 ns, engine registers 3.206 to 3.452 ns); 0.283 ns and 1.690 ns at fast_1p32V_m40C; engine 4_cts.odb at 616ee2b with placement parasitics, top 6_final of top_route_8"
+checks_15,2026-12-23,bc812ca,both,engine clock tree; top routed,,,,,,,,"check_clock_trunk FAIL (8 misses): engine clk not routed (4_cts.odb); top clk 808.5 um of Metal4 in the lower channel beside 273.8 um of TopMetal1, clk_root_net 97.0 um of Metal4, the four engine pin nets 6.93 um of Metal2 each beyond pin access (top_route_8)"
