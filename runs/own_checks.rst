@@ -165,3 +165,55 @@ checks on bad inputs).
 Each run took about 8 min (scan shift), 6 min (clock tree, three sessions at
 a time), 12 min (flat timing) and 45 min (idle power, of which 15 min build
 the bench on the netlists).
+
+Clock tree and trunk on the routed top
+--------------------------------------
+
+``check_clock_tree.tcl`` and ``check_clock_trunk.tcl`` were run again
+(``checks_14``, ``checks_15``, commit bc812ca) on the routed top of
+``top_route_8`` and the engine's clock tree database (``4_cts.odb``, engine at
+616ee2b, placement parasitics), with the top's tree balanced to the
+engine's measured register latency (runs/top_route.rst, Clock latency of the
+engines). The clock tree check passes at every corner::
+
+  corner                 registers   engines    min ns   mean ns    max ns   skew ns  insertion ns
+  slow_1p08V_125C_aged       28603     26584     3.171     3.345     3.452     0.280     3.655
+  slow_1p08V_125C            28603     26584     3.027     3.201     3.303     0.276     3.498
+  typ_1p20V_25C              28603     26584     1.921     2.126     2.184     0.262     2.329
+  fast_1p32V_m40C            28603     26584     1.295     1.523     1.578     0.283     1.690
+  check_clock_tree: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, aged slow corner
+     - ``checks_8``
+     - ``checks_14``
+   * - top registers
+     - 2.659 to 3.859 ns
+     - 3.171 to 3.387 ns
+   * - engine registers
+     - 4.756 to 5.514 ns
+     - 3.206 to 3.452 ns
+   * - skew
+     - 2.855 ns
+     - 0.280 ns
+   * - insertion delay
+     - 5.833 ns
+     - 3.655 ns
+
+The engine's side rests on placement parasitics, and its mean register
+latency there is 1.99 ns against 2.39 ns on the routed engine of
+``engine_route_4``, so the check must be repeated on the routed engine. The
+engine's memory read clocks (``B_CLK``) arrive at about 2.0 ns, 1.3 ns ahead
+of its registers, and are not counted above.
+
+The trunk check still fails (8 misses). ``clk`` runs 808.5 um on Metal4 in the
+lower channel beside 273.8 um of TopMetal1, although its guide from the pin
+to the spine is on TopMetal1 alone, and ``clk_root_net`` has 97.0 um of
+Metal4. Each of the four nets from a pin buffer to an engine's clock pin has
+6.93 um of Metal2 beyond pin access. The engine's trunk is not routed in this
+build and was not judged. The cause of the Metal4 runs is not yet found::
+
+  blackfish_tf clk                          rule clock_trunk  Metal2 0.3 um (0.20 um wide), Metal3 4.3 um (0.20 um wide), Metal5 129.8 um (0.40 um wide), TopMetal1 273.8 um (3.28 um wide), Metal4 808.5 um (0.20 um wide); pin access 13.9 um
+  check_clock_trunk: FAIL (8 misses)

@@ -434,3 +434,62 @@ route converged in six passes (37.6 minutes on 4 threads):
    * - 6
      -
      - 0
+
+Sign-off of the routed top
+--------------------------
+
+``signoff_top_3`` is a whole run, with ``--record``, on the database of
+``top_route_8`` (commit 9b090d6). The engines are represented by views of
+the engine's clock tree database (engine at 616ee2b, placement parasitics),
+because no routed engine exists in this build, so every timing figure on the
+engines' side is an estimate, and the GDS holds the engines as empty cells.
+The run took 12 minutes::
+
+  SIGNOFF FAIL blackfish_tf (not signed off): 14 passed; failed: crossings, routing, antenna, power, ir, faults, record; open: bench, coverage, mutants, gatesim, drc, lvs, slack, electrical, levels, goals; not applicable: lock, frozen, rebuilt
+
+Routing, antenna and crossings found nothing. They failed only because
+their rows in the pending list were stale, and the rows are removed. DRC,
+LVS, power, static IR drop and the levels check could not run for want of
+the engine's GDS (``macro fit_engine: there is no file
+build/topflow/views/fit_engine.gds``), so none of them is judged. The fault
+``scan_gate_test_off`` could not be judged either, because the scan shift
+check fails without the fault on an engine that is only at its floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_top_2``
+     - ``signoff_top_3``
+   * - setup WNS, aged slow corner
+     - -2.924 ns (831 endpoints)
+     - -0.694 ns (13 of 4,720 endpoints, 3.57 ns in all)
+   * - hold WNS, every corner
+     - -0.210 ns
+     - +0.021 ns
+   * - detailed route violations
+     - 5,310
+     - 0
+   * - nets over the antenna ratio
+     - 44
+     - 0
+   * - slew misses, aged slow corner
+     - 692 (worst 4.21 ns)
+     - 339 (worst 1.226 ns)
+   * - DRC, LVS, power, IR drop
+     - DRC killed, LVS 13,812 faults, 22.36 mW
+     - not run (no engine GDS)
+
+The worst setup path ends at the enable of the core clock gate, which sits
+at the head of the datapath branch and so takes the clock at 1.15 ns, 2.29 ns
+before the register that launches the enable::
+
+  3.4465 ^ u_dispatcher/tags_held[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+  8.5530 v u_clock_reset/u_core_gate/u_icg/GATE (sg13g2_slgcp_1)
+  8.2962 ^ u_clock_reset/u_core_gate/u_icg/CLK (sg13g2_slgcp_1)
+  -0.6942   slack (VIOLATED)
+
+The slew misses lie on long nets driven by small cells (``res_data[37]``
+1.226 ns, ``u_hit_ingress/_1968_/A`` 1.2 ns) and on the fanout of 16 at
+``clkbuf_0_clk_ctrl``. The last electrical repair is the one at global
+route on its own parasitics, and no repair follows detailed route.
