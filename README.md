@@ -30,7 +30,7 @@ work before the outlines can be fixed.
 | Engine setup WNS, aged slow corner, routed | >= 0 ns | -6.807 ns (3,482 endpoints, TNS -9,695 ns) | `engine_route_4`, RTL ddd91a8, flow 1b7c099 |
 | Engine setup WNS after its clock tree, current RTL | >= 0 ns | -4.14 ns (TNS -19,674 ns) | `int_cts_2`, b24f8c1 |
 | Engine hold WNS, routed | >= 0 ns | +0.089 ns | `engine_route_4` |
-| Top setup WNS, routed (engine by its routed views) | >= 0 ns | -2.924 ns (831 of 4,244 endpoints); hold -0.210 ns; 5,310 route violations after three passes | `signoff_top_2` |
+| Top setup WNS, routed (engines by views of their clock tree database, estimate) | >= 0 ns | -0.694 ns (13 of 4,720 endpoints, at the core clock gate's enable); hold +0.021 ns; 0 route violations, 0 antenna violations | `signoff_top_3`, 9b090d6 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0); before repair only engine `rst_n` pins fail | `trtl_26`, 8e97f41 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `sched_21`, 5aa0d01 |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
@@ -39,8 +39,8 @@ work before the outlines can be fixed.
 | Top own size | 11,000 cells (plan) | 8,266 cells without buffers; 2,019 flops in four chains of at most 505 | `trtl_26`, 8e97f41 |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
 | Scan chains | four per level, at most 1,000 flops | engine chains of 1,486; the top's four of at most 489; all 24 flushed | `checks_11` |
-| Clock skew, flat | 0.6 ns | 2.855 ns | `checks_8` (engine routed, top at its tree) |
-| Insertion delay, flat | 5.1 ns | 5.833 ns | `checks_8` |
+| Clock skew, flat | 0.6 ns | 0.280 ns (estimate: engine at its clock tree, placement parasitics) | `checks_14` (top routed), bc812ca |
+| Insertion delay, flat | 5.1 ns | 3.655 ns (estimate, as above) | `checks_14` |
 | Idle against full-load power | 15% | 4.3% (clock-tree databases, placement parasitics) | `checks_6` |
 | Engine DRC, LVS, antenna, equivalence | clean | pass (the first run, `engine_signoff_1`, had Metal1 rails across the SRAMs) | `engine_route_4` |
 | Engine coverage | 90% of lines and branches | 99.59% and 99.54% | `bench_6`, 014602e |
@@ -62,12 +62,14 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   (`sched_18`).
 - Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`).
 - The engine's 6,299 flops do not fit four chains of 1,000.
-- Clock skew and insertion delay, and the trunks, which still leave Metal5 and
-  TopMetal1 (`runs/own_checks.rst`).
-- The top is routed with 5,310 violations left after three detailed-route
-  passes on a global route that overflows by 561 in the middle of the spine
-  (review item R6), and its whole sign-off run fails on slack, routing, LVS,
-  antenna, crossings and structure (`runs/top_route.rst`, `signoff_top_2`).
+- The clock trunks, which still leave Metal5 and TopMetal1 (`checks_15`).
+  Skew and insertion delay pass on the engine's clock tree database and must
+  be checked again on the routed engine (`runs/own_checks.rst`).
+- The top routes clean on views of the engine's clock tree database
+  (`top_route_8`), and its sign-off run (`signoff_top_3`) fails on setup at
+  the core clock gate's enable (-0.694 ns) and on 339 slew misses. DRC, LVS,
+  power and IR drop were not run, because no routed engine and so no engine
+  GDS exists in that build (`runs/top_route.rst`).
 
 ## Building
 
