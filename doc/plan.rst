@@ -243,6 +243,15 @@ bus. AXI
 pins enter at the north mouth of the upper channel, and the clock, resets and
 scan pins at the south mouth of the lower one.
 
+The top has standard-cell rows only in the spine. Rows are cut in the
+channels, under the memories and in the strips between the die's edge and
+the engines, where no TopMetal1 strap would reach their rails. Every cell is
+placed with one site of padding on each side, because the logic gathers at
+the channel mouths and the memories' ends. Without it, repair packed those
+places to over 100% of their area, and detailed route did not converge there
+(``top_route_7``). With it, the top routed clean in six passes
+(``top_route_8``).
+
 Inside the engine, the two coordinate SRAMs stand along the port edge, flush
 with its ends, with their pins facing inward. The port pins and the clock
 gates sit in the gap between them, about 1,687 - 2 x 702.83 = 281 um less the
