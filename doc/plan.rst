@@ -248,8 +248,8 @@ channels, under the memories and in the strips between the die's edge and
 the engines, where no TopMetal1 strap would reach their rails. Every cell is
 placed with one site of padding on each side, because the logic gathers at
 the channel mouths and the memories' ends. Without it, repair packed those
-places to over 100% of their area, and detailed route did not converge there
-(``top_route_7``). With it, the top routed clean in six passes
+places to over 100% of their area, and most of the violations left after two
+passes of detailed route lay there (``top_route_7``). With it, the top routed clean in six passes
 (``top_route_8``).
 
 Inside the engine, the two coordinate SRAMs stand along the port edge, flush
