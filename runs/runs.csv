@@ -165,3 +165,4 @@ top_route_8,2026-12-23,c31b68c,blackfish_tf,detailed route,,,,0,0,,,"from top_gr
 signoff_top_3,2026-12-23,9b090d6,blackfish_tf,signoff,-0.694,-3.57,0.021,0,0,280494,,"whole run with --record on top_route_8 and its 6_final (GDS with the engines empty), engines by views of their clock tree database; SIGNOFF FAIL in 12 min: 14 checks pass (placement, parasitics, grid, macros, clocks, sdc, constrained, exceptions, corners, equiv, rtl, structure, size, design); routing, antenna and crossings pass but fail on their stale pending rows; drc, lvs, power, ir and levels could not run without the engine's GDS; setup -0.694 ns at the core clock gate's enable; 339 slew misses"
 checks_14,2026-12-23,bc812ca,both,engine clock tree; top routed,,,,,,,,"check_clock_tree PASS: skew 0.280 ns, insertion delay 3.655 ns at slow_1p08V_125C_aged (top registers 3.171 to 3.387 ns, engine registers 3.206 to 3.452 ns); 0.283 ns and 1.690 ns at fast_1p32V_m40C; engine 4_cts.odb at 616ee2b with placement parasitics, top 6_final of top_route_8"
 checks_15,2026-12-23,bc812ca,both,engine clock tree; top routed,,,,,,,,"check_clock_trunk FAIL (8 misses): engine clk not routed (4_cts.odb); top clk 808.5 um of Metal4 in the lower channel beside 273.8 um of TopMetal1, clk_root_net 97.0 um of Metal4, the four engine pin nets 6.93 um of Metal2 each beyond pin access (top_route_8)"
+checks_16,2026-12-23,73d870c,both,engine clock tree; top routed,-4.047,-26187,0.009,,,,,"check_flat_timing FAIL (2 misses, setup at both slow corners): worst u_engine0/u_scalar/register_q[1025] to u_pool/sum_q[75] inside the engine; across the engine boundary setup -0.047 ns (fit_valid to hold_fit at the aged corner) and hold +0.169 ns (write bus into the engines' port registers, fast corner); hold WNS +0.176 ns aged, +0.009 ns fast; engine 4_cts.odb at 616ee2b with placement parasitics, top 6_final of top_route_8"
