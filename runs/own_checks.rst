@@ -217,3 +217,25 @@ build and was not judged. The cause of the Metal4 runs is not yet found::
 
   blackfish_tf clk                          rule clock_trunk  Metal2 0.3 um (0.20 um wide), Metal3 4.3 um (0.20 um wide), Metal5 129.8 um (0.40 um wide), TopMetal1 273.8 um (3.28 um wide), Metal4 808.5 um (0.20 um wide); pin access 13.9 um
   check_clock_trunk: FAIL (8 misses)
+
+Flat timing and scan shift on the routed top
+--------------------------------------------
+
+On the same databases, ``check_flat_timing.tcl`` (``checks_16``) fails on
+setup at both slow corners, with the worst paths inside the engine
+(``u_scalar/register_q`` to ``u_pool/sum_q``, -4.047 ns at the aged corner),
+and passes hold at every corner. Across the engine boundary the worst setup
+path is the engine's ``fit_valid`` into the top's ``hold_fit`` registers
+(-0.047 ns at the aged corner), and the worst hold path is the write bus into
+the engines' port registers (+0.169 ns at the fast corner), where
+``checks_5`` had -1.741 ns::
+
+  mode   corner                  setup WNS  setup TNS   hold WNS   hold TNS
+  func   slow_1p08V_125C_aged       -4.047  -26187.44      0.176       0.00
+  func   fast_1p32V_m40C             1.569       0.00      0.009       0.00
+  check_flat_timing: FAIL (2 misses)
+
+``check_scan_shift.tcl`` (``checks_17``) passes: 64 bits leave each of the
+24 chains after exactly its length (the top's four of 504 and 505 flops and
+twenty through the engines of up to 1,662), with nothing wrong or unknown.
+Both rest on the engine's clock tree database, as above.

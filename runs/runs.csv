@@ -166,3 +166,4 @@ signoff_top_3,2026-12-23,9b090d6,blackfish_tf,signoff,-0.694,-3.57,0.021,0,0,280
 checks_14,2026-12-23,bc812ca,both,engine clock tree; top routed,,,,,,,,"check_clock_tree PASS: skew 0.280 ns, insertion delay 3.655 ns at slow_1p08V_125C_aged (top registers 3.171 to 3.387 ns, engine registers 3.206 to 3.452 ns); 0.283 ns and 1.690 ns at fast_1p32V_m40C; engine 4_cts.odb at 616ee2b with placement parasitics, top 6_final of top_route_8"
 checks_15,2026-12-23,bc812ca,both,engine clock tree; top routed,,,,,,,,"check_clock_trunk FAIL (8 misses): engine clk not routed (4_cts.odb); top clk 808.5 um of Metal4 in the lower channel beside 273.8 um of TopMetal1, clk_root_net 97.0 um of Metal4, the four engine pin nets 6.93 um of Metal2 each beyond pin access (top_route_8)"
 checks_16,2026-12-23,73d870c,both,engine clock tree; top routed,-4.047,-26187,0.009,,,,,"check_flat_timing FAIL (2 misses, setup at both slow corners): worst u_engine0/u_scalar/register_q[1025] to u_pool/sum_q[75] inside the engine; across the engine boundary setup -0.047 ns (fit_valid to hold_fit at the aged corner) and hold +0.169 ns (write bus into the engines' port registers, fast corner); hold WNS +0.176 ns aged, +0.009 ns fast; engine 4_cts.odb at 616ee2b with placement parasitics, top 6_final of top_route_8"
+checks_17,2026-12-23,cffb0da,both,engine clock tree; top routed,,,,,,,,"check_scan_shift PASS: 24 chains, the top's four of 504 and 505 flops and twenty through the engines of up to 1,662, 64 bits out of each after exactly its length, none wrong or unknown; engine 4_cts.odb at 616ee2b, top 6_final of top_route_8"
