@@ -493,3 +493,14 @@ The slew misses lie on long nets driven by small cells (``res_data[37]``
 1.226 ns, ``u_hit_ingress/_1968_/A`` 1.2 ns) and on the fanout of 16 at
 ``clkbuf_0_clk_ctrl``. The last electrical repair is the one at global
 route on its own parasitics, and no repair follows detailed route.
+At the end of global route the same session counted only four slew
+violators (``scan_out``), so the misses come from the difference between the
+global route's estimate and the extraction.
+
+Not run on this database: DRC, LVS, power and IR drop (no engine GDS), and
+every check with the routed engine's views. The engine's outline and pins in
+its clock tree database equal those of its floorplan, but the top's outline
+follows the engine's measured area (1,285,364 um2 on ``4_cts.odb``, core
+4,688.16 x 2,343.60 um, against 4,667.04 um wide on the floorplan database),
+so the top must be built again on the routed engine's views before its GDS
+can be signed off.
