@@ -436,7 +436,7 @@ top-route: $(TOPFLOW)/route.done
 
 # density fill, final report and GDS; without the engine's GDS (ENGINE_GDS)
 # the engines stay empty in the merged GDS
-ENGINE_GDS ?= $(wildcard $(TOPFLOW_VIEWS)/fit_engine.gds)
+ENGINE_GDS ?= $(if $(ENGINE_VIEW_DIR),$(TOPFLOW_VIEWS)/fit_engine.gds,$(wildcard $(TOPFLOW_VIEWS)/fit_engine.gds))
 TOPFLOW_GDS_ARGS = $(if $(ENGINE_GDS),ENGINE_GDS=$(abspath $(ENGINE_GDS)),GDS_ALLOW_EMPTY='fit_engine|RM_IHPSG13_.P_BITKIT_16x2_.*')
 
 $(TOPFLOW)/final.done: $(TOPFLOW)/route.done
