@@ -1,5 +1,5 @@
 Own sign-off scripts on the placed, clock-tree and routed databases
-=================================================================
+===================================================================
 
 The project's own scripts were run for the first time on the full design's
 databases. Each reads the newest database of each level, writes a copy of its

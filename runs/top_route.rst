@@ -408,7 +408,10 @@ in every detailed placement, the project's repair sessions after the tree and
 at global route included. The run was stopped and the top built again from
 placement, on the engine's clock tree database (``top_cts_3``,
 ``top_grt_10``). Global route again ended with no overflow, and detailed
-route converged in six passes (37.6 minutes on 4 threads):
+route converged in six passes (37.6 minutes on 4 threads). Note that the two
+runs differ in more than the padding: the second has engine views with a
+tree and a core 21 um wider, derived from the engine's area on that database,
+so the gain is not the padding's alone.
 
 .. list-table::
    :header-rows: 1
