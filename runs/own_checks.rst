@@ -213,7 +213,11 @@ lower channel beside 273.8 um of TopMetal1, although its guide from the pin
 to the spine is on TopMetal1 alone, and ``clk_root_net`` has 97.0 um of
 Metal4. Each of the four nets from a pin buffer to an engine's clock pin has
 6.93 um of Metal2 beyond pin access. The engine's trunk is not routed in this
-build and was not judged. The cause of the Metal4 runs is not yet found::
+build and was not judged. The cause of the Metal4 runs is not yet found.
+They lie at x = 2,340.96 um from y = 36.5 to 993.3 um, in pieces of about
+100 um, right under the channel's VSS strap on TopMetal1 (2,340.88 to
+2,344.88 um) and just east of the net's TopMetal1 guide (2,332.8 to
+2,340.0 um)::
 
   blackfish_tf clk                          rule clock_trunk  Metal2 0.3 um (0.20 um wide), Metal3 4.3 um (0.20 um wide), Metal5 129.8 um (0.40 um wide), TopMetal1 273.8 um (3.28 um wide), Metal4 808.5 um (0.20 um wide); pin access 13.9 um
   check_clock_trunk: FAIL (8 misses)
