@@ -407,7 +407,9 @@ Every cell now has one site of padding on each side in global placement and
 in every detailed placement, the project's repair sessions after the tree and
 at global route included. The run was stopped and the top built again from
 placement, on the engine's clock tree database (``top_cts_3``,
-``top_grt_10``). Global route again ended with no overflow, and detailed
+``top_grt_10``; ``make top-final TOPFLOW_ENGINE_DB=`` a copy of the engine's
+``4_cts.odb``, with ``DETAILED_ROUTE_ARGS="-verbose 1 -drc_report_iter_step
+1"`` in the environment for a report after every pass). Global route again ended with no overflow, and detailed
 route converged in six passes (37.6 minutes on 4 threads). Note that the two
 runs differ in more than the padding: the second has engine views with a
 tree and a core 21 um wider, derived from the engine's area on that database,
