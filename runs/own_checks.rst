@@ -243,3 +243,8 @@ the engines' port registers (+0.169 ns at the fast corner), where
 24 chains after exactly its length (the top's four of 504 and 505 flops and
 twenty through the engines of up to 1,662), with nothing wrong or unknown.
 Both rest on the engine's clock tree database, as above.
+
+``check_power_ratio.tcl`` (``checks_18``) did not finish on these databases.
+It was stopped by a 30 minute time-out while Verilator still compiled the
+flat gate-level model, so it counts as failed, and the last ratio stays that
+of ``checks_6``.

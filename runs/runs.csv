@@ -167,3 +167,4 @@ checks_14,2026-12-23,bc812ca,both,engine clock tree; top routed,,,,,,,,"check_cl
 checks_15,2026-12-23,bc812ca,both,engine clock tree; top routed,,,,,,,,"check_clock_trunk FAIL (8 misses): engine clk not routed (4_cts.odb); top clk 808.5 um of Metal4 in the lower channel beside 273.8 um of TopMetal1, clk_root_net 97.0 um of Metal4, the four engine pin nets 6.93 um of Metal2 each beyond pin access (top_route_8)"
 checks_16,2026-12-23,73d870c,both,engine clock tree; top routed,-4.047,-26187,0.009,,,,,"check_flat_timing FAIL (2 misses, setup at both slow corners): worst u_engine0/u_scalar/register_q[1025] to u_pool/sum_q[75] inside the engine; across the engine boundary setup -0.047 ns (fit_valid to hold_fit at the aged corner) and hold +0.169 ns (write bus into the engines' port registers, fast corner); hold WNS +0.176 ns aged, +0.009 ns fast; engine 4_cts.odb at 616ee2b with placement parasitics, top 6_final of top_route_8"
 checks_17,2026-12-23,cffb0da,both,engine clock tree; top routed,,,,,,,,"check_scan_shift PASS: 24 chains, the top's four of 504 and 505 flops and twenty through the engines of up to 1,662, 64 bits out of each after exactly its length, none wrong or unknown; engine 4_cts.odb at 616ee2b, top 6_final of top_route_8"
+checks_18,2026-12-23,cffb0da,both,engine clock tree; top routed,,,,,,,,"check_power_ratio not finished: stopped by a 30 min time-out while Verilator still compiled the flat gate-level model, so it counts as failed; engine 4_cts.odb, top 6_final of top_route_8"
