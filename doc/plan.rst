@@ -243,6 +243,15 @@ bus. AXI
 pins enter at the north mouth of the upper channel, and the clock, resets and
 scan pins at the south mouth of the lower one.
 
+The top has standard-cell rows only in the spine. Rows are cut in the
+channels, under the memories and in the strips between the die's edge and
+the engines, where no TopMetal1 strap would reach their rails. Every cell is
+placed with one site of padding on each side, because the logic gathers at
+the channel mouths and the memories' ends. Without it, repair packed those
+places to over 100% of their area, and most of the violations left after two
+passes of detailed route lay there (``top_route_7``). With it, the top routed clean in six passes
+(``top_route_8``).
+
 Inside the engine, the two coordinate SRAMs stand along the port edge, flush
 with its ends, with their pins facing inward. The port pins and the clock
 gates sit in the gap between them, about 1,687 - 2 x 702.83 = 281 um less the
@@ -282,8 +291,14 @@ TopMetal1.
 
 The four branches (engines, ungated, datapath, control) are balanced by
 delay cells at their heads until each branch's mean register latency is
-within 0.06 ns of the latest. The engines count with the latency of their own
-tree, taken as the middle of the clock tree paths in the engine's aged view.
+within 0.06 ns of the latest. The engines count with the mean register
+latency of their own tree at the aged slow corner, measured from the engine's
+clock pin on the database that its views come from. The clock tree paths of
+the engine's timing view give only its shortest and longest branch, and
+their middle is no mean: it was 1.74 ns on the routed engine's view in run
+``top_grt_3``, while the routed engine's own mean register latency was
+2.39 ns in run ``engine_route_4`` (commit 1b7c099). Views taken before the
+engine has a tree count with that figure of 2.39 ns.
 Balancing and setup repair run with the aged slow corner alone, and hold is
 repaired with each other corner alone, because with several corners in one
 session the control clock takes another corner's latency up to its gate.

@@ -149,3 +149,22 @@ bench_10,2026-12-23,d7a380a,blackfish_tf,gate-level simulation,,,,,,,,"signoff -
 bench_11,2026-12-23,d7a380a,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench after the merge of the top's margin work (RTL 8e97f41): 14 of 15 items, latency fails at 526 and 659 cycles; top share of latency 11 cycles; bench_cycles_per_candidate 128.8"
 scratch_6,2026-12-23,d05922c,blackfish_tf,coverage and mutants,,,,,,,,"copy without the latency run and with every configuration set of the degenerate run sent to every engine: mutants 25 of 30 with the same survivors as scratch_5, so the change was dropped; not project figures"
 ci_1,2026-12-23,a66c928,fit_engine,global place,,,,,,,56.3%,"make ci on the merged main: 14 of 15 steps pass in 28 min; engine_place failed check_floorplan_scan on utilization (56.3% against 54%) and the pool position (centre 1,098, 908 um, band 141 to 865 um), both now listed as open; chains of 1,662 for 6,646 flops; engine coverage and mutants pass"
+top_grt_4,2026-12-22,9d66b52,blackfish_tf,global route,,,,0,,,,"memories along the south edge of the spine, pins up, one band; without the dispatcher shift; R6 report: no overflow in any region (spine middle Metal3 87.8%, Metal5 70.6%); u_dispatcher centred at 1,632 um, east of u_rob0, so check_top_floorplan failed on it"
+top_grt_5,2026-12-22,9d66b52,blackfish_tf,global route,,,,0,,,,"dispatcher shifted 165 um west after global placement (centre 1,475 um); check_top_floorplan fails only on the engine views' port edge; engine views of engine_route_4"
+top_grt_6,2026-12-22,d665753,blackfish_tf,global route,,,,64,,,,"with slew repair after the tree and repair at global route, before the 40 um centre gap and 30 congestion iterations: Metal5 24, TopMetal1 40, at the centre gap; hold repair with both corners chased control-clock misses of -1.5 ns"
+top_grt_7,2026-12-22,d665753,blackfish_tf,global route,-0.205,,0.101,0,,,,"figures at global route with the aged and fast corners, functional mode; 43 hold buffers at the memories' write ports; 938 diodes at the engines' edges and 186 from antenna repair, 0 nets left; trunk guides on Metal5 and TopMetal1"
+top_route_5,2026-12-22,d665753,blackfish_tf,detailed route (stopped),,,,0,6275,,,"from top_grt_7; 15,698 violations after the first pass, 6,275 after the third (Metal2 2,502 shorts and 1,087 spacing); 932 engine pins off the top's Metal2 tracks (DRT-0419); stopped to put the engines on the tracks"
+top_grt_8,2026-12-23,c897b67,blackfish_tf,global route,-1.076,,0.104,43,,,,"engines on whole Metal2 tracks; overflow all on TopMetal1 (west port gap 5, east port gap 11, spine middle 5); 53 hold buffers at the memories' write ports; functional figures with the aged and fast corners in one session"
+top_route_6,2026-12-23,c897b67,blackfish_tf,detailed route (stopped),-1.076,,0.104,43,,,,"from top_grt_8; no DRT-0419 left, 2,219 Metal2 shorts after two passes; stopped to leave time for the routed run's sign-off"
+top_cts_2,2026-12-23,45d28f6,blackfish_tf,clock tree,-3.471,-13.7,0.079,,,,,"engine views from the engine's own 3_2_place_iop (no tree), counted with 2.39 ns; delay cells control 5, datapath 3, ungated 8, engines 0; branch means 3.783 to 3.839 ns; top registers 3.666 to 4.015 ns and engine clock pins 1.424 to 1.429 ns (placement parasitics, aged slow); setup figure functional, worst u_engine0/rst_n"
+top_grt_9,2026-12-23,45d28f6,blackfish_tf,global route,-3.733,-15.0,0.100,0,,,,"from top_cts_2; no overflow on any layer (spine middle Metal3 84.9%, upper channel TopMetal1 78.9%); GRT-0273 dropped the wide rule of clk in the router's cost; 126 hold buffers; 928 diodes at the engines' edges and 178 from antenna repair, 0 nets left; 8 setup endpoints, all engine rst_n pins on views without a tree"
+top_route_7,2026-12-23,45d28f6,blackfish_tf,detailed route (stopped),-3.733,,0.100,0,5397,,,"from top_grt_9; 14,391 violations after the first pass (13.6 min), 5,397 after the second (Metal2 2,571 shorts and 1,190 spacing, Metal3 795, Metal5 621 shorts); no DRT-0419; Metal2 violations follow the cells' packing in 50 x 20 um bins (correlation 0.51 with cell area, 0.62 with pin count); stopped to pad the cells"
+top_cts_3,2026-12-23,c31b68c,blackfish_tf,clock tree,-0.009,-0.0,0.080,,,,,"engine views from the engine's 4_cts.odb (engine at 616ee2b, placement parasitics): mean register latency 1.993 ns (0.743 to 2.010), clock tree paths 0.73 to 2.04 ns; delay cells control 5, datapath 3, ungated 6, engines 0; branch means 3.381 to 3.436 ns; cells padded one site; functional setup after repair, worst the core clock gate's enable; hold 0.080 ns fast, 0.081 ns slow"
+top_grt_10,2026-12-23,c31b68c,blackfish_tf,global route,-0.109,-0.1,0.100,0,,,,"from top_cts_3; core 4,688.16 x 2,343.60 um from the engine's measured area on 4_cts.odb; no overflow (spine middle Metal3 84.8%, Metal5 53.4%); 50 hold buffers; 943 diodes at the engines' edges and 189 from antenna repair; GRT-0273 dropped the wide rule of clk and clk_root_net in the router's cost"
+top_route_8,2026-12-23,c31b68c,blackfish_tf,detailed route,,,,0,0,,,"from top_grt_10; 13,535 violations after the first pass, 3,563, 3,301, 100, 2 and 0 after the sixth (37.6 min, 4 threads); antenna repair after detailed route: 49 nets and 65 diodes, then 3 nets and 4 diodes, each followed by a bounded detailed route ending at 0; 0 nets over the antenna ratio at the end"
+signoff_top_3,2026-12-23,9b090d6,blackfish_tf,signoff,-0.694,-3.57,0.021,0,0,280494,,"whole run with --record on top_route_8 and its 6_final (GDS with the engines empty), engines by views of their clock tree database; SIGNOFF FAIL in 12 min: 14 checks pass (placement, parasitics, grid, macros, clocks, sdc, constrained, exceptions, corners, equiv, rtl, structure, size, design); routing, antenna and crossings pass but fail on their stale pending rows; drc, lvs, power, ir and levels could not run without the engine's GDS; setup -0.694 ns at the core clock gate's enable; 339 slew misses"
+checks_14,2026-12-23,bc812ca,both,engine clock tree; top routed,,,,,,,,"check_clock_tree PASS: skew 0.280 ns, insertion delay 3.655 ns at slow_1p08V_125C_aged (top registers 3.171 to 3.387 ns, engine registers 3.206 to 3.452 ns); 0.283 ns and 1.690 ns at fast_1p32V_m40C; engine 4_cts.odb at 616ee2b with placement parasitics, top 6_final of top_route_8"
+checks_15,2026-12-23,bc812ca,both,engine clock tree; top routed,,,,,,,,"check_clock_trunk FAIL (8 misses): engine clk not routed (4_cts.odb); top clk 808.5 um of Metal4 in the lower channel beside 273.8 um of TopMetal1, clk_root_net 97.0 um of Metal4, the four engine pin nets 6.93 um of Metal2 each beyond pin access (top_route_8)"
+checks_16,2026-12-23,73d870c,both,engine clock tree; top routed,-4.047,-26187,0.009,,,,,"check_flat_timing FAIL (2 misses, setup at both slow corners): worst u_engine0/u_scalar/register_q[1025] to u_pool/sum_q[75] inside the engine; across the engine boundary setup -0.047 ns (fit_valid to hold_fit at the aged corner) and hold +0.169 ns (write bus into the engines' port registers, fast corner); hold WNS +0.176 ns aged, +0.009 ns fast; engine 4_cts.odb at 616ee2b with placement parasitics, top 6_final of top_route_8"
+checks_17,2026-12-23,cffb0da,both,engine clock tree; top routed,,,,,,,,"check_scan_shift PASS: 24 chains, the top's four of 504 and 505 flops and twenty through the engines of up to 1,662, 64 bits out of each after exactly its length, none wrong or unknown; engine 4_cts.odb at 616ee2b, top 6_final of top_route_8"
+checks_18,2026-12-23,cffb0da,both,engine clock tree; top routed,,,,,,,,"check_power_ratio not finished: stopped by a 30 min time-out while Verilator still compiled the flat gate-level model, so it counts as failed; engine 4_cts.odb, top 6_final of top_route_8"

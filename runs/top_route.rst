@@ -234,3 +234,278 @@ the engines' clock pins, which are 11.6 um of Metal2 pin access with no
 trunk-layer wire. The flat clock tree, flat timing, scan shift and power
 ratio scripts were not run, because they need the engine's final database in
 this build.
+
+Floorplan for the spine's routing
+---------------------------------
+
+The congestion map of ``top_grt_3`` put the overflow at the mouths of the
+two channels and in the 30 um gap between ``u_rob0`` and ``u_rob1``. The
+engines' port gaps take about 850 um of each engine's width, so the four
+memories have exactly one place each along the spine, and the two middle
+ones filled the middle of the spine but for that gap. With the memories in
+the middle of the spine, pins down, the lower band carried the write bus,
+the fit buses and all memory ports, and the only way between the two bands
+near the AXI and test pins was the gap. The memories now stand in one row
+along the south edge of the spine with their pins up, and the rest of the
+spine above them is one band. The rows under the memories are cut as in the
+engine, because ``cut_rows`` ran before the memories were placed and the
+tapcell step's own cut kept the rows along their edges.
+
+With one band the placer pulled the dispatcher to the middle of its write
+bus (centre 1,632 um, east of ``u_rob0``), which ``check_top_floorplan.tcl``
+rejects. A region did not serve: global placement counted the memories'
+area inside it (``GPL-0301`` at 133%), and detailed placement then kept
+every other cell out of it (``DPL-0036``). ``dispatcher_place.tcl`` shifts
+the dispatcher's cells 165 um west after global placement instead::
+
+  dispatcher_place: 1257 cells centred at 1654 um, shifted by -165 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Overflow
+     - Spine middle, Metal3 / Metal5 use
+   * - ``top_grt_3``
+     - memories in the middle of the spine, two bands
+     - 799 (spine middle 561)
+     - 95.8% / 82.9%
+   * - ``top_grt_5``
+     - memories on the south edge, one band
+     - 0
+     - 87.8% / 70.6%
+   * - ``top_grt_7``
+     - the same, with repair at global route, 40 um centre gap
+     - 0
+     - 86.7% / 70.0%
+   * - ``top_grt_8``
+     - the same, engines on whole Metal2 tracks
+     - 43, all TopMetal1
+     - 86.8% / 70.2%
+
+The global router's result moves by a few dozen on TopMetal1 with small
+changes: ``top_grt_6`` (the repair at global route before the wider centre
+gap and 30 congestion iterations) gave 64 on Metal5 and TopMetal1 at the
+centre gap, and ``top_grt_8`` 43, at the port gaps (16) and the spine
+middle (5)::
+
+  west port gap    TopMetal1    4838      44.0     133.3         5         5
+  east port gap    TopMetal1    4838      45.5     166.7        11        10
+  spine middle     TopMetal1    2501      43.4     150.0         5         4
+
+``check_top_floorplan.tcl`` passes every item of the floorplan on
+``top_grt_8`` except the engines' orientation: the routed engine's views
+(``engine_route_4``) have their ports on the south edge, so the engines
+stand FS below and N above the spine, against the plan's N and FS.
+
+Repair after the tree and at global route
+-----------------------------------------
+
+The aged corner's session after the tree now repairs slew, capacitance and
+fanout before setup. Global route repairs the same again on its own
+parasitics, then setup and hold, each bounded (``SETUP_REPAIR_BOUNDS``,
+``HOLD_REPAIR_BOUNDS``). With the aged and fast corners in one session the
+control clock's registers read hold misses of 1.5 ns that a session of one
+corner does not see (``top_grt_6`` spent its hold buffers on them), so the
+control clock is left out of that hold repair. The hold misses at the
+memories' write ports, which the extracted ``top_route_4`` showed at
+-0.21 ns, are repaired there::
+
+  final |       0 |      53 |            0 |    +0.0% |   0.104 |   0.000 | u_reorder_buffer/u_rob1/u_mem/A_DIN[24]
+
+The figures that the flow prints after the tree and at global route with the
+test pins free (setup -5.2 ns) are paths from ``test_mode`` and ``scan_en``;
+the functional mode read -0.135 ns after the tree and -1.08 ns at global
+route (``u_engine0/rst_n``).
+
+The trunk nets get guides on Metal5 and TopMetal1 alone after global route,
+one run along each net's longer side with a stub to each pin, and Metal3 is
+blocked under the Metal5 run of ``clk_root_net`` until detailed route ends.
+Antennas are repaired with diodes after detailed route as well, followed by
+a bounded detailed route of the changed nets.
+
+Scan stitch
+-----------
+
+A first stage was recognized only when a port drove its D pin directly, and
+``rst_n`` reaches ``u_core_reset.stage1`` through its input buffer, so chain 1
+ended on it in ``signoff_top_2``. The test in ``flow/common.tcl`` now follows
+buffers back to the port and forward to the second stage, and ignores scan
+inputs and ``scan_out`` ports, so that it reads a stitched and repaired
+design as it reads the placed one. ``check_top_floorplan.tcl`` uses the same
+test and now rejects the old stitch::
+
+  FAIL chain 1 ends on the first stage u_clock_reset/u_core_reset/stage1$_DFF_P_
+
+Detailed route
+--------------
+
+``top_route_5`` (from ``top_grt_7``) had 6,275 violations after three passes,
+2,502 of them Metal2 shorts. 932 engine pins were off the top's Metal2
+tracks (``DRT-0419``), because the engines stood 7.52 um from the die's edge,
+which is not a whole number of 0.48 um tracks. The floorplan now puts the
+west engines on the tracks, and the east ones follow, because an engine and
+the channel together are 4,822 tracks wide. ``top_route_6`` had no
+``DRT-0419`` but still 2,219 Metal2 shorts after two passes, and was stopped
+so that the routed run would leave time for its sign-off.
+
+Clock latency of the engines
+----------------------------
+
+``check_clock_tree.tcl`` read a flat skew of 2.855 ns in ``checks_8``, with
+the top's registers between 2.66 and 3.86 ns and the engine's between 4.76
+and 5.51 ns. The top's tree had been balanced on engine views written before
+the engine had a tree, and ``clock_balance.tcl`` then took the engine's
+latency as 0. The engines' branch was the earliest and was delayed to the top's
+own branches, and the engine's insertion delay of about 2.4 ns came on top of
+that. The same step read the middle of the timing view's clock tree paths
+when the views had a tree, which is no mean either (1.74 ns on the routed
+engine's view in ``top_grt_3``, against a mean of 2.39 ns over the routed
+engine's registers in ``engine_route_4``).
+
+The views now carry the engine's mean register latency from its clock pin
+at the aged slow corner (``fit_engine.latency``, written by
+``write_engine_views.tcl`` on the database that the views come from), and an
+engine without a tree counts with the routed engine's 2.39 ns. On the
+engine's floorplan database (``top_cts_2``) the engines' branch became the
+latest and the top's own branches were delayed to it::
+
+  clock_balance: the engine has no clock tree yet, its latency is taken as 2.39 ns
+  clock_balance: engine latency 2.39 ns; delay buffers control 5, datapath 3, engines 0, ungated 8
+  clock_balance: engines   mean latency 3.817 ns over 4 pins
+  clock_balance: datapath  mean latency 3.808 ns over 1907 pins
+
+The top's registers then lay between 3.67 and 4.02 ns with placement
+parasitics, and the engines' clock pins at 1.42 to 1.43 ns, where
+``checks_8`` had the engines' branch delayed by the missing latency.
+
+Detailed route with padded cells
+--------------------------------
+
+``top_route_7`` (from ``top_grt_9``, no overflow) had 14,391 violations
+after the first pass and 5,397 after the second, nearly all in the band of
+the spine and 3,761 of them on Metal2::
+
+  Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5
+  Metal Spacing     1190     35     45     37
+  Short             2571    795    101    621
+
+No engine pin was off its track. Binned in 50 x 20 um squares, the Metal2
+violations followed the packing of the cells after repair (a correlation of
+0.51 with the cells' area and 0.62 with their pin count). The band's cells
+filled 40% of it on average, but up to 117% of a bin where the logic
+gathers: the AXI slave, the control registers and the AXI port buffers at
+the mouth of the upper channel (149 violations in one bin), the reorder
+buffer's fit write selects at the east end of ``u_rob1`` (a21oi and nand2
+cells, 88), and hold delay cells at the west end of ``u_rob0`` (271
+``sg13g2_dlygate4sd3_1`` in 300 x 120 um). Global placement packed to its
+target density of 0.60, and the buffers, delay cells and diodes of the later
+repairs were legalized into the same places.
+
+Every cell now has one site of padding on each side in global placement and
+in every detailed placement, the project's repair sessions after the tree and
+at global route included. The run was stopped and the top built again from
+placement, on the engine's clock tree database (``top_cts_3``,
+``top_grt_10``; ``make top-final TOPFLOW_ENGINE_DB=`` a copy of the engine's
+``4_cts.odb``, with ``DETAILED_ROUTE_ARGS="-verbose 1 -drc_report_iter_step
+1"`` in the environment for a report after every pass). Global route again ended with no overflow, and detailed
+route converged in six passes (37.6 minutes on 4 threads). Note that the two
+runs differ in more than the padding: the second has engine views with a
+tree and a core 21 um wider, derived from the engine's area on that database,
+so the gain is not the padding's alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ``top_route_7``
+     - ``top_route_8``
+   * - 1
+     - 14,391
+     - 13,535
+   * - 2
+     - 5,397
+     - 3,563
+   * - 3
+     - stopped
+     - 3,301
+   * - 4
+     -
+     - 100
+   * - 5
+     -
+     - 2
+   * - 6
+     -
+     - 0
+
+Sign-off of the routed top
+--------------------------
+
+``signoff_top_3`` is a whole run, with ``--record``, on the database of
+``top_route_8`` (commit 9b090d6). The engines are represented by views of
+the engine's clock tree database (engine at 616ee2b, placement parasitics),
+because no routed engine exists in this build, so every timing figure on the
+engines' side is an estimate, and the GDS holds the engines as empty cells.
+The run took 12 minutes::
+
+  SIGNOFF FAIL blackfish_tf (not signed off): 14 passed; failed: crossings, routing, antenna, power, ir, faults, record; open: bench, coverage, mutants, gatesim, drc, lvs, slack, electrical, levels, goals; not applicable: lock, frozen, rebuilt
+
+Routing, antenna and crossings found nothing. They failed only because
+their rows in the pending list were stale, and the rows are removed. DRC,
+LVS, power, static IR drop and the levels check could not run for want of
+the engine's GDS (``macro fit_engine: there is no file
+build/topflow/views/fit_engine.gds``), so none of them is judged. The fault
+``scan_gate_test_off`` could not be judged either, because the scan shift
+check fails without the fault on an engine that is only at its floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_top_2``
+     - ``signoff_top_3``
+   * - setup WNS, aged slow corner
+     - -2.924 ns (831 endpoints)
+     - -0.694 ns (13 of 4,720 endpoints, 3.57 ns in all)
+   * - hold WNS, every corner
+     - -0.210 ns
+     - +0.021 ns
+   * - detailed route violations
+     - 5,310
+     - 0
+   * - nets over the antenna ratio
+     - 44
+     - 0
+   * - slew misses, aged slow corner
+     - 692 (worst 4.21 ns)
+     - 339 (worst 1.226 ns)
+   * - DRC, LVS, power, IR drop
+     - DRC killed, LVS 13,812 faults, 22.36 mW
+     - not run (no engine GDS)
+
+The worst setup path ends at the enable of the core clock gate, which sits
+at the head of the datapath branch and so takes the clock at 1.15 ns, 2.29 ns
+before the register that launches the enable::
+
+  3.4465 ^ u_dispatcher/tags_held[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+  8.5530 v u_clock_reset/u_core_gate/u_icg/GATE (sg13g2_slgcp_1)
+  8.2962 ^ u_clock_reset/u_core_gate/u_icg/CLK (sg13g2_slgcp_1)
+  -0.6942   slack (VIOLATED)
+
+The slew misses lie on long nets driven by small cells (``res_data[37]``
+1.226 ns, ``u_hit_ingress/_1968_/A`` 1.2 ns) and on the fanout of 16 at
+``clkbuf_0_clk_ctrl``. The last electrical repair is the one at global
+route on its own parasitics, and no repair follows detailed route.
+At the end of global route the same session counted only four slew
+violators (``scan_out``), so the misses come from the difference between the
+global route's estimate and the extraction.
+
+Not run on this database: DRC, LVS, power and IR drop (no engine GDS), and
+every check with the routed engine's views. The engine's outline and pins in
+its clock tree database equal those of its floorplan, but the top's outline
+follows the engine's measured area (1,285,364 um2 on ``4_cts.odb``, core
+4,688.16 x 2,343.60 um, against 4,667.04 um wide on the floorplan database),
+so the top must be built again on the routed engine's views before its GDS
+can be signed off.

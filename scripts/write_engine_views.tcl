@@ -1,5 +1,5 @@
 # openroad -exit scripts/write_engine_views.tcl, with ENGINE_ODB, VIEWS_DIR and VIEW
-# (abstract, repair, or the name of one corner; every corner needs a session of its own),
+# (abstract, repair, latency, or the name of one corner; every corner needs a session of its own),
 # and ENGINE_SPEF for a routed engine
 source $::env(PROJECT_ROOT)/flow/common.tcl
 
@@ -165,7 +165,7 @@ if {$view eq "abstract"} {
 # timing: one corner, or the aged slow corner for a repair ahead of the
 # views; an engine before its own repair has unbuffered nets such as scan_en
 # to every flop, whose delay the model would carry into its port arcs
-set corner [expr {$view eq "repair" ? "slow_1p08V_125C_aged" : $view}]
+set corner [expr {$view in {repair latency} ? "slow_1p08V_125C_aged" : $view}]
 if {![dict exists $corner_libs $corner]} {
   error "write_engine_views: unknown corner $view"
 }
@@ -182,7 +182,7 @@ if {$spef ne ""} {
 }
 
 # the engine's constraints without set_driving_cell, which the model would
-# otherwise count into every input arc
+# otherwise count into every input arc (clk is one of all_inputs)
 set sdc_mode func
 set text ""
 foreach file {constraints/fit_engine/fit_engine.sdc constraints/fit_engine/scan.sdc} {
@@ -197,6 +197,13 @@ foreach line [split $text "\n"] {
   }
 }
 eval [join $filtered "\n"]
+
+# The views describe the functional mode. test_mode is held low as in that
+# mode, because with it free the model carries the reset bypass from rst_n to
+# every flop's reset pin (3.13 ns of setup on rst_n). scan_en is left free, so
+# that the scan ports keep their arcs for the top's shift mode, timed here
+# against the core period.
+set_case_analysis 0 [get_ports test_mode]
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set placed 0
@@ -214,11 +221,66 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
+# a tree is seen by the widest net on register clock pins; an engine with a
+# tree and no extraction (4_cts.odb) is timed with its propagated tree too, so
+# that the model's arcs carry the insertion delay that the top must allow for
+set loads {}
+foreach pin [all_registers -clock_pins] {
+  dict incr loads [get_full_name [get_nets -of_objects $pin]]
+}
+set widest [tcl::mathfunc::max {*}[dict values $loads]]
+if {$widest <= 32} {
+  set_propagated_clock [all_clocks]
+}
+
 if {$view eq "repair"} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
   repair_design
   write_db $views_dir/fit_engine_repaired.odb
   puts "write_engine_views: repaired copy in fit_engine_repaired.odb"
+  exit
+}
+
+# register latency from the clock pin at the aged slow corner, which the
+# top's tree is balanced to; the model's clock tree paths give only its
+# shortest and longest branch. An engine without a tree gets no figure.
+if {$view eq "latency"} {
+  set out [open $views_dir/fit_engine.latency w]
+  if {$widest > 32} {
+    puts $out "tree 0"
+    puts $out "widest_clock_net $widest"
+    close $out
+    puts "write_engine_views: no clock tree, a clock net reaches $widest pins"
+    exit
+  }
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match sg13g2_*lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late] && abs($late) < 1e6} {
+      lappend latencies [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {![llength $latencies]} {
+    error "write_engine_views: no register of the engine has a clock arrival"
+  }
+  set total 0.0
+  foreach value $latencies {
+    set total [expr {$total + $value}]
+  }
+  set mean [expr {$total / [llength $latencies]}]
+  puts $out "tree 1"
+  puts $out "registers [llength $latencies]"
+  puts $out [format "min_ns %.3f" [tcl::mathfunc::min {*}$latencies]]
+  puts $out [format "mean_ns %.3f" $mean]
+  puts $out [format "max_ns %.3f" [tcl::mathfunc::max {*}$latencies]]
+  puts $out "parasitics [expr {$spef ne "" ? $spef : "placement"}]"
+  close $out
+  puts [format "write_engine_views: %d registers, latency %.3f to %.3f ns, mean %.3f ns" [llength $latencies] \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $mean]
   exit
 }
 
