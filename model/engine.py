@@ -118,11 +118,11 @@ class Engine:
         for i in range(self.n):
             for key, value in self.contributions(i).items():
                 totals[key] += value
-        # prologue reads the middle, first and last hit; the stream then reads one hit every 3 cycles
-        count = self.n - 1
+        # prologue reads the middle, first and last hit; the stream then reads two hits every 5 cycles
+        pairs = self.n // 2
         # the scalar unit stays off the pool for the whole issue window of a pass
-        self.busy.update(range(start + 6, start + 3 * count + 12))
-        done = start + 3 * count + 14
+        self.busy.update(range(start + 6, start + 5 * pairs + 9))
+        done = start + 5 * pairs + 11
         for key, value in totals.items():
             self.write(key, value, done, "stream")
         return done
@@ -131,12 +131,12 @@ class Engine:
         i = self.worst_index
         contribution = self.contributions(i)
         for key in isa.STREAM_REGISTERS[:10]:
-            self.write(key, self.regs[key] - contribution.get(key, 0), start + 14, "stream")
-        self.busy.update(range(start + 3, start + 12))
+            self.write(key, self.regs[key] - contribution.get(key, 0), start + 13, "stream")
+        self.busy.update(range(start + 3, start + 11))
         self.kept[i] = False
         if self.hits[i]["wz"]:
             self.stereo -= 1
-        return start + 14
+        return start + 13
 
     def value_at(self, name, cycle):
         """Value of a register as the streaming unit reads it in a later cycle."""
@@ -162,7 +162,6 @@ class Engine:
         total = 0
         worst = -1
         worst_index = 0
-        last = start
         for i in range(n):
             f = n0 * self.X[i] + n1 * self.Y[i] + n2 * self.r[i] + c
             f16 = sat(rnd(f, kf), 16)
@@ -173,10 +172,8 @@ class Engine:
                 if chi > worst:
                     worst = chi
                     worst_index = i
-            period, slot = divmod(i, 2)
-            last = max(last, start + 3 + 3 * period + 8)
-        self.busy.update(range(start + 3, last + 1))
-        done = last + 3
+        self.busy.update(stream.residual_pool(start, n))
+        done = start + 6 * ((n + 3) // 4) + 13
         self.worst_index = worst_index
         self.write("CHI", total, done, "stream")
         self.write("WORST", worst, done, "stream")
@@ -355,7 +352,7 @@ class Engine:
             bad = self.stereo < 2 or (ins.a != "SWZ" and a <= 0)
             self.line_reserved = bad
         elif op == "DROPQ":
-            drop = (r["WORST"] > r["THR"] and self.refits < self.refit_limit and sum(self.kept) > 3)
+            drop = (a > b and self.refits < self.refit_limit and sum(self.kept) > 3)
             self.flags["DROP"] = drop
             if drop:
                 self.refits += 1
@@ -459,8 +456,11 @@ class Engine:
                         next_pc = labels[ins.target]
                 elif ins.op == "RUNR":
                     pass_end = self.residual_pass(cycle + isa.RUN_DELAY)
-                elif ins.op == "RUND":
-                    pass_end = self.drop_pass(cycle + isa.RUN_DELAY)
+                elif ins.op == "DROPQ":
+                    self.alu(ins, cycle)
+                    # the sequencer starts the drop pass from the registered decision
+                    if self.flags["DROP"]:
+                        pass_end = self.drop_pass(cycle + 2)
                 elif ins.op == "RUNS":
                     pass_end = self.sweep_pass(cycle + isa.RUN_DELAY)
                 elif ins.op == "DONE":
