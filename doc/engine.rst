@@ -245,7 +245,7 @@ candidate constants as 25 more. The exponents ``E0`` to ``E3`` keep only 6 bits 
 model stops on any write that does not fit. A micro-instruction word (163 bits) issues up
 to four pool lanes summed into one or two result groups, and one scalar operation.
 Registers are read through four read ports. Each port reaches only the registers that the
-program reads through it (90 of the 272 port-register pairs), and each write source only
+program reads through it (89 of the 272 port-register pairs), and each write source only
 the registers it writes. ``python3 model/microcode.py --masks`` writes these reaches into
 ``rtl/bf_pkg.sv`` from the program. A port whose low part is read plain must not be read
 at an exponent in the same word, because the plain low part is taken from the shifted

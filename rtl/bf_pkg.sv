@@ -198,7 +198,7 @@ package bf_pkg;
   localparam logic [6:0] FLAG_ITERATED = 7'd3;
 
   // registers each read port reaches, written by model/microcode.py --masks from the program
-  localparam logic [REGISTERS-1:0] PORT0_READS = 68'ha68631019e7788801;
+  localparam logic [REGISTERS-1:0] PORT0_READS = 68'ha28631019e7788801;
   localparam logic [REGISTERS-1:0] PORT1_READS = 68'h5b116ad80c021604a;
   localparam logic [REGISTERS-1:0] PORT2_READS = 68'h8128d0315608247a0;
   localparam logic [REGISTERS-1:0] PORT3_READS = 68'h144d0606220441016;
