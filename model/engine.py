@@ -403,7 +403,7 @@ class Engine:
                 raise AssertionError("accumulation into %s waits for a scalar write" % d)
         if ins.is_product() and cycle + isa.POOL_OFFSET in self.busy:
             return True
-        if ins.op in ("RUNR", "RUND", "RUNS") and cycle < pass_end:
+        if ins.op in ("RUNR", "RUNS") and cycle < pass_end:
             return True
         if ins.op == "BRF" and cycle < self.flag_ready:
             return True

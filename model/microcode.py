@@ -15,9 +15,11 @@ import re
 import isa
 import program
 
+# code 27 was the drop pass, which the program no longer runs; the codes after it keep
+# their values so that the ROM contents stay as they were
 OPS = ["NOP", "ADD", "SUB", "SHI", "SHV", "SHVN", "SHVD", "NEG", "NEGC", "ABS", "MIN", "LDI", "NORM",
        "RSQE", "TAB", "SGN", "FRAC", "ATAB", "ASLP", "ANG", "COLSEL", "NORMV", "DROPQ", "LINEQ",
-       "BRF", "BR", "RUNR", "RUND", "RUNS", "DONE", "OCT", "NORMVP"]
+       "BRF", "BR", "RUNR", None, "RUNS", "DONE", "OCT", "NORMVP"]
 FIELDS = {"L": 0, "H": 1, "U": 2, "W": 3}
 FLAGS = {"SHORT": 0, "DEGENERATE": 1, "DROP": 2, "ITERATED": 3}
 GROUPS = {("SW", 10, 30): 0, ("C00", 6, 30): 1, ("A00", 6, 15): 2, ("GX", 2, 15): 3, ("V0", 2, 14): 4,

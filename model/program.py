@@ -413,7 +413,7 @@ def schedule_program():
 
 
 # order of issue inside each straight-line block: a list schedule with the pool latency
-BARRIERS = {"LABEL", "BRF", "BR", "NORMV", "RUND", "DONE", "DROPQ"}
+BARRIERS = {"LABEL", "BRF", "BR", "NORMV", "DONE", "DROPQ"}
 # registers a pass reads when it starts and writes when it ends, with its nominal length
 PASSES = {"RUNR": ({"N0", "N1", "N2", "CF"}, {"CHI", "WORST"}, 50),
           "RUNS": ({"T0", "T1", "KC"}, {"SWZ", "SS", "SZ", "SSS", "SSZ"}, 64)}

@@ -185,7 +185,6 @@ package bf_pkg;
   localparam logic [5:0] OP_BRF = 6'd24;
   localparam logic [5:0] OP_BR = 6'd25;
   localparam logic [5:0] OP_RUNR = 6'd26;
-  localparam logic [5:0] OP_RUND = 6'd27;
   localparam logic [5:0] OP_RUNS = 6'd28;
   localparam logic [5:0] OP_DONE = 6'd29;
   localparam logic [5:0] OP_OCT = 6'd30;

@@ -38,7 +38,7 @@ module engine_sequencer
   input  logic [2:0]                    pass_read_en,
   input  logic [2:0][HIT_INDEX_WIDTH-1:0] pass_read_index,
   output logic                          read_en,
-  output logic [SLOT_WIDTH-1:0]         read_slot,
+  output logic [7:0]                    read_base,
   output logic [HIT_INDEX_WIDTH-1:0]    read_index,
 
   output logic [SLOT_HITS-1:0]          kept,
@@ -49,7 +49,7 @@ module engine_sequencer
 );
 
   logic running;
-  logic [SLOT_WIDTH-1:0] slot;
+  logic [7:0] slot_base;
   logic [1:0] refit_limit;
   logic [1:0] refits;
   logic [2:0] pulse_age;
@@ -69,7 +69,7 @@ module engine_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      slot <= '0;
+      slot_base <= '0;
       count <= '0;
       overflow <= 1'b0;
       tag <= '0;
@@ -80,7 +80,7 @@ module engine_sequencer
       kept <= '0;
     end else if (cand_take) begin
       running <= 1'b1;
-      slot <= cand_slot;
+      slot_base <= {cand_slot, 4'd0} + {1'b0, cand_slot, 3'd0};
       count <= cand_count;
       overflow <= cand_overflow;
       tag <= cand_tag;
@@ -151,7 +151,7 @@ module engine_sequencer
   // one pass reads at a time
   always_comb begin
     read_en = |pass_read_en;
-    read_slot = slot;
+    read_base = slot_base;
     read_index = '0;
     for (int k = 0; k < 3; k++) begin
       if (pass_read_en[k]) begin

@@ -43,7 +43,7 @@ module fit_engine
   logic cand_take;
 
   logic read_en;
-  logic [SLOT_WIDTH-1:0] read_slot;
+  logic [7:0] read_base;
   logic [HIT_INDEX_WIDTH-1:0] read_index;
   logic [HIT_WIDTH-1:0] read_hit;
 
@@ -57,9 +57,10 @@ module fit_engine
   logic stereo_enough;
   logic done_hold;
   logic run_residual;
-  logic run_drop;
+  logic run_residual_read;
   logic drop_start;
   logic run_sweep;
+  logic run_sweep_read;
   logic drop;
   logic done;
   logic done_reserved;
@@ -203,7 +204,7 @@ module fit_engine
     .store_hit(store_hit),
     .clk_fit(clk_fit),
     .read_en(read_en),
-    .read_slot(read_slot),
+    .read_base(read_base),
     .read_index(read_index),
     .read_hit(read_hit)
   );
@@ -238,7 +239,7 @@ module fit_engine
     .pass_read_en(pass_read_en),
     .pass_read_index(pass_read_index),
     .read_en(read_en),
-    .read_slot(read_slot),
+    .read_base(read_base),
     .read_index(read_index),
     .kept(kept),
     .mask(mask),
@@ -313,6 +314,7 @@ module fit_engine
     .clk(clk_fit),
     .rst_n(unit_rst_n[3]),
     .start(run_residual),
+    .start_read(run_residual_read),
     .count(count),
     .extent(extent),
     .normal(normal),
@@ -339,6 +341,7 @@ module fit_engine
     .clk(clk_fit),
     .rst_n(unit_rst_n[4]),
     .start(run_sweep),
+    .start_read(run_sweep_read),
     .count(count),
     .tangent(tangent),
     .cubic(cubic),
@@ -377,8 +380,9 @@ module fit_engine
     .sweep_busy(sweep_busy),
     .pool_busy_ahead(|stream_busy_ahead),
     .run_residual(run_residual),
-    .run_drop(run_drop),
+    .run_residual_read(run_residual_read),
     .run_sweep(run_sweep),
+    .run_sweep_read(run_sweep_read),
     .drop(drop),
     .stream_value(stream_value),
     .pool_claim_ahead(scalar_claim_ahead),

@@ -7,7 +7,7 @@ module hit_store
   input  logic [HIT_WIDTH-1:0]       store_hit,
   input  logic                       clk_fit,
   input  logic                       read_en,
-  input  logic [SLOT_WIDTH-1:0]      read_slot,
+  input  logic [7:0]                 read_base,
   input  logic [HIT_INDEX_WIDTH-1:0] read_index,
   output logic [HIT_WIDTH-1:0]       read_hit
 );
@@ -17,7 +17,8 @@ module hit_store
   logic [31:0] z_read;
   logic [31:0] weight_read;
 
-  assign read_addr = {read_slot, 4'd0} + {1'b0, read_slot, 3'd0} + {3'd0, read_index};
+  // the slot's first address, slot * 24, is formed when the candidate is taken
+  assign read_addr = read_base + {3'd0, read_index};
 
   // {y, x}
   sram_2p u_coord_xy (

@@ -4,6 +4,7 @@ module line_fit
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          start,
+  input  logic                          start_read,
   input  logic [HIT_INDEX_WIDTH-1:0]    count,
   input  logic [1:0][15:0]              tangent,
   input  logic [15:0]                   cubic,
@@ -101,8 +102,8 @@ module line_fit
   end
 
   assign busy = active;
-  assign read_en = start | (reading & active & phase);
-  assign read_index = start ? '0 : next_read;
+  assign read_en = start_read | (reading & active & phase);
+  assign read_index = start_read ? '0 : next_read;
 
   // phase 0 is the cycle of a hit's operands, three cycles after its read
   always_ff @(posedge clk or negedge rst_n) begin

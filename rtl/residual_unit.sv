@@ -4,6 +4,7 @@ module residual_unit
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          start,
+  input  logic                          start_read,
   input  logic [HIT_INDEX_WIDTH-1:0]    count,
   input  logic [4:0]                    extent,
   input  logic [2:0][15:0]              normal,
@@ -118,8 +119,8 @@ module residual_unit
   end
 
   assign busy = active;
-  assign read_en = start | (reading & active & (phase != 3'd1) & (phase != 3'd2));
-  assign read_index = start ? '0 : next_read;
+  assign read_en = start_read | (reading & active & (phase != 3'd1) & (phase != 3'd2));
+  assign read_index = start_read ? '0 : next_read;
 
   // phase 0 is the cycle of slot 0's operands, three cycles after its read; period 0 holds
   // the first group's operands

@@ -19,8 +19,9 @@ module scalar_unit
   input  logic                              sweep_busy,
   input  logic                              pool_busy_ahead,
   output logic                              run_residual,
-  output logic                              run_drop,
+  output logic                              run_residual_read,
   output logic                              run_sweep,
+  output logic                              run_sweep_read,
   output logic                              drop,
 
   // stream results and candidate constants, register addresses 0 to SCALAR_FIRST-1
@@ -66,6 +67,9 @@ module scalar_unit
   localparam int SELECT_NORM = 8;
   localparam int SELECT_RSQE = 9;
   localparam int SELECT_FUNCTION = 10;
+
+  // copies of the right shift count
+  localparam int SHIFT_COPIES = 8;
 
   // adders on single-cycle paths: the ALU sum, the two group sums, the rounding of the right
   // shift and the negation
@@ -153,7 +157,6 @@ module scalar_unit
   logic residual_pending;
   logic sweep_pending;
   logic run_residual_q;
-  logic run_drop_q;
   logic run_sweep_q;
 
   logic [5:0] norm_exponent;
@@ -173,7 +176,7 @@ module scalar_unit
   logic [5:0] execute_op;
   logic [6:0] execute_dest;
   logic [15:0] execute_imm;
-  logic [3:0][6:0] right_count;
+  logic [SHIFT_COPIES-1:0][6:0] right_count;
   logic [7:0] left_count;
   logic [REGISTER_BITS:0] shift_right;
   logic [REGISTER_BITS:0] shift_step;
@@ -181,6 +184,7 @@ module scalar_unit
   logic [REGISTER_BITS-1:0] shift_left;
   logic [REGISTER_BITS-1:0] alu_a;
   logic [REGISTER_BITS-1:0] adder_a;
+  logic [REGISTER_BITS-1:0] function_a;
   logic [REGISTER_BITS-1:0] adder_b;
   logic [REGISTER_BITS-1:0] alu_b;
   logic [REGISTER_BITS-1:0] alu_a_magnitude;
@@ -232,8 +236,8 @@ module scalar_unit
   logic [3:0][6:0] next_recent_dest;
   logic [1:0][3:0] base_select_next;
   logic [1:0][3:0][3:0] base_select;
-  logic [3:0][REGISTER_BITS-1:0] alu_bank;
-  logic [1:0][3:0][REGISTER_BITS-1:0] group_bank;
+  (* keep *) logic [3:0][REGISTER_BITS-1:0] alu_bank;
+  (* keep *) logic [1:0][3:0][REGISTER_BITS-1:0] group_bank;
   logic [REGISTER_BITS-1:0] shift_a;
   logic [1:0][6:0] shift_sign;
   logic [SELECTS-1:0] select_next;
@@ -414,7 +418,7 @@ module scalar_unit
   endfunction
 
   // scoreboard: scalar registers until their write, stream results while their pass runs
-  assign moments_pending = moments_busy | run_drop_q;
+  assign moments_pending = moments_busy;
   assign residual_pending = residual_busy | run_residual_q;
   assign sweep_pending = sweep_busy | run_sweep_q;
 
@@ -459,7 +463,7 @@ module scalar_unit
 
   assign is_product = issue_word.lane[0].enable | issue_word.lane[1].enable
                     | issue_word.lane[2].enable | issue_word.lane[3].enable;
-  assign is_run = (issue_word.op == OP_RUNR) | (issue_word.op == OP_RUND) | (issue_word.op == OP_RUNS);
+  assign is_run = (issue_word.op == OP_RUNR) | (issue_word.op == OP_RUNS);
 
   always_comb begin
     case (issue_word.op)
@@ -559,13 +563,11 @@ module scalar_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_residual_q <= 1'b0;
-      run_drop_q <= 1'b0;
       run_sweep_q <= 1'b0;
       done <= 1'b0;
       done_reserved <= 1'b0;
     end else begin
       run_residual_q <= issue & (issue_word.op == OP_RUNR);
-      run_drop_q <= issue & (issue_word.op == OP_RUND);
       run_sweep_q <= issue & (issue_word.op == OP_RUNS);
       done <= issue & (issue_word.op == OP_DONE);
       if (issue && issue_word.op == OP_DONE) begin
@@ -575,8 +577,20 @@ module scalar_unit
   end
 
   assign run_residual = run_residual_q;
-  assign run_drop = run_drop_q;
   assign run_sweep = run_sweep_q;
+
+  // The hit reads of a pass start from copies of their own. The pass start loads most of
+  // its unit, and its buffer tree lay in front of the hit store's read address.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_residual_read <= 1'b0;
+      run_sweep_read <= 1'b0;
+    end else begin
+      run_residual_read <= issue & (issue_word.op == OP_RUNR);
+      run_sweep_read <= issue & (issue_word.op == OP_RUNS);
+    end
+  end
 
   // start column and renormalized iterate
   assign vector_kind = ((issue_word.op == OP_COLSEL) & ~refit) | (issue_word.op == OP_NORMV)
@@ -713,10 +727,15 @@ module scalar_unit
     left_count <= left_amount;
   end
 
-  // kept beside its copies for the shifts and the adder
+  // kept beside its copies for the shifts, the adder and the function tables
   (* keep *)
   always_ff @(posedge clk) begin
     alu_a <= port_value[issue_word.a_port];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    function_a <= port_value[issue_word.a_port];
   end
 
   // the adder's second operand is inverted at issue for SUB and MIN
@@ -726,9 +745,9 @@ module scalar_unit
     adder_b <= port_value[issue_word.b_port] ^ {REGISTER_BITS{(issue_word.op == OP_SUB) | (issue_word.op == OP_MIN)}};
   end
 
-  // The right shift count has a copy for each quarter of the shifter, to keep each one's
+  // The right shift count has a copy for each eighth of the shifter, to keep each one's
   // fanout low. Only positive counts reach it.
-  for (genvar copy = 0; copy < 4; copy++) begin : g_shift_copy
+  for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_shift_copy
     (* keep *)
     always_ff @(posedge clk) begin
       right_count[copy] <= shift_amount[6:0];
@@ -759,7 +778,7 @@ module scalar_unit
     for (int stage = 0; stage < 6; stage++) begin
       shift_step = shift_right;
       for (int b = 0; b <= REGISTER_BITS; b++) begin
-        if (right_count[b * 4 / (REGISTER_BITS + 1)][stage]) begin
+        if (right_count[b * SHIFT_COPIES / (REGISTER_BITS + 1)][stage]) begin
           if (b + (1 << stage) <= REGISTER_BITS) begin
             shift_step[b] = shift_right[b + (1 << stage)];
           end else begin
@@ -770,7 +789,7 @@ module scalar_unit
       shift_right = shift_step;
     end
     for (int b = 0; b <= REGISTER_BITS; b++) begin
-      if (right_count[b * 4 / (REGISTER_BITS + 1)][6]) begin
+      if (right_count[b * SHIFT_COPIES / (REGISTER_BITS + 1)][6]) begin
         shift_right[b] = shift_sign[b <= REGISTER_BITS / 2 ? 0 : 1][6];
       end
     end
@@ -790,7 +809,7 @@ module scalar_unit
 
   circle_params u_functions (
     .op(execute_op),
-    .a(alu_a),
+    .a(function_a),
     .near_axis(octant_flags[2]),
     .cosine_negative(octant_flags[1]),
     .sine_negative(octant_flags[0]),
@@ -1080,7 +1099,8 @@ module scalar_unit
 
   // Each result bus drives the registers in four banks, by address modulo 4, through its own
   // copy gated by the bank of its destination, which cuts the fanout of every copy to a
-  // quarter. The bank is decoded a stage ahead.
+  // quarter. The bank is decoded a stage ahead. The copies are kept, because synthesis
+  // otherwise folds the gate into each register's input and the bus again loads all 43.
   always_ff @(posedge clk) begin
     for (int group = 0; group < 2; group++) begin
       combine_bank[group] <= 4'(1 << sum_control.group[group].dest[1:0]);
