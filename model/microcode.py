@@ -231,18 +231,33 @@ def main():
              "module engine_microcode",
              "  import bf_pkg::*;",
              "(",
-             "  input  logic [PROGRAM_BITS-1:0] pc,",
-             "  output micro_t                  word",
+             "  input  logic [15:0] row,",
+             "  input  logic [15:0] column,",
+             "  output micro_t      word",
              ");",
              "",
+             "  // The address arrives one-hot, its upper four bits as the row and its lower four as",
+             "  // the column, so that one gate selects a word and each bit of the word is an OR of",
+             "  // the words that set it.",
+             "  logic [15:0][15:0] select;",
+             "",
              "  always_comb begin",
-             "    case (pc)"]
+             "    for (int r = 0; r < 16; r++) begin",
+             "      for (int c = 0; c < 16; c++) begin",
+             "        select[r][c] = row[r] & column[c];",
+             "      end",
+             "    end",
+             "  end",
+             "",
+             "  always_comb begin",
+             "    word = '0;"]
     for index, bundle in enumerate(body):
         if index in names:
-            lines.append("      // %s" % names[index])
-        lines.append("      8'd%d: word = %d'h%0*x;  // %s" % (index, WIDTH, (WIDTH + 3) // 4,
-                                                             encode(bundle, labels), comment(bundle)))
-    lines += ["      default: word = '0;", "    endcase", "  end", "", "endmodule", ""]
+            lines.append("    // %s" % names[index])
+        lines.append("    word = word | ({%d{select[%d][%d]}} & %d'h%0*x);  // %s"
+                     % (WIDTH, index // 16, index % 16, WIDTH, (WIDTH + 3) // 4,
+                        encode(bundle, labels), comment(bundle)))
+    lines += ["  end", "", "endmodule", ""]
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
     print("%d words of %d bits" % (len(body), WIDTH))

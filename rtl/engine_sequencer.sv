@@ -66,6 +66,9 @@ module engine_sequencer
     end
   end
 
+  // While the engine is idle its candidate registers follow the ingress in every cycle, so
+  // they hold the values of the take cycle and the take itself loads only running. Nothing
+  // reads them between candidates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -78,8 +81,8 @@ module engine_sequencer
       cut_scaled <= '0;
       refits <= '0;
       kept <= '0;
-    end else if (cand_take) begin
-      running <= 1'b1;
+    end else if (!running) begin
+      running <= cand_valid;
       slot_base <= {cand_slot, 4'd0} + {1'b0, cand_slot, 3'd0};
       count <= cand_count;
       overflow <= cand_overflow;

@@ -111,7 +111,7 @@ module fit_engine
   logic [15:0] cubic;
   logic [5:0][REGISTER_BITS-1:0] fields;
 
-  logic [LANES-1:0][3:0] lane_select;
+  logic [1:0][LANES-1:0][3:0] lane_select;
   logic [2:0] stream_busy_ahead;
   logic [2:0][LANES-1:0][15:0] stream_a;
   logic [2:0][LANES-1:0][15:0] stream_b;
@@ -400,33 +400,35 @@ module fit_engine
   );
 
   // Pool operands: the scalar unit's products, known a cycle ahead, or else the one stream
-  // that is busy. The one-hot select is registered and copied per lane to keep its fanout
-  // low. A stream only issues from its third busy cycle to before its last, so a select
+  // that is busy. The one-hot select is registered and copied per lane and operand to keep
+  // its fanout low. A stream only issues from its third busy cycle to before its last, so a select
   // that follows busy by a cycle covers every product it issues.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_pool_select
-    (* keep *)
-    always_ff @(posedge clk_fit or negedge unit_rst_n[5]) begin
-      if (!unit_rst_n[5]) begin
-        lane_select[lane] <= '0;
-      end else begin
-        lane_select[lane][0] <= scalar_claim_ahead;
-        lane_select[lane][1] <= ~scalar_claim_ahead & moments_busy;
-        lane_select[lane][2] <= ~scalar_claim_ahead & residual_busy;
-        lane_select[lane][3] <= ~scalar_claim_ahead & sweep_busy;
+  for (genvar operand = 0; operand < 2; operand++) begin : g_pool_select
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      (* keep *)
+      always_ff @(posedge clk_fit or negedge unit_rst_n[5]) begin
+        if (!unit_rst_n[5]) begin
+          lane_select[operand][lane] <= '0;
+        end else begin
+          lane_select[operand][lane][0] <= scalar_claim_ahead;
+          lane_select[operand][lane][1] <= ~scalar_claim_ahead & moments_busy;
+          lane_select[operand][lane][2] <= ~scalar_claim_ahead & residual_busy;
+          lane_select[operand][lane][3] <= ~scalar_claim_ahead & sweep_busy;
+        end
       end
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      pool_a[lane] = ({16{lane_select[lane][0]}} & scalar_a[lane])
-                   | ({16{lane_select[lane][1]}} & stream_a[0][lane])
-                   | ({16{lane_select[lane][2]}} & stream_a[1][lane])
-                   | ({16{lane_select[lane][3]}} & stream_a[2][lane]);
-      pool_b[lane] = ({16{lane_select[lane][0]}} & scalar_b[lane])
-                   | ({16{lane_select[lane][1]}} & stream_b[0][lane])
-                   | ({16{lane_select[lane][2]}} & stream_b[1][lane])
-                   | ({16{lane_select[lane][3]}} & stream_b[2][lane]);
+      pool_a[lane] = ({16{lane_select[0][lane][0]}} & scalar_a[lane])
+                   | ({16{lane_select[0][lane][1]}} & stream_a[0][lane])
+                   | ({16{lane_select[0][lane][2]}} & stream_a[1][lane])
+                   | ({16{lane_select[0][lane][3]}} & stream_a[2][lane]);
+      pool_b[lane] = ({16{lane_select[1][lane][0]}} & scalar_b[lane])
+                   | ({16{lane_select[1][lane][1]}} & stream_b[0][lane])
+                   | ({16{lane_select[1][lane][2]}} & stream_b[1][lane])
+                   | ({16{lane_select[1][lane][3]}} & stream_b[2][lane]);
     end
   end
 

@@ -27,12 +27,12 @@ module power_iteration
   output logic [5:0]                      vector_exponent
 );
 
-  localparam int NIBBLES = REGISTER_BITS / 4;
+  localparam int NIBBLES = (REGISTER_BITS - 14 + 3) / 4;
 
   logic [REGISTER_BITS-1:0] spread;
-  logic [REGISTER_BITS-1:0] spread_q;
+  logic [4*NIBBLES-1:0] spread_above;
+  logic [4*NIBBLES-1:0] spread_q;
   logic any_set_q;
-  logic [5:0] target_q;
   logic [REGISTER_BITS-1:0] iterate_spread;
   logic [5:0] target;
   logic [5:0] bits;
@@ -106,11 +106,19 @@ module power_iteration
     endcase
   end
 
-  // the spread of the group is registered at issue and measured in the execute cycle
+  // The spread is registered at issue above the group's target bit, so that its bit length
+  // in the execute cycle is the exponent and needs no subtraction.
+  always_comb begin
+    case (target)
+      6'd30: spread_above = (4*NIBBLES)'(spread[REGISTER_BITS-1:30]);
+      6'd15: spread_above = (4*NIBBLES)'(spread[REGISTER_BITS-1:15]);
+      default: spread_above = (4*NIBBLES)'(spread[REGISTER_BITS-1:14]);
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    spread_q <= spread;
+    spread_q <= spread_above;
     any_set_q <= any_set;
-    target_q <= target;
   end
 
   // The bit length is found as the highest set nibble and the highest bit within it. The
@@ -140,7 +148,7 @@ module power_iteration
     end else begin
       bits = top_base + 6'(top_nibble[0]);
     end
-    norm_exponent = (bits > target_q) ? bits - target_q : 6'd0;
+    norm_exponent = bits;
     norm_zero = ~any_set_q;
   end
 

@@ -107,6 +107,8 @@ module scalar_unit
   logic [1:0][3:0][REGISTERS-1:0] port_select;
   logic [1:0][3:0][ADDRESS_HIGH-1:0] address_high;
   logic [1:0][3:0][15:0] address_low;
+  logic [15:0] fetch_row;
+  logic [15:0] fetch_column;
   logic [PROGRAM_BITS-1:0] pc;
   logic [PROGRAM_BITS-1:0] fetch_pc;
   logic running;
@@ -128,6 +130,8 @@ module scalar_unit
   logic [SCALARS-1:0] written_alu;
   logic [SCALARS-1:0] written_vector;
   logic [SCALARS-1:0] just_written;
+  logic [3:0][3:0] issued_port;
+  logic [3:0][SCALARS-1:0][2:0] port_busy_count;
   logic [REGISTERS-1:0][REGISTER_BITS-1:0] value;
   logic [3:0][REGISTER_BITS-1:0] port_value;
   logic [3:0][5:0] exponent_value;
@@ -256,17 +260,50 @@ module scalar_unit
 
   // fetch: the program word is read from a register address, so a taken branch leaves one
   // empty issue cycle while the target is read. The address returns to 0 at DONE, so that
-  // the first word is already read when the next candidate starts.
+  // the first word is already read when the next candidate starts. The address is held
+  // one-hot in two parts (bits 7:4 as the row, 3:0 as the column), which keeps the decoder
+  // out of the ROM's path. A step rotates the column and, past 15, the row.
   engine_microcode u_microcode (
-    .pc(fetch_pc),
+    .row(fetch_row),
+    .column(fetch_column),
     .word(word)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fetch_row <= 16'd1;
+      fetch_column <= 16'd1;
+      running <= 1'b0;
+    end else begin
+      if (start) begin
+        fetch_row <= 16'd1;
+        fetch_column <= 16'd2;
+      end else if (issue && issue_word.op == OP_DONE) begin
+        fetch_row <= 16'd1;
+        fetch_column <= 16'd1;
+      end else if (issue && taken) begin
+        fetch_row <= 16'(1) << issue_word.imm[7:4];
+        fetch_column <= 16'(1) << issue_word.imm[3:0];
+      end else if (running && (issue || !issue_valid)) begin
+        fetch_column <= {fetch_column[14:0], fetch_column[15]};
+        if (fetch_column[15]) begin
+          fetch_row <= {fetch_row[14:0], fetch_row[15]};
+        end
+      end
+      if (start) begin
+        running <= 1'b1;
+      end else if (issue && issue_word.op == OP_DONE) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // binary addresses of the fetched and the issuing word, read only by the testbench's
+  // issue trace, so synthesis removes them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pc <= '0;
       fetch_pc <= '0;
-      running <= 1'b0;
     end else begin
       if (start) begin
         pc <= '0;
@@ -279,11 +316,6 @@ module scalar_unit
       end else if (running && (issue || !issue_valid)) begin
         pc <= fetch_pc;
         fetch_pc <= fetch_pc + 1'b1;
-      end
-      if (start) begin
-        running <= 1'b1;
-      end else if (issue && issue_word.op == OP_DONE) begin
-        running <= 1'b0;
       end
     end
   end
@@ -491,7 +523,7 @@ module scalar_unit
         reads_moments = reads_moments | (|port_select[0][k][R_SRR:R_SW]);
         reads_sweep = reads_sweep | (|port_select[0][k][R_SSZ:R_SWZ]);
         reads_residual = reads_residual | (|port_select[0][k][R_WORST:R_CHI]);
-        source_pending = source_pending | port_busy(port_select[0][k], busy_count);
+        source_pending = source_pending | port_busy(port_select[0][k], port_busy_count[k]);
         if (issue_word.port[k].exponent[2]) begin
           source_pending = source_pending | (busy_count[R_E0 - 7'(SCALAR_FIRST) + 7'(issue_word.port[k].exponent[1:0])]
                                              != 3'd0);
@@ -1167,7 +1199,7 @@ module scalar_unit
   // so that the stall does not reach them. In that cycle the scoreboard sees them through
   // just_written.
   // copies of the issue flag per bank of registers, by address modulo 4, for the scoreboard
-  // and for the pending counts
+  // and for the pending counts, and for each read port's part of the scoreboard
   for (genvar bank = 0; bank < 4; bank++) begin : g_issued
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1184,6 +1216,17 @@ module scalar_unit
         issued_count[bank] <= 1'b0;
       end else begin
         issued_count[bank] <= issue;
+      end
+    end
+
+    for (genvar port = 0; port < 4; port++) begin : g_port
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          issued_port[port][bank] <= 1'b0;
+        end else begin
+          issued_port[port][bank] <= issue;
+        end
       end
     end
   end
@@ -1219,6 +1262,10 @@ module scalar_unit
       written_vector[r - SCALAR_FIRST] = issued_vector & (((r >= R_N0) && (r <= R_N2)) || (r == R_E3));
       just_written[r - SCALAR_FIRST] = issued[r % 4] & issued_writes[r - SCALAR_FIRST];
       busy_count[r - SCALAR_FIRST] = just_written[r - SCALAR_FIRST] ? 3'd1 : pending[r - SCALAR_FIRST];
+      for (int k = 0; k < 4; k++) begin
+        port_busy_count[k][r - SCALAR_FIRST] = (issued_port[k][r % 4] & issued_writes[r - SCALAR_FIRST]) ? 3'd1
+                                             : pending[r - SCALAR_FIRST];
+      end
     end
   end
 
@@ -1274,8 +1321,12 @@ module scalar_unit
   assign tangent = {value[R_T1][15:0], value[R_T0][15:0]};
   // KC is limited to 16 bits for the sweep, because its low half turns the cubic term
   // negative on circles of radius below 0.41 of 2^e. KC is a square over a square and never
-  // negative, so only the upper limit is built.
-  assign cubic = (|value[R_KC][REGISTER_BITS-1:15]) ? 16'h7fff : value[R_KC][15:0];
+  // negative, so only the upper limit is built. The limited value is registered, which keeps
+  // the limit off the sweep's pool operands: RUNS waits for KC's write, and the sweep reads
+  // it no sooner than the cycle after RUNS issues.
+  always_ff @(posedge clk) begin
+    cubic <= (|value[R_KC][REGISTER_BITS-1:15]) ? 16'h7fff : value[R_KC][15:0];
+  end
   assign fields = value[R_A22:R_A00];
 
 endmodule
