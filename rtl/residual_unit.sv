@@ -152,7 +152,8 @@ module residual_unit
     end
   end
 
-  // the drain cycle, phase 0 after the last group's period
+  // the drain cycle, phase 0 after the last group's period, kept apart from its lane copies
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain <= 1'b0;

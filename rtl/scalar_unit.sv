@@ -591,7 +591,9 @@ module scalar_unit
     endcase
   end
 
-  // passes start and the fit pulse leaves in the cycle after issue
+  // Passes start and the fit pulse leaves in the cycle after issue. Kept, because synthesis
+  // otherwise merges the pass starts into their read copies below.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_residual_q <= 1'b0;
@@ -739,6 +741,11 @@ module scalar_unit
     endcase
   end
 
+  // The execute stage's valid flag, write flag and destination and the left shift count are
+  // kept. Synthesis otherwise merges each with a register of the same input (an issue flag
+  // copy, the scoreboard's issued word, bit 0 of a right shift count copy) and loads that one
+  // with both.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       execute_valid <= 1'b0;
@@ -747,16 +754,20 @@ module scalar_unit
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    execute_write <= writes_register;
+    execute_dest <= issue_word.dest;
+    left_count <= left_amount;
+  end
+
   always_ff @(posedge clk) begin
     execute_op <= issue_word.op;
     execute_select <= select_next;
     execute_invert <= (issue_word.op == OP_SUB) | (issue_word.op == OP_MIN);
-    execute_write <= writes_register;
     execute_bank <= 4'(1 << issue_word.dest[1:0]);
-    execute_dest <= issue_word.dest;
     execute_imm <= issue_word.imm;
     alu_b <= port_value[issue_word.b_port];
-    left_count <= left_amount;
   end
 
   // kept beside its copies for the shifts, the adder and the function tables
@@ -1241,6 +1252,7 @@ module scalar_unit
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     issued_writes <= writes_next;
     issued_product <= is_product;

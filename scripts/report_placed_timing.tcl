@@ -69,14 +69,35 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
+# a start or end point of the short report: a register or memory, else a port
+proc point_of {name} {
+  set cells [get_cells -quiet $name]
+  if {[llength $cells] > 0} {
+    return $cells
+  }
+  return [get_ports $name]
+}
+
+# the register a pin belongs to, without bit index and cell suffix
+proc register_of {name} {
+  regsub {\$.*$} $name {} name
+  regsub -all {\[[0-9]+\]} $name {} name
+  return $name
+}
 set routes {}
 set worst {}
+set groups {}
+set group_worst {}
+set group_total {}
+set group_pins {}
 set stream [open $pairs_report r]
 set start ""
+set start_pin ""
 set index 0
 foreach line [split [read $stream] "\n"] {
   if {[regexp {^Startpoint: (\S+)} $line -> pin]} {
     set start [unit_of $pin]
+    set start_pin $pin
   } elseif {[regexp {^Endpoint: (\S+)} $line -> pin]} {
     set route "$start -> [unit_of $pin]"
     dict incr routes $route
@@ -84,6 +105,16 @@ foreach line [split [read $stream] "\n"] {
     if {![dict exists $worst $route] || $slack < [dict get $worst $route]} {
       dict set worst $route $slack
     }
+    set group "[register_of $start_pin] -> [register_of $pin]"
+    dict incr groups $group
+    if {![dict exists $group_worst $group] || $slack < [dict get $group_worst $group]} {
+      dict set group_worst $group $slack
+      dict set group_pins $group [list $start_pin $pin]
+    }
+    if {![dict exists $group_total $group]} {
+      dict set group_total $group 0.0
+    }
+    dict set group_total $group [expr {[dict get $group_total $group] + $slack}]
     incr index
   }
 }
@@ -92,4 +123,23 @@ puts "violating endpoints by start and end unit (count, worst slack ns):"
 foreach {route count} [lsort -stride 2 -index 1 -integer -decreasing $routes] {
   puts [format "  %-44s %6d %8.2f" $route $count [dict get $worst $route]]
 }
-puts "paths in $report"
+
+# the leading register groups by worst slack, each with its worst path in full
+set group_count [expr {[info exists ::env(GROUPS)] ? $::env(GROUPS) : 30}]
+set groups_report [file join [file dirname $::env(DESIGN_ODB)] placed_timing_${mode}_groups.txt]
+set ranked {}
+dict for {group slack} $group_worst {
+  lappend ranked [list $group $slack]
+}
+set ranked [lsort -index 1 -real $ranked]
+puts "violating endpoints by start and end register (worst slack ns, count, TNS ns):"
+set stream [open $groups_report w]
+close $stream
+foreach item [lrange $ranked 0 [expr {$group_count - 1}]] {
+  lassign $item group slack
+  puts [format "  %8.2f %5d %9.1f  %s" $slack [dict get $groups $group] [dict get $group_total $group] $group]
+  lassign [dict get $group_pins $group] from to
+  report_checks -path_delay max -from [point_of $from] -to [point_of $to] \
+    -fields {fanout cap slew} -digits 3 >> $groups_report
+}
+puts "paths in $report and $groups_report"
