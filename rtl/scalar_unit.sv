@@ -109,6 +109,12 @@ module scalar_unit
   logic [1:0][3:0][15:0] address_low;
   logic [15:0] fetch_row;
   logic [15:0] fetch_column;
+  logic [15:0] step_row;
+  logic [15:0] step_column;
+  logic [15:0] leave_row;
+  logic [15:0] leave_column;
+  logic [15:0] stay_row;
+  logic [15:0] stay_column;
   logic [PROGRAM_BITS-1:0] pc;
   logic [PROGRAM_BITS-1:0] fetch_pc;
   logic running;
@@ -130,8 +136,6 @@ module scalar_unit
   logic [SCALARS-1:0] written_alu;
   logic [SCALARS-1:0] written_vector;
   logic [SCALARS-1:0] just_written;
-  logic [3:0][3:0] issued_port;
-  logic [3:0][SCALARS-1:0][2:0] port_busy_count;
   logic [REGISTERS-1:0][REGISTER_BITS-1:0] value;
   logic [3:0][REGISTER_BITS-1:0] port_value;
   logic [3:0][5:0] exponent_value;
@@ -269,6 +273,30 @@ module scalar_unit
     .word(word)
   );
 
+  // The next address is formed both for a word that issues and for one that stays, from
+  // registers alone, and the late stall only selects between them.
+  always_comb begin
+    step_column = {fetch_column[14:0], fetch_column[15]};
+    step_row = fetch_column[15] ? {fetch_row[14:0], fetch_row[15]} : fetch_row;
+    if (issue_word.op == OP_DONE) begin
+      leave_row = 16'd1;
+      leave_column = 16'd1;
+    end else if (taken) begin
+      leave_row = 16'(1) << issue_word.imm[7:4];
+      leave_column = 16'(1) << issue_word.imm[3:0];
+    end else begin
+      leave_row = step_row;
+      leave_column = step_column;
+    end
+    if (running && !issue_valid) begin
+      stay_row = step_row;
+      stay_column = step_column;
+    end else begin
+      stay_row = fetch_row;
+      stay_column = fetch_column;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_row <= 16'd1;
@@ -278,17 +306,12 @@ module scalar_unit
       if (start) begin
         fetch_row <= 16'd1;
         fetch_column <= 16'd2;
-      end else if (issue && issue_word.op == OP_DONE) begin
-        fetch_row <= 16'd1;
-        fetch_column <= 16'd1;
-      end else if (issue && taken) begin
-        fetch_row <= 16'(1) << issue_word.imm[7:4];
-        fetch_column <= 16'(1) << issue_word.imm[3:0];
-      end else if (running && (issue || !issue_valid)) begin
-        fetch_column <= {fetch_column[14:0], fetch_column[15]};
-        if (fetch_column[15]) begin
-          fetch_row <= {fetch_row[14:0], fetch_row[15]};
-        end
+      end else if (issue) begin
+        fetch_row <= leave_row;
+        fetch_column <= leave_column;
+      end else begin
+        fetch_row <= stay_row;
+        fetch_column <= stay_column;
       end
       if (start) begin
         running <= 1'b1;
@@ -523,7 +546,7 @@ module scalar_unit
         reads_moments = reads_moments | (|port_select[0][k][R_SRR:R_SW]);
         reads_sweep = reads_sweep | (|port_select[0][k][R_SSZ:R_SWZ]);
         reads_residual = reads_residual | (|port_select[0][k][R_WORST:R_CHI]);
-        source_pending = source_pending | port_busy(port_select[0][k], port_busy_count[k]);
+        source_pending = source_pending | port_busy(port_select[0][k], busy_count);
         if (issue_word.port[k].exponent[2]) begin
           source_pending = source_pending | (busy_count[R_E0 - 7'(SCALAR_FIRST) + 7'(issue_word.port[k].exponent[1:0])]
                                              != 3'd0);
@@ -1210,7 +1233,7 @@ module scalar_unit
   // so that the stall does not reach them. In that cycle the scoreboard sees them through
   // just_written.
   // copies of the issue flag per bank of registers, by address modulo 4, for the scoreboard
-  // and for the pending counts, and for each read port's part of the scoreboard
+  // and for the pending counts
   for (genvar bank = 0; bank < 4; bank++) begin : g_issued
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1227,17 +1250,6 @@ module scalar_unit
         issued_count[bank] <= 1'b0;
       end else begin
         issued_count[bank] <= issue;
-      end
-    end
-
-    for (genvar port = 0; port < 4; port++) begin : g_port
-      (* keep *)
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          issued_port[port][bank] <= 1'b0;
-        end else begin
-          issued_port[port][bank] <= issue;
-        end
       end
     end
   end
@@ -1274,10 +1286,6 @@ module scalar_unit
       written_vector[r - SCALAR_FIRST] = issued_vector & (((r >= R_N0) && (r <= R_N2)) || (r == R_E3));
       just_written[r - SCALAR_FIRST] = issued[r % 4] & issued_writes[r - SCALAR_FIRST];
       busy_count[r - SCALAR_FIRST] = just_written[r - SCALAR_FIRST] ? 3'd1 : pending[r - SCALAR_FIRST];
-      for (int k = 0; k < 4; k++) begin
-        port_busy_count[k][r - SCALAR_FIRST] = (issued_port[k][r % 4] & issued_writes[r - SCALAR_FIRST]) ? 3'd1
-                                             : pending[r - SCALAR_FIRST];
-      end
     end
   end
 
