@@ -177,3 +177,167 @@ ddd91a8) placed at -8.543 ns, TNS -13,623 ns: no gain. Setup repair
 remaining miss is buffering that the placement stage leaves unrepaired.
 
 Not run: clock tree, routing, hold repair, shift mode, the signoff command.
+
+Merged RTL, etime_18 onwards
+----------------------------
+
+After the schedule work was merged (one refit 467 cycles), each run is
+``make engine-place NUM_CORES=4`` and ``scripts/report_placed_timing.tcl`` on
+``3_place.odb``, with the same corner, modes and parasitics as above. From
+etime_20 the script also ranks the violating endpoints by start and end
+register and writes the worst path of each of the first 30 groups in full to
+``placed_timing_func_groups.txt``. For etime_18 and etime_19 the same grouping
+was made from the short report by hand. Cells are counted from the flow's
+synthesis report without buffers and ties, flops as ``sg13g2_dfrbpq_1``
+before scan insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Setup WNS
+     - TNS
+     - Violating endpoints
+     - Cells
+     - Flops
+   * - etime_18
+     - 2c00f2c
+     - -4.524 ns
+     - -6,205 ns
+     - 3,009
+     - 66,106
+     - 6,658
+   * - etime_19
+     - 6668c68
+     - -4.755 ns
+     - -5,228 ns
+     - 3,061
+     - 66,107
+     - 6,723
+   * - etime_20
+     - e87f675
+     - -7.024 ns
+     - -4,928 ns
+     - 2,976
+     - 65,472
+     - 6,778
+
+Worst register groups before and after the first round (worst slack in ns,
+endpoints)::
+
+  group                                          etime_18      etime_19
+  u_scalar/run_residual -> hit store address     -4.52   10    (gone; u_sequencer -> u_store -2.15)
+  u_scalar/right_count -> u_scalar/register_q    -4.32  510    -3.82  304
+  u_scalar/fetch_pc -> u_scalar/address_low      -4.01  104    -3.91   97
+  u_scalar/fetch_pc -> u_scalar/issue_word       -3.04   44    -4.75   63
+  u_power_iteration/spread_q -> register_q       -3.74   50    -3.20  104
+  u_scalar/register_q (KC) -> u_pool/sum_q       -3.74   32    -3.04   30
+  u_scalar/adder_b -> u_scalar/register_q        -3.69   63    -3.52  244
+  u_residual/worst -> u_residual/worst           -3.51   32    -2.89   32
+  lane_select -> u_pool/sum_q                    -3.41   30    -3.20   54
+  u_scalar/alu_a -> u_scalar/register_q          -3.35  262    -2.78  168
+  u_ingress/cand_slot -> u_sequencer/kept        -3.32   24    (u_ingress -> u_sequencer -2.30)
+
+Causes found in etime_18
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Almost every path spends half its time in buffers that ``repair_design``
+strings in chains of ``buf_1`` at a fanout of 8, about 0.5 ns a stage, on any
+net whose loads are spread out. The worst path started at the residual pass's
+start flag, which loads most of ``residual_unit``. It reached the hit store's
+read address after 6.9 ns of such chains, then the slot-times-24 address add
+and 1.6 ns of wire to the memory::
+
+  u_scalar/run_residual$_DFF_PN0_/Q            0.488
+  fanout12297 .. u_residual/fanout11699 (12)   6.465
+  u_sequencer/_2502_/Y (a22oi_1)               8.126
+  u_store/_69_/X (xor2_1)                      9.569
+  u_store/u_coord_xy/wire5838/X                12.038
+  slack (VIOLATED)                             -4.524
+
+The ALU write had the same cause at its end. Synthesis folded each bank's
+result gate into the register inputs, so every result bit loaded all 43
+registers again through three levels of chain. The right shift count bits
+each loaded about 30 shifter gates.
+
+The program ROM decoded its binary address in about 15 levels, of which
+half are fanout chains of the address and of shared minterms: 9.4 ns from
+``fetch_pc`` to the ROM's output at etime_19.
+
+Fixes and their effect
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 6668c68 (etime_19) the hit reads of the residual and line passes were
+given start flags of their own, copies of the pass start, and the slot's
+first address is formed when the candidate is taken. The read address path
+went from -4.52 to -2.15 ns. The netlist of etime_20 shows that synthesis
+had merged the pass starts into the new copies, so the gain came from the
+two-input address add and from the placement, and the copies only took
+effect once the pass starts were kept as well (etime_21). The ALU and group result bank
+copies are kept, and the right shift has eight count copies instead of four:
+the right shift group went from -4.32 ns on 510 endpoints to -3.82 ns on
+304. The function tables read a kept copy of the a operand
+(``function_a``), which took their loads off ``alu_a``: paths from ``alu_a``
+into the registers went from -3.35 to -2.78 ns, and those from
+``function_a`` stand at -2.71 ns, so the copy was kept. TNS improved by 16%.
+
+At e87f675 (etime_20) the program ROM is addressed one-hot in two parts, the
+row (address bits 7:4) and the column (bits 3:0), held in fetch registers
+that step by rotation. The generator writes the ROM as one select gate a word
+and an OR a bit. No violating path starts at the fetch registers any more,
+and the ROM shrank from 2,066 to 1,728 cells. The limited cubic term is
+registered (RUNS waits for KC's write, and the sweep reads the term no sooner
+than a cycle after RUNS), the NORM spread is registered above the group's
+target bit so that its bit length is the exponent, and the pool's operand
+select has a copy per lane and operand. Paths from ``lane_select``, from KC
+and from the NORM spread no longer violate, and the power iteration unit
+shrank from 5,329 to 4,560 cells. The ALU groups moved with the placement:
+the right shift to -1.46 ns, the adder to -2.23 ns, but the function tables
+from -2.71 to -4.23 ns on 312 endpoints.
+
+The worst path is now the stall into the fetch registers::
+
+  u_scalar/pending[64]$_DFFE_PN0P_/Q           0.607
+  u_scalar/wire7498 .. wire7494 (5)            4.951
+  u_scalar/_36824_/Y (nor2_1), the stall       7.528
+  fanout5897 .. u_scalar/fanout5690 (9)        13.251
+  u_scalar/_45666_/Y (o21ai_1)                 13.600
+  slack (VIOLATED)                             -7.024
+
+The scoreboard took 1.5 ns longer than at etime_19. That run also had
+per-port copies of the issue flag, which need four busy vectors in place of
+one, so those copies were taken back. After the stall the priority of start,
+DONE, branch and step was built behind it, 5.6 ns deep into the 32 fetch
+registers. At 710eb62 (etime_21) the next address is formed for a word that
+issues and for one that stays from registers alone, and the stall only
+selects between the two.
+
+The netlist of etime_20 also showed registers that synthesis had merged with
+a kept copy of the same input, which loads the copy with both: the pass
+starts had taken over their read copies, bit 0 of the left shift count sat on
+a right shift count copy, ``execute_valid`` on an issue flag copy, the
+execute write flag and destination on the scoreboard's issued word, and the
+residual drain flag on its lane copy. They were found by comparing each
+flop's name with its output net, and at 5d96907 the registers themselves are
+kept.
+
+Layout
+~~~~~~
+
+The global placement of etime_20 spreads the scalar unit over the full
+2,270 um width of the engine (cell positions, 10th to 90th percentile)::
+
+  u_scalar/u_microcode     x  139 ..  305 um
+  u_scalar/pending         x    5 ..  157 um
+  u_scalar/register_q      x  487 .. 1245 um
+  u_scalar/alu_a, adder_a  x 1245 .. 1592 um
+  u_scalar/u_combine       x 1818 .. 2006 um
+  u_scalar (all 34,875)    x  260 .. 1852 um
+
+The unit holds about half of the engine's cells, and at a placement density
+of 0.62 the cells fill most of the core, so the unit covers about half of it
+whatever the placer does. The ROM and the scoreboard at the west end feed
+issue registers up to 1,400 um away, and the ALU's result crosses the
+register file. This is the 1 to 2 ns of repeated wire on the worst paths of every
+group, and the reason the same path moves by 1 to 3 ns between runs.

@@ -148,3 +148,6 @@ scratch_5,2026-12-23,9628cb9,blackfish_tf,coverage and mutants,,,,,,,,"copy with
 bench_10,2026-12-23,d7a380a,blackfish_tf,gate-level simulation,,,,,,,,"signoff --only gatesim on a copy with the netlists of trtl_29 (synthesis of trtl_26 and its placed database, RTL 8e97f41): 22 of 24 items; every run but latency passes from seed1, seed2, seed3 and ones on both, where trtl_29 failed nine runs from seed3 with the older testbench"
 bench_11,2026-12-23,d7a380a,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench after the merge of the top's margin work (RTL 8e97f41): 14 of 15 items, latency fails at 526 and 659 cycles; top share of latency 11 cycles; bench_cycles_per_candidate 128.8"
 scratch_6,2026-12-23,d05922c,blackfish_tf,coverage and mutants,,,,,,,,"copy without the latency run and with every configuration set of the degenerate run sent to every engine: mutants 25 of 30 with the same survivors as scratch_5, so the change was dropped; not project figures"
+etime_18,2026-12-23,2c00f2c,fit_engine,detailed place,-4.524,-6205.09,-0.638,,,,,"make engine-place NUM_CORES=4 and report_placed_timing.tcl on the merged RTL: 66,106 cells without buffers and ties, 6,658 flops, 3,009 violating endpoints; worst u_scalar/run_residual through 6.9 ns of buffer chain to the hit store's read address; ALU right shift into the registers -4.32 ns on 510 endpoints; see engine_timing.rst"
+etime_19,2026-12-23,6668c68,fit_engine,detailed place,-4.755,-5227.94,-0.638,,,,,"66,107 cells without buffers and ties, 6,723 flops, 3,061 violating endpoints; the hit store's read address from -4.52 to -2.15 ns, ALU right shift -3.82 ns on 304 endpoints, alu_a into the registers -3.35 to -2.78 ns with the function tables on function_a (-2.71 ns); worst the program ROM, fetch_pc to issue_word -4.75 ns with 9 ns of decoder and buffer chain"
+etime_20,2026-12-23,e87f675,fit_engine,detailed place,-7.024,-4927.89,-0.650,,,,,"65,472 cells without buffers and ties (ROM 2,066 to 1,728, power iteration 5,329 to 4,560), 6,778 flops, 2,976 violating endpoints; no violating path from the one-hot fetch registers (fetch_pc to issue_word -4.75 ns at etime_19), none from lane_select, KC or the NORM spread; right shift -1.46 ns, adder -2.23 ns; worst the stall into the fetch registers -7.02 ns; function_a into the registers -4.23 ns on 312 endpoints"
