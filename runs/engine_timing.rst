@@ -339,5 +339,127 @@ The unit holds about half of the engine's cells, and at a placement density
 of 0.62 the cells fill most of the core, so the unit covers about half of it
 whatever the placer does. The ROM and the scoreboard at the west end feed
 issue registers up to 1,400 um away, and the ALU's result crosses the
-register file. This is the 1 to 2 ns of repeated wire on the worst paths of every
-group, and the reason the same path moves by 1 to 3 ns between runs.
+register file. This is the 1 to 2 ns of repeated wire on the worst paths of
+every group, and a likely reason why the same path moves by 1 to 3 ns
+between runs.
+
+Dead logic
+~~~~~~~~~~
+
+The drop pass has been started by the sequencer from the registered drop
+decision since the schedule change, so the program has no ``RUND`` word, and
+the scalar unit's ``run_drop`` flag and its entry in the moment unit's busy
+term were never set. Both were removed at 6668c68. The assembler keeps code 27
+free, so the later opcodes and the ROM contents stay as they were. A
+stand-alone synthesis of ``scalar_unit`` with its submodules (``synth
+-flatten``, ``dfflibmap`` and ``abc`` on the aged Liberty, not the flow's
+script) gave 27,859 cells and 3,173 flops before the removal and 26,322 cells
+and 3,156 flops after it. The removed logic is one flop and a few gates, so
+most of that difference is the mapper's different result on the scoreboard
+that the flag entered, not logic that the flag held.
+
+Size
+~~~~
+
+The flow's synthesis at etime_18 (2c00f2c), by module, without buffers and
+ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Flops
+   * - ``scalar_unit`` (own logic)
+     - 23,984
+     - 3,019
+   * - ``power_iteration``
+     - 5,392
+     - 167
+   * - ``covariance`` (group sums)
+     - 2,703
+     - 70
+   * - ``engine_microcode``
+     - 2,067
+     - 0
+   * - ``circle_params``
+     - 641
+     - 0
+   * - ``moment_accumulator``
+     - 7,243
+     - 627
+   * - ``hit_operands``
+     - 5,505
+     - 842
+   * - ``mult_pool``
+     - 5,369
+     - 364
+   * - ``residual_unit``
+     - 5,115
+     - 515
+   * - ``line_fit``
+     - 3,691
+     - 481
+   * - the rest (sequencer, ingress, formatter, top, memory wrappers)
+     - 4,396
+     - 573
+   * - engine
+     - 66,106
+     - 6,658
+
+The scalar unit with its submodules holds 34,787 cells (53%) and 3,256 flops.
+Its largest registers are the scalar register file (``register_q``, 1,347
+flops after synthesis removed constant bits of the 43 x 36), the last two
+product results kept for accumulation (144), the pending counts (129), the
+operand parts (124) and the predecoded read addresses (144 in two copies).
+Elsewhere the largest are the operand unit's r file (360), the moment sums
+(300) and the line sums (165). About 300 flops are copies made for fanout
+(read address halves, slice and select flags, operand, shift count, sign and
+write-enable copies).
+
+What could shrink without losing cycles, none of it done here:
+
+- The register file is 36 bits wide throughout. A width per register from the
+  model's ranges would cut its flops and the four read ports (89
+  port-register pairs of 36-bit AND-OR), which are the bulk of the scalar
+  unit's own logic.
+- The five single-cycle adders are 37-bit Kogge-Stone trees kept level by
+  level. A sparser prefix tree has about half the cells and one or two more
+  levels.
+- The fanout copies trade flops for timing and would go if the flow built
+  buffer trees instead of chains.
+
+No change of that kind brings 6,658 flops to four chains of at most 1,000:
+the register file, the r file and the moment and line sums alone hold about
+2,200. The engine needs at least seven chains, which is a change to the plan's
+scan structure and its review, not to the RTL.
+
+Remaining misses
+~~~~~~~~~~~~~~~~
+
+The target of -0.36 ns is not met. What is left, by cause:
+
+- The stall. The issue stage finds the stall from the pending counts and the
+  read selects of the word in issue, and the stall then loads about 150
+  enables: the word slices, the read address parts, the fetch registers and
+  every issue flag. Removing it from the cycle needs the scoreboard of the
+  held word and of the next word evaluated a cycle ahead, from the pending
+  counts as they will stand, which the pending counts taken a cycle late
+  already allow for the held word.
+- The ALU write. An operation reads at issue and writes in the next cycle,
+  and the function tables, the right shift with rounding and the adder each
+  take 4 to 6 ns before the result select and the write into registers spread
+  over about 760 um (etime_20). A second execute cycle is a change to the program and the
+  schedule.
+- Pool products used in the cycle they leave the pool, in the residual
+  pair comparisons and the moment sums.
+- The layout. The scalar unit covers about half of the core, and the engine's
+  global placement is not timing-driven (``GPL_TIMING_DRIVEN = 0``). A region
+  for the scalar unit or timing-driven placement are flow changes that were
+  not tried here.
+- ``repair_design`` buffers spread nets as chains of ``buf_1``, which is most
+  of the delay on every group. Copies in the RTL work around it where a
+  register drives the net, not where a gate does.
+
+Not run: the clock tree, routing, hold repair, shift mode and the signoff
+command. Hold at placement (-0.64 ns) is before any hold repair.

@@ -1,4 +1,4 @@
-# usage: DESIGN_ODB=... BLOCK=fit_engine [MODE=func] [PATHS=20] openroad -exit scripts/report_placed_timing.tcl
+# usage: DESIGN_ODB=... BLOCK=fit_engine [MODE=func] [PATHS=20] [GROUPS=30] openroad -exit scripts/report_placed_timing.tcl
 
 set root $::env(PROJECT_ROOT)
 set block_name $::env(BLOCK)
