@@ -222,6 +222,13 @@ before scan insertion.
      - 2,976
      - 65,472
      - 6,778
+   * - etime_21
+     - 710eb62
+     - -5.564 ns
+     - -3,779 ns
+     - 2,760
+     - 65,492
+     - 6,775
 
 Worst register groups before and after the first round (worst slack in ns,
 endpoints)::
@@ -343,6 +350,40 @@ register file. This is the 1 to 2 ns of repeated wire on the worst paths of
 every group, and a likely reason why the same path moves by 1 to 3 ns
 between runs.
 
+At 710eb62 (etime_21), with the merged registers kept and the next fetch
+address formed ahead of the stall, TNS is -3,779 ns, 39% better than at
+etime_18. The stall into the fetch registers went from -7.02 to -5.56 ns and
+the function tables from -4.23 to -2.19 ns. The worst path is still the
+stall. It is known after 6.7 ns, and the issue flag then takes 5.4 ns of
+chained buffers to the fetch registers::
+
+  u_scalar/address_high[8]$_DFFE_PN0P_/Q       0.443
+  u_scalar/_37590_/Y (nor2_1), the stall       6.680
+  fanout6117 .. u_scalar/fanout5780 (9)        11.393
+  u_scalar/_46162_/Y (o21ai_1)                 12.118
+  slack (VIOLATED)                             -5.564
+
+Worst register groups from etime_18 to etime_21 (worst slack in ns, "met"
+where no endpoint of the group violates)::
+
+  group                                     etime_18  etime_19  etime_20  etime_21
+  stall into the fetch registers               -3.06     -3.59     -7.02     -5.56
+  stall into the issue word                    -3.52     -3.11     -4.42     -3.09
+  ROM (fetch address) into the issue word      -3.04     -4.75      met       met
+  hit store read address                       -4.52     -2.15     -2.38     -1.92
+  right shift into the registers               -4.32     -3.82     -1.46      met
+  adder into the registers                     -3.69     -3.52     -2.23     -1.03
+  function tables into the registers           -3.15     -2.71     -4.23     -2.19
+  octant flags into the registers              -3.29     -3.31     -2.73     -2.08
+  NORM spread into the registers               -3.74     -3.20      met       met
+  KC into the pool                             -3.74     -3.04      met       met
+  lane_select into the pool                    -3.41     -3.20      met       met
+  residual worst hit                           -3.51     -2.89     -3.41     -3.42
+
+The function tables read ``alu_a`` at etime_18 and their own copy
+``function_a`` from etime_19. The ALU's shift and adder now meet or nearly
+meet, and the stall and the residual pass's worst-hit comparison are left.
+
 Dead logic
 ~~~~~~~~~~
 
@@ -358,8 +399,8 @@ and 3,156 flops after it. The removed logic is one flop and a few gates, so
 most of that difference is the mapper's different result on the scoreboard
 that the flag entered, not logic that the flag held.
 
-Size
-~~~~
+Size by unit
+~~~~~~~~~~~~
 
 The flow's synthesis at etime_18 (2c00f2c), by module, without buffers and
 ties:
@@ -434,8 +475,8 @@ the register file, the r file and the moment and line sums alone hold about
 2,200. The engine needs at least seven chains, which is a change to the plan's
 scan structure and its review, not to the RTL.
 
-Remaining misses
-~~~~~~~~~~~~~~~~
+What is left
+~~~~~~~~~~~~
 
 The target of -0.36 ns is not met. What is left, by cause:
 
@@ -449,8 +490,13 @@ The target of -0.36 ns is not met. What is left, by cause:
 - The ALU write. An operation reads at issue and writes in the next cycle,
   and the function tables, the right shift with rounding and the adder each
   take 4 to 6 ns before the result select and the write into registers spread
-  over about 760 um (etime_20). A second execute cycle is a change to the program and the
-  schedule.
+  over about 760 um (etime_20). At etime_21 the largest share of TNS is the
+  octant flags through the function tables' sign selection into the
+  registers (606 endpoints, -864 ns, worst -2.08 ns). A second execute cycle
+  is a change to the program and the schedule.
+- The operand parts of the scalar unit's products into the pool's operand
+  registers (-3.15 ns at etime_21): the rounded window's increment and
+  saturation and each lane's part select in one cycle.
 - Pool products used in the cycle they leave the pool, in the residual
   pair comparisons and the moment sums.
 - The layout. The scalar unit covers about half of the core, and the engine's

@@ -29,6 +29,7 @@ work before the outlines can be fixed.
 |---|---|---|---|
 | Engine setup WNS, aged slow corner, routed | >= 0 ns | -6.807 ns (3,482 endpoints, TNS -9,695 ns) | `engine_route_4`, RTL ddd91a8, flow 1b7c099 |
 | Engine setup WNS after its clock tree, current RTL | >= 0 ns | -4.14 ns (TNS -19,674 ns) | `int_cts_2`, b24f8c1 |
+| Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -5.564 ns (2,760 endpoints, TNS -3,779 ns) | `etime_21`, 710eb62 |
 | Engine hold WNS, routed | >= 0 ns | +0.089 ns | `engine_route_4` |
 | Top setup WNS, routed (engine by its routed views) | >= 0 ns | -2.924 ns (831 of 4,244 endpoints); hold -0.210 ns; 5,310 route violations after three passes | `signoff_top_2` |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0); before repair only engine `rst_n` pins fail | `trtl_26`, 8e97f41 |
@@ -57,11 +58,11 @@ and global route only (`int_cts_2`, `int_grt_2`).
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Engine timing. The scalar unit's ALU and its stall are the longest paths
-  (`runs/engine_timing.rst`); the stall no longer starts in the line fit
-  (`sched_18`).
+- Engine timing. The scalar unit's stall is the longest path, and its ALU
+  write holds the largest share of TNS (`etime_21`, `runs/engine_timing.rst`).
 - Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`).
-- The engine's 6,299 flops do not fit four chains of 1,000.
+- The engine's 6,775 flops (`etime_21`) do not fit four chains of 1,000; it
+  needs at least seven.
 - Clock skew and insertion delay, and the trunks, which still leave Metal5 and
   TopMetal1 (`runs/own_checks.rst`).
 - The top is routed with 5,310 violations left after three detailed-route
