@@ -265,8 +265,10 @@ and 1.6 ns of wire to the memory::
 
 The ALU write had the same cause at its end. Synthesis folded each bank's
 result gate into the register inputs, so every result bit loaded all 43
-registers again through three levels of chain. The right shift count bits
-each loaded about 30 shifter gates.
+registers again through three levels of chain. The right shift count bit on
+the worst path loaded about 30 gates. The netlist of etime_20 showed why: it
+also held bit 0 of the left shift count, which synthesis had merged into it
+(see below).
 
 The program ROM decoded its binary address in about 15 levels, of which
 half are fanout chains of the address and of shared minterms: 9.4 ns from
@@ -281,8 +283,8 @@ first address is formed when the candidate is taken. The read address path
 went from -4.52 to -2.15 ns. The netlist of etime_20 shows that synthesis
 had merged the pass starts into the new copies, so the gain came from the
 two-input address add and from the placement, and the copies only took
-effect once the pass starts were kept as well (etime_21). The ALU and group result bank
-copies are kept, and the right shift has eight count copies instead of four:
+effect once the pass starts were kept as well (etime_21). The ALU and group
+result bank copies are kept, and the right shift has eight count copies instead of four:
 the right shift group went from -4.32 ns on 510 endpoints to -3.82 ns on
 304. The function tables read a kept copy of the a operand
 (``function_a``), which took their loads off ``alu_a``: paths from ``alu_a``
@@ -312,9 +314,9 @@ The worst path is now the stall into the fetch registers::
   u_scalar/_45666_/Y (o21ai_1)                 13.600
   slack (VIOLATED)                             -7.024
 
-The scoreboard took 1.5 ns longer than at etime_19. That run also had
-per-port copies of the issue flag, which need four busy vectors in place of
-one, so those copies were taken back. After the stall the priority of start,
+The scoreboard took 1.5 ns longer than at etime_19. etime_20 was the first
+run with per-port copies of the issue flag, which need four busy vectors in
+place of one, so those copies were taken back at 710eb62. After the stall the priority of start,
 DONE, branch and step was built behind it, 5.6 ns deep into the 32 fetch
 registers. At 710eb62 (etime_21) the next address is formed for a word that
 issues and for one that stays from registers alone, and the stall only
