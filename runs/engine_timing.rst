@@ -512,9 +512,10 @@ The target of -0.36 ns is not met. What is left, by cause:
 The RTL of 710eb62 passes the engine's bench, coverage and mutants items
 (``etime_v1``), and the top's bench 14 of 15 with the latency run open as
 before. Mutant 111 survives: with the idle load of the sequencer's candidate
-registers inverted, the configuration is loaded while a candidate runs, and
-no run changes the configuration while a candidate is in flight. That test
-is still missing.
+registers inverted, the cut is loaded while a candidate runs. The
+configuration-change run writes ``FIT_CONTROL`` in flight but never
+``RESIDUAL_CUT``, so a run that writes the cut while a candidate is in flight,
+with its expected fits from the model, is still missing.
 
 Not run: the clock tree, routing, hold repair, shift mode and the rest of the
 signoff command. Hold at placement (-0.64 ns) is before any hold repair.
