@@ -1432,6 +1432,37 @@ module blackfish_tf_tb;
     reg_write(ADDR_FIT_CONTROL, FIT_CONTROL_RESET);
   endtask
 
+  // the residual cut, like FIT_CONTROL, is sampled when the engine takes the candidate
+  task automatic check_cut_change();
+    case_set old_set = need("cut_old");
+    case_set new_set = need("cut_new");
+    int offsets[2] = '{-40, 60};
+    foreach (offsets[i]) begin
+      candidate cand = old_set.cands[i % old_set.cands.size()];
+      word_t options[$];
+      flight owner;
+      axi_op op = new();
+      longint written;
+      options.push_back(cand.result);
+      options.push_back(new_set.cands[i % new_set.cands.size()].result);
+      reg_write(ADDR_RESIDUAL_CUT, CUT_RESET);
+      owner = send_options(cand, 0, options);
+      while (owner.first_edge < 0) tick();
+      op.write = 1'b1;
+      op.waddr = ADDR_RESIDUAL_CUT;
+      op.wdata = 32'd300;
+      axi_execute(op, owner.first_edge + cand.beats.size() - 1 + offsets[i] - 2);
+      shadow_write(ADDR_RESIDUAL_CUT, 32'd300, 4'hf);
+      written = op.aw_edge > op.w_edge ? op.aw_edge : op.w_edge;
+      wait_out(owner, 4000);
+      $display("cut change: RESIDUAL_CUT written %0d cycles after the last beat of %s, %s cut used",
+               written - owner.last_edge, cand.label(), owner.matched == 0 ? "old" : "new");
+      if (offsets[i] == -40 && owner.matched != 1) miss("RESIDUAL_CUT written 40 cycles before a candidate's last beat was not used");
+      if (offsets[i] == 60 && owner.matched != 0) miss("RESIDUAL_CUT written 60 cycles after a candidate's last beat changed its fit");
+    end
+    reg_write(ADDR_RESIDUAL_CUT, CUT_RESET);
+  endtask
+
   task automatic run_control();
     case_set set = need("mixed");
     logic [31:0] value;
@@ -1513,6 +1544,7 @@ module blackfish_tf_tb;
     reg_write(ADDR_FIT_CONTROL, FIT_CONTROL_RESET);
 
     check_config_change();
+    check_cut_change();
 
     // engine choice
     check_choice(4'b1111, 6);

@@ -8,6 +8,10 @@ being written can be checked against either result. Each candidate is chosen so
 that the two results differ from each other and from the two mixed
 configurations (iterations 3 with refit limit 2, iterations 2 with refit limit 1).
 
+cut_old and cut_new hold other candidates, fitted with the default configuration
+and with the residual cut at 300, each chosen so that the two cuts give different
+results, for a cut written while a candidate is in flight.
+
     python3 tb/gen_config_change.py [--out tests/cases]
 """
 
@@ -26,10 +30,12 @@ GENERATOR = "tb/gen_config_change.py"
 OLD = dict(iterations=2, refit_limit=2)
 NEW = dict(iterations=3, refit_limit=1)
 MIXED = (dict(iterations=3, refit_limit=2), dict(iterations=2, refit_limit=1))
+CUT_OLD = 900
+CUT_NEW = 300
 
 
-def result(hits, config):
-    fit = engine.fit_candidate(hits, False, cut=900, **config)
+def result(hits, config, cut=CUT_OLD):
+    fit = engine.fit_candidate(hits, False, cut=cut, **config)
     return stream.pack_result(fit, 0)
 
 
@@ -59,6 +65,20 @@ def main():
         case = gen_vectors.CaseSet(name, "two outliers; cut 900, %d iterations, refit limit %d"
                                    % (config["iterations"], config["refit_limit"]), **config)
         for hits in chosen:
+            case.add(hits, "two outliers")
+        candidates, beats, _ = case.write(args.out)
+        print("%-10s %d candidates %d beats" % (name, candidates, beats))
+
+    cut_chosen = []
+    while len(cut_chosen) < args.count:
+        hits = gen_vectors.track_hits(rng, outliers=tuple(sorted(rng.sample(range(24), 2))))
+        if result(hits, OLD) != result(hits, OLD, CUT_NEW):
+            cut_chosen.append(hits)
+
+    for name, cut in (("cut_old", CUT_OLD), ("cut_new", CUT_NEW)):
+        case = gen_vectors.CaseSet(name, "two outliers; cut %d, %d iterations, refit limit %d"
+                                   % (cut, OLD["iterations"], OLD["refit_limit"]), cut=cut, **OLD)
+        for hits in cut_chosen:
             case.add(hits, "two outliers")
         candidates, beats, _ = case.write(args.out)
         print("%-10s %d candidates %d beats" % (name, candidates, beats))
