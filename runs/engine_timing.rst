@@ -513,9 +513,13 @@ The RTL of 710eb62 passes the engine's bench, coverage and mutants items
 (``etime_v1``), and the top's bench 14 of 15 with the latency run open as
 before. Mutant 111 survives: with the idle load of the sequencer's candidate
 registers inverted, the cut is loaded while a candidate runs. The
-configuration-change run writes ``FIT_CONTROL`` in flight but never
-``RESIDUAL_CUT``, so a run that writes the cut while a candidate is in flight,
-with its expected fits from the model, is still missing.
+configuration-change run wrote ``FIT_CONTROL`` in flight but never
+``RESIDUAL_CUT``. The control run now also writes the cut 40 cycles before
+and 60 cycles after a candidate's last beat (sets ``cut_old`` and ``cut_new``
+from ``tb/gen_config_change.py``), which kills mutant 111 (``etime_v2``).
+Survivors 17 (the destination check of the vector writes), 95 (the moment
+sum enable without reset) and 108 (a pending count bit stuck at 0) remain
+and need tests of their own.
 
 Not run: the clock tree, routing, hold repair, shift mode and the rest of the
 signoff command. Hold at placement (-0.64 ns) is before any hold repair.

@@ -153,3 +153,4 @@ etime_19,2026-12-23,6668c68,fit_engine,detailed place,-4.755,-5227.94,-0.638,,,,
 etime_20,2026-12-23,e87f675,fit_engine,detailed place,-7.024,-4927.89,-0.650,,,,,"65,472 cells without buffers and ties (ROM 2,066 to 1,728, power iteration 5,329 to 4,560), 6,778 flops, 2,976 violating endpoints; no violating path from the one-hot fetch registers (fetch_pc to issue_word -4.75 ns at etime_19), none from lane_select, KC or the NORM spread; right shift -1.46 ns, adder -2.23 ns; worst the stall into the fetch registers -7.02 ns; function_a into the registers -4.23 ns on 312 endpoints"
 etime_21,2026-12-23,710eb62,fit_engine,detailed place,-5.564,-3779.01,-0.649,,,,,"65,492 cells without buffers and ties, 6,775 flops, 2,760 violating endpoints; kept originals of merged registers and the stall-free next fetch address: the stall into the fetch registers -7.02 to -5.56 ns, function tables -4.23 to -2.19 ns; worst the stall, 6.7 ns to compute and 5.4 ns of chained fanout of the issue flag into the fetch registers; best TNS of the series (etime_18 -6,205 ns)"
 etime_v1,2026-12-23,3be3fb8,fit_engine,RTL bench coverage and mutants,,,,,,,,"signoff --only lock,design,bench,coverage,mutants on the RTL of 710eb62: bench 13 of 13, coverage 6 of 6, mutants 2 of 2 items with survivors 17 (dest_pending of the vector writes), 95, 108 and 111; 111 is the idle load of the sequencer's cut register inverted, which no run notices because the configuration-change run writes FIT_CONTROL in flight but never RESIDUAL_CUT; the top's bench 14 of 15 with latency open as before; bench_cycles_per_candidate 116.8"
+etime_v2,2026-12-23,96d08fb+,fit_engine,RTL bench coverage and mutants,,,,,,,,"signoff --only lock,design,bench,coverage,mutants with the control run writing RESIDUAL_CUT 40 cycles before and 60 after a candidate's last beat: mutant 111 (etime_v1) killed, mutants 2 of 2 items with survivors 17 (dest_pending of the vector writes), 95 (moment sum enable never reset) and 108 (a pending count bit stuck at 0); the top's bench 14 of 15 with latency open as before, test=control passes with both sampled writes"

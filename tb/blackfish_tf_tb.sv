@@ -1397,13 +1397,13 @@ module blackfish_tf_tb;
   endtask
 
   // FIT_CONTROL written around the start of a candidate: either configuration, never a mixture
-  task automatic check_config_change();
-    case_set old_set = need("config_old");
-    case_set new_set = need("config_new");
-    int offsets[$];
-    for (int offset = -8; offset <= 16; offset++) offsets.push_back(offset);
-    offsets.push_front(-40);
-    offsets.push_back(60);
+  // A register that the engine samples when it takes a candidate, written in flight: the old
+  // value must hold for a write well after the candidate's last beat, the new one for a write
+  // well before it, and either is right near the take.
+  task automatic check_sampled_write(string old_name, string new_name, logic [7:0] addr, logic [31:0] value,
+                                     logic [31:0] reset_value, int offsets[$]);
+    case_set old_set = need(old_name);
+    case_set new_set = need(new_name);
     foreach (offsets[i]) begin
       int index = i % old_set.cands.size();
       candidate cand = old_set.cands[index];
@@ -1413,54 +1413,38 @@ module blackfish_tf_tb;
       longint written;
       options.push_back(cand.result);
       options.push_back(new_set.cands[index].result);
-      reg_write(ADDR_FIT_CONTROL, FIT_CONTROL_RESET);
+      reg_write(addr, reset_value);
       wait_cycles(i % 2);
       owner = send_options(cand, 0, options);
       while (owner.first_edge < 0) tick();
       op.write = 1'b1;
-      op.waddr = ADDR_FIT_CONTROL;
-      op.wdata = 32'h13;
+      op.waddr = addr;
+      op.wdata = value;
       axi_execute(op, owner.first_edge + cand.beats.size() - 1 + offsets[i] - 2);
-      shadow_write(ADDR_FIT_CONTROL, 32'h13, 4'hf);
+      shadow_write(addr, value, 4'hf);
       written = op.aw_edge > op.w_edge ? op.aw_edge : op.w_edge;
       wait_out(owner, 4000);
-      $display("config change: FIT_CONTROL written %0d cycles after the last beat of %s, %s configuration used",
-               written - owner.last_edge, cand.label(), owner.matched == 0 ? "old" : "new");
-      if (offsets[i] == -40 && owner.matched != 1) miss("FIT_CONTROL written 40 cycles before a candidate's last beat was not used");
-      if (offsets[i] == 60 && owner.matched != 0) miss("FIT_CONTROL written 60 cycles after a candidate's last beat changed its fit");
+      $display("sampled write: %02h written %0d cycles after the last beat of %s, %s value used",
+               addr, written - owner.last_edge, cand.label(), owner.matched == 0 ? "old" : "new");
+      if (offsets[i] == -40 && owner.matched != 1)
+        miss($sformatf("%02h written 40 cycles before a candidate's last beat was not used", addr));
+      if (offsets[i] == 60 && owner.matched != 0)
+        miss($sformatf("%02h written 60 cycles after a candidate's last beat changed its fit", addr));
     end
-    reg_write(ADDR_FIT_CONTROL, FIT_CONTROL_RESET);
+    reg_write(addr, reset_value);
   endtask
 
-  // the residual cut, like FIT_CONTROL, is sampled when the engine takes the candidate
+  task automatic check_config_change();
+    int offsets[$];
+    for (int offset = -8; offset <= 16; offset++) offsets.push_back(offset);
+    offsets.push_front(-40);
+    offsets.push_back(60);
+    check_sampled_write("config_old", "config_new", ADDR_FIT_CONTROL, 32'h13, FIT_CONTROL_RESET, offsets);
+  endtask
+
   task automatic check_cut_change();
-    case_set old_set = need("cut_old");
-    case_set new_set = need("cut_new");
-    int offsets[2] = '{-40, 60};
-    foreach (offsets[i]) begin
-      candidate cand = old_set.cands[i % old_set.cands.size()];
-      word_t options[$];
-      flight owner;
-      axi_op op = new();
-      longint written;
-      options.push_back(cand.result);
-      options.push_back(new_set.cands[i % new_set.cands.size()].result);
-      reg_write(ADDR_RESIDUAL_CUT, CUT_RESET);
-      owner = send_options(cand, 0, options);
-      while (owner.first_edge < 0) tick();
-      op.write = 1'b1;
-      op.waddr = ADDR_RESIDUAL_CUT;
-      op.wdata = 32'd300;
-      axi_execute(op, owner.first_edge + cand.beats.size() - 1 + offsets[i] - 2);
-      shadow_write(ADDR_RESIDUAL_CUT, 32'd300, 4'hf);
-      written = op.aw_edge > op.w_edge ? op.aw_edge : op.w_edge;
-      wait_out(owner, 4000);
-      $display("cut change: RESIDUAL_CUT written %0d cycles after the last beat of %s, %s cut used",
-               written - owner.last_edge, cand.label(), owner.matched == 0 ? "old" : "new");
-      if (offsets[i] == -40 && owner.matched != 1) miss("RESIDUAL_CUT written 40 cycles before a candidate's last beat was not used");
-      if (offsets[i] == 60 && owner.matched != 0) miss("RESIDUAL_CUT written 60 cycles after a candidate's last beat changed its fit");
-    end
-    reg_write(ADDR_RESIDUAL_CUT, CUT_RESET);
+    int offsets[$] = '{-40, 60};
+    check_sampled_write("cut_old", "cut_new", ADDR_RESIDUAL_CUT, 32'd300, CUT_RESET, offsets);
   endtask
 
   task automatic run_control();
