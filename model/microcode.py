@@ -15,9 +15,11 @@ import re
 import isa
 import program
 
+# code 27 was the drop pass, which the program no longer runs; the codes after it keep
+# their values so that the ROM contents stay as they were
 OPS = ["NOP", "ADD", "SUB", "SHI", "SHV", "SHVN", "SHVD", "NEG", "NEGC", "ABS", "MIN", "LDI", "NORM",
        "RSQE", "TAB", "SGN", "FRAC", "ATAB", "ASLP", "ANG", "COLSEL", "NORMV", "DROPQ", "LINEQ",
-       "BRF", "BR", "RUNR", "RUND", "RUNS", "DONE", "OCT", "NORMVP"]
+       "BRF", "BR", "RUNR", None, "RUNS", "DONE", "OCT", "NORMVP"]
 FIELDS = {"L": 0, "H": 1, "U": 2, "W": 3}
 FLAGS = {"SHORT": 0, "DEGENERATE": 1, "DROP": 2, "ITERATED": 3}
 GROUPS = {("SW", 10, 30): 0, ("C00", 6, 30): 1, ("A00", 6, 15): 2, ("GX", 2, 15): 3, ("V0", 2, 14): 4,
@@ -229,18 +231,33 @@ def main():
              "module engine_microcode",
              "  import bf_pkg::*;",
              "(",
-             "  input  logic [PROGRAM_BITS-1:0] pc,",
-             "  output micro_t                  word",
+             "  input  logic [15:0] row,",
+             "  input  logic [15:0] column,",
+             "  output micro_t      word",
              ");",
              "",
+             "  // The address arrives one-hot, its upper four bits as the row and its lower four as",
+             "  // the column, so that one gate selects a word and each bit of the word is an OR of",
+             "  // the words that set it.",
+             "  logic [15:0][15:0] select;",
+             "",
              "  always_comb begin",
-             "    case (pc)"]
+             "    for (int r = 0; r < 16; r++) begin",
+             "      for (int c = 0; c < 16; c++) begin",
+             "        select[r][c] = row[r] & column[c];",
+             "      end",
+             "    end",
+             "  end",
+             "",
+             "  always_comb begin",
+             "    word = '0;"]
     for index, bundle in enumerate(body):
         if index in names:
-            lines.append("      // %s" % names[index])
-        lines.append("      8'd%d: word = %d'h%0*x;  // %s" % (index, WIDTH, (WIDTH + 3) // 4,
-                                                             encode(bundle, labels), comment(bundle)))
-    lines += ["      default: word = '0;", "    endcase", "  end", "", "endmodule", ""]
+            lines.append("    // %s" % names[index])
+        lines.append("    word = word | ({%d{select[%d][%d]}} & %d'h%0*x);  // %s"
+                     % (WIDTH, index // 16, index % 16, WIDTH, (WIDTH + 3) // 4,
+                        encode(bundle, labels), comment(bundle)))
+    lines += ["  end", "", "endmodule", ""]
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
     print("%d words of %d bits" % (len(body), WIDTH))

@@ -43,7 +43,7 @@ module fit_engine
   logic cand_take;
 
   logic read_en;
-  logic [SLOT_WIDTH-1:0] read_slot;
+  logic [7:0] read_base;
   logic [HIT_INDEX_WIDTH-1:0] read_index;
   logic [HIT_WIDTH-1:0] read_hit;
 
@@ -57,9 +57,10 @@ module fit_engine
   logic stereo_enough;
   logic done_hold;
   logic run_residual;
-  logic run_drop;
+  logic run_residual_read;
   logic drop_start;
   logic run_sweep;
+  logic run_sweep_read;
   logic drop;
   logic done;
   logic done_reserved;
@@ -110,7 +111,7 @@ module fit_engine
   logic [15:0] cubic;
   logic [5:0][REGISTER_BITS-1:0] fields;
 
-  logic [LANES-1:0][3:0] lane_select;
+  logic [1:0][LANES-1:0][3:0] lane_select;
   logic [2:0] stream_busy_ahead;
   logic [2:0][LANES-1:0][15:0] stream_a;
   logic [2:0][LANES-1:0][15:0] stream_b;
@@ -203,7 +204,7 @@ module fit_engine
     .store_hit(store_hit),
     .clk_fit(clk_fit),
     .read_en(read_en),
-    .read_slot(read_slot),
+    .read_base(read_base),
     .read_index(read_index),
     .read_hit(read_hit)
   );
@@ -238,7 +239,7 @@ module fit_engine
     .pass_read_en(pass_read_en),
     .pass_read_index(pass_read_index),
     .read_en(read_en),
-    .read_slot(read_slot),
+    .read_base(read_base),
     .read_index(read_index),
     .kept(kept),
     .mask(mask),
@@ -313,6 +314,7 @@ module fit_engine
     .clk(clk_fit),
     .rst_n(unit_rst_n[3]),
     .start(run_residual),
+    .start_read(run_residual_read),
     .count(count),
     .extent(extent),
     .normal(normal),
@@ -339,6 +341,7 @@ module fit_engine
     .clk(clk_fit),
     .rst_n(unit_rst_n[4]),
     .start(run_sweep),
+    .start_read(run_sweep_read),
     .count(count),
     .tangent(tangent),
     .cubic(cubic),
@@ -377,8 +380,9 @@ module fit_engine
     .sweep_busy(sweep_busy),
     .pool_busy_ahead(|stream_busy_ahead),
     .run_residual(run_residual),
-    .run_drop(run_drop),
+    .run_residual_read(run_residual_read),
     .run_sweep(run_sweep),
+    .run_sweep_read(run_sweep_read),
     .drop(drop),
     .stream_value(stream_value),
     .pool_claim_ahead(scalar_claim_ahead),
@@ -396,33 +400,35 @@ module fit_engine
   );
 
   // Pool operands: the scalar unit's products, known a cycle ahead, or else the one stream
-  // that is busy. The one-hot select is registered and copied per lane to keep its fanout
-  // low. A stream only issues from its third busy cycle to before its last, so a select
+  // that is busy. The one-hot select is registered and copied per lane and operand to keep
+  // its fanout low. A stream only issues from its third busy cycle to before its last, so a select
   // that follows busy by a cycle covers every product it issues.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_pool_select
-    (* keep *)
-    always_ff @(posedge clk_fit or negedge unit_rst_n[5]) begin
-      if (!unit_rst_n[5]) begin
-        lane_select[lane] <= '0;
-      end else begin
-        lane_select[lane][0] <= scalar_claim_ahead;
-        lane_select[lane][1] <= ~scalar_claim_ahead & moments_busy;
-        lane_select[lane][2] <= ~scalar_claim_ahead & residual_busy;
-        lane_select[lane][3] <= ~scalar_claim_ahead & sweep_busy;
+  for (genvar operand = 0; operand < 2; operand++) begin : g_pool_select
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      (* keep *)
+      always_ff @(posedge clk_fit or negedge unit_rst_n[5]) begin
+        if (!unit_rst_n[5]) begin
+          lane_select[operand][lane] <= '0;
+        end else begin
+          lane_select[operand][lane][0] <= scalar_claim_ahead;
+          lane_select[operand][lane][1] <= ~scalar_claim_ahead & moments_busy;
+          lane_select[operand][lane][2] <= ~scalar_claim_ahead & residual_busy;
+          lane_select[operand][lane][3] <= ~scalar_claim_ahead & sweep_busy;
+        end
       end
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      pool_a[lane] = ({16{lane_select[lane][0]}} & scalar_a[lane])
-                   | ({16{lane_select[lane][1]}} & stream_a[0][lane])
-                   | ({16{lane_select[lane][2]}} & stream_a[1][lane])
-                   | ({16{lane_select[lane][3]}} & stream_a[2][lane]);
-      pool_b[lane] = ({16{lane_select[lane][0]}} & scalar_b[lane])
-                   | ({16{lane_select[lane][1]}} & stream_b[0][lane])
-                   | ({16{lane_select[lane][2]}} & stream_b[1][lane])
-                   | ({16{lane_select[lane][3]}} & stream_b[2][lane]);
+      pool_a[lane] = ({16{lane_select[0][lane][0]}} & scalar_a[lane])
+                   | ({16{lane_select[0][lane][1]}} & stream_a[0][lane])
+                   | ({16{lane_select[0][lane][2]}} & stream_a[1][lane])
+                   | ({16{lane_select[0][lane][3]}} & stream_a[2][lane]);
+      pool_b[lane] = ({16{lane_select[1][lane][0]}} & scalar_b[lane])
+                   | ({16{lane_select[1][lane][1]}} & stream_b[0][lane])
+                   | ({16{lane_select[1][lane][2]}} & stream_b[1][lane])
+                   | ({16{lane_select[1][lane][3]}} & stream_b[2][lane]);
     end
   end
 

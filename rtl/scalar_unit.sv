@@ -19,8 +19,9 @@ module scalar_unit
   input  logic                              sweep_busy,
   input  logic                              pool_busy_ahead,
   output logic                              run_residual,
-  output logic                              run_drop,
+  output logic                              run_residual_read,
   output logic                              run_sweep,
+  output logic                              run_sweep_read,
   output logic                              drop,
 
   // stream results and candidate constants, register addresses 0 to SCALAR_FIRST-1
@@ -67,6 +68,9 @@ module scalar_unit
   localparam int SELECT_RSQE = 9;
   localparam int SELECT_FUNCTION = 10;
 
+  // copies of the right shift count
+  localparam int SHIFT_COPIES = 8;
+
   // adders on single-cycle paths: the ALU sum, the two group sums, the rounding of the right
   // shift and the negation
   localparam int ADDERS = 5;
@@ -103,6 +107,14 @@ module scalar_unit
   logic [1:0][3:0][REGISTERS-1:0] port_select;
   logic [1:0][3:0][ADDRESS_HIGH-1:0] address_high;
   logic [1:0][3:0][15:0] address_low;
+  logic [15:0] fetch_row;
+  logic [15:0] fetch_column;
+  logic [15:0] step_row;
+  logic [15:0] step_column;
+  logic [15:0] leave_row;
+  logic [15:0] leave_column;
+  logic [15:0] stay_row;
+  logic [15:0] stay_column;
   logic [PROGRAM_BITS-1:0] pc;
   logic [PROGRAM_BITS-1:0] fetch_pc;
   logic running;
@@ -153,7 +165,6 @@ module scalar_unit
   logic residual_pending;
   logic sweep_pending;
   logic run_residual_q;
-  logic run_drop_q;
   logic run_sweep_q;
 
   logic [5:0] norm_exponent;
@@ -173,7 +184,7 @@ module scalar_unit
   logic [5:0] execute_op;
   logic [6:0] execute_dest;
   logic [15:0] execute_imm;
-  logic [3:0][6:0] right_count;
+  logic [SHIFT_COPIES-1:0][6:0] right_count;
   logic [7:0] left_count;
   logic [REGISTER_BITS:0] shift_right;
   logic [REGISTER_BITS:0] shift_step;
@@ -181,6 +192,7 @@ module scalar_unit
   logic [REGISTER_BITS-1:0] shift_left;
   logic [REGISTER_BITS-1:0] alu_a;
   logic [REGISTER_BITS-1:0] adder_a;
+  logic [REGISTER_BITS-1:0] function_a;
   logic [REGISTER_BITS-1:0] adder_b;
   logic [REGISTER_BITS-1:0] alu_b;
   logic [REGISTER_BITS-1:0] alu_a_magnitude;
@@ -232,8 +244,8 @@ module scalar_unit
   logic [3:0][6:0] next_recent_dest;
   logic [1:0][3:0] base_select_next;
   logic [1:0][3:0][3:0] base_select;
-  logic [3:0][REGISTER_BITS-1:0] alu_bank;
-  logic [1:0][3:0][REGISTER_BITS-1:0] group_bank;
+  (* keep *) logic [3:0][REGISTER_BITS-1:0] alu_bank;
+  (* keep *) logic [1:0][3:0][REGISTER_BITS-1:0] group_bank;
   logic [REGISTER_BITS-1:0] shift_a;
   logic [1:0][6:0] shift_sign;
   logic [SELECTS-1:0] select_next;
@@ -252,17 +264,69 @@ module scalar_unit
 
   // fetch: the program word is read from a register address, so a taken branch leaves one
   // empty issue cycle while the target is read. The address returns to 0 at DONE, so that
-  // the first word is already read when the next candidate starts.
+  // the first word is already read when the next candidate starts. The address is held
+  // one-hot in two parts (bits 7:4 as the row, 3:0 as the column), which keeps the decoder
+  // out of the ROM's path. A step rotates the column and, past 15, the row.
   engine_microcode u_microcode (
-    .pc(fetch_pc),
+    .row(fetch_row),
+    .column(fetch_column),
     .word(word)
   );
 
+  // The next address is formed both for a word that issues and for one that stays, from
+  // registers alone, and the late stall only selects between them.
+  always_comb begin
+    step_column = {fetch_column[14:0], fetch_column[15]};
+    step_row = fetch_column[15] ? {fetch_row[14:0], fetch_row[15]} : fetch_row;
+    if (issue_word.op == OP_DONE) begin
+      leave_row = 16'd1;
+      leave_column = 16'd1;
+    end else if (taken) begin
+      leave_row = 16'(1) << issue_word.imm[7:4];
+      leave_column = 16'(1) << issue_word.imm[3:0];
+    end else begin
+      leave_row = step_row;
+      leave_column = step_column;
+    end
+    if (running && !issue_valid) begin
+      stay_row = step_row;
+      stay_column = step_column;
+    end else begin
+      stay_row = fetch_row;
+      stay_column = fetch_column;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_row <= 16'd1;
+      fetch_column <= 16'd1;
+      running <= 1'b0;
+    end else begin
+      if (start) begin
+        fetch_row <= 16'd1;
+        fetch_column <= 16'd2;
+      end else if (issue) begin
+        fetch_row <= leave_row;
+        fetch_column <= leave_column;
+      end else begin
+        fetch_row <= stay_row;
+        fetch_column <= stay_column;
+      end
+      if (start) begin
+        running <= 1'b1;
+      end else if (issue && issue_word.op == OP_DONE) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // binary addresses of the fetched and the issuing word, read only by the testbench's
+  // issue trace, so synthesis removes them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pc <= '0;
       fetch_pc <= '0;
-      running <= 1'b0;
     end else begin
       if (start) begin
         pc <= '0;
@@ -275,11 +339,6 @@ module scalar_unit
       end else if (running && (issue || !issue_valid)) begin
         pc <= fetch_pc;
         fetch_pc <= fetch_pc + 1'b1;
-      end
-      if (start) begin
-        running <= 1'b1;
-      end else if (issue && issue_word.op == OP_DONE) begin
-        running <= 1'b0;
       end
     end
   end
@@ -414,7 +473,7 @@ module scalar_unit
   endfunction
 
   // scoreboard: scalar registers until their write, stream results while their pass runs
-  assign moments_pending = moments_busy | run_drop_q;
+  assign moments_pending = moments_busy;
   assign residual_pending = residual_busy | run_residual_q;
   assign sweep_pending = sweep_busy | run_sweep_q;
 
@@ -459,7 +518,7 @@ module scalar_unit
 
   assign is_product = issue_word.lane[0].enable | issue_word.lane[1].enable
                     | issue_word.lane[2].enable | issue_word.lane[3].enable;
-  assign is_run = (issue_word.op == OP_RUNR) | (issue_word.op == OP_RUND) | (issue_word.op == OP_RUNS);
+  assign is_run = (issue_word.op == OP_RUNR) | (issue_word.op == OP_RUNS);
 
   always_comb begin
     case (issue_word.op)
@@ -555,17 +614,17 @@ module scalar_unit
     endcase
   end
 
-  // passes start and the fit pulse leaves in the cycle after issue
+  // Passes start and the fit pulse leaves in the cycle after issue. Kept, because synthesis
+  // otherwise merges the pass starts into their read copies below.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_residual_q <= 1'b0;
-      run_drop_q <= 1'b0;
       run_sweep_q <= 1'b0;
       done <= 1'b0;
       done_reserved <= 1'b0;
     end else begin
       run_residual_q <= issue & (issue_word.op == OP_RUNR);
-      run_drop_q <= issue & (issue_word.op == OP_RUND);
       run_sweep_q <= issue & (issue_word.op == OP_RUNS);
       done <= issue & (issue_word.op == OP_DONE);
       if (issue && issue_word.op == OP_DONE) begin
@@ -575,8 +634,20 @@ module scalar_unit
   end
 
   assign run_residual = run_residual_q;
-  assign run_drop = run_drop_q;
   assign run_sweep = run_sweep_q;
+
+  // The hit reads of a pass start from copies of their own. The pass start loads most of
+  // its unit, and its buffer tree lay in front of the hit store's read address.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_residual_read <= 1'b0;
+      run_sweep_read <= 1'b0;
+    end else begin
+      run_residual_read <= issue & (issue_word.op == OP_RUNR);
+      run_sweep_read <= issue & (issue_word.op == OP_RUNS);
+    end
+  end
 
   // start column and renormalized iterate
   assign vector_kind = ((issue_word.op == OP_COLSEL) & ~refit) | (issue_word.op == OP_NORMV)
@@ -693,6 +764,11 @@ module scalar_unit
     endcase
   end
 
+  // The execute stage's valid flag, write flag and destination and the left shift count are
+  // kept. Synthesis otherwise merges each with a register of the same input (an issue flag
+  // copy, the scoreboard's issued word, bit 0 of a right shift count copy) and loads that one
+  // with both.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       execute_valid <= 1'b0;
@@ -701,22 +777,31 @@ module scalar_unit
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    execute_write <= writes_register;
+    execute_dest <= issue_word.dest;
+    left_count <= left_amount;
+  end
+
   always_ff @(posedge clk) begin
     execute_op <= issue_word.op;
     execute_select <= select_next;
     execute_invert <= (issue_word.op == OP_SUB) | (issue_word.op == OP_MIN);
-    execute_write <= writes_register;
     execute_bank <= 4'(1 << issue_word.dest[1:0]);
-    execute_dest <= issue_word.dest;
     execute_imm <= issue_word.imm;
     alu_b <= port_value[issue_word.b_port];
-    left_count <= left_amount;
   end
 
-  // kept beside its copies for the shifts and the adder
+  // kept beside its copies for the shifts, the adder and the function tables
   (* keep *)
   always_ff @(posedge clk) begin
     alu_a <= port_value[issue_word.a_port];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    function_a <= port_value[issue_word.a_port];
   end
 
   // the adder's second operand is inverted at issue for SUB and MIN
@@ -726,9 +811,9 @@ module scalar_unit
     adder_b <= port_value[issue_word.b_port] ^ {REGISTER_BITS{(issue_word.op == OP_SUB) | (issue_word.op == OP_MIN)}};
   end
 
-  // The right shift count has a copy for each quarter of the shifter, to keep each one's
+  // The right shift count has a copy for each eighth of the shifter, to keep each one's
   // fanout low. Only positive counts reach it.
-  for (genvar copy = 0; copy < 4; copy++) begin : g_shift_copy
+  for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_shift_copy
     (* keep *)
     always_ff @(posedge clk) begin
       right_count[copy] <= shift_amount[6:0];
@@ -759,7 +844,7 @@ module scalar_unit
     for (int stage = 0; stage < 6; stage++) begin
       shift_step = shift_right;
       for (int b = 0; b <= REGISTER_BITS; b++) begin
-        if (right_count[b * 4 / (REGISTER_BITS + 1)][stage]) begin
+        if (right_count[b * SHIFT_COPIES / (REGISTER_BITS + 1)][stage]) begin
           if (b + (1 << stage) <= REGISTER_BITS) begin
             shift_step[b] = shift_right[b + (1 << stage)];
           end else begin
@@ -770,7 +855,7 @@ module scalar_unit
       shift_right = shift_step;
     end
     for (int b = 0; b <= REGISTER_BITS; b++) begin
-      if (right_count[b * 4 / (REGISTER_BITS + 1)][6]) begin
+      if (right_count[b * SHIFT_COPIES / (REGISTER_BITS + 1)][6]) begin
         shift_right[b] = shift_sign[b <= REGISTER_BITS / 2 ? 0 : 1][6];
       end
     end
@@ -790,7 +875,7 @@ module scalar_unit
 
   circle_params u_functions (
     .op(execute_op),
-    .a(alu_a),
+    .a(function_a),
     .near_axis(octant_flags[2]),
     .cosine_negative(octant_flags[1]),
     .sine_negative(octant_flags[0]),
@@ -1080,7 +1165,8 @@ module scalar_unit
 
   // Each result bus drives the registers in four banks, by address modulo 4, through its own
   // copy gated by the bank of its destination, which cuts the fanout of every copy to a
-  // quarter. The bank is decoded a stage ahead.
+  // quarter. The bank is decoded a stage ahead. The copies are kept, because synthesis
+  // otherwise folds the gate into each register's input and the bus again loads all 43.
   always_ff @(posedge clk) begin
     for (int group = 0; group < 2; group++) begin
       combine_bank[group] <= 4'(1 << sum_control.group[group].dest[1:0]);
@@ -1178,6 +1264,7 @@ module scalar_unit
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     issued_writes <= writes_next;
     issued_product <= is_product;
@@ -1254,8 +1341,12 @@ module scalar_unit
   assign tangent = {value[R_T1][15:0], value[R_T0][15:0]};
   // KC is limited to 16 bits for the sweep, because its low half turns the cubic term
   // negative on circles of radius below 0.41 of 2^e. KC is a square over a square and never
-  // negative, so only the upper limit is built.
-  assign cubic = (|value[R_KC][REGISTER_BITS-1:15]) ? 16'h7fff : value[R_KC][15:0];
+  // negative, so only the upper limit is built. The limited value is registered, which keeps
+  // the limit off the sweep's pool operands: RUNS waits for KC's write, and the sweep reads
+  // it no sooner than the cycle after RUNS issues.
+  always_ff @(posedge clk) begin
+    cubic <= (|value[R_KC][REGISTER_BITS-1:15]) ? 16'h7fff : value[R_KC][15:0];
+  end
   assign fields = value[R_A22:R_A00];
 
 endmodule

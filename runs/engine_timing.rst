@@ -177,3 +177,349 @@ ddd91a8) placed at -8.543 ns, TNS -13,623 ns: no gain. Setup repair
 remaining miss is buffering that the placement stage leaves unrepaired.
 
 Not run: clock tree, routing, hold repair, shift mode, the signoff command.
+
+Merged RTL, etime_18 onwards
+----------------------------
+
+After the schedule work was merged (one refit 467 cycles), each run is
+``make engine-place NUM_CORES=4`` and ``scripts/report_placed_timing.tcl`` on
+``3_place.odb``, with the same corner, modes and parasitics as above. From
+etime_20 the script also ranks the violating endpoints by start and end
+register and writes the worst path of each of the first 30 groups in full to
+``placed_timing_func_groups.txt``. For etime_18 and etime_19 the same grouping
+was made from the short report by hand. Cells are counted from the flow's
+synthesis report without buffers and ties, flops as ``sg13g2_dfrbpq_1``
+before scan insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Setup WNS
+     - TNS
+     - Violating endpoints
+     - Cells
+     - Flops
+   * - etime_18
+     - 2c00f2c
+     - -4.524 ns
+     - -6,205 ns
+     - 3,009
+     - 66,106
+     - 6,658
+   * - etime_19
+     - 6668c68
+     - -4.755 ns
+     - -5,228 ns
+     - 3,061
+     - 66,107
+     - 6,723
+   * - etime_20
+     - e87f675
+     - -7.024 ns
+     - -4,928 ns
+     - 2,976
+     - 65,472
+     - 6,778
+   * - etime_21
+     - 710eb62
+     - -5.564 ns
+     - -3,779 ns
+     - 2,760
+     - 65,492
+     - 6,775
+
+Worst register groups before and after the first round (worst slack in ns,
+endpoints)::
+
+  group                                          etime_18      etime_19
+  u_scalar/run_residual -> hit store address     -4.52   10    (gone; u_sequencer -> u_store -2.15)
+  u_scalar/right_count -> u_scalar/register_q    -4.32  510    -3.82  304
+  u_scalar/fetch_pc -> u_scalar/address_low      -4.01  104    -3.91   97
+  u_scalar/fetch_pc -> u_scalar/issue_word       -3.04   44    -4.75   63
+  u_power_iteration/spread_q -> register_q       -3.74   50    -3.20  104
+  u_scalar/register_q (KC) -> u_pool/sum_q       -3.74   32    -3.04   30
+  u_scalar/adder_b -> u_scalar/register_q        -3.69   63    -3.52  244
+  u_residual/worst -> u_residual/worst           -3.51   32    -2.89   32
+  lane_select -> u_pool/sum_q                    -3.41   30    -3.20   54
+  u_scalar/alu_a -> u_scalar/register_q          -3.35  262    -2.78  168
+  u_ingress/cand_slot -> u_sequencer/kept        -3.32   24    (u_ingress -> u_sequencer -2.30)
+
+Causes found in etime_18
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Almost every path spends half its time in buffers that ``repair_design``
+strings in chains of ``buf_1`` at a fanout of 8, about 0.5 ns a stage, on any
+net whose loads are spread out. The worst path started at the residual pass's
+start flag, which loads most of ``residual_unit``. It reached the hit store's
+read address after 6.9 ns of such chains, then the slot-times-24 address add
+and 1.6 ns of wire to the memory::
+
+  u_scalar/run_residual$_DFF_PN0_/Q            0.488
+  fanout12297 .. u_residual/fanout11699 (12)   6.465
+  u_sequencer/_2502_/Y (a22oi_1)               8.126
+  u_store/_69_/X (xor2_1)                      9.569
+  u_store/u_coord_xy/wire5838/X                12.038
+  slack (VIOLATED)                             -4.524
+
+The ALU write had the same cause at its end. Synthesis folded each bank's
+result gate into the register inputs, so every result bit loaded all 43
+registers again through three levels of chain. The right shift count bit on
+the worst path loaded about 30 gates. The netlist of etime_20 showed why: it
+also held bit 0 of the left shift count, which synthesis had merged into it
+(see below).
+
+The program ROM decoded its binary address in about 15 levels, of which
+half are fanout chains of the address and of shared minterms: 9.4 ns from
+``fetch_pc`` to the ROM's output at etime_19.
+
+Fixes and their effect
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 6668c68 (etime_19) the hit reads of the residual and line passes were
+given start flags of their own, copies of the pass start, and the slot's
+first address is formed when the candidate is taken. The read address path
+went from -4.52 to -2.15 ns. The netlist of etime_20 shows that synthesis
+had merged the pass starts into the new copies, so the gain came from the
+two-input address add and from the placement, and the copies only took
+effect once the pass starts were kept as well (etime_21). The ALU and group
+result bank copies are kept, and the right shift has eight count copies instead of four:
+the right shift group went from -4.32 ns on 510 endpoints to -3.82 ns on
+304. The function tables read a kept copy of the a operand
+(``function_a``), which took their loads off ``alu_a``: paths from ``alu_a``
+into the registers went from -3.35 to -2.78 ns, and those from
+``function_a`` stand at -2.71 ns, so the copy was kept. TNS improved by 16%.
+
+At e87f675 (etime_20) the program ROM is addressed one-hot in two parts, the
+row (address bits 7:4) and the column (bits 3:0), held in fetch registers
+that step by rotation. The generator writes the ROM as one select gate a word
+and an OR a bit. No violating path starts at the fetch registers any more,
+and the ROM shrank from 2,066 to 1,728 cells. The limited cubic term is
+registered (RUNS waits for KC's write, and the sweep reads the term no sooner
+than a cycle after RUNS), the NORM spread is registered above the group's
+target bit so that its bit length is the exponent, and the pool's operand
+select has a copy per lane and operand. Paths from ``lane_select``, from KC
+and from the NORM spread no longer violate, and the power iteration unit
+shrank from 5,329 to 4,560 cells. The ALU groups moved with the placement:
+the right shift to -1.46 ns, the adder to -2.23 ns, but the function tables
+from -2.71 to -4.23 ns on 312 endpoints.
+
+The worst path is now the stall into the fetch registers::
+
+  u_scalar/pending[64]$_DFFE_PN0P_/Q           0.607
+  u_scalar/wire7498 .. wire7494 (5)            4.951
+  u_scalar/_36824_/Y (nor2_1), the stall       7.528
+  fanout5897 .. u_scalar/fanout5690 (9)        13.251
+  u_scalar/_45666_/Y (o21ai_1)                 13.600
+  slack (VIOLATED)                             -7.024
+
+The scoreboard took 1.5 ns longer than at etime_19. etime_20 was the first
+run with per-port copies of the issue flag, which need four busy vectors in
+place of one, so those copies were taken back at 710eb62. After the stall the priority of start,
+DONE, branch and step was built behind it, 5.6 ns deep into the 32 fetch
+registers. At 710eb62 (etime_21) the next address is formed for a word that
+issues and for one that stays from registers alone, and the stall only
+selects between the two.
+
+The netlist of etime_20 also showed registers that synthesis had merged with
+a kept copy of the same input, which loads the copy with both: the pass
+starts had taken over their read copies, bit 0 of the left shift count sat on
+a right shift count copy, ``execute_valid`` on an issue flag copy, the
+execute write flag and destination on the scoreboard's issued word, and the
+residual drain flag on its lane copy. They were found by comparing each
+flop's name with its output net, and at 5d96907 the registers themselves are
+kept.
+
+Layout
+~~~~~~
+
+The global placement of etime_20 spreads the scalar unit over the full
+2,270 um width of the engine (cell positions, 10th to 90th percentile)::
+
+  u_scalar/u_microcode     x  139 ..  305 um
+  u_scalar/pending         x    5 ..  157 um
+  u_scalar/register_q      x  487 .. 1245 um
+  u_scalar/alu_a, adder_a  x 1245 .. 1592 um
+  u_scalar/u_combine       x 1818 .. 2006 um
+  u_scalar (all 34,875)    x  260 .. 1852 um
+
+The unit holds about half of the engine's cells, and at a placement density
+of 0.62 the cells fill most of the core, so the unit covers about half of it
+whatever the placer does. The ROM and the scoreboard at the west end feed
+issue registers up to 1,400 um away, and the ALU's result crosses the
+register file. This is the 1 to 2 ns of repeated wire on the worst paths of
+every group, and a likely reason why the same path moves by 1 to 3 ns
+between runs.
+
+At 710eb62 (etime_21), with the merged registers kept and the next fetch
+address formed ahead of the stall, TNS is -3,779 ns, 39% better than at
+etime_18. The stall into the fetch registers went from -7.02 to -5.56 ns and
+the function tables from -4.23 to -2.19 ns. The worst path is still the
+stall. It is known after 6.7 ns, and the issue flag then takes 5.4 ns of
+chained buffers to the fetch registers::
+
+  u_scalar/address_high[8]$_DFFE_PN0P_/Q       0.443
+  u_scalar/_37590_/Y (nor2_1), the stall       6.680
+  fanout6117 .. u_scalar/fanout5780 (9)        11.393
+  u_scalar/_46162_/Y (o21ai_1)                 12.118
+  slack (VIOLATED)                             -5.564
+
+Worst register groups from etime_18 to etime_21 (worst slack in ns, "met"
+where no endpoint of the group violates)::
+
+  group                                     etime_18  etime_19  etime_20  etime_21
+  stall into the fetch registers               -3.06     -3.59     -7.02     -5.56
+  stall into the issue word                    -3.52     -3.11     -4.42     -3.09
+  ROM (fetch address) into the issue word      -3.04     -4.75      met       met
+  hit store read address                       -4.52     -2.15     -2.38     -1.92
+  right shift into the registers               -4.32     -3.82     -1.46      met
+  adder into the registers                     -3.69     -3.52     -2.23     -1.03
+  function tables into the registers           -3.15     -2.71     -4.23     -2.19
+  octant flags into the registers              -3.29     -3.31     -2.73     -2.08
+  NORM spread into the registers               -3.74     -3.20      met       met
+  KC into the pool                             -3.74     -3.04      met       met
+  lane_select into the pool                    -3.41     -3.20      met       met
+  residual worst hit                           -3.51     -2.89     -3.41     -3.42
+
+The function tables read ``alu_a`` at etime_18 and their own copy
+``function_a`` from etime_19. The ALU's shift and adder now meet or nearly
+meet, and the stall and the residual pass's worst-hit comparison are left.
+
+Dead logic
+~~~~~~~~~~
+
+The drop pass has been started by the sequencer from the registered drop
+decision since the schedule change, so the program has no ``RUND`` word, and
+the scalar unit's ``run_drop`` flag and its entry in the moment unit's busy
+term were never set. Both were removed at 6668c68. The assembler keeps code 27
+free, so the later opcodes and the ROM contents stay as they were. A
+stand-alone synthesis of ``scalar_unit`` with its submodules (``synth
+-flatten``, ``dfflibmap`` and ``abc`` on the aged Liberty, not the flow's
+script) gave 27,859 cells and 3,173 flops before the removal and 26,322 cells
+and 3,156 flops after it. The removed logic is one flop and a few gates, so
+most of that difference is the mapper's different result on the scoreboard
+that the flag entered, not logic that the flag held.
+
+Size by unit
+~~~~~~~~~~~~
+
+The flow's synthesis at etime_18 (2c00f2c), by module, without buffers and
+ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Flops
+   * - ``scalar_unit`` (own logic)
+     - 23,984
+     - 3,019
+   * - ``power_iteration``
+     - 5,392
+     - 167
+   * - ``covariance`` (group sums)
+     - 2,703
+     - 70
+   * - ``engine_microcode``
+     - 2,067
+     - 0
+   * - ``circle_params``
+     - 641
+     - 0
+   * - ``moment_accumulator``
+     - 7,243
+     - 627
+   * - ``hit_operands``
+     - 5,505
+     - 842
+   * - ``mult_pool``
+     - 5,369
+     - 364
+   * - ``residual_unit``
+     - 5,115
+     - 515
+   * - ``line_fit``
+     - 3,691
+     - 481
+   * - the rest (sequencer, ingress, formatter, top, memory wrappers)
+     - 4,396
+     - 573
+   * - engine
+     - 66,106
+     - 6,658
+
+The scalar unit with its submodules holds 34,787 cells (53%) and 3,256 flops.
+Its largest registers are the scalar register file (``register_q``, 1,347
+flops after synthesis removed constant bits of the 43 x 36), the last two
+product results kept for accumulation (144), the pending counts (129), the
+operand parts (124) and the predecoded read addresses (144 in two copies).
+Elsewhere the largest are the operand unit's r file (360), the moment sums
+(300) and the line sums (165). About 300 flops are copies made for fanout
+(read address halves, slice and select flags, operand, shift count, sign and
+write-enable copies).
+
+What could shrink without losing cycles, none of it done here:
+
+- The register file is 36 bits wide throughout. A width per register from the
+  model's ranges would cut its flops and the four read ports (89
+  port-register pairs of 36-bit AND-OR), which are the bulk of the scalar
+  unit's own logic.
+- The five single-cycle adders are 37-bit Kogge-Stone trees kept level by
+  level. A sparser prefix tree has about half the cells and one or two more
+  levels.
+- The fanout copies trade flops for timing and would go if the flow built
+  buffer trees instead of chains.
+
+No change of that kind brings 6,658 flops to four chains of at most 1,000:
+the register file, the r file and the moment and line sums alone hold about
+2,200. The engine needs at least seven chains, which is a change to the plan's
+scan structure and its review, not to the RTL.
+
+What is left
+~~~~~~~~~~~~
+
+The target of -0.36 ns is not met. What is left, by cause:
+
+- The stall. The issue stage finds the stall from the pending counts and the
+  read selects of the word in issue, and the stall then loads about 150
+  enables: the word slices, the read address parts, the fetch registers and
+  every issue flag. Removing it from the cycle needs the scoreboard of the
+  held word and of the next word evaluated a cycle ahead, from the pending
+  counts as they will stand, which the pending counts taken a cycle late
+  already allow for the held word.
+- The ALU write. An operation reads at issue and writes in the next cycle,
+  and the function tables, the right shift with rounding and the adder each
+  take 4 to 6 ns before the result select and the write into registers spread
+  over about 760 um (etime_20). At etime_21 the largest share of TNS is the
+  octant flags through the function tables' sign selection into the
+  registers (606 endpoints, -864 ns, worst -2.08 ns). A second execute cycle
+  is a change to the program and the schedule.
+- The operand parts of the scalar unit's products into the pool's operand
+  registers (-3.15 ns at etime_21): the rounded window's increment and
+  saturation and each lane's part select in one cycle.
+- Pool products used in the cycle they leave the pool, in the residual
+  pair comparisons and the moment sums.
+- The layout. The scalar unit covers about half of the core, and the engine's
+  global placement is not timing-driven (``GPL_TIMING_DRIVEN = 0``). A region
+  for the scalar unit or timing-driven placement are flow changes that were
+  not tried here.
+- ``repair_design`` buffers spread nets as chains of ``buf_1``, which is most
+  of the delay on every group. Copies in the RTL work around it where a
+  register drives the net, not where a gate does.
+
+The RTL of 710eb62 passes the engine's bench, coverage and mutants items
+(``etime_v1``), and the top's bench 14 of 15 with the latency run open as
+before. Mutant 111 survives: with the idle load of the sequencer's candidate
+registers inverted, the cut is loaded while a candidate runs. The
+configuration-change run wrote ``FIT_CONTROL`` in flight but never
+``RESIDUAL_CUT``. The control run now also writes the cut 40 cycles before
+and 60 cycles after a candidate's last beat (sets ``cut_old`` and ``cut_new``
+from ``tb/gen_config_change.py``), which kills mutant 111 (``etime_v2``).
+Survivors 17 (the destination check of the vector writes), 95 (the moment
+sum enable without reset) and 108 (a pending count bit stuck at 0) remain
+and need tests of their own.
+
+Not run: the clock tree, routing, hold repair, shift mode and the rest of the
+signoff command. Hold at placement (-0.64 ns) is before any hold repair.
