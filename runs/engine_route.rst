@@ -186,3 +186,104 @@ session of its own, GDS, netlist, SPEF and SDC) are in ``build/engine_views``
 (``make engine-views``). The Liberty files use the flow's own extraction
 (``6_final.spef``, one RC corner) and are estimates until the top is timed
 flat.
+
+Merged RTL routed with electrical repair
+----------------------------------------
+
+The RTL at e121db4 (the merged engine timing changes and the microcode fixes
+after them) was taken from synthesis to GDS as ``engine_route_8``. Its
+placement and tree came out as those of ``int_cts_2``, and repair after the
+tree ended at -3.93 ns of setup (TNS -16,038 ns) and +0.10 ns of hold, with
+385 hold buffers at the aged slow, plain slow and fast corners. The plain
+slow corner is now one of the flow's corners, so hold is repaired at every
+corner that sign-off times it at.
+
+Global route overflow
+~~~~~~~~~~~~~~~~~~~~~
+
+The overflow of ``int_grt_2`` (181, of which 127 on Metal5 and 49 on Metal3)
+is almost all horizontal, and it sits in narrow columns. Of its 169 boxes,
+136 overlap the 4 um column of a TopMetal1 strap (the straps stand 37.8 um
+apart), where a box placed at random would do so about one time in three::
+
+  violation type: Horizontal congestion
+  	comment: capacity:23 usage:24 overflow:1
+  	bbox = (885.6000, 381.6000) - (892.8000, 388.8000) on Layer -
+
+The strap at x = 890.3 to 894.3 um drops a via stack to every Metal1 rail
+below it, and each stack takes tracks on Metal3 and Metal5, the engine's only
+horizontal signal layers. Over the scalar unit (x = 400 to 1,200 um) the
+demand on those two layers is close to their derated capacity everywhere,
+so the strap columns overflow first. The nets named in the boxes are mostly
+``u_scalar`` register and power-iteration nets. Metal5 was derated by 0.15
+although it carries no cell pins and was only 44% used.
+
+The fix gives Metal5 its whole capacity and Metal3 0.2 in place of 0.3. Two
+trials on the database of ``int_cts_2`` (global route alone, same RTL
+family) chose between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Metal2, Metal3, Metal4, Metal5
+     - Extra iterations
+     - Overflow
+     - Metal3, Metal5 used
+   * - ``int_grt_2``
+     - 0.35, 0.3, 0.15, 0.15
+     - 30 (stopped)
+     - 181
+     - 68.9%, 44.1%
+   * - ``engine_route_6``
+     - 0.35, 0.3, 0.15, 0
+     - 12
+     - 0
+     - 65.1%, 37.8%
+   * - ``engine_route_5``
+     - 0.35, 0.2, 0.15, 0
+     - 4
+     - 0
+     - 62.3%, 32.0%
+   * - ``engine_route_8`` (e121db4)
+     - 0.35, 0.2, 0.15, 0
+     - under 10
+     - 0
+     - 60.9%, 31.5%
+
+The larger Metal3 capacity was kept, because it ended the overflow in a
+third of the iterations. Placement was not changed.
+
+Electrical repair
+~~~~~~~~~~~~~~~~~
+
+``flow/fit_engine/electrical.tcl`` now runs after the bounded setup repair
+at global routing, which resizes and removes buffers after the flow's own
+``repair_design``. It buffers every memory read-data pin loaded beyond 40 fF
+at the pin, runs ``repair_design`` with 10% slew and capacitance margin, and
+puts a buffer on every output port whose driver is not a buffer of its own
+(``scan_out[0]`` to ``scan_out[3]``, whose chains are stitched after the
+flow's ``buffer_ports``). Hold is repaired last, with 0.1 ns of margin::
+
+  electrical: u_store/u_weight/u_mem/B_DOUT[19] 61.5 fF, buffered at the pin
+  electrical: 30 memory outputs buffered
+  electrical: scan_out[1] gets a port buffer (was driven by sg13g2_sdfrbpq_1)
+
+``engine_route_7`` repaired hold on global-route parasitics and was stopped
+after 13 minutes with five of its buffers placed. Every hold buffer made
+the global router reroute the nets around each congested edge
+(``grt::FastRouteCore::getCongestionNets`` under
+``rsz::RepairHold::makeHoldDelay``). Hold is now repaired on placement
+parasitics inside an incremental route. That found only 3 of the 35 endpoints
+that the global-route estimate put under the margin, and the reroute that
+follows brought 36 slew misses back in ``u_scalar``::
+
+  electrical: after port buffers: 8 slew and 0 capacitance violations
+  [INFO RSZ-0046] Found 3 endpoints with hold violations.
+  electrical: after hold repair: 36 slew and 0 capacitance violations
+  worst slack max -3.72
+  worst slack min -0.03
+
+Repair at global routing took setup from -4.42 to -3.63 ns (278 buffers,
+727 cells resized) before the electrical steps, and the stage took
+17 minutes.
