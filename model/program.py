@@ -5,6 +5,7 @@ import os
 import re
 
 import isa
+import stream
 from isa import Instruction, Lane, Group, READS_A, READS_B, ADDRESS as ADDRESSES
 
 READS_PORT = READS_A | READS_B
@@ -180,7 +181,7 @@ def build():
     p.append(alu("RUNR"))
     p.append(alu("SHVN", "THR", "THR", "SHW", imm=6))
     p.append(alu("DROPQ", a="WORST", b="THR"))
-    p.append(alu("BRF", imm="DROP", target="drop"))
+    p.append(alu("BRF", imm="DROP", target="fit"))
 
     # final fit: orientation so that the direction of motion points outward at the middle hit
     p.append(mul("orientation", [lane("N0", "YM"), lane("N1", "XM", negate=True)], "P0"))
@@ -315,10 +316,6 @@ def build():
     p.append(alu("SHI", "OZ", "P4", imm=9))
     p.append(alu("DONE"))
 
-    p.append(label("drop"))
-    p.append(alu("RUND"))
-    p.append(alu("BR", target="fit"))
-
     p.append(label("reserved"))
     p.append(alu("DONE", imm="RESERVED"))
     return p
@@ -391,8 +388,18 @@ def direct_iterate(ln):
     return getattr(ln, "direct", False)
 
 
+SCHEDULES = {}
+
+
 def bundles():
-    """Issue bundles of one or two instructions, and the bundle index of every label."""
+    """Issue bundles and the bundle index of every label, scheduled once for each set of port reaches."""
+    key = tuple(MASKS)
+    if key not in SCHEDULES:
+        SCHEDULES[key] = schedule_program()
+    return SCHEDULES[key]
+
+
+def schedule_program():
     body = []
     labels = {}
     for item in scheduled():
@@ -408,12 +415,12 @@ def bundles():
 # order of issue inside each straight-line block: a list schedule with the pool latency
 BARRIERS = {"LABEL", "BRF", "BR", "NORMV", "RUND", "DONE", "DROPQ"}
 # registers a pass reads when it starts and writes when it ends, with its nominal length
-PASSES = {"RUNR": ({"N0", "N1", "N2", "CF"}, {"CHI", "WORST"}, 48),
+PASSES = {"RUNR": ({"N0", "N1", "N2", "CF"}, {"CHI", "WORST"}, 50),
           "RUNS": ({"T0", "T1", "KC"}, {"SWZ", "SS", "SZ", "SSS", "SSZ"}, 64)}
 def pass_pool(op, start, hits=24):
     """Cycles in which a pass started at start holds the pool, for a full candidate."""
     if op == "RUNR":
-        return set(range(start + 3, start + 3 * ((hits + 1) // 2) + 9))
+        return stream.residual_pool(start, hits)
     if op == "RUNS":
         return set(range(start + 3, start + 2 * hits + 13))
     return set()
@@ -421,8 +428,10 @@ def pass_pool(op, start, hits=24):
 
 # cycles from a pass instruction to the first use of each coefficient it reads
 PASS_READS = {"RUNR": {"N0": 4, "N1": 4, "N2": 4, "CF": 6}, "RUNS": {"T0": 4, "T1": 4, "KC": 4}}
-FLAG_WRITERS = {"SGN": "O", "OCT": "OCT", "NORM": "Z"}
-FLAG_READERS = {"NEGC": "O", "ANG": "OCT"}
+FLAG_WRITERS = {"SGN": "O", "OCT": "OCT", "NORM": "Z", "DROPQ": "DROP"}
+FLAG_READERS = {"NEGC": "O", "ANG": "OCT", "BRF": "DROP"}
+# a pass or the fit pulse of the final block never issues before the drop branch
+AFTER_BRANCH = {"RUNS", "DONE"}
 
 
 def effects(ins):
@@ -505,6 +514,11 @@ def schedule_block(block, pass_hold=0):
                 delay = max(delay or 0, 0)
             if delay is not None:
                 preds[j][i] = max(preds[j].get(i, 0), delay)
+    branches = [i for i, ins in enumerate(block) if ins.op == "BRF"]
+    for j, ins in enumerate(block):
+        if ins.op in AFTER_BRANCH:
+            for i in branches:
+                preds[j][i] = max(preds[j].get(i, 0), 1)
     # an accumulating product follows the product it adds to as the next product issued
     from isa import canonical
     follower = {}
@@ -519,12 +533,20 @@ def schedule_block(block, pass_hold=0):
     height = [0] * count
     for j in range(count - 1, -1, -1):
         height[j] = info[j][2] + max([height[k] for k in range(j + 1, count) if j in preds[k]] or [0])
+    # the drop decision and what it waits for come first, because a dropped hit's refit waits for them
+    critical = set(branches)
+    for j in range(count - 1, -1, -1):
+        if j in critical:
+            critical.update(preds[j])
+    for j in critical:
+        height[j] += 1000
     issued = {}
     out = []
     cycle = 0
     hold = None
     pool_busy = set()
     pass_ready = {}
+    last_flag = -isa.FLAG_LATENCY
     while len(issued) < count:
         if cycle > 50 * count + 100:
             raise RuntimeError("block does not schedule")
@@ -533,12 +555,16 @@ def schedule_block(block, pass_hold=0):
         for j in ready:
             if block[j].op in PASSES:
                 pass_ready.setdefault(j, cycle)
-        ready = [j for j in ready if block[j].op not in PASSES or cycle >= pass_ready[j] + pass_hold]
+        ready = [j for j in ready if block[j].op != "RUNS" or cycle >= pass_ready[j] + pass_hold]
+        ready = [j for j in ready if block[j].op != "BRF" or cycle >= last_flag + isa.FLAG_LATENCY]
         products = [j for j in ready if block[j].op == "MUL"
                     and cycle + isa.POOL_OFFSET not in pool_busy
                     and (hold is None or j == hold)
                     and (j not in follower or all(i in issued for i in preds[follower[j]] if i != j))]
         others = [j for j in ready if block[j].op != "MUL"]
+        # no flag is written between the drop decision and its branch, which would hold the branch
+        if any(block[i].op == "DROPQ" for i in issued) and not any(block[i].op == "BRF" for i in issued):
+            others = [j for j in others if block[j].op not in isa.FLAG_OPS or block[j].op == "DROPQ"]
         rank = lambda j: (height[j], -j)
         chosen = []
         product = max(products, key=rank) if products else None
@@ -553,18 +579,72 @@ def schedule_block(block, pass_hold=0):
                 chosen = [max((product, other), key=rank)]
         elif product is not None or other is not None:
             chosen = [product if product is not None else other]
+        merged = None
+        if chosen and block[chosen[0]].op == "MUL" and hold is None:
+            first = chosen[0]
+            partner = chosen[1] if len(chosen) > 1 else None
+            candidates = [j for j in products if j != first and j not in follower and first not in follower
+                          and mergeable(block[first], block[j], block[partner] if partner is not None else None)]
+            if candidates:
+                second = max(candidates, key=rank)
+                merged = merge(block[first], block[second])
+                chosen.insert(1, second)
         if chosen:
             for j in chosen:
                 issued[j] = cycle
                 pool_busy |= pass_pool(block[j].op, cycle + isa.RUN_DELAY)
                 if block[j].op == "MUL":
                     hold = follower.get(j)
-            out.append([block[j] for j in chosen])
+                if block[j].op in isa.FLAG_OPS:
+                    last_flag = cycle
+            if merged is not None:
+                out.append([merged] + [block[j] for j in chosen[2:]])
+            else:
+                out.append([block[j] for j in chosen])
         cycle += 1
     order = [ins for bundle in out for ins in bundle]
     if not forwarding_holds(order):
         raise RuntimeError("accumulating product lost its base")
     return out, max(issued[j] + info[j][2] for j in range(count))
+
+
+def mergeable(first, second, partner=None):
+    """Two product instructions share a bundle when their lanes, groups and read ports fit one word."""
+    if len(first.lanes) + len(second.lanes) > isa.LANES or len(first.groups) + len(second.groups) > 2:
+        return False
+    for ins in (first, second):
+        if any(g.accumulate for g in ins.groups) or any(direct_iterate(ln) for ln in ins.lanes):
+            return False
+    if {isa.canonical(g.dest) for g in first.groups} & {isa.canonical(g.dest) for g in second.groups}:
+        return False
+    exponents = {}
+    lows = {}
+    for ln in first.lanes + second.lanes:
+        for name, kind, exponent in ((ln.a, ln.a_field, ln.a_exp), (ln.b, ln.b_field, ln.b_exp)):
+            name = isa.canonical(name)
+            if kind != "L" and exponents.setdefault(name, exponent) != exponent:
+                return False
+            if kind in ("L", "W") and lows.setdefault(name, kind) != kind:
+                return False
+    names = port_registers(first) | port_registers(second)
+    if partner is not None:
+        names |= port_registers(partner)
+    try:
+        place(sorted(names))
+    except ValueError:
+        return False
+    return True
+
+
+def merge(first, second):
+    import copy
+    lanes = [copy.copy(ln) for ln in first.lanes]
+    for ln in second.lanes:
+        ln = copy.copy(ln)
+        ln.group += len(first.groups)
+        lanes.append(ln)
+    groups = [copy.copy(g) for g in first.groups + second.groups]
+    return Instruction("MUL", "pair %s; %s" % (first.text, second.text), lanes=lanes, groups=groups)
 
 
 def best_schedule(block):
@@ -578,13 +658,28 @@ def best_schedule(block):
 
 
 def scheduled():
-    """Bundles of every straight block, with the labels and barriers between them."""
+    """Bundles of every straight block, with the labels and barriers between them.
+
+    The block from the residual pass to the fit pulse keeps the drop decision and its
+    branch inside, so that the final fit starts during the residual pass. What issues
+    before the branch also runs when a hit is dropped, and it writes only registers that
+    the refit forms again.
+    """
     out = []
     block = []
+    final = False
     for ins in build() + [label("end")]:
+        if ins.op == "RUNR":
+            final = True
+        if final and ins.op in ("DROPQ", "BRF"):
+            block.append(ins)
+            continue
         if ins.op in BARRIERS:
+            final = False
             if any(item.op == "RUNS" for item in block):
-                out += allocate(best_schedule(rename(block)))
+                bundles = allocate(best_schedule(rename(block)))
+                check_speculation(bundles)
+                out += bundles
             else:
                 out += schedule_block(block)[0]
             block = []
@@ -594,11 +689,42 @@ def scheduled():
     return out[:-1]
 
 
+def refit_inputs():
+    """Registers that the fit reads before it writes them, from the fit label to the residual pass."""
+    from isa import canonical
+    inputs = set()
+    written = set()
+    inside = False
+    for ins in build():
+        if ins.op == "LABEL" and ins.target == "fit":
+            inside = True
+        elif inside and ins.op == "RUNR":
+            break
+        elif inside:
+            inputs |= {canonical(n) for n in ins.raw_sources()} - written
+            # on a refit the start column is not selected, so the previous normal is read
+            if ins.op != "COLSEL":
+                written |= ins.destinations()
+    return inputs - set(isa.STREAM_REGISTERS)
+
+
+def check_speculation(bundles):
+    """Nothing issued before the drop branch may change what a refit starts from."""
+    for bundle in bundles:
+        if any(ins.op == "BRF" for ins in bundle):
+            return
+        for ins in bundle:
+            clash = ins.destinations() & refit_inputs()
+            if clash:
+                raise RuntimeError("%s written before the drop branch: %s" % (sorted(clash), ins.text))
+    raise RuntimeError("final block has no drop branch")
+
+
 # the final block is scheduled on values rather than registers: every write of a temporary
 # starts a new value, and the values are placed on registers after scheduling, in issue
 # order, so that no write lands before the last read of the value it replaces
 TEMPORARIES = {"P0", "P1", "P2", "P3", "P4", "P5", "P6", "P7", "RM", "RX", "RH", "RQ", "RU", "HH",
-               "E1", "E3", "C00", "C01"}
+               "E1", "E3", "C00", "C01", "N0", "N1", "N2", "CF"}
 GENERAL_POOL = ("P0", "P1", "P2", "P3", "P4", "P5", "P6", "P7", "RM", "RX", "RH", "RQ", "RU", "HH",
                 "C00", "C01", "C02", "C11", "C12", "C22", "MX", "MY", "MR",
                 "A00", "A01", "A02", "A11", "A12", "A22")
@@ -714,6 +840,6 @@ def describe(ins):
     kind = ins.text.split()[0]
     if kind in ("wide", "half"):
         return "%s %s %s %s" % (kind, ins.groups[0].dest, ins.lanes[0].a, ins.lanes[0].b)
-    if kind == "pack":
-        return "pack " + " ".join(g.dest for g in ins.groups)
+    if kind in ("pack", "pair"):
+        return kind + " " + " ".join(g.dest for g in ins.groups)
     return ins.text

@@ -27,6 +27,8 @@ module power_iteration
   output logic [5:0]                      vector_exponent
 );
 
+  localparam int NIBBLES = REGISTER_BITS / 4;
+
   logic [REGISTER_BITS-1:0] spread;
   logic [REGISTER_BITS-1:0] spread_q;
   logic any_set_q;
@@ -34,6 +36,10 @@ module power_iteration
   logic [REGISTER_BITS-1:0] iterate_spread;
   logic [5:0] target;
   logic [5:0] bits;
+  logic [NIBBLES-1:0] nibble_set;
+  (* keep *) logic [NIBBLES-1:0] nibble_top;
+  logic [3:0] top_nibble;
+  logic [5:0] top_base;
   logic [5:0] iterate_bits;
   logic [5:0] iterate_exponent;
   logic any_set;
@@ -41,9 +47,10 @@ module power_iteration
   logic a22_above_a00;
   logic a22_above_a11;
   logic [1:0] largest;
-  logic [2:0][REGISTER_BITS-1:0] column;
 
   logic select_valid;
+  logic select_iterate_q;
+  logic [2:0] column_select;
   logic [2:0][REGISTER_BITS-1:0] select_value;
   logic [5:0] select_exponent;
   logic shift_valid;
@@ -106,8 +113,33 @@ module power_iteration
     target_q <= target;
   end
 
+  // The bit length is found as the highest set nibble and the highest bit within it. The
+  // nibble flags are kept, because the mapper otherwise chains the 36-bit priority.
   always_comb begin
-    bits = bit_length(spread_q);
+    for (int n = 0; n < NIBBLES; n++) begin
+      nibble_set[n] = |spread_q[4 * n +: 4];
+    end
+    for (int n = 0; n < NIBBLES; n++) begin
+      nibble_top[n] = nibble_set[n];
+      for (int m = n + 1; m < NIBBLES; m++) begin
+        nibble_top[n] = nibble_top[n] & ~nibble_set[m];
+      end
+    end
+    top_nibble = '0;
+    top_base = '0;
+    for (int n = 0; n < NIBBLES; n++) begin
+      top_nibble = top_nibble | ({4{nibble_top[n]}} & spread_q[4 * n +: 4]);
+      top_base = top_base | ({6{nibble_top[n]}} & 6'(4 * n));
+    end
+    if (top_nibble[3]) begin
+      bits = top_base + 6'd4;
+    end else if (top_nibble[2]) begin
+      bits = top_base + 6'd3;
+    end else if (top_nibble[1]) begin
+      bits = top_base + 6'd2;
+    end else begin
+      bits = top_base + 6'(top_nibble[0]);
+    end
     norm_exponent = (bits > target_q) ? bits - target_q : 6'd0;
     norm_zero = ~any_set_q;
   end
@@ -122,11 +154,6 @@ module power_iteration
     end else begin
       largest = a22_above_a00 ? 2'd2 : 2'd0;
     end
-    case (largest)
-      2'd1: column = {adjugate[4], adjugate[3], adjugate[1]};
-      2'd2: column = {adjugate[5], adjugate[4], adjugate[2]};
-      default: column = {adjugate[2], adjugate[1], adjugate[0]};
-    endcase
     // the zero test of each column runs beside the comparisons, not after the select
     case (largest)
       2'd1: column_zero = (adjugate[1] == '0) && (adjugate[3] == '0) && (adjugate[4] == '0);
@@ -143,7 +170,7 @@ module power_iteration
     iterate_zero = (covariance[0] == '0) && (covariance[1] == '0) && (covariance[2] == '0);
   end
 
-  // window stages: the vector and its exponent, then the shift, then rounding and saturation
+  // window stages: the choice and its exponent, then the shift, then rounding and saturation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
@@ -154,13 +181,26 @@ module power_iteration
     end
   end
 
+  // The column or iterate is chosen at issue and read from the registers a cycle later. Its
+  // registers cannot change in between, because the instruction waits for their writes and
+  // none issued with it or later lands before the end of that cycle.
   always_ff @(posedge clk) begin
+    select_iterate_q <= select_iterate;
+    column_select <= 3'(1 << largest);
     if (select_iterate) begin
-      select_value <= covariance[2:0];
       select_exponent <= iterate_exponent;
     end else begin
-      select_value <= column;
       select_exponent <= adjugate_exponent;
+    end
+  end
+
+  always_comb begin
+    if (select_iterate_q) begin
+      select_value = covariance[2:0];
+    end else begin
+      select_value = ({3 * REGISTER_BITS{column_select[0]}} & {adjugate[2], adjugate[1], adjugate[0]})
+                   | ({3 * REGISTER_BITS{column_select[1]}} & {adjugate[4], adjugate[3], adjugate[1]})
+                   | ({3 * REGISTER_BITS{column_select[2]}} & {adjugate[5], adjugate[4], adjugate[2]});
     end
   end
 

@@ -99,3 +99,52 @@ top_route_3,2026-12-22,046f27b,blackfish_tf,detailed route (stopped),,,,,9005,,,
 top_grt_3,2026-12-22,6fa5ebb,blackfish_tf,global route,,,,799,,,,"on the routed engine's views (engine latency 1.74 ns); R6 report: spine middle 561, west port gap 10, east port gap 1, channels 0; 938 diodes at the engines' edges"
 top_route_4,2026-12-22,6fa5ebb,blackfish_tf,GDS,-2.924,-520.2,-0.210,799,5310,,,"detailed route ended after 3 passes; engine GDS merged; timing figures from signoff_top_2 at slow_1p08V_125C_aged"
 signoff_top_2,2026-12-22,6fa5ebb,blackfish_tf,signoff,-2.924,-520.2,-0.210,799,5310,265690,,"SIGNOFF FAIL in 92 min: 16 checks pass (placement, grid, ir, power 22.36 mW, clocks, sdc, macros, equiv, rtl); fail coverage, mutants, gatesim, structure, crossings, routing, antenna, drc (deck killed), lvs, slack, electrical, levels, goals, record; 0 of 14,949 signal nets open"
+sched_10,2026-12-22,c95d220,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 507 (515 at 3e59147) against 360, two refits 640 + 14 (654) against 560; final block from the residual pass to the fit pulse with the drop branch inside; 91 port-register pairs; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_11,2026-12-22,0e6ca99,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 494, two refits 626 + 14 (640); moment pass two hits every five cycles, drop pass 13 cycles; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_12,2026-12-22,3099632,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 491, two refits 620 + 14 (634); drop pass started by the sequencer from the registered drop decision, no RUND word; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_13,2026-12-22,77b3cc6,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 478, two refits 613 + 14 (627); residual pass four hits every six cycles with one cycle a period left to the scalar unit; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_14,2026-12-22,7c74c0c,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 476, two refits 611 + 14 (625) against 560; no flag between the drop decision and its branch; 173 words, 93 port-register pairs; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_15,2026-12-22,3099632,fit_engine,detailed place,-6.501,-9816.97,-0.622,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl on 3_place.odb; 64,105 cells without buffers and ties, 6,448 flops; no violating path starts in u_line (-8.36 ns at etime_9p); u_moments/step to the scalar stall -4.40 ns and take_b to sum_rr -4.16 ns, both changed at 63d281f"
+sched_16,2026-12-22,63d281f,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 622 (659 at sched_9) against 560, one refit 487 (526) against 374, bench_cycles_per_candidate 119 (128.8); latency run fails on the one-refit limit"
+checks_13,2026-12-22,08e5d0f,both,bad input,,,,,,,,"check_power_ratio FAIL on engine_gates_forced_open as intended: idle 84.7% of full load against 15% (set B clock-tree databases, engine gates tied open)"
+sched_17,2026-12-22,884e6a2,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 474, two refits 605 + 14 (619) against 560, no refit 343; the residual pass's last group takes its chi-square lanes four cycles sooner; 170 words; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_17p,2026-12-22,63d281f,fit_engine,detailed place,-5.238,-8502.48,-0.646,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl; 72,810 cells with buffers, 6,622 flops; no path from u_line or u_moments into the scalar unit; residual pair_sum -3.96 ns and u_operands/extent into residual_1 -3.21 ns, both changed at edfa077"
+sched_18,2026-12-22,edfa077,fit_engine,detailed place,-5.948,-7700.18,-0.602,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl; 65,985 cells without buffers and ties, 6,661 flops; worst u_scalar -> u_scalar; u_residual -> u_residual -1.96 ns; no violating path starts in u_line"
+sched_19,2026-12-22,0ce2207,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 616 (659 at sched_9) against 560, one refit 485 (526) against 374, bench_cycles_per_candidate 118.5 (128.8); latency run fails on the one-refit limit"
+sched_20,2026-12-22,5aa0d01,fit_engine,model schedule and RTL cycle check,,,,,,,,"one refit 467, two refits 598 + 14 (612) against 560, no refit 336; two product instructions share a bundle where lanes, groups and ports fit; 173 words, 90 port-register pairs; 16 of 16 sets in both engine runs, tests/top/run.sh BENCH PASS"
+sched_21,2026-12-22,5aa0d01,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency_cycles 609 (659 at sched_9) against 560, one refit 478 (526) against 374, bench_cycles_per_candidate 116.8 (128.8); latency run fails on the one-refit limit"
+sched_22,2026-12-22,c869c53,fit_engine,detailed place,-5.674,-8112.31,-0.623,,,,,"make engine-place NUM_CORES=2 and report_placed_timing.tcl; worst u_scalar -> u_scalar; no violating path from u_line or u_moments into the scalar unit; u_residual/pair_sum -4.02 ns (last adder a ripple chain)"
+sched_23,2026-12-22,533e423,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench on the last RTL of this work (83afb35): 14 of 15 items; latency_cycles 609, one refit 478, bench_cycles_per_candidate 116.8, as sched_21; latency run fails on the one-refit limit"
+trtl_17,2026-12-22,4941819,blackfish_tf,early,,,,,,,,"make early-top on the top netlist whose engine black box is its port list alone (no parameter strip): PARTIAL with sdc 22, constrained 19 and exceptions 3 items passed, 6,778 timed endpoints; netlist identical to the stripped one"
+trtl_18,2026-12-22,6a58eb8,blackfish_tf,signoff (structure),,,,,,,,"signoff --only structure on the routed database of signoff_top_2 with the [[allow]] entries: PASS 7 of 7 items, 2 constant outputs and 28 unread inputs listed (axi_wdata[31:16], axi_wstrb[3:2], hit_data[111:102]); 8 s"
+trtl_19,2026-12-23,08e5d0f,blackfish_tf,detailed place,0.009,0.00,-0.521,,,,52.0%,"baseline on the routed engine's views (those of signoff_top_2); before repair 60 endpoints failed (-0.882 ns, u_engine1/rst_n); own worst head_after to head_present 0.009 ns, res_data 0.125 ns; 80 endpoints below 0.5 ns, 247 below 1.0 ns; 8703 own cells; 1953 flops in 4 chains of 489"
+trtl_20,2026-12-23,6a58eb8,blackfish_tf,detailed place,0.058,0.00,-0.499,,,,52.0%,"working tree: one-hot row and column lookup of the present bit, credits from tag_release, side selects with enable from the arbiter, eight res_data read position copies; before repair 154 endpoints (-1.603 ns, u_rob3 B_MEN through read); 12 below 0.5 ns, 235 below 1.0 ns; 8455 cells; 1996 flops"
+trtl_21,2026-12-23,6a58eb8,blackfish_tf,detailed place,-0.018,-0.02,-0.484,,,,52.0%,"working tree as trtl_20 with memory read enables from head_present, side registers loaded every edge, four res_data copies, ingress head one-hot; before repair 3 endpoints (-0.795 ns); after repair side select to side_fit -0.018 ns; 55 below 0.5 ns, 285 below 1.0 ns; 8234 cells"
+trtl_22,2026-12-23,6a58eb8,blackfish_tf,detailed place,0.002,0.00,-0.491,,,,52.0%,"working tree with side selects from the side's own requests and the read tag cleared a cycle later; synthesis had merged the side select copies (an unpacked array) and head_present into a read enable copy; before repair 10 endpoints (-0.255 ns); 40 below 0.5 ns, 215 below 1.0 ns"
+trtl_23,2026-12-23,6a58eb8,blackfish_tf,detailed place,0.025,0.00,-0.506,,,,52.0%,"as trtl_22 with six kept side select copies and head_present kept apart; before repair 5 endpoints (-0.662 ns, engine rst_n); own worst fit_valid of u_engine0 to the side selects 0.025 ns; 23 below 0.5 ns, 204 below 1.0 ns; 8360 cells; 2009 flops"
+trtl_24,2026-12-23,6a58eb8,blackfish_tf,detailed place,0.027,0.00,-0.507,,,,52.0%,"working tree with the side select decoded from hold_valid and last_grant without copies: before repair 56 endpoints (-2.024 ns, hold_valid to side_fit across the spine); 54 below 0.5 ns, 219 below 1.0 ns; dropped"
+trtl_25,2026-12-23,6a58eb8,blackfish_tf,detailed place,0.089,0.00,-0.534,,,,52.0%,"working tree with kept copies of the request and order flags per fit memory slice: before repair 1 endpoint (-0.987 ns, u_engine3/rst_n); own worst res_data[84] 0.124 ns, where one read position copy served bits of u_rob2 and u_rob3; 33 below 0.5 ns, 228 below 1.0 ns; 2019 flops"
+trtl_26,2026-12-23,8e97f41,blackfish_tf,detailed place,0.122,0.00,-0.548,,,,52.0%,"res_data slices follow the memories: before repair 3 endpoints (-1.294 ns), on 3_4_place_resized.odb only the rst_n pins of u_engine3, u_engine1 and u_engine0; own worst res_data 0.198 ns, side select copies to side_fit 0.346 ns; 27 below 0.5 ns, 242 below 1.0 ns; 8266 own cells against 11000; 2019 flops in 4 chains of 505, 505, 505, 504"
+trtl_27,2026-12-23,8e97f41,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15, only test=latency fails (659 cycles); every run log the same as at 08e5d0f apart from simulator times; bench_cycles_per_candidate 128.8; tests/top/run.sh 6 of 6 with the same logs; reset_xcheck passes and fails with the result-valid fault patch applied to a copy; make early-top passes (7006 timed endpoints)"
+trtl_28,2026-12-23,8e97f41,blackfish_tf,signoff (structure),,,,,,,,"signoff --only structure with the placed database of trtl_26 copied in as the final one and removed after: PASS 7 of 7, the same 2 constant outputs and 28 unread inputs listed and every [[allow]] name matched"
+trtl_29,2026-12-23,8e97f41,blackfish_tf,signoff (gatesim),,,,,,,,"signoff --only gatesim on the top synthesis of trtl_26 and its placed database copied in as the final one: 4 of 24 items pass (reset and backpressure); latency fails from every start; nine other runs fail from seed3 with a wrong fit; the synthesis of 08e5d0f gives the same logs; the RTL bench with random initial values fails gaps only with seed 3 of seeds 1 to 8, and a bound monitor shows the same write bus into u_engine3 for seeds 1 and 3 but a different fit for tag 02"
+sched_24,2026-12-22,1cee4ce,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench after main (top RTL of trtl) was merged: 14 of 15 items; latency_cycles 609, one refit 478, bench_cycles_per_candidate 116.8, as sched_21 and sched_23; tests/engine/run.sh and EXTRA=+serial 16 of 16, tests/top/run.sh BENCH PASS"
+etime_10,2026-12-22,08e5d0f,fit_engine,global place and repair_design,-5.706,-8290.81,-0.643,,,,,"baseline on the merged RTL: 62,516 cells without buffers, 6,370 flops, 3,130 violating endpoints; worst u_scalar/alu_a to the registers through a ripple adder; see engine_timing.rst"
+etime_11,2026-12-22,08e5d0f+,fit_engine,global place and repair_design,-7.936,-9399.62,-0.621,,,,,"failed: prefix adders written as functions came out of the mapper as ripple chains, and prefix compares in the power iteration added fanout (u_scalar/fields to select_value -7.94 ns); working tree, replaced before 361c7fa"
+etime_12,2026-12-22,361c7fa-,fit_engine,global place and repair_design,-5.563,-8201.93,-0.635,,,,,"361c7fa without the decoded read selects and the inverted adder operand: 63,660 cells, 6,126 flops, 2,927 violating endpoints; worst the scoreboard into fetch_pc"
+etime_13,2026-12-22,361c7fa,fit_engine,global place and repair_design,-6.158,-6346.87,-0.631,,,,,"64,198 cells, 6,288 flops, 2,902 violating endpoints; read paths into alu_a within 0.1 ns; worst u_moments pool_busy_ahead through the stall into the pending counts"
+etime_14,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-8.024,-6634.80,-0.633,,,,,"working tree: pending counts a cycle late, stall held part kept apart; worst u_pool/product to u_residual/worst (-8.02 ns, -4.12 ns at etime_16); scalar worst the scoreboard from the issued flag -6.70 ns"
+etime_15,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-6.058,-5355.17,-0.638,,,,,"working tree: decoded destinations for the scoreboard, smaller load slices, entry select per quarter, bit length of NORM by nibbles; 64,993 cells, 6,376 flops, 2,795 violating endpoints; worst program ROM to the read selects"
+etime_16,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-6.065,-5888.54,-0.614,,,,,"working tree: read addresses predecoded, table indices of the function unit registered at issue, which synthesis turned into registers behind the tables on the issue path (-6.06 ns), so that change was taken back; 3,056 violating endpoints"
+etime_17,2026-12-22,361c7fa+,fit_engine,global place and repair_design,-7.671,-6117.01,-0.639,,,,,"working tree as etime_16 with the function unit as at 361c7fa and the group writes decoded a stage ahead: 63,904 cells, 6,423 flops, 2,797 violating endpoints; worst the scoreboard (3.6 ns of repeated wire between the pending counts and the stall) into fetch_pc"
+bench_4,2026-12-22,08e5d0f,fit_engine,RTL mutants,,,,,,,,"signoff --only lock,design,bench,mutants: mutants 25 of 30 against 26, control 18 of 20; survivors 5 and 18 in hit_operands, 28, 29, 31 and 109 in the scalar unit, 93 in the moment pass"
+bench_5,2026-12-22,50d739a,fit_engine,RTL mutants,,,,,,,,"working tree that became 50d739a, with the near-limit and clipped-weight candidates and the fit time check of test=gaps: mutants 27 of 30, control 18 of 20; survivors 28, 29, 31, 93, 109"
+bench_faults_2,2026-12-22,50d739a,blackfish_tf,RTL bench,,,,,,,,"bad input on a copy of tests/cases: one fit time of mixed.cycles.txt raised by one fails test=gaps with 3 misses as intended"
+bench_6,2026-12-22,014602e,fit_engine,RTL coverage and mutants,,,,,,,,"signoff --only lock,design,bench,coverage,mutants (the CI step): 10 runs pass, lines 99.59% (1707 of 1714), branches 99.54% (868 of 872), mutants 27 of 30, control 18 of 20; top share of latency 11 cycles"
+bench_7,2026-12-22,8c2cc5f,blackfish_tf,RTL bench from random starts,,,,,,,,"own Verilator builds: the bench of 6fa5ebb fails test=aclken from +verilator+seed+3 with the two misses of signoff_top_2; at 08e5d0f workload and aclken fail their first result from seed 3 with random values (resets low from time zero); at 8c2cc5f every run but latency passes from seeds 1 to 3, ones and no seed, and workload, aclken, gaps from seeds 4 to 12"
+bench_8,2026-12-22,9628cb9,blackfish_tf,gate-level simulation,,,,,,,,"signoff --only gatesim on the netlists of signoff_top_2 with the engines as RTL: 22 of 24 items; aclken, reset, backpressure and control pass from every start; latency fails on both as on RTL (526 and 659 cycles)"
+bench_9,2026-12-23,9628cb9,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench: 14 of 15 items; latency fails at 526 cycles with one refit and 659 with two; bench_cycles_per_candidate 128.8; runs take 8.9 s together"
+scratch_5,2026-12-23,9628cb9,blackfish_tf,coverage and mutants,,,,,,,,"copy without the latency run: lines 99.45% (1995 of 2006), branches 99.40% (987 of 993), mutants 25 of 30 against 26, control 18 of 20; survivors in RESULTS_OUT's upper half (2), a scalar read port, the iterate bit length, the arcsine index limit; not project figures"
+bench_10,2026-12-23,d7a380a,blackfish_tf,gate-level simulation,,,,,,,,"signoff --only gatesim on a copy with the netlists of trtl_29 (synthesis of trtl_26 and its placed database, RTL 8e97f41): 22 of 24 items; every run but latency passes from seed1, seed2, seed3 and ones on both, where trtl_29 failed nine runs from seed3 with the older testbench"
+bench_11,2026-12-23,d7a380a,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench after the merge of the top's margin work (RTL 8e97f41): 14 of 15 items, latency fails at 526 and 659 cycles; top share of latency 11 cycles; bench_cycles_per_candidate 128.8"
+scratch_6,2026-12-23,d05922c,blackfish_tf,coverage and mutants,,,,,,,,"copy without the latency run and with every configuration set of the degenerate run sent to every engine: mutants 25 of 30 with the same survivors as scratch_5, so the change was dropped; not project figures"
