@@ -191,7 +191,8 @@ Merged RTL routed with electrical repair
 ----------------------------------------
 
 The RTL at e121db4 (the merged engine timing changes and the microcode fixes
-after them) was taken from synthesis to GDS as ``engine_route_8``. Its
+after them) was taken from synthesis through global routing as
+``engine_route_8``. No later stage of that run is recorded. Its
 placement and tree came out as those of ``int_cts_2``, and repair after the
 tree ended at -3.93 ns of setup (TNS -16,038 ns) and +0.10 ns of hold, with
 385 hold buffers at the aged slow, plain slow and fast corners. The plain

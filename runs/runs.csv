@@ -148,3 +148,7 @@ scratch_5,2026-12-23,9628cb9,blackfish_tf,coverage and mutants,,,,,,,,"copy with
 bench_10,2026-12-23,d7a380a,blackfish_tf,gate-level simulation,,,,,,,,"signoff --only gatesim on a copy with the netlists of trtl_29 (synthesis of trtl_26 and its placed database, RTL 8e97f41): 22 of 24 items; every run but latency passes from seed1, seed2, seed3 and ones on both, where trtl_29 failed nine runs from seed3 with the older testbench"
 bench_11,2026-12-23,d7a380a,blackfish_tf,RTL bench,,,,,,,,"signoff --only lock,design,bench after the merge of the top's margin work (RTL 8e97f41): 14 of 15 items, latency fails at 526 and 659 cycles; top share of latency 11 cycles; bench_cycles_per_candidate 128.8"
 scratch_6,2026-12-23,d05922c,blackfish_tf,coverage and mutants,,,,,,,,"copy without the latency run and with every configuration set of the degenerate run sent to every engine: mutants 25 of 30 with the same survivors as scratch_5, so the change was dropped; not project figures"
+engine_route_5,2026-12-22,08e5d0f+,fit_engine,global route (trial),,,,0,,,,"global route alone on the database of int_cts_2 with adjustments 0.35, 0.2, 0.15 and 0 on Metal2 to Metal5: no overflow after 4 extra iterations, Metal3 62.3% and Metal5 32.0% used; chosen"
+engine_route_6,2026-12-22,08e5d0f+,fit_engine,global route (trial),,,,0,,,,"as engine_route_5 with Metal3 at 0.3: no overflow after 12 extra iterations, Metal3 65.1% and Metal5 37.8% used"
+engine_route_7,2026-12-23,13d92ec+,fit_engine,global route (stopped),,,,,,,,"hold repair on global-route parasitics after the electrical steps: stopped after 13 minutes with five buffers placed, each buffer rerouting the congested nets"
+engine_route_8,2026-12-23,95d2b19,fit_engine,global route,-3.72,,-0.03,0,,,,"RTL e121db4: after the tree -3.93 ns (TNS -16,038 ns) and +0.10 ns hold with 385 hold buffers; at global route 30 memory outputs buffered, scan_out ports buffered, 36 slew misses left after hold repair; later stages not recorded"
