@@ -188,6 +188,17 @@ The engine's own budgets give 65% of the period (4.64 ns) to the top's wires
 between the engine pins and the top's registers. That leaves 2.30 ns inside
 the engine for the flop at each pin. Flat timing across both levels decides.
 
+The top times each engine by Liberty views written from the routed engine,
+one corner in each OpenROAD session, because with several corners loaded the
+fast view takes the slow corner's clock-to-output. The views describe the
+functional mode: ``test_mode`` is held at 0, so ``rst_n`` reaches only the
+first stage of the reset synchronizer and not, through the bypass, the reset
+pin of every flop. ``scan_en`` is left free, so the scan ports keep their
+arcs, and the top's shift mode times them against the core period, which is
+stricter than the shift period. The views are written from the engine's
+constraints without ``set_driving_cell``, which the model would otherwise
+add to every input arc, the clock's included.
+
 Floorplan
 ---------
 

@@ -182,7 +182,7 @@ if {$spef ne ""} {
 }
 
 # the engine's constraints without set_driving_cell, which the model would
-# otherwise count into every input arc
+# otherwise count into every input arc (clk is one of all_inputs)
 set sdc_mode func
 set text ""
 foreach file {constraints/fit_engine/fit_engine.sdc constraints/fit_engine/scan.sdc} {
@@ -197,6 +197,13 @@ foreach line [split $text "\n"] {
   }
 }
 eval [join $filtered "\n"]
+
+# The views describe the functional mode. test_mode is held low as in that
+# mode, because with it free the model carries the reset bypass from rst_n to
+# every flop's reset pin (3.13 ns of setup on rst_n). scan_en is left free, so
+# that the scan ports keep their arcs for the top's shift mode, timed here
+# against the core period.
+set_case_analysis 0 [get_ports test_mode]
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set placed 0
