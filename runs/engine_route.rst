@@ -288,3 +288,54 @@ follows brought 36 slew misses back in ``u_scalar``::
 Repair at global routing took setup from -4.42 to -3.63 ns (278 buffers,
 727 cells resized) before the electrical steps, and the stage took
 17 minutes.
+
+First full pass on the current RTL
+----------------------------------
+
+``engine_route_9`` took the engine from a clean build to detailed routing on
+the RTL at 616ee2b, which holds the restructured scalar unit and power
+iteration and the micro-program regenerated with the schedule work. The flow
+was that of ``engine_route_8``: the global-route adjustments of 0.35, 0.2,
+0.15 and 0 on Metal2 to Metal5 and the electrical repair at global routing.
+
+The netlist is larger than the one of ``engine_route_8``. Synthesis gave
+74,148 cells (1.21 mm2 with the memories) and the stitch found 6,646 flops
+(``scan_stitch: 6646 flops in 4 chains of 1662, 1661, 1662, 1661``).
+Global placement ended at 56.9% utilization with no problem, but the
+placement repair found 2,976 slew and 2,058 fanout violations and inserted
+11,139 buffers in 3,675 nets, which took 28 minutes.
+
+The branch balance after the tree brought the three branch means to 2.641,
+2.616 and 2.639 ns (from 1.662, 1.554 and 2.639 ns), with five cells on
+``clk_ungated`` and five on ``clk_ingress``. Each cell costs a full timing
+update for every candidate master, so the balance alone took 25 minutes of
+the 37-minute stage. Repair after the tree ended as follows::
+
+  worst slack max -4.13
+  worst slack min 0.09
+  tns max -23531.32
+
+Global routing had no overflow in its first pass (45.6% of the derated
+resources, Metal3 at 65.7% and Metal5 at 34.3%), so the adjustments hold on
+the larger netlist. The bounded setup repair took the worst slack from
+-4.591 to -3.125 ns and TNS from -23,522 to -14,461 ns, and the worst path
+moved to the read address of a coordinate memory
+(``u_store/u_coord_xy/u_mem/B_ADDR[6]``). The electrical steps then ran as
+intended::
+
+  electrical: 23 memory outputs buffered
+  electrical: after repair_design: 2 slew and 0 capacitance violations
+  electrical: 4 output ports buffered
+  [INFO RSZ-0046] Found 7 endpoints with hold violations.
+  electrical: after hold repair: 11 slew and 0 capacitance violations
+  worst slack max -3.07
+  worst slack min -0.02
+
+The 11 slew misses left after the reroute are on two nets in the scalar unit
+(``u_scalar/u_power_iteration/_11237_/Y`` at 1.22 ns and the net of
+``u_scalar/fanout9952`` at 0.96 ns). Antenna repair at global routing went
+from 147 violations to none in five rounds. The stage took 37 minutes.
+
+Detailed routing is slower than on the earlier netlist. The first iteration
+took about 40 minutes and ended with 59,327 violations (46,917 in
+``engine_route_4``).
