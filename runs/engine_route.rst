@@ -339,3 +339,53 @@ from 147 violations to none in five rounds. The stage took 37 minutes.
 Detailed routing is slower than on the earlier netlist. The first iteration
 took about 40 minutes and ended with 59,327 violations (46,917 in
 ``engine_route_4``).
+
+Timing views in the functional mode
+-----------------------------------
+
+The Makefile writes the abstract and each Liberty corner in an OpenROAD
+session of its own (one ``openroad`` call per corner in the loop of
+``engine-views``, and the same in the top's copy of the views), so no view
+takes another corner's delays. The view writer read ``fit_engine.sdc`` and
+``scan.sdc`` without the case analysis of the functional mode. With
+``test_mode`` free, the model carried the reset bypass from ``rst_n`` to the
+reset pin of every flop, and the top's placement failed only on the engines'
+``rst_n`` pins (``trtl_26``). The writer now holds ``test_mode`` at 0 and
+leaves ``scan_en`` free, so the scan ports keep their arcs for the top's
+shift mode. ``set_driving_cell`` was already filtered out of the text before
+it was read, and no other constraint file of the engine sets a drive, so the
+clock port has none.
+
+Both versions wrote the aged slow view of the placed engine of
+``engine_route_9`` (``3_place.odb`` with placement parasitics), each in a
+session of its own (``eviews_1``). The first value of each table, read from
+the ``.lib`` files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, arc
+     - ``test_mode`` free
+     - ``test_mode`` at 0
+   * - ``rst_n`` setup, rise and fall
+     - 6.162, 0.815 ns
+     - 0.841, 0.815 ns
+   * - ``rst_n`` hold, rise and fall
+     - -0.748, -0.692 ns
+     - -0.748, -0.692 ns
+   * - ``test_mode`` setup
+     - 7.341 ns
+     - no arc
+   * - ``scan_en`` setup, hold
+     - 5.858, -2.190 ns
+     - 5.858, -2.190 ns
+   * - ``scan_in[0]`` to ``scan_in[3]`` setup
+     - 0.313 to 0.752 ns
+     - 0.313 to 0.752 ns
+   * - ``scan_out[0]`` to ``scan_out[3]`` clock to output
+     - 0.774 to 0.976 ns
+     - 0.774 to 0.976 ns
+
+The rising setup of ``rst_n`` (its release) came from the bypass. The views
+of the routed engine were not written in this pass, because its detailed
+routing had not ended.
