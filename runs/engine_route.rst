@@ -336,9 +336,51 @@ The 11 slew misses left after the reroute are on two nets in the scalar unit
 ``u_scalar/fanout9952`` at 0.96 ns). Antenna repair at global routing went
 from 147 violations to none in five rounds. The stage took 37 minutes.
 
-Detailed routing is slower than on the earlier netlist. The first iteration
-took about 40 minutes and ended with 59,327 violations (46,917 in
-``engine_route_4``).
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Detailed routing is much slower than on the earlier netlist, and it had not
+ended when this pass closed. Each of the first three iterations took 36 to
+40 minutes on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Metal2 shorts, spacing
+     - Elapsed
+   * - 0
+     - 59,327
+     - not read
+     - about 40 min
+   * - 1
+     - 33,708
+     - 17,699, 9,050
+     - 38 min 53 s
+   * - 2
+     - 31,538
+     - 16,081, 8,471
+     - 35 min 45 s
+
+For comparison, ``engine_route_4`` had 46,917 violations after its first
+iteration and reached none after nine, in 59 minutes. The second iteration
+here removed only 6% of the violations, and four fifths of them are on
+Metal2::
+
+  Viol/Layer      Metal2   Via2 Metal3 Metal4   Via4 Metal5
+  Metal Spacing     8471      0    234    252      0     93
+  Short            16081      1   3106   1181      3   2113
+
+Metal2 carries the pin access of every cell and is also the first vertical
+routing layer. Global routing used 59.4% of its derated capacity, against
+26.2% on Metal4, the other vertical layer, so the router placed most of the
+vertical wiring on the layer where the pins are. The next run raises the
+Metal2 adjustment (0.35 now) to move vertical wiring to Metal4, keeps
+Metal3 at 0.2 and Metal5 at 0, and is judged at global routing by the
+overflow and the Metal2 and Metal4 usage, and then by the violations after
+the first detailed iteration. That run was not started, because this pass
+ended first.
 
 Timing views in the functional mode
 -----------------------------------
