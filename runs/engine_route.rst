@@ -341,7 +341,7 @@ Detailed routing
 
 Detailed routing is much slower than on the earlier netlist, and it had not
 ended when this pass closed. Each of the first three iterations took 36 to
-40 minutes on 8 threads:
+39 minutes on 8 threads:
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +352,8 @@ ended when this pass closed. Each of the first three iterations took 36 to
      - Elapsed
    * - 0
      - 59,327
-     - not read
-     - about 40 min
+     - 19,086, 10,110
+     - 35 min 37 s
    * - 1
      - 33,708
      - 17,699, 9,050
