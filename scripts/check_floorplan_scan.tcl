@@ -240,7 +240,8 @@ proc loads_through_buffers {net {pin SCD}} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      # hold repair puts delay cells on the chains, so they are followed as buffers
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
