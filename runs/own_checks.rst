@@ -165,3 +165,32 @@ checks on bad inputs).
 Each run took about 8 min (scan shift), 6 min (clock tree, three sessions at
 a time), 12 min (flat timing) and 45 min (idle power, of which 15 min build
 the bench on the netlists).
+
+Engine checks on the current RTL
+--------------------------------
+
+``make check-engine STAGE=5_1_grt`` ran on the globally routed engine of
+``engine_route_9`` (616ee2b) as ``eng_checks_1``, because its detailed
+routing had not ended and ``6_final`` did not exist. Both constraint checks
+passed (16,724 endpoints in ``func`` and 16,731 in ``shift``). The supply
+check failed with 6,020 errors, all of them supply pins of buffers that
+repair put in after the grid was connected
+(``u_scalar/rebuffer17238/VDD is not connected``). The flow connects them in
+its final report step, so the check means something only on ``6_final``.
+
+The make target stops at the first failure, so the floorplan and scan check
+was run alone. It read every chain as broken after ``scan_in``, because hold
+repair had put a delay cell (``hold16978``, ``sg13g2_dlygate4sd3_1``) on
+three of the four scan inputs, and the check followed only buffers and
+inverters. It now follows delay cells as well, and then traces the four
+chains whole (1,662, 1,661, 1,662 and 1,661 flops). Two misses remain, and
+both are already present at global placement:
+
+.. code-block:: text
+
+  MISS utilization: outline gives 56.3% utilization of the scan-inserted netlist, the plan 54%
+  MISS pool: multiplier pool centre is not in the middle of the band between the memory pin rows
+    multiplier pool centre at 1098, 908 um; band 141 to 865 um
+
+``make check-engine STAGE=6_final`` was not run, because the engine had no
+final database in this pass.
