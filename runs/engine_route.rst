@@ -382,6 +382,14 @@ overflow and the Metal2 and Metal4 usage, and then by the violations after
 the first detailed iteration. That run was not started, because this pass
 ended first.
 
+The fourth iteration (iteration 3) did converge faster: half-way through it
+the count stood at 24,721, and the run was left going when this pass
+closed. None of the following was run on the engine of ``engine_route_9``,
+because it had no final database: the GDS and final netlist, the routed
+views (``make engine-views``), the whole sign-off run and
+``make check-engine STAGE=6_final``. The pending rows of ``fit_engine``
+therefore still carry the figures of ``engine_route_4``.
+
 Timing views in the functional mode
 -----------------------------------
 
