@@ -341,7 +341,7 @@ Detailed routing
 
 Detailed routing is much slower than on the earlier netlist, and it had not
 ended when this pass closed. Each of the first three iterations took 36 to
-39 minutes on 8 threads:
+39 minutes on 8 threads, and the fourth 24:
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +362,10 @@ ended when this pass closed. Each of the first three iterations took 36 to
      - 31,538
      - 16,081, 8,471
      - 35 min 45 s
+   * - 3
+     - 4,226
+     - 2,029, 1,151
+     - 23 min 45 s
 
 For comparison, ``engine_route_4`` had 46,917 violations after its first
 iteration and reached none after nine, in 59 minutes. The second iteration
@@ -382,9 +386,10 @@ overflow and the Metal2 and Metal4 usage, and then by the violations after
 the first detailed iteration. That run was not started, because this pass
 ended first.
 
-The fourth iteration (iteration 3) did converge faster: half-way through it
-the count stood at 24,721, and the run was left going when this pass
-closed. None of the following was run on the engine of ``engine_route_9``,
+The fourth iteration (iteration 3) removed 87% of what was left, with
+Metal2 still holding four fifths of it, so the router converges and the
+cost lies in the first three iterations. The run was left going in its
+fifth iteration when this pass closed. None of the following was run on the engine of ``engine_route_9``,
 because it had no final database: the GDS and final netlist, the routed
 views (``make engine-views``), the whole sign-off run and
 ``make check-engine STAGE=6_final``. The pending rows of ``fit_engine``

@@ -153,5 +153,5 @@ engine_route_6,2026-12-22,08e5d0f+,fit_engine,global route (trial),,,,0,,,,"as e
 engine_route_7,2026-12-23,13d92ec+,fit_engine,global route (stopped),,,,,,,,"hold repair on global-route parasitics after the electrical steps: stopped after 13 minutes with five buffers placed, each buffer rerouting the congested nets"
 engine_route_8,2026-12-23,95d2b19,fit_engine,global route,-3.72,,-0.03,0,,,,"RTL e121db4: after the tree -3.93 ns (TNS -16,038 ns) and +0.10 ns hold with 385 hold buffers; at global route 30 memory outputs buffered, scan_out ports buffered, 36 slew misses left after hold repair; later stages not recorded"
 eviews_1,2026-12-23,616ee2b+,fit_engine,views (test),,,,,,,,"aged slow view of the placed engine of engine_route_9 (3_place.odb, placement parasitics), one session each: with test_mode free rst_n has a rising setup of 6.162 ns and test_mode 7.341 ns; with test_mode held at 0 rst_n has 0.841 ns and test_mode no arc; scan_en (5.858 ns) and scan_in (0.313 to 0.752 ns) keep their setup and hold arcs, scan_out its clock-to-output (0.774 to 0.976 ns)"
-engine_route_9,2026-12-23,616ee2b,fit_engine,detailed route (not ended),-3.07,-14460.8,-0.02,0,,,,"first full pass on the current RTL from a clean build: 74,148 cells from synthesis, 6,646 flops, 11,139 buffers at placement; after the tree -4.13 ns (TNS -23,531 ns), hold +0.09 ns; global route without overflow, 11 slew misses after hold repair (TNS is the bounded repair's, before the electrical steps); router violations 59,327, 33,708 and 31,538 after iterations 0 to 2, mostly Metal2; no GDS, sign-off or routed views in this pass"
+engine_route_9,2026-12-23,616ee2b,fit_engine,detailed route (not ended),-3.07,-14460.8,-0.02,0,,,,"first full pass on the current RTL from a clean build: 74,148 cells from synthesis, 6,646 flops, 11,139 buffers at placement; after the tree -4.13 ns (TNS -23,531 ns), hold +0.09 ns; global route without overflow, 11 slew misses after hold repair (TNS is the bounded repair's, before the electrical steps); router violations 59,327, 33,708, 31,538 and 4,226 after iterations 0 to 3, mostly Metal2, left running in iteration 4; no GDS, sign-off or routed views in this pass"
 eng_checks_1,2026-12-23,616ee2b,fit_engine,global route (own checks),,,,,,,,"make check-engine STAGE=5_1_grt: check_constraints func and shift PASS (16,724 and 16,731 endpoints); check_macros_supplies FAIL with 6,020 errors, the supply pins of repair buffers that the flow connects only in its final report step; check_floorplan_scan, run alone, FAIL on utilization (56.3% of the outline against 54%, also at global placement) and pool (centre at y 908 um, band 141 to 865 um), chains OPEN on length only (1,662, 1,661, 1,662, 1,661) once the check follows the hold delay cells that repair put on scan_in; before that it read every chain as broken"
