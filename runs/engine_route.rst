@@ -379,7 +379,8 @@ Metal2::
 Metal2 carries the pin access of every cell and is also the first vertical
 routing layer. Global routing used 59.4% of its derated capacity, against
 26.2% on Metal4, the other vertical layer, so the router placed most of the
-vertical wiring on the layer where the pins are. The next run raises the
+vertical wiring on the layer where the pins are (1,399,010 um of detailed
+wire on Metal2 against 823,773 um on Metal4 after iteration 1). The next run raises the
 Metal2 adjustment (0.35 now) to move vertical wiring to Metal4, keeps
 Metal3 at 0.2 and Metal5 at 0, and is judged at global routing by the
 overflow and the Metal2 and Metal4 usage, and then by the violations after
@@ -389,10 +390,10 @@ ended first.
 The fourth iteration (iteration 3) removed 87% of what was left, with
 Metal2 still holding four fifths of it, so the router converges and the
 cost lies in the first three iterations. The run was left going in its
-fifth iteration when this pass closed. None of the following was run on the engine of ``engine_route_9``,
+fifth iteration when this pass closed, with ``make engine-views`` to follow
+it. None of the following was run on the engine of ``engine_route_9``,
 because it had no final database: the GDS and final netlist, the routed
-views (``make engine-views``), the whole sign-off run and
-``make check-engine STAGE=6_final``. The pending rows of ``fit_engine``
+views, the whole sign-off run and ``make check-engine STAGE=6_final``. The pending rows of ``fit_engine``
 therefore still carry the figures of ``engine_route_4``.
 
 Timing views in the functional mode
