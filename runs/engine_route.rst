@@ -186,3 +186,262 @@ session of its own, GDS, netlist, SPEF and SDC) are in ``build/engine_views``
 (``make engine-views``). The Liberty files use the flow's own extraction
 (``6_final.spef``, one RC corner) and are estimates until the top is timed
 flat.
+
+Merged RTL routed with electrical repair
+----------------------------------------
+
+The RTL at e121db4 (the merged engine timing changes and the microcode fixes
+after them) was taken from synthesis through global routing as
+``engine_route_8``. No later stage of that run is recorded. Its
+placement and tree came out as those of ``int_cts_2``, and repair after the
+tree ended at -3.93 ns of setup (TNS -16,038 ns) and +0.10 ns of hold, with
+385 hold buffers at the aged slow, plain slow and fast corners. The plain
+slow corner is now one of the flow's corners, so hold is repaired at every
+corner that sign-off times it at.
+
+Global route overflow
+~~~~~~~~~~~~~~~~~~~~~
+
+The overflow of ``int_grt_2`` (181, of which 127 on Metal5 and 49 on Metal3)
+is almost all horizontal, and it sits in narrow columns. Of its 169 boxes,
+136 overlap the 4 um column of a TopMetal1 strap (the straps stand 37.8 um
+apart), where a box placed at random would do so about one time in three::
+
+  violation type: Horizontal congestion
+  	comment: capacity:23 usage:24 overflow:1
+  	bbox = (885.6000, 381.6000) - (892.8000, 388.8000) on Layer -
+
+The strap at x = 890.3 to 894.3 um drops a via stack to every Metal1 rail
+below it, and each stack takes tracks on Metal3 and Metal5, the engine's only
+horizontal signal layers. Over the scalar unit (x = 400 to 1,200 um) the
+demand on those two layers is close to their derated capacity everywhere,
+so the strap columns overflow first. The nets named in the boxes are mostly
+``u_scalar`` register and power-iteration nets. Metal5 was derated by 0.15
+although it carries no cell pins and was only 44% used.
+
+The fix gives Metal5 its whole capacity and Metal3 0.2 in place of 0.3. Two
+trials on the database of ``int_cts_2`` (global route alone, same RTL
+family) chose between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Metal2, Metal3, Metal4, Metal5
+     - Extra iterations
+     - Overflow
+     - Metal3, Metal5 used
+   * - ``int_grt_2``
+     - 0.35, 0.3, 0.15, 0.15
+     - 30 (stopped)
+     - 181
+     - 68.9%, 44.1%
+   * - ``engine_route_6``
+     - 0.35, 0.3, 0.15, 0
+     - 12
+     - 0
+     - 65.1%, 37.8%
+   * - ``engine_route_5``
+     - 0.35, 0.2, 0.15, 0
+     - 4
+     - 0
+     - 62.3%, 32.0%
+   * - ``engine_route_8`` (e121db4)
+     - 0.35, 0.2, 0.15, 0
+     - under 10
+     - 0
+     - 60.9%, 31.5%
+
+The larger Metal3 capacity was kept, because it ended the overflow in a
+third of the iterations. Placement was not changed.
+
+Electrical repair
+~~~~~~~~~~~~~~~~~
+
+``flow/fit_engine/electrical.tcl`` now runs after the bounded setup repair
+at global routing, which resizes and removes buffers after the flow's own
+``repair_design``. It buffers every memory read-data pin loaded beyond 40 fF
+at the pin, runs ``repair_design`` with 10% slew and capacitance margin, and
+puts a buffer on every output port whose driver is not a buffer of its own
+(``scan_out[0]`` to ``scan_out[3]``, whose chains are stitched after the
+flow's ``buffer_ports``). Hold is repaired last, with 0.1 ns of margin::
+
+  electrical: u_store/u_weight/u_mem/B_DOUT[19] 61.5 fF, buffered at the pin
+  electrical: 30 memory outputs buffered
+  electrical: scan_out[1] gets a port buffer (was driven by sg13g2_sdfrbpq_1)
+
+``engine_route_7`` repaired hold on global-route parasitics and was stopped
+after 13 minutes with five of its buffers placed. Every hold buffer made
+the global router reroute the nets around each congested edge
+(``grt::FastRouteCore::getCongestionNets`` under
+``rsz::RepairHold::makeHoldDelay``). Hold is now repaired on placement
+parasitics inside an incremental route. That found only 3 of the 35 endpoints
+that the global-route estimate put under the margin, and the reroute that
+follows brought 36 slew misses back in ``u_scalar``::
+
+  electrical: after port buffers: 8 slew and 0 capacitance violations
+  [INFO RSZ-0046] Found 3 endpoints with hold violations.
+  electrical: after hold repair: 36 slew and 0 capacitance violations
+  worst slack max -3.72
+  worst slack min -0.03
+
+Repair at global routing took setup from -4.42 to -3.63 ns (278 buffers,
+727 cells resized) before the electrical steps, and the stage took
+17 minutes.
+
+First full pass on the current RTL
+----------------------------------
+
+``engine_route_9`` took the engine from a clean build to detailed routing on
+the RTL at 616ee2b, which holds the restructured scalar unit and power
+iteration and the micro-program regenerated with the schedule work. The flow
+was that of ``engine_route_8``: the global-route adjustments of 0.35, 0.2,
+0.15 and 0 on Metal2 to Metal5 and the electrical repair at global routing.
+
+The netlist is larger than the one of ``engine_route_8``. Synthesis gave
+74,148 cells (1.21 mm2 with the memories) and the stitch found 6,646 flops
+(``scan_stitch: 6646 flops in 4 chains of 1662, 1661, 1662, 1661``).
+Global placement ended at 56.9% utilization with no problem, but the
+placement repair found 2,976 slew and 2,058 fanout violations and inserted
+11,139 buffers in 3,675 nets, which took 28 minutes.
+
+The branch balance after the tree brought the three branch means to 2.641,
+2.616 and 2.639 ns (from 1.662, 1.554 and 2.639 ns), with five cells on
+``clk_ungated`` and five on ``clk_ingress``. Each cell costs a full timing
+update for every candidate master, so the balance alone took 25 minutes of
+the 37-minute stage. Repair after the tree ended as follows::
+
+  worst slack max -4.13
+  worst slack min 0.09
+  tns max -23531.32
+
+Global routing had no overflow in its first pass (45.6% of the derated
+resources, Metal3 at 65.7% and Metal5 at 34.3%), so the adjustments hold on
+the larger netlist. The bounded setup repair took the worst slack from
+-4.591 to -3.125 ns and TNS from -23,522 to -14,461 ns, and the worst path
+moved to the read address of a coordinate memory
+(``u_store/u_coord_xy/u_mem/B_ADDR[6]``). The electrical steps then ran as
+intended::
+
+  electrical: 23 memory outputs buffered
+  electrical: after repair_design: 2 slew and 0 capacitance violations
+  electrical: 4 output ports buffered
+  [INFO RSZ-0046] Found 7 endpoints with hold violations.
+  electrical: after hold repair: 11 slew and 0 capacitance violations
+  worst slack max -3.07
+  worst slack min -0.02
+
+The 11 slew misses left after the reroute are on two nets in the scalar unit
+(``u_scalar/u_power_iteration/_11237_/Y`` at 1.22 ns and the net of
+``u_scalar/fanout9952`` at 0.96 ns). Antenna repair at global routing went
+from 147 violations to none in five rounds. The stage took 37 minutes.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Detailed routing is much slower than on the earlier netlist, and it had not
+ended when this pass closed. Each of the first three iterations took 36 to
+39 minutes on 8 threads, and the fourth 24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Metal2 shorts, spacing
+     - Elapsed
+   * - 0
+     - 59,327
+     - 19,086, 10,110
+     - 35 min 37 s
+   * - 1
+     - 33,708
+     - 17,699, 9,050
+     - 38 min 53 s
+   * - 2
+     - 31,538
+     - 16,081, 8,471
+     - 35 min 45 s
+   * - 3
+     - 4,226
+     - 2,029, 1,151
+     - 23 min 45 s
+
+For comparison, ``engine_route_4`` had 46,917 violations after its first
+iteration and reached none after nine, in 59 minutes. The second iteration
+here removed only 6% of the violations, and four fifths of them are on
+Metal2::
+
+  Viol/Layer      Metal2   Via2 Metal3 Metal4   Via4 Metal5
+  Metal Spacing     8471      0    234    252      0     93
+  Short            16081      1   3106   1181      3   2113
+
+Metal2 carries the pin access of every cell and is also the first vertical
+routing layer. Global routing used 59.4% of its derated capacity, against
+26.2% on Metal4, the other vertical layer, so the router placed most of the
+vertical wiring on the layer where the pins are (1,399,010 um of detailed
+wire on Metal2 against 823,773 um on Metal4 after iteration 1). The next run raises the
+Metal2 adjustment (0.35 now) to move vertical wiring to Metal4, keeps
+Metal3 at 0.2 and Metal5 at 0, and is judged at global routing by the
+overflow and the Metal2 and Metal4 usage, and then by the violations after
+the first detailed iteration. That run was not started, because this pass
+ended first.
+
+The fourth iteration (iteration 3) removed 87% of what was left, with
+Metal2 still holding four fifths of it, so the router converges and the
+cost lies in the first three iterations. The run was left going in its
+fifth iteration when this pass closed, with ``make engine-views`` to follow
+it. None of the following was run on the engine of ``engine_route_9``,
+because it had no final database: the GDS and final netlist, the routed
+views, the whole sign-off run and ``make check-engine STAGE=6_final``. The pending rows of ``fit_engine``
+therefore still carry the figures of ``engine_route_4``.
+
+Timing views in the functional mode
+-----------------------------------
+
+The Makefile writes the abstract and each Liberty corner in an OpenROAD
+session of its own (one ``openroad`` call per corner in the loop of
+``engine-views``, and the same in the top's copy of the views), so no view
+takes another corner's delays. The view writer read ``fit_engine.sdc`` and
+``scan.sdc`` without the case analysis of the functional mode. With
+``test_mode`` free, the model carried the reset bypass from ``rst_n`` to the
+reset pin of every flop, and the top's placement failed only on the engines'
+``rst_n`` pins (``trtl_26``). The writer now holds ``test_mode`` at 0 and
+leaves ``scan_en`` free, so the scan ports keep their arcs for the top's
+shift mode. ``set_driving_cell`` was already filtered out of the text before
+it was read, and no other constraint file of the engine sets a drive, so the
+clock port has none.
+
+Both versions wrote the aged slow view of the placed engine of
+``engine_route_9`` (``3_place.odb`` with placement parasitics), each in a
+session of its own (``eviews_1``). The first value of each table, read from
+the ``.lib`` files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, arc
+     - ``test_mode`` free
+     - ``test_mode`` at 0
+   * - ``rst_n`` setup, rise and fall
+     - 6.162, 0.815 ns
+     - 0.841, 0.815 ns
+   * - ``rst_n`` hold, rise and fall
+     - -0.748, -0.692 ns
+     - -0.748, -0.692 ns
+   * - ``test_mode`` setup
+     - 7.341 ns
+     - no arc
+   * - ``scan_en`` setup, hold
+     - 5.858, -2.190 ns
+     - 5.858, -2.190 ns
+   * - ``scan_in[0]`` to ``scan_in[3]`` setup
+     - 0.313 to 0.752 ns
+     - 0.313 to 0.752 ns
+   * - ``scan_out[0]`` to ``scan_out[3]`` clock to output
+     - 0.774 to 0.976 ns
+     - 0.774 to 0.976 ns
+
+The rising setup of ``rst_n`` (its release) came from the bypass. The views
+of the routed engine were not written in this pass, because its detailed
+routing had not ended.
