@@ -18,17 +18,22 @@ edge, and the logic between them. The placed top is in
 `doc/blackfish_tf_placed.png`.
 
 **The design is not signed off.** Both levels have been taken through clock
-tree, routing and GDS once, the engine through a whole `signoff` run (23 of its checks pass on `engine_route_4`), so
-that the misses are known by class. The RTL is not frozen: the engine misses
-its clock by about 4 ns and its cycle budget by about 40%, and both need RTL
-work before the outlines can be fixed.
+tree, routing and GDS, the engine through a whole `signoff` run on the RTL of
+ddd91a8 (23 of its checks pass on `engine_route_4`) and the top through one on
+views of the engine's clock tree database (`signoff_top_3`, 14 checks pass,
+DRC, LVS, power and IR drop not judged for want of the engine's GDS), so that
+the misses are known by class. The engine on the current RTL has been built
+through global routing (`engine_route_9`); its detailed route had not ended
+when these figures were taken. The RTL is not frozen: the engine misses its
+clock by 3 to 5.6 ns and its cycle budget by about 30%, and both need RTL work
+before the outlines can be fixed.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Engine setup WNS, aged slow corner, routed | >= 0 ns | -6.807 ns (3,482 endpoints, TNS -9,695 ns) | `engine_route_4`, RTL ddd91a8, flow 1b7c099 |
-| Engine setup WNS after its clock tree, current RTL | >= 0 ns | -4.14 ns (TNS -19,674 ns) | `int_cts_2`, b24f8c1 |
+| Engine setup WNS after its clock tree and at global routing, RTL of 616ee2b | >= 0 ns | -4.13 ns (TNS -23,531 ns) after the tree, -3.07 ns at global routing, no overflow | `engine_route_9`, 616ee2b |
 | Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -5.564 ns (2,760 endpoints, TNS -3,779 ns) | `etime_21`, 710eb62 |
 | Engine hold WNS, routed | >= 0 ns | +0.089 ns | `engine_route_4` |
 | Top setup WNS, routed (engines by views of their clock tree database, estimate) | >= 0 ns | -0.694 ns (13 of 4,720 endpoints, at the core clock gate's enable); hold +0.021 ns; 0 route violations, 0 antenna violations | `signoff_top_3`, 9b090d6 |
@@ -36,10 +41,10 @@ work before the outlines can be fixed.
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `sched_21`, 5aa0d01 |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench | model at 5aa0d01, `sched_21` |
-| Engine size (signoff size check) | at most 54,000 cells | 64,975 cells, buffers and ties aside | `engine_route_4`, RTL ddd91a8 |
+| Engine size (signoff size check) | at most 54,000 cells | 64,975 cells, buffers and ties aside; 65,492 in the flow's synthesis of 710eb62, half of them in the scalar unit | `engine_route_4`, RTL ddd91a8; `etime_21` |
 | Top own size | 11,000 cells (plan) | 8,266 cells without buffers; 2,019 flops in four chains of at most 505 | `trtl_26`, 8e97f41 |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
-| Scan chains | four per level, at most 1,000 flops | engine chains of 1,486; the top's four of at most 489; all 24 flushed | `checks_11` |
+| Scan chains | four per level, at most 1,000 flops | engine chains of up to 1,662 (6,646 flops); the top's four of 504 and 505; all 24 flushed | `engine_route_9`; `checks_17`, 73d870c |
 | Clock skew, flat | 0.6 ns | 0.280 ns (estimate: engine at its clock tree, placement parasitics) | `checks_14` (top routed), bc812ca |
 | Insertion delay, flat | 5.1 ns | 3.655 ns (estimate, as above) | `checks_14` |
 | Idle against full-load power | 15% | 4.3% (clock-tree databases, placement parasitics) | `checks_6` |
@@ -52,7 +57,8 @@ work before the outlines can be fixed.
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
 record in `runs/`. The engine's routed database and its whole sign-off run
 are of the RTL at ddd91a8; the later RTL has been timed through its clock tree
-and global route only (`int_cts_2`, `int_grt_2`).
+and global route only (`engine_route_9`), and the RTL of the last engine
+timing work through placement (`etime_21`).
 
 ## What is open
 
