@@ -523,3 +523,40 @@ and need tests of their own.
 
 Not run: the clock tree, routing, hold repair, shift mode and the rest of the
 signoff command. Hold at placement (-0.64 ns) is before any hold repair.
+
+Timing-driven global placement
+------------------------------
+
+The worst groups of ``etime_21`` each carried 1 to 2 ns of wire, because the
+scalar unit spreads over the whole 2,270 um of the core with its program ROM
+and pending counts at the west edge, and the global placer weighed no net by
+its slack. ``etime_22`` placed the same netlist (710eb62, synthesis of
+``etime_21``) with ``GPL_TIMING_DRIVEN = 1`` and nothing else changed::
+
+  placed timing fit_engine func: setup WNS -1.354 ns, TNS -371.91 ns, hold WNS -0.631 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, aged slow corner, detailed placement
+     - ``etime_21``
+     - ``etime_22``
+   * - setup WNS
+     - -5.564 ns
+     - -1.354 ns
+   * - setup TNS
+     - -3,779 ns
+     - -372 ns
+   * - placed utilization
+     - 
+     - 62.1%
+   * - multiplier pool centre
+     - 
+     - 1,233, 868 um
+
+The worst path is now ``u_pool/product`` into the moment sum ``sum_xy``, a
+product used in the cycle it leaves the pool. Global and detailed placement
+took 19 minutes on four threads. The pool's centre stays above the band
+between the memory pin rows, by 3 um, and the utilization miss is unchanged,
+since the outline is the same. The setting is now the flow's. The clock tree
+and routing were not run on it.

@@ -58,7 +58,9 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
+# timing-driven, because the scalar unit spans the whole width and its
+# worst paths carried 1 to 2 ns of wire without it
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.03
 export SKIP_REPORT_METRICS = 1
