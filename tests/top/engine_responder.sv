@@ -34,6 +34,7 @@ module engine_responder (
   logic [7:0] cand_tag;
   logic read_en;
   logic [4:0] read_index;
+  logic [7:0] read_base;
   logic [1:0] state;
   logic [4:0] count;
   logic overflow;
@@ -93,10 +94,13 @@ module engine_responder (
     .store_hit(store_hit),
     .clk_fit(clk_fit),
     .read_en(read_en),
-    .read_slot(cand_slot),
+    .read_base(read_base),
     .read_index(read_index),
     .read_hit(read_hit)
   );
+
+  // slot * 24, the slot's first address in the hit store
+  assign read_base = {cand_slot, 4'd0} + {1'b0, cand_slot, 3'd0};
 
   // the queue head is popped only after its last read, so its slot stays selected for reading
   assign fit_wake = cand_valid | (state != IDLE) | fit_valid;
