@@ -34,7 +34,7 @@ before the outlines can be fixed.
 |---|---|---|---|
 | Engine setup WNS, aged slow corner, routed | >= 0 ns | -6.807 ns (3,482 endpoints, TNS -9,695 ns) | `engine_route_4`, RTL ddd91a8, flow 1b7c099 |
 | Engine setup WNS after its clock tree and at global routing, RTL of 616ee2b | >= 0 ns | -4.13 ns (TNS -23,531 ns) after the tree, -3.07 ns at global routing, no overflow | `engine_route_9`, 616ee2b |
-| Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -5.564 ns (2,760 endpoints, TNS -3,779 ns) | `etime_21`, 710eb62 |
+| Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -1.354 ns (TNS -372 ns) with timing-driven global placement, -5.564 ns (TNS -3,779 ns) without | `etime_22`, `etime_21`, RTL 710eb62 |
 | Engine hold WNS, routed | >= 0 ns | +0.089 ns | `engine_route_4` |
 | Top setup WNS, routed (engines by views of their clock tree database, estimate) | >= 0 ns | -0.694 ns (13 of 4,720 endpoints, at the core clock gate's enable); hold +0.021 ns; 0 route violations, 0 antenna violations | `signoff_top_3`, 9b090d6 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0); before repair only engine `rst_n` pins fail | `trtl_26`, 8e97f41 |
@@ -64,8 +64,10 @@ timing work through placement (`etime_21`).
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Engine timing. The scalar unit's stall is the longest path, and its ALU
-  write holds the largest share of TNS (`etime_21`, `runs/engine_timing.rst`).
+- Engine timing. With timing-driven global placement the worst placed path
+  is a pool product into the moment sums (-1.354 ns, `etime_22`); without it
+  the scalar unit's stall and ALU write were worst (`etime_21`,
+  `runs/engine_timing.rst`).
 - Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`).
 - The engine's 6,775 flops (`etime_21`) do not fit four chains of 1,000; it
   needs at least seven.
