@@ -389,9 +389,9 @@ ended first.
 
 The fourth iteration (iteration 3) removed 87% of what was left, with
 Metal2 still holding four fifths of it, so the router converges and the
-cost lies in the first three iterations. The run was left going in its
-fifth iteration when this pass closed, with ``make engine-views`` to follow
-it. None of the following was run on the engine of ``engine_route_9``,
+cost lies in the first three iterations. The run was stopped in its fifth
+iteration (iteration 4) at 70%, with 2,761 violations, and its database was
+not kept, so ``make engine-views`` never followed it. None of the following was run on the engine of ``engine_route_9``,
 because it had no final database: the GDS and final netlist, the routed
 views, the whole sign-off run and ``make check-engine STAGE=6_final``. The pending rows of ``fit_engine``
 therefore still carry the figures of ``engine_route_4``.
