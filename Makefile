@@ -57,7 +57,7 @@ check-tech: $(TECH)/tech.done
 	tclsh scripts/check_aged_liberty.tcl $(TECH)
 
 # engine: synthesis
-ENGINE_SDC = constraints/fit_engine/fit_engine.sdc constraints/fit_engine/scan.sdc
+ENGINE_SDC = constraints/fit_engine/fit_engine.sdc constraints/fit_engine/scan.sdc constraints/fit_engine/flow_modes.sdc
 ENGINE_SOURCES = $(shell $(MAKE) --no-print-directory -s -f flow/fit_engine/config.mk -f flow/print.mk print-ENGINE_RTL)
 HASH_INPUTS_engine_synth = rtl/bf_pkg.sv $(if $(ENGINE_RTL),$(ENGINE_RTL),$(ENGINE_SOURCES)) $(ENGINE_SDC) \
   flow/fit_engine/setup.tcl
@@ -65,8 +65,8 @@ HASH_SETTINGS_engine_synth = $(ENGINE_RTL)
 # synthesis reads the configuration up to its floorplan settings
 HASH_TEXT_engine_synth = sed -n '/^\# floorplan/q;p' flow/fit_engine/config.mk;
 
-# the flow's own SDC is the functional one with the test pins left free, so
-# that shift paths get hold repair too; the stage follows the SDC's content
+# the flow's own SDC is the functional one with scan_en left free, so that
+# shift paths get hold repair too; the stage follows the SDC's content
 # through its stamp, so the copy is only an order-only prerequisite
 $(BUILD)/fit_engine/flow.sdc: $(ENGINE_SDC)
 	@mkdir -p $(@D)
