@@ -2,8 +2,10 @@
 # room. Metal3 and Metal5 are the only horizontal signal layers, and the
 # supply stacks under each TopMetal1 strap take tracks from both, so the
 # scalar unit's wiring overflowed them at every strap it crosses with 0.3
-# and 0.15; Metal5 holds no pins and gets its full capacity.
-set_global_routing_layer_adjustment Metal2 0.35
+# and 0.15; Metal5 holds no pins and gets its full capacity. Metal2 holds
+# every cell pin, and at 0.35 it took the vertical wiring that Metal4 had
+# room for, so detailed routing spent its first passes on Metal2 shorts.
+set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
