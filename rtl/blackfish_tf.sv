@@ -63,6 +63,7 @@ module blackfish_tf
   logic [CAND_NUM_WIDTH-1:0] number_data;
   logic tag_release;
   logic [TAG_WIDTH:0] tags_in_use;
+  logic tags_empty;
   logic [4*ENGINES-1:0] outstanding_status;
   logic [31:0] candidates_in;
   logic [31:0] results_out;
@@ -85,7 +86,7 @@ module blackfish_tf
   logic reg_read_error;
 
   // clocks and resets
-  assign datapath_busy = ingress_busy | (tags_in_use != '0);
+  assign datapath_busy = ingress_busy | ~tags_empty;
 
   clock_reset u_clock_reset (
     .clk(clk),
@@ -133,6 +134,7 @@ module blackfish_tf
     .number_write(number_write),
     .number_data(number_data),
     .tags_in_use(tags_in_use),
+    .tags_empty(tags_empty),
     .outstanding_status(outstanding_status),
     .candidates_in(candidates_in)
   );

@@ -18,6 +18,7 @@ module dispatcher
   output logic                         number_write,
   output logic [CAND_NUM_WIDTH-1:0]    number_data,
   output logic [TAG_WIDTH:0]           tags_in_use,
+  output logic                         tags_empty,
   output logic [4*ENGINES-1:0]         outstanding_status,
   output logic [31:0]                  candidates_in
 );
@@ -54,6 +55,8 @@ module dispatcher
   logic [1:0] write_engine;
   logic [TAG_WIDTH-1:0] tags_given;
   logic [TAG_WIDTH:0] tags_held;
+  logic held_zero;
+  logic held_one;
   logic release_seen;
   logic open;
   logic first;
@@ -130,6 +133,12 @@ module dispatcher
   assign tags_in_use = tags_held + {{TAG_WIDTH{1'b0}}, number_write} - {{TAG_WIDTH{1'b0}}, release_seen};
   assign tag_free = ~(~release_seen & (tags_held[TAG_WIDTH] | (number_write & (&tags_held[TAG_WIDTH-1:0]))));
 
+  // The clock gate's enable reads tags_empty, and the gate takes its clock
+  // about 2.3 ns before these flops, so the count is compared with 0 and 1 a
+  // cycle ahead into held_zero and held_one, and only the two late flops are
+  // folded in here.
+  assign tags_empty = (held_zero & (number_write == release_seen)) | (held_one & release_seen & ~number_write);
+
   assign first = ~open;
   assign beat_take = beat_valid & (open | (engine_free & tag_free));
   assign start = beat_take & first;
@@ -143,6 +152,8 @@ module dispatcher
       last_engine <= 2'd3;
       tags_given <= '0;
       tags_held <= '0;
+      held_zero <= 1'b1;
+      held_one <= 1'b0;
       release_seen <= 1'b0;
       candidates_in <= '0;
     end else begin
@@ -154,6 +165,8 @@ module dispatcher
       end
       release_seen <= tag_release;
       tags_held <= tags_in_use;
+      held_zero <= tags_in_use == '0;
+      held_one <= tags_in_use == (TAG_WIDTH+1)'(1);
       if (number_write) begin
         tags_given <= tags_given + 1'b1;
       end

@@ -29,6 +29,7 @@ module datapath_tb;
   logic [15:0] number_data;
   logic tag_release;
   logic [8:0] tags_in_use;
+  logic tags_empty;
   logic [15:0] outstanding_status;
   logic [31:0] candidates_in;
   logic [31:0] results_out;
@@ -52,7 +53,7 @@ module datapath_tb;
     .beat(beat), .beat_take(beat_take), .enable_setting(enable_setting), .fit_valid(fit_valid),
     .tag_release(tag_release), .wr_valid(wr_valid), .wr_last(wr_last), .wr_tag(wr_tag),
     .wr_hit(wr_hit), .number_write(number_write), .number_data(number_data),
-    .tags_in_use(tags_in_use), .outstanding_status(outstanding_status),
+    .tags_in_use(tags_in_use), .tags_empty(tags_empty), .outstanding_status(outstanding_status),
     .candidates_in(candidates_in)
   );
 
@@ -194,6 +195,11 @@ module datapath_tb;
       expected_engine = -1;
       if (tags_in_use != 9'(model_tags)) begin
         $display("BENCH FAIL %0d tags in use, expected %0d", tags_in_use, model_tags);
+        errors++;
+      end
+      // the core clock gate opens from tags_empty, which is compared a cycle ahead
+      if (tags_empty != (tags_in_use == 9'd0)) begin
+        $display("BENCH FAIL tags_empty %b with %0d tags in use", tags_empty, tags_in_use);
         errors++;
       end
       for (int e = 0; e < 4; e++) begin
