@@ -258,9 +258,10 @@ TOPFLOW_PLACED := $(TOPFLOW_RESULTS)/3_place.odb
 TOPFLOW_CORNERS := slow_1p08V_125C_aged slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 include flow/blackfish_tf/units.mk
 TOP_RTL := $(foreach unit,$(TOP_UNITS),rtl/$(unit).sv)
-TOPFLOW_OPENROAD = $(CHECK_ENV) openroad -no_init -no_splash -threads 4 -exit
+TOPFLOW_THREADS ?= 4
+TOPFLOW_OPENROAD = $(CHECK_ENV) openroad -no_init -no_splash -threads $(TOPFLOW_THREADS) -exit
 ORFS_TOPFLOW = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  WORK_HOME=$(CURDIR)/$(TOPFLOW) NUM_CORES=4 FLOW_VARIANT=base TECH_DIR=$(CURDIR)/$(TECH) LOAD_ADDITIONAL_FILES=0 \
+  WORK_HOME=$(CURDIR)/$(TOPFLOW) NUM_CORES=$(TOPFLOW_THREADS) FLOW_VARIANT=base TECH_DIR=$(CURDIR)/$(TECH) LOAD_ADDITIONAL_FILES=0 \
   DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW)
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-grt-fault top-route top-final top-timing top-check top-check-fault top-early top-picture top
