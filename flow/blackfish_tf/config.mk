@@ -87,6 +87,9 @@ export FASTROUTE_TCL = $(FLOW_DIR)/blackfish_tf/fastroute.tcl
 # nanoseconds still reaches detailed route in bounded time; hold there has
 # both corners loaded, so its buffers are capped
 export SETUP_REPAIR_BOUNDS = -repair_tns 50 -max_iterations 30
+export GRT_SLEW_MARGIN = 30
+export GRT_CAP_MARGIN = 20
+export GRT_MAX_WIRE_LENGTH = 1000
 export HOLD_REPAIR_BOUNDS = -max_buffer_percent 2
 export GRT_HOLD_MARGIN = 0.1
 

@@ -17,7 +17,17 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congest
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# electrical repair against the extraction. With a margin of 10% this
+# session counted 4 slew violators, and the extracted top 339 (signoff_top_3),
+# on long wires from small port buffers (output2702, a buf_2 1.2 mm from
+# res_data[37]). The margins leave room for the extraction, wires are cut
+# at 1 mm, and the Liberty fanout limit of 8 is set, which the SDC does not
+# carry. A cut at 500 um (tflow_30) put 1,555 buffers in and slowed the long
+# paths from the west edge to the clock gates and the engines' scan inputs.
+set_max_fanout 8 [current_design]
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) \
+  -max_wire_length $::env(GRT_MAX_WIRE_LENGTH) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
