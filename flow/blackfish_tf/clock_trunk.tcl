@@ -33,6 +33,14 @@ set trunk_nets [list $clock_net $root]
 # a branch buffer in the middle of the spine for each pair of engines that
 # face each other across it, and a buffer at each engine's clock pin
 set pin_heights [lmap iterm $engine_pins {lindex [pin_centre $iterm] 1}]
+
+# The buffer at an engine's clock pin stands 12 um along the spine from it.
+# Right above the pin, its output pin lay in the gcell next to the engine
+# pin's, the two stacks of guides met on Metal2, and the router joined them
+# there with 6.93 um of Metal2 beyond pin access (top_route_8). Moved aside
+# by more than a gcell, the two pins' gcells touch only at a corner, so the
+# net has to climb to the trunk layers.
+set pin_buffer_offset [um 12]
 set spine_middle [expr {([tcl::mathfunc::min {*}$pin_heights] + [tcl::mathfunc::max {*}$pin_heights]) / 2}]
 foreach side {west east} {
   set pins {}
@@ -49,7 +57,7 @@ foreach side {west east} {
   lappend trunk_nets $branch
   foreach iterm $pins {
     lassign [pin_centre $iterm] x y
-    set leaf [clock_buffer clk_[[$iterm getInst] getName] $branch $x $y]
+    set leaf [clock_buffer clk_[[$iterm getInst] getName] $branch [expr {$x + $pin_buffer_offset}] $y]
     $iterm connect $leaf
     lappend trunk_nets $leaf
   }
