@@ -293,12 +293,17 @@ both levels, measured flat.
 At the top, the ``clk`` pin feeds one root buffer beside the two clock gates
 between the middle memories. The root drives a branch buffer in the middle of
 the spine for each pair of engines that share a port gap, each of which
-drives a buffer beside one engine's clock pin, and a local root for the top's
-own registers. The local root drives the datapath gate, the control-clock
+drives a buffer 12 um along the spine from one engine's clock pin, and a
+local root for the top's own registers. The buffer stands aside so that the
+gcells of its output pin and of the engine's pin touch only at a corner, and
+the net cannot close on a low layer. The local root drives the datapath gate, the control-clock
 gate and the root of the ungated registers' tree, and the tree builder works
 only below these three. The trunk nets carry the double-width rule, and
 global route keeps every clock net that drives no register on Metal5 and
-TopMetal1.
+TopMetal1. Each run and stub of a trunk guide lies on the nearest line of
+gcells in which one track keeps the rule's width and spacing clear of the
+grid's straps and of the trunk nets already guided, because a 7.2 um gcell
+holds one TopMetal1 trunk wire at most.
 
 The four branches (engines, ungated, datapath, control) are balanced by
 delay cells at their heads until each branch's mean register latency is

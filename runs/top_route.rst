@@ -509,3 +509,100 @@ follows the engine's measured area (1,285,364 um2 on ``4_cts.odb``, core
 4,688.16 x 2,343.60 um, against 4,667.04 um wide on the floorplan database),
 so the top must be built again on the routed engine's views before its GDS
 can be signed off.
+
+Clock gate enable, slew, fanout and trunk guides
+------------------------------------------------
+
+The four open items of ``signoff_top_3`` were taken on together, with the
+engines still represented by the views of the engine's clock tree database
+(engine at 616ee2b, placement parasitics). Every figure here is therefore an
+estimate on the engines' side. All runs used 3 threads
+(``TOPFLOW_THREADS=3``).
+
+Core clock gate enable
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock gate stands at the head of the datapath branch, so it takes
+the clock about 2.3 ns before the registers below it, and its enable must
+arrive that much earlier than a register's data. In ``signoff_top_3`` the
+enable came from ``tags_held`` through the 9-bit sum of ``tags_in_use``, its
+comparison with zero and the 2.3 mm from the dispatcher at the west end to
+the gate in the middle of the spine (5.11 ns). The dispatcher now compares
+the count with 0 and 1 one cycle ahead, into ``held_zero`` and ``held_one``,
+and ``tags_empty`` folds in only ``number_write`` and ``release_seen``, so
+the enable leaves its flops through two gates. The function is unchanged.
+The datapath test checks ``tags_empty`` against the count at every edge. It
+passes its six runs, and it failed on a copy whose ``held_one`` compared
+with 2 (``BENCH FAIL tags_empty 1 with 1 tags in use``). The bench
+(``so_bench_1``) passes 14 of its 15 runs, with the latency run open as
+before and 116.8 cycles a candidate.
+
+At global route of ``tflow_30`` the dispatcher's path to the gate had
++0.277 ns, where ``top_grt_10`` had read -0.109 ns for the old one. The
+gate's worst path was then ``hit_valid`` (-0.131 ns), which must reach the
+gate combinationally from the west edge, because the gate has to be open at
+the edge that takes a first beat. On the extraction of ``signoff_top_3``
+that path had +0.066 ns, with the wire driven by two ``sg13g2_buf_16``.
+
+Slew and fanout
+~~~~~~~~~~~~~~~
+
+The 339 slew misses of ``signoff_top_3`` lay on long wires, while repair at
+global route, with a margin of 10%, had counted four. The worst,
+``res_data[37]``, is driven by its output buffer (``output2702``,
+``sg13g2_buf_2``) from 1.2 mm inside the core, and ``input2524``
+(``sg13g2_buf_1``) at the west edge drives 620 um to
+``u_hit_ingress/_1968_``. Repair at global route now works with margins of
+30% on slew and 20% on capacitance, cuts wires at 1 mm and sets the Liberty
+fanout limit of 8, which the SDC does not carry (two data nets drove 10 and
+12 loads). A cut at 500 um (``tflow_30``) found 1,255 long wires and put in
+1,555 buffers. Two of them added 0.37 ns to ``hit_valid``'s path to the
+core gate, and two more 0.56 ns to the path from ``scan_in[4]`` into
+``u_engine0`` (-0.536 ns, the worst of that run), so the cut is 1 mm (``tflow_31``: 172 long wires, 223 buffers,
+172 cells resized).
+
+The control clock's tree builder left all 16 leaf buffers on
+``clknet_0_clk_ctrl``. After the tree, ``clock_repair.tcl`` splits every
+clock net over 8 loads by x behind buffers of its own, and that net became
+two of 8 in both runs.
+
+Trunk guides
+~~~~~~~~~~~~
+
+The guides and the DEF of ``top_route_8`` showed why the router left the
+trunk layers. ``clk`` had its TopMetal1 run in the gcell column 2,340.0 to
+2,347.2 um, the middle of its pins, and the lower channel's VSS strap on
+TopMetal1 fills 2,340.88 to 2,344.88 um of it. No 3.28 um wire fits there
+with 3.28 um of spacing, so the router ran TopMetal1 in the pin's column at
+2,333.90 um where it could and jogged east onto Metal4 at 2,340.96 um, in
+pieces of about 100 um::
+
+  NEW TopMetal1 ( 2333900 840 1640 ) ( * 36540 1640 )
+  NEW Metal4 ( 2340960 36540 ) ( * 136500 )
+
+The stubs of ``clk_root_net`` at the root and at the east branch buffer lay
+in columns of the spine's TopMetal1 pair or of ``clk_trunk_east_net``'s run,
+and a 7.2 um gcell holds one TopMetal1 trunk wire at most. The four engine
+pin nets had their two pins' stacks in gcells side by side, and the router
+joined them on Metal2, which the stacks allow.
+
+``trunk_guides.tcl`` now puts each run and stub on the nearest gcell line
+in which one track keeps the rule's width and spacing clear of the grid's
+straps and of the trunk lines already guided, with a piece on the other
+trunk layer from the pin's gcell where a stub moved. ``clk``'s run moved to
+2,332.8 to 2,340.0 um. The buffer at each engine's clock pin stands 12 um
+along the spine from the pin, so the two gcells meet only at a corner and
+the net's guide offers the trunk layers alone between them.
+
+Results and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tflow_31`` went through detailed route to GDS. At global route, on the
+router's parasitics, the core gate's enable had +0.122 ns from ``hit_valid``
+and +0.499 ns from the dispatcher, no pin was over the slew or capacitance
+limit and the control clock's root drove 2 loads. The worst setup path was
+``u_engine0/scan_in[2]`` at -0.076 ns. Detailed route left 29 violations
+after eight passes and went on with its guide and stubborn-tile passes.
+Neither ``signoff`` nor ``make check-clock-trunk`` was run on this database
+in the time available, so the extracted slack, slew and fanout, the router's
+final count and the trunk layers stay unjudged.
