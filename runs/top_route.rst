@@ -601,8 +601,9 @@ Results and what is open
 router's parasitics, the core gate's enable had +0.122 ns from ``hit_valid``
 and +0.499 ns from the dispatcher, no pin was over the slew or capacitance
 limit and the control clock's root drove 2 loads. The worst setup path was
-``u_engine0/scan_in[2]`` at -0.076 ns. Detailed route left 29 violations
-after eight passes and went on with its guide and stubborn-tile passes.
+``u_engine0/scan_in[2]`` at -0.076 ns. Detailed route had 29 violations
+after eight passes, and its guide and stubborn-tile passes then reached 0,
+followed by one round of antenna repair.
 Neither ``signoff`` nor ``make check-clock-trunk`` was run on this database
 in the time available, so the extracted slack, slew and fanout, the router's
 final count and the trunk layers stay unjudged.
