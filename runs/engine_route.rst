@@ -445,3 +445,82 @@ the ``.lib`` files:
 The rising setup of ``rst_n`` (its release) came from the bypass. The views
 of the routed engine were not written in this pass, because its detailed
 routing had not ended.
+
+Functional timing in the flow
+-----------------------------
+
+``engine_route_10`` took the engine of 4206c0d (RTL as 710eb62, timing-driven
+global placement) from its placement to GDS. The first attempt at the clock
+tree ended at -2.17 ns and -8,683 ns of TNS, where the placed engine had read
+-1.354 ns and -372 ns with ideal clocks (``etime_22``). The same database read
+in sign-off's functional mode (``func.sdc``, propagated clocks, placement
+parasitics) gave -1.21 ns and -352 ns, so most of the flow's misses were not
+sign-off's. The flow's SDC left ``test_mode`` and ``scan_en`` free, so that
+shift paths get hold repair, and with ``test_mode`` free the reset bypass put
+``rst_n`` on the recovery check of every flop at the port budget::
+
+  Startpoint: rst_n (input port clocked by clk)
+  Endpoint: u_scalar/register_q[621]$_DFFE_PN0P_
+            (recovery check against rising-edge clock clk)
+                              4.642    7.298 ^ input external delay
+                                      -1.600   slack (VIOLATED)
+
+Sign-off holds both pins constant in each mode, and those paths are real only
+at the shift clock. The bounded setup repair (10% of the violating endpoints,
+30 iterations) took the worst first, so it worked on them. The flow's SDC now
+holds ``test_mode`` low as the functional mode does, and gives ``scan_en`` no
+setup budget (``constraints/fit_engine/flow_modes.sdc``, added to the flow SDC
+by make), and the tree was built again from the same placement. Synthesis and
+placement of this run still used the earlier flow SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the clock tree
+     - Flow SDC, pins free
+     - Flow SDC, functional
+   * - before repair, flow's view
+     - -3.57 ns, -15,981 ns
+     - -1.63 ns, -637 ns
+   * - after setup and hold repair, flow's view
+     - -1.58 ns, -2,982 ns
+     - -1.12 ns, -293 ns
+   * - endpoints repaired
+     - 1,057 of 10,579
+     - 146 of 1,460
+
+Global routing
+--------------
+
+``engine_route_9`` spent its detailed routing on Metal2 (59.4% of its derated
+capacity against 26.2% on Metal4). ``engine_route_10`` raised the Metal2
+adjustment from 0.35 to 0.65, and ``engine_route_11`` ran the same database
+with 0.5 in a copy. Both routed without overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Usage after global routing
+     - ``engine_route_11``, Metal2 at 0.5
+     - ``engine_route_10``, Metal2 at 0.65
+   * - Metal2
+     - 147,652 of 239,513 (61.7%)
+     - 114,591 of 166,776 (68.7%)
+   * - Metal3
+     - 319,891 (64.6%)
+     - 320,152 (64.6%)
+   * - Metal4
+     - 110,598 (27.1%)
+     - 142,359 (34.9%)
+   * - Metal5
+     - 196,151 (35.4%)
+     - 202,350 (36.5%)
+
+The flow keeps 0.65, which moved 13% of the vertical wiring from Metal2 to
+Metal4 against 0.5, and ``engine_route_11`` was stopped after its first global route. In
+``engine_route_10`` the bounded setup repair at global routing took the worst
+slack from -1.858 to -1.613 ns (TNS -1,074 to -628 ns) on global-route
+parasitics, the electrical steps buffered 21 memory outputs and four scan
+outputs and left 11 slew misses, hold repair added 13 buffers, and antenna
+repair went from 115 violations to none in five rounds. The stage took 24
+minutes on 8 threads.
