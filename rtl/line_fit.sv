@@ -74,6 +74,16 @@ module line_fit
   logic signed [REGISTER_BITS-1:0] sum_ss;
   logic signed [REGISTER_BITS-1:0] sum_sz;
 
+  // carry-select adders of the product sums: z, s, ss, sz
+  localparam int WIDE_ADDERS = 4;
+  localparam int HALF = REGISTER_BITS / 2;
+  logic [WIDE_ADDERS-1:0][REGISTER_BITS-1:0] wide_left;
+  logic [WIDE_ADDERS-1:0][REGISTER_BITS-1:0] wide_right;
+  (* keep *) logic [WIDE_ADDERS-1:0][HALF:0] wide_low;
+  (* keep *) logic [WIDE_ADDERS-1:0][HALF-1:0] wide_high_zero;
+  (* keep *) logic [WIDE_ADDERS-1:0][HALF:0] wide_high_one;
+  logic [WIDE_ADDERS-1:0][REGISTER_BITS-1:0] wide_sum;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -212,6 +222,21 @@ module line_fit
     end
   end
 
+  // The halves of each add are kept, because the mapper otherwise turns the carry-select
+  // pair back into one ripple chain through all 36 bits.
+  assign wide_left = {sum_sz, sum_ss, sum_s, sum_z};
+  assign wide_right = {REGISTER_BITS'($signed(pool_product[3])), REGISTER_BITS'($signed(pool_product[2])),
+                       REGISTER_BITS'($signed(pool_product[1])), REGISTER_BITS'($signed(pool_product[3]))};
+
+  for (genvar adder = 0; adder < WIDE_ADDERS; adder++) begin : g_wide
+    assign wide_low[adder] = {1'b0, wide_left[adder][HALF-1:0]} + {1'b0, wide_right[adder][HALF-1:0]};
+    assign wide_high_zero[adder] = wide_left[adder][REGISTER_BITS-1:HALF] + wide_right[adder][REGISTER_BITS-1:HALF];
+    assign wide_high_one[adder] = {wide_left[adder][REGISTER_BITS-1:HALF], 1'b1}
+                                + {wide_right[adder][REGISTER_BITS-1:HALF], 1'b1};
+    assign wide_sum[adder] = {wide_low[adder][HALF] ? wide_high_one[adder][HALF:1] : wide_high_zero[adder],
+                              wide_low[adder][HALF-1:0]};
+  end
+
   // sums: w, w s, w dz, qs s, qs dz
   always_ff @(posedge clk) begin
     if (start) begin
@@ -225,14 +250,14 @@ module line_fit
         sum_w <= sum_w + {5'd0, operand_weight_z, 15'd0};
       end
       if (history[2]) begin
-        sum_z <= sum_z + REGISTER_BITS'($signed(pool_product[3]));
+        sum_z <= wide_sum[0];
       end
       if (history[9]) begin
-        sum_s <= sum_s + REGISTER_BITS'($signed(pool_product[1]));
+        sum_s <= wide_sum[1];
       end
       if (history[13]) begin
-        sum_ss <= sum_ss + REGISTER_BITS'($signed(pool_product[2]));
-        sum_sz <= sum_sz + REGISTER_BITS'($signed(pool_product[3]));
+        sum_ss <= wide_sum[2];
+        sum_sz <= wide_sum[3];
       end
     end
   end

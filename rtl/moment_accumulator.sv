@@ -106,6 +106,29 @@ module moment_accumulator
   logic signed [REGISTER_BITS-1:0] sum_yr;
   logic signed [REGISTER_BITS-1:0] sum_rr;
 
+  // carry-select adders of the wide sums
+  localparam int WIDE_ADDERS = 8;
+  localparam int WIDE_XX = 0;
+  localparam int WIDE_YY = 1;
+  localparam int WIDE_XY = 2;
+  localparam int WIDE_XR = 3;
+  localparam int WIDE_YR = 4;
+  localparam int WIDE_RR = 5;
+  localparam int WIDE_R = 6;
+  localparam int WIDE_QR = 7;
+  localparam int HALF = REGISTER_BITS / 2;
+  logic [WIDE_ADDERS-1:0][REGISTER_BITS-1:0] wide_left;
+  logic [WIDE_ADDERS-1:0][REGISTER_BITS-1:0] wide_right;
+  logic [WIDE_ADDERS-1:0] wide_carry;
+  (* keep *) logic [WIDE_ADDERS-1:0][HALF+1:0] wide_low;
+  (* keep *) logic [WIDE_ADDERS-1:0][HALF-1:0] wide_high_zero;
+  (* keep *) logic [WIDE_ADDERS-1:0][HALF:0] wide_high_one;
+  logic [WIDE_ADDERS-1:0][REGISTER_BITS-1:0] wide_sum;
+  logic [REGISTER_BITS-1:0] r_partial;
+  logic [REGISTER_BITS-1:0] r_carry;
+  logic [REGISTER_BITS-1:0] qr_partial;
+  logic [REGISTER_BITS-1:0] qr_carry;
+
   logic signed [15:0] qx_next;
   logic signed [15:0] qy_next;
   logic [15:0] r_next;
@@ -257,9 +280,18 @@ module moment_accumulator
   // the rounding constant enters the same adder as the products
   assign qx_next = saturate16((33'($signed(pool_product[0])) + 33'sd16384) >>> 15);
   assign qy_next = saturate16((33'($signed(pool_product[1])) + 33'sd16384) >>> 15);
-  assign r_next = limit_r($signed(add3(33'(pool_product[2]), 33'(pool_product[3]), 33'd32768)) >>> 16);
-  assign qr_next = saturate16($signed(add3(33'($signed(pool_product[0])), 33'($signed(pool_product[1])),
-                                           33'd32768)) >>> 16);
+  assign {r_partial, r_carry} = compress(REGISTER_BITS'(pool_product[2]), REGISTER_BITS'(pool_product[3]),
+                                         REGISTER_BITS'(32768));
+  assign {qr_partial, qr_carry} = compress(REGISTER_BITS'($signed(pool_product[0])),
+                                           REGISTER_BITS'($signed(pool_product[1])), REGISTER_BITS'(32768));
+  assign wide_left[WIDE_R] = r_partial;
+  assign wide_right[WIDE_R] = r_carry;
+  assign wide_carry[WIDE_R] = 1'b0;
+  assign wide_left[WIDE_QR] = qr_partial;
+  assign wide_right[WIDE_QR] = qr_carry;
+  assign wide_carry[WIDE_QR] = 1'b0;
+  assign r_next = limit_r($signed(wide_sum[WIDE_R][32:0]) >>> 16);
+  assign qr_next = saturate16($signed(wide_sum[WIDE_QR][32:0]) >>> 16);
 
   // valid flags of A (bit 0) and B (bit 1): operands, level-1 results, level-2 results and
   // level-3 products, each taken in the phase its values are
@@ -430,8 +462,37 @@ module moment_accumulator
 
   // q_y r and q_r r add A's and B's products to the sum in carry-save form with one adder.
   // A drop pass has only A, whose product is inverted, with the +1 in the free carry bit.
-  assign term_yr = add_pair(sum_yr, pool_product[0], pool_product[1], take_a[0], take_b[0], sum_subtract[8]);
-  assign term_rr = add_pair(sum_rr, pool_product[2], pool_product[3], take_a[1], take_b[1], sum_subtract[9]);
+  assign {wide_left[WIDE_YR], wide_right[WIDE_YR]} = add_pair(sum_yr, pool_product[0], pool_product[1], take_a[0],
+                                                              take_b[0], sum_subtract[8]);
+  assign {wide_left[WIDE_RR], wide_right[WIDE_RR]} = add_pair(sum_rr, pool_product[2], pool_product[3], take_a[1],
+                                                              take_b[1], sum_subtract[9]);
+  assign wide_carry[WIDE_YR] = 1'b0;
+  assign wide_carry[WIDE_RR] = 1'b0;
+  assign term_yr = wide_sum[WIDE_YR];
+  assign term_rr = wide_sum[WIDE_RR];
+
+  // level-2 sums: the product, inverted for a drop, with the +1 as carry in
+  for (genvar k = 0; k < 4; k++) begin : g_level2
+    assign wide_right[WIDE_XX + k] = REGISTER_BITS'($signed(pool_product[k])) ^ {REGISTER_BITS{sum_subtract[4 + k]}};
+    assign wide_carry[WIDE_XX + k] = sum_subtract[4 + k];
+  end
+  assign wide_left[WIDE_XX] = sum_xx;
+  assign wide_left[WIDE_YY] = sum_yy;
+  assign wide_left[WIDE_XY] = sum_xy;
+  assign wide_left[WIDE_XR] = sum_xr;
+
+  // Each wide add is a carry-select pair of halves. The halves are kept, because the
+  // mapper otherwise turns them back into one ripple chain through all 36 bits. The
+  // carry in enters as a low bit of both operands.
+  for (genvar adder = 0; adder < WIDE_ADDERS; adder++) begin : g_wide
+    assign wide_low[adder] = {1'b0, wide_left[adder][HALF-1:0], wide_carry[adder]}
+                           + {1'b0, wide_right[adder][HALF-1:0], wide_carry[adder]};
+    assign wide_high_zero[adder] = wide_left[adder][REGISTER_BITS-1:HALF] + wide_right[adder][REGISTER_BITS-1:HALF];
+    assign wide_high_one[adder] = {wide_left[adder][REGISTER_BITS-1:HALF], 1'b1}
+                                + {wide_right[adder][REGISTER_BITS-1:HALF], 1'b1};
+    assign wide_sum[adder] = {wide_low[adder][HALF+1] ? wide_high_one[adder][HALF:1] : wide_high_zero[adder],
+                              wide_low[adder][HALF:1]};
+  end
 
   // sum_w takes a hit's weight in the cycle after its operands and the middle hit's weight at
   // step 9, which is never such a cycle
@@ -464,22 +525,22 @@ module moment_accumulator
     if (sum_clear[4]) begin
       sum_xx <= '0;
     end else if (sum_enable[4]) begin
-      sum_xx <= accumulate(sum_xx, REGISTER_BITS'($signed(pool_product[0])), sum_subtract[4]);
+      sum_xx <= wide_sum[WIDE_XX];
     end
     if (sum_clear[5]) begin
       sum_yy <= '0;
     end else if (sum_enable[5]) begin
-      sum_yy <= accumulate(sum_yy, REGISTER_BITS'($signed(pool_product[1])), sum_subtract[5]);
+      sum_yy <= wide_sum[WIDE_YY];
     end
     if (sum_clear[6]) begin
       sum_xy <= '0;
     end else if (sum_enable[6]) begin
-      sum_xy <= accumulate(sum_xy, REGISTER_BITS'($signed(pool_product[2])), sum_subtract[6]);
+      sum_xy <= wide_sum[WIDE_XY];
     end
     if (sum_clear[7]) begin
       sum_xr <= '0;
     end else if (sum_enable[7]) begin
-      sum_xr <= accumulate(sum_xr, REGISTER_BITS'($signed(pool_product[3])), sum_subtract[7]);
+      sum_xr <= wide_sum[WIDE_XR];
     end
     if (sum_clear[8]) begin
       sum_yr <= '0;
@@ -501,29 +562,25 @@ module moment_accumulator
     accumulate = negative ? sum - term : sum + term;
   endfunction
 
-  function automatic logic signed [REGISTER_BITS-1:0] add_pair(input logic signed [REGISTER_BITS-1:0] sum,
-                                                               input logic [31:0] first,
-                                                               input logic [31:0] second,
-                                                               input logic take_first,
-                                                               input logic take_second,
-                                                               input logic negative);
+  function automatic logic [2*REGISTER_BITS-1:0] add_pair(input logic [REGISTER_BITS-1:0] sum,
+                                                         input logic [31:0] first,
+                                                         input logic [31:0] second,
+                                                         input logic take_first,
+                                                         input logic take_second,
+                                                         input logic negative);
     logic [REGISTER_BITS-1:0] a;
     logic [REGISTER_BITS-1:0] b;
-    logic [REGISTER_BITS-1:0] partial;
     logic [REGISTER_BITS-1:0] carry;
     a = take_first ? (REGISTER_BITS'($signed(first)) ^ {REGISTER_BITS{negative}}) : '0;
     b = take_second ? REGISTER_BITS'($signed(second)) : '0;
-    partial = sum ^ a ^ b;
     carry = (((sum & a) | (sum & b) | (a & b)) << 1) | REGISTER_BITS'(take_first & negative);
-    add_pair = partial + carry;
+    add_pair = {sum ^ a ^ b, carry};
   endfunction
 
-  function automatic logic [32:0] add3(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
-    logic [32:0] sum;
-    logic [32:0] carry;
-    sum = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    add3 = sum + carry;
+  function automatic logic [2*REGISTER_BITS-1:0] compress(input logic [REGISTER_BITS-1:0] a,
+                                                         input logic [REGISTER_BITS-1:0] b,
+                                                         input logic [REGISTER_BITS-1:0] c);
+    compress = {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
   endfunction
 
   function automatic logic signed [15:0] saturate16(input logic signed [32:0] value);

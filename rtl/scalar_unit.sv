@@ -121,7 +121,8 @@ module scalar_unit
 
   logic [SCALARS-1:0][REGISTER_BITS-1:0] register_q;
   logic [SCALARS-1:0][2:0] pending;
-  logic [SCALARS-1:0][2:0] busy_count;
+  logic [SCALARS-1:0] pending_busy;
+  logic [SCALARS-1:0] busy_count;
   logic [3:0] issued;
   logic [3:0] issued_count;
   logic [SCALARS-1:0] writes_next;
@@ -479,7 +480,7 @@ module scalar_unit
 
   function automatic logic busy_register(input logic [6:0] address, input logic moments_pending,
                                          input logic residual_pending, input logic sweep_pending,
-                                         input logic [SCALARS-1:0][2:0] scalar_pending);
+                                         input logic [SCALARS-1:0] scalar_pending);
     if (address <= R_SRR) begin
       busy_register = moments_pending;
     end else if (address <= R_SSZ) begin
@@ -489,20 +490,20 @@ module scalar_unit
     end else if (address < 7'(SCALAR_FIRST)) begin
       busy_register = 1'b0;
     end else begin
-      busy_register = scalar_pending[address - 7'(SCALAR_FIRST)] != 3'd0;
+      busy_register = scalar_pending[address - 7'(SCALAR_FIRST)];
     end
   endfunction
 
-  function automatic logic port_busy(input logic [REGISTERS-1:0] select, input logic [SCALARS-1:0][2:0] scalar_pending);
+  function automatic logic port_busy(input logic [REGISTERS-1:0] select, input logic [SCALARS-1:0] scalar_pending);
     port_busy = 1'b0;
     for (int r = SCALAR_FIRST; r < REGISTERS; r++) begin
-      port_busy = port_busy | (select[r] & (scalar_pending[r - SCALAR_FIRST] != 3'd0));
+      port_busy = port_busy | (select[r] & scalar_pending[r - SCALAR_FIRST]);
     end
   endfunction
 
   function automatic logic busy_range(input logic [6:0] first, input int count,
                                       input logic moments_pending, input logic residual_pending,
-                                      input logic sweep_pending, input logic [SCALARS-1:0][2:0] scalar_pending);
+                                      input logic sweep_pending, input logic [SCALARS-1:0] scalar_pending);
     busy_range = 1'b0;
     for (int k = 0; k < 10; k++) begin
       if (k < count) begin
@@ -512,8 +513,8 @@ module scalar_unit
     end
   endfunction
 
-  function automatic logic scalar_busy(input logic [6:0] address, input logic [SCALARS-1:0][2:0] scalar_pending);
-    scalar_busy = scalar_pending[address - 7'(SCALAR_FIRST)] != 3'd0;
+  function automatic logic scalar_busy(input logic [6:0] address, input logic [SCALARS-1:0] scalar_pending);
+    scalar_busy = scalar_pending[address - 7'(SCALAR_FIRST)];
   endfunction
 
   assign is_product = issue_word.lane[0].enable | issue_word.lane[1].enable
@@ -548,8 +549,7 @@ module scalar_unit
         reads_residual = reads_residual | (|port_select[0][k][R_WORST:R_CHI]);
         source_pending = source_pending | port_busy(port_select[0][k], busy_count);
         if (issue_word.port[k].exponent[2]) begin
-          source_pending = source_pending | (busy_count[R_E0 - 7'(SCALAR_FIRST) + 7'(issue_word.port[k].exponent[1:0])]
-                                             != 3'd0);
+          source_pending = source_pending | busy_count[R_E0 - 7'(SCALAR_FIRST) + 7'(issue_word.port[k].exponent[1:0])];
         end
       end
     end
@@ -580,7 +580,7 @@ module scalar_unit
   always_comb begin
     dest_pending = 1'b0;
     if (writes_register) begin
-      dest_pending = busy_count[issue_word.dest - 7'(SCALAR_FIRST)] != 3'd0;
+      dest_pending = busy_count[issue_word.dest - 7'(SCALAR_FIRST)];
     end
     if (issue_word.op == OP_COLSEL || issue_word.op == OP_NORMV || issue_word.op == OP_NORMVP) begin
       dest_pending = busy_range(R_N0, 3, 1'b0, 1'b0, 1'b0, busy_count) | scalar_busy(R_E3, busy_count);
@@ -1285,23 +1285,29 @@ module scalar_unit
       written_alu[r - SCALAR_FIRST] = issued_alu & (issued_dest == 7'(r));
       written_vector[r - SCALAR_FIRST] = issued_vector & (((r >= R_N0) && (r <= R_N2)) || (r == R_E3));
       just_written[r - SCALAR_FIRST] = issued[r % 4] & issued_writes[r - SCALAR_FIRST];
-      busy_count[r - SCALAR_FIRST] = just_written[r - SCALAR_FIRST] ? 3'd1 : pending[r - SCALAR_FIRST];
+      busy_count[r - SCALAR_FIRST] = just_written[r - SCALAR_FIRST] | pending_busy[r - SCALAR_FIRST];
     end
   end
 
+  // pending_busy is pending != 0, registered so that the scoreboard reads one flop a register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
+      pending_busy <= '0;
     end else begin
       for (int r = 0; r < SCALARS; r++) begin
         if (issued_count[(r + SCALAR_FIRST) % 4] && written_vector[r]) begin
           pending[r] <= VECTOR_PENDING - 1'b1;
+          pending_busy[r] <= VECTOR_PENDING != 3'd1;
         end else if (issued_count[(r + SCALAR_FIRST) % 4] && written_alu[r]) begin
           pending[r] <= ALU_PENDING - 1'b1;
+          pending_busy[r] <= ALU_PENDING != 3'd1;
         end else if (issued_count[(r + SCALAR_FIRST) % 4] && written_product[r]) begin
           pending[r] <= PRODUCT_PENDING - 1'b1;
+          pending_busy[r] <= PRODUCT_PENDING != 3'd1;
         end else if (pending[r] != 3'd0) begin
           pending[r] <= pending[r] - 1'b1;
+          pending_busy[r] <= pending[r] != 3'd1;
         end
       end
     end
