@@ -560,3 +560,78 @@ took 19 minutes on four threads. The pool's centre stays above the band
 between the memory pin rows, by 3 um, and the utilization miss is unchanged,
 since the outline is the same. The setting is now the flow's. The clock tree
 and routing were not run on it.
+
+Pool products, scoreboard and operand parts
+-------------------------------------------
+
+From ``etime_23`` each run is ``make engine-place NUM_CORES=3`` and
+``scripts/report_placed_timing.tcl`` on ``3_place.odb`` (``openroad -threads
+3``), with the corner, modes and parasitics above. ``etime_23`` placed the RTL
+of main, which is that of 710eb62, again and gave the figures of ``etime_22``
+to the picosecond (-1.354 ns, TNS -371.91 ns), so the timing-driven placement
+repeats from run to run on an unchanged netlist. Its worst register groups::
+
+  -1.35    12      -9.5  u_pool/product -> u_moments/sum_xy
+  -1.06    13      -6.9  u_pool/product -> u_line/sum_ss
+  -0.95    11      -6.0  u_moments/sum_subtract -> u_moments/sum_rr
+  -0.95    16     -13.2  u_pool/product -> u_moments/b_r
+  -0.90   104     -79.8  u_scalar/pending -> u_scalar/address_low
+  -0.83    44     -16.6  u_scalar/pending -> u_scalar/issue_control
+  -0.66   242     -43.3  u_scalar/octant_flags -> u_scalar/register_q
+  -0.55     6      -0.8  u_scalar/function_a -> u_scalar/fields
+  -0.51     8      -1.4  u_scalar/port_part -> u_scalar/pool_b
+
+Every sum that takes a pool product in the cycle it leaves the pool was one
+ripple chain through 36 bits, 6.5 ns of the 7.9 ns path to ``sum_xy``. The
+sums of the moment unit (the four level-2 sums, the carry-save pairs of
+``sum_yr`` and ``sum_rr``, and the r and q_r roundings) and the four product
+sums of the line fit now add in two halves of 18 bits, the upper half once
+with and once without a carry, selected by the lower half's carry out. The
+halves are kept, because the mapper otherwise builds one chain again. The
+subtraction of a drop pass enters as the inverted product with the carry in
+as a low bit of both operands.
+
+The scoreboard tested each register's three-bit pending count for zero
+before its read selects. A flop per register, ``pending_busy``, now holds
+that the count is not zero, loaded with the count, so the stall starts one
+gate later at every source register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Setup WNS
+     - TNS
+     - Cells
+     - Flops
+   * - ``etime_23``
+     - 710eb62 (main)
+     - -1.354 ns
+     - -371.9 ns
+     - 65,492
+     - 6,775
+   * - ``etime_24``
+     - d946c1c
+     - -0.552 ns
+     - -34.6 ns
+     - 67,349
+     - 6,818
+
+At ``etime_24`` no path into the moment sums and none through the stall
+violates. The adders cost 1,857 cells (2.8%) and the busy flags 43 flops. What
+is left starts in the scalar unit's issue and execute stages::
+
+  placed timing fit_engine func: setup WNS -0.552 ns, TNS -34.59 ns, hold WNS -0.627 ns
+  -0.55    38      -8.8  u_scalar/read_round -> u_scalar/pool_b
+  -0.46    21      -4.0  u_scalar/read_round -> u_scalar/pool_a
+  -0.46    31      -2.3  u_scalar/function_a -> u_scalar/register_q
+  -0.36    32      -7.2  u_scalar/address_high -> u_scalar/right_count
+  -0.33    16      -3.4  u_pool/product -> u_residual/weighted
+  -0.21    17      -1.7  u_pool/product -> u_line/sum_s
+
+The first two are the rounding increment of an operand's 16-bit window, a
+ripple chain of 3.1 ns from the round bit, before the saturation and the
+lane's part select. The third is the range check of the function tables'
+index on the operand, 3.3 ns inside ``circle_params`` before the result
+select and the write.
