@@ -2,33 +2,25 @@ module circle_params
   import bf_pkg::*;
 (
   input  logic [5:0]               op,
-  input  logic [REGISTER_BITS-1:0] a,
+  input  logic [15:0]              a,
+  input  logic [15:0]              a_negated,
+  input  logic [5:0]               rsqrt_index,
+  input  logic [5:0]               asin_index,
   input  logic                     near_axis,
   input  logic                     cosine_negative,
   input  logic                     sine_negative,
   output logic [REGISTER_BITS-1:0] result
 );
 
-  logic [5:0] rsqrt_index;
-  logic [5:0] asin_index;
   logic [14:0] rsqrt_seed;
   logic [13:0] asin_base;
   logic [14:0] asin_slope;
-  logic [15:0] offset;
+  logic [1:0] offset;
   logic subtract;
+  logic [15:0] turned;
   logic [15:0] angle;
 
-  // rsqrt seed: m in [2^28, 2^30), index m[29:24], value 1/(4 sqrt(m/2^30)) in Q0.15
-  always_comb begin
-    if (a[REGISTER_BITS-1:30] != '0) begin
-      rsqrt_index = 6'd63;
-    end else if (a[29:28] == 2'b00) begin
-      rsqrt_index = 6'd16;
-    end else begin
-      rsqrt_index = a[29:24];
-    end
-  end
-
+  // rsqrt seed: 1/(4 sqrt(m/2^30)) in Q0.15 for m in [2^28, 2^30)
   always_comb begin
     case (rsqrt_index)
       6'd16: rsqrt_seed = 15'd16134;
@@ -84,8 +76,6 @@ module circle_params
   end
 
   // asin of x in [0, 0.7072) in units of pi/2^15: base and slope per 512 steps of x
-  assign asin_index = (a[REGISTER_BITS-1:15] != '0 || a[14:9] > 6'd45) ? 6'd45 : a[14:9];
-
   always_comb begin
     case (asin_index)
       6'd0: asin_base = 14'd0;
@@ -190,24 +180,25 @@ module circle_params
     endcase
   end
 
-  // octant fix of the base angle from the signs and order of cosine and sine, folded into
-  // one add: angle = offset +- a
+  // Octant fix of the base angle from the signs and order of cosine and sine: a or -a plus
+  // a multiple of 2^14. The negation comes from the ALU's negate tree, so only the two top
+  // bits need an add.
   always_comb begin
     case ({cosine_negative, near_axis})
       2'b01: begin
-        offset = 16'd0;
+        offset = 2'd0;
         subtract = 1'b0;
       end
       2'b00: begin
-        offset = 16'd16384;
+        offset = 2'd1;
         subtract = 1'b1;
       end
       2'b11: begin
-        offset = 16'd32768;
+        offset = 2'd2;
         subtract = 1'b1;
       end
       default: begin
-        offset = 16'd16384;
+        offset = 2'd1;
         subtract = 1'b0;
       end
     endcase
@@ -215,7 +206,8 @@ module circle_params
       offset = -offset;
       subtract = ~subtract;
     end
-    angle = offset + (a[15:0] ^ {16{subtract}}) + 16'(subtract);
+    turned = subtract ? a_negated : a;
+    angle = {turned[15:14] + offset, turned[13:0]};
   end
 
   always_comb begin

@@ -71,6 +71,9 @@ module residual_unit
   logic signed [37:0] plane_q;
   logic [15:0] residual_next;
   logic signed [15:0] weighted_next;
+  logic [18:0] weighted_high;
+  (* keep *) logic [5:0][18:0] weighted_ones;
+  logic [18:0] weighted_rounded;
   logic [3:0][15:0] term_b;
 
   // chi-square sum of the four terms at once; the worst hit by pairs in index order, then
@@ -195,7 +198,25 @@ module residual_unit
   end
 
   assign residual_next = saturate38(plane_q >>> round_shift);
-  assign weighted_next = saturate33((33'($signed(pool_product[3])) + 33'sd16384) >>> 15);
+  // The rounding adds one at bit 14 of the product. Its carries come from prefixes of ones,
+  // kept level by level, because the mapper otherwise builds a ripple chain.
+  assign weighted_high = 19'(33'($signed(pool_product[3])) >> 14);
+
+  always_comb begin
+    weighted_ones[0] = weighted_high;
+    for (int level = 0; level < 5; level++) begin
+      for (int b = 0; b < 19; b++) begin
+        if (b >= (1 << level)) begin
+          weighted_ones[level + 1][b] = weighted_ones[level][b] & weighted_ones[level][b - (1 << level)];
+        end else begin
+          weighted_ones[level + 1][b] = weighted_ones[level][b];
+        end
+      end
+    end
+  end
+
+  assign weighted_rounded = weighted_high ^ {weighted_ones[5][17:0], 1'b1};
+  assign weighted_next = saturate33(33'($signed(weighted_rounded[18:1])));
 
   // Slot k takes its operands in phase k, its F16 in phase k + 3 and its weighted residual
   // in phase k + 2 of the next period. The take flags are cleared at start, so the chi-square

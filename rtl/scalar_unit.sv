@@ -193,7 +193,9 @@ module scalar_unit
   logic [REGISTER_BITS-1:0] shift_left;
   logic [REGISTER_BITS-1:0] alu_a;
   logic [REGISTER_BITS-1:0] adder_a;
-  logic [REGISTER_BITS-1:0] function_a;
+  logic [15:0] function_a;
+  logic [5:0] function_rsqrt_index;
+  logic [5:0] function_asin_index;
   logic [REGISTER_BITS-1:0] adder_b;
   logic [REGISTER_BITS-1:0] alu_b;
   logic [REGISTER_BITS-1:0] alu_a_magnitude;
@@ -217,6 +219,7 @@ module scalar_unit
   logic [3:0] read_rounded;
   lane_word_t [LANES-1:0] read_lane;
   logic [3:0][2:0][15:0] port_part;
+  (* keep *) logic [3:0][4:0][15:0] read_ones;
   logic field_stage_valid;
   logic [LANES-1:0][15:0] field_a;
   logic [LANES-1:0][15:0] field_b;
@@ -801,8 +804,31 @@ module scalar_unit
 
   (* keep *)
   always_ff @(posedge clk) begin
-    function_a <= port_value[issue_word.a_port];
+    function_a <= port_value[issue_word.a_port][15:0];
   end
+
+  // The function tables are addressed from registers. Their indices are found at issue,
+  // because the range checks on the operand took half of the execute cycle.
+  always_ff @(posedge clk) begin
+    function_rsqrt_index <= rsqrt_index(port_value[issue_word.a_port]);
+    function_asin_index <= asin_index(port_value[issue_word.a_port]);
+  end
+
+  // rsqrt seed of m in [2^28, 2^30) by m[29:24]
+  function automatic logic [5:0] rsqrt_index(input logic [REGISTER_BITS-1:0] a);
+    if (a[REGISTER_BITS-1:30] != '0) begin
+      rsqrt_index = 6'd63;
+    end else if (a[29:28] == 2'b00) begin
+      rsqrt_index = 6'd16;
+    end else begin
+      rsqrt_index = a[29:24];
+    end
+  endfunction
+
+  // asin of x in [0, 0.7072) by steps of 512
+  function automatic logic [5:0] asin_index(input logic [REGISTER_BITS-1:0] a);
+    asin_index = (a[REGISTER_BITS-1:15] != '0 || a[14:9] > 6'd45) ? 6'd45 : a[14:9];
+  endfunction
 
   // the adder's second operand is inverted at issue for SUB and MIN
   (* keep *)
@@ -876,6 +902,9 @@ module scalar_unit
   circle_params u_functions (
     .op(execute_op),
     .a(function_a),
+    .a_negated(alu_negated[15:0]),
+    .rsqrt_index(function_rsqrt_index),
+    .asin_index(function_asin_index),
     .near_axis(octant_flags[2]),
     .cosine_negative(octant_flags[1]),
     .sine_negative(octant_flags[0]),
@@ -979,23 +1008,40 @@ module scalar_unit
   // the 31-bit window. The power-iteration rows take the normal directly. A port read plain
   // is never read at an exponent in the same word (the model checks this), so its low bits
   // come from the shifted value.
+  // The rounding increment takes its carries from prefixes of ones over the low 16 bits,
+  // kept level by level, because the mapper otherwise builds a ripple chain.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      port_part[k] = port_parts(read_shifted[k], read_round[k], read_rounded[k]);
+      read_ones[k][0] = read_shifted[k][15:0];
+      for (int level = 0; level < 4; level++) begin
+        for (int b = 0; b < 16; b++) begin
+          if (b >= (1 << level)) begin
+            read_ones[k][level + 1][b] = read_ones[k][level][b] & read_ones[k][level][b - (1 << level)];
+          end else begin
+            read_ones[k][level + 1][b] = read_ones[k][level][b];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      port_part[k] = port_parts(read_shifted[k], read_ones[k][4], read_round[k], read_rounded[k]);
     end
   end
 
   // The rounded window needs only a 16-bit increment; whether it saturates follows from the
   // bits above it.
-  function automatic logic [2:0][15:0] port_parts(input logic [REGISTER_BITS-1:0] shifted, input logic round_bit,
-                                                  input logic round);
+  function automatic logic [2:0][15:0] port_parts(input logic [REGISTER_BITS-1:0] shifted, input logic [15:0] ones,
+                                                  input logic round_bit, input logic round);
     logic [15:0] incremented;
     logic above;
     logic below;
-    incremented = shifted[15:0] + 16'(round_bit);
-    above = ~shifted[REGISTER_BITS-1] & ((|shifted[REGISTER_BITS-2:15]) | (round_bit & (&shifted[14:0])));
+    incremented = shifted[15:0] ^ ({ones[14:0], 1'b1} & {16{round_bit}});
+    above = ~shifted[REGISTER_BITS-1] & ((|shifted[REGISTER_BITS-2:15]) | (round_bit & ones[14]));
     below = shifted[REGISTER_BITS-1] & ~(&shifted[REGISTER_BITS-1:15])
-          & ~(round_bit & (&shifted[REGISTER_BITS-1:16]) & ~shifted[15] & (&shifted[14:0]));
+          & ~(round_bit & (&shifted[REGISTER_BITS-1:16]) & ~shifted[15] & ones[14]);
     port_parts[2] = {1'b0, shifted[14:0]};
     port_parts[1] = shifted[30:15];
     if (!round) begin
