@@ -635,3 +635,29 @@ ripple chain of 3.1 ns from the round bit, before the saturation and the
 lane's part select. The third is the range check of the function tables'
 index on the operand, 3.3 ns inside ``circle_params`` before the result
 select and the write.
+
+At 66305d9 (``etime_25``) the increment of each operand window takes its
+carries from prefixes of ones over the low 16 bits, kept level by level, and
+so does the rounding of the weighted residual. The table indices of
+``circle_params`` are found at issue from the read operand and registered,
+so that the tables start from flops, and ``function_a`` keeps only the 16
+bits that the tables still read. The octant fix takes the negated operand
+from the ALU's negate tree, which leaves a two-bit add. None of these groups
+violates any more, but the placement moved, and other groups came up::
+
+  placed timing fit_engine func: setup WNS -0.788 ns, TNS -75.42 ns, hold WNS -0.626 ns
+  -0.79   117     -10.7  u_scalar/alu_a -> u_scalar/register_q
+  -0.64    39     -11.5  u_scalar/address_high -> u_scalar/right_count
+  -0.61     3      -1.1  u_scalar/address_high -> u_scalar/left_count
+  -0.55    19      -7.1  u_pool/product -> u_scalar/u_combine/sum_q
+  -0.38    15      -3.5  u_pool/product -> u_moments/a_qy
+  -0.36    13      -1.7  u_scalar/issued -> u_scalar/issue_control
+  -0.34    29      -5.3  u_pool/product -> u_residual/pair_chi
+
+The first is the RSQE bit length, which the mapper had built as a priority
+chain of 36 NAND gates sharing the negate tree's inverted operand (3.8 ns).
+It stood at -0.10 ns in ``etime_24``. The shift counts are an eight-bit add
+behind the register read, the group sums of ``covariance`` a 40-bit ripple
+add after their counters, and q_x and q_y a ripple increment, each of them
+paths that had some slack at ``etime_24``. Cells without buffers and ties
+went to 67,432 and flops to 6,810.
