@@ -24,6 +24,11 @@ module covariance
   logic signed [39:0] sum [2];
   logic signed [39:0] sum_q [2];
   logic signed [39:0] shifted [2];
+  logic [1:0][39:0] sum_left;
+  logic [1:0][39:0] sum_right;
+  (* keep *) logic [1:0][20:0] sum_low;
+  (* keep *) logic [1:0][19:0] sum_high_zero;
+  (* keep *) logic [1:0][20:0] sum_high_one;
 
   // Each group adds its four masked lanes and the count of negated ones in carry-save form
   // and then in one adder. A negated term enters as its complement, and its +1 through the
@@ -44,9 +49,18 @@ module covariance
           negate_count[group] = negate_count[group] + 3'(lane_negate[lane]);
         end
       end
-      sum[group] = add5(masked[group][0], masked[group][1], masked[group][2], masked[group][3],
-                        40'(negate_count[group]));
+      {sum_left[group], sum_right[group]} = compress5(masked[group][0], masked[group][1], masked[group][2],
+                                                      masked[group][3], 40'(negate_count[group]));
     end
+  end
+
+  // The last add is a carry-select pair of halves, kept, because the mapper otherwise
+  // builds one ripple chain through all 40 bits.
+  for (genvar group = 0; group < 2; group++) begin : g_sum
+    assign sum_low[group] = {1'b0, sum_left[group][19:0]} + {1'b0, sum_right[group][19:0]};
+    assign sum_high_zero[group] = sum_left[group][39:20] + sum_right[group][39:20];
+    assign sum_high_one[group] = {sum_left[group][39:20], 1'b1} + {sum_right[group][39:20], 1'b1};
+    assign sum[group] = {sum_low[group][20] ? sum_high_one[group][20:1] : sum_high_zero[group], sum_low[group][19:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -75,8 +89,8 @@ module covariance
                | (select[SHIFT_NONE] & value[b]);
   endfunction
 
-  function automatic logic [39:0] add5(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c,
-                                       input logic [39:0] d, input logic [39:0] e);
+  function automatic logic [79:0] compress5(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c,
+                                            input logic [39:0] d, input logic [39:0] e);
     logic [39:0] sum1;
     logic [39:0] carry1;
     logic [39:0] sum2;
@@ -89,7 +103,7 @@ module covariance
     carry2 = ((sum1 & carry1) | (sum1 & d) | (carry1 & d)) << 1;
     sum3 = sum2 ^ carry2 ^ e;
     carry3 = ((sum2 & carry2) | (sum2 & e) | (carry2 & e)) << 1;
-    add5 = sum3 + carry3;
+    compress5 = {sum3, carry3};
   endfunction
 
 endmodule

@@ -129,6 +129,9 @@ module moment_accumulator
   logic [REGISTER_BITS-1:0] qr_partial;
   logic [REGISTER_BITS-1:0] qr_carry;
 
+  logic [1:0][18:0] round_high;
+  (* keep *) logic [1:0][5:0][18:0] round_ones;
+  logic [1:0][18:0] round_sum;
   logic signed [15:0] qx_next;
   logic signed [15:0] qy_next;
   logic [15:0] r_next;
@@ -278,8 +281,29 @@ module moment_accumulator
 
   // products of each phase, two cycles after issue
   // the rounding constant enters the same adder as the products
-  assign qx_next = saturate16((33'($signed(pool_product[0])) + 33'sd16384) >>> 15);
-  assign qy_next = saturate16((33'($signed(pool_product[1])) + 33'sd16384) >>> 15);
+  // q_x and q_y round at bit 14 of the product, with the carries from prefixes of ones kept
+  // level by level, because the mapper otherwise builds a ripple chain
+  for (genvar k = 0; k < 2; k++) begin : g_round
+    assign round_high[k] = 19'(33'($signed(pool_product[k])) >> 14);
+
+    always_comb begin
+      round_ones[k][0] = round_high[k];
+      for (int level = 0; level < 5; level++) begin
+        for (int b = 0; b < 19; b++) begin
+          if (b >= (1 << level)) begin
+            round_ones[k][level + 1][b] = round_ones[k][level][b] & round_ones[k][level][b - (1 << level)];
+          end else begin
+            round_ones[k][level + 1][b] = round_ones[k][level][b];
+          end
+        end
+      end
+    end
+
+    assign round_sum[k] = round_high[k] ^ {round_ones[k][5][17:0], 1'b1};
+  end
+
+  assign qx_next = saturate16(33'($signed(round_sum[0][18:1])));
+  assign qy_next = saturate16(33'($signed(round_sum[1][18:1])));
   assign {r_partial, r_carry} = compress(REGISTER_BITS'(pool_product[2]), REGISTER_BITS'(pool_product[3]),
                                          REGISTER_BITS'(32768));
   assign {qr_partial, qr_carry} = compress(REGISTER_BITS'($signed(pool_product[0])),

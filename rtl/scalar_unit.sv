@@ -181,6 +181,14 @@ module scalar_unit
   // scalar operation: operands read at issue, executed and written in the next cycle
   logic signed [7:0] shift_amount;
   logic signed [7:0] left_amount;
+  logic [7:0] count_operand;
+  logic count_carry;
+  logic [7:0] count_less;
+  logic [1:0][7:0] count_left;
+  logic [1:0][7:0] count_right;
+  (* keep *) logic [1:0][3:0][7:0] count_generate;
+  (* keep *) logic [1:0][3:0][7:0] count_propagate;
+  logic [1:0][7:0] count_sum;
   logic execute_valid;
   logic [5:0] execute_op;
   logic [6:0] execute_dest;
@@ -210,6 +218,9 @@ module scalar_unit
   logic alu_write;
   logic [REGISTER_BITS-1:0] function_result;
   logic drop_next;
+  (* keep *) logic [6:0][63:0] lead_valid;
+  (* keep *) logic [6:0][63:0][5:0] lead_position;
+  logic signed [7:0] half_exponent;
 
   // products: register read and window shift at issue, operand parts, two pool stages, sum,
   // then rounding, accumulation and the register write
@@ -745,27 +756,66 @@ module scalar_unit
     end
   end
 
-  // scalar operation: read and shift counts at issue
+  // Scalar operation: read and shift counts at issue. The right count is the immediate plus
+  // the b operand as the operation takes it, and the left count its negation, formed as the
+  // complement of the count less one. Both use prefix adders whose levels are kept like
+  // those of the ALU.
   always_comb begin
     case (issue_word.op)
       OP_SHV: begin
-        shift_amount = $signed(issue_word.imm[7:0]) + $signed(port_value[issue_word.b_port][7:0]);
-        left_amount = -$signed(issue_word.imm[7:0]) - $signed(port_value[issue_word.b_port][7:0]);
+        count_operand = port_value[issue_word.b_port][7:0];
+        count_carry = 1'b0;
       end
       OP_SHVN: begin
-        shift_amount = $signed(issue_word.imm[7:0]) - $signed(port_value[issue_word.b_port][7:0]);
-        left_amount = -$signed(issue_word.imm[7:0]) + $signed(port_value[issue_word.b_port][7:0]);
+        count_operand = ~port_value[issue_word.b_port][7:0];
+        count_carry = 1'b1;
       end
       OP_SHVD: begin
-        shift_amount = $signed(issue_word.imm[7:0]) + $signed({port_value[issue_word.b_port][6:0], 1'b0});
-        left_amount = -$signed(issue_word.imm[7:0]) - $signed({port_value[issue_word.b_port][6:0], 1'b0});
+        count_operand = {port_value[issue_word.b_port][6:0], 1'b0};
+        count_carry = 1'b0;
       end
       default: begin
-        shift_amount = $signed(issue_word.imm[7:0]);
-        left_amount = -$signed(issue_word.imm[7:0]);
+        count_operand = '0;
+        count_carry = 1'b0;
       end
     endcase
   end
+
+  // the count less one adds all ones unless the carry in cancels it
+  assign count_less = {8{~count_carry}};
+  assign count_left[0] = issue_word.imm[7:0];
+  assign count_right[0] = count_operand;
+  assign count_left[1] = issue_word.imm[7:0] ^ count_operand ^ count_less;
+  assign count_right[1] = ((issue_word.imm[7:0] & count_operand) | (issue_word.imm[7:0] & count_less)
+                          | (count_operand & count_less)) << 1;
+
+  always_comb begin
+    for (int adder = 0; adder < 2; adder++) begin
+      count_generate[adder][0] = count_left[adder] & count_right[adder];
+      count_propagate[adder][0] = count_left[adder] ^ count_right[adder];
+      if (adder == 0) begin
+        count_generate[adder][0][0] = count_generate[adder][0][0] | (count_propagate[adder][0][0] & count_carry);
+      end
+      for (int level = 0; level < 3; level++) begin
+        for (int b = 0; b < 8; b++) begin
+          if (b >= (1 << level)) begin
+            count_generate[adder][level + 1][b] = count_generate[adder][level][b]
+              | (count_propagate[adder][level][b] & count_generate[adder][level][b - (1 << level)]);
+            count_propagate[adder][level + 1][b] = count_propagate[adder][level][b]
+                                                 & count_propagate[adder][level][b - (1 << level)];
+          end else begin
+            count_generate[adder][level + 1][b] = count_generate[adder][level][b];
+            count_propagate[adder][level + 1][b] = count_propagate[adder][level][b];
+          end
+        end
+      end
+      count_sum[adder] = count_propagate[adder][0]
+                       ^ {count_generate[adder][3][6:0], (adder == 0) ? count_carry : 1'b0};
+    end
+  end
+
+  assign shift_amount = $signed(count_sum[0]);
+  assign left_amount = $signed(~count_sum[1]);
 
   // The execute stage's valid flag, write flag and destination and the left shift count are
   // kept. Synthesis otherwise merges each with a register of the same input (an issue flag
@@ -941,7 +991,7 @@ module scalar_unit
                | ({REGISTER_BITS{execute_select[SELECT_MIN] & ~alu_less}} & alu_b)
                | ({REGISTER_BITS{execute_select[SELECT_LDI]}} & REGISTER_BITS'($signed(execute_imm)))
                | ({REGISTER_BITS{execute_select[SELECT_NORM]}} & {30'd0, norm_exponent})
-               | ({REGISTER_BITS{execute_select[SELECT_RSQE]}} & REGISTER_BITS'(half_exponent(alu_a)))
+               | ({REGISTER_BITS{execute_select[SELECT_RSQE]}} & REGISTER_BITS'(half_exponent))
                | ({REGISTER_BITS{execute_select[SELECT_FUNCTION]}} & function_result);
   end
 
@@ -965,19 +1015,29 @@ module scalar_unit
     endcase
   end
 
-  function automatic logic signed [7:0] half_exponent(input logic [REGISTER_BITS-1:0] a);
-    logic signed [7:0] shift;
-    shift = 8'sd0;
-    if (!a[REGISTER_BITS-1] && a != '0) begin
-      for (int k = 0; k < REGISTER_BITS; k++) begin
-        if (a[k]) begin
-          shift = 8'(k + 1) - 8'sd30;
+  // RSQE: the bit length of a positive operand less 30, halved and rounded up. The leading
+  // one is found by a tree whose levels are kept, because the mapper otherwise builds a
+  // priority chain through all 35 bits.
+  always_comb begin
+    lead_valid = '0;
+    lead_position = '0;
+    lead_valid[0][REGISTER_BITS-2:0] = alu_a[REGISTER_BITS-2:0];
+    for (int level = 1; level <= 6; level++) begin
+      for (int j = 0; j < (64 >> level); j++) begin
+        lead_valid[level][j] = lead_valid[level - 1][2 * j + 1] | lead_valid[level - 1][2 * j];
+        if (lead_valid[level - 1][2 * j + 1]) begin
+          lead_position[level][j] = lead_position[level - 1][2 * j + 1] | 6'(1 << (level - 1));
+        end else begin
+          lead_position[level][j] = lead_position[level - 1][2 * j];
         end
       end
     end
-    shift = shift + 8'(shift[0]);
-    half_exponent = shift >>> 1;
-  endfunction
+    if (!alu_a[REGISTER_BITS-1] && lead_valid[6][0]) begin
+      half_exponent = $signed(8'(lead_position[6][0]) - 8'd28) >>> 1;
+    end else begin
+      half_exponent = 8'sd0;
+    end
+  end
 
   // products: register read and the shift to each port's exponent in the issue cycle
   assign exponent_value = {value[R_E3][5:0], value[R_E2][5:0], value[R_E1][5:0], value[R_E0][5:0]};
