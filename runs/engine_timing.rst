@@ -661,3 +661,24 @@ behind the register read, the group sums of ``covariance`` a 40-bit ripple
 add after their counters, and q_x and q_y a ripple increment, each of them
 paths that had some slack at ``etime_24``. Cells without buffers and ties
 went to 67,432 and flops to 6,810.
+
+At 65d684f (``etime_26``) RSQE finds the leading one of its operand by a
+tree of six kept levels, the right shift count is the immediate plus the b
+operand through a kept eight-bit prefix adder, and the left count is the
+complement of the right count less one, formed through its own prefix adder
+after one level of counters so that it does not wait for the right count.
+The two group sums of ``covariance`` end in carry-select halves of 20 bits,
+and q_x and q_y round with prefix carries as the weighted residual does::
+
+  placed timing fit_engine func: setup WNS -0.482 ns, TNS -13.76 ns, hold WNS -0.637 ns
+  -0.48    24      -6.3  u_operands/ym -> u_operands/gy
+  -0.29    10      -1.4  u_moments/lane_phase -> u_pool/carry_q
+  -0.26    11      -1.7  u_moments/lane_phase -> u_pool/sum_q
+  -0.20    10      -1.4  u_residual/lane_phase -> u_pool/sum_q
+  -0.19     2      -0.2  u_scalar/alu_a -> u_scalar/register_q
+
+Only the origin of the scaled frame (``GX``, ``GY``) is worse than the
+target. It is formed every cycle from the middle hit and the exponent by a
+17-bit negation and a shift. 95 endpoints violate. Cells without buffers and
+ties are 67,946 and flops 6,810. Synthesis put 11,683 buffers into this
+netlist against 8,534 at ``etime_25``, mostly on the kept prefix levels.
