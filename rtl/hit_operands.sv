@@ -41,6 +41,8 @@ module hit_operands
 
   logic signed [15:0] xm;
   logic signed [15:0] ym;
+  logic signed [16:0] xm_negated;
+  logic signed [16:0] ym_negated;
   logic signed [15:0] zm;
   logic [15:0] wm;
   logic [15:0] first_extent;
@@ -105,6 +107,8 @@ module hit_operands
     if (capture_middle) begin
       xm <= hit_x;
       ym <= hit_y;
+      xm_negated <= -17'(hit_x);
+      ym_negated <= -17'(hit_y);
       zm <= hit_z;
       wm <= hit_w;
     end
@@ -157,10 +161,11 @@ module hit_operands
     weight_z_shift <= (weight_z_max == 16'd0) ? 6'sd0 : 6'sd15 - 6'($signed({1'b0, bits16(weight_z_max)}));
   end
 
-  // the origin in the translated and scaled frame, negated before the shift
+  // The origin in the translated and scaled frame. The middle hit is negated as it is
+  // taken, so that the origin's register sees only the shift.
   always_ff @(posedge clk) begin
-    gx <= origin(xm, e);
-    gy <= origin(ym, e);
+    gx <= origin(xm_negated, e);
+    gy <= origin(ym_negated, e);
   end
 
   always_ff @(posedge clk) begin
@@ -252,13 +257,10 @@ module hit_operands
     weight_scale = (wide > 32'd32767) ? 16'd32767 : wide[15:0];
   endfunction
 
-  function automatic logic [REGISTER_BITS-1:0] origin(input logic signed [15:0] middle, input logic [4:0] exponent);
-    logic signed [16:0] negated;
-    logic signed [16:0] half;
-    negated = -17'(middle);
-    half = -((17'(middle) + 17'sd1) >>> 1);
+  // -((m + 1) >>> 1) equals (-m) >>> 1
+  function automatic logic [REGISTER_BITS-1:0] origin(input logic signed [16:0] negated, input logic [4:0] exponent);
     if (exponent == 5'd16) begin
-      origin = REGISTER_BITS'(half);
+      origin = REGISTER_BITS'(negated >>> 1);
     end else begin
       origin = REGISTER_BITS'(negated) <<< (5'd15 - exponent);
     end

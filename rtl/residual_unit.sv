@@ -82,6 +82,8 @@ module residual_unit
   logic total_enable;
   logic [1:0] total_clear;
   logic [30:0] pair_chi [2];
+  (* keep *) logic [1:0][5:0][31:0] pair_greater;
+  (* keep *) logic [1:0][5:0][31:0] pair_equal;
   logic [HIT_INDEX_WIDTH-1:0] pair_index [2];
   logic [1:0] pair_take;
   logic [30:0] chi_a;
@@ -366,19 +368,40 @@ module residual_unit
     end
   end
 
+  // The pair comparisons are trees over bit fields, kept level by level, because the mapper
+  // otherwise builds ripple chains through all 31 bits.
+  always_comb begin
+    pair_greater = '0;
+    pair_equal = '0;
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int b = 0; b < 31; b++) begin
+        pair_greater[pair][0][b] = pool_product[3 - 2 * pair][b] & ~pool_product[2 - 2 * pair][b];
+        pair_equal[pair][0][b] = pool_product[3 - 2 * pair][b] ~^ pool_product[2 - 2 * pair][b];
+      end
+      pair_equal[pair][0][31] = 1'b1;
+      for (int level = 1; level <= 5; level++) begin
+        for (int j = 0; j < (32 >> level); j++) begin
+          pair_greater[pair][level][j] = pair_greater[pair][level - 1][2 * j + 1]
+                                       | (pair_equal[pair][level - 1][2 * j + 1] & pair_greater[pair][level - 1][2 * j]);
+          pair_equal[pair][level][j] = pair_equal[pair][level - 1][2 * j + 1] & pair_equal[pair][level - 1][2 * j];
+        end
+      end
+    end
+  end
+
   // A chi-square term is never negative (qf carries the sign of F16) and stays below 2^31,
   // and worst is one of them or -1, so 31-bit unsigned comparisons give the same order. Of
   // two equal terms the earlier hit is kept.
   always_ff @(posedge clk) begin
     if (pair_enable[0]) begin
-      if (take_terms[3] && (!take_terms[2] || pool_product[3][30:0] > pool_product[2][30:0])) begin
+      if (take_terms[3] && (!take_terms[2] || pair_greater[0][5][0])) begin
         pair_chi[0] <= pool_product[3][30:0];
         pair_index[0] <= {group_early, 2'd3};
       end else begin
         pair_chi[0] <= pool_product[2][30:0];
         pair_index[0] <= {group_early, 2'd2};
       end
-      if (take_terms[1] && (!take_terms[0] || pool_product[1][30:0] > pool_product[0][30:0])) begin
+      if (take_terms[1] && (!take_terms[0] || pair_greater[1][5][0])) begin
         pair_chi[1] <= pool_product[1][30:0];
         pair_index[1] <= {group_late, 2'd1};
       end else begin
