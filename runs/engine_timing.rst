@@ -682,3 +682,89 @@ target. It is formed every cycle from the middle hit and the exponent by a
 17-bit negation and a shift. 95 endpoints violate. Cells without buffers and
 ties are 67,946 and flops 6,810. Synthesis put 11,683 buffers into this
 netlist against 8,534 at ``etime_25``, mostly on the kept prefix levels.
+
+At 45e8b69 (``etime_27``) the middle hit is negated as it is captured, since
+-((m + 1) >>> 1) equals (-m) >>> 1, so the origin's register sees only the
+shift, and the residual pair comparisons are kept trees of five levels. The
+origin group no longer violates, but the placement moved once more::
+
+  placed timing fit_engine func: setup WNS -0.534 ns, TNS -28.62 ns, hold WNS -0.613 ns
+  -0.53     7      -0.9  u_scalar/u_power_iteration/spread_q -> u_scalar/fields
+  -0.53    32      -8.4  u_scalar/address_high -> u_scalar/right_count
+  -0.52     5      -1.4  u_scalar/address_high -> u_scalar/left_count
+  -0.44    48      -6.9  u_scalar/u_power_iteration/spread_q -> u_scalar/register_q
+  -0.32     6      -1.3  u_pool/product -> u_residual/chi_sum
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Setup WNS
+     - TNS
+     - Violating endpoints
+     - Cells
+     - Flops
+   * - ``etime_23``
+     - 710eb62 (main)
+     - -1.354 ns
+     - -371.9 ns
+     - 
+     - 65,492
+     - 6,775
+   * - ``etime_24``
+     - d946c1c
+     - -0.552 ns
+     - -34.6 ns
+     - 259
+     - 67,349
+     - 6,818
+   * - ``etime_25``
+     - 66305d9
+     - -0.788 ns
+     - -75.4 ns
+     - 598
+     - 67,432
+     - 6,810
+   * - ``etime_26``
+     - 65d684f
+     - -0.482 ns
+     - -13.8 ns
+     - 95
+     - 67,946
+     - 6,810
+   * - ``etime_27``
+     - 45e8b69
+     - -0.534 ns
+     - -28.6 ns
+     - 212
+     - 68,271
+     - 6,843
+
+The target of -0.36 ns is not met. Every group named in one run was gone in
+the next, and in each run other groups came up by 0.3 to 0.7 ns, so what is
+left is the placement's spread on paths that have about 0.5 ns of margin
+or less. The remaining classes are the shift counts behind the register
+read (address_high through the read port and the count adder, worst of
+them the 0.5 ns of fanout into the eight count copies), the NORM spread of
+``power_iteration`` into the register write, the pool operand selects of the
+streaming units into the pool's first stage, and the residual's chi-square
+sum (a 38-bit add after its counters). The work added 2,779 cells (4.2%) and
+68 flops since ``etime_23``, most of them in the carry-select halves and the
+kept prefix levels. The cycle schedule is unchanged, so the model, the
+program and the cycle counts (467 and 598) are as before.
+
+``make check-engine STAGE=3_3_place_gp NUM_CORES=3`` on the global placement
+of ``etime_27``: both constraint checks and the supply check pass, and
+``check_floorplan_scan`` passes with its three open items, utilization
+57.2% of the outline against 54% (placed 62.2%), the pool centre at 1,517,
+835 um, which the check still reads as off the middle of the band of 141 to
+865 um, and chains of 1,708, 1,708, 1,708 and 1,707 for 6,831 scan flops. No
+pending item passes.
+
+Tests on each committed RTL: ``tests/engine/run.sh`` 16 of 16,
+``EXTRA=+serial tests/engine/run.sh`` 16 of 16, ``tests/top/run.sh`` six
+runs, ``scripts/reset_xcheck.sh``, and the microcode and ``bf_pkg.sv``
+comparison of the CI. The vector and bench vector regenerations were run
+once, at d946c1c, since the model is unchanged. Not run: the ``signoff``
+bench, coverage and mutants items, clock tree, routing and hold repair.

@@ -34,14 +34,14 @@ before the outlines can be fixed.
 |---|---|---|---|
 | Engine setup WNS, aged slow corner, routed | >= 0 ns | -6.807 ns (3,482 endpoints, TNS -9,695 ns) | `engine_route_4`, RTL ddd91a8, flow 1b7c099 |
 | Engine setup WNS after its clock tree and at global routing, RTL of 616ee2b | >= 0 ns | -4.13 ns (TNS -23,531 ns) after the tree, -3.07 ns at global routing, no overflow | `engine_route_9`, 616ee2b |
-| Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.482 ns (TNS -13.8 ns), timing-driven global placement | `etime_26`, RTL 65d684f |
+| Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.534 ns (TNS -28.6 ns), timing-driven global placement; -0.482 ns at 65d684f (`etime_26`) | `etime_27`, RTL 45e8b69 |
 | Engine hold WNS, routed | >= 0 ns | +0.089 ns | `engine_route_4` |
 | Top setup WNS, routed (engines by views of their clock tree database, estimate) | >= 0 ns | -0.694 ns (13 of 4,720 endpoints, at the core clock gate's enable); hold +0.021 ns; 0 route violations, 0 antenna violations | `signoff_top_3`, 9b090d6 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0); before repair only engine `rst_n` pins fail | `trtl_26`, 8e97f41 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `sched_21`, 5aa0d01 |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench | model at 5aa0d01, `sched_21` |
-| Engine size (signoff size check) | at most 54,000 cells | 64,975 cells, buffers and ties aside; 67,946 in the flow's synthesis of 65d684f, half of them in the scalar unit | `engine_route_4`, RTL ddd91a8; `etime_26` |
+| Engine size (signoff size check) | at most 54,000 cells | 64,975 cells, buffers and ties aside; 68,271 in the flow's synthesis of 45e8b69, half of them in the scalar unit | `engine_route_4`, RTL ddd91a8; `etime_27` |
 | Top own size | 11,000 cells (plan) | 8,266 cells without buffers; 2,019 flops in four chains of at most 505 | `trtl_26`, 8e97f41 |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
 | Scan chains | four per level, at most 1,000 flops | engine chains of up to 1,662 (6,646 flops); the top's four of 504 and 505; all 24 flushed | `engine_route_9`; `checks_17`, 73d870c |
@@ -64,8 +64,9 @@ timing work through placement (`etime_21`).
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Engine timing. After placement the worst path is the origin of the scaled
-  frame in the operand unit (-0.482 ns, `etime_26`, `runs/engine_timing.rst`).
+- Engine timing. After placement the worst paths are the NORM spread into
+  the register write and the shift counts behind the register read
+  (-0.534 ns, `etime_27`, `runs/engine_timing.rst`).
 - Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`).
 - The engine's 6,775 flops (`etime_21`) do not fit four chains of 1,000; it
   needs at least seven.
