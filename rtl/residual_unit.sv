@@ -71,6 +71,9 @@ module residual_unit
   logic signed [37:0] plane_q;
   logic [15:0] residual_next;
   logic signed [15:0] weighted_next;
+  logic [18:0] weighted_high;
+  (* keep *) logic [5:0][18:0] weighted_ones;
+  logic [18:0] weighted_rounded;
   logic [3:0][15:0] term_b;
 
   // chi-square sum of the four terms at once; the worst hit by pairs in index order, then
@@ -79,6 +82,8 @@ module residual_unit
   logic total_enable;
   logic [1:0] total_clear;
   logic [30:0] pair_chi [2];
+  (* keep *) logic [1:0][5:0][31:0] pair_greater;
+  (* keep *) logic [1:0][5:0][31:0] pair_equal;
   logic [HIT_INDEX_WIDTH-1:0] pair_index [2];
   logic [1:0] pair_take;
   logic [30:0] chi_a;
@@ -195,7 +200,25 @@ module residual_unit
   end
 
   assign residual_next = saturate38(plane_q >>> round_shift);
-  assign weighted_next = saturate33((33'($signed(pool_product[3])) + 33'sd16384) >>> 15);
+  // The rounding adds one at bit 14 of the product. Its carries come from prefixes of ones,
+  // kept level by level, because the mapper otherwise builds a ripple chain.
+  assign weighted_high = 19'(33'($signed(pool_product[3])) >> 14);
+
+  always_comb begin
+    weighted_ones[0] = weighted_high;
+    for (int level = 0; level < 5; level++) begin
+      for (int b = 0; b < 19; b++) begin
+        if (b >= (1 << level)) begin
+          weighted_ones[level + 1][b] = weighted_ones[level][b] & weighted_ones[level][b - (1 << level)];
+        end else begin
+          weighted_ones[level + 1][b] = weighted_ones[level][b];
+        end
+      end
+    end
+  end
+
+  assign weighted_rounded = weighted_high ^ {weighted_ones[5][17:0], 1'b1};
+  assign weighted_next = saturate33(33'($signed(weighted_rounded[18:1])));
 
   // Slot k takes its operands in phase k, its F16 in phase k + 3 and its weighted residual
   // in phase k + 2 of the next period. The take flags are cleared at start, so the chi-square
@@ -345,19 +368,40 @@ module residual_unit
     end
   end
 
+  // The pair comparisons are trees over bit fields, kept level by level, because the mapper
+  // otherwise builds ripple chains through all 31 bits.
+  always_comb begin
+    pair_greater = '0;
+    pair_equal = '0;
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int b = 0; b < 31; b++) begin
+        pair_greater[pair][0][b] = pool_product[3 - 2 * pair][b] & ~pool_product[2 - 2 * pair][b];
+        pair_equal[pair][0][b] = pool_product[3 - 2 * pair][b] ~^ pool_product[2 - 2 * pair][b];
+      end
+      pair_equal[pair][0][31] = 1'b1;
+      for (int level = 1; level <= 5; level++) begin
+        for (int j = 0; j < (32 >> level); j++) begin
+          pair_greater[pair][level][j] = pair_greater[pair][level - 1][2 * j + 1]
+                                       | (pair_equal[pair][level - 1][2 * j + 1] & pair_greater[pair][level - 1][2 * j]);
+          pair_equal[pair][level][j] = pair_equal[pair][level - 1][2 * j + 1] & pair_equal[pair][level - 1][2 * j];
+        end
+      end
+    end
+  end
+
   // A chi-square term is never negative (qf carries the sign of F16) and stays below 2^31,
   // and worst is one of them or -1, so 31-bit unsigned comparisons give the same order. Of
   // two equal terms the earlier hit is kept.
   always_ff @(posedge clk) begin
     if (pair_enable[0]) begin
-      if (take_terms[3] && (!take_terms[2] || pool_product[3][30:0] > pool_product[2][30:0])) begin
+      if (take_terms[3] && (!take_terms[2] || pair_greater[0][5][0])) begin
         pair_chi[0] <= pool_product[3][30:0];
         pair_index[0] <= {group_early, 2'd3};
       end else begin
         pair_chi[0] <= pool_product[2][30:0];
         pair_index[0] <= {group_early, 2'd2};
       end
-      if (take_terms[1] && (!take_terms[0] || pool_product[1][30:0] > pool_product[0][30:0])) begin
+      if (take_terms[1] && (!take_terms[0] || pair_greater[1][5][0])) begin
         pair_chi[1] <= pool_product[1][30:0];
         pair_index[1] <= {group_late, 2'd1};
       end else begin

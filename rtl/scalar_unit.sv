@@ -121,7 +121,8 @@ module scalar_unit
 
   logic [SCALARS-1:0][REGISTER_BITS-1:0] register_q;
   logic [SCALARS-1:0][2:0] pending;
-  logic [SCALARS-1:0][2:0] busy_count;
+  logic [SCALARS-1:0] pending_busy;
+  logic [SCALARS-1:0] busy_count;
   logic [3:0] issued;
   logic [3:0] issued_count;
   logic [SCALARS-1:0] writes_next;
@@ -180,6 +181,14 @@ module scalar_unit
   // scalar operation: operands read at issue, executed and written in the next cycle
   logic signed [7:0] shift_amount;
   logic signed [7:0] left_amount;
+  logic [7:0] count_operand;
+  logic count_carry;
+  logic [7:0] count_less;
+  logic [1:0][7:0] count_left;
+  logic [1:0][7:0] count_right;
+  (* keep *) logic [1:0][3:0][7:0] count_generate;
+  (* keep *) logic [1:0][3:0][7:0] count_propagate;
+  logic [1:0][7:0] count_sum;
   logic execute_valid;
   logic [5:0] execute_op;
   logic [6:0] execute_dest;
@@ -192,7 +201,9 @@ module scalar_unit
   logic [REGISTER_BITS-1:0] shift_left;
   logic [REGISTER_BITS-1:0] alu_a;
   logic [REGISTER_BITS-1:0] adder_a;
-  logic [REGISTER_BITS-1:0] function_a;
+  logic [15:0] function_a;
+  logic [5:0] function_rsqrt_index;
+  logic [5:0] function_asin_index;
   logic [REGISTER_BITS-1:0] adder_b;
   logic [REGISTER_BITS-1:0] alu_b;
   logic [REGISTER_BITS-1:0] alu_a_magnitude;
@@ -207,6 +218,9 @@ module scalar_unit
   logic alu_write;
   logic [REGISTER_BITS-1:0] function_result;
   logic drop_next;
+  (* keep *) logic [6:0][63:0] lead_valid;
+  (* keep *) logic [6:0][63:0][5:0] lead_position;
+  logic signed [7:0] half_exponent;
 
   // products: register read and window shift at issue, operand parts, two pool stages, sum,
   // then rounding, accumulation and the register write
@@ -216,6 +230,7 @@ module scalar_unit
   logic [3:0] read_rounded;
   lane_word_t [LANES-1:0] read_lane;
   logic [3:0][2:0][15:0] port_part;
+  (* keep *) logic [3:0][4:0][15:0] read_ones;
   logic field_stage_valid;
   logic [LANES-1:0][15:0] field_a;
   logic [LANES-1:0][15:0] field_b;
@@ -479,7 +494,7 @@ module scalar_unit
 
   function automatic logic busy_register(input logic [6:0] address, input logic moments_pending,
                                          input logic residual_pending, input logic sweep_pending,
-                                         input logic [SCALARS-1:0][2:0] scalar_pending);
+                                         input logic [SCALARS-1:0] scalar_pending);
     if (address <= R_SRR) begin
       busy_register = moments_pending;
     end else if (address <= R_SSZ) begin
@@ -489,20 +504,20 @@ module scalar_unit
     end else if (address < 7'(SCALAR_FIRST)) begin
       busy_register = 1'b0;
     end else begin
-      busy_register = scalar_pending[address - 7'(SCALAR_FIRST)] != 3'd0;
+      busy_register = scalar_pending[address - 7'(SCALAR_FIRST)];
     end
   endfunction
 
-  function automatic logic port_busy(input logic [REGISTERS-1:0] select, input logic [SCALARS-1:0][2:0] scalar_pending);
+  function automatic logic port_busy(input logic [REGISTERS-1:0] select, input logic [SCALARS-1:0] scalar_pending);
     port_busy = 1'b0;
     for (int r = SCALAR_FIRST; r < REGISTERS; r++) begin
-      port_busy = port_busy | (select[r] & (scalar_pending[r - SCALAR_FIRST] != 3'd0));
+      port_busy = port_busy | (select[r] & scalar_pending[r - SCALAR_FIRST]);
     end
   endfunction
 
   function automatic logic busy_range(input logic [6:0] first, input int count,
                                       input logic moments_pending, input logic residual_pending,
-                                      input logic sweep_pending, input logic [SCALARS-1:0][2:0] scalar_pending);
+                                      input logic sweep_pending, input logic [SCALARS-1:0] scalar_pending);
     busy_range = 1'b0;
     for (int k = 0; k < 10; k++) begin
       if (k < count) begin
@@ -512,8 +527,8 @@ module scalar_unit
     end
   endfunction
 
-  function automatic logic scalar_busy(input logic [6:0] address, input logic [SCALARS-1:0][2:0] scalar_pending);
-    scalar_busy = scalar_pending[address - 7'(SCALAR_FIRST)] != 3'd0;
+  function automatic logic scalar_busy(input logic [6:0] address, input logic [SCALARS-1:0] scalar_pending);
+    scalar_busy = scalar_pending[address - 7'(SCALAR_FIRST)];
   endfunction
 
   assign is_product = issue_word.lane[0].enable | issue_word.lane[1].enable
@@ -548,8 +563,7 @@ module scalar_unit
         reads_residual = reads_residual | (|port_select[0][k][R_WORST:R_CHI]);
         source_pending = source_pending | port_busy(port_select[0][k], busy_count);
         if (issue_word.port[k].exponent[2]) begin
-          source_pending = source_pending | (busy_count[R_E0 - 7'(SCALAR_FIRST) + 7'(issue_word.port[k].exponent[1:0])]
-                                             != 3'd0);
+          source_pending = source_pending | busy_count[R_E0 - 7'(SCALAR_FIRST) + 7'(issue_word.port[k].exponent[1:0])];
         end
       end
     end
@@ -580,7 +594,7 @@ module scalar_unit
   always_comb begin
     dest_pending = 1'b0;
     if (writes_register) begin
-      dest_pending = busy_count[issue_word.dest - 7'(SCALAR_FIRST)] != 3'd0;
+      dest_pending = busy_count[issue_word.dest - 7'(SCALAR_FIRST)];
     end
     if (issue_word.op == OP_COLSEL || issue_word.op == OP_NORMV || issue_word.op == OP_NORMVP) begin
       dest_pending = busy_range(R_N0, 3, 1'b0, 1'b0, 1'b0, busy_count) | scalar_busy(R_E3, busy_count);
@@ -742,27 +756,66 @@ module scalar_unit
     end
   end
 
-  // scalar operation: read and shift counts at issue
+  // Scalar operation: read and shift counts at issue. The right count is the immediate plus
+  // the b operand as the operation takes it, and the left count its negation, formed as the
+  // complement of the count less one. Both use prefix adders whose levels are kept like
+  // those of the ALU.
   always_comb begin
     case (issue_word.op)
       OP_SHV: begin
-        shift_amount = $signed(issue_word.imm[7:0]) + $signed(port_value[issue_word.b_port][7:0]);
-        left_amount = -$signed(issue_word.imm[7:0]) - $signed(port_value[issue_word.b_port][7:0]);
+        count_operand = port_value[issue_word.b_port][7:0];
+        count_carry = 1'b0;
       end
       OP_SHVN: begin
-        shift_amount = $signed(issue_word.imm[7:0]) - $signed(port_value[issue_word.b_port][7:0]);
-        left_amount = -$signed(issue_word.imm[7:0]) + $signed(port_value[issue_word.b_port][7:0]);
+        count_operand = ~port_value[issue_word.b_port][7:0];
+        count_carry = 1'b1;
       end
       OP_SHVD: begin
-        shift_amount = $signed(issue_word.imm[7:0]) + $signed({port_value[issue_word.b_port][6:0], 1'b0});
-        left_amount = -$signed(issue_word.imm[7:0]) - $signed({port_value[issue_word.b_port][6:0], 1'b0});
+        count_operand = {port_value[issue_word.b_port][6:0], 1'b0};
+        count_carry = 1'b0;
       end
       default: begin
-        shift_amount = $signed(issue_word.imm[7:0]);
-        left_amount = -$signed(issue_word.imm[7:0]);
+        count_operand = '0;
+        count_carry = 1'b0;
       end
     endcase
   end
+
+  // the count less one adds all ones unless the carry in cancels it
+  assign count_less = {8{~count_carry}};
+  assign count_left[0] = issue_word.imm[7:0];
+  assign count_right[0] = count_operand;
+  assign count_left[1] = issue_word.imm[7:0] ^ count_operand ^ count_less;
+  assign count_right[1] = ((issue_word.imm[7:0] & count_operand) | (issue_word.imm[7:0] & count_less)
+                          | (count_operand & count_less)) << 1;
+
+  always_comb begin
+    for (int adder = 0; adder < 2; adder++) begin
+      count_generate[adder][0] = count_left[adder] & count_right[adder];
+      count_propagate[adder][0] = count_left[adder] ^ count_right[adder];
+      if (adder == 0) begin
+        count_generate[adder][0][0] = count_generate[adder][0][0] | (count_propagate[adder][0][0] & count_carry);
+      end
+      for (int level = 0; level < 3; level++) begin
+        for (int b = 0; b < 8; b++) begin
+          if (b >= (1 << level)) begin
+            count_generate[adder][level + 1][b] = count_generate[adder][level][b]
+              | (count_propagate[adder][level][b] & count_generate[adder][level][b - (1 << level)]);
+            count_propagate[adder][level + 1][b] = count_propagate[adder][level][b]
+                                                 & count_propagate[adder][level][b - (1 << level)];
+          end else begin
+            count_generate[adder][level + 1][b] = count_generate[adder][level][b];
+            count_propagate[adder][level + 1][b] = count_propagate[adder][level][b];
+          end
+        end
+      end
+      count_sum[adder] = count_propagate[adder][0]
+                       ^ {count_generate[adder][3][6:0], (adder == 0) ? count_carry : 1'b0};
+    end
+  end
+
+  assign shift_amount = $signed(count_sum[0]);
+  assign left_amount = $signed(~count_sum[1]);
 
   // The execute stage's valid flag, write flag and destination and the left shift count are
   // kept. Synthesis otherwise merges each with a register of the same input (an issue flag
@@ -801,8 +854,31 @@ module scalar_unit
 
   (* keep *)
   always_ff @(posedge clk) begin
-    function_a <= port_value[issue_word.a_port];
+    function_a <= port_value[issue_word.a_port][15:0];
   end
+
+  // The function tables are addressed from registers. Their indices are found at issue,
+  // because the range checks on the operand took half of the execute cycle.
+  always_ff @(posedge clk) begin
+    function_rsqrt_index <= rsqrt_index(port_value[issue_word.a_port]);
+    function_asin_index <= asin_index(port_value[issue_word.a_port]);
+  end
+
+  // rsqrt seed of m in [2^28, 2^30) by m[29:24]
+  function automatic logic [5:0] rsqrt_index(input logic [REGISTER_BITS-1:0] a);
+    if (a[REGISTER_BITS-1:30] != '0) begin
+      rsqrt_index = 6'd63;
+    end else if (a[29:28] == 2'b00) begin
+      rsqrt_index = 6'd16;
+    end else begin
+      rsqrt_index = a[29:24];
+    end
+  endfunction
+
+  // asin of x in [0, 0.7072) by steps of 512
+  function automatic logic [5:0] asin_index(input logic [REGISTER_BITS-1:0] a);
+    asin_index = (a[REGISTER_BITS-1:15] != '0 || a[14:9] > 6'd45) ? 6'd45 : a[14:9];
+  endfunction
 
   // the adder's second operand is inverted at issue for SUB and MIN
   (* keep *)
@@ -876,6 +952,9 @@ module scalar_unit
   circle_params u_functions (
     .op(execute_op),
     .a(function_a),
+    .a_negated(alu_negated[15:0]),
+    .rsqrt_index(function_rsqrt_index),
+    .asin_index(function_asin_index),
     .near_axis(octant_flags[2]),
     .cosine_negative(octant_flags[1]),
     .sine_negative(octant_flags[0]),
@@ -912,7 +991,7 @@ module scalar_unit
                | ({REGISTER_BITS{execute_select[SELECT_MIN] & ~alu_less}} & alu_b)
                | ({REGISTER_BITS{execute_select[SELECT_LDI]}} & REGISTER_BITS'($signed(execute_imm)))
                | ({REGISTER_BITS{execute_select[SELECT_NORM]}} & {30'd0, norm_exponent})
-               | ({REGISTER_BITS{execute_select[SELECT_RSQE]}} & REGISTER_BITS'(half_exponent(alu_a)))
+               | ({REGISTER_BITS{execute_select[SELECT_RSQE]}} & REGISTER_BITS'(half_exponent))
                | ({REGISTER_BITS{execute_select[SELECT_FUNCTION]}} & function_result);
   end
 
@@ -936,19 +1015,29 @@ module scalar_unit
     endcase
   end
 
-  function automatic logic signed [7:0] half_exponent(input logic [REGISTER_BITS-1:0] a);
-    logic signed [7:0] shift;
-    shift = 8'sd0;
-    if (!a[REGISTER_BITS-1] && a != '0) begin
-      for (int k = 0; k < REGISTER_BITS; k++) begin
-        if (a[k]) begin
-          shift = 8'(k + 1) - 8'sd30;
+  // RSQE: the bit length of a positive operand less 30, halved and rounded up. The leading
+  // one is found by a tree whose levels are kept, because the mapper otherwise builds a
+  // priority chain through all 35 bits.
+  always_comb begin
+    lead_valid = '0;
+    lead_position = '0;
+    lead_valid[0][REGISTER_BITS-2:0] = alu_a[REGISTER_BITS-2:0];
+    for (int level = 1; level <= 6; level++) begin
+      for (int j = 0; j < (64 >> level); j++) begin
+        lead_valid[level][j] = lead_valid[level - 1][2 * j + 1] | lead_valid[level - 1][2 * j];
+        if (lead_valid[level - 1][2 * j + 1]) begin
+          lead_position[level][j] = lead_position[level - 1][2 * j + 1] | 6'(1 << (level - 1));
+        end else begin
+          lead_position[level][j] = lead_position[level - 1][2 * j];
         end
       end
     end
-    shift = shift + 8'(shift[0]);
-    half_exponent = shift >>> 1;
-  endfunction
+    if (!alu_a[REGISTER_BITS-1] && lead_valid[6][0]) begin
+      half_exponent = $signed(8'(lead_position[6][0]) - 8'd28) >>> 1;
+    end else begin
+      half_exponent = 8'sd0;
+    end
+  end
 
   // products: register read and the shift to each port's exponent in the issue cycle
   assign exponent_value = {value[R_E3][5:0], value[R_E2][5:0], value[R_E1][5:0], value[R_E0][5:0]};
@@ -979,23 +1068,40 @@ module scalar_unit
   // the 31-bit window. The power-iteration rows take the normal directly. A port read plain
   // is never read at an exponent in the same word (the model checks this), so its low bits
   // come from the shifted value.
+  // The rounding increment takes its carries from prefixes of ones over the low 16 bits,
+  // kept level by level, because the mapper otherwise builds a ripple chain.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      port_part[k] = port_parts(read_shifted[k], read_round[k], read_rounded[k]);
+      read_ones[k][0] = read_shifted[k][15:0];
+      for (int level = 0; level < 4; level++) begin
+        for (int b = 0; b < 16; b++) begin
+          if (b >= (1 << level)) begin
+            read_ones[k][level + 1][b] = read_ones[k][level][b] & read_ones[k][level][b - (1 << level)];
+          end else begin
+            read_ones[k][level + 1][b] = read_ones[k][level][b];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      port_part[k] = port_parts(read_shifted[k], read_ones[k][4], read_round[k], read_rounded[k]);
     end
   end
 
   // The rounded window needs only a 16-bit increment; whether it saturates follows from the
   // bits above it.
-  function automatic logic [2:0][15:0] port_parts(input logic [REGISTER_BITS-1:0] shifted, input logic round_bit,
-                                                  input logic round);
+  function automatic logic [2:0][15:0] port_parts(input logic [REGISTER_BITS-1:0] shifted, input logic [15:0] ones,
+                                                  input logic round_bit, input logic round);
     logic [15:0] incremented;
     logic above;
     logic below;
-    incremented = shifted[15:0] + 16'(round_bit);
-    above = ~shifted[REGISTER_BITS-1] & ((|shifted[REGISTER_BITS-2:15]) | (round_bit & (&shifted[14:0])));
+    incremented = shifted[15:0] ^ ({ones[14:0], 1'b1} & {16{round_bit}});
+    above = ~shifted[REGISTER_BITS-1] & ((|shifted[REGISTER_BITS-2:15]) | (round_bit & ones[14]));
     below = shifted[REGISTER_BITS-1] & ~(&shifted[REGISTER_BITS-1:15])
-          & ~(round_bit & (&shifted[REGISTER_BITS-1:16]) & ~shifted[15] & (&shifted[14:0]));
+          & ~(round_bit & (&shifted[REGISTER_BITS-1:16]) & ~shifted[15] & ones[14]);
     port_parts[2] = {1'b0, shifted[14:0]};
     port_parts[1] = shifted[30:15];
     if (!round) begin
@@ -1285,23 +1391,29 @@ module scalar_unit
       written_alu[r - SCALAR_FIRST] = issued_alu & (issued_dest == 7'(r));
       written_vector[r - SCALAR_FIRST] = issued_vector & (((r >= R_N0) && (r <= R_N2)) || (r == R_E3));
       just_written[r - SCALAR_FIRST] = issued[r % 4] & issued_writes[r - SCALAR_FIRST];
-      busy_count[r - SCALAR_FIRST] = just_written[r - SCALAR_FIRST] ? 3'd1 : pending[r - SCALAR_FIRST];
+      busy_count[r - SCALAR_FIRST] = just_written[r - SCALAR_FIRST] | pending_busy[r - SCALAR_FIRST];
     end
   end
 
+  // pending_busy is pending != 0, registered so that the scoreboard reads one flop a register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
+      pending_busy <= '0;
     end else begin
       for (int r = 0; r < SCALARS; r++) begin
         if (issued_count[(r + SCALAR_FIRST) % 4] && written_vector[r]) begin
           pending[r] <= VECTOR_PENDING - 1'b1;
+          pending_busy[r] <= VECTOR_PENDING != 3'd1;
         end else if (issued_count[(r + SCALAR_FIRST) % 4] && written_alu[r]) begin
           pending[r] <= ALU_PENDING - 1'b1;
+          pending_busy[r] <= ALU_PENDING != 3'd1;
         end else if (issued_count[(r + SCALAR_FIRST) % 4] && written_product[r]) begin
           pending[r] <= PRODUCT_PENDING - 1'b1;
+          pending_busy[r] <= PRODUCT_PENDING != 3'd1;
         end else if (pending[r] != 3'd0) begin
           pending[r] <= pending[r] - 1'b1;
+          pending_busy[r] <= pending[r] != 3'd1;
         end
       end
     end

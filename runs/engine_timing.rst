@@ -560,3 +560,211 @@ took 19 minutes on four threads. The pool's centre stays above the band
 between the memory pin rows, by 3 um, and the utilization miss is unchanged,
 since the outline is the same. The setting is now the flow's. The clock tree
 and routing were not run on it.
+
+Pool products, scoreboard and operand parts
+-------------------------------------------
+
+From ``etime_23`` each run is ``make engine-place NUM_CORES=3`` and
+``scripts/report_placed_timing.tcl`` on ``3_place.odb`` (``openroad -threads
+3``), with the corner, modes and parasitics above. ``etime_23`` placed the RTL
+of main, which is that of 710eb62, again and gave the figures of ``etime_22``
+to the picosecond (-1.354 ns, TNS -371.91 ns), so the timing-driven placement
+repeats from run to run on an unchanged netlist. Its worst register groups::
+
+  -1.35    12      -9.5  u_pool/product -> u_moments/sum_xy
+  -1.06    13      -6.9  u_pool/product -> u_line/sum_ss
+  -0.95    11      -6.0  u_moments/sum_subtract -> u_moments/sum_rr
+  -0.95    16     -13.2  u_pool/product -> u_moments/b_r
+  -0.90   104     -79.8  u_scalar/pending -> u_scalar/address_low
+  -0.83    44     -16.6  u_scalar/pending -> u_scalar/issue_control
+  -0.66   242     -43.3  u_scalar/octant_flags -> u_scalar/register_q
+  -0.55     6      -0.8  u_scalar/function_a -> u_scalar/fields
+  -0.51     8      -1.4  u_scalar/port_part -> u_scalar/pool_b
+
+Every sum that takes a pool product in the cycle it leaves the pool was one
+ripple chain through 36 bits, 6.5 ns of the 7.9 ns path to ``sum_xy``. The
+sums of the moment unit (the four level-2 sums, the carry-save pairs of
+``sum_yr`` and ``sum_rr``, and the r and q_r roundings) and the four product
+sums of the line fit now add in two halves of 18 bits, the upper half once
+with and once without a carry, selected by the lower half's carry out. The
+halves are kept, because the mapper otherwise builds one chain again. The
+subtraction of a drop pass enters as the inverted product with the carry in
+as a low bit of both operands.
+
+The scoreboard tested each register's three-bit pending count for zero
+before its read selects. A flop per register, ``pending_busy``, now holds
+that the count is not zero, loaded with the count, so the stall starts one
+gate later at every source register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Setup WNS
+     - TNS
+     - Cells
+     - Flops
+   * - ``etime_23``
+     - 710eb62 (main)
+     - -1.354 ns
+     - -371.9 ns
+     - 65,492
+     - 6,775
+   * - ``etime_24``
+     - d946c1c
+     - -0.552 ns
+     - -34.6 ns
+     - 67,349
+     - 6,818
+
+At ``etime_24`` no path into the moment sums and none through the stall
+violates. The adders cost 1,857 cells (2.8%) and the busy flags 43 flops. What
+is left starts in the scalar unit's issue and execute stages::
+
+  placed timing fit_engine func: setup WNS -0.552 ns, TNS -34.59 ns, hold WNS -0.627 ns
+  -0.55    38      -8.8  u_scalar/read_round -> u_scalar/pool_b
+  -0.46    21      -4.0  u_scalar/read_round -> u_scalar/pool_a
+  -0.46    31      -2.3  u_scalar/function_a -> u_scalar/register_q
+  -0.36    32      -7.2  u_scalar/address_high -> u_scalar/right_count
+  -0.33    16      -3.4  u_pool/product -> u_residual/weighted
+  -0.21    17      -1.7  u_pool/product -> u_line/sum_s
+
+The first two are the rounding increment of an operand's 16-bit window, a
+ripple chain of 3.1 ns from the round bit, before the saturation and the
+lane's part select. The third is the range check of the function tables'
+index on the operand, 3.3 ns inside ``circle_params`` before the result
+select and the write.
+
+At 66305d9 (``etime_25``) the increment of each operand window takes its
+carries from prefixes of ones over the low 16 bits, kept level by level, and
+so does the rounding of the weighted residual. The table indices of
+``circle_params`` are found at issue from the read operand and registered,
+so that the tables start from flops, and ``function_a`` keeps only the 16
+bits that the tables still read. The octant fix takes the negated operand
+from the ALU's negate tree, which leaves a two-bit add. None of these groups
+violates any more, but the placement moved, and other groups came up::
+
+  placed timing fit_engine func: setup WNS -0.788 ns, TNS -75.42 ns, hold WNS -0.626 ns
+  -0.79   117     -10.7  u_scalar/alu_a -> u_scalar/register_q
+  -0.64    39     -11.5  u_scalar/address_high -> u_scalar/right_count
+  -0.61     3      -1.1  u_scalar/address_high -> u_scalar/left_count
+  -0.55    19      -7.1  u_pool/product -> u_scalar/u_combine/sum_q
+  -0.38    15      -3.5  u_pool/product -> u_moments/a_qy
+  -0.36    13      -1.7  u_scalar/issued -> u_scalar/issue_control
+  -0.34    29      -5.3  u_pool/product -> u_residual/pair_chi
+
+The first is the RSQE bit length, which the mapper had built as a priority
+chain of 36 NAND gates sharing the negate tree's inverted operand (3.8 ns).
+It stood at -0.10 ns in ``etime_24``. The shift counts are an eight-bit add
+behind the register read, the group sums of ``covariance`` a 40-bit ripple
+add after their counters, and q_x and q_y a ripple increment, each of them
+paths that had some slack at ``etime_24``. Cells without buffers and ties
+went to 67,432 and flops to 6,810.
+
+At 65d684f (``etime_26``) RSQE finds the leading one of its operand by a
+tree of six kept levels, the right shift count is the immediate plus the b
+operand through a kept eight-bit prefix adder, and the left count is the
+complement of the right count less one, formed through its own prefix adder
+after one level of counters so that it does not wait for the right count.
+The two group sums of ``covariance`` end in carry-select halves of 20 bits,
+and q_x and q_y round with prefix carries as the weighted residual does::
+
+  placed timing fit_engine func: setup WNS -0.482 ns, TNS -13.76 ns, hold WNS -0.637 ns
+  -0.48    24      -6.3  u_operands/ym -> u_operands/gy
+  -0.29    10      -1.4  u_moments/lane_phase -> u_pool/carry_q
+  -0.26    11      -1.7  u_moments/lane_phase -> u_pool/sum_q
+  -0.20    10      -1.4  u_residual/lane_phase -> u_pool/sum_q
+  -0.19     2      -0.2  u_scalar/alu_a -> u_scalar/register_q
+
+Only the origin of the scaled frame (``GX``, ``GY``) is worse than the
+target. It is formed every cycle from the middle hit and the exponent by a
+17-bit negation and a shift. 95 endpoints violate. Cells without buffers and
+ties are 67,946 and flops 6,810. Synthesis put 11,683 buffers into this
+netlist against 8,534 at ``etime_25``, mostly on the kept prefix levels.
+
+At 45e8b69 (``etime_27``) the middle hit is negated as it is captured, since
+-((m + 1) >>> 1) equals (-m) >>> 1, so the origin's register sees only the
+shift, and the residual pair comparisons are kept trees of five levels. The
+origin group no longer violates, but the placement moved once more::
+
+  placed timing fit_engine func: setup WNS -0.534 ns, TNS -28.62 ns, hold WNS -0.613 ns
+  -0.53     7      -0.9  u_scalar/u_power_iteration/spread_q -> u_scalar/fields
+  -0.53    32      -8.4  u_scalar/address_high -> u_scalar/right_count
+  -0.52     5      -1.4  u_scalar/address_high -> u_scalar/left_count
+  -0.44    48      -6.9  u_scalar/u_power_iteration/spread_q -> u_scalar/register_q
+  -0.32     6      -1.3  u_pool/product -> u_residual/chi_sum
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Setup WNS
+     - TNS
+     - Violating endpoints
+     - Cells
+     - Flops
+   * - ``etime_23``
+     - 710eb62 (main)
+     - -1.354 ns
+     - -371.9 ns
+     - 
+     - 65,492
+     - 6,775
+   * - ``etime_24``
+     - d946c1c
+     - -0.552 ns
+     - -34.6 ns
+     - 259
+     - 67,349
+     - 6,818
+   * - ``etime_25``
+     - 66305d9
+     - -0.788 ns
+     - -75.4 ns
+     - 598
+     - 67,432
+     - 6,810
+   * - ``etime_26``
+     - 65d684f
+     - -0.482 ns
+     - -13.8 ns
+     - 95
+     - 67,946
+     - 6,810
+   * - ``etime_27``
+     - 45e8b69
+     - -0.534 ns
+     - -28.6 ns
+     - 212
+     - 68,271
+     - 6,843
+
+The target of -0.36 ns is not met. Every group named in one run was gone in
+the next, and in each run other groups came up by 0.3 to 0.7 ns, so what is
+left is the placement's spread on paths that have about 0.5 ns of margin
+or less. The remaining classes are the shift counts behind the register
+read (address_high through the read port and the count adder, worst of
+them the 0.5 ns of fanout into the eight count copies), the NORM spread of
+``power_iteration`` into the register write, the pool operand selects of the
+streaming units into the pool's first stage, and the residual's chi-square
+sum (a 38-bit add after its counters). The work added 2,779 cells (4.2%) and
+68 flops since ``etime_23``, most of them in the carry-select halves and the
+kept prefix levels. The cycle schedule is unchanged, so the model, the
+program and the cycle counts (467 and 598) are as before.
+
+``make check-engine STAGE=3_3_place_gp NUM_CORES=3`` on the global placement
+of ``etime_27``: both constraint checks and the supply check pass, and
+``check_floorplan_scan`` passes with its three open items, utilization
+57.2% of the outline against 54% (placed 62.2%), the pool centre at 1,517,
+835 um, which the check still reads as off the middle of the band of 141 to
+865 um, and chains of 1,708, 1,708, 1,708 and 1,707 for 6,831 scan flops. No
+pending item passes.
+
+Tests on each committed RTL: ``tests/engine/run.sh`` 16 of 16,
+``EXTRA=+serial tests/engine/run.sh`` 16 of 16, ``tests/top/run.sh`` six
+runs, ``scripts/reset_xcheck.sh``, and the microcode and ``bf_pkg.sv``
+comparison of the CI. The vector and bench vector regenerations were run
+once, at d946c1c, since the model is unchanged. Not run: the ``signoff``
+bench, coverage and mutants items, clock tree, routing and hold repair.
