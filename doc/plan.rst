@@ -232,6 +232,32 @@ from its own area at 54%, and its width from the top's:
 These estimates are replaced at RTL freeze by the synthesized and
 scan-inserted areas.
 
+The RTL is not frozen, because the engine still misses its cycle budget and
+its clock. On the routed engine of ``engine_route_10`` (1,282,730 um2 of cells
+and memories, with its tree and repair buffers) and the top of ``top_route_9``
+the rules give the following outlines, which are not yet built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core
+     - Die
+     - die_area_um2
+   * - ``blackfish_tf``
+     - 4,683.84 x 2,343.60 um at 52.0% flat
+     - 4,693.44 x 2,351.16 um
+     - 11,035,028
+   * - ``fit_engine``
+     - 2,313.60 x 1,028.16 um at 53.9%
+     - 2,321.60 x 1,035.72 um
+     - 2,404,565
+
+The engine's die is (W - 40 um) / 2 wide. With engines 1,035.72 um high the
+spine is 272.16 um, against the 273.94 um that the two bands beside the
+reorder memories need, so the top must grow by one row pair or the engine's
+height must come down before the outlines can be locked.
+
 The engines sit in two rows of two. ``u_engine0`` (south-west) and
 ``u_engine1`` (south-east) are in orientation N, ``u_engine2`` (north-west)
 and ``u_engine3`` (north-east) in FS, so that every engine's port edge faces

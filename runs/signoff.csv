@@ -6,33 +6,35 @@ blackfish_tf,bench_idle_start_ns,83819.4
 blackfish_tf,bench_load_end_ns,63767.3
 blackfish_tf,bench_load_start_ns,23743.6
 blackfish_tf,bench_top_overhead_cycles,11
-blackfish_tf,cell_area_um2,280494
-blackfish_tf,core_area_um2,1.09872e+07
-blackfish_tf,die_area_um2,1.10452e+07
-blackfish_tf,excepted_endpoints,1240
+blackfish_tf,cell_area_um2,285427
+blackfish_tf,core_area_um2,1.0977e+07
+blackfish_tf,die_area_um2,1.1035e+07
+blackfish_tf,excepted_endpoints,1246
 blackfish_tf,exceptions,6
-blackfish_tf,hold_slack_ns,0.02129
+blackfish_tf,hold_slack_ns,-0.079099
 blackfish_tf,max_delays_ns,23.571
 blackfish_tf,period_ns,7.142
-blackfish_tf,setup_slack_ns,-0.694214
-blackfish_tf,synth_cells,8857
-blackfish_tf,timed_endpoints,10992
-blackfish_tf,wire_length_um,2.30721e+06
-fit_engine,bench_cycles,19996
-fit_engine,bench_cycles_per_candidate,182
-fit_engine,bench_idle_end_ns,142812
-fit_engine,bench_idle_start_ns,128528
-fit_engine,bench_load_end_ns,99156
-fit_engine,bench_load_start_ns,36763.4
-fit_engine,cell_area_um2,1.10864e+06
+blackfish_tf,power_mw,462.689
+blackfish_tf,setup_slack_ns,-0.925069
+blackfish_tf,synth_cells,8870
+blackfish_tf,timed_endpoints,11005
+blackfish_tf,wire_length_um,2.21008e+06
+fit_engine,bench_cycles,13736
+fit_engine,bench_cycles_per_candidate,116.8
+fit_engine,bench_idle_end_ns,98103.4
+fit_engine,bench_idle_start_ns,83819.4
+fit_engine,bench_load_end_ns,63767.3
+fit_engine,bench_load_start_ns,23743.6
+fit_engine,bench_top_overhead_cycles,11
+fit_engine,cell_area_um2,1.21479e+06
 fit_engine,core_area_um2,2.26137e+06
 fit_engine,die_area_um2,2.28702e+06
 fit_engine,excepted_endpoints,0
 fit_engine,exceptions,4
-fit_engine,hold_slack_ns,0.088902
+fit_engine,hold_slack_ns,-0.47392
 fit_engine,period_ns,7.142
-fit_engine,power_mw,87.2755
-fit_engine,setup_slack_ns,-6.80665
-fit_engine,synth_cells,71277
-fit_engine,timed_endpoints,28356
-fit_engine,wire_length_um,5.52646e+06
+fit_engine,power_mw,109.37
+fit_engine,setup_slack_ns,-1.611
+fit_engine,synth_cells,73567
+fit_engine,timed_endpoints,32284
+fit_engine,wire_length_um,5.7548e+06

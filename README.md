@@ -18,25 +18,26 @@ edge, and the logic between them. The placed top is in
 `doc/blackfish_tf_placed.png`.
 
 **The design is not signed off.** Both levels have been taken through clock
-tree, routing and GDS, the engine through a whole `signoff` run on the RTL of
-ddd91a8 (23 of its checks pass on `engine_route_4`) and the top through one on
-views of the engine's clock tree database (`signoff_top_3`, 14 checks pass,
-DRC, LVS, power and IR drop not judged for want of the engine's GDS), so that
-the misses are known by class. The engine on the current RTL has been built
-through global routing (`engine_route_9`); its detailed route had not ended
-when these figures were taken. The RTL is not frozen: the engine misses its
-clock by 3 to 5.6 ns and its cycle budget by about 30%, and both need RTL work
-before the outlines can be fixed.
+tree, routing and GDS and through a whole `signoff` run each, so that the
+misses are known by class. The engine of 4206c0d (RTL as 710eb62) was routed
+clean in `engine_route_10` and judged in `engine_signoff_2` (SIGNOFF FAIL, 24
+checks pass, DRC, LVS, antenna, equivalence and IR drop among them; setup,
+hold and one register against the RTL fail, size and electrical are open). The
+top was built on that engine's routed views and GDS (`top_route_9`) and judged
+in `signoff_top_4` (SIGNOFF FAIL, 18 checks pass, power and IR drop among them;
+setup, hold, slew, DRC and LVS at the engines' port edges are open). The RTL
+is not frozen: the engine misses its cycle budget by about 30% and its clock
+by 1.6 ns routed, and the carry-select work merged since (45e8b69, placed at
+-0.534 ns in `etime_27`) has not been routed.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine setup WNS, aged slow corner, routed | >= 0 ns | -6.807 ns (3,482 endpoints, TNS -9,695 ns) | `engine_route_4`, RTL ddd91a8, flow 1b7c099 |
-| Engine setup WNS after its clock tree and at global routing, RTL of 616ee2b | >= 0 ns | -4.13 ns (TNS -23,531 ns) after the tree, -3.07 ns at global routing, no overflow | `engine_route_9`, 616ee2b |
-| Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.534 ns (TNS -28.6 ns), timing-driven global placement; -0.482 ns at 65d684f (`etime_26`) | `etime_27`, RTL 45e8b69 |
-| Engine hold WNS, routed | >= 0 ns | +0.089 ns | `engine_route_4` |
-| Top setup WNS, routed (engines by views of their clock tree database, estimate) | >= 0 ns | -0.694 ns (13 of 4,720 endpoints, at the core clock gate's enable); hold +0.021 ns; 0 route violations, 0 antenna violations | `signoff_top_3`, 9b090d6 |
+| Engine setup WNS, aged slow corner, routed | >= 0 ns | -1.611 ns (2,573 of 13,669 endpoints, TNS -1,243 ns), pool product into the moment sums | `engine_signoff_2` on `engine_route_10`, RTL 4206c0d |
+| Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.534 ns (TNS -28.6 ns); -0.482 ns at 65d684f | `etime_27` (45e8b69), `etime_26` |
+| Engine hold WNS, routed | >= 0 ns | -0.474 ns at the aged slow corner, -0.090 ns at the fast corner, at memory data inputs | `engine_signoff_2` |
+| Top setup WNS, routed on the routed engine views | >= 0 ns | -0.925 ns (11 of 4,724 endpoints, write tag to read enable); hold -0.079 ns at one endpoint; core clock gate enable now meets | `signoff_top_4` on `top_route_9` |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0); before repair only engine `rst_n` pins fail | `trtl_26`, 8e97f41 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `sched_21`, 5aa0d01 |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
@@ -45,14 +46,14 @@ before the outlines can be fixed.
 | Top own size | 11,000 cells (plan) | 8,266 cells without buffers; 2,019 flops in four chains of at most 505 | `trtl_26`, 8e97f41 |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
 | Scan chains | four per level, at most 1,000 flops | engine chains of up to 1,662 (6,646 flops); the top's four of 504 and 505; all 24 flushed | `engine_route_9`; `checks_17`, 73d870c |
-| Clock skew, flat | 0.6 ns | 0.280 ns (estimate: engine at its clock tree, placement parasitics) | `checks_14` (top routed), bc812ca |
-| Insertion delay, flat | 5.1 ns | 3.655 ns (estimate, as above) | `checks_14` |
-| Idle against full-load power | 15% | 4.3% (clock-tree databases, placement parasitics) | `checks_6` |
-| Engine DRC, LVS, antenna, equivalence | clean | pass (the first run, `engine_signoff_1`, had Metal1 rails across the SRAMs) | `engine_route_4` |
+| Clock skew, flat | 0.6 ns | 0.717 ns at the aged slow corner (both levels routed) | `checks_21` |
+| Insertion delay, flat | 5.1 ns | 4.193 ns | `checks_21` |
+| Idle against full-load power | 15% | 3.2% (routed top of `top_route_8`, engine clock-tree database) | `checks_19` |
+| Engine DRC, LVS, antenna, equivalence | clean | pass | `engine_signoff_2` |
 | Engine coverage | 90% of lines and branches | 99.59% and 99.54% | `bench_6`, 014602e |
 | Engine mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `bench_6`, 014602e |
 | Top gate-level simulation | every run on both netlists | 11 of 12 runs from all four starts; latency fails as on RTL | `bench_10`, netlists of `trtl_29` (RTL 8e97f41) |
-| IR drop | 1.8% engine, 1.2% top | 0.09% in the engine at 87.3 mW; top not measured | `engine_route_4` |
+| IR drop | 1.8% engine, 1.2% top | both pass; engine 109.37 mW, top 462.69 mW in all | `engine_signoff_2`, `signoff_top_4` |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
 record in `runs/`. The engine's routed database and its whole sign-off run
@@ -70,14 +71,23 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`).
 - The engine's 6,775 flops (`etime_21`) do not fit four chains of 1,000; it
   needs at least seven.
-- The clock trunks, which still leave Metal5 and TopMetal1 (`checks_15`).
-  Skew and insertion delay pass on the engine's clock tree database and must
-  be checked again on the routed engine (`runs/own_checks.rst`).
-- The top routes clean on views of the engine's clock tree database
-  (`top_route_8`), and its sign-off run (`signoff_top_3`) fails on setup at
-  the core clock gate's enable (-0.694 ns) and on 339 slew misses. DRC, LVS,
-  power and IR drop were not run, because no routed engine and so no engine
-  GDS exists in that build (`runs/top_route.rst`).
+- Routed engine timing: setup -1.611 ns and hold -0.474 ns at memory data
+  inputs, with 781 slew misses, all repaired so far on global-route
+  parasitics only (`engine_signoff_2`); one register,
+  `u_residual.worst_index[1]`, differs from the RTL in the netlist
+  (`so_rtl_1`).
+- The top on the routed engine (`signoff_top_4`): 28 shorts and 67 wires on
+  the engines' inner Metal2 at their port edges (LVS), 73 spacing violations
+  there (DRC), setup -0.925 ns from the write tag to the read enable, 79 slew
+  misses.
+- Flat clock skew 0.717 ns against 0.6 ns (`checks_21`), and the clock trunks,
+  which leave Metal5 and TopMetal1 at the engine pins (`checks_20`).
+- The idle power check passed at 3.2% on the earlier routed top with the
+  engine's clock-tree database (`checks_19`, 83 minutes on two threads), and
+  has not been run with the routed engine.
+- The outlines are derived but not yet built: at 54% the engine would be
+  2,321.60 x 1,035.72 um, and the top's spine would then be 2 um short of the
+  two reorder memory bands (see the plan's Floorplan section).
 
 ## Building
 
