@@ -524,3 +524,27 @@ parasitics, the electrical steps buffered 21 memory outputs and four scan
 outputs and left 11 slew misses, hold repair added 13 buffers, and antenna
 repair went from 115 violations to none in five rounds. The stage took 24
 minutes on 8 threads.
+
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing of ``engine_route_10`` converged where ``engine_route_9`` had
+not: 42,497 violations after the first iteration (59,327 before), 13,979 and
+13,662 after the next two, 490 after the fourth and none after nine, then two
+antenna rounds that rerouted to none. The step took 2 h 07 min on 8 threads,
+with Metal2 at 958,453 um of wire against 1,399,010 um in ``engine_route_9``.
+
+The whole sign-off run on it (``engine_signoff_2``) ends::
+
+  SIGNOFF FAIL fit_engine (not signed off): 24 passed; failed: rtl, slack; open: size, electrical
+
+Setup misses by -1.611 ns at the aged slow corner on the pool product into the
+moment sums, the path that the carry-select work since (``etime_24`` to
+``etime_27``) removes at placement. Hold misses by -0.474 ns at the memory data
+inputs from the ingress registers, which the flow repaired only on
+global-route parasitics. Slew misses on 781 pins, the worst a net in the power
+iteration at 4.54 ns. The rtl check names ``u_residual.worst_index[1]``; the
+RTL of b210e1b was merged while the run went on, so the check was repeated in
+a checkout of 4206c0d (``so_rtl_1``), where it fails the same way, and the
+cause is not yet traced. DRC, LVS, antenna, equivalence, IR drop and the
+power, bench, coverage, gate-level and mutant checks pass.
