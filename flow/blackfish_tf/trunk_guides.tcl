@@ -20,17 +20,6 @@ set horizontal [$tech findLayer Metal5]
 set vertical [$tech findLayer TopMetal1]
 set blocked_layer [$tech findLayer Metal3]
 
-proc gcell_span {value origins end} {
-  set low [lindex $origins 0]
-  foreach origin $origins {
-    if {$origin > $value} {
-      return [list $low $origin]
-    }
-    set low $origin
-  }
-  return [list $low $end]
-}
-
 proc layers_between {bottom top} {
   set found {}
   foreach layer [[[ord::get_db] getTech] getLayers] {
@@ -67,6 +56,10 @@ proc gcell_index {value origins} {
 proc gcell_bounds {index origins end} {
   set high [expr {$index + 1 < [llength $origins] ? [lindex $origins [expr {$index + 1}]] : $end}]
   return [list [lindex $origins $index] $high]
+}
+
+proc gcell_span {value origins end} {
+  return [gcell_bounds [gcell_index $value $origins] $origins $end]
 }
 
 # a line of gcells from low to high across its layer's direction has room
