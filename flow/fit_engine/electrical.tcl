@@ -83,5 +83,30 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 puts "electrical: $added output ports buffered"
+
+# every data input enters through a buffer of its own; the scan inputs are
+# joined to their first flops by the stitch, after the flow's buffer_ports
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set direct 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [to_um [$box xMin]] [to_um [expr {[$box yMax] + [um 5]}]]] \
+    -buffer_name port_buffer -net_name port_buffered
+  puts "electrical: [$bterm getName] gets a port buffer"
+  incr added
+}
+puts "electrical: $added input ports buffered"
 estimate_parasitics -global_routing
 electrical_report "after port buffers"
