@@ -58,36 +58,75 @@ if {$view eq "abstract"} {
   set pin_x1 [tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 2}]]
   set pin_y1 [tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 3}]]
 
-  # obstructions: the whole outline on Metal1 to Metal5, except a strip one
-  # micron deeper than the pins along the pin row, so that the top reaches
-  # every pin from outside; TopMetal1 keeps only the engine's own shapes
+  # obstructions: the whole outline on Metal1 to Metal5, except each pin's own
+  # shape and one spacing either side of it, so that the top reaches a pin
+  # only straight from outside; the engine's wires at the pins' inner ends
+  # stay covered, because the top's Metal2 beside them shorted and broke
+  # spacing (signoff_top_4); TopMetal1 keeps only the engine's own shapes
   set margin [um 2]
+  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x0 y0 x1 y1
   if {$port_edge in {top bottom}} {
     set depth [expr {$pin_y1 - $pin_y0 + [um 1]}]
+    set row [list [expr {$pin_x0 - $margin}] [expr {$pin_x1 + $margin}]]
+    set ends [list $x0 $x1]
   } else {
     set depth [expr {$pin_x1 - $pin_x0 + [um 1]}]
+    set row [list [expr {$pin_y0 - $margin}] [expr {$pin_y1 + $margin}]]
+    set ends [list $y0 $y1]
   }
-  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x0 y0 x1 y1
-  switch $port_edge {
-    top {
-      set obstructions [list [list $x0 $y0 $x1 [expr {$y1 - $depth}]] \
-        [list $x0 [expr {$y1 - $depth}] [expr {$pin_x0 - $margin}] $y1] \
-        [list [expr {$pin_x1 + $margin}] [expr {$y1 - $depth}] $x1 $y1]]
+  lassign $ends end0 end1
+  set base [list [list $end0 [lindex $row 0] 0 $depth] [list [lindex $row 1] $end1 0 $depth] [list $end0 $end1 $depth [expr {$depth + 1}]]]
+  set corridors [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
     }
-    bottom {
-      set obstructions [list [list $x0 [expr {$y0 + $depth}] $x1 $y1] \
-        [list $x0 $y0 [expr {$pin_x0 - $margin}] [expr {$y0 + $depth}]] \
-        [list [expr {$pin_x1 + $margin}] $y0 $x1 [expr {$y0 + $depth}]]]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set spacing [[$box getTechLayer] getSpacing]
+        switch $port_edge {
+          top {set span [list [$box xMin] [$box xMax] [expr {$y1 - [$box yMin]}]]}
+          bottom {set span [list [$box xMin] [$box xMax] [expr {[$box yMax] - $y0}]]}
+          left {set span [list [$box yMin] [$box yMax] [expr {[$box xMax] - $x0}]]}
+          right {set span [list [$box yMin] [$box yMax] [expr {$x1 - [$box xMin]}]]}
+        }
+        lassign $span start end reach
+        dict lappend corridors $layer [list [expr {$start - $spacing}] [expr {$end + $spacing}] $reach]
+      }
     }
-    left {
-      set obstructions [list [list [expr {$x0 + $depth}] $y0 $x1 $y1] \
-        [list $x0 $y0 [expr {$x0 + $depth}] [expr {$pin_y0 - $margin}]] \
-        [list $x0 [expr {$pin_y1 + $margin}] [expr {$x0 + $depth}] $y1]]
+  }
+  set obstructions [dict create]
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set pieces $base
+    set from [lindex $row 0]
+    set open_spans [expr {[dict exists $corridors $layer] ? [lsort -integer -index 0 [dict get $corridors $layer]] : {}}]
+    foreach span $open_spans {
+      lassign $span start end reach
+      if {$start > $from} {
+        lappend pieces [list $from $start 0 $depth]
+      }
+      lappend pieces [list [expr {max($start, $from)}] $end $reach $depth]
+      set from [expr {max($from, $end)}]
     }
-    right {
-      set obstructions [list [list $x0 $y0 [expr {$x1 - $depth}] $y1] \
-        [list [expr {$x1 - $depth}] $y0 $x1 [expr {$pin_y0 - $margin}]] \
-        [list [expr {$x1 - $depth}] [expr {$pin_y1 + $margin}] $x1 $y1]]
+    if {$from < [lindex $row 1]} {
+      lappend pieces [list $from [lindex $row 1] 0 $depth]
+    }
+    foreach piece $pieces {
+      lassign $piece along0 along1 depth0 depth1
+      if {$depth1 == $depth + 1} {
+        set depth1 [expr {$port_edge in {top bottom} ? $y1 - $y0 : $x1 - $x0}]
+      }
+      switch $port_edge {
+        top {set rect [list $along0 [expr {$y1 - $depth1}] $along1 [expr {$y1 - $depth0}]]}
+        bottom {set rect [list $along0 [expr {$y0 + $depth0}] $along1 [expr {$y0 + $depth1}]]}
+        left {set rect [list [expr {$x0 + $depth0}] $along0 [expr {$x0 + $depth1}] $along1]}
+        right {set rect [list [expr {$x1 - $depth1}] $along0 [expr {$x1 - $depth0}] $along1]}
+      }
+      lassign $rect rx0 ry0 rx1 ry1
+      if {$rx1 > $rx0 && $ry1 > $ry0} {
+        dict lappend obstructions $layer $rect
+      }
     }
   }
 
@@ -122,7 +161,7 @@ if {$view eq "abstract"} {
       puts $out "  OBS"
       foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
         puts $out "    LAYER $layer ;"
-        foreach box $obstructions {
+        foreach box [dict get $obstructions $layer] {
           puts $out "      RECT [join [lmap value $box {format %.3f [to_um $value]}]] ;"
         }
       }
