@@ -25,7 +25,7 @@ ORFS_TOP_NETLIST = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk F
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all ci signoff ci-layout tech check-tech engine-synth engine-floorplan engine-global-place engine-place \
-  engine-cts engine-global-route engine-route engine-final engine-views \
+  engine-cts engine-global-route engine-route engine-final engine-eco engine-views \
   top-netlist engine-picture check-engine ci-engine early early-engine early-top FORCE
 
 all: engine-place
@@ -151,6 +151,26 @@ $(BUILD)/fit_engine/final.done: $(BUILD)/fit_engine/route.done
 
 engine-final: $(BUILD)/fit_engine/final.done
 
+# engine: post-route ECO on extracted parasitics, in a flow variant of its
+# own, then the flow's final report and GDS on the result
+ENGINE_ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/fit_engine/eco
+ORFS_ENGINE_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW_VARIANT=eco \
+  $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
+HASH_INPUTS_engine_eco = flow/fit_engine/eco.tcl
+
+$(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.sha
+	rm -rf $(ENGINE_ECO_RESULTS)
+	mkdir -p $(ENGINE_ECO_RESULTS)
+	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_0_routed.odb
+	for name in 6_0_routed 6_1_fill 6_final; do cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/$$name.sdc; done
+	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/
+	$(ORFS_ENGINE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/fit_engine/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ENGINE_ECO) do-6_report
+	$(ORFS_ENGINE_ECO) do-gds
+	touch $@
+
+engine-eco: $(BUILD)/fit_engine/eco.done
+
 # views of the routed engine for the top, written beside the folder and
 # moved into it once complete, so that the top never reads half a set;
 # every Liberty corner is written in a session of its own
@@ -159,15 +179,15 @@ ENGINE_VIEW_CORNERS := slow_1p08V_125C_aged slow_1p08V_125C typ_1p20V_25C fast_1
 ENGINE_VIEWS_NEW := $(ENGINE_VIEWS).new
 ENGINE_VIEWS_ENV = $(CHECK_ENV) VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS_NEW) ENGINE_ODB=$(CURDIR)/$(ENGINE_VIEWS_NEW)/fit_engine.odb
 
-$(ENGINE_VIEWS)/views.done: $(BUILD)/fit_engine/final.done scripts/write_engine_views.tcl $(ENGINE_SDC) | $(TECH)/tech.done
+$(ENGINE_VIEWS)/views.done: $(BUILD)/fit_engine/eco.done scripts/write_engine_views.tcl $(ENGINE_SDC) | $(TECH)/tech.done
 	rm -rf $(ENGINE_VIEWS_NEW)
 	mkdir -p $(ENGINE_VIEWS_NEW)
-	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_VIEWS_NEW)/fit_engine.odb
-	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_VIEWS_NEW)/fit_engine.gds
-	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_VIEWS_NEW)/fit_engine.v
-	cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE_VIEWS_NEW)/fit_engine.spef
-	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_VIEWS_NEW)/fit_engine.sdc
-	$(ENGINE_VIEWS_ENV) ENGINE_SOURCE=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb VIEW=abstract \
+	cp $(ENGINE_ECO_RESULTS)/6_final.odb $(ENGINE_VIEWS_NEW)/fit_engine.odb
+	cp $(ENGINE_ECO_RESULTS)/6_final.gds $(ENGINE_VIEWS_NEW)/fit_engine.gds
+	cp $(ENGINE_ECO_RESULTS)/6_final.v $(ENGINE_VIEWS_NEW)/fit_engine.v
+	cp $(ENGINE_ECO_RESULTS)/6_final.spef $(ENGINE_VIEWS_NEW)/fit_engine.spef
+	cp $(ENGINE_ECO_RESULTS)/6_final.sdc $(ENGINE_VIEWS_NEW)/fit_engine.sdc
+	$(ENGINE_VIEWS_ENV) ENGINE_SOURCE=$(CURDIR)/$(ENGINE_ECO_RESULTS)/6_final.odb VIEW=abstract \
 	  $(OPENROAD) scripts/write_engine_views.tcl > $(ENGINE_VIEWS_NEW)/abstract.log
 	for corner in latency $(ENGINE_VIEW_CORNERS); do \
 	  $(ENGINE_VIEWS_ENV) ENGINE_SPEF=$(CURDIR)/$(ENGINE_VIEWS_NEW)/fit_engine.spef VIEW=$$corner \
@@ -184,15 +204,17 @@ engine-views: $(ENGINE_VIEWS)/views.done
 CHECK_ENV = PROJECT_ROOT=$(CURDIR) TECH_DIR=$(CURDIR)/$(TECH)
 ENGINE_MODES = constraints/fit_engine/func.sdc constraints/fit_engine/shift.sdc
 
+# the final database is the ECO's
 check-engine: STAGE ?= 3_3_place_gp
+check-engine: CHECK_RESULTS = $(if $(filter 6_final,$(STAGE)),$(ENGINE_ECO_RESULTS),$(ENGINE_RESULTS))
 check-engine:
 	for mode in func shift; do \
-	  $(CHECK_ENV) DESIGN_ODB=$(ENGINE_RESULTS)/$(STAGE).odb BLOCK=fit_engine MODE=$$mode \
+	  $(CHECK_ENV) DESIGN_ODB=$(CHECK_RESULTS)/$(STAGE).odb BLOCK=fit_engine MODE=$$mode \
 	    $(OPENROAD) scripts/check_constraints.tcl; \
 	done
-	$(CHECK_ENV) DESIGN_ODB=$(ENGINE_RESULTS)/$(STAGE).odb \
+	$(CHECK_ENV) DESIGN_ODB=$(CHECK_RESULTS)/$(STAGE).odb \
 	  LEGALIZED=$(if $(filter 3_3_place_gp,$(STAGE)),0,1) $(OPENROAD) scripts/check_macros_supplies.tcl
-	$(CHECK_ENV) DESIGN_ODB=$(ENGINE_RESULTS)/$(STAGE).odb \
+	$(CHECK_ENV) DESIGN_ODB=$(CHECK_RESULTS)/$(STAGE).odb \
 	  LEGALIZED=$(if $(filter 3_3_place_gp,$(STAGE)),0,1) $(OPENROAD) scripts/check_floorplan_scan.tcl
 
 ci-engine: $(BUILD)/fit_engine/global_place.done
@@ -464,8 +486,9 @@ OWN_THREADS ?= 4
 OWN_OPENROAD = openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
 OWN_CHECK_OUT := $(OWN_CHECKS)
 OWN_CHECK_NEEDS :=
+OWN_ENGINE_RESULTS ?= $(if $(wildcard $(ENGINE_ECO_RESULTS)/6_final.odb),$(ENGINE_ECO_RESULTS),$(ENGINE_RESULTS))
 OWN_CHECK_ENV = PROJECT_ROOT=$(CURDIR) TECH_DIR=$(CURDIR)/$(TECH) THREADS=$(OWN_THREADS) \
-  ENGINE_RESULTS=$(ENGINE_RESULTS) TOP_RESULTS=$(OWN_TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) \
+  ENGINE_RESULTS=$(OWN_ENGINE_RESULTS) TOP_RESULTS=$(OWN_TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) \
   EXPORT_DIR=$(OWN_CHECKS)/export $(if $(OWN_BENCH_ROOT),BENCH_ROOT=$(OWN_BENCH_ROOT))
 
 .PHONY: check-scan-shift check-clock-tree check-clock-trunk check-flat-timing check-power-ratio

@@ -1,0 +1,209 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/fit_engine/clock_branches.tcl
+
+# functional flow constraints with the scan enable free, as after the tree
+set ::clock_tree_built 1
+source $::env(ENGINE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+proc eco_report {step} {
+  puts "eco: $step"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 1
+  puts [format "eco: %s: %d slew and %d capacitance violations" $step \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# extracted parasitics of the routed engine
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_routed.spef
+read_spef $::env(RESULTS_DIR)/6_0_routed.spef
+eco_report "routed"
+
+set block [ord::get_db_block]
+remove_fillers
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName /}]]
+  }
+  return $pins
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set pins_before [net_pins]
+
+# repairs on extracted parasitics: clock branch drivers, slew and
+# capacitance, setup, then hold; the memories' data inputs missed hold only
+# once the layout was extracted (engine_signoff_2)
+global_route -start_incremental
+
+# clock branch drivers: the balance after the tree put its delay cells
+# between each branch's root buffer and the tree, so that the last one drove
+# the whole branch (clk_ingress at 1.38 ns of transition at global route).
+# Each such branch gets a strong buffer behind its delay cells, and the
+# branches are balanced again ahead of that buffer.
+proc branch_net {root} {
+  set net [[$root findITerm X] getNet]
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match *_delay* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set net $next
+  }
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      return [list [to_um $x] [to_um $y]]
+    }
+  }
+  error "eco: [$net getName] has no driver"
+}
+
+set branches [dict create]
+foreach root [$block getInsts] {
+  if {![regexp {^(.*)_root_buffer[0-9]*$} [$root getName] -> stem]} {
+    continue
+  }
+  set net [branch_net $root]
+  set driver_net [[$root findITerm X] getNet]
+  if {$net ne $driver_net} {
+    set name [$net getName]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $name] -location [driver_location $net] \
+      -buffer_name ${stem}_drive -net_name ${stem}_to_drive
+    set net [$block findNet $name]
+    puts "eco: $name gets a branch driver behind its delay cells"
+  }
+  dict set branches $stem [$net getName]
+}
+
+set tolerance 50e-12
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set means [dict create]
+dict for {stem name} $branches {
+  dict set means $stem [mean_arrival [branch_sinks [$block findNet $name]]]
+  puts [format "eco: branch %-28s mean latency %.3f ns" $stem [expr {[dict get $means $stem] * 1e9}]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+dict for {stem name} $branches {
+  set sinks [branch_sinks [$block findNet $name]]
+  set gap [expr {$target - [dict get $means $stem]}]
+  set added 0
+  while {$gap > $tolerance && $added < 12} {
+    set drive [$block findInst ${stem}_drive]
+    if {$drive eq "NULL"} {
+      set drive [lindex [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    }
+    set input_net [[$drive findITerm A] getNet]
+    set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets [$input_net getName]] \
+      -location [driver_location $input_net] -buffer_name ${stem}_eco_delay -net_name ${stem}_eco_delayed]
+    set inst [$block findInst [get_full_name $cell]]
+    incr added
+    foreach master $delay_cells {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set new_gap [expr {$target - [mean_arrival $sinks]}]
+      if {$new_gap > -$tolerance} {
+        break
+      }
+    }
+    puts [format "eco: %s gets %s, %.3f ns left" $stem $master [expr {$new_gap * 1e9}]]
+    if {$new_gap <= -$tolerance} {
+      break
+    }
+    set gap $new_gap
+  }
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed or moved lose their wires and are routed again
+set touched {}
+set pins_after [net_pins]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+set new_cells [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "eco: $new_cells new cells, [llength $touched] nets routed again"
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# detailed route as in the flow, then antennas, fill and supplies
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# final figures on the new extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+read_spef $::env(RESULTS_DIR)/6_1_fill.spef
+eco_report "after the ECO"
+report_check_types -max_slew -max_capacitance -violators
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
