@@ -156,7 +156,7 @@ engine-final: $(BUILD)/fit_engine/final.done
 ENGINE_ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/fit_engine/eco
 ORFS_ENGINE_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW_VARIANT=eco \
   $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
-HASH_INPUTS_engine_eco = flow/fit_engine/eco.tcl
+HASH_INPUTS_engine_eco = flow/eco.tcl flow/clock_branches.tcl
 
 $(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.sha
 	rm -rf $(ENGINE_ECO_RESULTS)
@@ -164,7 +164,7 @@ $(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.
 	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_0_routed.odb
 	for name in 6_0_routed 6_1_fill 6_final; do cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/$$name.sdc; done
 	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/
-	$(ORFS_ENGINE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/fit_engine/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ENGINE_ECO) do-6_report
 	$(ORFS_ENGINE_ECO) do-gds
 	touch $@
@@ -286,7 +286,7 @@ ORFS_TOPFLOW = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW
   WORK_HOME=$(CURDIR)/$(TOPFLOW) NUM_CORES=$(TOPFLOW_THREADS) FLOW_VARIANT=base TECH_DIR=$(CURDIR)/$(TECH) LOAD_ADDITIONAL_FILES=0 \
   DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW)
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-grt-fault top-route top-final top-timing top-check top-check-fault top-early top-picture top
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-grt-fault top-route top-final top-eco top-timing top-check top-check-fault top-early top-picture top
 
 # the engine's views come from the newest of its databases with placed pins:
 # with its tree, placed, globally placed, or the floorplan with its pins. A
@@ -469,6 +469,29 @@ $(TOPFLOW)/final.done: $(TOPFLOW)/route.done
 
 top-final: $(TOPFLOW)/final.done
 
+# top: post-route ECO on extracted parasitics, as the engine's, with the
+# engine's routed views when ENGINE_VIEW_DIR names them
+TOPFLOW_ECO_RESULTS := $(TOPFLOW)/results/ihp-sg13g2/blackfish_tf/eco
+TOPFLOW_ECO_VIEWS = $(if $(ENGINE_VIEW_DIR),$(abspath $(ENGINE_VIEW_DIR)),$(CURDIR)/$(TOPFLOW_VIEWS))
+ORFS_TOPFLOW_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(CURDIR)/$(TOPFLOW) NUM_CORES=$(TOPFLOW_THREADS) FLOW_VARIANT=eco TECH_DIR=$(CURDIR)/$(TECH) LOAD_ADDITIONAL_FILES=0 \
+  DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW) ENGINE_VIEWS=$(TOPFLOW_ECO_VIEWS)
+HASH_INPUTS_top_eco = flow/eco.tcl flow/clock_branches.tcl
+HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS)
+
+$(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha
+	rm -rf $(TOPFLOW_ECO_RESULTS)
+	mkdir -p $(TOPFLOW_ECO_RESULTS)
+	cp $(TOPFLOW_RESULTS)/6_final.odb $(TOPFLOW_ECO_RESULTS)/6_0_routed.odb
+	for name in 6_0_routed 6_1_fill 6_final; do cp $(TOPFLOW_RESULTS)/6_final.sdc $(TOPFLOW_ECO_RESULTS)/$$name.sdc; done
+	cp $(TOPFLOW_RESULTS)/1_2_yosys.v $(TOPFLOW_ECO_RESULTS)/
+	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(TOPFLOW_SDC) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_TOPFLOW_ECO) do-6_report
+	$(ORFS_TOPFLOW_ECO) $(TOPFLOW_GDS_ARGS) do-gds
+	touch $@
+
+top-eco: $(TOPFLOW)/eco.done
+
 top-early: $(TOPFLOW)/place.done
 	signoff run signoff/blackfish_tf.toml --early $(TOPFLOW_PLACED) --out $(TOPFLOW)/early_top
 
@@ -481,7 +504,7 @@ top: top-timing top-check top-grt
 # own sign-off scripts: scan shift, flat clock tree and timing, clock trunk and
 # idle power, on the flows' results
 OWN_CHECKS := build/checks
-OWN_TOP_RESULTS ?= build/topflow/results/ihp-sg13g2/blackfish_tf/base
+OWN_TOP_RESULTS ?= build/topflow/results/ihp-sg13g2/blackfish_tf/$(if $(wildcard build/topflow/results/ihp-sg13g2/blackfish_tf/eco/6_final.odb),eco,base)
 OWN_THREADS ?= 4
 OWN_OPENROAD = openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
 OWN_CHECK_OUT := $(OWN_CHECKS)

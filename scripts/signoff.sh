@@ -10,7 +10,7 @@ source scripts/steps.sh
 # engine, then the top on the engine's routed views
 step engine_layout make engine-views
 step engine_signoff signoff run signoff/fit_engine.toml --out build/signoff/fit_engine
-step top_layout make top-final ENGINE_VIEW_DIR=build/engine_views
+step top_layout make top-eco ENGINE_VIEW_DIR=build/engine_views
 step top_signoff signoff run signoff/blackfish_tf.toml --out build/signoff/blackfish_tf
 
 # own checks

@@ -31,8 +31,8 @@ reason = "the arcsine index is limited to 45 before the case, and items 0 to 45 
 
 [files]
 synth = "build/topflow/results/ihp-sg13g2/blackfish_tf/base/1_2_yosys.v"
-odb = "build/topflow/results/ihp-sg13g2/blackfish_tf/base/6_final.odb"
-gds = "build/topflow/results/ihp-sg13g2/blackfish_tf/base/6_final.gds"
+odb = "build/topflow/results/ihp-sg13g2/blackfish_tf/eco/6_final.odb"
+gds = "build/topflow/results/ihp-sg13g2/blackfish_tf/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -116,4 +116,4 @@ patch = "tests/faults/scan_gate_test_off.patch"
 build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/scan_gate_test_off.tcl"
 command = "make check-scan-shift"
 says = "does not shift"
-needs = ["build/flow/results/ihp-sg13g2/fit_engine/*/*.odb", "build/topflow/results/ihp-sg13g2/blackfish_tf/base/*.odb"]
+needs = ["build/flow/results/ihp-sg13g2/fit_engine/*/*.odb", "build/topflow/results/ihp-sg13g2/blackfish_tf/*/*.odb"]

@@ -1,11 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 source $::env(PROJECT_ROOT)/flow/common.tcl
-source $::env(PROJECT_ROOT)/flow/fit_engine/clock_branches.tcl
+source $::env(PROJECT_ROOT)/flow/clock_branches.tcl
 
-# functional flow constraints with the scan enable free, as after the tree
+# the level's flow constraints, as after the tree
 set ::clock_tree_built 1
-source $::env(ENGINE_FLOW_SDC)
+source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 proc eco_report {step} {
