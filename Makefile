@@ -153,10 +153,14 @@ engine-final: $(BUILD)/fit_engine/final.done
 
 # engine: post-route ECO on extracted parasitics, in a flow variant of its
 # own, then the flow's final report and GDS on the result
+# The ECO and the final report extract with the kit's own rules, because the
+# platform's read setup 0.4 ns better than sign-off (engine_signoff_3).
+ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 ENGINE_ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/fit_engine/eco
-ORFS_ENGINE_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW_VARIANT=eco \
+ORFS_ENGINE_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW_VARIANT=eco RCX_RULES=$(ECO_RCX_RULES) \
   $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
 HASH_INPUTS_engine_eco = flow/eco.tcl flow/clock_branches.tcl
+HASH_SETTINGS_engine_eco = $(ECO_RCX_RULES)
 
 $(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.sha
 	rm -rf $(ENGINE_ECO_RESULTS)
@@ -193,6 +197,7 @@ $(ENGINE_VIEWS)/views.done: $(BUILD)/fit_engine/eco.done scripts/write_engine_vi
 	  $(ENGINE_VIEWS_ENV) ENGINE_SPEF=$(CURDIR)/$(ENGINE_VIEWS_NEW)/fit_engine.spef VIEW=$$corner \
 	    $(OPENROAD) scripts/write_engine_views.tcl > $(ENGINE_VIEWS_NEW)/$$corner.log; \
 	done
+	rm -f $(ENGINE_VIEWS_NEW)/fit_engine_*.spef
 	touch $(ENGINE_VIEWS_NEW)/views.done
 	rm -rf $(ENGINE_VIEWS)
 	mv $(ENGINE_VIEWS_NEW) $(ENGINE_VIEWS)
@@ -475,9 +480,10 @@ TOPFLOW_ECO_RESULTS := $(TOPFLOW)/results/ihp-sg13g2/blackfish_tf/eco
 TOPFLOW_ECO_VIEWS = $(if $(ENGINE_VIEW_DIR),$(abspath $(ENGINE_VIEW_DIR)),$(CURDIR)/$(TOPFLOW_VIEWS))
 ORFS_TOPFLOW_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(TOPFLOW) NUM_CORES=$(TOPFLOW_THREADS) FLOW_VARIANT=eco TECH_DIR=$(CURDIR)/$(TECH) LOAD_ADDITIONAL_FILES=0 \
-  DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW) ENGINE_VIEWS=$(TOPFLOW_ECO_VIEWS)
+  DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW) ENGINE_VIEWS=$(TOPFLOW_ECO_VIEWS) \
+  RCX_RULES=$(ECO_RCX_RULES)
 HASH_INPUTS_top_eco = flow/eco.tcl flow/clock_branches.tcl
-HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS)
+HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS) $(ECO_RCX_RULES)
 
 $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha
 	rm -rf $(TOPFLOW_ECO_RESULTS)

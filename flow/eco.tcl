@@ -17,11 +17,25 @@ proc eco_report {step} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# extracted parasitics of the routed engine
+# extracted parasitics with the RC corners of sign-off, whose slow corners
+# read 12% more capacitance and its fast corner 12% less (engine_signoff_3)
+proc read_corner_parasitics {stem} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $stem.spef
+  set channel [open $stem.spef]
+  set text [read $channel]
+  close $channel
+  foreach name $::env(CORNERS) {
+    set scale [expr {$name eq "fast" ? 0.88 : 1.12}]
+    set out [open $stem.$name.spef w]
+    puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $out
+    read_spef -corner $name $stem.$name.spef
+  }
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_routed.spef
-read_spef $::env(RESULTS_DIR)/6_0_routed.spef
+read_corner_parasitics $::env(RESULTS_DIR)/6_0_routed
 eco_report "routed"
 
 set block [ord::get_db_block]
@@ -48,9 +62,10 @@ global_route -start_incremental
 
 # clock branch drivers: the balance after the tree put its delay cells
 # between each branch's root buffer and the tree, so that the last one drove
-# the whole branch (clk_ingress at 1.38 ns of transition at global route).
-# Each such branch gets a strong buffer behind its delay cells, and the
-# branches are balanced again ahead of that buffer.
+# the whole branch (clk_ingress at 2.16 ns of transition and its memories'
+# clock 0.8 ns late, engine_signoff_3). That cell becomes a strong buffer,
+# which keeps its nets and their parasitics, and the branches are balanced
+# again by delay cells ahead of it.
 proc branch_net {root} {
   set net [[$root findITerm X] getNet]
   while 1 {
@@ -83,35 +98,34 @@ foreach root [$block getInsts] {
     continue
   }
   set net [branch_net $root]
-  set driver_net [[$root findITerm X] getNet]
-  if {$net ne $driver_net} {
-    set name [$net getName]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $name] -location [driver_location $net] \
-      -buffer_name ${stem}_drive -net_name ${stem}_to_drive
-    set net [$block findNet $name]
-    puts "eco: $name gets a branch driver behind its delay cells"
+  set drive $root
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set drive [$iterm getInst]
+    }
   }
-  dict set branches $stem [$net getName]
+  if {$drive ne $root} {
+    $drive swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    puts "eco: [$drive getName] drives [$net getName] as sg13g2_buf_16"
+  }
+  dict set branches $stem [list [$net getName] [$drive getName]]
 }
 
 set tolerance 50e-12
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set means [dict create]
-dict for {stem name} $branches {
-  dict set means $stem [mean_arrival [branch_sinks [$block findNet $name]]]
+dict for {stem branch} $branches {
+  dict set means $stem [mean_arrival [branch_sinks [$block findNet [lindex $branch 0]]]]
   puts [format "eco: branch %-28s mean latency %.3f ns" $stem [expr {[dict get $means $stem] * 1e9}]]
 }
 set target [tcl::mathfunc::max {*}[dict values $means]]
-dict for {stem name} $branches {
+dict for {stem branch} $branches {
+  lassign $branch name drive
   set sinks [branch_sinks [$block findNet $name]]
   set gap [expr {$target - [dict get $means $stem]}]
   set added 0
   while {$gap > $tolerance && $added < 12} {
-    set drive [$block findInst ${stem}_drive]
-    if {$drive eq "NULL"} {
-      set drive [lindex [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    }
-    set input_net [[$drive findITerm A] getNet]
+    set input_net [[[$block findInst $drive] findITerm A] getNet]
     set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets [$input_net getName]] \
       -location [driver_location $input_net] -buffer_name ${stem}_eco_delay -net_name ${stem}_eco_delayed]
     set inst [$block findInst [get_full_name $cell]]
@@ -200,9 +214,7 @@ global_connect
 check_placement -verbose
 
 # final figures on the new extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-read_spef $::env(RESULTS_DIR)/6_1_fill.spef
+read_corner_parasitics $::env(RESULTS_DIR)/6_1_fill
 eco_report "after the ECO"
 report_check_types -max_slew -max_capacitance -violators
 
