@@ -59,9 +59,9 @@ lib = { slow_1p08V_125C_aged = "build/flow/tech/RM_IHPSG13_2P_256x32_c2_bm_bist_
 # the routed engine's views (ENGINE_VIEW_DIR)
 [[macro]]
 name = "fit_engine"
-lef = "build/topflow/views/fit_engine.lef"
-gds = "build/topflow/views/fit_engine.gds"
-lib = { slow_1p08V_125C_aged = "build/topflow/views/fit_engine_slow_1p08V_125C_aged.lib", slow_1p08V_125C = "build/topflow/views/fit_engine_slow_1p08V_125C.lib", typ_1p20V_25C = "build/topflow/views/fit_engine_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/topflow/views/fit_engine_fast_1p32V_m40C.lib" }
+lef = "build/engine_views/fit_engine.lef"
+gds = "build/engine_views/fit_engine.gds"
+lib = { slow_1p08V_125C_aged = "build/engine_views/fit_engine_slow_1p08V_125C_aged.lib", slow_1p08V_125C = "build/engine_views/fit_engine_slow_1p08V_125C.lib", typ_1p20V_25C = "build/engine_views/fit_engine_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/engine_views/fit_engine_fast_1p32V_m40C.lib" }
 
 # both resets are sampled as data by two-stage synchronizers on the ungated clock
 [[crossing]]
