@@ -159,7 +159,7 @@ ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patt
 ENGINE_ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/fit_engine/eco
 ORFS_ENGINE_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW_VARIANT=eco RCX_RULES=$(ECO_RCX_RULES) \
   $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
-HASH_INPUTS_engine_eco = flow/eco.tcl flow/clock_branches.tcl
+HASH_INPUTS_engine_eco = flow/eco.tcl flow/eco_extract.tcl flow/clock_branches.tcl
 HASH_SETTINGS_engine_eco = $(ECO_RCX_RULES)
 
 $(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.sha
@@ -168,6 +168,7 @@ $(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.
 	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_0_routed.odb
 	for name in 6_0_routed 6_1_fill 6_final; do cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/$$name.sdc; done
 	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/
+	$(ORFS_ENGINE_ECO) ECO_EXTRACT=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
 	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ENGINE_ECO) do-6_report
 	$(ORFS_ENGINE_ECO) do-gds
@@ -482,7 +483,7 @@ ORFS_TOPFLOW_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(
   WORK_HOME=$(CURDIR)/$(TOPFLOW) NUM_CORES=$(TOPFLOW_THREADS) FLOW_VARIANT=eco TECH_DIR=$(CURDIR)/$(TECH) LOAD_ADDITIONAL_FILES=0 \
   DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW) ENGINE_VIEWS=$(TOPFLOW_ECO_VIEWS) \
   RCX_RULES=$(ECO_RCX_RULES)
-HASH_INPUTS_top_eco = flow/eco.tcl flow/clock_branches.tcl
+HASH_INPUTS_top_eco = flow/eco.tcl flow/eco_extract.tcl flow/clock_branches.tcl
 HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS) $(ECO_RCX_RULES)
 
 $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha
@@ -491,6 +492,7 @@ $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha
 	cp $(TOPFLOW_RESULTS)/6_final.odb $(TOPFLOW_ECO_RESULTS)/6_0_routed.odb
 	for name in 6_0_routed 6_1_fill 6_final; do cp $(TOPFLOW_RESULTS)/6_final.sdc $(TOPFLOW_ECO_RESULTS)/$$name.sdc; done
 	cp $(TOPFLOW_RESULTS)/1_2_yosys.v $(TOPFLOW_ECO_RESULTS)/
+	$(ORFS_TOPFLOW_ECO) ECO_EXTRACT=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
 	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(TOPFLOW_SDC) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_TOPFLOW_ECO) do-6_report
 	$(ORFS_TOPFLOW_ECO) $(TOPFLOW_GDS_ARGS) do-gds

@@ -17,25 +17,12 @@ proc eco_report {step} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# extracted parasitics with the RC corners of sign-off, whose slow corners
-# read 12% more capacitance and its fast corner 12% less (engine_signoff_3)
-proc read_corner_parasitics {stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $stem.spef
-  set channel [open $stem.spef]
-  set text [read $channel]
-  close $channel
-  foreach name $::env(CORNERS) {
-    set scale [expr {$name eq "fast" ? 0.88 : 1.12}]
-    set out [open $stem.$name.spef w]
-    puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $out
-    read_spef -corner $name $stem.$name.spef
-  }
+# parasitics of the routed level from flow/eco_extract.tcl, run in a session
+# of its own, because extraction drops the router's patches and detailed
+# route then stops on the wires left (DRT-1010)
+foreach name $::env(CORNERS) {
+  read_spef -corner $name $::env(RESULTS_DIR)/6_0_routed.$name.spef
 }
-
-define_process_corner -ext_model_index 0 X
-read_corner_parasitics $::env(RESULTS_DIR)/6_0_routed
 eco_report "routed"
 
 set block [ord::get_db_block]
@@ -213,9 +200,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# final figures on the new extraction
-read_corner_parasitics $::env(RESULTS_DIR)/6_1_fill
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# final figures on the new extraction, once the database is written
+source $::env(PROJECT_ROOT)/flow/eco_extract.tcl
+read_corner_parasitics $::env(RESULTS_DIR)/6_1_fill 1
 eco_report "after the ECO"
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
