@@ -84,6 +84,8 @@ module residual_unit
   logic [30:0] pair_chi [2];
   (* keep *) logic [1:0][5:0][31:0] pair_greater;
   (* keep *) logic [1:0][5:0][31:0] pair_equal;
+  logic [2:0] pair_group [2];
+  logic [1:0] pair_slot;
   logic [HIT_INDEX_WIDTH-1:0] pair_index [2];
   logic [1:0] pair_take;
   logic [30:0] chi_a;
@@ -396,21 +398,29 @@ module residual_unit
     if (pair_enable[0]) begin
       if (take_terms[3] && (!take_terms[2] || pair_greater[0][5][0])) begin
         pair_chi[0] <= pool_product[3][30:0];
-        pair_index[0] <= {group_early, 2'd3};
+        pair_slot[0] <= 1'b1;
       end else begin
         pair_chi[0] <= pool_product[2][30:0];
-        pair_index[0] <= {group_early, 2'd2};
+        pair_slot[0] <= 1'b0;
       end
       if (take_terms[1] && (!take_terms[0] || pair_greater[1][5][0])) begin
         pair_chi[1] <= pool_product[1][30:0];
-        pair_index[1] <= {group_late, 2'd1};
+        pair_slot[1] <= 1'b1;
       end else begin
         pair_chi[1] <= pool_product[0][30:0];
-        pair_index[1] <= {group_late, 2'd0};
+        pair_slot[1] <= 1'b0;
       end
+      pair_group[0] <= group_early;
+      pair_group[1] <= group_late;
       pair_take <= {take_terms[1] | take_terms[0], take_terms[3] | take_terms[2]};
     end
   end
+
+  // Bit 1 of a pair's index is fixed by the pair and is not registered. Synthesis removes a
+  // register that only ever loads a constant, and the comparison with the RTL then has no
+  // partner for the RTL's copy.
+  assign pair_index[0] = {pair_group[0], 1'b1, pair_slot[0]};
+  assign pair_index[1] = {pair_group[1], 1'b0, pair_slot[1]};
 
   assign chi_a = pair_chi[0];
   assign chi_b = pair_chi[1];
