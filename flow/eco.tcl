@@ -20,6 +20,11 @@ proc eco_report {step} {
 # parasitics of the routed level from flow/eco_extract.tcl, run in a session
 # of its own, because extraction drops the router's patches and detailed
 # route then stops on the wires left (DRT-1010)
+# Placement estimates come first, so that the nets that the repairs below
+# make or change are estimated again. Without them those nets had no wire at
+# all, and the first ECO left buf_1 fanout buffers at 3.04 ns of slew and
+# setup at -1.728 ns once routed (engine_eco_1).
+estimate_parasitics -placement
 foreach name $::env(CORNERS) {
   read_spef -corner $name $::env(RESULTS_DIR)/6_0_routed.$name.spef
 }
