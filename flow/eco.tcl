@@ -20,11 +20,6 @@ proc eco_report {step} {
 # parasitics of the routed level from flow/eco_extract.tcl, run in a session
 # of its own, because extraction drops the router's patches and detailed
 # route then stops on the wires left (DRT-1010)
-# Placement estimates come first, so that the nets that the repairs below
-# make or change are estimated again. Without them those nets had no wire at
-# all, and the first ECO left buf_1 fanout buffers at 3.04 ns of slew and
-# setup at -1.728 ns once routed (engine_eco_1).
-estimate_parasitics -placement
 foreach name $::env(CORNERS) {
   read_spef -corner $name $::env(RESULTS_DIR)/6_0_routed.$name.spef
 }
@@ -47,9 +42,9 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins]
 
-# repairs on extracted parasitics: clock branch drivers, slew and
-# capacitance, setup, then hold; the memories' data inputs missed hold only
-# once the layout was extracted (engine_signoff_2)
+# repairs on extracted parasitics: clock branch drivers, setup, then hold;
+# the memories' data inputs missed hold only once the layout was extracted
+# (engine_signoff_2)
 global_route -start_incremental
 
 # clock branch drivers: the balance after the tree put its delay cells
@@ -137,8 +132,12 @@ dict for {stem branch} $branches {
   }
 }
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
+# Setup is repaired by sizing and pin swaps alone, and slew is not repaired
+# here. New nets carry no wire in this session, so the first ECO's buffers
+# were chosen for zero wire, and buf_1 fanout buffers reached 3.04 ns of slew
+# and setup -1.728 ns once routed (engine_eco_1); placement estimates under
+# the extraction stop the resizer (EST-0104).
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
 # only new and resized cells move in legalization
