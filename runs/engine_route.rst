@@ -548,3 +548,56 @@ RTL of b210e1b was merged while the run went on, so the check was repeated in
 a checkout of 4206c0d (``so_rtl_1``), where it fails the same way, and the
 cause is not yet traced. DRC, LVS, antenna, equivalence, IR drop and the
 power, bench, coverage, gate-level and mutant checks pass.
+
+Clean rebuild on the carry-select RTL
+-------------------------------------
+
+``engine_route_13`` rebuilt the engine from a clean folder on the RTL of
+b210e1b, which carries the carry-select sums of 45e8b69, with every data input
+given a port buffer at global route. Placement took 15 minutes and detailed
+routing 36 minutes on 8 threads (36,425 violations after the first
+iteration, none after the twelfth). After the tree the flow read -0.26 ns
+(TNS -17.8 ns) and at global route -0.55 ns, against -1.12 and -1.613 ns for
+the RTL of 4206c0d in ``engine_route_10``.
+
+Sign-off read the routed engine far worse than the flow (``engine_signoff_3``,
+slack and electrical only)::
+
+  fail setup/func/slow_1p08V_125C_aged: -1.2407 ns (at least 0), u_scalar/address_low[48]$_DFFE_PN0P_/Q to u_scalar/left_count[7]$_DFF_P_/D; 1654 of 13805 endpoints miss, by 584.5 ns in all
+  fail hold/func/slow_1p08V_125C_aged: -0.49321 ns (at least 0), u_ingress/store_hit[56]$_DFF_P_/Q to u_store/u_weight/u_mem/A_DIN[8]; 109 of 13805 endpoints miss, by 26.16 ns in all
+  fail slew/func/slow_1p08V_125C_aged: 608 pins over; worst clkbuf_regs_1_/A 2.164 ns (at most 0.9), clkbuf_0_clk_ingress/A 2.161 ns (at most 0.9)
+
+Two causes were found. Sign-off's parasitics are the same extraction with
+``*C_UNIT 1.12 PF`` at the slow corners and ``0.88`` at the fast one, so every
+wire carries 12% more capacitance than the flow's own extraction, which read
+the same path at -0.831 ns. And the branch balance after the tree had put its
+delay cells between each branch's root buffer and the tree, so that one
+``sg13g2_dlygate4sd1_1`` drove the whole ``clk_ingress`` branch. That branch
+clocks the coordinate and weight memories, whose clock then came 1.5 ns late
+through the delay cell alone, and their 0.82 ns hold time did the rest::
+
+     1.545    1.979 ^ u_gate_ingress/clk_ingress_delay38742/X (sg13g2_dlygate4sd1_1)
+     0.617    2.595 ^ clkbuf_0_clk_ingress/X (sg13g2_buf_16)
+     0.823    4.028   library hold time
+                      -0.388   slack (VIOLATED)
+
+Post-route ECO
+--------------
+
+The ECO stage (``flow/eco.tcl``, ``make engine-eco``) works on the routed
+database in a flow variant of its own. It extracts in a session of its own,
+because extraction drops the router's patches and the following detailed
+route stopped on the non-orthogonal wires left at memory and port pins
+(``DRT-1010``), and reads the result with sign-off's RC corners. It then turns
+each branch's last delay cell into a ``sg13g2_buf_16`` in place, balances the
+branches again ahead of it, repairs setup and hold, legalizes only new and
+resized cells, removes the wires of every net whose pins changed or moved and
+routes those again.
+
+The first ECO (``engine_eco_1``) also ran repair_design. New nets carry no
+wire in a session that reads extracted parasitics, so its 69 buffers were
+chosen for zero wire, and buf_1 fanout buffers ended at 3.04 ns of slew.
+Setup fell to -1.728 ns once routed, although TNS went from -584.6 to
+-273.4 ns and hold from -0.520 to -0.008 ns. Placement estimates under the
+extraction stop the resizer (``EST-0104``), so the ECO now repairs setup by
+sizing and pin swaps only and leaves slew alone.
