@@ -105,7 +105,7 @@ dict for {stem branch} $branches {
   dict set means $stem [mean_arrival [branch_sinks [$block findNet [lindex $branch 0]]]]
   puts [format "eco: branch %-28s mean latency %.3f ns" $stem [expr {[dict get $means $stem] * 1e9}]]
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
+set target [tcl::mathfunc::max 0 {*}[dict values $means]]
 dict for {stem branch} $branches {
   lassign $branch name drive
   set sinks [branch_sinks [$block findNet $name]]
