@@ -18,17 +18,17 @@ edge, and the logic between them. The placed top is in
 `doc/blackfish_tf_placed.png`.
 
 **The design is not signed off.** Both levels have been taken through clock
-tree, routing and GDS and through a whole `signoff` run each, so that the
-misses are known by class. The engine of 4206c0d (RTL as 710eb62) was routed
-clean in `engine_route_10` and judged in `engine_signoff_2` (SIGNOFF FAIL, 24
-checks pass, DRC, LVS, antenna, equivalence and IR drop among them; setup,
-hold and one register against the RTL fail, size and electrical are open). The
-top was built on that engine's routed views and GDS (`top_route_9`) and judged
-in `signoff_top_4` (SIGNOFF FAIL, 18 checks pass, power and IR drop among them;
-setup, hold, slew, DRC and LVS at the engines' port edges are open). The RTL
-is not frozen: the engine misses its cycle budget by about 30% and its clock
-by 1.6 ns routed, and the carry-select work merged since (45e8b69, placed at
--0.534 ns in `etime_27`) has not been routed.
+tree, routing, a post-route ECO and GDS and through a whole `signoff` run
+each, so that the misses are known by class. The engine of the current RTL
+(carry-select sums, rebuilt from a clean folder in `engine_route_13`, ECO in
+`engine_eco_2`) was judged in `engine_signoff_4`: setup misses by 0.737 ns at
+the aged slow corner and slew, capacitance, clock slew and size are open,
+while hold, DRC, LVS, antenna, equivalence, the register comparison with the
+RTL, IR drop, power and the function checks pass. The top was routed on an
+abstract of that engine with pin corridors (`top_route_10`), given its ECO
+with the routed engine's views, and judged in `signoff_top_5`. The RTL is not
+frozen: the engine misses its cycle budget by about 30% and its clock by
+0.74 ns routed.
 
 ## Targets and measured results
 
