@@ -31,10 +31,10 @@ fit_engine,core_area_um2,2.26137e+06
 fit_engine,die_area_um2,2.28702e+06
 fit_engine,excepted_endpoints,0
 fit_engine,exceptions,4
-fit_engine,hold_slack_ns,-0.47392
+fit_engine,hold_slack_ns,0.045212
 fit_engine,period_ns,7.142
 fit_engine,power_mw,109.37
-fit_engine,setup_slack_ns,-1.611
-fit_engine,synth_cells,73567
+fit_engine,setup_slack_ns,-0.737258
+fit_engine,synth_cells,80623
 fit_engine,timed_endpoints,32284
-fit_engine,wire_length_um,5.7548e+06
+fit_engine,wire_length_um,5.58022e+06

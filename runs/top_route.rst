@@ -607,3 +607,27 @@ followed by one round of antenna repair.
 Neither ``signoff`` nor ``make check-clock-trunk`` was run on this database
 in the time available, so the extracted slack, slew and fanout, the router's
 final count and the trunk layers stay unjudged.
+
+Pin corridors in the engine abstract
+------------------------------------
+
+``signoff_top_4`` found 28 shorts and 67 wires of the top touching the
+engines' own Metal2 at their port edges, with 67 Metal2 and 6 Metal3 spacing
+violations in the same places. The abstract had left a strip one micron
+deeper than the pins open on Metal1 to Metal5 along the whole pin row, so the
+top's router ran wires in it beside the engine's wiring at the pins' inner
+ends, which the abstract does not show.
+
+The abstract now obstructs that strip too, except for each pin's own shape
+and one spacing of its layer on either side, so the top reaches a pin only
+straight from outside and never beside the engine's wiring. The corridors
+depend on the pins alone, so an abstract of the engine's clock-tree database
+serves for the routed engine. ``top_route_10`` routed on such an abstract
+with no pin-access fault and without overflow, and detailed routing converged
+in 14 minutes on 5 threads::
+
+  10,498 / 2,844 / 2,202 / 212 / 19 / 18 / 1 / 1 / 0 violations, then 758 / 48 / 21 / 0 after one antenna round
+
+The flow's own propagated-clock report at global route read -5.45 ns, from
+``test_mode`` through the reset bypass into the reorder buffer's resets, which
+no functional path has. The top's ECO therefore holds ``test_mode`` low.

@@ -34,24 +34,24 @@ frozen: the engine misses its cycle budget by about 30% and its clock by
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine setup WNS, aged slow corner, routed | >= 0 ns | -1.611 ns (2,573 of 13,669 endpoints, TNS -1,243 ns), pool product into the moment sums | `engine_signoff_2` on `engine_route_10`, RTL 4206c0d |
-| Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.534 ns (TNS -28.6 ns); -0.482 ns at 65d684f | `etime_27` (45e8b69), `etime_26` |
-| Engine hold WNS, routed | >= 0 ns | -0.474 ns at the aged slow corner, -0.090 ns at the fast corner, at memory data inputs | `engine_signoff_2` |
+| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.737 ns after the post-route ECO (602 of 13,805 endpoints, TNS -98.2 ns), scalar unit register-read control into left_count; -1.241 ns before it; -0.212 ns at the slow corner | `engine_signoff_4` on `engine_route_13` and `engine_eco_2`, RTL of b210e1b |
+| Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.534 ns (TNS -28.6 ns); after the tree -0.26 ns in the flow's own view | `etime_27` (45e8b69), `engine_route_13` |
+| Engine hold WNS, routed | >= 0 ns | +0.045 ns (fast corner), +0.122 ns at the aged slow corner, after the ECO gave the memories' clock branch a strong driver; -0.493 ns before it | `engine_signoff_4`, `engine_signoff_3` |
 | Top setup WNS, routed on the routed engine views | >= 0 ns | -0.925 ns (11 of 4,724 endpoints, write tag to read enable); hold -0.079 ns at one endpoint; core clock gate enable now meets | `signoff_top_4` on `top_route_9` |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0); before repair only engine `rst_n` pins fail | `trtl_26`, 8e97f41 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `sched_21`, 5aa0d01 |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench | model at 5aa0d01, `sched_21` |
-| Engine size (signoff size check) | at most 54,000 cells | 64,975 cells, buffers and ties aside; 68,271 in the flow's synthesis of 45e8b69, half of them in the scalar unit | `engine_route_4`, RTL ddd91a8; `etime_27` |
+| Engine size (signoff size check) | at most 54,000 cells | 68,261 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_4` |
 | Top own size | 11,000 cells (plan) | 8,266 cells without buffers; 2,019 flops in four chains of at most 505 | `trtl_26`, 8e97f41 |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
 | Scan chains | four per level, at most 1,000 flops | engine chains of up to 1,662 (6,646 flops); the top's four of 504 and 505; all 24 flushed | `engine_route_9`; `checks_17`, 73d870c |
-| Clock skew, flat | 0.6 ns | 0.717 ns at the aged slow corner (both levels routed) | `checks_21` |
-| Insertion delay, flat | 5.1 ns | 4.193 ns | `checks_21` |
+| Clock skew, flat | 0.6 ns | 0.542 ns at the aged slow corner over 29,345 registers of both levels (both routed, after both ECOs) | `checks_25` |
+| Insertion delay, flat | 5.1 ns | 3.781 ns | `checks_25` |
 | Idle against full-load power | 15% | 3.2% (routed top of `top_route_8`, engine clock-tree database) | `checks_19` |
-| Engine DRC, LVS, antenna, equivalence | clean | pass | `engine_signoff_2` |
-| Engine coverage | 90% of lines and branches | 99.59% and 99.54% | `bench_6`, 014602e |
-| Engine mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `bench_6`, 014602e |
+| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass (the register miss of `engine_signoff_2` is mended in the RTL, `so_rtl_2`) | `engine_signoff_4` |
+| Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_4` |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 (survivors 17, 95 and 109) | `engine_signoff_4` |
 | Top gate-level simulation | every run on both netlists | 11 of 12 runs from all four starts; latency fails as on RTL | `bench_10`, netlists of `trtl_29` (RTL 8e97f41) |
 | IR drop | 1.8% engine, 1.2% top | both pass; engine 109.37 mW, top 462.69 mW in all | `engine_signoff_2`, `signoff_top_4` |
 
