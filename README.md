@@ -12,7 +12,7 @@ Cuts, iteration count and engine enables are set over AXI4-Lite.
 
 ![routed engine](doc/fit_engine_routed.png)
 
-The picture shows the routed engine (run `engine_signoff_1`, the routing of which `engine_route_4` repeats with the rows under the memories cut): the two
+The picture shows the routed engine after its ECO (`engine_eco_2`): the two
 coordinate SRAMs along the port edge at the bottom, the weight SRAM on the far
 edge, and the logic between them. The placed top is in
 `doc/blackfish_tf_placed.png`.
@@ -56,38 +56,42 @@ frozen: the engine misses its cycle budget by about 30% and its clock by
 | IR drop | 1.8% engine, 1.2% top | both pass; engine 109.37 mW, top 462.69 mW in all | `engine_signoff_2`, `signoff_top_4` |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
-record in `runs/`. The engine's routed database and its whole sign-off run
-are of the RTL at ddd91a8; the later RTL has been timed through its clock tree
-and global route only (`engine_route_9`), and the RTL of the last engine
-timing work through placement (`etime_21`).
+record in `runs/`. The routed engine of `engine_route_13` and its ECO are of
+the RTL of b210e1b. The residual unit's RTL was mended since (506c805) without
+a change of logic, and the register comparison of `engine_signoff_4` checks
+that netlist against the mended RTL. The top of `top_route_10` was placed,
+given its tree and routed on views of the engine's clock-tree database, and
+only its ECO and sign-off use the routed engine's views.
 
 ## What is open
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Engine timing. After placement the worst paths are the NORM spread into
-  the register write and the shift counts behind the register read
-  (-0.534 ns, `etime_27`, `runs/engine_timing.rst`).
-- Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`).
-- The engine's 6,775 flops (`etime_21`) do not fit four chains of 1,000; it
-  needs at least seven.
-- Routed engine timing: setup -1.611 ns and hold -0.474 ns at memory data
-  inputs, with 781 slew misses, all repaired so far on global-route
-  parasitics only (`engine_signoff_2`); one register,
-  `u_residual.worst_index[1]`, differs from the RTL in the netlist
-  (`so_rtl_1`).
-- The top on the routed engine (`signoff_top_4`): 28 shorts and 67 wires on
-  the engines' inner Metal2 at their port edges (LVS), 73 spacing violations
-  there (DRC), setup -0.925 ns from the write tag to the read enable, 79 slew
-  misses.
-- Flat clock skew 0.717 ns against 0.6 ns (`checks_21`), and the clock trunks,
-  which leave Metal5 and TopMetal1 at the engine pins (`checks_20`).
-- The idle power check passed at 3.2% on the earlier routed top with the
-  engine's clock-tree database (`checks_19`, 83 minutes on two threads), and
-  has not been run with the routed engine.
+- Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`), and
+  with it the top's latency run, coverage, mutants and gate-level latency run.
+- Engine setup -0.737 ns at the aged slow corner after the ECO, in the scalar
+  unit's register-read control and shift counts (`engine_signoff_4`). The
+  flow repairs against its own extraction, which reads 12% less capacitance
+  than sign-off's slow corners, so the next build must repair with that
+  margin before the tree.
+- Engine slew on 553 pins and two capacitance pins at the weight memory's read
+  data. The ECO repairs no slew, because new nets carry no wire in its view
+  (`engine_eco_1`).
+- The engine's 6,843 flops do not fit four chains of 1,000; it needs at least
+  seven, which changes the scan ports of both levels.
+- The engine is 68,261 cells against 54,000.
+- The top (`signoff_top_5`): setup -0.790 ns from the reorder buffer's
+  tag_release to read_enable[3] and recovery -0.793 ns from the control reset
+  synchronizer to the AXI read data registers, 59 slew pins at the engine
+  inputs. The shorts and spacing faults at the engines' port edges are gone
+  with the pin corridors of the engine abstract.
+- The clock trunks leave Metal5 and TopMetal1 for 7 to 9 um between each
+  engine's clock buffer and its pin (`checks_24`).
+- The idle power check has not been run with the routed engine.
 - The outlines are derived but not yet built: at 54% the engine would be
   2,321.60 x 1,035.72 um, and the top's spine would then be 2 um short of the
-  two reorder memory bands (see the plan's Floorplan section).
+  two reorder memory bands (see the plan's Floorplan section). The RTL is not
+  frozen.
 
 ## Building
 
@@ -104,8 +108,8 @@ folder.
 | `make signoff` | every level to GDS and views, `signoff run` on each, then the own checks (scan shift, clock tree, clock trunk, flat timing, idle power, floorplan and utilization, reset simulation); hours |
 | `make tech` | the long-life technology setup (aged slow corner) from the installed kit |
 | `make engine-place` | engine synthesis, floorplan, grid, scan and placement |
-| `make engine-views` | the engine through clock tree, routing, GDS and its views for the top (LEF, Liberty per corner, GDS, netlist, SPEF) |
-| `make top-final` | the top through placement, clock tree, routing and GDS on the engine's views |
+| `make engine-views` | the engine through clock tree, routing, the post-route ECO (`make engine-eco`), GDS and its views for the top (LEF, Liberty per corner, GDS, netlist, SPEF) |
+| `make top-final`, `make top-eco` | the top through placement, clock tree, routing and GDS on the engine's views, then its post-route ECO with the routed engine's views |
 | `tests/engine/run.sh` | the engine against the reference model on every vector set |
 | `tests/top/run.sh` | the top's datapath with stand-in engines, against a cycle model of the dispatcher |
 | `python3 model/gen_vectors.py` | regenerates `tests/cases/` from the model |
