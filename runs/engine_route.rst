@@ -601,3 +601,45 @@ Setup fell to -1.728 ns once routed, although TNS went from -584.6 to
 -273.4 ns and hold from -0.520 to -0.008 ns. Placement estimates under the
 extraction stop the resizer (``EST-0104``), so the ECO now repairs setup by
 sizing and pin swaps only and leaves slew alone.
+
+The second ECO (``engine_eco_2``) ran the stage's commands by hand on the
+same routed database, because the RTL of the residual unit had been mended
+in the meantime and ``make engine-eco`` would have built the engine again from
+synthesis. Its sign-off run (``engine_signoff_4``) ends::
+
+  SIGNOFF FAIL fit_engine (not signed off): 24 passed; failed: slack, clocks, electrical, record; open: size
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``engine_signoff_3`` (routed)
+     - ``engine_signoff_4`` (after the ECO)
+   * - setup, aged slow corner
+     - -1.241 ns, 1,654 endpoints, TNS -584.5 ns
+     - -0.737 ns, 602 endpoints, TNS -98.2 ns
+   * - setup, slow corner
+     - -0.745 ns, 468 endpoints
+     - -0.212 ns, 33 endpoints
+   * - hold, worst corner
+     - -0.493 ns (aged), 109 endpoints
+     - +0.045 ns (fast)
+   * - slew pins, aged slow corner
+     - 608, worst 2.164 ns on the clock
+     - 553, worst 2.373 ns on data
+   * - capacitance pins
+     - 3
+     - 2
+
+The clock transition at the typical corner is now 174 ps on two register
+clock pins against 150 ps, and stands as a new pending row. DRC, LVS, antenna,
+equivalence, the register comparison against the mended RTL, IR drop, power
+(107.47 mW) and the function checks pass. The record check failed only
+because the run was not made with ``--record``, and ``engine_signoff_5``
+renewed ``runs/signoff.csv``.
+
+Not done here: the slew misses need buffering with real wire, which the ECO
+cannot judge, so they go back to the repair at global route with the 12%
+margin of sign-off's capacitance; the cts_repair.tcl copy of the branch
+procedures and its delay-cell placement are mended only in the ECO until the
+tree stage next changes.
