@@ -631,3 +631,48 @@ in 14 minutes on 5 threads::
 The flow's own propagated-clock report at global route read -5.45 ns, from
 ``test_mode`` through the reset bypass into the reorder buffer's resets, which
 no functional path has. The top's ECO therefore holds ``test_mode`` low.
+
+Top ECO and sign-off on the routed engine
+-----------------------------------------
+
+The top's ECO (``top_eco_1``, the stage's commands by hand, because the
+engine views' script had changed since the top's views were written and make
+would have built the top again) read the routed top with the routed engine's
+views. With ``test_mode`` held low the worst setup paths were still the
+engines' ``scan_en`` inputs (-5.651 ns), whose arcs in the views carry the
+engine's whole scan-enable tree; sign-off holds ``scan_en`` low in the
+functional mode, so most of the ECO's 460 resized cells went to paths that
+sign-off does not time. It added 14 hold buffers on the AXI slave's scan
+inputs and routed 879 nets again to no violation.
+
+``signoff_top_5`` on the result, against ``signoff_top_4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff_top_4``
+     - ``signoff_top_5``
+   * - setup, aged slow corner
+     - -0.925 ns (write_tag to read_enable[3])
+     - -0.790 ns (tag_release to read_enable[3]), 15 endpoints
+   * - recovery, aged slow corner
+     - passed
+     - -0.793 ns, 61 endpoints, control reset synchronizer to the AXI read data
+   * - hold
+     - -0.079 ns at one endpoint
+     - passes
+   * - slew pins, aged slow corner
+     - 79
+     - 59, worst at the engine input u_engine0/fit_data[85]
+   * - LVS
+     - 28 shorts and 67 wires on the engines' Metal2
+     - the top's own layout matches; only the engine macro is not shown clean
+   * - clocks
+     - passed
+     - passed
+
+DRC did not finish: KLayout was killed at 12.7 GB while the engine's record
+run, the flat checks and CI shared the machine, and it was run again alone.
+The recovery miss is new with this top's tree, which was balanced on the
+engine's clock-tree views, and was not analysed further in this pass.
