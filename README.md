@@ -37,7 +37,7 @@ frozen: the engine misses its cycle budget by about 30% and its clock by
 | Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.737 ns after the post-route ECO (602 of 13,805 endpoints, TNS -98.2 ns), scalar unit register-read control into left_count; -1.241 ns before it; -0.212 ns at the slow corner | `engine_signoff_4` on `engine_route_13` and `engine_eco_2`, RTL of b210e1b |
 | Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.534 ns (TNS -28.6 ns); after the tree -0.26 ns in the flow's own view | `etime_27` (45e8b69), `engine_route_13` |
 | Engine hold WNS, routed | >= 0 ns | +0.045 ns (fast corner), +0.122 ns at the aged slow corner, after the ECO gave the memories' clock branch a strong driver; -0.493 ns before it | `engine_signoff_4`, `engine_signoff_3` |
-| Top setup WNS, routed on the routed engine views | >= 0 ns | -0.925 ns (11 of 4,724 endpoints, write tag to read enable); hold -0.079 ns at one endpoint; core clock gate enable now meets | `signoff_top_4` on `top_route_9` |
+| Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.790 ns (15 of 4,724 endpoints, tag_release to read_enable[3]); recovery -0.793 ns at the AXI read data; hold passes | `signoff_top_5` on `top_route_10` and its ECO |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0); before repair only engine `rst_n` pins fail | `trtl_26`, 8e97f41 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `sched_21`, 5aa0d01 |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
@@ -46,6 +46,7 @@ frozen: the engine misses its cycle budget by about 30% and its clock by
 | Top own size | 11,000 cells (plan) | 8,266 cells without buffers; 2,019 flops in four chains of at most 505 | `trtl_26`, 8e97f41 |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
 | Scan chains | four per level, at most 1,000 flops | engine chains of up to 1,662 (6,646 flops); the top's four of 504 and 505; all 24 flushed | `engine_route_9`; `checks_17`, 73d870c |
+| Flat timing, both levels routed | >= 0 ns | setup -0.793 ns at the aged slow corner; hold passes at every corner (+0.021 ns) | `checks_26` |
 | Clock skew, flat | 0.6 ns | 0.542 ns at the aged slow corner over 29,345 registers of both levels (both routed, after both ECOs) | `checks_25` |
 | Insertion delay, flat | 5.1 ns | 3.781 ns | `checks_25` |
 | Idle against full-load power | 15% | 3.2% (routed top of `top_route_8`, engine clock-tree database) | `checks_19` |
