@@ -54,7 +54,7 @@ frozen: the engine misses its cycle budget by about 30% and its clock by
 | Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_4` |
 | Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 (survivors 17, 95 and 109) | `engine_signoff_4` |
 | Top gate-level simulation | every run on both netlists | 11 of 12 runs from all four starts; latency fails as on RTL | `bench_10`, netlists of `trtl_29` (RTL 8e97f41) |
-| IR drop | 1.8% engine, 1.2% top | both pass; engine 109.37 mW, top 462.69 mW in all | `engine_signoff_2`, `signoff_top_4` |
+| IR drop | 1.8% engine, 1.2% top | both pass; engine 107.47 mW, top 455.16 mW with the four engines | `engine_signoff_4`, `signoff_top_6` |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
 record in `runs/`. The routed engine of `engine_route_13` and its ECO are of
