@@ -672,7 +672,9 @@ inputs and routed 879 nets again to no violation.
      - passed
      - passed
 
-DRC did not finish: KLayout was killed at 12.7 GB while the engine's record
-run, the flat checks and CI shared the machine, and it was run again alone.
+DRC did not finish there: KLayout was killed at 12.7 GB while the engine's
+record run, the flat checks and CI shared the machine. Run again alone
+(``signoff_top_7``, 769 s), it passes, so the spacing faults at the port edges
+are gone too.
 The recovery miss is new with this top's tree, which was balanced on the
 engine's clock-tree views, and was not analysed further in this pass.
