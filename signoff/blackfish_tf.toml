@@ -116,4 +116,4 @@ patch = "tests/faults/scan_gate_test_off.patch"
 build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/scan_gate_test_off.tcl"
 command = "make check-scan-shift"
 says = "does not shift"
-needs = ["build/flow/results/ihp-sg13g2/fit_engine/*/*.odb", "build/topflow/results/ihp-sg13g2/blackfish_tf/*/*.odb"]
+needs = ["build/flow/results/ihp-sg13g2/fit_engine/*/*.odb", "build/topflow/results/ihp-sg13g2/blackfish_tf/*/*.odb", "build/flow/results/ihp-sg13g2/fit_engine/*/*.v", "build/topflow/results/ihp-sg13g2/blackfish_tf/*/*.v", "build/flow/tech/*.lib"]
