@@ -326,3 +326,16 @@ proc create_trunk_rule {} {
   }
   create_ndr -name clock_trunk -width $widths -spacing $spacings
 }
+
+# a copy of an extracted SPEF at sign-off's RC corner: 12% more capacitance
+# at the slow corners and 12% less at the fast one
+proc rc_corner_spef {spef corner copy} {
+  set scale [expr {[string match fast* $corner] ? 0.88 : [string match typ* $corner] ? 1 : 1.12}]
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  set out [open $copy w]
+  puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+  close $out
+  return $copy
+}

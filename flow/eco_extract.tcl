@@ -1,5 +1,6 @@
-# extracted parasitics with the RC corners of sign-off, whose slow corners
-# read 12% more capacitance and its fast corner 12% less (engine_signoff_3)
+source $::env(PROJECT_ROOT)/flow/common.tcl
+
+# extracted parasitics of each corner, at sign-off's RC corners
 proc read_corner_parasitics {stem load} {
   if {![info exists ::rc_corner_defined]} {
     define_process_corner -ext_model_index 0 X
@@ -7,14 +8,8 @@ proc read_corner_parasitics {stem load} {
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $stem.spef
-  set channel [open $stem.spef]
-  set text [read $channel]
-  close $channel
   foreach name $::env(CORNERS) {
-    set scale [expr {$name eq "fast" ? 0.88 : 1.12}]
-    set out [open $stem.$name.spef w]
-    puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $out
+    rc_corner_spef $stem.spef $name $stem.$name.spef
     if {$load} {
       read_spef -corner $name $stem.$name.spef
     }

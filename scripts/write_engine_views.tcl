@@ -217,17 +217,7 @@ foreach lib [dict get $corner_libs $corner] {
 set spef [expr {[info exists ::env(ENGINE_SPEF)] ? $::env(ENGINE_SPEF) : ""}]
 if {$spef ne ""} {
   set ::clock_tree_built 1
-
-  # the RC corner of sign-off: 12% more capacitance at the slow corners and
-  # 12% less at the fast one
-  set scale [expr {[string match fast* $corner] ? 0.88 : [string match typ* $corner] ? 1 : 1.12}]
-  set channel [open $spef]
-  set text [read $channel]
-  close $channel
-  set spef $views_dir/fit_engine_$view.spef
-  set out [open $spef w]
-  puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-  close $out
+  set spef [rc_corner_spef $spef $corner $views_dir/fit_engine_$view.spef]
   read_spef $spef
 }
 
