@@ -153,8 +153,9 @@ engine-final: $(BUILD)/fit_engine/final.done
 
 # engine: post-route ECO on extracted parasitics, in a flow variant of its
 # own, then the flow's final report and GDS on the result
-# The ECO and the final report extract with the kit's own rules, because the
-# platform's read setup 0.4 ns better than sign-off (engine_signoff_3).
+# The ECO and the final report extract with the kit's own rules, as sign-off
+# does. They read the routed engine exactly as the platform's did (-0.831 ns);
+# the gap to sign-off's -1.241 ns is its 12% capacitance at the slow corners.
 ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 ENGINE_ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/fit_engine/eco
 ORFS_ENGINE_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW_VARIANT=eco RCX_RULES=$(ECO_RCX_RULES) \
