@@ -45,7 +45,7 @@ frozen: the engine misses its cycle budget by about 30% and its clock by
 | Engine size (signoff size check) | at most 54,000 cells | 68,261 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_4` |
 | Top own size | 11,000 cells (plan) | 8,266 cells without buffers; 2,019 flops in four chains of at most 505 | `trtl_26`, 8e97f41 |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
-| Scan chains | four per level, at most 1,000 flops | engine chains of up to 1,662 (6,646 flops); the top's four of 504 and 505; all 24 flushed | `engine_route_9`; `checks_17`, 73d870c |
+| Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,843 in all); the top's four of 505 and 506; all 20 chains of the top flush | `scan_shift_3` on the ECO results |
 | Flat timing, both levels routed | >= 0 ns | setup -0.793 ns at the aged slow corner; hold passes at every corner (+0.021 ns) | `checks_26` |
 | Clock skew, flat | 0.6 ns | 0.542 ns at the aged slow corner over 29,345 registers of both levels (both routed, after both ECOs) | `checks_25` |
 | Insertion delay, flat | 5.1 ns | 3.781 ns | `checks_25` |
@@ -53,7 +53,7 @@ frozen: the engine misses its cycle budget by about 30% and its clock by
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass (the register miss of `engine_signoff_2` is mended in the RTL, `so_rtl_2`) | `engine_signoff_4` |
 | Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_4` |
 | Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 (survivors 17, 95 and 109) | `engine_signoff_4` |
-| Top gate-level simulation | every run on both netlists | 11 of 12 runs from all four starts; latency fails as on RTL | `bench_10`, netlists of `trtl_29` (RTL 8e97f41) |
+| Top gate-level simulation | every run on both netlists | 22 of 24 items; the latency run fails on both netlists as on RTL | `signoff_top_5` |
 | IR drop | 1.8% engine, 1.2% top | both pass; engine 107.47 mW, top 455.16 mW with the four engines | `engine_signoff_4`, `signoff_top_6` |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
