@@ -329,8 +329,54 @@ proc create_trunk_rule {} {
 
 # a copy of an extracted SPEF at sign-off's RC corner: 12% more capacitance
 # at the slow corners and 12% less at the fast one
+# sign-off's capacitance scale at a corner: its parasitics are the kit's
+# extraction with *C_UNIT 1.12 PF at the slow corners and 0.88 at the fast
+proc rc_corner_scale {corner} {
+  return [expr {[string match fast* $corner] ? 0.88 : [string match typ* $corner] ? 1 : 1.12}]
+}
+
+# the platform's wire and layer estimates with sign-off's capacitance scale
+# of a corner, set for the named analysis corner or, without one, for the
+# session's only corner, so that placement and every repair before
+# extraction judge wires as sign-off does (engine_signoff_3 read -1.241 ns
+# where the same extraction at the unscaled capacitance read -0.831 ns)
+proc platform_layer_rc {scale {corner ""}} {
+  set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
+  set channel [open $platform/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+      continue
+    }
+    set index [lsearch -exact $arguments -capacitance]
+    if {$index >= 0} {
+      lset arguments [incr index] [expr {[lindex $arguments $index] * $scale}]
+    }
+    if {$corner ne ""} {
+      lappend arguments -corner $corner
+    }
+    $command {*}$arguments
+    incr count
+  }
+  if {$count == 0} {
+    error "platform_layer_rc: no estimate read from $platform/setRC.tcl"
+  }
+  return $count
+}
+
+# every corner of the flow's session with its own scale
+proc corner_layer_rc {} {
+  set count 0
+  foreach corner $::env(CORNERS) {
+    incr count [platform_layer_rc [rc_corner_scale $corner] $corner]
+  }
+  puts "corner_layer_rc: $count estimates set for corners $::env(CORNERS)"
+}
+
 proc rc_corner_spef {spef corner copy} {
-  set scale [expr {[string match fast* $corner] ? 0.88 : [string match typ* $corner] ? 1 : 1.12}]
+  set scale [rc_corner_scale $corner]
   set channel [open $spef]
   set text [read $channel]
   close $channel

@@ -14,7 +14,7 @@ read_db $::env(DESIGN_ODB)
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+platform_layer_rc [rc_corner_scale $corner]
 estimate_parasitics -placement
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

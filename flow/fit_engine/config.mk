@@ -63,6 +63,11 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.03
+# every repair_design of the flow keeps 20% of the slew and capacitance
+# limits in hand: after repairs at the limits and 10% at global route, the
+# extracted engine had 553 pins over the 0.9 ns slew limit (engine_signoff_4)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # clock tree: the trunk is fixed in the floorplan, the tree builder makes
@@ -78,6 +83,11 @@ export ENGINE_FLOW_SDC = $(SDC_FILE)
 # bounds, so that a netlist that misses setup by nanoseconds still reaches
 # the GDS in bounded time
 export SETUP_REPAIR_BOUNDS = -repair_tns 10 -max_iterations 30
+
+# after the tree the setup repair works on every failing endpoint: on
+# estimates with sign-off's capacitance the bounded one above took 48 s to
+# bring -0.96 ns to -0.47 ns and left 728 endpoints (engine_route_14)
+export CTS_SETUP_REPAIR_ARGS = -repair_tns 100 -max_iterations 300
 
 # hold after the tree gets 0.1 ns of margin, because 0.03 ns left port
 # inputs 0.07 ns short once the layout was extracted (engine_route_2)

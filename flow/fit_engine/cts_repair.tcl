@@ -4,57 +4,8 @@ source $::env(ENGINE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# registers and gates below a branch root, through the tree's own cells
-proc branch_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach current $nets {
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        } elseif {![[$inst getMaster] isBlock]} {
-          lappend sinks $iterm
-        }
-      }
-    }
-    set nets $next
-  }
-  return $sinks
-}
-
-# mean late arrival of the rising clock edge, in seconds
-proc mean_arrival {sinks} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  set count 0
-  foreach iterm $sinks {
-    set paths [[lindex [[sta::find_pin [$iterm getName /]] vertices] 0] path_iterator rise max]
-    set latest ""
-    while {[$paths has_next]} {
-      set arrival [[$paths next] arrival]
-      if {$latest eq "" || $arrival > $latest} {
-        set latest $arrival
-      }
-    }
-    $paths finish
-    if {$latest ne ""} {
-      set sum [expr {$sum + $latest}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
-}
+# branch_sinks and mean_arrival, shared with the post-route ECO
+source $::env(PROJECT_ROOT)/flow/clock_branches.tcl
 
 proc branch_report {} {
   set means {}
@@ -80,28 +31,35 @@ proc root_driver {name} {
   error "cts_repair: $name has no driver"
 }
 
+set root_buffers [dict create]
 foreach name $::clock_leaves {
   lassign [[root_driver $name] getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $name] -location [list [to_um $x] [to_um $y]] \
-    -buffer_name ${name}_root_buffer -net_name ${name}_root
+  set cell [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $name] -location [list [to_um $x] [to_um $y]] \
+    -buffer_name ${name}_root_buffer -net_name ${name}_root]
+  dict set root_buffers $name [[ord::get_db_block] findInst [get_full_name $cell]]
 }
 estimate_parasitics -placement
 
 # branch balance: the tree builder balances each branch below its own root
-# but not the branches against each other, so delay cells go in between
-# the root driver and its buffer of every early branch until its mean
-# latency is within the tolerance of the latest one
+# but not the branches against each other, so delay cells go in between the
+# root driver and its root buffer of every early branch until its mean
+# latency is within the tolerance of the latest one. The root buffer keeps
+# driving the branch: with the delay cells after it, the last one drove the
+# whole branch, clk_ingress at 2.16 ns of transition with its memories'
+# clock 0.8 ns late (engine_signoff_3).
 set tolerance 50e-12
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set means [branch_report]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 dict for {name mean} $means {
   set sinks [branch_sinks [[ord::get_db_block] findNet $name]]
+  set root [dict get $root_buffers $name]
   set gap [expr {$target - $mean}]
   lassign [[root_driver $name] getLocation] x y
   set added 0
   while {$gap > $tolerance && $added < 12} {
-    set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets $name] \
+    set input_net [[$root findITerm A] getNet]
+    set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets [$input_net getName]] \
       -location [list [to_um $x] [to_um $y]] -buffer_name ${name}_delay -net_name ${name}_delayed]
     set inst [[ord::get_db_block] findInst [get_full_name $cell]]
     incr added
@@ -128,11 +86,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# both repairs are bounded so that the stage ends on any RTL. Hold buffers
-# may take setup slack, because setup misses are closed in the RTL and hold
-# misses only here.
-puts "cts_repair: setup repair bounded by $::env(SETUP_REPAIR_BOUNDS)"
-repair_timing_helper -setup {*}$::env(SETUP_REPAIR_BOUNDS)
+# hold buffers may take setup slack, because setup misses are closed in the
+# RTL and hold misses only here
+puts "cts_repair: setup repair with $::env(CTS_SETUP_REPAIR_ARGS)"
+repair_timing_helper -setup {*}$::env(CTS_SETUP_REPAIR_ARGS)
 puts "cts_repair: hold repair with $::env(HOLD_REPAIR_ARGS)"
 repair_timing_helper -hold -allow_setup_violations {*}$::env(HOLD_REPAIR_ARGS)
 

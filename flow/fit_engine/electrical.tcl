@@ -16,10 +16,11 @@ estimate_parasitics -global_routing
 electrical_report "after setup repair"
 
 # memory read data: a buffer at the macro pin wherever the wire to the
-# capture flop loads the pin beyond 40 fF. The Liberty limit is 64 fF, but
+# capture flop loads the pin beyond 20 fF. The Liberty limit is 64 fF, but
 # ten pins that repair_design had passed at global routing read up to
-# 80.9 fF once extracted (engine_route_4).
-set threshold 40e-15
+# 80.9 fF once extracted (engine_route_4), and at 40 fF B_DOUT[17] of the
+# weight memory still read 84.9 fF (engine_signoff_4).
+set threshold 20e-15
 set scene [sta::cmd_scene]
 set buffered 0
 foreach inst [instances_of $::sram_master] {
@@ -44,7 +45,7 @@ estimate_parasitics -global_routing
 
 # slew and capacitance with a margin, because repair_timing resizes and
 # removes buffers after the flow's own repair_design
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 estimate_parasitics -global_routing
 electrical_report "after repair_design"
 
