@@ -57,6 +57,7 @@ class Engine:
         self.kept = [True] * self.n
         self.refits = 0
         self.worst_index = 0
+        self.chi_terms = []
         self.iteration_count = 0
         self.line_reserved = False
         self.writes = []
@@ -162,11 +163,13 @@ class Engine:
         total = 0
         worst = -1
         worst_index = 0
+        terms = []
         for i in range(n):
             f = n0 * self.X[i] + n1 * self.Y[i] + n2 * self.r[i] + c
             f16 = sat(rnd(f, kf), 16)
             weighted = sat(rnd(self.wn[i] * f16, 15), 16)
             chi = weighted * f16
+            terms.append(chi if self.kept[i] else None)
             if self.kept[i]:
                 total += chi
                 if chi > worst:
@@ -175,6 +178,7 @@ class Engine:
         self.busy.update(stream.residual_pool(start, n))
         done = start + 6 * ((n + 3) // 4) + 13
         self.worst_index = worst_index
+        self.chi_terms.append(terms)
         self.write("CHI", total, done, "stream")
         self.write("WORST", worst, done, "stream")
         return done

@@ -96,6 +96,50 @@ def clean_candidate(rng, config, size=24, curvature=None):
     raise RuntimeError("no clean candidate")
 
 
+def close_pair_candidate(rng, config, first, later_larger):
+    """A 24-hit candidate whose hits first and first + 1 lie about 4 LSB off the track, with
+    chi-square terms in the first residual pass that are larger than every other term and
+    agree in all but their low eight bits. The larger term is on the later or on the earlier
+    hit, and the fit drops that hit alone.
+    """
+    second = first + 1
+    for _ in range(50):
+        points = tracks.true_points(tracks.random_track(rng))
+        if points is None:
+            continue
+        hits = tracks.smear(points, rng, sigma=0.5)
+        sign = rng.choice((-1.0, 1.0))
+        for index in (first, second):
+            _, x, y, _ = points[index]
+            radius = math.hypot(x, y)
+            hits[index]["x"] = x - sign * 4.0 * y / radius
+            hits[index]["y"] = y + sign * 4.0 * x / radius
+        hits = tracks.quantize(hits)
+
+        # the later hit is moved until the two terms are within 3%, then its weight is tuned
+        for dx in range(-3, 4):
+            for dy in range(-3, 4):
+                moved = [dict(h) for h in hits]
+                moved[second]["x"] += dx
+                moved[second]["y"] += dy
+                terms = engine.fit_candidate(moved, False, **config)["engine"].chi_terms[0]
+                if abs(terms[second] - terms[first]) > terms[first] // 32:
+                    continue
+                for step in range(-24, 25):
+                    tuned = [dict(h) for h in moved]
+                    tuned[second]["w"] += step
+                    fit = engine.fit_candidate(tuned, False, **config)
+                    terms = fit["engine"].chi_terms[0]
+                    low, high = sorted((terms[first], terms[second]))
+                    rest = max(t for i, t in enumerate(terms) if i not in (first, second))
+                    larger = second if terms[second] > terms[first] else first
+                    dropped = [i for i, kept in enumerate(fit["kept"]) if not kept]
+                    if low != high and low >> 8 == high >> 8 and low > rest and \
+                            (larger == second) == later_larger and dropped == [larger]:
+                        return tuned
+    raise RuntimeError("no close pair on hits %d and %d" % (first, second))
+
+
 def arc_hits(rng, centre, radius, start, span, count=24):
     hits = []
     for k in range(count):
@@ -248,6 +292,18 @@ def build(rng):
             raise RuntimeError("no circle of radius %d takes KC past 16 bits" % radius)
         small.add(hits, "radius %d over %.1f rad, coordinate exponent %d" % (radius, span, fit["engine"].e))
     sets.append(small)
+
+    # The residual pass compares the terms of hits 4k and 4k + 1, and of 4k + 2 and 4k + 3, as
+    # pairs. Terms that differ only in their low bits come from hits near the track, far below
+    # the default cut, so the cut is 0 and the refit limit 1, and the hit mask shows which
+    # hit was taken as the worst.
+    close = CaseSet("close_worst", "two hits of one compared pair with terms equal above bit 8", cut=0,
+                    refit_limit=1)
+    for first in (4, 6, 16, 18):
+        for later_larger in (True, False):
+            close.add(close_pair_candidate(rng, close.config(), first, later_larger),
+                      "hits %d and %d, the %s one worse" % (first, first + 1, "later" if later_larger else "earlier"))
+    sets.append(close)
     return sets
 
 

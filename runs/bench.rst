@@ -415,3 +415,43 @@ survivors stick the carry into the upper half of ``RESULTS_OUT``, which only
 65,536 results reach, far beyond a run of the budget. The others sit in an
 engine's scalar read port, the bit length of the power iteration's iterate
 and the arcsine index limit of ``circle_params``, and are not yet answered.
+
+Engine mutant survivors
+-----------------------
+
+The engine's mutants run (mutants_1, ``signoff run signoff/fit_engine.toml
+--only mutants -j 3``) caught 29 of 30 and 18 of 20 in control logic, with
+mutants 17, 95 and 109 surviving every bench run.
+
+Mutant 109 inverts ``pair_equal[1][0][8]`` in the residual unit, the
+comparison of the chi-square terms of hits 4k and 4k+1 where the first level
+ANDs it. It shows only when two worst terms agree above bit 8 and the later
+one is the larger, which no vector set reached. The model now records each
+pass's chi-square terms, and a new generated set ``close_worst`` (eight
+24-hit candidates with hit pairs about 4 LSB off the track, whose terms
+differ only in their low 8 bits, the larger once on the later hit and once on
+the earlier) runs under cut 0 and one refit inside ``test=degenerate`` on
+every engine. The earlier sets regenerate byte for byte. mutants_2 catches
+109 on ``close_worst[0]`` (hit mask ``ffffdf`` expected, ``ffffef``
+received), 29 of 30 and 19 of 20 in control logic.
+
+Mutants 17 and 95 still stand as survivors, and both are equivalent by the
+following reasoning, which the tool's bounded proof did not settle.
+
+- 17 holds at 0 the check that keeps COLSEL, NORMV and NORMVP back while N0
+  to N2 or E3 are pending, in ``scalar_unit.sv``. In the micro-program only
+  those words and ``LDI E3`` write the registers, a write is pending for at
+  most five cycles, and between two vector operations a power-iteration row
+  and the offset products read N and wait until it is free. A monitor bound
+  into a scratch build of the bench saw the check at 1 in none of 11,942
+  cycles with a vector operation waiting at issue, over 11 of the 12 runs
+  (the latency run stops before it prints).
+- 95 takes the reset off one ``sum_enable`` flop of the moment accumulator
+  (the enable of ``sum_yr`` or ``sum_rr``). A stale 1 survives only a reset
+  inside a pass, after which the fit clock gate stays closed until the next
+  candidate, and at its first edge ``take_a`` and ``take_b`` are still 0, so
+  the sum loads its own value. This is the finding of mutant 93 above.
+
+The bench on the unchanged RTL after the change (bench_11): the engine 13 of
+13 with coverage 99.327% of lines and 99.015% of branches, 116.8 cycles a
+candidate; the top 14 of 15 with only the known latency run failing.

@@ -1154,6 +1154,10 @@ module blackfish_tf_tb;
     foreach (rotating[i]) send_to_every_engine(rotating[i]);
     send_set(need("wide"));
     drain(30000);
+
+    // two worst terms that differ only in their low bits, with one refit, each candidate on every engine
+    configure("close_worst");
+    send_to_every_engine("close_worst");
     check_all_registers();
   endtask
 
