@@ -137,7 +137,20 @@ dict for {stem branch} $branches {
 # were chosen for zero wire, and buf_1 fanout buffers reached 3.04 ns of slew
 # and setup -1.728 ns once routed (engine_eco_1); placement estimates under
 # the extraction stop the resizer (EST-0104).
+#
+# Setup is repaired in the functional mode with scan_en and test_mode low, as
+# sign-off times it: free, the engines' scan_en inputs led the top's view at
+# -5.651 ns and took most of its 460 resized cells (top_eco_1). Hold is
+# repaired with both free, so that shift paths are repaired too.
+set test_ports [get_ports -quiet {scan_en test_mode}]
+if {[llength $test_ports]} {
+  set_case_analysis 0 $test_ports
+}
+eco_report "functional setup view"
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
+if {[llength $test_ports]} {
+  unset_case_analysis $test_ports
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
 # only new and resized cells move in legalization

@@ -136,7 +136,10 @@ proc export_level {level odb} {
   set out $::export_dir/$level
   set done $out/export.done
   set script $::env(PROJECT_ROOT)/scripts/export_level.tcl
-  if {[file exists $done] && [file mtime $done] >= max([file mtime $odb], [file mtime $script]) && [read_file $done] eq $odb} {
+  # a copy of the project may hold the stamp without the large files
+  set complete [expr {[file readable $out/netlist.v] && [file readable $out/ports.txt] && [file readable $out/chains.txt]}]
+  if {$complete && [file exists $done] && [file mtime $done] >= max([file mtime $odb], [file mtime $script])
+      && [read_file $done] eq $odb} {
     return 1
   }
   file delete -force $done
