@@ -643,3 +643,92 @@ cannot judge, so they go back to the repair at global route with the 12%
 margin of sign-off's capacitance; the cts_repair.tcl copy of the branch
 procedures and its delay-cell placement are mended only in the ECO until the
 tree stage next changes.
+
+Clean rebuild with sign-off's capacitance in the flow
+-----------------------------------------------------
+
+The machine was replaced, so the engine was built again from an empty folder
+(``engine_route_14`` and ``engine_route_15``, RTL of 506c805) with three flow
+changes, each from a finding of ``engine_signoff_3`` and ``engine_signoff_4``:
+
+- The platform's wire and layer estimates are set for each analysis corner
+  with sign-off's capacitance scale (1.12 at the slow corners, 0.88 at the fast
+  one), so that placement and every repair before extraction judge wires as
+  sign-off does. Both levels' setup scripts and the top's corner repair take
+  them from ``flow/common.tcl``.
+- The branch balance after the tree puts its delay cells between each clock
+  gate and its root buffer, so the ``sg13g2_buf_16`` drives the branch.
+- repair_design keeps 20% of the slew and capacitance limits in hand, and
+  memory read data get a pin buffer from 20 fF.
+
+After the tree the flow now read -0.96 ns before repair, where it had read
+-0.26 ns. The bounded setup repair of the tree stage took 48 s and left
+-0.47 ns on 728 endpoints (``engine_route_14``), so that run was stopped at
+global route, and the tree stage repairs every failing endpoint
+(``-repair_tns 100 -max_iterations 300``). In ``engine_route_15`` that took
+the stage to 498 s and ended at::
+
+  worst slack max -0.21
+  worst slack min 0.09
+  tns max -5.90
+
+The branch means came out at 2.707, 2.648 and 2.685 ns with three delay cells
+on ``clk_ungated`` and three on ``clk_ingress``. Global route had no overflow
+(48.2% of the derated resources). Its bounded setup repair went from -0.907 to
+-0.525 ns on global-route parasitics, 49 memory outputs were buffered, and
+repair_design left 11 slew misses. Detailed routing took 30 minutes on 8
+threads (37,536 / 12,590 / 11,943 / 384 / 18 / 6 / 1 / 1 / 0 violations, then
+an antenna round 1,513 / 129 / 82 / 1 / 1 / 0).
+
+The ECO (``engine_eco_3``, ``make engine-eco``) read the extraction at -0.807 ns
+(TNS -184.9 ns), hold -0.005 ns, 119 slew pins and no capacitance miss. Setup
+sizing and pin swaps on 1,032 endpoints reached -0.411 ns in its own view, with
+224 cells resized, 122 pin swaps and 4 hold buffers; 832 nets were routed
+again to no violation. Its hold repair ran with ``test_mode`` free, where the
+flow's constraints hold it low; at the engine that changed nothing (the four
+endpoints are memory data inputs), but see the top's record.
+
+``engine_signoff_6`` (``signoff run signoff/fit_engine.toml -j 6 --record``) ends::
+
+  SIGNOFF FAIL fit_engine (not signed off): 24 passed; failed: clocks, electrical; open: size, slack
+
+Both failures are pending rows with nothing left under them (capacitance and
+clock slew now pass), and the rows go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``engine_signoff_4``
+     - ``engine_signoff_6``
+   * - setup, aged slow corner
+     - -0.737 ns, 602 endpoints, TNS -98.2 ns
+     - -0.630 ns, 525 endpoints, TNS -74.7 ns
+   * - setup, slow corner
+     - -0.212 ns, 33 endpoints
+     - -0.107 ns, 20 endpoints
+   * - hold, worst corner
+     - +0.045 ns
+     - +0.058 ns (fast)
+   * - slew pins, aged slow corner
+     - 553, worst 2.373 ns
+     - 118, worst 1.597 ns
+   * - capacitance pins
+     - 2
+     - none
+   * - clock slew, typical corner
+     - 174 ps on 2 pins
+     - 79.6 ps worst, passes
+   * - cells, buffers and ties aside
+     - 68,261
+     - 67,941
+   * - power, IR drop
+     - 107.47 mW
+     - 109.07 mW, 0.10%
+
+The worst setup path is now the ALU operand into the register write
+(``u_scalar/alu_a[1]`` to ``register_q[1101]``), next to the register read into
+the function table index. DRC, LVS, antenna, equivalence, the register
+comparison, IR drop, power, bench, coverage, gate-level simulation and mutants
+pass. The remaining slew misses are in the power iteration's wiring, where the
+ECO cannot buffer.

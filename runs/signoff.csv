@@ -26,15 +26,15 @@ fit_engine,bench_idle_start_ns,83819.4
 fit_engine,bench_load_end_ns,63767.3
 fit_engine,bench_load_start_ns,23743.6
 fit_engine,bench_top_overhead_cycles,11
-fit_engine,cell_area_um2,1.21479e+06
+fit_engine,cell_area_um2,1.2374e+06
 fit_engine,core_area_um2,2.26137e+06
 fit_engine,die_area_um2,2.28702e+06
 fit_engine,excepted_endpoints,0
 fit_engine,exceptions,4
-fit_engine,hold_slack_ns,0.045212
+fit_engine,hold_slack_ns,0.057986
 fit_engine,period_ns,7.142
-fit_engine,power_mw,109.37
-fit_engine,setup_slack_ns,-0.737258
-fit_engine,synth_cells,80623
-fit_engine,timed_endpoints,32284
-fit_engine,wire_length_um,5.58022e+06
+fit_engine,power_mw,109.066
+fit_engine,setup_slack_ns,-0.630008
+fit_engine,synth_cells,80281
+fit_engine,timed_endpoints,32642
+fit_engine,wire_length_um,5.76694e+06
