@@ -141,7 +141,17 @@ dict for {stem branch} $branches {
 # Setup is repaired in the functional mode with scan_en and test_mode low, as
 # sign-off times it: free, the engines' scan_en inputs led the top's view at
 # -5.651 ns and took most of its 460 resized cells (top_eco_1). Hold is
-# repaired with both free, so that shift paths are repaired too.
+# repaired with scan_en free, so that shift paths are repaired too, and with
+# the ports of ECO_HOLD_CASE low, as the level's functional constraints hold
+# them. The top's view then still reads -1.65 ns of hold on the AXI slave's
+# scan inputs, scan paths into the control clock that this view times with
+# the functional clocks and sign-off's shift mode passes; the repair spends
+# its buffers there (236 in top_eco_3) and leaves them short.
+# a level's own clock balance on the extracted parasitics, where it has one
+if {[info exists ::env(ECO_CLOCK_BALANCE)]} {
+  source $::env(ECO_CLOCK_BALANCE)
+}
+
 set test_ports [get_ports -quiet {scan_en test_mode}]
 if {[llength $test_ports]} {
   set_case_analysis 0 $test_ports
@@ -150,6 +160,9 @@ eco_report "functional setup view"
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
 if {[llength $test_ports]} {
   unset_case_analysis $test_ports
+}
+if {[info exists ::env(ECO_HOLD_CASE)]} {
+  set_case_analysis 0 [get_ports $::env(ECO_HOLD_CASE)]
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 

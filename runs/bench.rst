@@ -452,6 +452,6 @@ following reasoning, which the tool's bounded proof did not settle.
   candidate, and at its first edge ``take_a`` and ``take_b`` are still 0, so
   the sum loads its own value. This is the finding of mutant 93 above.
 
-The bench on the unchanged RTL after the change (bench_11): the engine 13 of
+The bench on the unchanged RTL after the change (bench_12): the engine 13 of
 13 with coverage 99.327% of lines and 99.015% of branches, 116.8 cycles a
 candidate; the top 14 of 15 with only the known latency run failing.
