@@ -501,7 +501,7 @@ $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha $(BUILD)/blackfis
 	for name in 6_0_routed 6_1_fill 6_final; do cp $(TOPFLOW_RESULTS)/6_final.sdc $(TOPFLOW_ECO_RESULTS)/$$name.sdc; done
 	cp $(TOPFLOW_RESULTS)/1_2_yosys.v $(TOPFLOW_ECO_RESULTS)/
 	$(ORFS_TOPFLOW_ECO) ECO_EXTRACT=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
-	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_HOLD_CASE=test_mode \
+	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_HOLD_CASE="test_mode scan_en" \
 	  ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_TOPFLOW_ECO) do-6_report
 	$(ORFS_TOPFLOW_ECO) $(TOPFLOW_GDS_ARGS) do-gds

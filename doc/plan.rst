@@ -233,9 +233,12 @@ These estimates are replaced at RTL freeze by the synthesized and
 scan-inserted areas.
 
 The RTL is not frozen, because the engine still misses its cycle budget and
-its clock. On the routed engine of ``engine_route_10`` (1,282,730 um2 of cells
-and memories, with its tree and repair buffers) and the top of ``top_route_9``
-the rules give the following outlines, which are not yet built:
+its clock. On the routed engine of ``engine_eco_3`` (1,019,152 um2 of cells
+with its tree, repair and hold buffers, and 288,800 um2 of memories, as the
+top's outline step measures them) and the synthesized top of ``top_route_12``
+(187,152 um2 of cells, 385,067 um2 of memories) the rules give the following
+outlines. The top of ``top_route_12`` is built on its outline, the engine not
+yet:
 
 .. list-table::
    :header-rows: 1
@@ -245,18 +248,17 @@ the rules give the following outlines, which are not yet built:
      - Die
      - die_area_um2
    * - ``blackfish_tf``
-     - 4,683.84 x 2,343.60 um at 52.0% flat
-     - 4,693.44 x 2,351.16 um
-     - 11,035,028
+     - 4,725.12 x 2,362.50 um at 52.0% flat
+     - 4,734.72 x 2,370.06 um
+     - 11,221,570
    * - ``fit_engine``
-     - 2,313.60 x 1,028.16 um at 53.9%
-     - 2,321.60 x 1,035.72 um
-     - 2,404,565
+     - 2,342.40 x 1,035.72 um at 53.9%
+     - 2,350.40 x 1,043.28 um
+     - 2,452,125
 
-The engine's die is (W - 40 um) / 2 wide. With engines 1,035.72 um high the
-spine is 272.16 um, against the 273.94 um that the two bands beside the
-reorder memories need, so the top must grow by one row pair or the engine's
-height must come down before the outlines can be locked.
+The engine's core is (W - 40 um) / 2 wide. With engines 1,043.28 um high the
+spine is 275.94 um, which holds the 273.94 um that the two bands beside the
+reorder memories need.
 
 The engines sit in two rows of two. ``u_engine0`` (south-west) and
 ``u_engine1`` (south-east) are in orientation N, ``u_engine2`` (north-west)

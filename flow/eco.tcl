@@ -141,12 +141,14 @@ dict for {stem branch} $branches {
 # Setup is repaired in the functional mode with scan_en and test_mode low, as
 # sign-off times it: free, the engines' scan_en inputs led the top's view at
 # -5.651 ns and took most of its 460 resized cells (top_eco_1). Hold is
-# repaired with scan_en free, so that shift paths are repaired too, and with
-# the ports of ECO_HOLD_CASE low, as the level's functional constraints hold
-# them. The top's view then still reads -1.65 ns of hold on the AXI slave's
-# scan inputs, scan paths into the control clock that this view times with
-# the functional clocks and sign-off's shift mode passes; the repair spends
-# its buffers there (236 in top_eco_3) and leaves them short.
+# repaired with scan_en free, so that shift paths are repaired too, unless
+# ECO_HOLD_CASE holds it low with other ports. The top holds scan_en and
+# test_mode low: free, its view read -1.65 ns of hold on scan inputs in the
+# control clock, which this view times with the functional clocks and
+# sign-off's shift mode passes, and the repair put 236 delay cells on the
+# drivers of those chains, 3.4 ns of them on a dispatcher path and 4 ns on
+# the control reset (top_eco_4).
+
 # a level's own clock balance on the extracted parasitics, where it has one
 if {[info exists ::env(ECO_CLOCK_BALANCE)]} {
   source $::env(ECO_CLOCK_BALANCE)

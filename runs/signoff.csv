@@ -6,19 +6,19 @@ blackfish_tf,bench_idle_start_ns,83819.4
 blackfish_tf,bench_load_end_ns,63767.3
 blackfish_tf,bench_load_start_ns,23743.6
 blackfish_tf,bench_top_overhead_cycles,11
-blackfish_tf,cell_area_um2,293519
-blackfish_tf,core_area_um2,1.11294e+07
-blackfish_tf,die_area_um2,1.11878e+07
+blackfish_tf,cell_area_um2,297812
+blackfish_tf,core_area_um2,1.11631e+07
+blackfish_tf,die_area_um2,1.12216e+07
 blackfish_tf,excepted_endpoints,1244
 blackfish_tf,exceptions,6
-blackfish_tf,hold_slack_ns,-0.079099
+blackfish_tf,hold_slack_ns,0.091558
 blackfish_tf,max_delays_ns,23.571
 blackfish_tf,period_ns,7.142
-blackfish_tf,power_mw,455.158
-blackfish_tf,setup_slack_ns,-0.925069
+blackfish_tf,power_mw,463.202
+blackfish_tf,setup_slack_ns,-0.059846
 blackfish_tf,synth_cells,8870
-blackfish_tf,timed_endpoints,11005
-blackfish_tf,wire_length_um,2.21008e+06
+blackfish_tf,timed_endpoints,11004
+blackfish_tf,wire_length_um,2.25606e+06
 fit_engine,bench_cycles,13736
 fit_engine,bench_cycles_per_candidate,116.8
 fit_engine,bench_idle_end_ns,98103.4

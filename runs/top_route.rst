@@ -678,3 +678,118 @@ record run, the flat checks and CI shared the machine. Run again alone
 are gone too.
 The recovery miss is new with this top's tree, which was balanced on the
 engine's clock-tree views, and was not analysed further in this pass.
+
+Top on the rebuilt engine
+-------------------------
+
+With the machine replaced, the top was first built on views of the rebuilt
+engine's clock-tree database (``top_route_11``, 4 threads, 32 minutes to GDS),
+to see the new flow on it early: the corner repair reached +0.006 ns after
+the tree and global route +0.010 ns in the functional view, and detailed
+routing converged in 14 minutes (13,116 / 3,036 / 2,714 / 175 / 2 / 2 / 0,
+then one antenna round 422 / 22 / 28 / 0). A static look at that database
+with placement estimates at sign-off's capacitance put the reorder buffer's
+``tag_release`` to ``read_enable[3]`` at +0.108 ns and the control reset's
+recovery at the AXI read data at +3.131 ns, since the control clock captures
+two clock periods after the synchronizer's launch.
+
+``make top-eco ENGINE_VIEW_DIR=build/engine_views`` then built the top again
+on the routed engine's views (``top_route_12``, 8 threads, 41 minutes with the
+ECO). Its outline came from the routed engine's measure (1,307,952 um2 of
+cells and memories): die 4,734.72 x 2,370.06 um. The ECO (``top_eco_2``)
+brought the functional setup view from -0.820 to +0.002 ns by sizing.
+``signoff_top_8`` on it::
+
+  SIGNOFF FAIL blackfish_tf (not signed off): 21 passed; failed: lvs, faults; open: bench, coverage, mutants, gatesim, slack, electrical, levels, goals
+
+LVS and faults failed only because their pending rows had nothing left
+under them. LVS passes with the engine's own run passing LVS, and the fault
+``scan_gate_test_off`` is now caught, because the scan-shift check no longer
+reuses an export stamp whose netlist the command's copy left out. Setup
+misses by 0.333 ns at the aged slow corner, from the dispatcher's
+``outstanding_held[0]`` to ``relation[4]`` (25 endpoints, 3.19 ns in all), and
+passes at the slow corner (+0.112 ns); the recovery miss of ``signoff_top_5``
+is gone, and hold passes (+0.092 ns, fast). 88 pins exceed the 0.9 ns slew,
+the worst 1.039 ns at a reorder buffer scan input.
+
+The flat clock check on these results (``checks_27``) failed on skew, 0.696 ns
+at the aged slow corner against 0.6 ns: the top's registers lay at 3.531 to
+3.883 ns and the engines' at 3.187 to 3.505 ns. The top's branches had been
+balanced on placement estimates against the engines' view latency. The ECO
+now balances them again on the extracted parasitics (``flow/blackfish_tf/
+eco_balance.tcl``): delay cells at each branch head are swapped for smaller
+ones in place until the branch is within 50 ps of the engines' register
+latency. In ``top_eco_4`` that took the ungated branch from 0.593 to 0.080 ns
+after the engines, the datapath from 0.519 to 0.098 ns and the control branch
+from 0.666 to 0.018 ns. A swap alone did not move the arrivals behind the cell
+in that session, so the delays are invalidated after each swap; the engine's
+ECO balance swaps without doing so, and its two swaps on ``clk_ingress`` in
+``engine_eco_3`` were judged on arrivals that may not have followed.
+
+Both top ECOs repaired hold in the flow's functional view with ``scan_en``
+free, where the scan paths into the control clock read up to -2.14 ns
+(``top_eco_2``) and -1.65 ns (``top_eco_4``), with test_mode free and low
+respectively. Sign-off's shift mode passes those paths, so the repair's 100
+and 236 buffers there were spent on no real miss. ``top_eco_3`` stopped after
+writing its filled database, because ``flow/eco.tcl`` was edited while it ran,
+and ``top_eco_4`` is the same ECO from the start.
+
+The ECO of ``top_eco_4`` cost the top its timing. Its signoff run
+(``signoff_top_9``, stopped after the timing checks) read setup -0.941 ns and
+recovery -2.048 ns, both behind hold cells that the ECO's hold repair had put
+on shared drivers::
+
+     0.4588    3.9302 ^ u_dispatcher/outstanding_held[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     0.7693    4.6994 ^ hold6951/X (sg13g2_dlygate4sd3_1)
+     ...
+     0.9188    7.5913 ^ hold7383/X (sg13g2_dlygate4sd3_1)
+
+With scan_en and test_mode both low for hold (``ECO_HOLD_CASE``), the ECO's
+view still read -1.389 ns of removal at the AXI slave's reset pins, which
+sign-off does not see. The ECO session loads the aged and fast corners
+together, and the control clock, generated at its gate, then takes a latency
+that mixes them, as the flow's hold repair at the top does; sign-off times one
+corner at a time. The repair put one buffer there and stopped. ``top_eco_5``
+is that ECO, and ``signoff_top_10`` on it ends::
+
+  SIGNOFF FAIL blackfish_tf (not signed off): 21 passed; failed: lvs, faults; open: bench, coverage, mutants, gatesim, slack, electrical, levels, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_top_5``
+     - ``signoff_top_8``
+     - ``signoff_top_10``
+   * - setup, aged slow corner
+     - -0.790 ns, 15 endpoints
+     - -0.333 ns, 25 endpoints
+     - -0.060 ns, 3 endpoints
+   * - setup, slow corner
+     - -0.312 ns
+     - +0.112 ns
+     - +0.329 ns
+   * - recovery, aged slow corner
+     - -0.793 ns, 61 endpoints
+     - passes
+     - passes
+   * - hold
+     - passes
+     - +0.092 ns
+     - +0.092 ns
+   * - slew pins, aged slow corner
+     - 59
+     - 88
+     - 88
+   * - flat clock skew, aged slow corner
+     - 0.542 ns (``checks_25``)
+     - 0.696 ns (``checks_27``)
+     - 0.374 ns (``checks_31``)
+
+LVS and faults failed only on their pending rows, which go. The remaining
+setup miss is the reorder buffer's ``after_column[5]`` into ``read_enable[3]``,
+the memory read enable that the RTL keeps as a flop beside each memory. The
+flat timing check (``checks_32``) finds the engines' own setup miss and, across
+the boundary, only a scan input of ``u_engine3`` at -0.073 ns in the functional
+view; flat hold passes at every corner. The clock trunk check (``checks_33``)
+still finds each engine's pin net on Metal2 and Metal3 for about 8 um.
