@@ -793,3 +793,7 @@ flat timing check (``checks_32``) finds the engines' own setup miss and, across
 the boundary, only a scan input of ``u_engine3`` at -0.073 ns in the functional
 view; flat hold passes at every corner. The clock trunk check (``checks_33``)
 still finds each engine's pin net on Metal2 and Metal3 for about 8 um.
+
+``eco_balance.tcl`` repeats the sink walk of ``clock_balance.tcl`` (15 lines,
+with the pins as objects rather than names). Sharing it changes the tree
+stage's inputs, and is left for the next build of the top.

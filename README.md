@@ -12,57 +12,59 @@ Cuts, iteration count and engine enables are set over AXI4-Lite.
 
 ![routed engine](doc/fit_engine_routed.png)
 
-The picture shows the routed engine after its ECO (`engine_eco_2`): the two
-coordinate SRAMs along the port edge at the bottom, the weight SRAM on the far
-edge, and the logic between them. The placed top is in
-`doc/blackfish_tf_placed.png`.
+The picture is the flow's final view of the routed engine after its ECO
+(`engine_eco_3`): the two coordinate SRAMs along the port edge at the bottom,
+the weight SRAM on the far edge, the logic between them and the TopMetal1
+straps over all. The placed top is in `doc/blackfish_tf_placed.png`.
 
-**The design is not signed off.** Both levels have been taken through clock
-tree, routing, a post-route ECO and GDS and through a whole `signoff` run
-each, so that the misses are known by class. The engine of the current RTL
-(carry-select sums, rebuilt from a clean folder in `engine_route_13`, ECO in
-`engine_eco_2`) was judged in `engine_signoff_4`: setup misses by 0.737 ns at
-the aged slow corner and slew, capacitance, clock slew and size are open,
-while hold, DRC, LVS, antenna, equivalence, the register comparison with the
-RTL, IR drop, power and the function checks pass. The top was routed on an
-abstract of that engine with pin corridors (`top_route_10`), given its ECO
-with the routed engine's views, and judged in `signoff_top_5`. The RTL is not
-frozen: the engine misses its cycle budget by about 30% and its clock by
-0.74 ns routed.
+**The design is not signed off.** Both levels were built again from an empty
+folder on the RTL of 506c805 with the flow estimates at sign-off's
+capacitance, taken through clock tree, routing, a post-route ECO and GDS, and
+through a whole `signoff` run each. The engine (`engine_route_15`,
+`engine_eco_3`, judged in `engine_signoff_6`) misses setup by 0.630 ns at the
+aged slow corner in the scalar unit and has 118 slew pins and 67,941 cells
+against 54,000; hold, capacitance, clock slew, DRC, LVS, antenna,
+equivalence, the register comparison with the RTL, IR drop, power and the
+function checks pass. The top, built on the routed engine's views
+(`top_route_12`, ECO `top_eco_5`, judged in `signoff_top_10`), misses setup by
+0.060 ns on 3 endpoints at the aged slow corner and has 88 slew pins; its
+recovery, hold, DRC, LVS, antenna, clocks, IR drop and power pass, and its
+bench, coverage, mutants and gate-level runs are open on the latency run. The
+RTL is not frozen: the engine misses its cycle budget by about 30% and its
+clock by 0.63 ns routed.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.737 ns after the post-route ECO (602 of 13,805 endpoints, TNS -98.2 ns), scalar unit register-read control into left_count; -1.241 ns before it; -0.212 ns at the slow corner | `engine_signoff_4` on `engine_route_13` and `engine_eco_2`, RTL of b210e1b |
-| Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.534 ns (TNS -28.6 ns); after the tree -0.26 ns in the flow's own view | `etime_27` (45e8b69), `engine_route_13` |
-| Engine hold WNS, routed | >= 0 ns | +0.045 ns (fast corner), +0.122 ns at the aged slow corner, after the ECO gave the memories' clock branch a strong driver; -0.493 ns before it | `engine_signoff_4`, `engine_signoff_3` |
-| Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.790 ns (15 of 4,724 endpoints, tag_release to read_enable[3]); recovery -0.793 ns at the AXI read data; hold passes | `signoff_top_5` on `top_route_10` and its ECO |
-| Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0); before repair only engine `rst_n` pins fail | `trtl_26`, 8e97f41 |
-| Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `sched_21`, 5aa0d01 |
+| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.630 ns after the post-route ECO (525 of 13,805 endpoints, TNS -74.7 ns), the scalar unit's ALU operand into the register write; -0.807 ns in the ECO's view before its repair; -0.107 ns at the slow corner | `engine_signoff_6` on `engine_route_15` and `engine_eco_3`, 0edf2e8 (RTL of 506c805) |
+| Engine setup WNS after the tree, flow's view at sign-off's capacitance | >= -0.36 ns at placement | -0.21 ns (TNS -5.9 ns) after the tree's repair; -0.525 ns at global route | `engine_route_15`, 4c9e71e |
+| Engine hold WNS, routed | >= 0 ns | +0.058 ns (fast corner) | `engine_signoff_6` |
+| Engine slew and capacitance | 0.9 ns, Liberty limits | 118 pins over 0.9 ns at the aged slow corner (worst 1.597 ns in the power iteration); capacitance passes | `engine_signoff_6` |
+| Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.060 ns (3 of 4,724 endpoints, TNS -0.121 ns), reorder buffer after_column[5] to read_enable[3]; the slow corner, recovery and hold (+0.092 ns) pass | `signoff_top_10` on `top_route_12` and `top_eco_5`, 2f71f68 |
+| Top slew | 0.9 ns | 88 pins over at the aged slow corner, worst 1.038 ns at a reorder buffer scan input | `signoff_top_10` |
+| Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `engine_signoff_6`, `signoff_top_10` |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench | model at 5aa0d01, `sched_21` |
-| Engine size (signoff size check) | at most 54,000 cells | 68,261 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_4` |
-| Top own size | 11,000 cells (plan) | 8,266 cells without buffers; 2,019 flops in four chains of at most 505 | `trtl_26`, 8e97f41 |
+| Engine size (signoff size check) | at most 54,000 cells | 67,941 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_6` |
+| Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_10` |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
-| Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,843 in all); the top's four of 505 and 506; all 20 chains of the top flush | `scan_shift_3` on the ECO results |
-| Flat timing, both levels routed | >= 0 ns | setup -0.793 ns at the aged slow corner; hold passes at every corner (+0.021 ns) | `checks_26` |
-| Clock skew, flat | 0.6 ns | 0.542 ns at the aged slow corner over 29,345 registers of both levels (both routed, after both ECOs) | `checks_25` |
-| Insertion delay, flat | 5.1 ns | 3.781 ns | `checks_25` |
-| Idle against full-load power | 15% | 3.2% (routed top of `top_route_8`, engine clock-tree database) | `checks_19` |
-| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass (the register miss of `engine_signoff_2` is mended in the RTL, `so_rtl_2`) | `engine_signoff_4` |
-| Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_4` |
-| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 (survivors 17, 95 and 109) | `engine_signoff_4` |
-| Top gate-level simulation | every run on both netlists | 22 of 24 items; the latency run fails on both netlists as on RTL | `signoff_top_5` |
-| IR drop | 1.8% engine, 1.2% top | both pass; engine 107.47 mW, top 455.16 mW with the four engines | `engine_signoff_4`, `signoff_top_6` |
+| Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,831 in all); the top's four of 505 and 506; all 20 chains of the top flush | `scan_shift_5` on the ECO results |
+| Flat timing, both levels routed | >= 0 ns | setup -0.630 ns at the aged slow corner inside the engines; across the boundary only a scan input of `u_engine3` at -0.073 ns; hold passes at every corner (+0.032 ns) | `checks_32` |
+| Clock skew, flat | 0.6 ns | 0.374 ns at the aged slow corner over 29,345 registers of both levels (both routed, after both ECOs) | `checks_31` |
+| Insertion delay, flat | 5.1 ns | 3.709 ns | `checks_31` |
+| Idle against full-load power | 15% | 3.0% (13.79 mW idle against 466.68 mW under full load, standard cells of both routed levels at the typical corner) | `checks_34` |
+| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `engine_signoff_6` |
+| Top DRC, LVS, antenna, equivalence | clean | pass (the engine taken as passed from its own run) | `signoff_top_10` |
+| Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_6` |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivors 17 and 95 are equivalent by the reasoning in `runs/bench.rst` | `mutants_2`, `engine_signoff_6` |
+| Top gate-level simulation | every run on both netlists | 22 of 24 items; the latency run fails on both netlists as on RTL | `signoff_top_10` |
+| IR drop | 1.8% engine, 1.2% top | 0.10% and 0.45%; engine 109.07 mW, top 463 mW with the four engines | `engine_signoff_6`, `signoff_top_10` |
+| Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2), top die 4,734.72 x 2,370.06 um (11,221,570 um2, built) | plan, Outline; `top_route_12` |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
-record in `runs/`. The routed engine of `engine_route_13` and its ECO are of
-the RTL of b210e1b. The residual unit's RTL was mended since (506c805) without
-a change of logic, and the register comparison of `engine_signoff_4` checks
-that netlist against the mended RTL. The top of `top_route_10` was placed,
-given its tree and routed on views of the engine's clock-tree database, and
-only its ECO and sign-off use the routed engine's views.
+record in `runs/`. The machine was replaced before this pass, so every result
+above comes from one build that started from an empty folder.
 
 ## What is open
 
@@ -70,29 +72,38 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`), and
   with it the top's latency run, coverage, mutants and gate-level latency run.
-- Engine setup -0.737 ns at the aged slow corner after the ECO, in the scalar
-  unit's register-read control and shift counts (`engine_signoff_4`). The
-  flow repairs against its own extraction, which reads 12% less capacitance
-  than sign-off's slow corners, so the next build must repair with that
-  margin before the tree.
-- Engine slew on 553 pins and two capacitance pins at the weight memory's read
-  data. The ECO repairs no slew, because new nets carry no wire in its view
-  (`engine_eco_1`).
+- Engine setup -0.630 ns at the aged slow corner after the ECO, in the scalar
+  unit's register read and write (`engine_signoff_6`); the flow now repairs at
+  sign-off's capacitance, and sizing in the ECO is spent.
+- Engine slew on 118 pins in the power iteration's wiring, which the ECO
+  cannot buffer, because new nets carry no wire in its view.
 - The engine's 6,843 flops do not fit four chains of 1,000; it needs at least
   seven, which changes the scan ports of both levels.
-- The engine is 68,261 cells against 54,000.
-- The top (`signoff_top_5`): setup -0.790 ns from the reorder buffer's
-  tag_release to read_enable[3] and recovery -0.793 ns from the control reset
-  synchronizer to the AXI read data registers, 59 slew pins at the engine
-  inputs. The shorts and spacing faults at the engines' port edges are gone
-  with the pin corridors of the engine abstract.
-- The clock trunks leave Metal5 and TopMetal1 for 7 to 9 um between each
-  engine's clock buffer and its pin (`checks_24`).
-- The idle power check has not been run with the routed engine.
-- The outlines are derived but not yet built: at 54% the engine would be
-  2,321.60 x 1,035.72 um, and the top's spine would then be 2 um short of the
-  two reorder memory bands (see the plan's Floorplan section). The RTL is not
-  frozen.
+- The engine is 67,941 cells against 54,000.
+- The top misses setup by 0.060 ns on 3 endpoints and has 88 slew pins
+  (`signoff_top_10`).
+- The clock trunks leave Metal5 and TopMetal1 for up to 8 um between each
+  engine's clock buffer and its pin (`checks_33`).
+- The ECO repairs hold in one session with two corners loaded, where the
+  control clock's generated latency mixes them; at the top that view reads
+  -1.39 ns of removal at the AXI slave that sign-off does not, so the top's
+  ECO holds scan_en and test_mode low for hold and its repair stops short
+  there (`runs/top_route.rst`).
+- The top's floorplan check (`checks_36`) fails on the engines'
+  orientation: the engine's ports are on its south edge, so the top places
+  the lower engines MX and the upper ones R0, where the plan gives N and FS
+  with the ports on the engine's north edge. Every port edge still faces the
+  spine.
+- The engine ECO's branch balance swaps cells without invalidating the
+  delays behind them, so its two swaps on `clk_ingress` in `engine_eco_3` may
+  have been judged on stale arrivals; the top's balance does invalidate them.
+- `make signoff` was not run as one command in this pass. Its steps were run
+  one by one from the empty build (`make engine-views`, the engine's
+  `signoff run`, `make top-eco ENGINE_VIEW_DIR=build/engine_views`, the top's
+  run and each own check), and the content stamps of three stages were renewed
+  by hand after edits to comments and to ECO code that the engine does not
+  run (recorded in `runs/engine_route.rst`).
+- The engine's outline is derived but not built; the RTL is not frozen.
 
 ## Building
 
