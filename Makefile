@@ -485,7 +485,8 @@ ORFS_TOPFLOW_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(
   DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW) ENGINE_VIEWS=$(TOPFLOW_ECO_VIEWS) \
   RCX_RULES=$(ECO_RCX_RULES)
 HASH_INPUTS_top_eco = flow/eco.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/blackfish_tf/eco_balance.tcl
-HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS) $(ECO_RCX_RULES)
+TOP_ECO_HOLD_CASE := test_mode scan_en
+HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS) $(ECO_RCX_RULES) $(TOP_ECO_HOLD_CASE)
 
 # the top's ECO times the functional mode with test_mode held low, as
 # sign-off does; with it free the flow's view carries the reset bypass
@@ -501,7 +502,7 @@ $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha $(BUILD)/blackfis
 	for name in 6_0_routed 6_1_fill 6_final; do cp $(TOPFLOW_RESULTS)/6_final.sdc $(TOPFLOW_ECO_RESULTS)/$$name.sdc; done
 	cp $(TOPFLOW_RESULTS)/1_2_yosys.v $(TOPFLOW_ECO_RESULTS)/
 	$(ORFS_TOPFLOW_ECO) ECO_EXTRACT=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
-	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_HOLD_CASE="test_mode scan_en" \
+	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_HOLD_CASE="$(TOP_ECO_HOLD_CASE)" \
 	  ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_TOPFLOW_ECO) do-6_report
 	$(ORFS_TOPFLOW_ECO) $(TOPFLOW_GDS_ARGS) do-gds
