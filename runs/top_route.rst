@@ -795,5 +795,7 @@ view; flat hold passes at every corner. The clock trunk check (``checks_33``)
 still finds each engine's pin net on Metal2 and Metal3 for about 8 um.
 
 ``eco_balance.tcl`` repeats the sink walk of ``clock_balance.tcl`` (15 lines,
-with the pins as objects rather than names). Sharing it changes the tree
-stage's inputs, and is left for the next build of the top.
+with the pins as objects rather than names) and its reader of the engine's
+view latency. Sharing them changes the tree stage's inputs, and is left for
+the next build of the top. It also reads the head pin's arrival twice before
+its loop, which costs one timing query.

@@ -38,10 +38,12 @@ clock by 0.63 ns routed.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.630 ns after the post-route ECO (525 of 13,805 endpoints, TNS -74.7 ns), the scalar unit's ALU operand into the register write; -0.807 ns in the ECO's view before its repair; -0.107 ns at the slow corner | `engine_signoff_6` on `engine_route_15` and `engine_eco_3`, 0edf2e8 (RTL of 506c805) |
-| Engine setup WNS after the tree, flow's view at sign-off's capacitance | >= -0.36 ns at placement | -0.21 ns (TNS -5.9 ns) after the tree's repair; -0.525 ns at global route | `engine_route_15`, 4c9e71e |
+| Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.534 ns (TNS -28.6 ns); not measured at placement in this pass's build | `etime_27` (45e8b69) |
+| Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.21 ns (TNS -5.9 ns) after the tree's repair; -0.525 ns at global route | `engine_route_15`, 4c9e71e |
 | Engine hold WNS, routed | >= 0 ns | +0.058 ns (fast corner) | `engine_signoff_6` |
 | Engine slew and capacitance | 0.9 ns, Liberty limits | 118 pins over 0.9 ns at the aged slow corner (worst 1.597 ns in the power iteration); capacitance passes | `engine_signoff_6` |
 | Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.060 ns (3 of 4,724 endpoints, TNS -0.121 ns), reorder buffer after_column[5] to read_enable[3]; the slow corner, recovery and hold (+0.092 ns) pass | `signoff_top_10` on `top_route_12` and `top_eco_5`, 2f71f68 |
+| Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this pass's build | `trtl_26`, 8e97f41 |
 | Top slew | 0.9 ns | 88 pins over at the aged slow corner, worst 1.038 ns at a reorder buffer scan input | `signoff_top_10` |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `engine_signoff_6`, `signoff_top_10` |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
