@@ -152,7 +152,9 @@ $(BUILD)/fit_engine/final.done: $(BUILD)/fit_engine/route.done
 engine-final: $(BUILD)/fit_engine/final.done
 
 # engine: post-route ECO on extracted parasitics, in a flow variant of its
-# own, then the flow's final report and GDS on the result
+# own, in two rounds, each routed and extracted again: the drivers that
+# sizing cannot mend (flow/eco_drivers.tcl), then sizing and hold repair;
+# then the flow's final report and GDS on the result
 # The ECO and the final report extract with the kit's own rules, as sign-off
 # does. They read the routed engine exactly as the platform's did (-0.831 ns);
 # the gap to sign-off's -1.241 ns is its 12% capacitance at the slow corners.
@@ -160,17 +162,20 @@ ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patt
 ENGINE_ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/fit_engine/eco
 ORFS_ENGINE_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW_VARIANT=eco RCX_RULES=$(ECO_RCX_RULES) \
   $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
-HASH_INPUTS_engine_eco = flow/eco.tcl flow/eco_extract.tcl flow/clock_branches.tcl
+HASH_INPUTS_engine_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl
 HASH_SETTINGS_engine_eco = $(ECO_RCX_RULES)
 
 $(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.sha
 	rm -rf $(ENGINE_ECO_RESULTS)
 	mkdir -p $(ENGINE_ECO_RESULTS)
 	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_0_routed.odb
-	for name in 6_0_routed 6_1_fill 6_final; do cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/$$name.sdc; done
+	for name in 6_0_routed 6_0_drivers 6_1_fill 6_final; do cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/$$name.sdc; done
 	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/
 	$(ORFS_ENGINE_ECO) ECO_EXTRACT=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
-	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_OUTPUT=6_0_drivers \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_drivers
+	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_INPUT=6_0_drivers \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ENGINE_ECO) do-6_report
 	$(ORFS_ENGINE_ECO) do-gds
 	touch $@
@@ -476,7 +481,7 @@ $(TOPFLOW)/final.done: $(TOPFLOW)/route.done
 
 top-final: $(TOPFLOW)/final.done
 
-# top: post-route ECO on extracted parasitics, as the engine's, with the
+# top: post-route ECO on extracted parasitics in two rounds, as the engine's, with the
 # engine's routed views when ENGINE_VIEW_DIR names them
 TOPFLOW_ECO_RESULTS := $(TOPFLOW)/results/ihp-sg13g2/blackfish_tf/eco
 TOPFLOW_ECO_VIEWS = $(if $(ENGINE_VIEW_DIR),$(abspath $(ENGINE_VIEW_DIR)),$(CURDIR)/$(TOPFLOW_VIEWS))
@@ -484,7 +489,7 @@ ORFS_TOPFLOW_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(
   WORK_HOME=$(CURDIR)/$(TOPFLOW) NUM_CORES=$(TOPFLOW_THREADS) FLOW_VARIANT=eco TECH_DIR=$(CURDIR)/$(TECH) LOAD_ADDITIONAL_FILES=0 \
   DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW) ENGINE_VIEWS=$(TOPFLOW_ECO_VIEWS) \
   RCX_RULES=$(ECO_RCX_RULES)
-HASH_INPUTS_top_eco = flow/eco.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/blackfish_tf/eco_balance.tcl
+HASH_INPUTS_top_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/blackfish_tf/eco_balance.tcl
 TOP_ECO_HOLD_CASE := test_mode scan_en
 HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS) $(ECO_RCX_RULES) $(TOP_ECO_HOLD_CASE)
 
@@ -499,10 +504,12 @@ $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha $(BUILD)/blackfis
 	rm -rf $(TOPFLOW_ECO_RESULTS)
 	mkdir -p $(TOPFLOW_ECO_RESULTS)
 	cp $(TOPFLOW_RESULTS)/6_final.odb $(TOPFLOW_ECO_RESULTS)/6_0_routed.odb
-	for name in 6_0_routed 6_1_fill 6_final; do cp $(TOPFLOW_RESULTS)/6_final.sdc $(TOPFLOW_ECO_RESULTS)/$$name.sdc; done
+	for name in 6_0_routed 6_0_drivers 6_1_fill 6_final; do cp $(TOPFLOW_RESULTS)/6_final.sdc $(TOPFLOW_ECO_RESULTS)/$$name.sdc; done
 	cp $(TOPFLOW_RESULTS)/1_2_yosys.v $(TOPFLOW_ECO_RESULTS)/
 	$(ORFS_TOPFLOW_ECO) ECO_EXTRACT=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
-	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_HOLD_CASE="$(TOP_ECO_HOLD_CASE)" \
+	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=drivers ECO_OUTPUT=6_0_drivers \
+	  ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_drivers
+	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_HOLD_CASE="$(TOP_ECO_HOLD_CASE)" ECO_INPUT=6_0_drivers \
 	  ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_TOPFLOW_ECO) do-6_report
 	$(ORFS_TOPFLOW_ECO) $(TOPFLOW_GDS_ARGS) do-gds

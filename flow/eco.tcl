@@ -1,5 +1,16 @@
+# A round reads ECO_INPUT (6_0_routed) with its extraction and writes
+# ECO_OUTPUT (6_1_fill) with its own. With ECO_STEP=drivers it mends the
+# drivers that sizing cannot (flow/eco_drivers.tcl) and repairs nothing else,
+# since the new nets carry no parasitics in this session.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_0_routed"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_1_fill"}]
+set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+if {$eco_step ni {drivers repair}} {
+  error "eco: unknown ECO_STEP $eco_step"
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+load_design $eco_input.odb $eco_input.sdc
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/clock_branches.tcl
 
@@ -21,7 +32,7 @@ proc eco_report {step} {
 # of its own, because extraction drops the router's patches and detailed
 # route then stops on the wires left (DRT-1010)
 foreach name $::env(CORNERS) {
-  read_spef -corner $name $::env(RESULTS_DIR)/6_0_routed.$name.spef
+  read_spef -corner $name $::env(RESULTS_DIR)/$eco_input.$name.spef
 }
 eco_report "routed"
 
@@ -159,14 +170,21 @@ if {[llength $test_ports]} {
   set_case_analysis 0 $test_ports
 }
 eco_report "functional setup view"
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
-if {[llength $test_ports]} {
-  unset_case_analysis $test_ports
+if {$eco_step eq "drivers"} {
+  source $::env(PROJECT_ROOT)/flow/eco_drivers.tcl
+  if {[llength $test_ports]} {
+    unset_case_analysis $test_ports
+  }
+} else {
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
+  if {[llength $test_ports]} {
+    unset_case_analysis $test_ports
+  }
+  if {[info exists ::env(ECO_HOLD_CASE)]} {
+    set_case_analysis 0 [get_ports $::env(ECO_HOLD_CASE)]
+  }
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 }
-if {[info exists ::env(ECO_HOLD_CASE)]} {
-  set_case_analysis 0 [get_ports $::env(ECO_HOLD_CASE)]
-}
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
 # only new and resized cells move in legalization
 set locked {}
@@ -232,10 +250,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb
 
 # final figures on the new extraction, once the database is written
 source $::env(PROJECT_ROOT)/flow/eco_extract.tcl
-read_corner_parasitics $::env(RESULTS_DIR)/6_1_fill 1
+read_corner_parasitics $::env(RESULTS_DIR)/$eco_output 1
 eco_report "after the ECO"
 report_check_types -max_slew -max_capacitance -violators

@@ -1,0 +1,167 @@
+# Drivers that the ECO's sizing cannot mend: the first round of flow/eco.tcl
+# (ECO_STEP=drivers) sources this on the extracted parasitics, routes the
+# result and extracts it again for the second round's sizing and hold repair.
+#
+# The kit has a single drive strength of nand3, nand4, a221oi, a22oi, o21ai,
+# xor2, xnor2, mux4 and others, and sizing-only repair leaves them driving
+# long wires: the engine's worst path after its ECO ran through a nand3_1
+# driving 70 fF at 1.01 ns of slew and 1.06 ns of delay, and the worst slew
+# pins were the outputs of such cells and of one-strength flops
+# (engine_signoff_6). Every driver on a failing setup path whose slew exceeds
+# the path target, and every driver whose net exceeds the slew target, is
+# made stronger in its own family where the kit has one; otherwise, above the
+# buffer limit, a buffer is put at the driver and drives the old net, which
+# keeps its wire, so that the driver's new net is a short one.
+
+set eco_slew_target 0.72e-9
+set eco_path_slew 0.45e-9
+set eco_path_count 3000
+set ::eco_buffer_slew 0.6e-9
+
+# the next stronger master of a cell's family, or ""
+proc eco_stronger {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family drive]} {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if {$next > $drive && [[ord::get_db] findMaster ${family}_$next] ne "NULL"} {
+      return ${family}_$next
+    }
+  }
+  return ""
+}
+
+# worst late slew over the pins of an odb net, in seconds
+proc eco_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin [$iterm getName /]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return [expr {$worst * 1e-9}]
+}
+
+# the driving iterm of a signal net that this stage may change, or ""
+proc eco_driver {net} {
+  if {[$net getSigType] ni {SIGNAL}} {
+    return ""
+  }
+  if {[string match -nocase *clk* [$net getName]] || [$net isSpecial]} {
+    return ""
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  if {$driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch] || [string match -nocase *clk* [$inst getName]]} {
+    return ""
+  }
+  if {[regexp {^sg13g2_(tie|dlygate|slgcp|lgcp|antenna)} [$master getName]]} {
+    return ""
+  }
+  return $driver
+}
+
+# Makes one driver stronger. A cell of a family with several strengths steps
+# up while its net misses the target, timed again after each step; a cell of
+# a single strength gets a buffer at its own location when its slew exceeds
+# the buffer limit, sized by that slew before the change, since this session
+# keeps the old net's parasitics on the driver and none on the new nets: the
+# ECO's next round times the buffers on a new extraction.
+proc eco_strengthen {driver target} {
+  set name [$driver getName /]
+  if {[dict exists $::eco_done $name]} {
+    return
+  }
+  dict set ::eco_done $name 1
+  set inst [$driver getInst]
+  set net [$driver getNet]
+  set old [[$inst getMaster] getName]
+  set slew [eco_net_slew $net]
+  set master $old
+  while {[eco_net_slew $net] > $target} {
+    set next [eco_stronger $master]
+    if {$next eq ""} {
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    set master $next
+  }
+  if {$master ne $old} {
+    dict incr ::eco_driver_counts sized
+    puts [format "eco: driver %s %s -> %s, %.3f -> %.3f ns" $name $old $master [expr {$slew * 1e9}] [expr {[eco_net_slew $net] * 1e9}]]
+    return
+  }
+  if {[eco_stronger $old] ne "" || [string match sg13g2_buf_* $old] || $slew <= $::eco_buffer_slew} {
+    # the strongest of a family that has several: a buffer ahead of the
+    # loads would add its own delay without more drive than the driver has
+    return
+  }
+  set bmaster [expr {$slew > 1.2e-9 || [llength [$net getITerms]] > 8 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $bmaster -net [get_nets [$net getName]] \
+    -location [list [to_um $x] [to_um $y]] -buffer_name eco_drive -net_name eco_drive_net
+  dict incr ::eco_driver_counts buffered
+  puts [format "eco: driver %s (%s) at %.3f ns gets %s" $name $old [expr {$slew * 1e9}] $bmaster]
+}
+
+set ::eco_driver_counts [dict create sized 0 buffered 0]
+set ::eco_done [dict create]
+set block [ord::get_db_block]
+
+# both lists are taken before any change
+set path_drivers {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count $eco_path_count \
+                    -endpoint_path_count 1 -sort_by_slack] {
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_driver] || [$pin is_top_level_port]} {
+      continue
+    }
+    if {[get_property $pin slew_max] * 1e-9 > $eco_path_slew} {
+      lappend path_drivers [sta::sta_to_db_pin $pin]
+    }
+  }
+}
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[eco_driver $net] ne "" && [eco_net_slew $net] > $eco_slew_target} {
+    lappend slow_nets $net
+  }
+}
+set path_drivers [lsort -unique $path_drivers]
+puts "eco: [llength $path_drivers] drivers over [format %.2f [expr {$eco_path_slew * 1e9}]] ns on failing setup paths"
+puts "eco: [llength $slow_nets] nets over [format %.2f [expr {$eco_slew_target * 1e9}]] ns of slew"
+
+foreach iterm $path_drivers {
+  if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [eco_driver [$iterm getNet]]
+  if {$driver ne ""} {
+    eco_strengthen $driver $eco_path_slew
+  }
+}
+foreach net $slow_nets {
+  set driver [eco_driver $net]
+  if {$driver ne ""} {
+    eco_strengthen $driver $eco_slew_target
+  }
+}
+puts "eco: drivers: [dict get $::eco_driver_counts sized] made stronger, [dict get $::eco_driver_counts buffered] buffered"
