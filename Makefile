@@ -298,7 +298,7 @@ ORFS_TOPFLOW = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW
   WORK_HOME=$(CURDIR)/$(TOPFLOW) NUM_CORES=$(TOPFLOW_THREADS) FLOW_VARIANT=base TECH_DIR=$(CURDIR)/$(TECH) LOAD_ADDITIONAL_FILES=0 \
   DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW)
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-grt-fault top-route top-final top-eco top-timing top-check top-check-fault top-early top-picture top
+.PHONY: routed-pictures top-views top-synth top-floorplan top-place top-cts top-grt top-grt-fault top-route top-final top-eco top-timing top-check top-check-fault top-early top-picture top
 
 # the engine's views come from the newest of its databases with placed pins:
 # with its tree, placed, globally placed, or the floorplan with its pins. A
@@ -516,6 +516,12 @@ $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha $(BUILD)/blackfis
 	touch $@
 
 top-eco: $(TOPFLOW)/eco.done
+
+# pictures of both routed levels for doc/: the flow's final view after each
+# level's ECO, scaled down with ImageMagick
+routed-pictures: $(BUILD)/fit_engine/eco.done $(TOPFLOW)/eco.done
+	convert $(BUILD)/reports/ihp-sg13g2/fit_engine/eco/final_all.webp.png -resize 1000x -colors 256 doc/fit_engine_routed.png
+	convert $(TOPFLOW)/reports/ihp-sg13g2/blackfish_tf/eco/final_all.webp.png -resize 1000x -colors 256 doc/blackfish_tf_routed.png
 
 top-early: $(TOPFLOW)/place.done
 	signoff run signoff/blackfish_tf.toml --early $(TOPFLOW_PLACED) --out $(TOPFLOW)/early_top

@@ -15,7 +15,7 @@ step top_signoff signoff run signoff/blackfish_tf.toml --out build/signoff/black
 
 # own checks
 step engine_floorplan make check-engine STAGE=6_final
-step top_floorplan make top-check
+step top_floorplan make top-check ENGINE_VIEW_DIR=build/engine_views
 step reset_xcheck scripts/reset_xcheck.sh
 step scan_shift make check-scan-shift
 step clock_tree make check-clock-tree
