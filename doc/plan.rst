@@ -260,6 +260,12 @@ The engine's core is (W - 40 um) / 2 wide. With engines 1,043.28 um high the
 spine is 275.94 um, which holds the 273.94 um that the two bands beside the
 reorder memories need.
 
+The top of ``top_route_13`` measured the engine of ``engine_eco_4`` at
+1,308,562 um2 (cells and memories) and its own synthesized cells at 187,152
+um2 with 385,067 um2 of memories, and the same rules gave it a core of
+4,726.08 x 2,362.50 um at 52.0% flat and a die of 4,735.68 x 2,370.06 um
+(11,223,846 um2), on which it is built.
+
 The engines sit in two rows of two. ``u_engine0`` (south-west) and
 ``u_engine1`` (south-east) are in orientation N, ``u_engine2`` (north-west)
 and ``u_engine3`` (north-east) in FS, so that every engine's port edge faces

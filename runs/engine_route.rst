@@ -733,6 +733,76 @@ comparison, IR drop, power, bench, coverage, gate-level simulation and mutants
 pass. The remaining slew misses are in the power iteration's wiring, where the
 ECO cannot buffer.
 
+Driver ECO
+----------
+
+``engine_signoff_6`` left the worst path running through a ``nand3_1`` that
+drove 70 fF at 1.01 ns of slew and 1.06 ns of delay, and most slew misses on
+the outputs of cells and flops of one strength or of the weakest of their
+family. Sizing alone cannot help the kit's one-strength cells (nand3, nand4,
+a221oi, a22oi, o21ai, xor2, xnor2 and others), and a buffer chosen in the
+ECO's session sees no wire on its new net. ``flow/eco_drivers.tcl`` is the
+first round of the ECO (``ECO_STEP=drivers``): every driver on a failing setup
+path over 0.45 ns of slew and every driver of a net over 0.72 ns steps up in
+its own family until its net meets the target, timed again after each step;
+a one-strength driver over 0.6 ns gets a buffer at its own location that
+drives the old net, so that the old wire keeps its parasitics and the new net
+is short. The round is routed and extracted, and the second round sizes and
+repairs hold on the new extraction.
+
+A first try took the list of path drivers by instance name and stopped on an
+escaped name (``fields[40]``); the drivers are now taken as database pins. A
+second try extracted with each module path written once in the SPEF, on the
+reading that the ECO's session names cells inside modules so; it found as
+many unmatched names the other way, and was stopped and taken back. About 190
+nets a corner find no parasitics when an extraction is read back (STA-1650),
+either way: the memory read buffers' nets and two delay cells of the ingress
+branch. The database itself holds their names with the module's path twice
+(``u_store/u_weight/u_store/u_weight/u_mem_read_buffer42989``), because
+``flow/fit_engine/electrical.tcl`` and ``flow/eco.tcl`` give ``insert_buffer``
+names that carry the path, and the tool puts the path in front again. Sign-off
+reads the database and its SPEF the same way, and a timing session built like
+sign-off's (``read_db``, ``read_spef``) reproduced its -0.630 ns of
+``engine_signoff_6`` with 544 such warnings, so those short nets carry no wire
+in sign-off's figures either. The ECO's ``eco_drive`` buffers are named
+without the path and are not among them.
+
+``engine_eco_4`` (``make engine-eco`` at 53213c3 on ``engine_route_15``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - extraction of the routed engine
+     - -0.807 ns, TNS -184.9 ns, 119 slew pins
+   * - first round
+     - 172 drivers on failing paths and 318 nets over 0.72 ns listed; 310
+       drivers made stronger (149 of them ``sdfrbpq_1`` to ``_2``), 95
+       buffered; 97 new cells, 1,379 nets routed again
+   * - extraction of the first round
+     - -0.721 ns, TNS -106.1 ns, 11 slew pins
+   * - second round
+     - sizing and pin swaps to -0.310 ns in its view (97 endpoints, 186
+       resized, 94 swaps), 4 hold buffers; 648 nets routed again
+   * - own timing of the result, aged slow corner alone
+     - -0.560 ns, TNS -27.5 ns, 11 slew pins
+
+The second round's -0.310 ns in its own view came out at -0.560 ns once
+routed, as -0.411 ns did at -0.630 ns in ``engine_eco_3``. One cause is seen
+in the slew report: ``u_scalar/u_power_iteration/place32063``, stepped from
+``buf_1`` to ``buf_2`` at 0.812 ns and timed at 0.420 ns, reads 1.222 ns at its
+output after the net was routed again, so that net came back longer than it
+was. ``wires_1`` compares the detailed-route length of every net
+(``report_wire_length -detailed_route``) on the routed engine and on the ECO's
+result: 2,184 nets changed, 490,224 um before and 500,575 um after (+2.1%);
+49 grew by more than a fifth and more than 20 um, and 9 shrank so. The worst
+are ``u_scalar/u_power_iteration/net32062`` (483 to 1,667 um, the net of the
+worst slew pin), ``u_scalar/register_q[261]`` (493 to 1,295 um) and
+``u_scalar/net35673`` (345 to 1,035 um). The incremental global route sends
+some destroyed nets round the crowded scalar unit; nets whose pins did not
+move could keep their guides, which is not tried yet.
+
 Content stamps renewed by hand
 ------------------------------
 

@@ -799,3 +799,58 @@ with the pins as objects rather than names) and its reader of the engine's
 view latency. Sharing them changes the tree stage's inputs, and is left for
 the next build of the top. It also reads the head pin's arrival twice before
 its loop, which costs one timing query.
+
+Top on the engine of the driver ECO
+-----------------------------------
+
+``top_route_13`` is the top built again from synthesis
+(``make top-eco ENGINE_VIEW_DIR=build/engine_views`` at 53213c3, four
+threads), because the routed engine's views of ``engine_eco_4`` are new. The
+tree's balance read the engine's register latency as 2.497 ns from its
+database and put the means at 4.053 ns (engines), 4.012 (ungated), 4.005
+(datapath) and 4.034 (control); detailed routing ended with no violation.
+
+Its ECO (``top_eco_6``) ran in the two rounds of ``flow/eco_drivers.tcl``.
+The first read the extraction at -0.687 ns in the functional view with 15
+slew pins; the balance moved the ungated, datapath and control branches from
+0.604, 0.470 and 0.687 ns after the engines to within 0.09 ns; 25 drivers on
+failing paths and 38 nets over 0.72 ns were listed, 26 drivers made stronger
+and 19 buffered, and 160 nets routed again. The second round read -0.459 ns
+and 3 slew pins, and sizing reached +0.013 ns in its view (11 resized, 6 pin
+swaps). Its hold view, with two corners loaded, read -1.695 ns at the control
+registers' scan inputs and the AXI read data; the repair added about 300
+buffers and stopped at -1.301 ns (RSZ-0064), the mixed-corner reading of the
+control clock that sign-off does not share (see above). 306 new cells, 555
+nets routed again.
+
+``signoff_top_11`` (``signoff run signoff/blackfish_tf.toml -j 4 --record``)
+ends::
+
+  SIGNOFF OPEN blackfish_tf (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, slack, electrical, levels, goals; not applicable: frozen, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_top_10``
+     - ``signoff_top_11``
+   * - setup, aged slow corner
+     - -0.060 ns, 3 endpoints, TNS -0.121 ns
+     - -0.095 ns, 4 endpoints, TNS -0.201 ns
+   * - hold
+     - +0.092 ns
+     - +0.091 ns
+   * - slew pins, aged slow corner
+     - 88
+     - 3, worst 0.925 ns
+   * - power, IR drop
+     - 463.20 mW, 0.45%
+     - 461.72 mW, 0.45%
+
+The setup miss is again the memory read enable (``tag_release`` into
+``read_enable[3]``), a flop beside the memory at the far end of the spine
+whose input comes through seven wire buffers; the ECO's view had it met at
++0.013 ns before the second round's routing. The bench, coverage, mutants and
+gate-level items are open on the latency run, the levels item on the engine's
+own run (``engine_signoff_7``) and the goals on the sustained rate and the
+unmeasured latency.

@@ -13,56 +13,61 @@ Cuts, iteration count and engine enables are set over AXI4-Lite.
 ![routed engine](doc/fit_engine_routed.png)
 
 The picture is the flow's final view of the routed engine after its ECO
-(`engine_eco_3`): the two coordinate SRAMs along the port edge at the bottom,
-the weight SRAM on the far edge, the logic between them and the TopMetal1
-straps over all. The placed top is in `doc/blackfish_tf_placed.png`.
+(`engine_eco_4`, `make routed-pictures`): the two coordinate SRAMs along the
+port edge at the bottom, the weight SRAM on the far edge, the logic between
+them and the TopMetal1 straps over all. The routed top (`top_eco_6`) is in
+`doc/blackfish_tf_routed.png`, the placed top in `doc/blackfish_tf_placed.png`.
 
-**The design is not signed off.** Both levels were built again from an empty
+**The design is not signed off.** Both levels were built from an empty
 folder on the RTL of 506c805 with the flow estimates at sign-off's
-capacitance, taken through clock tree, routing, a post-route ECO and GDS, and
-through a whole `signoff` run each. The engine (`engine_route_15`,
-`engine_eco_3`, judged in `engine_signoff_6`) misses setup by 0.630 ns at the
-aged slow corner in the scalar unit and has 118 slew pins and 67,941 cells
-against 54,000; hold, capacitance, clock slew, DRC, LVS, antenna,
-equivalence, the register comparison with the RTL, IR drop, power and the
-function checks pass. The top, built on the routed engine's views
-(`top_route_12`, ECO `top_eco_5`, judged in `signoff_top_10`), misses setup by
-0.060 ns on 3 endpoints at the aged slow corner and has 88 slew pins; its
-recovery, hold, DRC, LVS, antenna, clocks, IR drop and power pass, and its
-bench, coverage, mutants and gate-level runs are open on the latency run. The
-RTL is not frozen: the engine misses its cycle budget by about 30% and its
-clock by 0.63 ns routed.
+capacitance, taken through clock tree, routing, a post-route ECO in two
+rounds and GDS, and through a whole `signoff` run each. The engine
+(`engine_route_15`, `engine_eco_4`, judged in `engine_signoff_7`) misses setup
+by 0.560 ns at the aged slow corner in the scalar unit and has 11 slew pins
+and 67,941 cells against 54,000, so its verdict is open; hold, capacitance,
+clock slew, DRC, LVS, antenna, equivalence, the register comparison with the
+RTL, IR drop, power and the function checks pass. The top, built on the
+routed engine's views (`top_route_13`, ECO `top_eco_6`, judged in
+`signoff_top_11`), misses setup by 0.095 ns on 4 endpoints at the aged slow
+corner and has 3 slew pins; its recovery, hold, DRC, LVS, antenna, faults,
+clocks, IR drop and power pass, and its bench, coverage, mutants and
+gate-level runs are open on the latency run. `make signoff` was started as
+one command on a clean checkout of 0b0c228 (`full_1`); its engine steps (to
+GDS and views in 7,326 s, then the engine's `signoff run`) gave the figures of
+`engine_signoff_6` to the picosecond, and its top and own-check steps had not
+ended when this was written. The RTL is not frozen: the engine misses its
+cycle budget by about 30% and its clock by 0.56 ns routed.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.630 ns after the post-route ECO (525 of 13,805 endpoints, TNS -74.7 ns), the scalar unit's ALU operand into the register write; -0.807 ns in the ECO's view before its repair; -0.107 ns at the slow corner | `engine_signoff_6` on `engine_route_15` and `engine_eco_3`, 0edf2e8 (RTL of 506c805) |
+| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.560 ns after the two-round post-route ECO (236 of 13,805 endpoints, TNS -27.6 ns), across the scalar unit from address_high[11] to right_count[48]; -0.807 ns on the extracted engine before the ECO; -0.033 ns at the slow corner (8 endpoints) | `engine_signoff_7` on `engine_route_15` and `engine_eco_4`, 53213c3 (RTL of 506c805) |
 | Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.534 ns (TNS -28.6 ns); not measured at placement in this pass's build | `etime_27` (45e8b69) |
 | Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.21 ns (TNS -5.9 ns) after the tree's repair; -0.525 ns at global route | `engine_route_15`, 4c9e71e |
-| Engine hold WNS, routed | >= 0 ns | +0.058 ns (fast corner) | `engine_signoff_6` |
-| Engine slew and capacitance | 0.9 ns, Liberty limits | 118 pins over 0.9 ns at the aged slow corner (worst 1.597 ns in the power iteration); capacitance passes | `engine_signoff_6` |
-| Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.060 ns (3 of 4,724 endpoints, TNS -0.121 ns), reorder buffer after_column[5] to read_enable[3]; the slow corner, recovery and hold (+0.092 ns) pass | `signoff_top_10` on `top_route_12` and `top_eco_5`, 2f71f68 |
+| Engine hold WNS, routed | >= 0 ns | +0.058 ns (fast corner) | `engine_signoff_7` |
+| Engine slew and capacitance | 0.9 ns, Liberty limits | 11 pins over 0.9 ns at the aged slow corner (worst 1.479 ns in the power iteration), 118 before the ECO's driver round; capacitance passes | `engine_signoff_7` |
+| Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.095 ns (4 of 4,724 endpoints, TNS -0.201 ns), reorder buffer tag_release to read_enable[3]; the slow corner, recovery and hold (+0.091 ns) pass; -0.060 ns in `signoff_top_10` | `signoff_top_11` on `top_route_13` and `top_eco_6`, 53213c3 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this pass's build | `trtl_26`, 8e97f41 |
-| Top slew | 0.9 ns | 88 pins over at the aged slow corner, worst 1.038 ns at a reorder buffer scan input | `signoff_top_10` |
-| Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `engine_signoff_6`, `signoff_top_10` |
+| Top slew | 0.9 ns | 3 pins over at the aged slow corner, worst 0.925 ns at a wire buffer of the reorder memory `u_rob2`; 88 before the ECO's driver round | `signoff_top_11` |
+| Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `engine_signoff_7`, `signoff_top_11` |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench | model at 5aa0d01, `sched_21` |
-| Engine size (signoff size check) | at most 54,000 cells | 67,941 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_6` |
-| Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_10` |
+| Engine size (signoff size check) | at most 54,000 cells | 67,941 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_7` |
+| Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_11` |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
-| Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,831 in all); the top's four of 505 and 506; all 20 chains of the top flush | `scan_shift_5` on the ECO results |
+| Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,831 in all); the top's four of 505 and 506; all 20 chains of the top flush | `scan_shift_6` on the ECO results |
 | Flat timing, both levels routed | >= 0 ns | setup -0.630 ns at the aged slow corner inside the engines; across the boundary only a scan input of `u_engine3` at -0.073 ns; hold passes at every corner (+0.032 ns) | `checks_32` |
-| Clock skew, flat | 0.6 ns | 0.374 ns at the aged slow corner over 29,345 registers of both levels (both routed, after both ECOs) | `checks_31` |
-| Insertion delay, flat | 5.1 ns | 3.709 ns | `checks_31` |
+| Clock skew, flat | 0.6 ns | 0.408 ns at the aged slow corner over 29,345 registers of both levels (both routed, after both ECOs) | `checks_37` |
+| Insertion delay, flat | 5.1 ns | 3.655 ns | `checks_37` |
 | Idle against full-load power | 15% | 3.0% (13.79 mW idle against 466.68 mW under full load, standard cells of both routed levels at the typical corner) | `checks_34` |
-| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `engine_signoff_6` |
-| Top DRC, LVS, antenna, equivalence | clean | pass (the engine taken as passed from its own run) | `signoff_top_10` |
-| Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_6` |
-| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivors 17 and 95 are equivalent by the reasoning in `runs/bench.rst` | `mutants_2`, `engine_signoff_6` |
-| Top gate-level simulation | every run on both netlists | 22 of 24 items; the latency run fails on both netlists as on RTL | `signoff_top_10` |
-| IR drop | 1.8% engine, 1.2% top | 0.10% and 0.45%; engine 109.07 mW, top 463 mW with the four engines | `engine_signoff_6`, `signoff_top_10` |
-| Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2), top die 4,734.72 x 2,370.06 um (11,221,570 um2, built) | plan, Outline; `top_route_12` |
+| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `engine_signoff_7` |
+| Top DRC, LVS, antenna, equivalence | clean | pass (the engine taken as passed from its own run) | `signoff_top_11` |
+| Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_7` |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivors 17 and 95 are equivalent by the reasoning in `runs/bench.rst` | `mutants_2`, `engine_signoff_7` |
+| Top gate-level simulation | every run on both netlists | 22 of 24 items; the latency run fails on both netlists as on RTL | `signoff_top_11` |
+| IR drop | 1.8% engine, 1.2% top | 0.10% and 0.45%; engine 109.10 mW, top 461.72 mW with the four engines | `engine_signoff_7`, `signoff_top_11` |
+| Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`), top die 4,735.68 x 2,370.06 um (11,223,846 um2, built) | plan, Outline; `top_route_13` |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
 record in `runs/`. The machine was replaced before this pass, so every result
@@ -74,18 +79,33 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`), and
   with it the top's latency run, coverage, mutants and gate-level latency run.
-- Engine setup -0.630 ns at the aged slow corner after the ECO, in the scalar
-  unit's register read and write (`engine_signoff_6`); the flow now repairs at
-  sign-off's capacitance, and sizing in the ECO is spent.
-- Engine slew on 118 pins in the power iteration's wiring, which the ECO
-  cannot buffer, because new nets carry no wire in its view.
+- Engine setup -0.560 ns at the aged slow corner after the two-round ECO,
+  on paths across the scalar unit's width and through its register read and
+  write (`engine_signoff_7`). The ECO's second round reached -0.310 ns in its
+  own view and lost 0.25 ns when its nets were routed again, as the single
+  round of `engine_eco_3` did. The rerouted nets came back 2.1% longer in
+  all, and 49 of the 2,184 grew by more than a fifth and 20 um, up to 3.5
+  times (483 to 1,667 um on the worst slew net; `wires_1`,
+  `runs/engine_route.rst`, Driver ECO).
+- Engine slew on 11 pins (118 before the driver round), the worst on a net
+  whose buffer the ECO stepped up and whose wire came back longer.
+- About 190 nets a corner find no parasitics when an extraction is read
+  back (STA-1650), in the ECO's sessions and, by the same reading of the
+  database and its SPEF, in sign-off's timing: the memory read buffers' nets
+  and two delay cells of the ingress branch. The flow named those cells and
+  nets with their module's path (`flow/fit_engine/electrical.tcl`,
+  `flow/eco.tcl`), which the database then holds twice. The nets are short,
+  between each SRAM's read data and the flop beside it, but their wire is
+  missing from every timing figure; naming them without the path needs the
+  engine rebuilt from global route.
 - The engine's 6,843 flops do not fit four chains of 1,000; it needs at least
   seven, which changes the scan ports of both levels.
 - The engine is 67,941 cells against 54,000.
-- The top misses setup by 0.060 ns on 3 endpoints and has 88 slew pins
-  (`signoff_top_10`).
-- The clock trunks leave Metal5 and TopMetal1 for up to 8 um between each
-  engine's clock buffer and its pin (`checks_33`).
+- The top misses setup by 0.095 ns on 4 endpoints at the memory read
+  enable and has 3 slew pins (`signoff_top_11`).
+- The clock trunks leave Metal5 and TopMetal1 for up to 8.3 um between each
+  engine's clock buffer and its pin, and for 16.3 um on the west trunk net
+  (`checks_38`).
 - The ECO repairs hold in one session with two corners loaded, where the
   control clock's generated latency mixes them; at the top that view reads
   -1.39 ns of removal at the AXI slave that sign-off does not, so the top's
@@ -97,14 +117,20 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   with the ports on the engine's north edge. Every port edge still faces the
   spine.
 - The engine ECO's branch balance swaps cells without invalidating the
-  delays behind them, so its two swaps on `clk_ingress` in `engine_eco_3` may
-  have been judged on stale arrivals; the top's balance does invalidate them.
-- `make signoff` was not run as one command in this pass. Its steps were run
-  one by one from the empty build (`make engine-views`, the engine's
-  `signoff run`, `make top-eco ENGINE_VIEW_DIR=build/engine_views`, the top's
-  run and each own check), and the content stamps of three stages were renewed
-  by hand after edits to comments and to ECO code that the engine does not
-  run (recorded in `runs/engine_route.rst`).
+  delays behind them. A probe on the engine's ECO database showed a swap on a
+  data path timed again at once (a `buf_8` to `buf_2`: slew 0.148 to 0.438 ns,
+  slack -0.746 to -0.988 ns, without an invalidation), but clock arrivals
+  behind a swap were not probed; the top's balance does invalidate them, as
+  its control clock did not follow.
+- `make signoff` has not yet ended as one command: `full_1` (a clean
+  checkout of 0b0c228) passed its engine steps and was still running when
+  this was written. In it, the top's floorplan check is run without the
+  engine's routed views, so that make builds the top's placement again from
+  the engine's database before checking it; `scripts/signoff.sh` now passes
+  the views (7a11014). The results above come from the build of the previous
+  pass, whose stages were run one by one with three content stamps renewed
+  by hand (`runs/engine_route.rst`), with the engine's ECO, its views, the
+  top and both sign-off runs run again in this pass.
 - The engine's outline is derived but not built; the RTL is not frozen.
 
 ## Building
@@ -112,7 +138,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 The tools are those of this machine: the `signoff` command (the project's
 sign-off, which the project needs and does not wrap), OpenROAD and
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Tcl and Python 3 with NumPy, and the IHP SG13G2 kit in
+Icarus Verilog, KLayout, ImageMagick (`make routed-pictures` only), Tcl and
+Python 3 with NumPy, and the IHP SG13G2 kit in
 `$PDK_ROOT`. `build/` is where every result goes; it may be a link to a cache
 folder.
 
@@ -124,6 +151,7 @@ folder.
 | `make engine-place` | engine synthesis, floorplan, grid, scan and placement |
 | `make engine-views` | the engine through clock tree, routing, the post-route ECO (`make engine-eco`), GDS and its views for the top (LEF, Liberty per corner, GDS, netlist, SPEF) |
 | `make top-final`, `make top-eco` | the top through placement, clock tree, routing and GDS on the engine's views, then its post-route ECO with the routed engine's views |
+| `make routed-pictures` | the pictures of both routed levels in `doc/`, from the flow's final view after each ECO |
 | `tests/engine/run.sh` | the engine against the reference model on every vector set |
 | `tests/top/run.sh` | the top's datapath with stand-in engines, against a cycle model of the dispatcher |
 | `python3 model/gen_vectors.py` | regenerates `tests/cases/` from the model |
