@@ -32,10 +32,12 @@ routed engine's views (`top_route_13`, ECO `top_eco_6`, judged in
 corner and has 3 slew pins; its recovery, hold, DRC, LVS, antenna, faults,
 clocks, IR drop and power pass, and its bench, coverage, mutants and
 gate-level runs are open on the latency run. `make signoff` was started as
-one command on a clean checkout of 0b0c228 (`full_1`); its engine steps (to
-GDS and views in 7,326 s, then the engine's `signoff run`) gave the figures of
-`engine_signoff_6` to the picosecond, and its top and own-check steps had not
-ended when this was written. The RTL is not frozen: the engine misses its
+one command on a clean checkout of 0b0c228 (`full_1`): its engine (to GDS
+and views in 7,326 s, sign-off in 2,943 s) and its top (to GDS in 2,460 s,
+sign-off in 1,359 s) gave the figures of `engine_signoff_6` and
+`signoff_top_10` again (setup -0.630 and -0.060 ns, hold +0.058 and +0.092
+ns, top power 463.20 mW), and its own-check steps had not ended when this was
+written. The RTL is not frozen: the engine misses its
 cycle budget by about 30% and its clock by 0.56 ns routed.
 
 ## Targets and measured results
@@ -57,10 +59,10 @@ cycle budget by about 30% and its clock by 0.56 ns routed.
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_11` |
 | Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
 | Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,831 in all); the top's four of 505 and 506; all 20 chains of the top flush | `scan_shift_6` on the ECO results |
-| Flat timing, both levels routed | >= 0 ns | setup -0.630 ns at the aged slow corner inside the engines; across the boundary only a scan input of `u_engine3` at -0.073 ns; hold passes at every corner (+0.032 ns) | `checks_32` |
+| Flat timing, both levels routed | >= 0 ns | setup -0.560 ns at the aged slow corner inside the engines (TNS -110.85 ns over the four); across the boundary only scan inputs of the engines in the functional view, worst -0.142 ns; hold passes at every corner (+0.032 ns) | `checks_40` |
 | Clock skew, flat | 0.6 ns | 0.408 ns at the aged slow corner over 29,345 registers of both levels (both routed, after both ECOs) | `checks_37` |
 | Insertion delay, flat | 5.1 ns | 3.655 ns | `checks_37` |
-| Idle against full-load power | 15% | 3.0% (13.79 mW idle against 466.68 mW under full load, standard cells of both routed levels at the typical corner) | `checks_34` |
+| Idle against full-load power | 15% | 3.0% (13.80 mW idle against 465.18 mW under full load, standard cells of both routed levels at the typical corner) | `checks_39` |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `engine_signoff_7` |
 | Top DRC, LVS, antenna, equivalence | clean | pass (the engine taken as passed from its own run) | `signoff_top_11` |
 | Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_7` |
@@ -111,7 +113,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   -1.39 ns of removal at the AXI slave that sign-off does not, so the top's
   ECO holds scan_en and test_mode low for hold and its repair stops short
   there (`runs/top_route.rst`).
-- The top's floorplan check (`checks_36`) fails on the engines'
+- The top's floorplan check (`checks_41`) fails on the engines'
   orientation: the engine's ports are on its south edge, so the top places
   the lower engines MX and the upper ones R0, where the plan gives N and FS
   with the ports on the engine's north edge. Every port edge still faces the
@@ -123,8 +125,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   behind a swap were not probed; the top's balance does invalidate them, as
   its control clock did not follow.
 - `make signoff` has not yet ended as one command: `full_1` (a clean
-  checkout of 0b0c228) passed its engine steps and was still running when
-  this was written. In it, the top's floorplan check is run without the
+  checkout of 0b0c228) passed its layout and sign-off steps of both levels
+  and was still in its own checks when this was written. In it, the top's floorplan check is run without the
   engine's routed views, so that make builds the top's placement again from
   the engine's database before checking it; `scripts/signoff.sh` now passes
   the views (7a11014). The results above come from the build of the previous
