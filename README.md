@@ -109,10 +109,12 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   engine's clock buffer and its pin, and for 16.3 um on the west trunk net
   (`checks_38`).
 - The ECO repairs hold in one session with two corners loaded, where the
-  control clock's generated latency mixes them; at the top that view reads
-  -1.39 ns of removal at the AXI slave that sign-off does not, so the top's
-  ECO holds scan_en and test_mode low for hold and its repair stops short
-  there (`runs/top_route.rst`).
+  control clock's generated latency mixes them. The top's ECO holds scan_en
+  and test_mode low for hold; in `top_eco_6` its view still read -1.695 ns at
+  the control registers' scan inputs and the AXI read data, which sign-off
+  does not (+0.091 ns), and its repair added about 300 buffers there before
+  stopping at -1.301 ns (`runs/top_route.rst`). Repairing hold one corner a
+  session would end this; it is not built.
 - The top's floorplan check (`checks_41`) fails on the engines'
   orientation: the engine's ports are on its south edge, so the top places
   the lower engines MX and the upper ones R0, where the plan gives N and FS
@@ -126,10 +128,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   its control clock did not follow.
 - `make signoff` has not yet ended as one command: `full_1` (a clean
   checkout of 0b0c228) passed its layout and sign-off steps of both levels
-  and was still in its own checks when this was written. In it, the top's floorplan check is run without the
-  engine's routed views, so that make builds the top's placement again from
-  the engine's database before checking it; `scripts/signoff.sh` now passes
-  the views (7a11014). The results above come from the build of the previous
+  and was still in its own checks when this was written. In it, the top's
+  floorplan check runs without the engine's routed views, so that make builds
+  the top's placement again from the engine's database before checking it;
+  `scripts/signoff.sh` now passes the views (7a11014). The results above come from the build of the previous
   pass, whose stages were run one by one with three content stamps renewed
   by hand (`runs/engine_route.rst`), with the engine's ECO, its views, the
   top and both sign-off runs run again in this pass.
