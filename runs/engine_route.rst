@@ -803,6 +803,15 @@ worst slew pin), ``u_scalar/register_q[261]`` (493 to 1,295 um) and
 some destroyed nets round the crowded scalar unit; nets whose pins did not
 move could keep their guides, which is not tried yet.
 
+The ECO's branch balance swaps delay cells without invalidating the delays
+behind them, which the top's balance must do behind its generated control
+clock. ``swap_1`` probed it on the ECO's result (aged slow corner alone): the
+mean latency of the 128 registers below ``clk_ungated`` read 2.7310 ns, 2.3255
+ns at once after ``clk_ungated_delay42263`` went from ``dlygate4sd3_1`` to
+``dlygate4sd1_1``, and 2.3255 ns again after ``sta::delays_invalid``; a data
+path's slew and slack also followed a swap at once. The engine's balance was
+therefore judged on current arrivals.
+
 Content stamps renewed by hand
 ------------------------------
 

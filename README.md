@@ -120,12 +120,6 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   the lower engines MX and the upper ones R0, where the plan gives N and FS
   with the ports on the engine's north edge. Every port edge still faces the
   spine.
-- The engine ECO's branch balance swaps cells without invalidating the
-  delays behind them. A probe on the engine's ECO database showed a swap on a
-  data path timed again at once (a `buf_8` to `buf_2`: slew 0.148 to 0.438 ns,
-  slack -0.746 to -0.988 ns, without an invalidation), but clock arrivals
-  behind a swap were not probed; the top's balance does invalidate them, as
-  its control clock did not follow.
 - `make signoff` has not yet ended as one command: `full_1` (a clean
   checkout of 0b0c228) passed its layout and sign-off steps of both levels
   and was still in its own checks when this was written. In it, the top's
