@@ -36,8 +36,9 @@ one command on a clean checkout of 0b0c228 (`full_1`): its engine (to GDS
 and views in 7,326 s, sign-off in 2,943 s) and its top (to GDS in 2,460 s,
 sign-off in 1,359 s) gave the figures of `engine_signoff_6` and
 `signoff_top_10` again (setup -0.630 and -0.060 ns, hold +0.058 and +0.092
-ns, top power 463.20 mW), and its own-check steps had not ended when this was
-written. The RTL is not frozen: the engine misses its
+ns, top power 463.20 mW); of its own checks the floorplan check of the top,
+the trunk check and flat timing fail, as in the runs below, and the rest
+pass: 9 steps passed and 3 failed. The RTL is not frozen: the engine misses its
 cycle budget by about 30% and its clock by 0.56 ns routed.
 
 ## Targets and measured results
@@ -120,9 +121,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   the lower engines MX and the upper ones R0, where the plan gives N and FS
   with the ports on the engine's north edge. Every port edge still faces the
   spine.
-- `make signoff` has not yet ended as one command: `full_1` (a clean
-  checkout of 0b0c228) passed its layout and sign-off steps of both levels
-  and was still in its own checks when this was written. In it, the top's
+- `make signoff` ran as one command on a clean checkout of 0b0c228
+  (`full_1`) and ended with 9 steps passed and 3 failed on the known misses;
+  it has not been run on this pass's commits. In it, the top's
   floorplan check runs without the engine's routed views, so that make builds
   the top's placement again from the engine's database before checking it;
   `scripts/signoff.sh` now passes the views (7a11014). The results above come from the build of the previous
