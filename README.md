@@ -48,29 +48,29 @@ cycle budget by about 30% and its clock by 0.56 ns routed.
 | Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.560 ns after the two-round post-route ECO (236 of 13,805 endpoints, TNS -27.6 ns), across the scalar unit from address_high[11] to right_count[48]; -0.807 ns on the extracted engine before the ECO; -0.033 ns at the slow corner (8 endpoints) | `engine_signoff_7` on `engine_route_15` and `engine_eco_4`, 53213c3 (RTL of 506c805) |
 | Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.534 ns (TNS -28.6 ns); not measured at placement in this pass's build | `etime_27` (45e8b69) |
 | Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.21 ns (TNS -5.9 ns) after the tree's repair; -0.525 ns at global route | `engine_route_15`, 4c9e71e |
-| Engine hold WNS, routed | >= 0 ns | +0.058 ns (fast corner) | `engine_signoff_7` |
-| Engine slew and capacitance | 0.9 ns, Liberty limits | 11 pins over 0.9 ns at the aged slow corner (worst 1.479 ns in the power iteration), 118 before the ECO's driver round; capacitance passes | `engine_signoff_7` |
+| Engine hold WNS, routed | >= 0 ns | +0.058 ns (fast corner) | `engine_signoff_7`, 53213c3 |
+| Engine slew and capacitance | 0.9 ns, Liberty limits | 11 pins over 0.9 ns at the aged slow corner (worst 1.479 ns in the power iteration), 118 before the ECO's driver round; capacitance passes | `engine_signoff_7`, 53213c3 |
 | Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.095 ns (4 of 4,724 endpoints, TNS -0.201 ns), reorder buffer tag_release to read_enable[3]; the slow corner, recovery and hold (+0.091 ns) pass; -0.060 ns in `signoff_top_10` | `signoff_top_11` on `top_route_13` and `top_eco_6`, 53213c3 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this pass's build | `trtl_26`, 8e97f41 |
-| Top slew | 0.9 ns | 3 pins over at the aged slow corner, worst 0.925 ns at a wire buffer of the reorder memory `u_rob2`; 88 before the ECO's driver round | `signoff_top_11` |
-| Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `engine_signoff_7`, `signoff_top_11` |
+| Top slew | 0.9 ns | 3 pins over at the aged slow corner, worst 0.925 ns at a wire buffer of the reorder memory `u_rob2`; 88 before the ECO's driver round | `signoff_top_11`, 53213c3 |
+| Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `engine_signoff_7`, `signoff_top_11`, 53213c3 |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench | model at 5aa0d01, `sched_21` |
-| Engine size (signoff size check) | at most 54,000 cells | 67,941 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_7` |
-| Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_11` |
-| Precision | rms error below 0.1 of the spread | 0.007 to 0.080 of the spread | `python3 model/precision.py --tracks 40 --draws 25` |
-| Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,831 in all); the top's four of 505 and 506; all 20 chains of the top flush | `scan_shift_6` on the ECO results |
-| Flat timing, both levels routed | >= 0 ns | setup -0.560 ns at the aged slow corner inside the engines (TNS -110.85 ns over the four); across the boundary only scan inputs of the engines in the functional view, worst -0.142 ns; hold passes at every corner (+0.032 ns) | `checks_40` |
-| Clock skew, flat | 0.6 ns | 0.408 ns at the aged slow corner over 29,345 registers of both levels (both routed, after both ECOs) | `checks_37` |
-| Insertion delay, flat | 5.1 ns | 3.655 ns | `checks_37` |
-| Idle against full-load power | 15% | 3.0% (13.80 mW idle against 465.18 mW under full load, standard cells of both routed levels at the typical corner) | `checks_39` |
-| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `engine_signoff_7` |
-| Top DRC, LVS, antenna, equivalence | clean | pass (the engine taken as passed from its own run) | `signoff_top_11` |
-| Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_7` |
-| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivors 17 and 95 are equivalent by the reasoning in `runs/bench.rst` | `mutants_2`, `engine_signoff_7` |
-| Top gate-level simulation | every run on both netlists | 22 of 24 items; the latency run fails on both netlists as on RTL | `signoff_top_11` |
-| IR drop | 1.8% engine, 1.2% top | 0.10% and 0.45%; engine 109.10 mW, top 461.72 mW with the four engines | `engine_signoff_7`, `signoff_top_11` |
-| Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`), top die 4,735.68 x 2,370.06 um (11,223,846 um2, built) | plan, Outline; `top_route_13` |
+| Engine size (signoff size check) | at most 54,000 cells | 67,941 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_7`, 53213c3 |
+| Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_11`, 53213c3 |
+| Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
+| Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,831 in all); the top's four of 505 and 506; all 20 chains of the top flush | `scan_shift_6` on the ECO results, 53213c3 |
+| Flat timing, both levels routed | >= 0 ns | setup -0.560 ns at the aged slow corner inside the engines (TNS -110.85 ns over the four); across the boundary only scan inputs of the engines in the functional view, worst -0.142 ns; hold passes at every corner (+0.032 ns) | `checks_40`, 53213c3 |
+| Clock skew, flat | 0.6 ns | 0.408 ns at the aged slow corner over 29,345 registers of both levels (both routed, after both ECOs) | `checks_37`, 53213c3 |
+| Insertion delay, flat | 5.1 ns | 3.655 ns | `checks_37`, 53213c3 |
+| Idle against full-load power | 15% | 3.0% (13.80 mW idle against 465.18 mW under full load, standard cells of both routed levels at the typical corner) | `checks_39`, 53213c3 |
+| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `engine_signoff_7`, 53213c3 |
+| Top DRC, LVS, antenna, equivalence | clean | pass (the engine taken as passed from its own run) | `signoff_top_11`, 53213c3 |
+| Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_7`, 53213c3 |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivors 17 and 95 are equivalent by the reasoning in `runs/bench.rst` | `mutants_2` (4c9e71e), `engine_signoff_7` (53213c3) |
+| Top gate-level simulation | every run on both netlists | 22 of 24 items; the latency run fails on both netlists as on RTL | `signoff_top_11`, 53213c3 |
+| IR drop | 1.8% engine, 1.2% top | 0.10% and 0.45%; engine 109.10 mW, top 461.72 mW with the four engines | `engine_signoff_7`, `signoff_top_11`, 53213c3 |
+| Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`), top die 4,735.68 x 2,370.06 um (11,223,846 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `top_route_13`, 53213c3 |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
 record in `runs/`. The machine was replaced before this pass, so every result
