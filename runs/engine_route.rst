@@ -788,6 +788,16 @@ without the path and are not among them.
    * - own timing of the result, aged slow corner alone
      - -0.560 ns, TNS -27.5 ns, 11 slew pins
 
+``engine_signoff_7`` (``signoff run signoff/fit_engine.toml -j 4 --record``)
+ends::
+
+  OPEN  electrical   19 of 25 items passed, 1741 s
+          fail slew/func/slow_1p08V_125C_aged: 11 pins over; worst u_scalar/u_power_iteration/_5497_/A1 1.479 ns (at most 0.9)
+  OPEN  slack        54 of 56 items passed, 1742 s
+          fail setup/func/slow_1p08V_125C_aged: -0.55997 ns (at least 0), u_scalar/address_high[11]$_DFFE_PN0P_/Q to u_scalar/right_count[48]$_DFF_P_/D; 236 of 13805 endpoints miss, by 27.55 ns in all
+          fail setup/func/slow_1p08V_125C: -0.032859 ns (at least 0), u_scalar/address_high[11]$_DFFE_PN0P_/Q to u_scalar/right_count[48]$_DFF_P_/D; 8 of 13805 endpoints miss, by 0.1539 ns in all
+  SIGNOFF OPEN fit_engine (not signed off): 25 passed; open: size, slack, electrical; not applicable: frozen, rebuilt, levels, goals, faults, record
+
 The second round's -0.310 ns in its own view came out at -0.560 ns once
 routed, as -0.411 ns did at -0.630 ns in ``engine_eco_3``. One cause is seen
 in the slew report: ``u_scalar/u_power_iteration/place32063``, stepped from
