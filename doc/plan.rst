@@ -297,11 +297,13 @@ places to over 100% of their area, and most of the violations left after two
 passes of detailed route lay there (``top_route_7``). With it, the top routed clean in six passes
 (``top_route_8``).
 
-Inside the engine, the two coordinate SRAMs stand along the port edge, flush
-with its ends, with their pins facing inward. The port pins and the clock
+Inside the engine, the port edge is its north edge, so that the engines
+below the spine stand in N and those above it in FS. The two coordinate SRAMs
+stand along the port edge, flush with its ends, in R0 with their pins facing
+inward (south). The port pins and the clock
 gates sit in the gap between them, about 1,687 - 2 x 702.83 = 281 um less the
-halos. The weight SRAM stands centred on the far edge with its pins facing
-inward, and the multiplier pool sits in the middle of the band between the
+halos. The weight SRAM stands centred on the far (south) edge in MX with its pins
+facing inward, and the multiplier pool sits in the middle of the band between the
 SRAM pin rows.
 
 Layers, power and clock tree
@@ -355,8 +357,8 @@ session the control clock takes another corner's latency up to its gate.
 Buffers alone serve on the trunk, so that the trunk check can follow it.
 
 Inside the engine, the ``clk`` pin, the two clock gates and one root buffer
-for the ungated port registers sit side by side in the first row at the middle
-of the port gap, so the engine trunk is a single Metal5 run of about 30 um with
+for the ungated port registers sit side by side in the row next to the port
+edge at the middle of the port gap, so the engine trunk is a single Metal5 run of about 30 um with
 a via stack at each of its four pins. The tree builder makes a separate tree
 below each gate and below that buffer. It balances every tree within itself
 but not the trees against each other, so the flow buffers each tree's root and

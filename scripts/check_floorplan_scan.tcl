@@ -78,26 +78,28 @@ set weight [find_instance u_weight $::sram_master]
 set xy_box [$coord_xy getBBox]
 set z_box [$coord_z getBBox]
 set weight_box [$weight getBBox]
-if {[$coord_xy getOrient] ne "MX" || [$coord_z getOrient] ne "MX"} {
-  fail "coordinate memories are [$coord_xy getOrient] and [$coord_z getOrient], not MX (pins facing the core)"
+# the port edge is the engine's north edge, so that the top places it N below
+# its spine and FS above it; a memory's pins lie on its south edge in R0
+if {[$coord_xy getOrient] ne "R0" || [$coord_z getOrient] ne "R0"} {
+  fail "coordinate memories are [$coord_xy getOrient] and [$coord_z getOrient], not R0 (pins facing the core)"
 }
-if {[$weight getOrient] ne "R0"} {
-  fail "weight memory is [$weight getOrient], not R0 (pins facing the core)"
+if {[$weight getOrient] ne "MX"} {
+  fail "weight memory is [$weight getOrient], not MX (pins facing the core)"
 }
-if {[$xy_box xMin] != [$core xMin] || [$xy_box yMin] != [$core yMin]} {
-  fail "u_coord_xy is not flush with the lower-left corner of the core"
+if {[$xy_box xMin] != [$core xMin] || [$xy_box yMax] != [$core yMax]} {
+  fail "u_coord_xy is not flush with the upper-left corner of the core"
 }
-if {[$core xMax] - [$z_box xMax] >= $site_width || [$z_box yMin] != [$core yMin]} {
-  fail "u_coord_z is not flush with the lower-right corner of the core"
+if {[$core xMax] - [$z_box xMax] >= $site_width || [$z_box yMax] != [$core yMax]} {
+  fail "u_coord_z is not flush with the upper-right corner of the core"
 }
 set offset [expr {abs(([$weight_box xMin] + [$weight_box xMax]) - ([$core xMin] + [$core xMax])) / 2}]
-if {$offset >= $site_width || [$weight_box yMax] != [$core yMax]} {
+if {$offset >= $site_width || [$weight_box yMin] != [$core yMin]} {
   fail "u_weight is not centred on the far edge of the core"
 }
 
 set item keepouts
 # keep-outs: a hard blockage around each memory, wider on its pin side
-foreach {inst pin_side} [list $coord_xy top $coord_z top $weight bottom] {
+foreach {inst pin_side} [list $coord_xy bottom $coord_z bottom $weight top] {
   set box [$inst getBBox]
   set covered 0
   foreach blockage [$block getBlockages] {
@@ -155,7 +157,7 @@ foreach bterm [$block getBTerms] {
       if {[[$box getTechLayer] getRoutingLevel] > [[[[ord::get_db] getTech] findLayer $signal_top_layer] getRoutingLevel]} {
         fail "pin $name on $layer, above $signal_top_layer"
       }
-      if {[$box yMin] != [$die yMin] || [$box xMin] < $gap_left || [$box xMax] > $gap_right} {
+      if {[$box yMax] != [$die yMax] || [$box xMin] < $gap_left || [$box xMax] > $gap_right} {
         fail "pin $name is not on the port edge between the coordinate memories"
       }
     }
@@ -186,7 +188,7 @@ set item clock_gates
 # clock gates in the port gap
 foreach gate [instances_of sg13g2_slgcp*] {
   set box [$gate getBBox]
-  if {[$box xMin] < $gap_left || [$box xMax] > $gap_right || [$box yMin] > [$xy_box yMax]} {
+  if {[$box xMin] < $gap_left || [$box xMax] > $gap_right || [$box yMax] < [$xy_box yMin]} {
     fail "clock gate [$gate getName] is outside the port gap"
   }
 }
@@ -210,8 +212,8 @@ if {!$pool} {
   set centre_x [expr {$sum_x / $pool}]
   set centre_y [expr {$sum_y / $pool}]
   set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
-  set band_bottom [$xy_box yMax]
-  set band_top [$weight_box yMin]
+  set band_bottom [$weight_box yMax]
+  set band_top [$xy_box yMin]
   note [format "multiplier pool centre at %.0f, %.0f um; band %.0f to %.0f um" [to_um $centre_x] [to_um $centre_y] [to_um $band_bottom] [to_um $band_top]]
   if {abs($centre_x - $middle_x) > 0.15 * [$core dx] || $centre_y < $band_bottom || $centre_y > $band_top} {
     fail "multiplier pool centre is not in the middle of the band between the memory pin rows"

@@ -6,30 +6,33 @@ set row_height [[$row getSite] getHeight]
 set pin_halo [um 10]
 set halo [um 5]
 
-# coordinate memories along the port edge, flush with its ends, pins up
+# coordinate memories along the port edge, which is the north edge, so that
+# the top places the engines below its spine in N and those above it in FS
+# (Floorplan of the plan); flush with the edge's ends, pins down
 set coord_xy [find_instance u_coord_xy $::sram_master]
 set coord_z [find_instance u_coord_z $::sram_master]
 set weight [find_instance u_weight $::sram_master]
 set sram_width [[$coord_xy getMaster] getWidth]
 set sram_height [[$coord_xy getMaster] getHeight]
 
-place_fixed $coord_xy MX [$core xMin] [$core yMin]
+set port_y [expr {[$core yMax] - $sram_height}]
+place_fixed $coord_xy R0 [$core xMin] $port_y
 set right_x [snap [expr {[$core xMax] - $sram_width}] [$core xMin] $site_width]
-place_fixed $coord_z MX $right_x [$core yMin]
+place_fixed $coord_z R0 $right_x $port_y
 
-# weight memory centred on the far edge, pins down
+# weight memory centred on the far (south) edge, pins up
 set centre_x [snap [expr {([$core xMin] + [$core xMax] - $sram_width) / 2}] [$core xMin] $site_width]
-place_fixed $weight R0 $centre_x [expr {[$core yMax] - $sram_height}]
+place_fixed $weight MX $centre_x [$core yMin]
 
 # halos, wider on the pin side
 foreach inst [list $coord_xy $coord_z] {
   set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $pin_halo}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $pin_halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 set box [$weight getBBox]
-odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $pin_halo}] \
-  [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+  [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $pin_halo}]
 
 # rows under the memories: cut_rows keeps any row that holds a placed
 # instance, and the memories stand in the first and last rows, so those rows
@@ -84,7 +87,7 @@ set ports {}
 foreach bterm [$block getBTerms] {
   lappend ports [$bterm getName]
 }
-set_io_pin_constraint -region "bottom:[to_um $gap_left]-[to_um $gap_right]" -pin_names $ports
+set_io_pin_constraint -region "top:[to_um $gap_left]-[to_um $gap_right]" -pin_names $ports
 
 scan_swap
 
