@@ -31,11 +31,13 @@ proc root_driver {name} {
   error "cts_repair: $name has no driver"
 }
 
+# names given to insert_buffer carry no module path, which the tool puts in
+# front of them itself
 set root_buffers [dict create]
 foreach name $::clock_leaves {
   lassign [[root_driver $name] getLocation] x y
   set cell [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $name] -location [list [to_um $x] [to_um $y]] \
-    -buffer_name ${name}_root_buffer -net_name ${name}_root]
+    -buffer_name [regsub {^.*/} $name {}]_root_buffer -net_name [regsub {^.*/} $name {}]_root]
   dict set root_buffers $name [[ord::get_db_block] findInst [get_full_name $cell]]
 }
 estimate_parasitics -placement
@@ -60,7 +62,8 @@ dict for {name mean} $means {
   while {$gap > $tolerance && $added < 12} {
     set input_net [[$root findITerm A] getNet]
     set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets [$input_net getName]] \
-      -location [list [to_um $x] [to_um $y]] -buffer_name ${name}_delay -net_name ${name}_delayed]
+      -location [list [to_um $x] [to_um $y]] -buffer_name [regsub {^.*/} $name {}]_delay \
+      -net_name [regsub {^.*/} $name {}]_delayed]
     set inst [[ord::get_db_block] findInst [get_full_name $cell]]
     incr added
 

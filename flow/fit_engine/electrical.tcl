@@ -34,8 +34,13 @@ foreach inst [instances_of $::sram_master] {
     if {$load < $threshold} {
       continue
     }
+    # insert_buffer puts the module's path in front of the names it is
+    # given, so they carry the memory's leaf name only: with the full name
+    # the database held the path twice, and read back from a SPEF those
+    # nets found no parasitics (STA-1650)
+    set leaf [regsub {^.*/} [$inst getName] {}]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [iterm_centre $iterm] \
-      -buffer_name [$inst getName]_read_buffer -net_name [$inst getName]_read
+      -buffer_name ${leaf}_read_buffer -net_name ${leaf}_read
     puts [format "electrical: %s %.1f fF, buffered at the pin" [$iterm getName /] [expr {$load * 1e15}]]
     incr buffered
   }
@@ -101,9 +106,16 @@ foreach bterm [$block getBTerms] {
   if {!$direct} {
     continue
   }
+  # 5 um inside the die from the pin, on whichever edge the pin stands
   set box [$bterm getBBox]
+  set die [$block getDieArea]
+  if {[$box yMax] >= [$die yMax]} {
+    set inside_y [expr {[$box yMin] - [um 5]}]
+  } else {
+    set inside_y [expr {[$box yMax] + [um 5]}]
+  }
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$bterm getNet] getName]] \
-    -location [list [to_um [$box xMin]] [to_um [expr {[$box yMax] + [um 5]}]]] \
+    -location [list [to_um [$box xMin]] [to_um $inside_y]] \
     -buffer_name port_buffer -net_name port_buffered
   puts "electrical: [$bterm getName] gets a port buffer"
   incr added
