@@ -74,7 +74,11 @@ export SKIP_REPORT_METRICS = 1
 # the leaves below the gates and the ungated root buffer
 export PRE_CTS_TCL = $(FLOW_DIR)/fit_engine/cts.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# a repeater every 200 um: at 100 um the tree had 17 levels of sg13g2_buf_16
+# of about 0.13 ns each, 2.76 ns of insertion at the aged slow corner, and
+# the worst setup path lost 0.40 ns to the late launch and early capture
+# below the branches' common point (engine_signoff_7)
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/fit_engine/cts_repair.tcl
 export ENGINE_FLOW_SDC = $(SDC_FILE)
