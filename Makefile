@@ -481,7 +481,8 @@ $(TOPFLOW)/final.done: $(TOPFLOW)/route.done
 
 top-final: $(TOPFLOW)/final.done
 
-# top: post-route ECO on extracted parasitics in two rounds, as the engine's, with the
+# top: post-route ECO on extracted parasitics in three rounds: drivers and setup
+# as the engine's, then hold in a session with only the fast corner loaded, with the
 # engine's routed views when ENGINE_VIEW_DIR names them
 TOPFLOW_ECO_RESULTS := $(TOPFLOW)/results/ihp-sg13g2/blackfish_tf/eco
 TOPFLOW_ECO_VIEWS = $(if $(ENGINE_VIEW_DIR),$(abspath $(ENGINE_VIEW_DIR)),$(CURDIR)/$(TOPFLOW_VIEWS))
@@ -504,13 +505,15 @@ $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha $(BUILD)/blackfis
 	rm -rf $(TOPFLOW_ECO_RESULTS)
 	mkdir -p $(TOPFLOW_ECO_RESULTS)
 	cp $(TOPFLOW_RESULTS)/6_final.odb $(TOPFLOW_ECO_RESULTS)/6_0_routed.odb
-	for name in 6_0_routed 6_0_drivers 6_1_fill 6_final; do cp $(TOPFLOW_RESULTS)/6_final.sdc $(TOPFLOW_ECO_RESULTS)/$$name.sdc; done
+	for name in 6_0_routed 6_0_drivers 6_0_setup 6_1_fill 6_final; do cp $(TOPFLOW_RESULTS)/6_final.sdc $(TOPFLOW_ECO_RESULTS)/$$name.sdc; done
 	cp $(TOPFLOW_RESULTS)/1_2_yosys.v $(TOPFLOW_ECO_RESULTS)/
 	$(ORFS_TOPFLOW_ECO) ECO_EXTRACT=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
 	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=drivers ECO_OUTPUT=6_0_drivers \
 	  ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_drivers
-	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_HOLD_CASE="$(TOP_ECO_HOLD_CASE)" ECO_INPUT=6_0_drivers \
-	  ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=setup ECO_INPUT=6_0_drivers ECO_OUTPUT=6_0_setup \
+	  ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_setup
+	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=hold ECO_HOLD_CASE="$(TOP_ECO_HOLD_CASE)" \
+	  ECO_INPUT=6_0_setup CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_hold
 	$(ORFS_TOPFLOW_ECO) do-6_report
 	$(ORFS_TOPFLOW_ECO) $(TOPFLOW_GDS_ARGS) do-gds
 	touch $@

@@ -1,11 +1,17 @@
 # A round reads ECO_INPUT (6_0_routed) with its extraction and writes
 # ECO_OUTPUT (6_1_fill) with its own. With ECO_STEP=drivers it mends the
 # drivers that sizing cannot (flow/eco_drivers.tcl) and repairs nothing else,
-# since the new nets carry no parasitics in this session.
+# since the new nets carry no parasitics in this session. ECO_STEP=repair
+# repairs setup and then hold; setup and hold do one of the two, so that
+# hold can be repaired in a session of its own with one corner loaded
+# (CORNERS set to that corner on the flow's command line): with several
+# loaded, a generated clock's latency mixes them, and the top's view then
+# read hold misses at the control registers that sign-off, one corner at a
+# time, does not (top_eco_6).
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_0_routed"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_1_fill"}]
 set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
-if {$eco_step ni {drivers repair}} {
+if {$eco_step ni {drivers repair setup hold}} {
   error "eco: unknown ECO_STEP $eco_step"
 }
 
@@ -123,9 +129,11 @@ dict for {stem branch} $branches {
   set gap [expr {$target - [dict get $means $stem]}]
   set added 0
   while {$gap > $tolerance && $added < 12} {
+    # the name without the module's path, which insert_buffer adds itself
     set input_net [[[$block findInst $drive] findITerm A] getNet]
     set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets [$input_net getName]] \
-      -location [driver_location $input_net] -buffer_name ${stem}_eco_delay -net_name ${stem}_eco_delayed]
+      -location [driver_location $input_net] -buffer_name [regsub {^.*/} $stem {}]_eco_delay \
+      -net_name [regsub {^.*/} $stem {}]_eco_delayed]
     set inst [$block findInst [get_full_name $cell]]
     incr added
     foreach master $delay_cells {
@@ -176,14 +184,19 @@ if {$eco_step eq "drivers"} {
     unset_case_analysis $test_ports
   }
 } else {
-  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
+  if {$eco_step in {repair setup}} {
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
+  }
   if {[llength $test_ports]} {
     unset_case_analysis $test_ports
   }
-  if {[info exists ::env(ECO_HOLD_CASE)]} {
-    set_case_analysis 0 [get_ports $::env(ECO_HOLD_CASE)]
+  if {$eco_step in {repair hold}} {
+    if {[info exists ::env(ECO_HOLD_CASE)]} {
+      set_case_analysis 0 [get_ports $::env(ECO_HOLD_CASE)]
+    }
+    eco_report "hold view ([join $::env(CORNERS) {, }])"
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
   }
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 }
 
 # only new and resized cells move in legalization
