@@ -833,3 +833,53 @@ describes had already run), and the engine's ECO twice after edits to
 ``flow/eco.tcl`` that only add code run under ``ECO_CLOCK_BALANCE`` and
 ``ECO_HOLD_CASE``, which the engine's make rule does not set, and a comment.
 A build from an empty folder runs every stage with the committed files.
+
+North port edge build (``engine_route_16``, ``engine_eco_5``)
+------------------------------------------------------------
+
+``make engine-views`` on branch commits 898a2d3 to 88fa527 (same RTL as
+``engine_route_15``), in a build folder of its own that started with only the
+technology setup; synthesis ran again because its stamp differed from the
+stamps renewed by hand before. Three changes, each from a finding of the
+previous pass:
+
+* the port edge is the engine's north edge (coordinate memories R0 along it,
+  weight memory MX on the south edge, ``clk`` pin and root cells at the
+  north middle of the port gap), so that the top can place the engines N
+  below the spine and FS above it, as the plan gives (``checks_41`` failed
+  on MX and R0);
+* the buffers that the flow inserts get leaf names, because ``insert_buffer``
+  puts the module path in front of the name it is given: the ECO's sessions
+  printed STA-1650 1,001 times in ``engine_eco_4``'s first round and 0 times
+  in ``engine_eco_5``'s;
+* a clock-tree repeater every 200 um instead of 100 um: the clock path has
+  10 to 11 buffers where it had 14 to 15 (``4_1_cts.log``), because the worst
+  path of ``engine_signoff_7`` lost 0.40 ns to launch and capture below the
+  branches' common point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - floorplan check at global placement (``make check-engine
+       STAGE=3_3_place_gp``)
+     - constraints, macros and supplies pass; floorplan passes with the two
+       known open items (57.2% utilization of the scan-inserted netlist,
+       chains of 1,708); 233 signal pins on the north edge
+   * - tree and its repair
+     - branch means 1.374, 1.560 and 2.366 ns before the balance, 2.411,
+       2.396 and 2.366 ns after; -0.25 ns (TNS -2.92 ns), hold +0.10 ns
+   * - global route
+     - -0.56 ns at its end, 47 memory outputs buffered, antenna 191 to 0
+   * - detailed route
+     - violations by pass 38,687, 12,639, 12,129, 333, 4, 0; two antenna
+       rounds to 0
+   * - extraction of the routed engine
+     - -0.828 ns, TNS -135.8 ns, 158 slew pins (``engine_eco_4``: -0.807 ns)
+   * - ECO first round
+     - 305 drivers made stronger, 93 buffered, 95 new cells, 1,476 nets
+       routed again
+   * - ECO second round
+     - its view -0.616 ns to -0.215 ns by sizing and pin swaps, 3 hold
+       cells, 523 nets routed again

@@ -13,43 +13,41 @@ Cuts, iteration count and engine enables are set over AXI4-Lite.
 ![routed engine](doc/fit_engine_routed.png)
 
 The picture is the flow's final view of the routed engine after its ECO
-(`engine_eco_4`, `make routed-pictures`): the two coordinate SRAMs along the
-port edge at the bottom, the weight SRAM on the far edge, the logic between
-them and the TopMetal1 straps over all. The routed top (`top_eco_6`) is in
+(`engine_eco_5`, converted from the flow's report picture as
+`make routed-pictures` does): the two coordinate SRAMs along the port edge at
+the top (north), the weight SRAM on the far edge, the logic between them and
+the TopMetal1 straps over all. The routed top (`top_route_14`) is in
 `doc/blackfish_tf_routed.png`, the placed top in `doc/blackfish_tf_placed.png`.
 
-**The design is not signed off.** Both levels were built from an empty
-folder on the RTL of 506c805 with the flow estimates at sign-off's
-capacitance, taken through clock tree, routing, a post-route ECO in two
-rounds and GDS, and through a whole `signoff` run each. The engine
-(`engine_route_15`, `engine_eco_4`, judged in `engine_signoff_7`) misses setup
-by 0.560 ns at the aged slow corner in the scalar unit and has 11 slew pins
-and 67,941 cells against 54,000, so its verdict is open; hold, capacitance,
-clock slew, DRC, LVS, antenna, equivalence, the register comparison with the
-RTL, IR drop, power and the function checks pass. The top, built on the
-routed engine's views (`top_route_13`, ECO `top_eco_6`, judged in
-`signoff_top_11`), misses setup by 0.095 ns on 4 endpoints at the aged slow
-corner and has 3 slew pins; its recovery, hold, DRC, LVS, antenna, faults,
-clocks, IR drop and power pass, and its bench, coverage, mutants and
-gate-level runs are open on the latency run. `make signoff` was started as
-one command on a clean checkout of 0b0c228 (`full_1`): its engine (to GDS
-and views in 7,326 s, sign-off in 2,943 s) and its top (to GDS in 2,460 s,
-sign-off in 1,359 s) gave the figures of `engine_signoff_6` and
-`signoff_top_10` again (setup -0.630 and -0.060 ns, hold +0.058 and +0.092
-ns, top power 463.20 mW); of its own checks the floorplan check of the top,
-the trunk check and flat timing fail, as in the runs below, and the rest
-pass: 9 steps passed and 3 failed. The RTL is not frozen: the engine misses its
-cycle budget by about 30% and its clock by 0.56 ns routed.
+**The design is not signed off.** The engine was built again on the RTL of
+506c805 with its port edge on the north, leaf names for the buffers the flow
+inserts and a clock-tree repeater every 200 um (`engine_route_16`, ECO
+`engine_eco_5`, judged in `engine_signoff_8`, commit 88fa527). It misses
+setup by 0.342 ns at the aged slow corner on 155 endpoints in the scalar unit
+(-0.560 ns in `engine_signoff_7`); the slow corner now passes (+0.148 ns) and
+hold is +0.092 ns. It has 11 slew pins, one clock buffer over the fanout
+limit, one net that sign-off reads with partial parasitics, and 67,941 cells
+against 54,000. LVS, equivalence, antenna, IR drop, power, the bench,
+coverage, gate-level runs and mutants pass. Its sign-off run was killed by
+the kernel for memory in its DRC step, with every other step judged; the DRC
+step is being run again on its own. The top was built again on the new
+engine's views (`top_route_14`) with its ECO's hold round in a session with
+the fast corner alone: it added 11 cells, where the mixed view of `top_eco_6`
+added about 300. The top's floorplan check now passes (N and FS). The top's
+sign-off run on it was not finished when this was written; the top figures
+below are those of `signoff_top_11` on the previous build.
+The RTL is not frozen: the engine misses its cycle budget by about 30% and its
+clock by 0.342 ns routed.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.560 ns after the two-round post-route ECO (236 of 13,805 endpoints, TNS -27.6 ns), across the scalar unit from address_high[11] to right_count[48]; -0.807 ns on the extracted engine before the ECO; -0.033 ns at the slow corner (8 endpoints) | `engine_signoff_7` on `engine_route_15` and `engine_eco_4`, 53213c3 (RTL of 506c805) |
+| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.342 ns after the two-round post-route ECO (155 of 13,805 endpoints, TNS -18.1 ns), u_scalar/fields[0] to zero_flag; -0.828 ns on the extracted engine before the ECO; the slow corner passes (+0.148 ns) | `engine_signoff_8` on `engine_route_16` and `engine_eco_5`, 88fa527 (RTL of 506c805) |
 | Engine setup WNS after placement, current RTL | >= -0.36 ns at placement | -0.534 ns (TNS -28.6 ns); not measured at placement in this pass's build | `etime_27` (45e8b69) |
 | Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.21 ns (TNS -5.9 ns) after the tree's repair; -0.525 ns at global route | `engine_route_15`, 4c9e71e |
-| Engine hold WNS, routed | >= 0 ns | +0.058 ns (fast corner) | `engine_signoff_7`, 53213c3 |
-| Engine slew and capacitance | 0.9 ns, Liberty limits | 11 pins over 0.9 ns at the aged slow corner (worst 1.479 ns in the power iteration), 118 before the ECO's driver round; capacitance passes | `engine_signoff_7`, 53213c3 |
+| Engine hold WNS, routed | >= 0 ns | +0.092 ns (fast corner) | `engine_signoff_8`, 88fa527 |
+| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | 11 pins over 0.9 ns at the aged slow corner (worst 1.36 ns in the power iteration); clkbuf_0_clk_ingress_regs/X drives 32 against a fanout of 8; capacitance passes | `engine_signoff_8`, 88fa527 |
 | Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.095 ns (4 of 4,724 endpoints, TNS -0.201 ns), reorder buffer tag_release to read_enable[3]; the slow corner, recovery and hold (+0.091 ns) pass; -0.060 ns in `signoff_top_10` | `signoff_top_11` on `top_route_13` and `top_eco_6`, 53213c3 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this pass's build | `trtl_26`, 8e97f41 |
 | Top slew | 0.9 ns | 3 pins over at the aged slow corner, worst 0.925 ns at a wire buffer of the reorder memory `u_rob2`; 88 before the ECO's driver round | `signoff_top_11`, 53213c3 |
@@ -60,9 +58,9 @@ cycle budget by about 30% and its clock by 0.56 ns routed.
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_11`, 53213c3 |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
 | Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,831 in all); the top's four of 505 and 506; all 20 chains of the top flush | `scan_shift_6` on the ECO results, 53213c3 |
-| Flat timing, both levels routed | >= 0 ns | setup -0.560 ns at the aged slow corner inside the engines (TNS -110.85 ns over the four); across the boundary only scan inputs of the engines in the functional view, worst -0.142 ns; hold passes at every corner (+0.032 ns) | `checks_40`, 53213c3 |
-| Clock skew, flat | 0.6 ns | 0.408 ns at the aged slow corner over 29,345 registers of both levels (both routed, after both ECOs) | `checks_37`, 53213c3 |
-| Insertion delay, flat | 5.1 ns | 3.655 ns | `checks_37`, 53213c3 |
+| Flat timing, both levels routed | >= 0 ns | setup -0.342 ns at the aged slow corner inside the engines (TNS -72.62 ns over the four), +0.005 ns at the slow corner; across the boundary the worst is +0.009 ns (scan_in[18] into u_engine3); hold passes at every corner (+0.048 ns) | `checks_45`, 88fa527 |
+| Clock skew, flat | 0.6 ns | 0.378 ns at the aged slow corner over 29,345 registers of both levels | `checks_44`, 88fa527 |
+| Insertion delay, flat | 5.1 ns | 3.581 ns | `checks_44`, 88fa527 |
 | Idle against full-load power | 15% | 3.0% (13.80 mW idle against 465.18 mW under full load, standard cells of both routed levels at the typical corner) | `checks_39`, 53213c3 |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `engine_signoff_7`, 53213c3 |
 | Top DRC, LVS, antenna, equivalence | clean | pass (the engine taken as passed from its own run) | `signoff_top_11`, 53213c3 |
@@ -82,54 +80,40 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`), and
   with it the top's latency run, coverage, mutants and gate-level latency run.
-- Engine setup -0.560 ns at the aged slow corner after the two-round ECO,
-  on paths across the scalar unit's width and through its register read and
-  write (`engine_signoff_7`). The ECO's second round reached -0.310 ns in its
-  own view and lost 0.25 ns when its nets were routed again, as the single
-  round of `engine_eco_3` did. The rerouted nets came back 2.1% longer in
-  all, and 49 of the 2,184 grew by more than a fifth and 20 um, up to 3.5
-  times (483 to 1,667 um on the worst slew net; `wires_1`,
-  `runs/engine_route.rst`, Driver ECO).
-- Engine slew on 11 pins (118 before the driver round), the worst on a net
-  whose buffer the ECO stepped up and whose wire came back longer.
-- About 190 nets a corner find no parasitics when an extraction is read
-  back (STA-1650), in the ECO's sessions and, by the same reading of the
-  database and its SPEF, in sign-off's timing: the memory read buffers' nets
-  and two delay cells of the ingress branch. The flow named those cells and
-  nets with their module's path (`flow/fit_engine/electrical.tcl`,
-  `flow/eco.tcl`), which the database then holds twice. The nets are short,
-  between each SRAM's read data and the flop beside it, but their wire is
-  missing from every timing figure; naming them without the path needs the
-  engine rebuilt from global route.
+- Engine setup -0.342 ns at the aged slow corner after the two-round ECO,
+  on paths through the scalar unit's register read and write
+  (`engine_signoff_8`); -0.560 ns in `engine_signoff_7`. The ECO's sizing
+  round reached -0.215 ns in its own view, and routing its nets again lost
+  the rest, as in `engine_eco_4` (`wires_1`, `runs/engine_route.rst`).
+- Engine slew on 11 pins, worst 1.36 ns in the power iteration
+  (`engine_signoff_8`).
+- Inserted buffers carry leaf names since 02462ba, and no ECO session of
+  `engine_eco_5` printed STA-1650 (1,001 times in `engine_eco_4`). Sign-off
+  of `engine_signoff_8` reads one net, `u_scalar/net37855`, with partial
+  parasitics at every corner while LVS passes; its cause is not diagnosed.
+- The engine tree's ingress root buffer drives 32 pins against a fanout of 8
+  (`engine_signoff_8`), since the tree was built with a repeater every
+  200 um; the flow does not split clock nets after the engine's tree.
 - The engine's 6,843 flops do not fit four chains of 1,000; it needs at least
   seven, which changes the scan ports of both levels.
 - The engine is 67,941 cells against 54,000.
 - The top misses setup by 0.095 ns on 4 endpoints at the memory read
   enable and has 3 slew pins (`signoff_top_11`).
-- The clock trunks leave Metal5 and TopMetal1 for up to 8.3 um between each
-  engine's clock buffer and its pin, and for 16.3 um on the west trunk net
-  (`checks_38`).
-- The ECO repairs hold in one session with two corners loaded, where the
-  control clock's generated latency mixes them. The top's ECO holds scan_en
-  and test_mode low for hold; in `top_eco_6` its view still read -1.695 ns at
-  the control registers' scan inputs and the AXI read data, which sign-off
-  does not (+0.091 ns), and its repair added about 300 buffers there before
-  stopping at -1.301 ns (`runs/top_route.rst`). Repairing hold one corner a
-  session would end this; it is not built.
-- The top's floorplan check (`checks_41`) fails on the engines'
-  orientation: the engine's ports are on its south edge, so the top places
-  the lower engines MX and the upper ones R0, where the plan gives N and FS
-  with the ports on the engine's north edge. Every port edge still faces the
-  spine.
+- The clock trunks leave Metal5 and TopMetal1 between each engine's clock
+  buffer and its pin and on one shape each of clk_root_net and clk
+  (`checks_43`, 6 misses).
+- The top's ECO repairs hold in a round of its own with the fast corner
+  alone (88fa527); in `top_route_14` that round read -0.019 ns on 12
+  endpoints and added 11 cells. The engine's ECO still repairs hold with its
+  three corners loaded; it has one clock and no generated clock.
+- The top's floorplan check passes with the engines N below the spine and
+  FS above it (`checks_42`), now that the engine's port edge is its north
+  edge.
 - `make signoff` ran as one command on a clean checkout of 0b0c228
   (`full_1`) and ended with 9 steps passed and 3 failed on the known misses;
-  it has not been run on this pass's commits. In it, the top's
-  floorplan check runs without the engine's routed views, so that make builds
-  the top's placement again from the engine's database before checking it;
-  `scripts/signoff.sh` now passes the views (7a11014). The results above come from the build of the previous
-  pass, whose stages were run one by one with three content stamps renewed
-  by hand (`runs/engine_route.rst`), with the engine's ECO, its views, the
-  top and both sign-off runs run again in this pass.
+  it has not been run on this pass's commits. The engine of this pass was
+  built by make, stage by stage, in a build folder that held only the
+  technology setup, and the top on its views.
 - The engine's outline is derived but not built; the RTL is not frozen.
 
 ## Building
