@@ -6,19 +6,19 @@ blackfish_tf,bench_idle_start_ns,83819.4
 blackfish_tf,bench_load_end_ns,63767.3
 blackfish_tf,bench_load_start_ns,23743.6
 blackfish_tf,bench_top_overhead_cycles,11
-blackfish_tf,cell_area_um2,295546
-blackfish_tf,core_area_um2,1.11654e+07
-blackfish_tf,die_area_um2,1.12238e+07
-blackfish_tf,excepted_endpoints,1244
+blackfish_tf,cell_area_um2,294365
+blackfish_tf,core_area_um2,1.11574e+07
+blackfish_tf,die_area_um2,1.12159e+07
+blackfish_tf,excepted_endpoints,1246
 blackfish_tf,exceptions,6
-blackfish_tf,hold_slack_ns,0.091201
+blackfish_tf,hold_slack_ns,0.061187
 blackfish_tf,max_delays_ns,23.571
 blackfish_tf,period_ns,7.142
-blackfish_tf,power_mw,461.716
-blackfish_tf,setup_slack_ns,-0.094958
+blackfish_tf,power_mw,27.0648
+blackfish_tf,setup_slack_ns,-0.179351
 blackfish_tf,synth_cells,8870
-blackfish_tf,timed_endpoints,11004
-blackfish_tf,wire_length_um,2.26792e+06
+blackfish_tf,timed_endpoints,11005
+blackfish_tf,wire_length_um,2.28499e+06
 fit_engine,bench_cycles,13736
 fit_engine,bench_cycles_per_candidate,116.8
 fit_engine,bench_idle_end_ns,98103.4

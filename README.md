@@ -29,13 +29,15 @@ hold is +0.092 ns. It has 11 slew pins, one clock buffer over the fanout
 limit, one net that sign-off reads with partial parasitics, and 67,941 cells
 against 54,000. LVS, equivalence, antenna, IR drop, power, the bench,
 coverage, gate-level runs and mutants pass. Its sign-off run was killed by
-the kernel for memory in its DRC step, with every other step judged; the DRC
-step is being run again on its own. The top was built again on the new
+the kernel for memory in its DRC step, with every other step judged; that
+step passed on its own (`engine_drc_1`). The top was built again on the new
 engine's views (`top_route_14`) with its ECO's hold round in a session with
 the fast corner alone: it added 11 cells, where the mixed view of `top_eco_6`
 added about 300. The top's floorplan check now passes (N and FS). The top's
-sign-off run on it was not finished when this was written; the top figures
-below are those of `signoff_top_11` on the previous build.
+sign-off run on it (`signoff_top_12`) misses setup by 0.179 ns on one
+endpoint and has 3 slew pins; its hold (+0.061 ns), DRC and antenna pass,
+and its LVS fails only inside the engines, because no complete run of the
+engine stands for the engine's GDS.
 The RTL is not frozen: the engine misses its cycle budget by about 30% and its
 clock by 0.342 ns routed.
 
@@ -48,14 +50,14 @@ clock by 0.342 ns routed.
 | Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.21 ns (TNS -5.9 ns) after the tree's repair; -0.525 ns at global route | `engine_route_15`, 4c9e71e |
 | Engine hold WNS, routed | >= 0 ns | +0.092 ns (fast corner) | `engine_signoff_8`, 88fa527 |
 | Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | 11 pins over 0.9 ns at the aged slow corner (worst 1.36 ns in the power iteration); clkbuf_0_clk_ingress_regs/X drives 32 against a fanout of 8; capacitance passes | `engine_signoff_8`, 88fa527 |
-| Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.095 ns (4 of 4,724 endpoints, TNS -0.201 ns), reorder buffer tag_release to read_enable[3]; the slow corner, recovery and hold (+0.091 ns) pass; -0.060 ns in `signoff_top_10` | `signoff_top_11` on `top_route_13` and `top_eco_6`, 53213c3 |
+| Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.179 ns (1 of 4,722 endpoints), reorder buffer write_tag[1] to read_enable[3]; the slow corner and hold (+0.061 ns) pass; -0.095 ns in `signoff_top_11` | `signoff_top_12` on `top_route_14`, 106e39c |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this pass's build | `trtl_26`, 8e97f41 |
-| Top slew | 0.9 ns | 3 pins over at the aged slow corner, worst 0.925 ns at a wire buffer of the reorder memory `u_rob2`; 88 before the ECO's driver round | `signoff_top_11`, 53213c3 |
+| Top slew | 0.9 ns | 3 pins over at the aged slow corner, worst 0.980 ns at a scan input of the reorder buffer | `signoff_top_12`, 106e39c |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `engine_signoff_7`, `signoff_top_11`, 53213c3 |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench | model at 5aa0d01, `sched_21` |
 | Engine size (signoff size check) | at most 54,000 cells | 67,941 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_7`, 53213c3 |
-| Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_11`, 53213c3 |
+| Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_12`, 106e39c |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
 | Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,831 in all); the top's four of 505 and 506; all 20 chains of the top flush | `scan_shift_6` on the ECO results, 53213c3 |
 | Flat timing, both levels routed | >= 0 ns | setup -0.342 ns at the aged slow corner inside the engines (TNS -72.62 ns over the four), +0.005 ns at the slow corner; across the boundary the worst is +0.009 ns (scan_in[18] into u_engine3); hold passes at every corner (+0.048 ns) | `checks_45`, 88fa527 |
@@ -63,11 +65,11 @@ clock by 0.342 ns routed.
 | Insertion delay, flat | 5.1 ns | 3.581 ns | `checks_44`, 88fa527 |
 | Idle against full-load power | 15% | 3.0% (13.80 mW idle against 465.18 mW under full load, standard cells of both routed levels at the typical corner) | `checks_39`, 53213c3 |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `engine_signoff_7`, 53213c3 |
-| Top DRC, LVS, antenna, equivalence | clean | pass (the engine taken as passed from its own run) | `signoff_top_11`, 53213c3 |
+| Top DRC, LVS, antenna, equivalence | clean | DRC, antenna and equivalence pass; LVS fails only inside the engines, which no complete engine run stands for (`engine_signoff_8` was killed); it passed in `signoff_top_11` | `signoff_top_12`, 106e39c |
 | Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_7`, 53213c3 |
 | Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivors 17 and 95 are equivalent by the reasoning in `runs/bench.rst` | `mutants_2` (4c9e71e), `engine_signoff_7` (53213c3) |
-| Top gate-level simulation | every run on both netlists | 22 of 24 items; the latency run fails on both netlists as on RTL | `signoff_top_11`, 53213c3 |
-| IR drop | 1.8% engine, 1.2% top | 0.10% and 0.45%; engine 109.10 mW, top 461.72 mW with the four engines | `engine_signoff_7`, `signoff_top_11`, 53213c3 |
+| Top gate-level simulation | every run on both netlists | 22 of 24 items; the latency run fails on both netlists as on RTL | `signoff_top_12`, 106e39c |
+| IR drop | 1.8% engine, 1.2% top | engine 0.10% (`engine_signoff_7`; not yet judged on `engine_eco_5`), top 0.21% with no engine power counted, since the engine has no complete run (0.45% with 461.72 mW in `signoff_top_11`) | `signoff_top_12`, 106e39c |
 | Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`), top die 4,735.68 x 2,370.06 um (11,223,846 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `top_route_13`, 53213c3 |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
@@ -97,8 +99,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The engine's 6,843 flops do not fit four chains of 1,000; it needs at least
   seven, which changes the scan ports of both levels.
 - The engine is 67,941 cells against 54,000.
-- The top misses setup by 0.095 ns on 4 endpoints at the memory read
-  enable and has 3 slew pins (`signoff_top_11`).
+- The top misses setup by 0.179 ns on 1 endpoint at the memory read
+  enable and has 3 slew pins (`signoff_top_12`).
 - The clock trunks leave Metal5 and TopMetal1 between each engine's clock
   buffer and its pin and on one shape each of clk_root_net and clk
   (`checks_43`, 6 misses).
