@@ -883,3 +883,25 @@ previous pass:
    * - ECO second round
      - its view -0.616 ns to -0.215 ns by sizing and pin swaps, 3 hold
        cells, 523 nets routed again
+   * - sign-off (``engine_signoff_8``, ``signoff run -j 4 --record``)
+     - setup -0.34201 ns at the aged slow corner, ``u_scalar/fields[0]`` to
+       ``zero_flag``, 155 of 13,805 endpoints, 18.11 ns in all; the slow
+       corner +0.148 ns; hold +0.092 ns; killed by the kernel for memory in
+       its drc step (the top's sign-off, its flat timing and a make started
+       by mistake ran beside it), every other step judged
+
+The tool's own lines of ``engine_signoff_8`` for the new misses::
+
+  FAIL  parasitics   0 of 4 items passed, 2441 s
+          fail slow_1p08V_125C_aged: 1 of 89990 loaded nets have no or partial parasitics (unrouted or open?): u_scalar/net37855
+  FAIL  electrical   13 of 25 items passed, 2441 s
+          fail fanout/func/slow_1p08V_125C_aged: 1 pins over; worst clkbuf_0_clk_ingress_regs/X 32 (at most 8)
+          fail slew/func/slow_1p08V_125C_aged: 11 pins over; worst ANTENNA_275/A 1.36 ns (at most 0.9)
+
+The fanout miss comes with the longer repeater distance: the ingress tree's
+root buffer took all 32 clusters. ``u_scalar/net37855`` is a ``buf_1``
+driving eight gate inputs; LVS passes, and its cause is not diagnosed. The
+repeater distance gained what the path of ``engine_signoff_7`` showed: the
+worst setup path moved from -0.560 ns to -0.342 ns and the slow corner from
+-0.033 ns to +0.148 ns, with the same RTL; the mirrored floorplan and the
+leaf names change the layout too, so the gain is not the tree's alone.
