@@ -26,15 +26,15 @@ fit_engine,bench_idle_start_ns,83819.4
 fit_engine,bench_load_end_ns,63767.3
 fit_engine,bench_load_start_ns,23743.6
 fit_engine,bench_top_overhead_cycles,11
-fit_engine,cell_area_um2,1.23972e+06
+fit_engine,cell_area_um2,1.23986e+06
 fit_engine,core_area_um2,2.26137e+06
 fit_engine,die_area_um2,2.28702e+06
 fit_engine,excepted_endpoints,0
 fit_engine,exceptions,4
-fit_engine,hold_slack_ns,0.057667
+fit_engine,hold_slack_ns,0.092097
 fit_engine,period_ns,7.142
-fit_engine,power_mw,109.096
-fit_engine,setup_slack_ns,-0.559967
+fit_engine,power_mw,107.449
+fit_engine,setup_slack_ns,-0.342014
 fit_engine,synth_cells,80281
 fit_engine,timed_endpoints,32642
-fit_engine,wire_length_um,5.77627e+06
+fit_engine,wire_length_um,5.86899e+06

@@ -22,22 +22,23 @@ the TopMetal1 straps over all. The routed top (`top_route_14`) is in
 **The design is not signed off.** The engine was built again on the RTL of
 506c805 with its port edge on the north, leaf names for the buffers the flow
 inserts and a clock-tree repeater every 200 um (`engine_route_16`, ECO
-`engine_eco_5`, judged in `engine_signoff_8`, commit 88fa527). It misses
+`engine_eco_5`, judged in `engine_signoff_8` and, whole and alone on the machine, in `engine_signoff_9`: SIGNOFF OPEN, 24 passed). It misses
 setup by 0.342 ns at the aged slow corner on 155 endpoints in the scalar unit
 (-0.560 ns in `engine_signoff_7`); the slow corner now passes (+0.148 ns) and
 hold is +0.092 ns. It has 11 slew pins, one clock buffer over the fanout
 limit, one net that sign-off reads with partial parasitics, and 67,941 cells
 against 54,000. LVS, equivalence, antenna, IR drop, power, the bench,
-coverage, gate-level runs and mutants pass. Its sign-off run was killed by
-the kernel for memory in its DRC step, with every other step judged; that
-step passed on its own (`engine_drc_1`). The top was built again on the new
+coverage, gate-level runs and mutants pass. Its first sign-off run was killed by
+the kernel for memory in its DRC step, with every other step judged; the
+whole run was repeated alone (`engine_signoff_9`), with the same figures and
+DRC passing. The top was built again on the new
 engine's views (`top_route_14`) with its ECO's hold round in a session with
 the fast corner alone: it added 11 cells, where the mixed view of `top_eco_6`
 added about 300. The top's floorplan check now passes (N and FS). The top's
 sign-off run on it (`signoff_top_12`) misses setup by 0.179 ns on one
 endpoint and has 3 slew pins; its hold (+0.061 ns), DRC and antenna pass,
-and its LVS fails only inside the engines, because no complete run of the
-engine stands for the engine's GDS.
+and its LVS, which failed there only inside the engines while no complete
+engine run stood, passes once `engine_signoff_9` stands (`signoff_top_13`).
 The RTL is not frozen: the engine misses its cycle budget by about 30% and its
 clock by 0.342 ns routed.
 
@@ -65,11 +66,11 @@ clock by 0.342 ns routed.
 | Insertion delay, flat | 5.1 ns | 3.581 ns | `checks_44`, 88fa527 |
 | Idle against full-load power | 15% | 3.0% (13.80 mW idle against 465.18 mW under full load, standard cells of both routed levels at the typical corner) | `checks_39`, 53213c3 |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `engine_signoff_7`, 53213c3 |
-| Top DRC, LVS, antenna, equivalence | clean | DRC, antenna and equivalence pass; LVS fails only inside the engines, which no complete engine run stands for (`engine_signoff_8` was killed); it passed in `signoff_top_11` | `signoff_top_12`, 106e39c |
+| Top DRC, LVS, antenna, equivalence | clean | DRC, antenna and equivalence pass (`signoff_top_12`); LVS passes with the engine taken as passed from `engine_signoff_9` (`signoff_top_13`, LVS and levels only); in `signoff_top_12` it failed inside the engines while no complete engine run stood | `signoff_top_12`, 106e39c; `signoff_top_13`, d7a5414 |
 | Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_7`, 53213c3 |
 | Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivors 17 and 95 are equivalent by the reasoning in `runs/bench.rst` | `mutants_2` (4c9e71e), `engine_signoff_7` (53213c3) |
 | Top gate-level simulation | every run on both netlists | 22 of 24 items; the latency run fails on both netlists as on RTL | `signoff_top_12`, 106e39c |
-| IR drop | 1.8% engine, 1.2% top | engine 0.10% (`engine_signoff_7`; not yet judged on `engine_eco_5`), top 0.21% with no engine power counted, since the engine has no complete run (0.45% with 461.72 mW in `signoff_top_11`) | `signoff_top_12`, 106e39c |
+| IR drop | 1.8% engine, 1.2% top | engine 0.11% at 107.45 mW (`engine_signoff_9`), top 0.21% with no engine power counted, since the engine had no complete run when the top ran (0.45% with 461.72 mW in `signoff_top_11`) | `engine_signoff_9`, d7a5414; `signoff_top_12`, 106e39c |
 | Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`), top die 4,735.68 x 2,370.06 um (11,223,846 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `top_route_13`, 53213c3 |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
