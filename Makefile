@@ -110,7 +110,7 @@ $(BUILD)/fit_engine/place.done: $(BUILD)/fit_engine/global_place.done
 engine-place: $(BUILD)/fit_engine/place.done
 
 # engine: clock tree below the fixed trunk, then bounded setup and hold repair
-HASH_INPUTS_engine_cts = flow/fit_engine/cts.tcl flow/fit_engine/cts_repair.tcl flow/common.tcl $(ENGINE_SDC)
+HASH_INPUTS_engine_cts = flow/fit_engine/cts.tcl flow/fit_engine/cts_repair.tcl flow/common.tcl flow/inserted_cells.tcl $(ENGINE_SDC)
 HASH_TEXT_engine_cts = sed -n '/^\# clock tree/,/^\# global route/p' flow/fit_engine/config.mk;
 
 $(BUILD)/fit_engine/cts.done: $(BUILD)/fit_engine/place.done $(HASH)/engine_cts.sha
@@ -123,7 +123,7 @@ engine-cts: $(BUILD)/fit_engine/cts.done
 # engine: global route with its antenna repair; the router stops on any
 # overflow, so that detailed routing never starts on a congested design
 HASH_INPUTS_engine_global_route = flow/fit_engine/global_route.tcl flow/fit_engine/electrical.tcl flow/fit_engine/trunk_guides.tcl \
-  flow/common.tcl
+  flow/common.tcl flow/inserted_cells.tcl
 HASH_TEXT_engine_global_route = sed -n '/^\# global route/,/^\# detailed route/p' flow/fit_engine/config.mk;
 
 $(BUILD)/fit_engine/global_route.done: $(BUILD)/fit_engine/cts.done $(HASH)/engine_global_route.sha
@@ -152,9 +152,12 @@ $(BUILD)/fit_engine/final.done: $(BUILD)/fit_engine/route.done
 engine-final: $(BUILD)/fit_engine/final.done
 
 # engine: post-route ECO on extracted parasitics, in a flow variant of its
-# own, in two rounds, each routed and extracted again: the drivers that
-# sizing cannot mend (flow/eco_drivers.tcl), then sizing and hold repair;
-# then the flow's final report and GDS on the result
+# own, in three rounds, each routed and extracted again: the drivers that
+# sizing cannot mend (flow/eco_drivers.tcl); sizing, useful skew
+# (flow/useful_skew.tcl) and hold repair; and the drivers again, for the
+# nets that the second round's routing and antenna diodes left over the slew
+# limit (11 pins after two rounds in engine_signoff_9); then the flow's
+# final report and GDS on the result
 # The ECO and the final report extract with the kit's own rules, as sign-off
 # does. They read the routed engine exactly as the platform's did (-0.831 ns);
 # the gap to sign-off's -1.241 ns is its 12% capacitance at the slow corners.
@@ -162,20 +165,23 @@ ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patt
 ENGINE_ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/fit_engine/eco
 ORFS_ENGINE_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW_VARIANT=eco RCX_RULES=$(ECO_RCX_RULES) \
   $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
-HASH_INPUTS_engine_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl
+HASH_INPUTS_engine_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/inserted_cells.tcl \
+  flow/useful_skew.tcl
 HASH_SETTINGS_engine_eco = $(ECO_RCX_RULES)
 
 $(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.sha
 	rm -rf $(ENGINE_ECO_RESULTS)
 	mkdir -p $(ENGINE_ECO_RESULTS)
 	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_0_routed.odb
-	for name in 6_0_routed 6_0_drivers 6_1_fill 6_final; do cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/$$name.sdc; done
+	for name in 6_0_routed 6_0_drivers 6_0_repair 6_1_fill 6_final; do cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/$$name.sdc; done
 	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/
 	$(ORFS_ENGINE_ECO) ECO_EXTRACT=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
 	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_OUTPUT=6_0_drivers \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_drivers
-	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_INPUT=6_0_drivers \
-	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_INPUT=6_0_drivers ECO_OUTPUT=6_0_repair \
+	  ECO_USEFUL_SKEW=1 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_INPUT=6_0_repair \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_slew
 	$(ORFS_ENGINE_ECO) do-6_report
 	$(ORFS_ENGINE_ECO) do-gds
 	touch $@
@@ -383,7 +389,7 @@ top-place: $(TOPFLOW)/place.done
 # then, in one session for each corner, the branches are balanced and setup
 # repaired at the aged slow corner, and hold repaired at the others
 HASH_INPUTS_top_cts = flow/blackfish_tf/config.mk flow/blackfish_tf/clock_trunk.tcl flow/blackfish_tf/clock_cells.tcl \
-  flow/blackfish_tf/clock_repair.tcl flow/blackfish_tf/clock_balance.tcl flow/blackfish_tf/corner_repair.tcl
+  flow/blackfish_tf/clock_repair.tcl flow/blackfish_tf/clock_balance.tcl flow/blackfish_tf/corner_repair.tcl flow/inserted_cells.tcl
 TOPFLOW_LOGS := $(TOPFLOW)/logs/ihp-sg13g2/blackfish_tf/base
 TOPFLOW_SDC := $(CURDIR)/$(BUILD)/blackfish_tf/flow.sdc
 HOLD_CORNERS := fast_1p32V_m40C slow_1p08V_125C
@@ -481,16 +487,19 @@ $(TOPFLOW)/final.done: $(TOPFLOW)/route.done
 
 top-final: $(TOPFLOW)/final.done
 
-# top: post-route ECO on extracted parasitics in three rounds: drivers and setup
-# as the engine's, then hold in a session with only the fast corner loaded, with the
-# engine's routed views when ENGINE_VIEW_DIR names them
+# top: post-route ECO on extracted parasitics in four rounds: drivers, then
+# setup with useful skew as the engine's, then hold in a session with only the
+# fast corner loaded, then the drivers again for the nets that the hold cells
+# left over the slew limit (3 pins in signoff_top_12), with the engine's
+# routed views when ENGINE_VIEW_DIR names them
 TOPFLOW_ECO_RESULTS := $(TOPFLOW)/results/ihp-sg13g2/blackfish_tf/eco
 TOPFLOW_ECO_VIEWS = $(if $(ENGINE_VIEW_DIR),$(abspath $(ENGINE_VIEW_DIR)),$(CURDIR)/$(TOPFLOW_VIEWS))
 ORFS_TOPFLOW_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(TOPFLOW) NUM_CORES=$(TOPFLOW_THREADS) FLOW_VARIANT=eco TECH_DIR=$(CURDIR)/$(TECH) LOAD_ADDITIONAL_FILES=0 \
   DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW) ENGINE_VIEWS=$(TOPFLOW_ECO_VIEWS) \
   RCX_RULES=$(ECO_RCX_RULES)
-HASH_INPUTS_top_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/blackfish_tf/eco_balance.tcl
+HASH_INPUTS_top_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/inserted_cells.tcl \
+  flow/useful_skew.tcl flow/blackfish_tf/eco_balance.tcl
 TOP_ECO_HOLD_CASE := test_mode scan_en
 HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS) $(ECO_RCX_RULES) $(TOP_ECO_HOLD_CASE)
 
@@ -505,15 +514,18 @@ $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha $(BUILD)/blackfis
 	rm -rf $(TOPFLOW_ECO_RESULTS)
 	mkdir -p $(TOPFLOW_ECO_RESULTS)
 	cp $(TOPFLOW_RESULTS)/6_final.odb $(TOPFLOW_ECO_RESULTS)/6_0_routed.odb
-	for name in 6_0_routed 6_0_drivers 6_0_setup 6_1_fill 6_final; do cp $(TOPFLOW_RESULTS)/6_final.sdc $(TOPFLOW_ECO_RESULTS)/$$name.sdc; done
+	for name in 6_0_routed 6_0_drivers 6_0_setup 6_0_hold 6_1_fill 6_final; do cp $(TOPFLOW_RESULTS)/6_final.sdc $(TOPFLOW_ECO_RESULTS)/$$name.sdc; done
 	cp $(TOPFLOW_RESULTS)/1_2_yosys.v $(TOPFLOW_ECO_RESULTS)/
 	$(ORFS_TOPFLOW_ECO) ECO_EXTRACT=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
 	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=drivers ECO_OUTPUT=6_0_drivers \
 	  ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_drivers
 	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=setup ECO_INPUT=6_0_drivers ECO_OUTPUT=6_0_setup \
-	  ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_setup
+	  ECO_USEFUL_SKEW=1 ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_setup
 	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=hold ECO_HOLD_CASE="$(TOP_ECO_HOLD_CASE)" \
-	  ECO_INPUT=6_0_setup CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_hold
+	  ECO_INPUT=6_0_setup ECO_OUTPUT=6_0_hold CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_hold
+	$(ORFS_TOPFLOW_ECO) ECO_EXTRACT=1 ECO_INPUT=6_0_hold run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_hold_extract
+	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=drivers ECO_INPUT=6_0_hold \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_slew
 	$(ORFS_TOPFLOW_ECO) do-6_report
 	$(ORFS_TOPFLOW_ECO) $(TOPFLOW_GDS_ARGS) do-gds
 	touch $@

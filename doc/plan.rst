@@ -367,6 +367,22 @@ branch until the mean latencies agree within 50 ps. In run ``engine_route_4``
 the branch means at the aged slow corner went from 1.70, 1.37 and 2.57 ns
 (ungated, ingress, fit) to 2.57, 2.60 and 2.57 ns.
 
+After the tree, and ahead of the balance, every clock net above the Liberty
+fanout limit of 8 is split by x into groups of at most 8 loads, each behind a
+buffer at the group's centre, at both levels. With a repeater every 200 um
+the engine's ingress tree had put all 32 of its clusters on its root buffer
+(``engine_signoff_9``).
+
+The post-route ECO of each level ends its setup repair with useful skew. A
+register whose data input still fails setup gets a delay cell on its own
+clock pin, as long as the paths that it launches keep 30 ps of setup slack,
+its hold slack at the data and scan inputs (read with the test ports free)
+keeps the ECO's hold margin of 50 ps, and its clock arrives no more than
+0.15 ns after the latest register of its level, so that the flat skew, 0.378
+ns against 0.6 ns in ``checks_44``, grows by 0.15 ns at most. The engine's
+worst path after its ECO in ``engine_signoff_9`` ended at a register clocked
+0.36 ns before the register that launched it.
+
 Long-life technology setup
 --------------------------
 

@@ -7,7 +7,8 @@
 # (CORNERS set to that corner on the flow's command line): with several
 # loaded, a generated clock's latency mixes them, and the top's view then
 # read hold misses at the control registers that sign-off, one corner at a
-# time, does not (top_eco_6).
+# time, does not (top_eco_6). With ECO_USEFUL_SKEW set, the setup repair
+# ends with flow/useful_skew.tcl.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_0_routed"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_1_fill"}]
 set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
@@ -19,6 +20,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_input.odb $eco_input.sdc
 source $::env(PROJECT_ROOT)/flow/common.tcl
 source $::env(PROJECT_ROOT)/flow/clock_branches.tcl
+source $::env(PROJECT_ROOT)/flow/inserted_cells.tcl
 
 # the level's flow constraints, as after the tree
 set ::clock_tree_built 1
@@ -129,11 +131,10 @@ dict for {stem branch} $branches {
   set gap [expr {$target - [dict get $means $stem]}]
   set added 0
   while {$gap > $tolerance && $added < 12} {
-    # the name without the module's path, which insert_buffer adds itself
     set input_net [[[$block findInst $drive] findITerm A] getNet]
     set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets [$input_net getName]] \
-      -location [driver_location $input_net] -buffer_name [regsub {^.*/} $stem {}]_eco_delay \
-      -net_name [regsub {^.*/} $stem {}]_eco_delayed]
+      -location [driver_location $input_net] -buffer_name [leaf_name $stem]_eco_delay \
+      -net_name [leaf_name $stem]_eco_delayed]
     set inst [$block findInst [get_full_name $cell]]
     incr added
     foreach master $delay_cells {
@@ -186,6 +187,25 @@ if {$eco_step eq "drivers"} {
 } else {
   if {$eco_step in {repair setup}} {
     repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
+    # registers still failing get a later clock where the paths that they
+    # launch and their hold allow it (flow/useful_skew.tcl); hold is read
+    # with the test ports free, so that shift paths count
+    if {[info exists ::env(ECO_USEFUL_SKEW)]} {
+      source $::env(PROJECT_ROOT)/flow/useful_skew.tcl
+      set ceiling [skew_arrival_ceiling]
+      foreach pass {1 2} {
+        set candidates [skew_candidates]
+        if {[llength $test_ports]} {
+          unset_case_analysis $test_ports
+        }
+        set holds [hold_slacks $candidates]
+        if {[llength $test_ports]} {
+          set_case_analysis 0 $test_ports
+        }
+        useful_skew $candidates $holds $ceiling
+        eco_report "after useful skew, pass $pass"
+      }
+    }
   }
   if {[llength $test_ports]} {
     unset_case_analysis $test_ports

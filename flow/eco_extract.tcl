@@ -16,8 +16,11 @@ proc read_corner_parasitics {stem load} {
   }
 }
 
+# in a session of its own: the routed database (6_0_routed), or ECO_INPUT at
+# every corner where its round extracted fewer
 if {[info exists ::env(ECO_EXTRACT)]} {
+  set stem [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_0_routed"}]
   source $::env(SCRIPTS_DIR)/load.tcl
-  load_design 6_0_routed.odb 6_0_routed.sdc
-  read_corner_parasitics $::env(RESULTS_DIR)/6_0_routed 0
+  load_design $stem.odb $stem.sdc
+  read_corner_parasitics $::env(RESULTS_DIR)/$stem 0
 }

@@ -6,6 +6,7 @@ estimate_parasitics -placement
 
 # branch_sinks and mean_arrival, shared with the post-route ECO
 source $::env(PROJECT_ROOT)/flow/clock_branches.tcl
+source $::env(PROJECT_ROOT)/flow/inserted_cells.tcl
 
 proc branch_report {} {
   set means {}
@@ -31,15 +32,20 @@ proc root_driver {name} {
   error "cts_repair: $name has no driver"
 }
 
-# names given to insert_buffer carry no module path, which the tool puts in
-# front of them itself
 set root_buffers [dict create]
 foreach name $::clock_leaves {
   lassign [[root_driver $name] getLocation] x y
   set cell [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $name] -location [list [to_um $x] [to_um $y]] \
-    -buffer_name [regsub {^.*/} $name {}]_root_buffer -net_name [regsub {^.*/} $name {}]_root]
+    -buffer_name [leaf_name $name]_root_buffer -net_name [leaf_name $name]_root]
   dict set root_buffers $name [[ord::get_db_block] findInst [get_full_name $cell]]
 }
+
+# clock nets over the Liberty fanout limit of 8, split ahead of the branch
+# balance: with a repeater every 200 um the tree gave the ingress branch's
+# root buffer all 32 of its clusters (clkbuf_0_clk_ingress_regs in
+# engine_signoff_8); the balance's detailed placement legalizes the new
+# buffers
+split_clock_fanout 8 cts_repair
 estimate_parasitics -placement
 
 # branch balance: the tree builder balances each branch below its own root
@@ -62,8 +68,8 @@ dict for {name mean} $means {
   while {$gap > $tolerance && $added < 12} {
     set input_net [[$root findITerm A] getNet]
     set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets [$input_net getName]] \
-      -location [list [to_um $x] [to_um $y]] -buffer_name [regsub {^.*/} $name {}]_delay \
-      -net_name [regsub {^.*/} $name {}]_delayed]
+      -location [list [to_um $x] [to_um $y]] -buffer_name [leaf_name $name]_delay \
+      -net_name [leaf_name $name]_delayed]
     set inst [[ord::get_db_block] findInst [get_full_name $cell]]
     incr added
 

@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common.tcl
+source $::env(PROJECT_ROOT)/flow/inserted_cells.tcl
 
 # the fanout count is left out, because sta::max_fanout_violation_count
 # crashes in this OpenROAD
@@ -34,11 +35,7 @@ foreach inst [instances_of $::sram_master] {
     if {$load < $threshold} {
       continue
     }
-    # insert_buffer puts the module's path in front of the names it is
-    # given, so they carry the memory's leaf name only: with the full name
-    # the database held the path twice, and read back from a SPEF those
-    # nets found no parasitics (STA-1650)
-    set leaf [regsub {^.*/} [$inst getName] {}]
+    set leaf [leaf_name [$inst getName]]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [iterm_centre $iterm] \
       -buffer_name ${leaf}_read_buffer -net_name ${leaf}_read
     puts [format "electrical: %s %.1f fF, buffered at the pin" [$iterm getName /] [expr {$load * 1e15}]]
@@ -93,6 +90,7 @@ puts "electrical: $added output ports buffered"
 # every data input enters through a buffer of its own; the scan inputs are
 # joined to their first flops by the stitch, after the flow's buffer_ports
 set added 0
+set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getName] eq "clk"} {
     continue
@@ -108,7 +106,6 @@ foreach bterm [$block getBTerms] {
   }
   # 5 um inside the die from the pin, on whichever edge the pin stands
   set box [$bterm getBBox]
-  set die [$block getDieArea]
   if {[$box yMax] >= [$die yMax]} {
     set inside_y [expr {[$box yMin] - [um 5]}]
   } else {
