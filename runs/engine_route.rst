@@ -905,3 +905,91 @@ repeater distance gained what the path of ``engine_signoff_7`` showed: the
 worst setup path moved from -0.560 ns to -0.342 ns and the slow corner from
 -0.033 ns to +0.148 ns, with the same RTL; the mirrored floorplan and the
 leaf names change the layout too, so the gain is not the tree's alone.
+
+Clock split and useful skew build (``engine_route_17``, ``engine_eco_6``)
+--------------------------------------------------------------------------
+
+``make engine-final`` and ``make engine-views`` at 37e5067, from the tree on
+the placement of ``engine_route_16`` (same RTL; the synthesis, floorplan and
+placement stamps were unchanged). The changes, each from a miss of
+``engine_signoff_9``:
+
+* every clock net over the fanout limit of 8 is split after the tree and
+  ahead of the branch balance (``split_clock_fanout`` in
+  ``flow/inserted_cells.tcl``, shared with the top): the tree's repair
+  printed ``clknet_0_clk_ingress_regs drove 32 loads, split into 4``;
+* the ECO's second round ends its sizing with useful skew
+  (``flow/useful_skew.tcl``), and a third round mends drivers again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - tree and its repair
+     - branch means 1.374, 1.462 and 2.366 ns before the balance, 2.411,
+       2.385 and 2.366 ns after; -0.25 ns (TNS -2.92 ns), hold +0.10 ns
+   * - global route
+     - -0.55 ns, no overflow, 48 memory outputs buffered, antenna 192 to 0
+   * - detailed route
+     - violations by pass 39,185, 12,526, 11,949, 364, 19, 4, 4, 2, 2, 2,
+       0; one antenna round with 85 diodes
+   * - extraction of the routed engine
+     - -0.837 ns, TNS -128.3 ns, 189 slew pins (``engine_route_16``:
+       -0.828 ns)
+   * - ECO first round
+     - 328 drivers made stronger, 84 buffered, 1,498 nets routed again
+   * - ECO second round
+     - view -0.749 ns; sizing -0.209 ns (141 resized, 89 pin swaps);
+       useful skew delayed 79 registers and then 3, -0.197 ns, TNS -0.6 ns;
+       2 hold cells; 663 nets routed again
+   * - ECO third round
+     - 26 drivers made stronger, 13 buffered, 164 nets routed again; 0 slew
+       pins and hold +0.041 ns after it
+   * - sign-off (``engine_signoff_10``, ``-j 8 --record``)
+     - setup -0.5922 ns aged (104 endpoints, TNS -14.29 ns) and -0.1237 ns
+       at the slow corner (3 endpoints), both ``address_low[96]`` to
+       ``function_asin_index[0]``; hold +0.067 ns; slew, fanout and
+       parasitics pass
+
+The tool's own lines of ``engine_signoff_10``::
+
+  FAIL  parasitics   4 of 5 items passed, 383 s
+          fail pending/*: nothing fails under the pending row fit_engine:parasitics: remove the row
+  FAIL  electrical   25 of 27 items passed, 383 s
+          fail pending/slew/*: nothing fails under the pending row fit_engine:electrical:slew/*: remove the row
+          fail pending/fanout/*: nothing fails under the pending row fit_engine:electrical:fanout/*: remove the row
+  FAIL  slack        54 of 56 items passed, 385 s
+          fail setup/func/slow_1p08V_125C: -0.12367 ns (at least 0), u_scalar/address_low[96]$_DFFE_PN0P_/Q to u_scalar/function_asin_index[0]$_SDFF_PP1_/D; 3 of 13805 endpoints miss, by 0.1451 ns in all
+          fail setup/func/slow_1p08V_125C_aged: -0.5922 ns (at least 0), u_scalar/address_low[96]$_DFFE_PN0P_/Q to u_scalar/function_asin_index[0]$_SDFF_PP1_/D; 104 of 13805 endpoints miss, by 14.29 ns in all
+
+The three stale rows are removed. The split mended the fanout; the third
+round left no slew pin. Setup is worse than in ``engine_signoff_9``
+(-0.342 ns), on another path: the routed engine read as before (-0.837
+against -0.828 ns), the second round's view reached -0.197 ns, and routing
+the nets of the resized cells again lost 0.4 ns on the register read into
+``function_asin_index``. In the scratch run ``skew_2`` on the databases of
+``engine_eco_5`` the same round lost as much on the same endpoint: sizing
+made ``place32362`` a ``buf_4``, legalization moved it a row, and its driver,
+a ``nand4_1`` 117 um away, reached 1.12 ns of slew once routed. A likely
+cause, not yet checked in the tool's source, is that the resizer times the
+nets that it changes by placement estimates, not by the extraction that the
+round read, so its view is optimistic on exactly those nets.
+
+Useful skew alone does not reach the worst endpoint: the paths that
+``function_asin_index`` launches into the function unit keep 0.05 ns at
+most. The scratch run ``skew_4`` left the sizing out: 393 registers were
+delayed, TNS fell from -65.9 ns to -23.4 ns in the view and to -20.1 ns
+routed, and the worst path stayed at -0.712 ns, so sizing kept 0.12 ns of its
+gain once routed. The path is 25 levels from the register read's address
+through the read multiplexer and the index comparison; it is closed in the
+RTL or by a sizing whose view holds after routing, not by skew.
+
+``u_scalar/net37855`` of ``engine_signoff_9``: its SPEF holds two separate
+resistor trees, one with the driver and one sink, and one with the other
+seven sinks, while LVS passed. Its route in the DEF leaves the driver's
+column through a Metal2 jog of 20 nm (454.10 to 454.08 um at y 11.34 um),
+shorter than the wire's width; that the extraction (OpenRCX, as sign-off
+runs it) drops this segment is the likely cause, read from the DEF and the
+SPEF and not checked further. The net does not exist in this build, and no
+net has partial parasitics in ``engine_signoff_10``.

@@ -854,3 +854,45 @@ whose input comes through seven wire buffers; the ECO's view had it met at
 gate-level items are open on the latency run, the levels item on the engine's
 own run (``engine_signoff_7``) and the goals on the sustained rate and the
 unmeasured latency.
+
+Top on the engine of ``engine_eco_6`` (``top_route_15``, ``signoff_top_14``)
+------------------------------------------------------------------------------
+
+``make top-eco ENGINE_VIEW_DIR=build/engine_views`` at 37e5067, four threads,
+beside the engine's sign-off run. The clock repair now calls the shared
+``split_clock_fanout`` (``clknet_0_clk_ctrl drove 16 loads, split into 2``,
+as before). The ECO runs in four rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Figures
+   * - drivers
+     - functional view -0.394 ns (TNS -4.6 ns), 18 slew pins; 16 drivers on
+       failing paths and 39 nets over 0.72 ns mended, 17 new cells, 141
+       nets routed again
+   * - setup, with useful skew
+     - view -0.396 ns; sizing reached +0.003 ns, so useful skew found no
+       register to delay; 59 nets routed again
+   * - hold, fast corner alone
+     - 6 endpoints, 4 hold cells, 13 nets routed again; +0.036 ns after it
+   * - drivers again, all corners
+     - functional view -0.033 ns (TNS -0.1 ns), 3 slew pins; one driver
+       made stronger (``input2529``), 2 nets routed again
+
+``signoff run signoff/blackfish_tf.toml -j 6 --record`` (``signoff_top_14``)
+ends::
+
+  SIGNOFF OPEN blackfish_tf (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, slack, electrical, levels, goals; not applicable: frozen, rebuilt, record
+
+with setup -0.032926 ns at the aged slow corner (2 of 4,723 endpoints,
+``u_reorder_buffer/lower_held[2]`` to ``side_fit[0][76]``), +0.365 ns at the
+slow corner, hold +0.075 ns, 3 slew pins at 0.991 ns
+(``u_reorder_buffer/_5258_/B`` and the antenna diode beside it), 458.08 mW
+and 0.44% of IR drop with the engines counted, and DRC, LVS, antenna,
+equivalence and faults passing. The setup miss is -0.179 ns in
+``signoff_top_12``; the ECO's sizing view had it met, and routing its nets
+again lost 0.036 ns. The last drivers round left the three slew pins,
+whose driver it did not select. The levels item is open on the engine's own
+run (``engine_signoff_10``).
