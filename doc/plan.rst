@@ -381,7 +381,10 @@ keeps the ECO's hold margin of 50 ps, and its clock arrives no more than
 0.15 ns after the latest register of its level, so that the flat skew, 0.378
 ns against 0.6 ns in ``checks_44``, grows by 0.15 ns at most. The engine's
 worst path after its ECO in ``engine_signoff_9`` ended at a register clocked
-0.36 ns before the register that launched it.
+0.36 ns before the register that launched it. In ``engine_eco_6`` the step delayed 82
+registers and the flat skew came to 0.519 ns (``checks_48``); the worst path
+of ``engine_signoff_10`` ends at a register whose own paths leave no room to
+delay it.
 
 Long-life technology setup
 --------------------------

@@ -59,7 +59,7 @@ engine misses its cycle budget by about 30% and its clock by 0.592 ns routed.
 | Engine size (signoff size check) | at most 54,000 cells | 67,941 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_7`, 53213c3 |
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_12`, 106e39c |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
-| Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,831 in all); the top's four of 505 and 506; all 20 chains of the top flush | `scan_shift_6` on the ECO results, 53213c3 |
+| Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,831 in all); the top's four of 505 and 506; all 20 chains of the top flush | `checks_51` on the ECO results, 37e5067 |
 | Flat timing, both levels routed | >= 0 ns | setup -0.592 ns at the aged slow corner inside the engines (TNS -57.20 ns over the four), -0.245 ns at the slow corner; across the boundary the worst is +0.111 ns (scan_in[9] into u_engine1); hold passes at every corner (+0.036 ns) | `checks_49`, 37e5067 |
 | Clock skew, flat | 0.6 ns | 0.519 ns at the aged slow corner over 29,345 registers of both levels (0.378 ns in `checks_44`; useful skew may add 0.15 ns) | `checks_48`, 37e5067 |
 | Insertion delay, flat | 5.1 ns | 3.779 ns | `checks_48`, 37e5067 |
