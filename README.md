@@ -63,7 +63,7 @@ engine misses its cycle budget by about 30% and its clock by 0.592 ns routed.
 | Flat timing, both levels routed | >= 0 ns | setup -0.592 ns at the aged slow corner inside the engines (TNS -57.20 ns over the four), -0.245 ns at the slow corner; across the boundary the worst is +0.111 ns (scan_in[9] into u_engine1); hold passes at every corner (+0.036 ns) | `checks_49`, 37e5067 |
 | Clock skew, flat | 0.6 ns | 0.519 ns at the aged slow corner over 29,345 registers of both levels (0.378 ns in `checks_44`; useful skew may add 0.15 ns) | `checks_48`, 37e5067 |
 | Insertion delay, flat | 5.1 ns | 3.779 ns | `checks_48`, 37e5067 |
-| Idle against full-load power | 15% | 3.0% (13.80 mW idle against 465.18 mW under full load, standard cells of both routed levels at the typical corner) | `checks_39`, 53213c3 |
+| Idle against full-load power | 15% | 2.7% (12.56 mW idle against 461.66 mW under full load, standard cells of both routed levels at the typical corner) | `checks_52`, 37e5067 |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `engine_signoff_10`, 37e5067 |
 | Top DRC, LVS, antenna, equivalence | clean | pass, with the engine's GDS judged in `engine_signoff_10` | `signoff_top_14`, 37e5067 |
 | Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_7`, 53213c3 |
