@@ -110,7 +110,8 @@ $(BUILD)/fit_engine/place.done: $(BUILD)/fit_engine/global_place.done
 engine-place: $(BUILD)/fit_engine/place.done
 
 # engine: clock tree below the fixed trunk, then bounded setup and hold repair
-HASH_INPUTS_engine_cts = flow/fit_engine/cts.tcl flow/fit_engine/cts_repair.tcl flow/common.tcl flow/inserted_cells.tcl $(ENGINE_SDC)
+HASH_INPUTS_engine_cts = flow/fit_engine/cts.tcl flow/fit_engine/cts_repair.tcl flow/common.tcl flow/inserted_cells.tcl flow/clock_branches.tcl \
+  $(ENGINE_SDC)
 HASH_TEXT_engine_cts = sed -n '/^\# clock tree/,/^\# global route/p' flow/fit_engine/config.mk;
 
 $(BUILD)/fit_engine/cts.done: $(BUILD)/fit_engine/place.done $(HASH)/engine_cts.sha

@@ -27,21 +27,29 @@ proc branch_sinks {net} {
   return $sinks
 }
 
+# arrival of the rising clock edge at a pin over the loaded corners, in
+# seconds, or "": the latest late arrival (max) or the earliest early one
+# (min); the caller brings the timing graph up to date first
+proc pin_arrival {pin_name min_max} {
+  set paths [[lindex [[sta::find_pin $pin_name] vertices] 0] path_iterator rise $min_max]
+  set found ""
+  while {[$paths has_next]} {
+    set arrival [[$paths next] arrival]
+    if {$found eq "" || ($min_max eq "max" ? $arrival > $found : $arrival < $found)} {
+      set found $arrival
+    }
+  }
+  $paths finish
+  return $found
+}
+
 # mean late arrival of the rising clock edge, in seconds
 proc mean_arrival {sinks} {
   sta::worst_slack_cmd max
   set sum 0.0
   set count 0
   foreach iterm $sinks {
-    set paths [[lindex [[sta::find_pin [$iterm getName /]] vertices] 0] path_iterator rise max]
-    set latest ""
-    while {[$paths has_next]} {
-      set arrival [[$paths next] arrival]
-      if {$latest eq "" || $arrival > $latest} {
-        set latest $arrival
-      }
-    }
-    $paths finish
+    set latest [pin_arrival [$iterm getName /] max]
     if {$latest ne ""} {
       set sum [expr {$sum + $latest}]
       incr count

@@ -1,5 +1,6 @@
 # names and clock fanout of the cells that the flow inserts after placement,
 # shared by the engine's and the top's tree repair and by the post-route ECO
+
 # an object's name without its module path. insert_buffer puts the module's
 # path in front of the names it is given, so they carry the leaf name only:
 # with the full name the database held the path twice, and read back from a

@@ -25,21 +25,15 @@ set ::skew_hold_margin 0.05e-9
 set ::skew_spread_allowance 0.15e-9
 set ::skew_min_gain 0.03e-9
 
-# clock arrival at a pin over the loaded corners, in seconds, or "": the
-# latest late arrival (max) or the earliest early one (min)
+# pin_arrival (flow/clock_branches.tcl) on a timing graph brought up to date,
+# since a change leaves it stale
 proc skew_clock_arrival {pin_name min_max} {
-  # arrivals are read from the timing graph, which a change leaves stale
   sta::worst_slack_cmd max
-  set paths [[lindex [[sta::find_pin $pin_name] vertices] 0] path_iterator rise $min_max]
-  set found ""
-  while {[$paths has_next]} {
-    set arrival [[$paths next] arrival]
-    if {$found eq "" || ($min_max eq "max" ? $arrival > $found : $arrival < $found)} {
-      set found $arrival
-    }
-  }
-  $paths finish
-  return $found
+  return [pin_arrival $pin_name $min_max]
+}
+
+proc skew_is_register {inst} {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
 }
 
 # worst slack at a pin in seconds, a large value where nothing is timed
@@ -87,7 +81,7 @@ proc hold_slacks {insts} {
 proc skew_candidates {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    if {![skew_is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
       continue
     }
     set slack [skew_pin_slack [[$inst findITerm D] getName /] max]
@@ -102,7 +96,7 @@ proc skew_candidates {} {
 proc skew_arrival_ceiling {} {
   set latest 0.0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    if {![skew_is_register $inst]} {
       continue
     }
     set arrival [skew_clock_arrival [[$inst findITerm CLK] getName /] max]
