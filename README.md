@@ -53,11 +53,11 @@ engine misses its cycle budget by about 30% and its clock by 0.592 ns routed.
 | Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.033 ns (2 of 4,723 endpoints), reorder buffer lower_held[2] to side_fit[0][76]; the slow corner (+0.365 ns) and hold (+0.075 ns) pass; -0.179 ns in `signoff_top_12` | `signoff_top_14` on `top_route_15`, 37e5067 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this pass's build | `trtl_26`, 8e97f41 |
 | Top slew | 0.9 ns | 3 pins over at the aged slow corner, worst 0.991 ns at u_reorder_buffer/_5258_/B and an antenna diode beside it | `signoff_top_14`, 37e5067 |
-| Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `engine_signoff_7`, `signoff_top_11`, 53213c3 |
+| Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `engine_signoff_10`, `signoff_top_14`, 37e5067 |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top | model at 5aa0d01, `sched_21` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench | model at 5aa0d01, `sched_21` |
-| Engine size (signoff size check) | at most 54,000 cells | 67,941 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_7`, 53213c3 |
-| Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_12`, 106e39c |
+| Engine size (signoff size check) | at most 54,000 cells | 67,941 cells, buffers and ties aside, half of them in the scalar unit | `engine_signoff_10`, 37e5067 |
+| Top own size | 11,000 cells (plan) | 8,253 logic cells | `signoff_top_14`, 37e5067 |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
 | Scan chains | four per level, at most 1,000 flops | the engine's four chains of up to 1,708 flops (6,831 in all); the top's four of 505 and 506; all 20 chains of the top flush | `checks_51` on the ECO results, 37e5067 |
 | Flat timing, both levels routed | >= 0 ns | setup -0.592 ns at the aged slow corner inside the engines (TNS -57.20 ns over the four), -0.245 ns at the slow corner; across the boundary the worst is +0.111 ns (scan_in[9] into u_engine1); hold passes at every corner (+0.036 ns) | `checks_49`, 37e5067 |
@@ -66,8 +66,8 @@ engine misses its cycle budget by about 30% and its clock by 0.592 ns routed.
 | Idle against full-load power | 15% | 2.7% (12.56 mW idle against 461.66 mW under full load, standard cells of both routed levels at the typical corner) | `checks_52`, 37e5067 |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `engine_signoff_10`, 37e5067 |
 | Top DRC, LVS, antenna, equivalence | clean | pass, with the engine's GDS judged in `engine_signoff_10` | `signoff_top_14`, 37e5067 |
-| Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_7`, 53213c3 |
-| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivors 17 and 95 are equivalent by the reasoning in `runs/bench.rst` | `mutants_2` (4c9e71e), `engine_signoff_7` (53213c3) |
+| Engine coverage | 90% of lines and branches | 99.33% and 99.01% | `engine_signoff_10`, 37e5067 |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivors 17 and 95 are equivalent by the reasoning in `runs/bench.rst` | `mutants_2` (4c9e71e), `engine_signoff_10` (37e5067) |
 | Top gate-level simulation | every run on both netlists | 22 of 24 items; the latency run fails on both netlists as on RTL | `signoff_top_14`, 37e5067 |
 | IR drop | 1.8% engine, 1.2% top | engine 0.107% at 107.94 mW (`engine_signoff_10`), top 0.44% at 458.08 mW with the engines counted | `engine_signoff_10`, `signoff_top_14`, 37e5067 |
 | Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`), top die 4,735.68 x 2,370.06 um (11,223,846 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `top_route_13`, 53213c3 |
