@@ -202,6 +202,12 @@ package bf_pkg;
   localparam logic [REGISTERS-1:0] PORT2_READS = 68'h8128d0315608247a0;
   localparam logic [REGISTERS-1:0] PORT3_READS = 68'h144d0606220441016;
 
+  // registers that the function tables' operations read as their operand (ATAB and ASLP,
+  // TAB), written the same way; the scalar unit makes those tables' range checks on these
+  // registers ahead of the read ports
+  localparam logic [REGISTERS-1:0] ASIN_READS = 68'h4000000000;
+  localparam logic [REGISTERS-1:0] RSQRT_READS = 68'h40000080000000;
+
   // registers each write source reaches, written the same way
   localparam logic [REGISTERS-1:0] ALU_WRITES = 68'hfffff77fffe000000;
   localparam logic [REGISTERS-1:0] GROUP0_WRITES = 68'hbdd4f89ffe0000000;

@@ -139,6 +139,12 @@ module scalar_unit
   logic [SCALARS-1:0] just_written;
   logic [REGISTERS-1:0][REGISTER_BITS-1:0] value;
   logic [3:0][REGISTER_BITS-1:0] port_value;
+  logic [REGISTERS-1:0] asin_clamp;
+  logic [REGISTERS-1:0] rsqrt_high;
+  logic [REGISTERS-1:0] rsqrt_low;
+  logic [3:0] port_asin_clamp;
+  logic [3:0] port_rsqrt_high;
+  logic [3:0] port_rsqrt_low;
   logic [3:0][5:0] exponent_value;
   logic [3:0][5:0] port_exponent;
 
@@ -474,6 +480,23 @@ module scalar_unit
     end
     for (int k = 0; k < 4; k++) begin
       port_value[k] = {read_port(value, port_select[1][k], 1'b1), read_port(value, port_select[0][k], 1'b0)};
+    end
+  end
+
+  // The function tables' range checks are made on the registers that the program's table
+  // operations read (ASIN_READS, RSQRT_READS), ahead of the read ports, and each port reads
+  // the results like a register bit, so that only a select follows the read at issue. The
+  // checks after the read took 2.9 ns of a 7.1 ns cycle into function_asin_index.
+  always_comb begin
+    for (int r = 0; r < REGISTERS; r++) begin
+      asin_clamp[r] = ASIN_READS[r] & ((value[r][REGISTER_BITS-1:15] != '0) | (value[r][14:9] > 6'd45));
+      rsqrt_high[r] = RSQRT_READS[r] & (value[r][REGISTER_BITS-1:30] != '0);
+      rsqrt_low[r] = RSQRT_READS[r] & (value[r][29:28] == 2'b00);
+    end
+    for (int k = 0; k < 4; k++) begin
+      port_asin_clamp[k] = |(port_select[0][k] & asin_clamp);
+      port_rsqrt_high[k] = |(port_select[0][k] & rsqrt_high);
+      port_rsqrt_low[k] = |(port_select[0][k] & rsqrt_low);
     end
   end
 
@@ -858,13 +881,29 @@ module scalar_unit
   end
 
   // The function tables are addressed from registers. Their indices are found at issue,
-  // because the range checks on the operand took half of the execute cycle.
+  // because the range checks on the operand took half of the execute cycle, and the range
+  // checks themselves are read with the operand.
   always_ff @(posedge clk) begin
-    function_rsqrt_index <= rsqrt_index(port_value[issue_word.a_port]);
-    function_asin_index <= asin_index(port_value[issue_word.a_port]);
+    function_rsqrt_index <= rsqrt_select(port_rsqrt_high[issue_word.a_port], port_rsqrt_low[issue_word.a_port],
+                                         port_value[issue_word.a_port][29:24]);
+    function_asin_index <= port_asin_clamp[issue_word.a_port] ? 6'd45 : port_value[issue_word.a_port][14:9];
   end
 
   // rsqrt seed of m in [2^28, 2^30) by m[29:24]
+  function automatic logic [5:0] rsqrt_select(input logic high, input logic low, input logic [5:0] bits);
+    if (high) begin
+      rsqrt_select = 6'd63;
+    end else if (low) begin
+      rsqrt_select = 6'd16;
+    end else begin
+      rsqrt_select = bits;
+    end
+  endfunction
+
+`ifndef SYNTHESIS
+  // The reads' range checks stand for the checks on the operand itself only where a table
+  // operation reads a register of ASIN_READS or RSQRT_READS. A table operation whose index
+  // from the reads' checks differs from the index of its operand stops the simulation.
   function automatic logic [5:0] rsqrt_index(input logic [REGISTER_BITS-1:0] a);
     if (a[REGISTER_BITS-1:30] != '0) begin
       rsqrt_index = 6'd63;
@@ -875,10 +914,23 @@ module scalar_unit
     end
   endfunction
 
-  // asin of x in [0, 0.7072) by steps of 512
   function automatic logic [5:0] asin_index(input logic [REGISTER_BITS-1:0] a);
     asin_index = (a[REGISTER_BITS-1:15] != '0 || a[14:9] > 6'd45) ? 6'd45 : a[14:9];
   endfunction
+
+  always_ff @(posedge clk) begin
+    if (issue && (issue_word.op == OP_ATAB || issue_word.op == OP_ASLP)
+        && (port_asin_clamp[issue_word.a_port] ? 6'd45 : port_value[issue_word.a_port][14:9])
+           != asin_index(port_value[issue_word.a_port])) begin
+      $fatal(1, "scalar_unit: asin table operand outside ASIN_READS");
+    end
+    if (issue && issue_word.op == OP_TAB
+        && rsqrt_select(port_rsqrt_high[issue_word.a_port], port_rsqrt_low[issue_word.a_port],
+                        port_value[issue_word.a_port][29:24]) != rsqrt_index(port_value[issue_word.a_port])) begin
+      $fatal(1, "scalar_unit: rsqrt table operand outside RSQRT_READS");
+    end
+  end
+`endif
 
   // the adder's second operand is inverted at issue for SUB and MIN
   (* keep *)
