@@ -102,11 +102,11 @@ Ports
      - 1
      - static
      - opens every clock gate, bypasses the reset synchronizers
-   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
      - in, out
-     - 20
+     - 36
      - ``clk``
-     - scan chains: bits 3:0 the top's own, bits 4e+7:4e+4 engine e
+     - scan chains: bits 3:0 the top's own, bits 8e+11:8e+4 engine e
 
 A transfer on a valid/ready pair takes place at a rising ``clk`` edge at which
 both are high. A valid, once high, stays high with its data unchanged until

@@ -146,8 +146,12 @@ clock, so every register that changes on a reset changes on a timed edge.
 ``test_mode`` opens every clock gate and bypasses the synchronizers.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
-``test_mode`` are 1 and ``clk`` runs at 40 ns. Each engine has four scan
-chains and the top four of its own, each of at most 1,000 flops.
+``test_mode`` are 1 and ``clk`` runs at 40 ns. Each engine has eight scan
+chains and the top four of its own, each of at most 1,000 flops. The plan's
+four chains an engine were set for its estimate of 18,000 cells; the engine
+holds about 6,800 flops, so four chains would each hold about 1,700, and the
+limit of 1,000 flops a chain is kept by doubling the engine's chains. The
+top's scan ports are its own four chains and the engines' 32, in that order.
 
 Port budgets
 ------------

@@ -22,9 +22,12 @@ package bf_pkg;
   // minimum spacing of fit_valid pulses from one engine
   localparam int FIT_PULSE_SPACING = 5;
 
-  // scan chains per level
-  localparam int CHAINS = 4;
-  localparam int TOP_SCAN_PORTS = CHAINS * (ENGINES + 1);
+  // scan chains of at most 1,000 flops: eight in each engine, which holds about 6,800
+  // flops, and four of the top's own; the top's scan ports are its own chains first, then
+  // each engine's in turn
+  localparam int ENGINE_CHAINS = 8;
+  localparam int TOP_CHAINS = 4;
+  localparam int TOP_SCAN_PORTS = TOP_CHAINS + ENGINES * ENGINE_CHAINS;
 
   // configuration defaults
   localparam logic [3:0] ENABLE_DEFAULT = 4'hf;

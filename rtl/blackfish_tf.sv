@@ -155,8 +155,8 @@ module blackfish_tf
     .cfg_refit_limit(cfg_refit_limit),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[7:4]),
-    .scan_out(scan_out[7:4])
+    .scan_in(scan_in[TOP_CHAINS + 0 * ENGINE_CHAINS +: ENGINE_CHAINS]),
+    .scan_out(scan_out[TOP_CHAINS + 0 * ENGINE_CHAINS +: ENGINE_CHAINS])
   );
 
   fit_engine u_engine1 (
@@ -174,8 +174,8 @@ module blackfish_tf
     .cfg_refit_limit(cfg_refit_limit),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[11:8]),
-    .scan_out(scan_out[11:8])
+    .scan_in(scan_in[TOP_CHAINS + 1 * ENGINE_CHAINS +: ENGINE_CHAINS]),
+    .scan_out(scan_out[TOP_CHAINS + 1 * ENGINE_CHAINS +: ENGINE_CHAINS])
   );
 
   fit_engine u_engine2 (
@@ -193,8 +193,8 @@ module blackfish_tf
     .cfg_refit_limit(cfg_refit_limit),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[15:12]),
-    .scan_out(scan_out[15:12])
+    .scan_in(scan_in[TOP_CHAINS + 2 * ENGINE_CHAINS +: ENGINE_CHAINS]),
+    .scan_out(scan_out[TOP_CHAINS + 2 * ENGINE_CHAINS +: ENGINE_CHAINS])
   );
 
   fit_engine u_engine3 (
@@ -212,8 +212,8 @@ module blackfish_tf
     .cfg_refit_limit(cfg_refit_limit),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[19:16]),
-    .scan_out(scan_out[19:16])
+    .scan_in(scan_in[TOP_CHAINS + 3 * ENGINE_CHAINS +: ENGINE_CHAINS]),
+    .scan_out(scan_out[TOP_CHAINS + 3 * ENGINE_CHAINS +: ENGINE_CHAINS])
   );
 
   // result path
@@ -298,6 +298,6 @@ module blackfish_tf
   );
 
   // the top's own chains are stitched by the flow
-  assign scan_out[CHAINS-1:0] = '0;
+  assign scan_out[TOP_CHAINS-1:0] = '0;
 
 endmodule

@@ -15,8 +15,8 @@ module fit_engine
   input  logic [1:0]              cfg_refit_limit,
   input  logic                    scan_en,
   input  logic                    test_mode,
-  input  logic [CHAINS-1:0]       scan_in,
-  output logic [CHAINS-1:0]       scan_out
+  input  logic [ENGINE_CHAINS-1:0] scan_in,
+  output logic [ENGINE_CHAINS-1:0] scan_out
 );
 
   logic reset_q;

@@ -26,7 +26,7 @@ set utilization_tolerance 0.015
 set placed_utilization_max 0.70
 set halo_um 5.0
 set pin_halo_um 10.0
-set chains 4
+set chains 8
 set chain_max 1000
 set signal_top_layer Metal5
 set supply_layer TopMetal1

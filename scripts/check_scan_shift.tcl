@@ -6,7 +6,7 @@ set out [env_or CHECK_OUT build/checks/scan_shift]
 set period 40.0
 set compared 64
 set timeout 3600
-set chain_count {fit_engine 4 blackfish_tf 20}
+set chain_count {fit_engine 8 blackfish_tf 36}
 file mkdir $out
 
 # give Q and Q_N 100 ps in a run-time copy of the kit's models, because their

@@ -16,7 +16,7 @@ module engine_tb;
   logic [15:0] cfg_cut = CUT_DEFAULT;
   logic [2:0] cfg_iterations = ITERATIONS_DEFAULT;
   logic [1:0] cfg_refit_limit = REFIT_LIMIT_DEFAULT;
-  logic [CHAINS-1:0] scan_out;
+  logic [ENGINE_CHAINS-1:0] scan_out;
 
   logic [93:0] writes [MAX_WRITES];
   logic [103:0] fits [MAX_FITS];

@@ -31,8 +31,8 @@ module reset_x_tb;
   logic [1:0] axi_rresp;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [19:0] scan_in = '0;
-  logic [19:0] scan_out;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
 
   integer cycle = 0;
   integer unknown = 0;
