@@ -251,6 +251,16 @@ the registers it writes. ``python3 model/microcode.py --masks`` writes these rea
 at an exponent in the same word, because the plain low part is taken from the shifted
 value. The model checks this rule over the whole program when it loads.
 
+The table operations (``TAB`` for the seed, ``ATAB`` and ``ASLP`` for the asin table)
+take their index from the operand at issue. The range checks of those indices (the
+operand's bits 35:15 against zero and bits 14:9 against 45; bits 35:30 against zero and
+bits 29:28 against zero) are made on the registers that the program's table operations
+read, ahead of the read ports, and each port reads their results like a register bit.
+``model/microcode.py --masks`` writes those registers as ``ASIN_READS`` and
+``RSQRT_READS`` into ``rtl/bf_pkg.sv`` (one register for the asin table, two for the
+seed), and stops on a table operation that reads any other. In simulation the scalar
+unit also compares each table operation's index with the index of its operand.
+
 A product passes six stages, and its result can be read six cycles after issue
 (``PRODUCT_LATENCY``).
 

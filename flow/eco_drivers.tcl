@@ -73,7 +73,9 @@ proc eco_driver {net} {
   if {[$master isBlock] || [$inst isDoNotTouch] || [string match -nocase *clk* [$inst getName]]} {
     return ""
   }
-  if {[regexp {^sg13g2_(tie|dlygate|slgcp|lgcp|antenna)} [$master getName]]} {
+  # a hold repair's delay cell has one strength, so one over the limit gets a
+  # buffer after it: left alone, two such nets kept their slew misses (skew_3)
+  if {[regexp {^sg13g2_(tie|slgcp|lgcp|antenna)} [$master getName]]} {
     return ""
   }
   return $driver

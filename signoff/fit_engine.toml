@@ -10,7 +10,7 @@ to_ns = "load_end_ns"
 [[coverage.exclude]]
 module = "circle_params"
 text = ["default: rsqrt_seed = 15'd16134;"]
-reason = "the seed index is at least 16, because an operand below 2^28 selects index 16 and one of 2^30 or more selects 63, and items 16 to 63 are all listed"
+reason = "the seed index is at least 16, because an operand of a register in RSQRT_READS below 2^28 selects index 16 and one of 2^30 or more selects 63, items 16 to 63 are all listed, and the table operations read only those registers"
 
 [[coverage.exclude]]
 module = "circle_params"

@@ -34,13 +34,14 @@ set trunk_nets [list $clock_net $root]
 # face each other across it, and a buffer at each engine's clock pin
 set pin_heights [lmap iterm $engine_pins {lindex [pin_centre $iterm] 1}]
 
-# The buffer at an engine's clock pin stands 12 um along the spine from it.
-# Right above the pin, its output pin lay in the gcell next to the engine
-# pin's, the two stacks of guides met on Metal2, and the router joined them
-# there with 6.93 um of Metal2 beyond pin access (top_route_8). Moved aside
-# by more than a gcell, the two pins' gcells touch only at a corner, so the
-# net has to climb to the trunk layers.
-set pin_buffer_offset [um 12]
+# The buffer at an engine's clock pin stands 30 um along the spine from it,
+# four gcells of 7.2 um. Right above the pin, its output pin lay in the gcell
+# next to the engine pin's, the two stacks of guides met on Metal2, and the
+# router joined them there with 6.93 um of Metal2 beyond pin access
+# (top_route_8). At 12 um the two gcells touched at a corner, and each of the
+# four nets still had 7 to 14 um of Metal2 and Metal3 there (checks_47).
+# Gcells apart, the stacks meet only through the Metal5 run.
+set pin_buffer_offset [um 30]
 set spine_middle [expr {([tcl::mathfunc::min {*}$pin_heights] + [tcl::mathfunc::max {*}$pin_heights]) / 2}]
 foreach side {west east} {
   set pins {}
