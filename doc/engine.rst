@@ -461,6 +461,12 @@ and every ``rsqrt`` step), the covariance and adjugate exponents from their diag
 with interpolation so that one Newton step suffices, and pool cycles left free in the
 sweep.
 
+None of these reserves reaches 360 cycles at four lanes, and a pool of six lanes, which the
+requirements allow, is needed as well. In a copy of the model with the streaming passes
+widened (run sched_25, recorded in the engine schedule run record), four lanes with all
+four reserves gave 417 cycles at one refit, six lanes alone 397, and six lanes with a
+product latency of 5 and one Newton step 355 cycles at one refit and 455 at two refits.
+
 Precision
 ---------
 

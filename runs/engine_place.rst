@@ -147,3 +147,11 @@ the memories' area from every region. Moving the pool to the middle and
 placing again from there returned it to 392, 830 um on 05221eb, and
 timing-driven placement gave 261, 854 um. The global placer also estimated
 12.25% of its routing tiles as overflowed, which routing will have to show.
+
+On the RTL of 7a0aff7 (eight scan chains) the pool's centre moved to 1,639, 162 um
+(ci_16), beside the weight memory and just inside the band, and the check failed on it
+again after passing in checks_50 (1,083, 151 um). An exclusive region of 640 x 300 um in
+the middle of the band, with the pool's 5,713 cells as its group, stopped global placement
+with GPL-0305 (run pool_1). The placer counted 313,969 um2 of fixed area in a region of
+192,000 um2, the memories and their halos, and set a negative target density. The item
+stands in the pending list.

@@ -341,3 +341,77 @@ either, because its levels lose the fixed offsets that ``line_fit`` is built on.
 
 Not run: a full sign-off run of either level, and the engine flow past detailed
 placement.
+
+Pool width and the remaining reserves (sched_25)
+------------------------------------------------
+
+The requirements allow a pool of four to six lanes. A copy of ``model/`` outside the
+repository, taken at 4a9891e, was changed so that each streaming pass uses a wider pool
+with the same products for each hit, and so that a bundle may fill up to that many
+lanes. The moment pass takes one hit every two cycles at five lanes and three hits every
+five cycles at six, the residual pass five and six hits every six cycles, and the sweep
+five hits every eight cycles and three every four. A checker in the copy stops on any
+cycle that uses more lanes than the pool has or on a gap between dependent levels shorter
+than in the built patterns. The reserves were modelled in the same copy: a product
+latency of 5 (the group sum and rounding stages merged, so that each pass also ends a
+cycle sooner), one Newton step in ``rsqrt``, the sweep with one pool cycle left free in
+each period, and the exponents of the covariance and the adjugate taken from their
+diagonals. Read ports and result groups stay at four and two a word.
+
+With nothing set, the copy gives 336, 467 and 598 cycles, and ``model/gen_vectors.py``
+writes results identical to ``tests/cases``. At six lanes and with the diagonals alone
+the results are also identical, so the wider schedules keep every dependency. The
+candidates are those of ``model/schedule.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - No refit
+     - One refit (limit 360)
+     - Two refits (limit 546)
+   * - four lanes, as built
+     - 336
+     - 467
+     - 598
+   * - five lanes
+     - 314
+     - 438
+     - 562
+   * - six lanes
+     - 288
+     - 397
+     - 506
+   * - four lanes, all four reserves
+     - 297
+     - 417
+     - 537
+   * - five lanes, all four reserves
+     - 270
+     - 381
+     - 492
+   * - six lanes, latency 5 and one Newton step
+     - 255
+     - 355
+     - 455
+   * - six lanes, all four reserves
+     - 241
+     - 338
+     - 435
+
+No configuration of four or five lanes reaches 360 cycles, and no single reserve does at
+six. Six lanes with a product latency of 5 and one Newton step reach both limits, with 5
+cycles to spare at one refit. At six lanes the residual pass is shorter than the tangent's
+chain, so the sweep waits 15 cycles for it, and the shorter latency and the single Newton
+step remove most of that wait. The scheduler is not monotonic: the diagonal exponents
+gain 2 cycles alone at four lanes and 11 at six, so differences of two or three cycles
+decide nothing.
+
+The single Newton step with the present seed table changes the results of four of the six
+schedule candidates, so it needs a finer seed (an interpolated table of 48 intervals cost
+15 cycles at six lanes with all reserves and changed 5 of 196 results, one of them by 6
+codes in d0), and a precision study of its own. A latency of 5 needs the pool's group sum
+and rounding in one stage at 7.142 ns. The streaming units at five and six lanes were not
+designed: the six-lane residual pass reads one hit a cycle from the hit store and compares
+six chi-square terms a cycle. No RTL, synthesis or size estimate was made, and the
+microcode encoder still packs four lanes a word.
