@@ -277,3 +277,47 @@ both are already present at global placement:
 
 ``make check-engine STAGE=6_final`` was not run, because the engine had no
 final database in this pass.
+
+Own checks of the whole build (full_2)
+--------------------------------------
+
+``make signoff`` ran every own check on the databases of its own build (4a9891e), after
+the two sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Result
+   * - checks_53
+     - engine floorplan and scan (``make check-engine STAGE=6_final``)
+     - FAIL on the pool's position (centre at x = 1,639 um), which is pending from c8374df
+       on; the utilization item (57.2%) is open; 8 chains of 853 and 854 flops
+   * - checks_54
+     - top floorplan and scan
+     - PASS
+   * - checks_55
+     - clock trunk
+     - FAIL, 6 misses (``runs/top_route.rst``, full_2)
+   * - checks_56
+     - clock tree, flat
+     - PASS: skew 0.557 ns and insertion 3.826 ns at the aged slow corner over 29,345
+       registers (0.519 and 3.779 ns in checks_48)
+   * - checks_57
+     - scan shift
+     - PASS: the engine's 8 chains, and all 36 chains of the top
+   * - checks_58
+     - four-state reset simulation
+     - PASS
+   * - checks_59
+     - flat timing
+     - FAIL: setup -0.172 ns at the aged slow corner (TNS -28.00 ns) inside the engines,
+       +0.013 ns at the slow corner; hold +0.054 ns at the fast corner
+
+Flat timing reads the engine's own miss four times over. Across the engine boundary the
+worst setup path is ``scan_in[8]`` into ``u_engine0/u_residual/plane_q[20]`` at -0.116 ns
+in ``func`` at the aged slow corner. That is the scan data input of a flop, timed in the
+functional mode with ``scan_en`` held low, so it does not bear on function, but it is a
+miss of the check and stays in its pending row. The clock skew rose from 0.519 to 0.557
+ns with the ECO's useful skew and branch buffers, within the 0.6 ns limit.

@@ -896,3 +896,60 @@ equivalence and faults passing. The setup miss is -0.179 ns in
 again lost 0.036 ns. The last drivers round left the three slew pins,
 whose driver it did not select. The levels item is open on the engine's own
 run (``engine_signoff_10``).
+
+Whole build from a clean checkout (full_2)
+------------------------------------------
+
+The top of ``make signoff`` on a clean clone of 4a9891e was built on the views of the
+engine of the same run (``runs/engine_route.rst``), with 36 scan ports (the top's four
+chains and the engines' 32), the engine pin buffers of the trunk 30 um from the engines'
+clock pins instead of 12, and ``clk`` on a Metal4 pin. It took 2,789 s to its ECO and
+its sign-off run 1,128 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - full_2 (4a9891e)
+     - top_route_15 and signoff_top_14 (37e5067)
+   * - routed and extracted, functional view
+     - -0.882 ns
+     -
+   * - ECO drivers round
+     - 36 drivers made stronger, 29 buffered, 218 nets routed again
+     -
+   * - ECO setup round
+     - view -0.624 ns; sizing and useful skew +0.010 ns
+     - -0.033 ns in the last view
+   * - after the last round
+     - -0.047 ns in the view; the drivers round found nothing to mend
+     -
+   * - sign-off
+     - setup -0.0468 ns aged (4 of 4,740 endpoints, TNS -0.101 ns), +0.228 ns at the
+       slow corner; hold +0.099 ns; 0 slew pins
+     - -0.033 ns on 2 endpoints, hold +0.075 ns, 3 slew pins at 0.991 ns
+
+The tool's own lines::
+
+  FAIL  electrical
+          fail pending/*: nothing fails under the pending row blackfish_tf:electrical: remove the row
+  FAIL  record
+          fail excepted_endpoints: 1244, recorded as 1242 (within 0.02)
+          fail wire_length_um: 2.3642e+06, recorded as 2.2646e+06 (within 4.53e+04)
+  SIGNOFF FAIL blackfish_tf (not signed off): 23 passed; failed: electrical, record; open: bench, coverage, mutants, gatesim, slack, levels, goals; not applicable: frozen, rebuilt
+
+The engine's ``sg13g2_buf_4`` port buffers mended the three slew pins, which sat on the
+``fit_tag`` wire of ``u_engine2``; the electrical row is removed. The record moved with the
+32 new scan ports and their wires, and a run with ``--record`` renews it. Setup misses on
+the same reorder-buffer path as before. DRC, LVS, antenna, equivalence and the planted
+faults pass, and IR drop is 0.435% at 453.17 mW with the engines counted. The die is
+11,217,020 um2.
+
+The trunk check still finds 6 nets off the trunk layers (own checks, ``checks_55``). The
+pin nets of the engines now leave only the climb at the engine's clock pin, which is on
+Metal2: 3.78 um of Metal2 and a via stack 5.7 um above the pin, just beyond the 5 um of pin
+access. ``clk`` from its Metal4 pin took 21.0 um of Metal4 and 5.3 um of Metal3, longer than
+from the Metal2 pin of ``checks_47`` (5.5 um of Metal2 and 6.7 um of Metal3), so ``clk``
+goes back to the first place of its row. ``clk_root_net`` had 55.4 um of Metal4. An engine
+clock pin on Metal5, where the engine's own trunk runs, would take the climb out of the
+top; that needs the engine built again.

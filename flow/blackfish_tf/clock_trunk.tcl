@@ -39,8 +39,9 @@ set pin_heights [lmap iterm $engine_pins {lindex [pin_centre $iterm] 1}]
 # next to the engine pin's, the two stacks of guides met on Metal2, and the
 # router joined them there with 6.93 um of Metal2 beyond pin access
 # (top_route_8). At 12 um the two gcells touched at a corner, and each of the
-# four nets still had 7 to 14 um of Metal2 and Metal3 there (checks_47).
-# Gcells apart, the stacks meet only through the Metal5 run.
+# four nets still had 7 to 14 um of Metal2 and Metal3 there (checks_47). At
+# 30 um only the climb from the engine's Metal2 clock pin is left, its vias
+# 5.7 um from the pin (full_2).
 set pin_buffer_offset [um 30]
 set spine_middle [expr {([tcl::mathfunc::min {*}$pin_heights] + [tcl::mathfunc::max {*}$pin_heights]) / 2}]
 foreach side {west east} {

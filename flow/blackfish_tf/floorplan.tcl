@@ -242,9 +242,7 @@ set mouth [list [expr {[[$engine2 getBBox] xMax] + $site_width}] [expr {[[$engin
 place_row [concat axi_aclken axi_aresetn [ports_matching axi_aw*] [ports_matching axi_w*] [ports_matching axi_b*] \
   [ports_matching axi_ar* axi_aresetn] [ports_matching axi_r*]] north {Metal2 Metal4} {*}$mouth
 set mouth [list [expr {[[$engine0 getBBox] xMax] + $site_width}] [expr {[[$engine1 getBBox] xMin] - $site_width}]]
-# clk comes second, so that it takes Metal4: from its Metal2 pin the trunk
-# climbed with 5.5 um of Metal2 and 6.7 um of Metal3 beyond pin access (checks_47)
-place_row [concat rst_n clk scan_en test_mode [ports_matching scan_in*] [ports_matching scan_out*]] south {Metal2 Metal4} {*}$mouth
+place_row [concat clk rst_n scan_en test_mode [ports_matching scan_in*] [ports_matching scan_out*]] south {Metal2 Metal4} {*}$mouth
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
