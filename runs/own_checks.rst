@@ -282,7 +282,8 @@ Own checks of the whole build (full_2)
 --------------------------------------
 
 ``make signoff`` ran every own check on the databases of its own build (4a9891e), after
-the two sign-off runs:
+the two sign-off runs, and ended with 7 steps passed and 5 failed (both sign-off runs, the
+engine floorplan, the clock trunk and flat timing):
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +315,9 @@ the two sign-off runs:
      - flat timing
      - FAIL: setup -0.172 ns at the aged slow corner (TNS -28.00 ns) inside the engines,
        +0.013 ns at the slow corner; hold +0.054 ns at the fast corner
+   * - checks_60
+     - idle against full-load power
+     - PASS: 3.0% (13.83 mW idle against 456.91 mW under full load)
 
 Flat timing reads the engine's own miss four times over. Across the engine boundary the
 worst setup path is ``scan_in[8]`` into ``u_engine0/u_residual/plane_q[20]`` at -0.116 ns

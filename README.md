@@ -57,7 +57,7 @@ six lanes with a shorter product latency and one Newton step reaches it.
 | Clock skew, flat | 0.6 ns | 0.557 ns at the aged slow corner over 29,345 registers of both levels | `checks_56`, 4a9891e |
 | Insertion delay, flat | 5.1 ns | 3.826 ns | `checks_56`, 4a9891e |
 | Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access (the climb from each engine's Metal2 clock pin, clk and clk_root_net) | `checks_55`, 4a9891e |
-| Idle against full-load power | 15% | POWER_RATIO | `checks_60`, 4a9891e |
+| Idle against full-load power | 15% | 3.0% (13.83 mW idle against 456.91 mW under full load, standard cells of both routed levels at the typical corner) | `checks_60`, 4a9891e |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_2`, 4a9891e |
 | Top DRC, LVS, antenna, equivalence | clean | pass, with the engine's GDS judged in the same build | `full_2`, 4a9891e |
 | Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_2`, 4a9891e |
