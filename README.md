@@ -39,7 +39,7 @@ six lanes with a shorter product latency and one Newton step reaches it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.172 ns after the three-round post-route ECO (89 of 13,805 endpoints, TNS -6.92 ns), u_scalar/address_high[5] to right_count[30]; +0.214 ns at the slow corner; -0.742 ns on the extracted engine before the ECO; -0.592 ns in `engine_signoff_10`; two more scratch rounds reached -0.098 and -0.086 ns (`eco_round_1`, `eco_round_2`) | `full_2`, 4a9891e |
-| Engine setup WNS after placement | >= -0.36 ns at placement | -0.184 ns (TNS -2.55 ns), `scripts/report_placed_timing.tcl` on the placement of `full_2` | `full_2`, 4a9891e |
+| Engine setup WNS after placement | >= -0.36 ns at placement | -0.184 ns (TNS -2.55 ns), `scripts/report_placed_timing.tcl` on the placement of `full_2` | `etime_28`, 4a9891e |
 | Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.36 ns (TNS -2.07 ns) after the tree's repair; -0.63 ns at global route | `full_2`, 4a9891e |
 | Engine hold WNS, routed | >= 0 ns | +0.079 ns (fast corner) | `full_2`, 4a9891e |
 | Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | pass | `full_2`, 4a9891e |
