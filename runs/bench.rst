@@ -455,3 +455,17 @@ following reasoning, which the tool's bounded proof did not settle.
 The bench on the unchanged RTL after the change (bench_12): the engine 13 of
 13 with coverage 99.327% of lines and 99.015% of branches, 116.8 cycles a
 candidate; the top 14 of 15 with only the known latency run failing.
+
+Survivor 17 of full_2
+---------------------
+
+The engine's mutant run of full_2 (29 of 30, control 19 of 20) left survivor 95, which is
+survivor 93 above (``sum_enable`` of the moment pass without reset), and a new survivor 17:
+the destination check of ``COLSEL``, ``NORMV`` and ``NORMVP`` on ``N0`` to ``N2`` and ``E3``
+held at 0 (``rtl/scalar_unit.sv``, the second assignment of ``dest_pending``). A copy of
+``model/`` outside the repository printed every cycle in which a pending write to a
+destination holds one of those three operations (run mut_17). Over the whole of
+``python3 model/gen_vectors.py``, whose output equals ``tests/cases``, no such cycle
+occurred: the program always issues them after the writes to their destinations have
+landed, so no input of the vector sets can show the mutant. That it holds for every input
+was not proven, because the branch paths of refits and iterations were not enumerated.

@@ -61,7 +61,7 @@ six lanes with a shorter product latency and one Newton step reaches it.
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_2`, 4a9891e |
 | Top DRC, LVS, antenna, equivalence | clean | pass, with the engine's GDS judged in the same build | `full_2`, 4a9891e |
 | Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_2`, 4a9891e |
-| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivor 95 cannot be shown by any input (`runs/bench.rst`), survivor 17 is not yet analysed | `full_2`, 4a9891e |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `full_2`, 4a9891e |
 | Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists; that run fails as on RTL | `full_2`, 4a9891e |
 | IR drop | 1.8% engine, 1.2% top | engine 0.153% at 106.74 mW, top 0.435% at 453.17 mW with the engines counted | `full_2`, 4a9891e |
 | Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`), top die 4,735.68 x 2,370.06 um (11,217,020 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `full_2`, 4a9891e |
