@@ -168,21 +168,29 @@ ORFS_ENGINE_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW
   $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
 HASH_INPUTS_engine_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/inserted_cells.tcl \
   flow/useful_skew.tcl
-HASH_SETTINGS_engine_eco = $(ECO_RCX_RULES)
+# the routed engine's ECO: drivers, then two rounds of setup repair with useful
+# skew, each followed by drivers; each repair asks for this much slack in its
+# own view (ns), since rerouting takes part of it back
+ENGINE_ECO_SETUP_MARGIN := 0.1
+HASH_SETTINGS_engine_eco = $(ECO_RCX_RULES) $(ENGINE_ECO_SETUP_MARGIN)
 
 $(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.sha
 	rm -rf $(ENGINE_ECO_RESULTS)
 	mkdir -p $(ENGINE_ECO_RESULTS)
 	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_0_routed.odb
-	for name in 6_0_routed 6_0_drivers 6_0_repair 6_1_fill 6_final; do cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/$$name.sdc; done
+	for name in 6_0_routed 6_0_drivers 6_0_repair 6_0_fill 6_0_repair2 6_1_fill 6_final; do cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/$$name.sdc; done
 	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/
 	$(ORFS_ENGINE_ECO) ECO_EXTRACT=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
 	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_OUTPUT=6_0_drivers \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_drivers
 	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_INPUT=6_0_drivers ECO_OUTPUT=6_0_repair \
-	  ECO_USEFUL_SKEW=1 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_INPUT=6_0_repair \
+	  ECO_USEFUL_SKEW=1 ECO_SETUP_MARGIN=$(ENGINE_ECO_SETUP_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_INPUT=6_0_repair ECO_OUTPUT=6_0_fill \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_slew
+	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_INPUT=6_0_fill ECO_OUTPUT=6_0_repair2 \
+	  ECO_USEFUL_SKEW=1 ECO_SETUP_MARGIN=$(ENGINE_ECO_SETUP_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco2
+	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_INPUT=6_0_repair2 \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_slew2
 	$(ORFS_ENGINE_ECO) do-6_report
 	$(ORFS_ENGINE_ECO) do-gds
 	touch $@
@@ -502,7 +510,10 @@ ORFS_TOPFLOW_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(
 HASH_INPUTS_top_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/inserted_cells.tcl \
   flow/useful_skew.tcl flow/blackfish_tf/eco_balance.tcl
 TOP_ECO_HOLD_CASE := test_mode scan_en
-HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS) $(ECO_RCX_RULES) $(TOP_ECO_HOLD_CASE)
+# slack that the top's setup round asks for in its own view (ns): its view read
+# +0.010 ns and the routed result -0.047 ns (full_2)
+TOP_ECO_SETUP_MARGIN := 0.1
+HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS) $(ECO_RCX_RULES) $(TOP_ECO_HOLD_CASE) $(TOP_ECO_SETUP_MARGIN)
 
 # the top's ECO times the functional mode with test_mode held low, as
 # sign-off does; with it free the flow's view carries the reset bypass
@@ -521,7 +532,8 @@ $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha $(BUILD)/blackfis
 	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=drivers ECO_OUTPUT=6_0_drivers \
 	  ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_drivers
 	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=setup ECO_INPUT=6_0_drivers ECO_OUTPUT=6_0_setup \
-	  ECO_USEFUL_SKEW=1 ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_setup
+	  ECO_USEFUL_SKEW=1 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_CLOCK_BALANCE=$(CURDIR)/flow/blackfish_tf/eco_balance.tcl \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_setup
 	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=hold ECO_HOLD_CASE="$(TOP_ECO_HOLD_CASE)" \
 	  ECO_INPUT=6_0_setup ECO_OUTPUT=6_0_hold CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_hold
 	$(ORFS_TOPFLOW_ECO) ECO_EXTRACT=1 ECO_INPUT=6_0_hold run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_hold_extract

@@ -186,7 +186,14 @@ if {$eco_step eq "drivers"} {
   }
 } else {
   if {$eco_step in {repair setup}} {
-    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_iterations 100
+    # ECO_SETUP_MARGIN (ns) asks for that much slack in this session's view,
+    # since rerouting the changed nets took 0.14 ns of the engine's second
+    # round back (full_2: -0.028 ns in the view, -0.168 ns routed); a scratch
+    # round with 0.1 ns routed to -0.086 ns against -0.098 ns without it
+    # (eco_round_2, eco_round_1)
+    set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+      -repair_tns 100 -max_iterations 100
     # registers still failing get a later clock where the paths that they
     # launch and their hold allow it (flow/useful_skew.tcl); hold is read
     # with the test ports free, so that shift paths count

@@ -199,25 +199,30 @@ def derive_masks(body):
 
 
 def table_reads(body):
-    """Registers that the function tables' operations read as their operand a."""
+    """Registers that the function tables' operations read as their operand a, and that the
+    shifts by a register read as their count, operand b."""
     from isa import canonical
-    reads = {"ASIN_READS": 0, "RSQRT_READS": 0}
+    reads = {"ASIN_READS": 0, "RSQRT_READS": 0, "SHIFT_READS": 0}
     for bundle in body:
         for ins in bundle:
             name = {"ATAB": "ASIN_READS", "ASLP": "ASIN_READS", "TAB": "RSQRT_READS"}.get(ins.op)
             if name is not None:
                 reads[name] |= 1 << isa.ADDRESS[canonical(ins.a)]
+            if ins.op in ("SHV", "SHVN", "SHVD"):
+                reads["SHIFT_READS"] |= 1 << isa.ADDRESS[canonical(ins.b)]
     return reads
 
 
 def check_table_reads(body):
-    """Every table operation reads a register whose range check the scalar unit makes."""
+    """Every table operation reads a register whose range check the scalar unit makes, and
+    every shift by a register reads its count from a register of the count read."""
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "bf_pkg.sv")
     text = open(path).read()
     for name, needed in table_reads(body).items():
         found = re.search(name + r" = \d+'h([0-9a-f]+);", text)
         if needed & ~int(found.group(1), 16):
-            raise ValueError("%s in bf_pkg.sv misses registers that the program's table operations read" % name)
+            raise ValueError("%s in bf_pkg.sv misses registers that the program's table or shift operations read"
+                             % name)
 
 
 def write_package(masks):

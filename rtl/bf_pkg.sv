@@ -211,6 +211,10 @@ package bf_pkg;
   localparam logic [REGISTERS-1:0] ASIN_READS = 68'h4000000000;
   localparam logic [REGISTERS-1:0] RSQRT_READS = 68'h40000080000000;
 
+  // registers that the shifts by a register (SHV, SHVN, SHVD) read as their count, operand
+  // b, written the same way; the scalar unit reads the counts' low byte from these alone
+  localparam logic [REGISTERS-1:0] SHIFT_READS = 68'he3181004800c00000;
+
   // registers each write source reaches, written the same way
   localparam logic [REGISTERS-1:0] ALU_WRITES = 68'hfffff77fffe000000;
   localparam logic [REGISTERS-1:0] GROUP0_WRITES = 68'hbdd4f89ffe0000000;

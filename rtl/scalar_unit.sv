@@ -145,6 +145,7 @@ module scalar_unit
   logic [3:0] port_asin_clamp;
   logic [3:0] port_rsqrt_high;
   logic [3:0] port_rsqrt_low;
+  logic [3:0][7:0] port_count;
   logic [3:0][5:0] exponent_value;
   logic [3:0][5:0] port_exponent;
 
@@ -500,6 +501,19 @@ module scalar_unit
     end
   end
 
+  // The shifts by a register read their count's low byte through a read of their own, from
+  // the registers of SHIFT_READS alone, so that the count adder does not wait for the full
+  // read port and its load. The count through the full port took the worst setup path of
+  // the routed engine, -0.172 ns into right_count at the aged slow corner (full_2).
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      port_count[k] = '0;
+      for (int r = 0; r < REGISTERS; r++) begin
+        port_count[k] = port_count[k] | ({8{SHIFT_READS[r] & port_select[0][k][r]}} & value[r][7:0]);
+      end
+    end
+  end
+
   function automatic logic [REGISTER_BITS/2-1:0] read_port(input logic [REGISTERS-1:0][REGISTER_BITS-1:0] registers,
                                                            input logic [REGISTERS-1:0] select,
                                                            input logic upper);
@@ -786,15 +800,15 @@ module scalar_unit
   always_comb begin
     case (issue_word.op)
       OP_SHV: begin
-        count_operand = port_value[issue_word.b_port][7:0];
+        count_operand = port_count[issue_word.b_port];
         count_carry = 1'b0;
       end
       OP_SHVN: begin
-        count_operand = ~port_value[issue_word.b_port][7:0];
+        count_operand = ~port_count[issue_word.b_port];
         count_carry = 1'b1;
       end
       OP_SHVD: begin
-        count_operand = {port_value[issue_word.b_port][6:0], 1'b0};
+        count_operand = {port_count[issue_word.b_port][6:0], 1'b0};
         count_carry = 1'b0;
       end
       default: begin
@@ -903,7 +917,8 @@ module scalar_unit
 `ifndef SYNTHESIS
   // The reads' range checks stand for the checks on the operand itself only where a table
   // operation reads a register of ASIN_READS or RSQRT_READS. A table operation whose index
-  // from the reads' checks differs from the index of its operand stops the simulation.
+  // from the reads' checks differs from the index of its operand stops the simulation, and
+  // so does a shift whose count from the count read differs from its operand b's low byte.
   function automatic logic [5:0] rsqrt_index(input logic [REGISTER_BITS-1:0] a);
     if (a[REGISTER_BITS-1:30] != '0) begin
       rsqrt_index = 6'd63;
@@ -928,6 +943,10 @@ module scalar_unit
         && rsqrt_select(port_rsqrt_high[issue_word.a_port], port_rsqrt_low[issue_word.a_port],
                         port_value[issue_word.a_port][29:24]) != rsqrt_index(port_value[issue_word.a_port])) begin
       $fatal(1, "scalar_unit: rsqrt table operand outside RSQRT_READS");
+    end
+    if (issue && (issue_word.op == OP_SHV || issue_word.op == OP_SHVN || issue_word.op == OP_SHVD)
+        && port_count[issue_word.b_port] != port_value[issue_word.b_port][7:0]) begin
+      $fatal(1, "scalar_unit: shift count outside SHIFT_READS");
     end
   end
 `endif
