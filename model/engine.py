@@ -315,6 +315,8 @@ class Engine:
             shift = bit_length(a) - 30 if a > 0 else 0
             shift += shift & 1
             out = shift // 2
+        elif op == "TAB" and isa.FINE_SEED:
+            out = isa.RSQRT_FINE[isa.fine_index(a)] << 15
         elif op == "TAB":
             out = isa.RSQRT_TABLE[max(16, min(63, a >> 24))] << 15
         elif op == "SGN":
@@ -531,6 +533,19 @@ def check_plain_reads(body):
 
 
 check_plain_reads(microprogram.bundles()[0])
+
+
+def use_fine_seed(on=True):
+    """rsqrt from the 256-entry seed with one Newton step in place of two."""
+    import microcode
+    isa.FINE_SEED = on
+    microprogram.MASKS = microprogram.port_masks()
+    # the package's read-port reaches serve the two-step program only, so the reaches are
+    # derived from this program as model/microcode.py --masks would write them
+    if on:
+        masks = microcode.derive_masks(microprogram.bundles()[0])
+        microprogram.MASKS = [masks["PORT%d_READS" % k] for k in range(4)]
+    check_plain_reads(microprogram.bundles()[0])
 
 
 def fit_candidate(hits, overflow, cut=900, iterations=2, refit_limit=2, trace=None):

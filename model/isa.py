@@ -116,6 +116,23 @@ for _index in range(16, 64):
     _centre = (_index + 0.5) / 64.0
     RSQRT_TABLE[_index] = int(round(32768 / (4 * _centre ** 0.5)))
 
+# single-step seed, off by default: 128 entries over each binade of m, indexed by m[29] and
+# the seven bits below the leading one, each in Q0.15 with equal and opposite relative error
+# at the two ends of its interval. The values run from 8200 to 16352, so bit 13 is constant
+# and 13 bits are stored.
+FINE_SEED = False
+RSQRT_FINE = []
+for _index in range(256):
+    _width = 1 / 256.0 if _index >= 128 else 1 / 512.0
+    _lo = 0.5 + (_index - 128) * _width if _index >= 128 else 0.25 + _index * _width
+    RSQRT_FINE.append(int(round(32768 / (2 * (_lo ** 0.5 + (_lo + _width) ** 0.5)))))
+
+
+def fine_index(m):
+    if m >> 29 & 1:
+        return 128 | (m >> 22 & 127)
+    return m >> 21 & 127
+
 # asin on [0, 0.7072): index x[15:9] of x in Q0.15, base and slope over 512 steps of x,
 # in angle units of pi/2^15
 import math as _math

@@ -81,12 +81,13 @@ def label(name):
 
 def rsqrt(source):
     """RH = Q0.30 of g = 1/(4 sqrt(m)), RX = half exponent, with source = m * 2^(30 + 2 RX)."""
+    steps = [newton()] if isa.FINE_SEED else [newton(), newton()]
     return [
         alu("RSQE", "RX", source),
         alu("SHVD", "RM", source, "RX"),
         alu("TAB", "RH", "RM"),
         alu("LDI", "HH", imm=24576),
-    ] + newton() + newton()
+    ] + [ins for step in steps for ins in step]
 
 
 def newton():
@@ -196,15 +197,20 @@ def build():
     p.append(alu("LDI", "P2", imm=21845))
     p.append(half("P7", "P2", "P7"))
     p += rsqrt("NXY")
-    p.append(wide("P7", "P7", "RQ"))
+    # with the fine seed the square in the single step is the seed's own, only 2^-8 accurate,
+    # so the cubic term waits one product level for the refined square HH, a quarter of RQ
+    if not isa.FINE_SEED:
+        p.append(wide("P7", "P7", "RQ"))
     p.append(half("T0", "N1", "RH", negate=True))
     p.append(half("T1", "N0", "RH"))
     p.append(wide("HH", "RH", "RH"))
+    if isa.FINE_SEED:
+        p.append(wide("P7", "P7", "HH"))
     p.append(half("P4", "N2", "CF"))
     p.append(alu("SHV", "T0", "T0", "RX", imm=14))
     p.append(alu("SHV", "T1", "T1", "RX", imm=14))
     p.append(alu("ADD", "P5", "RX", "RX"))
-    p.append(alu("SHV", "KC", "P7", "P5", imm=15))
+    p.append(alu("SHV", "KC", "P7", "P5", imm=13 if isa.FINE_SEED else 15))
     p.append(alu("RUNS"))
 
     # curvature and chi-square: 1/sqrt(D) = rsqrt(|n_xy|^2) (1 + u + 1.5 u^2), u = c n3 / |n_xy|^2
@@ -392,8 +398,8 @@ SCHEDULES = {}
 
 
 def bundles():
-    """Issue bundles and the bundle index of every label, scheduled once for each set of port reaches."""
-    key = tuple(MASKS)
+    """Issue bundles and the bundle index of every label, scheduled once for each set of port reaches and seed."""
+    key = (tuple(MASKS), isa.FINE_SEED)
     if key not in SCHEDULES:
         SCHEDULES[key] = schedule_program()
     return SCHEDULES[key]

@@ -415,3 +415,239 @@ and rounding in one stage at 7.142 ns. The streaming units at five and six lanes
 designed: the six-lane residual pass reads one hit a cycle from the hit store and compares
 six chi-square terms a cycle. No RTL, synthesis or size estimate was made, and the
 microcode encoder still packs four lanes a word.
+
+Single Newton step with a finer seed (newton_1)
+-----------------------------------------------
+
+The reciprocal square root keeps its normalization (``RSQE`` and ``SHVD`` bring the argument
+to ``m`` in ``[2^28, 2^30)`` by an even shift) and takes one Newton step from a finer seed.
+The seed table has 256 entries, 128 over each binade of ``m``, so that every interval has
+the same relative width. The index is ``{1, m[28:22]}`` when ``m[29]`` is set and
+``{0, m[27:21]}`` otherwise, a 7-bit 2:1 multiplexer ahead of the table. Each entry is the
+Q0.15 value whose relative error is equal and opposite at the two ends of its interval.
+The entries run from 8200 to 16352, so bit 13 is constant and 13 bits are stored: 3,328
+bits, against 720 for the 48 entries of 15 bits in ``circle_params``. The seed is then
+within about ``2^-9`` and one step leaves ``1.5 e^2``, about ``2^-17.4``. With one step the square
+``RQ`` formed in the step is that of the seed itself (``2^-8``), so the cubic term ``KC``
+takes ``1/|N_xy|^2`` from ``HH = RH^2`` instead, one product level later. The program
+shrinks from 173 to 156 words, and those 17 words of 163 bits (2,771 bits) are more than
+the 2,608 bits that the seed table adds.
+
+The option is ``engine.use_fine_seed()``, or ``--fine-seed`` on ``model/precision.py`` and
+``model/schedule.py``, and it is off by default. The package's read-port reaches serve only
+the two-step program, so the option derives the reaches from its own program as
+``model/microcode.py --masks`` would (92 port-register pairs against 89). With the option
+off, ``model/gen_vectors.py`` into a scratch folder writes all 35 files identical to
+``tests/cases``, the generators in ``tb/`` write their 19 files identical, and
+``model/microcode.py --masks`` in a copy gives the ROM and ``rtl/bf_pkg.sv`` unchanged.
+``model/schedule.py`` and ``model/precision.py`` print exactly what they printed before.
+
+The error of ``RH`` was measured on every ``m`` in ``[2^28, 2^30)`` (805,306,368 values) with
+a numpy copy of the arithmetic outside the repository, which matched the model on 50,004
+values for each seed. ``python3 model/precision.py --rsqrt 200000`` runs the model's own
+operations on a grid and on inputs log-uniform over the register range. The unit is one
+LSB of ``RH`` (``2^-30`` of ``g``, with ``RH`` between ``2^28`` and ``2^29``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Max error
+     - RMS error
+     - Max relative
+     - Max to two steps
+     - RMS to two steps
+   * - 48 entries, two steps (as built)
+     - 131.4
+     - 9.5
+     - 2.45e-7 (2^-22.0)
+     - 0
+     - 0
+   * - 256 entries, one step
+     - 3,070
+     - 541.7
+     - 5.83e-6 (2^-17.4)
+     - 2,998
+     - 539.0
+   * - 48 entries, one step (every 64th m)
+     - 186,544
+     - 25,302
+     - 3.47e-4 (2^-11.5)
+     - 186,438
+     - 25,294
+   * - 256 entries, one step, model sample
+     - 3,070
+     - 832.4
+     - 5.82e-6
+     - 2,986
+     - 819.7
+
+The single step errs on one side (94% of its results lie below the exact value). An
+argument whose even-shift rounding reaches ``m = 2^30`` (for example ``2^32 - 1``) wraps in
+the 16-bit window of ``m`` and returns a negative ``RH``, with either seed. From the ranges
+of the operands (``SW`` is a multiple of ``2^15`` and the others stay at or below ``2^31``)
+no argument of the program should reach it, but this is not proven, and those inputs are
+not in the figures above.
+
+``python3 model/precision.py --tracks 40 --draws 25``, the sample of the fit engine
+document's Precision section, with and without ``--fine-seed`` (rms and maximum error in
+spreads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - As built, rms
+     - Max
+     - Fine seed, rms
+     - Max
+     - Outlier, as built, rms
+     - Max
+     - Outlier, fine seed, rms
+     - Max
+   * - curvature
+     - 0.066
+     - 0.750
+     - 0.066
+     - 0.751
+     - 0.028
+     - 0.142
+     - 0.028
+     - 0.140
+   * - phi0
+     - 0.080
+     - 0.713
+     - 0.080
+     - 0.713
+     - 0.061
+     - 0.325
+     - 0.061
+     - 0.325
+   * - d0
+     - 0.074
+     - 0.802
+     - 0.074
+     - 0.802
+     - 0.036
+     - 0.176
+     - 0.036
+     - 0.176
+   * - tan(lambda)
+     - 0.007
+     - 0.038
+     - 0.007
+     - 0.041
+     - 0.006
+     - 0.041
+     - 0.006
+     - 0.041
+   * - z0
+     - 0.014
+     - 0.074
+     - 0.015
+     - 0.079
+     - 0.017
+     - 0.146
+     - 0.017
+     - 0.146
+   * - chi-square
+     - 0.026
+     - 0.284
+     - 0.026
+     - 0.284
+     - 0.016
+     - 0.124
+     - 0.016
+     - 0.124
+
+Both seeds keep the same hits as the double fit in all 2,000 candidates, and both drop the
+outlier in 999 of 1,000. With 200 tracks and 50 draws every rms figure is the same for both
+seeds to the third decimal (largest 0.067, phi0 with an outlier), and the maxima differ by
+at most 0.013 (chi-square with an outlier, 0.503 against 0.516). On the sample of 40 tracks the
+unrounded parameters of the two seeds differ by at most 0.007 spreads rms. The largest
+differences are 0.14 spreads in phi0, one LSB of the unrounded angle, and 0.13 in z0 of one
+candidate with an outlier, where the fine seed is nearer the double fit. The rms error stays
+below a tenth of the spread with either seed. The single largest errors stay above it (up to
+1.2 spreads for phi0 at 200 tracks), but they are the same with either seed, so they do not
+come from the rsqrt.
+
+Refitting the beats of the 17 sets of ``tests/cases/manifest.txt`` with the option changes 8
+of the 201 results: z0 by -1 code in two, tan(lambda) by +1 in one, chi-square by -1, -1, +1
+and -2 (at 2,791) in four, and the hit mask of the first ``close_worst`` candidate, whose two
+worst terms are built to agree above bit 8. No result changes by more than 2 codes. The
+chi-square changes come through the centroid (``1/SW`` is ``rsqrt(SW)^2``), which moves the
+rounding of single residuals. With ``KC`` still taken from ``RQ``, 17 results changed, 12 of
+them in z0.
+
+``python3 model/schedule.py --fine-seed`` at four lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - No refit
+     - One refit (limit 360)
+     - Two refits (limit 546)
+     - 3 hits
+     - 12 hits
+   * - 48 entries, two steps (as built)
+     - 336
+     - 467
+     - 598
+     - 232
+     - 275
+   * - 256 entries, one step
+     - 323
+     - 452
+     - 581
+     - 221
+     - 265
+
+The single step gains 15 cycles at one refit and 17 at two, which is what sched_25 found for
+one step without a finer seed. Taking ``KC`` from ``HH`` costs no cycle at four lanes. In a
+copy of the sched_25 model with the same change, six lanes with a product latency of 5 and
+one step still give 255, 355 and 455, and six lanes with one step alone give 381 and 488
+against 380 and 487.
+
+Other tables were measured with the same numpy copy on every 64th ``m``, and the vector
+sets were refitted with each of them. The 128-entry and 512-entry tables keep the rms
+figures of the precision study above to within 0.001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Bits
+     - Max relative error
+     - Results changed
+   * - 128 entries, binade
+     - 1,664
+     - 2^-15.4
+     - 12
+   * - 192 entries, ``m[29:22]``
+     - 2,496
+     - 2^-15.4
+     - not run
+   * - 256 entries, binade (chosen)
+     - 3,328
+     - 2^-17.4
+     - 8
+   * - 512 entries, binade
+     - 6,656
+     - 2^-19.3
+     - 5
+   * - 1,024 entries, binade
+     - 13,312
+     - 2^-21.2
+     - 3
+
+The 256-entry table was taken because its square, which gives ``1/SW``, ``1/det`` and
+``HH``, is then within ``2^-16.4``, finer than the LSB of a normalized 16-bit window. At 128
+entries it is within ``2^-14.4``, about one such LSB. Stored entries of 12 or 11 bits would raise the
+largest error by 3% or 13%. Even 2,048 entries change 7 results with ``KC`` from ``RQ``, so
+some vector results change with any single-step seed.
+
+Not run: no RTL, synthesis or cell count of the table, and no testbench. The seed ROM in
+``circle_params``, the microcode ROM and the reaches in ``rtl/bf_pkg.sv`` were not written for
+the option. The bench sets from ``tb/`` were not refitted with it. Its six-lane figures
+come from a copy of the sched_25 model, not from this one.
