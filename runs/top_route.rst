@@ -953,3 +953,61 @@ from the Metal2 pin of ``checks_47`` (5.5 um of Metal2 and 6.7 um of Metal3), so
 goes back to the first place of its row. ``clk_root_net`` had 55.4 um of Metal4. An engine
 clock pin on Metal5, where the engine's own trunk runs, would take the climb out of the
 top; that needs the engine built again.
+
+Tops on the engines of full_3 and full_3b
+-----------------------------------------
+
+``full_3`` ran ``make top-eco ENGINE_VIEW_DIR=build/engine_views`` on the routed engine of
+4873189, at four threads, and its sign-off run with four jobs. Both tops had the top's
+``clk`` pin on the first place of its row, on Metal2, as 7acb46c had put it back; no build
+had used that arrangement since ``checks_47``.
+
+The top of ``full_3`` routed clean, and the trunk check on the routed top before the ECO
+passed ``clk`` (Metal2 2.5 um, Metal3 4.3 um and Metal4 4.6 um, all within pin access, and
+1,114 um of TopMetal1). The ECO's drivers round then routed ``clk`` again: from the extraction
+after that round on, OpenRCX warned that ``clk`` does not start from a pin (RCX-0114), and
+the routed top kept 10 um of Metal5 and 3.4 um of Metal4 of it, without the TopMetal1 run.
+The sign-off run, tool lines::
+
+  FAIL  lvs          10 of 11 items passed
+          fail opens: 1 opens: clk is in 2 pieces, the smallest with the port clk (2347.68, 0.36)
+  FAIL  routing      5 of 6 items passed
+          fail opens: 1 of 16417 signal nets open: clk (port clk on Metal2 at 2347.680 0.360 um does not reach clk_root/A)
+  FAIL  parasitics   0 of 4 items passed
+          fail slow_1p08V_125C_aged: 1 of 16373 loaded nets have no or partial parasitics (unrouted or open?): clk
+  FAIL  electrical   21 of 25 items passed
+          fail slew/func/slow_1p08V_125C_aged: 7 pins over; worst wire6909/A 1.207 ns (at most 0.9), ANTENNA_175/A 1.207 ns (at most 0.9)
+  OPEN  slack        51 of 52 items passed
+          fail setup/func/slow_1p08V_125C_aged: -0.09086 ns (at least 0), u_reorder_buffer/tag_release$_DFF_PN0_/Q to u_reorder_buffer/read_enable[3]$_DFF_PN0_/D; 1 of 4740 endpoints miss, by 0.09086 ns in all
+  FAIL  record       21 of 22 items passed
+          fail excepted_endpoints: 1252, recorded as 1244 (within 0.02)
+  SIGNOFF FAIL blackfish_tf (not signed off): 20 passed; failed: routing, lvs, parasitics, electrical, record; open: bench, coverage, mutants, gatesim, slack, levels, goals; not applicable: frozen, rebuilt
+
+The setup round asked for 0.1 ns and its view read +0.078 ns; the drivers round after hold
+left -0.130 ns in its view, and sign-off -0.091 ns on one endpoint. The slow corner passes
+at +0.357 ns and hold at +0.069 ns. DRC, antenna, equivalence, IR drop (0.434% at 451.2 mW)
+and the planted faults pass. The record was not renewed, because the top is open.
+
+``full_3b`` built the top on the engine with its clock pin on Metal5. Global route ended with
+54 overflows, 51 of them on TopMetal1, in the gcells of the engine pins that lie inside the
+engine, where the abstract blocks Metal5 and the pin leaves no capacity. The router took the
+trunk rule off ``clk``, ``clk_root_net`` and the four engine pin nets to relieve them
+(GRT-0273). The trunk guides still replaced their guides, and detailed route ended with no
+violations, but the engine pin nets were routed at 0.20 um on Metal5 with 6.3 um of Metal4.
+The trunk check on that routed top (before the ECO) found 5 nets: the four engine pin nets
+(narrow Metal5 and Metal4) and ``clk_root_net`` (60.1 um of Metal4); ``clk`` passed. The
+engine's own trunk passed (Metal5 26.9 um at double width, 2.5 um of Metal4 within pin
+access). The ECO's setup round then stopped in detailed route on ``clk`` (``clk 2 pin not
+visited``, ``checkConnectivity break, net clk``, then a segmentation fault), so that top has
+no sign-off run.
+
+``clk`` goes back to the second place of its row, on Metal4, where ``full_2`` routed it and
+kept it through the ECO. The engine pin needs the top's global route to count it from the
+engine's edge, or a shallower pin shape, before its nets keep their rule.
+
+In the top's gcell grid of 7.2 um the Metal2 pin of the engine, 0.72 um deep, had its centre
+in the gcell that holds only the engine's last 1.26 um, so global route found room there.
+The Metal5 pin, 5.67 um deep, has its centre one gcell further in, where the abstract
+blocks Metal5. A pin about 1.2 um deep at the engine's edge would keep its centre in the
+edge gcell, and the engine's trunk would then reach it by a jog of about 4.5 um, which the
+scratch runs ``pin_1`` and ``pin_2`` made within pin access. That was not built.

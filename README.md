@@ -19,56 +19,58 @@ weight SRAM on the far edge, the logic between them and the TopMetal1 straps
 over all. The routed top of the same build is in `doc/blackfish_tf_routed.png`,
 the placed top in `doc/blackfish_tf_placed.png`.
 
-**The design is not signed off.** `make signoff` ran as one command on a
-clean clone of 4a9891e with an empty `build/` (`full_2`). The engine's sign-off
-run ended SIGNOFF FAIL with 26 passed: setup misses by 0.172 ns at the aged
-slow corner on 89 endpoints (the register read into the right shift count), the
-slow corner now passes, its size is 68,031 cells against 54,000, and the
-record check failed because the figures moved, which `engine_record_1` then
-renewed. Hold (+0.079 ns), slew, DRC, LVS, antenna, equivalence, IR drop,
-power, the bench, coverage, gate-level runs and mutants pass. The top's run
-ended SIGNOFF FAIL with 23 passed: setup misses by 0.047 ns on 4 reorder-buffer
-endpoints, its slew pins are gone, and it failed otherwise only on a pending
-row that nothing failed under any more and on the moved record, both since
-mended (`top_record_1`). The RTL is not frozen: the engine misses its cycle
-budget by about 30%, and a model study (`sched_25`) finds that only a pool of
-six lanes with a shorter product latency and one Newton step reaches it.
+**The design is not signed off.** The latest builds started from clean clones with an
+empty `build/` and ran the steps of `make signoff` by hand, so that two could share the
+machine: `full_3` on 4873189 and `full_3b` on b8663fb, which adds the engine's clock pin on
+Metal5. Both engines ended SIGNOFF OPEN with 27 passed: setup misses by 0.207 ns at the
+aged slow corner (`full_3b`, 18 endpoints, the pool into the line fit's `t_b`), and the
+engine is 68,049 cells against 54,000. The shift-count path that failed in `full_2` now
+passes. Hold, slew, DRC, LVS, antenna, equivalence, IR drop, power, the bench, coverage,
+gate-level runs and mutants pass. The top of `full_3` ended SIGNOFF FAIL with 20 passed:
+its ECO left `clk` open between the pin and the root buffer, which fails routing, LVS and
+parasitics, and 7 pins are over the slew limit. The top of `full_3b` stopped in its ECO on
+the same net. The top's `clk` pin is back on Metal4, where `full_2` routed it through the
+ECO; that commit (ae1d1d2) was not built through sign-off in this stop. The RTL is not
+frozen: the engine misses its cycle budget by about 30%, and a model study (`sched_25`)
+finds that only a pool of six lanes with a shorter product latency and one Newton step
+reaches it.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.172 ns after the three-round post-route ECO (89 of 13,805 endpoints, TNS -6.92 ns), u_scalar/address_high[5] to right_count[30]; +0.214 ns at the slow corner; -0.742 ns on the extracted engine before the ECO; -0.592 ns in `engine_signoff_10`; two more scratch rounds reached -0.098 and -0.086 ns (`eco_round_1`, `eco_round_2`) | `full_2`, 4a9891e |
+| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.207 ns after the five-round post-route ECO (18 of 13,805 endpoints, TNS -2.67 ns), u_pool/product[38] through the line fit to u_line/t_b[9]; +0.347 ns at the slow corner; -0.2016 ns on 24 endpoints in `full_3`; -0.172 ns in `full_2` on the shift-count path, which now passes | `full_3b`, b8663fb |
 | Engine setup WNS after placement | >= -0.36 ns at placement | -0.184 ns (TNS -2.55 ns), `scripts/report_placed_timing.tcl` on the placement of `full_2` | `etime_28`, 4a9891e |
-| Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.36 ns (TNS -2.07 ns) after the tree's repair; -0.63 ns at global route | `full_2`, 4a9891e |
-| Engine hold WNS, routed | >= 0 ns | +0.079 ns (fast corner) | `full_2`, 4a9891e |
-| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | pass | `full_2`, 4a9891e |
-| Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.047 ns (4 of 4,740 endpoints, TNS -0.101 ns), reorder buffer lower_held[2] to side_fit[0][78]; the slow corner (+0.228 ns) and hold (+0.099 ns) pass; -0.033 ns in `signoff_top_14` | `full_2`, 4a9891e |
+| Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.67 ns (TNS -1.43 ns) after the tree's repair; -0.59 ns at global route; -1.087 ns on the extracted engine before the ECO | `full_3`, 4873189 |
+| Engine hold WNS, routed | >= 0 ns | +0.036 ns (fast corner); +0.019 ns in `full_3` | `full_3b`, b8663fb |
+| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | pass | `full_3b`, b8663fb |
+| Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.091 ns (1 of 4,740 endpoints), reorder buffer tag_release to read_enable[3], on a top whose clk is open after its ECO; the slow corner (+0.357 ns) and hold (+0.069 ns) pass; -0.047 ns in `full_2` | `full_3`, 4873189 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this build | `trtl_26`, 8e97f41 |
-| Top slew | 0.9 ns | pass, worst 0.718 ns (3 pins at 0.991 ns in `signoff_top_14`, mended by the engine's port buffers) | `full_2`, 4a9891e |
+| Top slew | 0.9 ns | 7 pins over, worst wire6909/A and ANTENNA_175/A at 1.207 ns; none in `full_2` | `full_3`, 4873189 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `full_2`, 4a9891e |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top; 355 in a model study at six lanes with product latency 5 and one Newton step | model at 5aa0d01, `sched_21`, `sched_25` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench; 455 + 14 in the same study | model at 5aa0d01, `sched_21`, `sched_25` |
-| Engine size (signoff size check) | at most 54,000 cells | 68,031 cells, buffers and ties aside, half of them in the scalar unit | `full_2`, 4a9891e |
+| Engine size (signoff size check) | at most 54,000 cells | 68,049 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `full_3b`, b8663fb |
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `full_2`, 4a9891e |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
-| Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 853 and 854 flops (6,843 registers); the top's own 4 of 505 and 506; all 36 chains of the top flush | `checks_57`, 4a9891e |
+| Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 853 and 854 flops; the top's own 4 of 505 and 506; all 36 chains of the top flush | `checks_63`, 4873189 |
 | Flat timing, both levels routed | >= 0 ns | setup -0.172 ns at the aged slow corner inside the engines (TNS -28.00 ns over the four), +0.013 ns at the slow corner; across the boundary the worst is -0.116 ns (scan_in[8] into u_engine0 in func); hold passes at every corner (+0.054 ns) | `checks_59`, 4a9891e |
-| Clock skew, flat | 0.6 ns | 0.557 ns at the aged slow corner over 29,345 registers of both levels | `checks_56`, 4a9891e |
-| Insertion delay, flat | 5.1 ns | 3.826 ns | `checks_56`, 4a9891e |
-| Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access (the climb from each engine's Metal2 clock pin, clk and clk_root_net) | `checks_55`, 4a9891e |
+| Clock skew, flat | 0.6 ns | 0.597 ns at the aged slow corner over 29,345 registers of both levels, on a top whose clk is open after its ECO; 0.557 ns in `checks_56` | `checks_62`, 4873189 |
+| Insertion delay, flat | 5.1 ns | 3.893 ns | `checks_62`, 4873189 |
+| Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access (the climb from each engine's Metal2 clock pin, clk_trunk_west_net and clk_root_net); with the engine's clock pin on Metal5 the routed top before its ECO had 5 (the engine pin nets lost the trunk rule at global route) | `checks_61`, 4873189; `full_3b`, b8663fb |
 | Idle against full-load power | 15% | 3.0% (13.83 mW idle against 456.91 mW under full load, standard cells of both routed levels at the typical corner) | `checks_60`, 4a9891e |
-| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_2`, 4a9891e |
-| Top DRC, LVS, antenna, equivalence | clean | pass, with the engine's GDS judged in the same build | `full_2`, 4a9891e |
-| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_2`, 4a9891e |
-| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `full_2`, 4a9891e |
-| Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists; that run fails as on RTL | `full_2`, 4a9891e |
-| IR drop | 1.8% engine, 1.2% top | engine 0.153% at 106.74 mW, top 0.435% at 453.17 mW with the engines counted | `full_2`, 4a9891e |
+| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_3b`, b8663fb |
+| Top DRC, LVS, antenna, equivalence | clean | DRC, antenna and equivalence pass; LVS and routing fail on clk in two pieces after the ECO | `full_3`, 4873189 |
+| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_3b`, b8663fb |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `full_3b`, b8663fb |
+| Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists; that run fails as on RTL | `full_3`, 4873189 |
+| IR drop | 1.8% engine, 1.2% top | engine 0.093% at 106.37 mW, top 0.434% at 451.2 mW with the engines counted | `full_3b`, b8663fb; `full_3`, 4873189 |
 | Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`), top die 4,735.68 x 2,370.06 um (11,217,020 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `full_2`, 4a9891e |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
-record in `runs/`. Every result above from `full_2` comes from one build that
-started from an empty folder on a clean checkout.
+record in `runs/`. `full_2`, `full_3` and `full_3b` each started from an empty
+folder on a clean checkout. `full_2` ran `make signoff` as one command; `full_3`
+and `full_3b` ran its steps by hand, side by side.
 
 ## What is open
 
@@ -78,22 +80,34 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   with it the top's latency run, coverage, mutants and gate-level latency run.
   The model study `sched_25` finds no configuration of four or five lanes that
   reaches 360; six lanes with a product latency of 5 and one Newton step give
-  355 and 455 cycles, which needs a new engine datapath and a finer seed table.
-- Engine setup -0.172 ns at the aged slow corner (`full_2`) on the register
-  read into the right shift count. Each further ECO round gains about 0.07 ns
-  once routed (`eco_round_1`, `eco_round_2`).
-- The engine is 68,031 cells against 54,000.
-- The top misses setup by 0.047 ns on 4 endpoints in the reorder buffer.
-- The top's levels check is open with the engine's verdict.
-- The clock trunks leave Metal5 and TopMetal1 at each engine's Metal2 clock
-  pin, on clk and on clk_root_net (`checks_55`, 6 misses). An engine clock pin
-  on Metal5 needs the engine built again.
+  355 and 455 cycles, which needs a new engine datapath. The finer seed for one
+  Newton step is in the model as an option (`newton_1`): 256 entries of 13 bits,
+  precision unchanged, 452 cycles at four lanes.
+- Engine setup -0.207 ns at the aged slow corner (`full_3b`) on the pool's
+  product into the line fit, about 35 levels of logic launched late on the fit
+  tree. Each ECO repair round loses 0.2 to 0.3 ns between its view and the
+  routed result.
+- The engine is 68,049 cells against 54,000. Register widths from interval
+  bounds save 1,309 cells in synthesis and cost placed timing
+  (`size_study`, branch `size`, not merged).
+- The top's ECO routes `clk` again and leaves it open (`full_3`) or stops on
+  it (`full_3b`). `clk` is back on its Metal4 place, where `full_2` kept it;
+  not built again.
+- The top misses setup by 0.091 ns on one endpoint and has 7 slew pins
+  (`full_3`); its levels check is open with the engine's verdict.
+- The clock trunks leave Metal5 and TopMetal1 at each engine's clock pin, on
+  clk_trunk_west_net and on clk_root_net (`checks_61`, 6 misses). With the
+  engine's clock pin on Metal5 the engine's trunk passes, but the top's global
+  route takes the trunk rule off the engine pin nets for want of capacity in
+  the pin's gcells inside the engine (`full_3b`, 5 misses).
 - The multiplier pool is placed beside the weight SRAM, not in the middle of
   the band; a placement region for it stops the global placer (`pool_1`).
+- Six hits within 3 LSB of each other at x = 30000 overflow a 36-bit register
+  (the model stops, the engine wraps); no test holds such a candidate
+  (engine arithmetic document, Known limits of the method).
 - The engine's outline is derived but not built; the RTL is not frozen.
-- `make signoff` (`full_2`) ran at 4a9891e. The commits after it change
-  records, pending rows, the top's clk pin back to the first place of its
-  row and a comment; they were not built again.
+- The own trunk check judges shapes and not connection, so it passed the open
+  `clk` of `full_3`.
 
 ## Building
 
