@@ -325,3 +325,47 @@ in ``func`` at the aged slow corner. That is the scan data input of a flop, time
 functional mode with ``scan_en`` held low, so it does not bear on function, but it is a
 miss of the check and stays in its pending row. The clock skew rose from 0.519 to 0.557
 ns with the ECO's useful skew and branch buffers, within the 0.6 ns limit.
+
+Own checks of full_3
+--------------------
+
+The own checks ran by hand on the databases of ``full_3`` (4873189), after both sign-off
+runs. The top of that build has ``clk`` open after its ECO (``runs/top_route.rst``), and the
+checks that time the clock read it through the netlist with that net's partial
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Result
+   * - checks_61
+     - clock trunk
+     - FAIL, 6 misses: the four engine pin nets, ``clk_trunk_west_net`` and
+       ``clk_root_net`` (65.1 um of Metal4); ``clk`` passes, because the check judges the
+       net's shapes and not whether they connect
+   * - checks_62
+     - clock tree, flat
+     - PASS: skew 0.597 ns and insertion 3.893 ns at the aged slow corner over 29,345
+       registers
+   * - checks_63
+     - scan shift
+     - PASS: the engine's 8 chains, and all 36 chains of the top
+   * - checks_64
+     - engine floorplan and scan
+     - PASS with the two pending items open: utilization 57.2% and the pool's centre at
+       1,489, 198 um
+   * - checks_65
+     - top floorplan and scan
+     - PASS
+   * - checks_66
+     - flat timing
+     - FAIL: setup -0.203 ns at the aged slow corner (TNS -10.82 ns) and -0.060 ns at the
+       slow corner, hold -0.005 ns at the fast corner
+
+The worst setup path of flat timing is ``scan_in[20]`` into the scan data input of
+``u_engine2/u_operands/y[5]`` in ``func``, as in ``checks_59``, and the engines' own path
+into ``t_b`` follows at -0.20 ns. The hold miss is inside ``u_engine0``: ``store_hit[13]``
+into the coordinate memory's data input, which the engine's own run passes at +0.019 ns
+with its pin's clock at the view's latency. The skew is 3 ps inside its limit.

@@ -54,7 +54,7 @@ reaches it.
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `full_2`, 4a9891e |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
 | Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 853 and 854 flops; the top's own 4 of 505 and 506; all 36 chains of the top flush | `checks_63`, 4873189 |
-| Flat timing, both levels routed | >= 0 ns | setup -0.172 ns at the aged slow corner inside the engines (TNS -28.00 ns over the four), +0.013 ns at the slow corner; across the boundary the worst is -0.116 ns (scan_in[8] into u_engine0 in func); hold passes at every corner (+0.054 ns) | `checks_59`, 4a9891e |
+| Flat timing, both levels routed | >= 0 ns | setup -0.203 ns at the aged slow corner (TNS -10.82 ns) and -0.060 ns at the slow corner, both on scan_in[20] into an engine scan data input in func, and the engines' own line-fit path; hold -0.005 ns at the fast corner (an engine's store_hit[13] into its coordinate memory), on a top whose clk is open after its ECO | `checks_66`, 4873189 |
 | Clock skew, flat | 0.6 ns | 0.597 ns at the aged slow corner over 29,345 registers of both levels, on a top whose clk is open after its ECO; 0.557 ns in `checks_56` | `checks_62`, 4873189 |
 | Insertion delay, flat | 5.1 ns | 3.893 ns | `checks_62`, 4873189 |
 | Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access (the climb from each engine's Metal2 clock pin, clk_trunk_west_net and clk_root_net); with the engine's clock pin on Metal5 the routed top before its ECO had 5 (the engine pin nets lost the trunk rule at global route) | `checks_61`, 4873189; `full_3b`, b8663fb |
