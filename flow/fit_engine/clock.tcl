@@ -6,8 +6,9 @@ set row_height [[$row getSite] getHeight]
 
 # clock pin, clock gates and the root buffer of the ungated port registers at
 # the middle of the port gap on the north edge, the cells in the row nearest
-# that edge, so that the trunk from the pin to the gates is one short run on
-# Metal5 and only its pin access leaves that layer
+# that edge, so that the trunk
+# from the pin to the gates is one short run on Metal5 and only its pin
+# access leaves that layer
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_of sg13g2_slgcp*]]
 if {![llength $gates]} {
   error "clock: no clock gate found"
@@ -16,6 +17,8 @@ set coord_xy [find_instance u_coord_xy $::sram_master]
 set coord_z [find_instance u_coord_z $::sram_master]
 set gap_middle [snap [expr {([[$coord_xy getBBox] xMax] + [[$coord_z getBBox] xMin]) / 2}] [$core xMin] $site_width]
 set die [$block getDieArea]
+place_pin -pin_name clk -layer Metal2 -location [list [to_um $gap_middle] [expr {[to_um [$die yMax]] - 0.36}]] \
+  -pin_size {0.2 0.72} -force_to_die_boundary
 
 # the row nearest the port edge that runs under the middle of the gap
 set top_row ""
@@ -29,24 +32,6 @@ foreach candidate [$block getRows] {
 if {$top_row eq ""} {
   error "clock: no row under the middle of the port gap"
 }
-
-# The clock pin is on Metal5, from the die's edge down to the middle of that
-# row, so that the engine's trunk runs into it and the top drops onto it from
-# TopMetal1. On Metal2 the top's trunk climbed 5.7 um above the pin beside
-# 3.8 um of Metal2 at each engine (checks_55). place_pin moves a pin on a
-# horizontal layer to the west or east edge, so the shape is made directly.
-# It is wide enough for the top's TopVia1 landing and its spacing to the
-# abstract's blockage beside the pin.
-set pin_layer [[[ord::get_db] getTech] findLayer Metal5]
-set pin_half [expr {[um 1.2] / 2}]
-set pin_bottom [expr {([[$top_row getBBox] yMin] + [[$top_row getBBox] yMax]) / 2}]
-set clock_term [$block findBTerm clk]
-foreach bpin [$clock_term getBPins] {
-  odb::dbBPin_destroy $bpin
-}
-set clock_pin [odb::dbBPin_create $clock_term]
-odb::dbBox_create $clock_pin $pin_layer [expr {$gap_middle - $pin_half}] $pin_bottom [expr {$gap_middle + $pin_half}] [$die yMax]
-$clock_pin setPlacementStatus FIRM
 
 # the clk net keeps only the gates and one buffer, which drives the port
 # registers that sit ahead of the gates
