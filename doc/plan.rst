@@ -363,11 +363,7 @@ Buffers alone serve on the trunk, so that the trunk check can follow it.
 Inside the engine, the ``clk`` pin, the two clock gates and one root buffer
 for the ungated port registers sit side by side in the row next to the port
 edge at the middle of the port gap, so the engine trunk is a single Metal5 run of about 30 um with
-a via stack at each of its three cell pins. The clock pin itself is a Metal5 shape, 1.2 um
-wide, from the die's edge down to the middle of that row. The trunk runs into it on its
-own layer, and at the top the trunk drops onto it from TopMetal1 by one via. On Metal2 the
-top's trunk needed a via stack and a short Metal2 run beside each engine, beyond the pin
-access that the trunk check allows (``checks_55``). The tree builder makes a separate tree
+a via stack at each of its four pins. The tree builder makes a separate tree
 below each gate and below that buffer. It balances every tree within itself
 but not the trees against each other, so the flow buffers each tree's root and
 then puts delay cells between the root driver and that buffer on every earlier
