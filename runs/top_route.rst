@@ -1011,3 +1011,14 @@ The Metal5 pin, 5.67 um deep, has its centre one gcell further in, where the abs
 blocks Metal5. A pin about 1.2 um deep at the engine's edge would keep its centre in the
 edge gcell, and the engine's trunk would then reach it by a jog of about 4.5 um, which the
 scratch runs ``pin_1`` and ``pin_2`` made within pin access. That was not built.
+
+``full_3c`` built the top again on the same engine views with ``clk`` on its Metal4 place
+(cd2c768, six threads). Global route again took the trunk rule off the engine pin nets, and
+the trunk check on the routed top before the ECO found 5 nets: the four engine pin nets
+and ``clk_root_net``, while ``clk`` passed with 1.2 um of Metal4 within pin access and
+1,079 um of TopMetal1. The branch balance of that top left the datapath branch 2.9 ns after
+the engines (the engine's mean register latency from its pin fell from 2.804 to 2.556 ns
+with the Metal5 pin), and the ECO's setup round stopped on ``clk`` in detailed route as in
+``full_3b``. So the crash does not come from the top's pin layer. The engine's clock pin is
+back on Metal2 on main (6679c13), where ``full_2`` built the top through its ECO, and the
+Metal5 pin stays on the branch ``pin`` until the top's global route and its ECO handle it.

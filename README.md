@@ -21,16 +21,16 @@ the placed top in `doc/blackfish_tf_placed.png`.
 
 **The design is not signed off.** The latest builds started from clean clones with an
 empty `build/` and ran the steps of `make signoff` by hand, so that two could share the
-machine: `full_3` on 4873189 and `full_3b` on b8663fb, which adds the engine's clock pin on
-Metal5. Both engines ended SIGNOFF OPEN with 27 passed: setup misses by 0.207 ns at the
-aged slow corner (`full_3b`, 18 endpoints, the pool into the line fit's `t_b`), and the
-engine is 68,049 cells against 54,000. The shift-count path that failed in `full_2` now
-passes. Hold, slew, DRC, LVS, antenna, equivalence, IR drop, power, the bench, coverage,
-gate-level runs and mutants pass. The top of `full_3` ended SIGNOFF FAIL with 20 passed:
-its ECO left `clk` open between the pin and the root buffer, which fails routing, LVS and
-parasitics, and 7 pins are over the slew limit. The top of `full_3b` stopped in its ECO on
-the same net. The top's `clk` pin is back on Metal4, where `full_2` routed it through the
-ECO; that commit (ae1d1d2) was not built through sign-off in this stop. The RTL is not
+machine: `full_3` on 4873189 and `full_3b` on b8663fb, which tried the engine's clock pin
+on Metal5. Both engines ended SIGNOFF OPEN with 27 passed: setup misses by about 0.2 ns at
+the aged slow corner (the pool into the line fit's `t_b`), and the engine is 68,049 cells
+against 54,000. The shift-count path that failed in `full_2` now passes. Hold, slew, DRC,
+LVS, antenna, equivalence, IR drop, power, the bench, coverage, gate-level runs and mutants
+pass. The top of `full_3` ended SIGNOFF FAIL with 20 passed: its ECO left `clk` open between
+the pin and the root buffer, which fails routing, LVS and parasitics, and 7 pins are over
+the slew limit. The tops on the Metal5-pin engine stopped in their ECO on `clk` (`full_3b`,
+`full_3c`), so main keeps the engine's Metal2 clock pin (6679c13) and puts the top's `clk`
+pin back on Metal4, the arrangement that `full_2` built through its ECO. The RTL is not
 frozen: the engine misses its cycle budget by about 30%, and a model study (`sched_25`)
 finds that only a pool of six lanes with a shorter product latency and one Newton step
 reaches it.
@@ -91,15 +91,15 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   bounds save 1,309 cells in synthesis and cost placed timing
   (`size_study`, branch `size`, not merged).
 - The top's ECO routes `clk` again and leaves it open (`full_3`) or stops on
-  it (`full_3b`). `clk` is back on its Metal4 place, where `full_2` kept it;
-  not built again.
+  it (`full_3b`, `full_3c`). Main has the arrangement of `full_2` (top `clk`
+  on Metal4, engine clock pin on Metal2) with this stop's engine.
 - The top misses setup by 0.091 ns on one endpoint and has 7 slew pins
   (`full_3`); its levels check is open with the engine's verdict.
 - The clock trunks leave Metal5 and TopMetal1 at each engine's clock pin, on
   clk_trunk_west_net and on clk_root_net (`checks_61`, 6 misses). With the
-  engine's clock pin on Metal5 the engine's trunk passes, but the top's global
-  route takes the trunk rule off the engine pin nets for want of capacity in
-  the pin's gcells inside the engine (`full_3b`, 5 misses).
+  engine's clock pin on Metal5 (branch `pin`) the engine's trunk passes, but
+  the top's global route takes the trunk rule off the engine pin nets for want
+  of capacity in the pin's gcells inside the engine (`full_3b`, 5 misses).
 - The multiplier pool is placed beside the weight SRAM, not in the middle of
   the band; a placement region for it stops the global placer (`pool_1`).
 - Six hits within 3 LSB of each other at x = 30000 overflow a 36-bit register
