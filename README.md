@@ -39,18 +39,18 @@ reaches it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.207 ns after the five-round post-route ECO (18 of 13,805 endpoints, TNS -2.67 ns), u_pool/product[38] through the line fit to u_line/t_b[9]; +0.347 ns at the slow corner; -0.2016 ns on 24 endpoints in `full_3`; -0.172 ns in `full_2` on the shift-count path, which now passes | `full_3b`, b8663fb |
+| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.2016 ns after the five-round post-route ECO (24 of 13,805 endpoints, TNS -2.608 ns), u_pool/product[38] through the line fit to u_line/t_b[9]; +0.131 ns at the slow corner; -0.2067 ns on 18 endpoints with the Metal5 clock pin (`full_3b`); -0.172 ns in `full_2` on the shift-count path, which now passes | `full_3`, 4873189 |
 | Engine setup WNS after placement | >= -0.36 ns at placement | -0.184 ns (TNS -2.55 ns), `scripts/report_placed_timing.tcl` on the placement of `full_2` | `etime_28`, 4a9891e |
 | Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.67 ns (TNS -1.43 ns) after the tree's repair; -0.59 ns at global route; -1.087 ns on the extracted engine before the ECO | `full_3`, 4873189 |
-| Engine hold WNS, routed | >= 0 ns | +0.036 ns (fast corner); +0.019 ns in `full_3` | `full_3b`, b8663fb |
-| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | pass | `full_3b`, b8663fb |
+| Engine hold WNS, routed | >= 0 ns | +0.019 ns (fast corner, store_hit[13] into the coordinate memory) | `full_3`, 4873189 |
+| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | pass | `full_3`, 4873189 |
 | Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.091 ns (1 of 4,740 endpoints), reorder buffer tag_release to read_enable[3], on a top whose clk is open after its ECO; the slow corner (+0.357 ns) and hold (+0.069 ns) pass; -0.047 ns in `full_2` | `full_3`, 4873189 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this build | `trtl_26`, 8e97f41 |
 | Top slew | 0.9 ns | 7 pins over, worst wire6909/A and ANTENNA_175/A at 1.207 ns; none in `full_2` | `full_3`, 4873189 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `full_2`, 4a9891e |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top; 355 in a model study at six lanes with product latency 5 and one Newton step | model at 5aa0d01, `sched_21`, `sched_25` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench; 455 + 14 in the same study | model at 5aa0d01, `sched_21`, `sched_25` |
-| Engine size (signoff size check) | at most 54,000 cells | 68,049 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `full_3b`, b8663fb |
+| Engine size (signoff size check) | at most 54,000 cells | 68,049 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `full_3`, 4873189 |
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `full_2`, 4a9891e |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
 | Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 853 and 854 flops; the top's own 4 of 505 and 506; all 36 chains of the top flush | `checks_63`, 4873189 |
@@ -59,12 +59,12 @@ reaches it.
 | Insertion delay, flat | 5.1 ns | 3.893 ns | `checks_62`, 4873189 |
 | Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access (the climb from each engine's Metal2 clock pin, clk_trunk_west_net and clk_root_net); with the engine's clock pin on Metal5 the routed top before its ECO had 5 (the engine pin nets lost the trunk rule at global route) | `checks_61`, 4873189; `full_3b`, b8663fb |
 | Idle against full-load power | 15% | 3.0% (13.83 mW idle against 456.91 mW under full load, standard cells of both routed levels at the typical corner) | `checks_60`, 4a9891e |
-| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_3b`, b8663fb |
+| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_3`, 4873189 |
 | Top DRC, LVS, antenna, equivalence | clean | DRC, antenna and equivalence pass; LVS and routing fail on clk in two pieces after the ECO | `full_3`, 4873189 |
-| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_3b`, b8663fb |
-| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `full_3b`, b8663fb |
+| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_3`, 4873189 |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `full_3`, 4873189 |
 | Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists; that run fails as on RTL | `full_3`, 4873189 |
-| IR drop | 1.8% engine, 1.2% top | engine 0.093% at 106.37 mW, top 0.434% at 451.2 mW with the engines counted | `full_3b`, b8663fb; `full_3`, 4873189 |
+| IR drop | 1.8% engine, 1.2% top | engine 0.093% at 106.45 mW, top 0.434% at 451.2 mW with the engines counted | `full_3`, 4873189 |
 | Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`), top die 4,735.68 x 2,370.06 um (11,217,020 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `full_2`, 4a9891e |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
