@@ -363,6 +363,9 @@ parasitics.
      - flat timing
      - FAIL: setup -0.203 ns at the aged slow corner (TNS -10.82 ns) and -0.060 ns at the
        slow corner, hold -0.005 ns at the fast corner
+   * - checks_67
+     - idle against full-load power
+     - PASS: 2.7% (12.33 mW idle against 454.71 mW under full load)
 
 The worst setup path of flat timing is ``scan_in[20]`` into the scan data input of
 ``u_engine2/u_operands/y[5]`` in ``func``, as in ``checks_59``, and the engines' own path

@@ -58,7 +58,7 @@ reaches it.
 | Clock skew, flat | 0.6 ns | 0.597 ns at the aged slow corner over 29,345 registers of both levels, on a top whose clk is open after its ECO; 0.557 ns in `checks_56` | `checks_62`, 4873189 |
 | Insertion delay, flat | 5.1 ns | 3.893 ns | `checks_62`, 4873189 |
 | Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access (the climb from each engine's Metal2 clock pin, clk_trunk_west_net and clk_root_net); with the engine's clock pin on Metal5 the routed top before its ECO had 5 (the engine pin nets lost the trunk rule at global route) | `checks_61`, 4873189; `full_3b`, b8663fb |
-| Idle against full-load power | 15% | 3.0% (13.83 mW idle against 456.91 mW under full load, standard cells of both routed levels at the typical corner) | `checks_60`, 4a9891e |
+| Idle against full-load power | 15% | 2.7% (12.33 mW idle against 454.71 mW under full load, standard cells of both routed levels at the typical corner) | `checks_67`, 4873189 |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_3`, 4873189 |
 | Top DRC, LVS, antenna, equivalence | clean | DRC, antenna and equivalence pass; LVS and routing fail on clk in two pieces after the ECO | `full_3`, 4873189 |
 | Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_3`, 4873189 |
