@@ -964,9 +964,10 @@ had used that arrangement since ``checks_47``.
 
 The top of ``full_3`` routed clean, and the trunk check on the routed top before the ECO
 passed ``clk`` (Metal2 2.5 um, Metal3 4.3 um and Metal4 4.6 um, all within pin access, and
-1,114 um of TopMetal1). The ECO's drivers round then routed ``clk`` again: from the extraction
-after that round on, OpenRCX warned that ``clk`` does not start from a pin (RCX-0114), and
-the routed top kept 10 um of Metal5 and 3.4 um of Metal4 of it, without the TopMetal1 run.
+1,114 um of TopMetal1). The ECO's setup round then routed ``clk`` again (0 new cells, 78
+nets): from the extraction after that round on, OpenRCX warned that ``clk`` does not start
+from a pin (RCX-0114), and the routed top kept 10 um of Metal5 and 3.4 um of Metal4 of it,
+without the TopMetal1 run. The drivers round before it had left ``clk`` whole.
 The sign-off run, tool lines::
 
   FAIL  lvs          10 of 11 items passed
@@ -1019,6 +1020,9 @@ and ``clk_root_net``, while ``clk`` passed with 1.2 um of Metal4 within pin acce
 1,079 um of TopMetal1. The branch balance of that top left the datapath branch 2.9 ns after
 the engines (the engine's mean register latency from its pin fell from 2.804 to 2.556 ns
 with the Metal5 pin), and the ECO's setup round stopped on ``clk`` in detailed route as in
-``full_3b``. So the crash does not come from the top's pin layer. The engine's clock pin is
+``full_3b``. So the crash does not come from the top's pin layer. In all three tops the
+setup round is where ``clk`` broke, and that round is the one that asks for 0.1 ns of margin
+since this stop; ``full_2``, whose setup round asked for none, kept ``clk``. That the margin
+is the cause is not shown. The engine's clock pin is
 back on Metal2 on main (6679c13), where ``full_2`` built the top through its ECO, and the
 Metal5 pin stays on the branch ``pin`` until the top's global route and its ECO handle it.
