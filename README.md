@@ -30,7 +30,9 @@ pass. The top of `full_3` ended SIGNOFF FAIL with 20 passed: its ECO left `clk` 
 the pin and the root buffer, which fails routing, LVS and parasitics, and 7 pins are over
 the slew limit. The tops on the Metal5-pin engine stopped in their ECO on `clk` (`full_3b`,
 `full_3c`), so main keeps the engine's Metal2 clock pin (6679c13) and puts the top's `clk`
-pin back on Metal4, the arrangement that `full_2` built through its ECO. The RTL is not
+pin back on Metal4, the arrangement that `full_2` built through its ECO. The top of
+that arrangement stopped in the same place (`full_3d`), so `make signoff` on main stops
+at the top's ECO. The RTL is not
 frozen: the engine misses its cycle budget by about 30%, and a model study (`sched_25`)
 finds that only a pool of six lanes with a shorter product latency and one Newton step
 reaches it.
