@@ -92,10 +92,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The engine is 68,049 cells against 54,000. Register widths from interval
   bounds save 1,309 cells in synthesis and cost placed timing
   (`size_study`, branch `size`, not merged).
-- The setup round of the top's ECO routes `clk` again and leaves it open
-  (`full_3`) or stops on it (`full_3b`, `full_3c`); that round asks for 0.1 ns
-  of margin since this stop, which `full_2`'s did not, and whether that is the
-  cause is not shown. Main has the arrangement of `full_2` (top `clk`
+- The top's ECO routes `clk` again without its trunk guides and leaves it
+  open (`full_3`) or stops on it (`full_3b`, `full_3c`, `full_3d`, and
+  `full_3e` without the setup margin), so `make signoff` on main stops there. Main has the arrangement of `full_2` (top `clk`
   on Metal4, engine clock pin on Metal2) with this stop's engine.
 - The top misses setup by 0.091 ns on one endpoint and has 7 slew pins
   (`full_3`); its levels check is open with the engine's verdict.
