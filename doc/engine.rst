@@ -553,9 +553,9 @@ gives the largest single errors of the precision study.
 
 A value derived from the origin and shifted up by 8 bits can leave the 36-bit registers.
 Six hits within 3 LSB of each other at ``x = 30000`` stop the model with an overflow of
-``P4`` on ``SHI P3 GX -8``, and the engine wraps the value. Such a candidate lies near a degenerate plane, whose result
-the specification defines, and what the engine returns for it is not known. No test
-holds one, and it is an open miss.
+``P4`` on ``SHI P3 GX -8``, and the engine wraps the value. Such a candidate lies near a
+degenerate plane, whose result the specification defines, and what the engine returns
+for it is not known. No test holds one, and it is an open miss.
 
 Size
 ----

@@ -242,8 +242,8 @@ set mouth [list [expr {[[$engine2 getBBox] xMax] + $site_width}] [expr {[[$engin
 place_row [concat axi_aclken axi_aresetn [ports_matching axi_aw*] [ports_matching axi_w*] [ports_matching axi_b*] \
   [ports_matching axi_ar* axi_aresetn] [ports_matching axi_r*]] north {Metal2 Metal4} {*}$mouth
 set mouth [list [expr {[[$engine0 getBBox] xMax] + $site_width}] [expr {[[$engine1 getBBox] xMin] - $site_width}]]
-# clk comes second, so that it takes Metal4: on the row's first place, Metal2,
-# the router left clk open between the pin and the root buffer (full_3)
+# clk comes second, so that it takes Metal4, as full_2 built it; the top's ECO
+# broke clk from either layer (full_3 on Metal2, full_3d on Metal4)
 place_row [concat rst_n clk scan_en test_mode [ports_matching scan_in*] [ports_matching scan_out*]] south {Metal2 Metal4} {*}$mouth
 
 set unplaced {}
