@@ -167,7 +167,7 @@ ENGINE_ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/fit_engine/eco
 ORFS_ENGINE_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW_VARIANT=eco RCX_RULES=$(ECO_RCX_RULES) \
   $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
 HASH_INPUTS_engine_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/inserted_cells.tcl \
-  flow/useful_skew.tcl
+  flow/useful_skew.tcl flow/trunk_hold.tcl
 # the routed engine's ECO: drivers, then two rounds of setup repair with useful
 # skew, each followed by drivers; each repair asks for this much slack in its
 # own view (ns), since rerouting takes part of it back
@@ -508,7 +508,7 @@ ORFS_TOPFLOW_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(
   DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW) ENGINE_VIEWS=$(TOPFLOW_ECO_VIEWS) \
   RCX_RULES=$(ECO_RCX_RULES)
 HASH_INPUTS_top_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/inserted_cells.tcl \
-  flow/useful_skew.tcl flow/blackfish_tf/eco_balance.tcl
+  flow/useful_skew.tcl flow/trunk_hold.tcl flow/blackfish_tf/eco_balance.tcl
 TOP_ECO_HOLD_CASE := test_mode scan_en
 # slack that the top's setup round asks for in its own view (ns): its view read
 # +0.010 ns and the routed result -0.047 ns (full_2)

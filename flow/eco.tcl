@@ -277,11 +277,15 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_e
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
+# the routed clock trunk is held out of the router's reach (flow/trunk_hold.tcl)
+source $::env(PROJECT_ROOT)/flow/trunk_hold.tcl
+trunk_hold
 detailed_route {*}$route_args
 if {[check_antennas]} {
   repair_antennas
   detailed_route {*}$route_args
 }
+trunk_release_hold
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: design has unrouted nets"
