@@ -166,32 +166,4 @@ foreach net $slow_nets {
     eco_strengthen $driver $eco_slew_target
   }
 }
-
-# A net driven by an input port has no cell here to make stronger: the
-# constraints' driving cell drives the whole net. The top's scan inputs ran
-# from their pins at the die's edge to wire buffers at the spine and reached
-# 1.21 ns of slew (scan_in[9], full_3 on 4873189), so such a net over the
-# target gets a buffer at its port, which drives the old net.
-set port_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [string match -nocase *clk* [$net getName]] || [$net isSpecial]} {
-    continue
-  }
-  set inputs [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]
-  if {[llength $inputs] == 1 && [eco_net_slew $net] > $eco_slew_target} {
-    lappend port_nets [list $net [lindex $inputs 0]]
-  }
-}
-foreach entry $port_nets {
-  lassign $entry net bterm
-  set slew [eco_net_slew $net]
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set bmaster [expr {$slew > 1.2e-9 || [llength [$net getITerms]] > 8 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  insert_buffer -buffer_cell $bmaster -net [get_nets [$net getName]] \
-    -location [list [to_um $x] [to_um $y]] -buffer_name eco_port -net_name eco_port_net
-  dict incr ::eco_driver_counts buffered
-  puts [format "eco: port %s at %.3f ns gets %s" [$bterm getName] [expr {$slew * 1e9}] $bmaster]
-}
 puts "eco: drivers: [dict get $::eco_driver_counts sized] made stronger, [dict get $::eco_driver_counts buffered] buffered"

@@ -3,25 +3,31 @@
 # could not join it again under the trunk rule: the top's ECO stopped on clk
 # (pin not visited, then a segmentation fault) in full_3b to full_3e, and in
 # full_3 it left clk open. So, for the router's sessions, each trunk net that
-# kept its wire becomes a special net whose special wires copy that wire
-# shape by shape: the router then sees its shapes as fixed and neither rips
-# nor routes them. Afterwards the special wires go, the net is an ordinary
-# net again with its own wire, and that wire is checked to be the one held.
+# kept its wire is taken out of the router's netlist: its wire is detached
+# from it, its pins are disconnected, so that the router has nothing of it to
+# route, and every shape of the wire stands as an obstruction that the
+# router keeps clear of. Afterwards the obstructions go, the pins are
+# connected again, the wire is attached, and it is checked to be the one
+# held.
+#
+# Two earlier forms failed: as a special net with its shapes as special
+# wires, the router's writer destroyed the held wires (eco_scratch_3 and 4)
+# and, with the wire detached, stopped with a segmentation fault while
+# writing the access points of the engine's clock pins (full_4's first
+# engine ECO).
 
-# the wire's shapes as special wires of its net; segments keep their exact
-# boxes (a shape type other than NONE, so that the router does not extend
-# their ends), vias their via and place
-proc trunk_copy_wire {net} {
-  set swire [odb::dbSWire_create $net ROUTED]
+# the wire's shapes as obstructions, vias by their boxes on each layer;
+# returns the obstructions
+proc trunk_block_wire {net wire} {
+  set block [ord::get_db_block]
+  set created {}
   set itr [odb::new_dbWirePathItr]
-  $itr begin [$net getWire]
+  $itr begin $wire
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
-  set shapes 0
   while {[$itr getNextPath $path]} {
     while {[$itr getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
-      set point [$path_shape cget -point]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
@@ -30,20 +36,20 @@ proc trunk_copy_wire {net} {
         if {$via eq "NULL"} {
           error "trunk_hold: a via of [$net getName] has no definition"
         }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] COREWIRE
+        set point [$path_shape cget -point]
+        set x [$point getX]
+        set y [$point getY]
+        foreach box [$via getBoxes] {
+          lappend created [odb::dbObstruction_create $block [$box getTechLayer] [expr {$x + [$box xMin]}] \
+            [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
       } else {
-        set x0 [$shape xMin]
-        set y0 [$shape yMin]
-        set x1 [$shape xMax]
-        set y1 [$shape yMax]
-        # dbSBox directions: 1 horizontal, 2 vertical
-        set direction [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
-        odb::dbSBox_create $swire [$shape getTechLayer] $x0 $y0 $x1 $y1 COREWIRE $direction
+        lappend created [odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax]]
       }
-      incr shapes
     }
   }
-  return $shapes
+  return $created
 }
 
 # a signature of a wire's encoding, to show that it came back unchanged
@@ -81,6 +87,7 @@ proc trunk_wire_shapes {wire} {
 # wire is routed by the router as any other net, and is named
 proc trunk_hold {} {
   set ::trunk_held [dict create]
+  set nets {}
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
@@ -90,12 +97,26 @@ proc trunk_hold {} {
       puts "trunk_hold: [$net getName] has no wire and is routed again"
       continue
     }
-    if {[$net isSpecial] || [llength [$net getSWires]]} {
-      error "trunk_hold: [$net getName] is special or has special wires already"
+    lappend nets $net
+  }
+  # the trunk's nets and cells are dont-touch, which forbids disconnecting
+  # them; the marks are taken for all of them first and put back on release
+  set ::trunk_touch_marks {}
+  foreach net $nets {
+    lappend ::trunk_touch_marks [list $net [$net isDoNotTouch]]
+    foreach iterm [$net getITerms] {
+      lappend ::trunk_touch_marks [list [$iterm getInst] [[$iterm getInst] isDoNotTouch]]
     }
-    set shapes [trunk_copy_wire $net]
-    # the router stops on guides of a special net (DRT-0218); they are kept
-    # here and given back on release
+  }
+  foreach mark $::trunk_touch_marks {
+    [lindex $mark 0] setDoNotTouch false
+  }
+  foreach net $nets {
+    if {[$net isSpecial]} {
+      error "trunk_hold: [$net getName] is a special net"
+    }
+    # the router stops on guides that reach no pin (DRT-0218); they are
+    # kept here and given back on release
     set guides {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
@@ -103,14 +124,21 @@ proc trunk_hold {} {
         [$guide isConnectedToTerm]]
     }
     $net clearGuides
-    # the router's writer destroys the wire of a special net (every held
-    # wire was gone after detailed route in eco_scratch_4), so the wire is
-    # detached from its net while held and attached again on release
     set wire [$net getWire]
-    dict set ::trunk_held [$net getName] [list [trunk_wire_signature $wire] $guides [trunk_wire_shapes $wire] $wire]
+    set obstructions [trunk_block_wire $net $wire]
+    set shapes [llength $obstructions]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
     $wire detach
-    $net setSpecial
-    puts "trunk_hold: [$net getName] held with $shapes shapes"
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    foreach bterm $bterms {
+      $bterm disconnect
+    }
+    dict set ::trunk_held [$net getName] [list [trunk_wire_signature $wire] $guides [trunk_wire_shapes $wire] $wire \
+      $obstructions $iterms $bterms]
+    puts "trunk_hold: [$net getName] held, $shapes obstructions"
   }
   if {![dict size $::trunk_held]} {
     error "trunk_hold: no trunk net was held"
@@ -122,10 +150,12 @@ proc trunk_held_changes {} {
   set block [ord::get_db_block]
   set changes {}
   dict for {name held} $::trunk_held {
-    lassign $held signature guides shapes wire
+    lassign $held signature guides shapes wire obstructions iterms bterms
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL" && [$net getWire] ne $wire} {
       lappend changes "$name has a wire that is not its own"
+    } elseif {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+      lappend changes "$name has pins while held"
     } elseif {[trunk_wire_signature $wire] ne $signature} {
       set now [trunk_wire_shapes $wire]
       set lost [llength [lmap shape $shapes {expr {$shape in $now ? [continue] : $shape}}]]
@@ -142,12 +172,17 @@ proc trunk_release_hold {} {
   set changes [trunk_held_changes]
   set block [ord::get_db_block]
   dict for {name held} $::trunk_held {
-    lassign $held signature guides shapes wire
+    lassign $held signature guides shapes wire obstructions iterms bterms
     set net [$block findNet $name]
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
     }
-    $net clearSpecial
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    foreach bterm $bterms {
+      $bterm connect $net
+    }
     if {[$net getWire] eq "NULL"} {
       $wire attach $net
     }
@@ -156,6 +191,9 @@ proc trunk_release_hold {} {
       set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
       $created setIsConnectedToTerm $to_term
     }
+  }
+  foreach mark [lreverse $::trunk_touch_marks] {
+    [lindex $mark 0] setDoNotTouch [lindex $mark 1]
   }
   if {[llength $changes]} {
     error "trunk_hold: wires changed while held: [join $changes {; }]"
