@@ -4,9 +4,9 @@
 # (pin not visited, then a segmentation fault) in full_3b to full_3e, and in
 # full_3 it left clk open. So, for the router's sessions, each trunk net that
 # kept its wire is taken out of the router's netlist: its wire is detached
-# from it, its pins are disconnected, so that the router has nothing of it to
-# route, and every shape of the wire stands as an obstruction that the
-# router keeps clear of. Afterwards the obstructions go, the pins are
+# from it, its cells' pins are disconnected, so that the router has nothing
+# of it to route, and every shape of the wire stands as an obstruction that
+# the router keeps clear of. Afterwards the obstructions go, the pins are
 # connected again, the wire is attached, and it is checked to be the one
 # held.
 #
@@ -133,9 +133,9 @@ proc trunk_hold {} {
     foreach iterm $iterms {
       $iterm disconnect
     }
-    foreach bterm $bterms {
-      $bterm disconnect
-    }
+    # a port stays on its net, since the router stopped with a segmentation
+    # fault on a port without one (eco_scratch_7); with one pin left the
+    # net has nothing to route
     dict set ::trunk_held [$net getName] [list [trunk_wire_signature $wire] $guides [trunk_wire_shapes $wire] $wire \
       $obstructions $iterms $bterms]
     puts "trunk_hold: [$net getName] held, $shapes obstructions"
@@ -154,8 +154,8 @@ proc trunk_held_changes {} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL" && [$net getWire] ne $wire} {
       lappend changes "$name has a wire that is not its own"
-    } elseif {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
-      lappend changes "$name has pins while held"
+    } elseif {[llength [$net getITerms]] || [lsort [$net getBTerms]] ne [lsort $bterms]} {
+      lappend changes "$name has other pins while held"
     } elseif {[trunk_wire_signature $wire] ne $signature} {
       set now [trunk_wire_shapes $wire]
       set lost [llength [lmap shape $shapes {expr {$shape in $now ? [continue] : $shape}}]]
@@ -179,9 +179,6 @@ proc trunk_release_hold {} {
     }
     foreach iterm $iterms {
       $iterm connect $net
-    }
-    foreach bterm $bterms {
-      $bterm connect $net
     }
     if {[$net getWire] eq "NULL"} {
       $wire attach $net
