@@ -134,7 +134,7 @@ proc trunk_hold {} {
       $iterm disconnect
     }
     # a port stays on its net, since the router stopped with a segmentation
-    # fault on a port without one (eco_scratch_7); with one pin left the
+    # fault on a port without one (eco_scratch_8); with one pin left the
     # net has nothing to route
     dict set ::trunk_held [$net getName] [list [trunk_wire_signature $wire] $guides [trunk_wire_shapes $wire] $wire \
       $obstructions $iterms $bterms]
