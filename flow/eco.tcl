@@ -261,10 +261,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# and the nets that flow/eco_drivers.tcl asks to route again
-if {[info exists ::eco_reroute]} {
-  lappend touched {*}$::eco_reroute
-}
 set touched [lsort -unique $touched]
 set new_cells [expr {[llength [$block getInsts]] - [dict size $before]}]
 puts "eco: $new_cells new cells, [llength $touched] nets routed again"

@@ -167,35 +167,3 @@ foreach net $slow_nets {
   }
 }
 puts "eco: drivers: [dict get $::eco_driver_counts sized] made stronger, [dict get $::eco_driver_counts buffered] buffered"
-
-# A net driven by an input port has no cell here to make stronger. The top's
-# scan inputs run from the south mouth up the lower channel, where no cell
-# can stand, and global route had taken them 2.6 mm on Metal3 to Metal5 for
-# 1.2 mm between their pins: scan_in[9] reached 1.21 ns of slew (full_3).
-# Routed again by the ECO (as new nets in eco_scratch_6) they kept under the
-# target. So such a net over the target is routed again: one of its load
-# pins is connected again, which marks it for incremental global route, and
-# eco.tcl routes it with the changed nets.
-set ::eco_reroute {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getWire] eq "NULL"
-      || [string match -nocase *clk* [$net getName]]} {
-    continue
-  }
-  set bterms [$net getBTerms]
-  if {[llength $bterms] != 1 || [[lindex $bterms 0] getIoType] ne "INPUT" || ![llength [$net getITerms]]} {
-    continue
-  }
-  set slew [eco_net_slew $net]
-  if {$slew <= $eco_slew_target} {
-    continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {[[$iterm getInst] isDoNotTouch]} {
-    continue
-  }
-  $iterm disconnect
-  $iterm connect $net
-  lappend ::eco_reroute [$net getName]
-  puts [format "eco: port net %s at %.3f ns is routed again" [$net getName] [expr {$slew * 1e9}]]
-}
