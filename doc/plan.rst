@@ -390,6 +390,17 @@ registers and the flat skew came to 0.519 ns (``checks_48``); the worst path
 of ``engine_signoff_10`` ends at a register whose own paths leave no room to
 delay it.
 
+The post-route ECO never routes the clock trunk again. Its detailed route, in
+search and repair around markers near the top's clock root, ripped ``clk`` up
+and could not join it again under the trunk rule, which left ``clk`` open or
+stopped the router (``full_3`` to ``full_3e``). For the router's sessions
+each trunk net that kept its wire is taken out of the router's netlist: its
+wire is detached, its cells' pins are disconnected, its port stays, and every
+shape of the wire stands as an obstruction. Afterwards the pins are connected
+again and the wire attached, and the ECO stops if the wire is not the one
+held. A trunk net whose pins or cells the ECO changed has lost its wire by
+then; it is routed again as any other net, and the ECO names it.
+
 Long-life technology setup
 --------------------------
 
