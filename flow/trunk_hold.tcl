@@ -16,11 +16,9 @@
 # writing the access points of the engine's clock pins (full_4's first
 # engine ECO).
 
-# the wire's shapes as obstructions, vias by their boxes on each layer;
-# returns the obstructions
-proc trunk_block_wire {net wire} {
-  set block [ord::get_db_block]
-  set created {}
+# each shape of a wire as {via VIA X Y} or {segment LAYER X0 Y0 X1 Y1}
+proc trunk_wire_walk {net wire} {
+  set shapes {}
   set itr [odb::new_dbWirePathItr]
   $itr begin $wire
   set path [odb::new_dbWirePath]
@@ -37,16 +35,30 @@ proc trunk_block_wire {net wire} {
           error "trunk_hold: a via of [$net getName] has no definition"
         }
         set point [$path_shape cget -point]
-        set x [$point getX]
-        set y [$point getY]
-        foreach box [$via getBoxes] {
-          lappend created [odb::dbObstruction_create $block [$box getTechLayer] [expr {$x + [$box xMin]}] \
-            [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
+        lappend shapes [list via $via [$point getX] [$point getY]]
       } else {
-        lappend created [odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax]]
+        lappend shapes [list segment [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
+    }
+  }
+  return $shapes
+}
+
+# the wire's shapes as obstructions, vias by their boxes on each layer;
+# returns the obstructions
+proc trunk_block_wire {net wire} {
+  set block [ord::get_db_block]
+  set created {}
+  foreach shape [trunk_wire_walk $net $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      foreach box [$via getBoxes] {
+        lappend created [odb::dbObstruction_create $block [$box getTechLayer] [expr {$x + [$box xMin]}] \
+          [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } else {
+      lassign $shape kind layer x0 y0 x1 y1
+      lappend created [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
     }
   }
   return $created
@@ -61,23 +73,15 @@ proc trunk_wire_signature {wire} {
   return [list [$wire length] $sum]
 }
 
-# a wire's shapes as a sorted list, to tell a changed shape from a changed
-# encoding
-proc trunk_wire_shapes {wire} {
+# a wire's shapes as a sorted list of names and coordinates, to tell a
+# changed shape from a changed encoding
+proc trunk_wire_shapes {net wire} {
   set shapes {}
-  set itr [odb::new_dbWirePathItr]
-  $itr begin $wire
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        lappend shapes [list via [$point getX] [$point getY]]
-      } else {
-        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
+  foreach shape [trunk_wire_walk $net $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lappend shapes [list via [[lindex $shape 1] getName] {*}[lrange $shape 2 end]]
+    } else {
+      lappend shapes [list [[lindex $shape 1] getName] {*}[lrange $shape 2 end]]
     }
   }
   return [lsort $shapes]
@@ -136,7 +140,7 @@ proc trunk_hold {} {
     # a port stays on its net, since the router stopped with a segmentation
     # fault on a port without one (eco_scratch_8); with one pin left the
     # net has nothing to route
-    dict set ::trunk_held [$net getName] [list [trunk_wire_signature $wire] $guides [trunk_wire_shapes $wire] $wire \
+    dict set ::trunk_held [$net getName] [list [trunk_wire_signature $wire] $guides [trunk_wire_shapes $net $wire] $wire \
       $obstructions $iterms $bterms]
     puts "trunk_hold: [$net getName] held, $shapes obstructions"
   }
@@ -157,7 +161,7 @@ proc trunk_held_changes {} {
     } elseif {[llength [$net getITerms]] || [lsort [$net getBTerms]] ne [lsort $bterms]} {
       lappend changes "$name has other pins while held"
     } elseif {[trunk_wire_signature $wire] ne $signature} {
-      set now [trunk_wire_shapes $wire]
+      set now [trunk_wire_shapes $net $wire]
       set lost [llength [lmap shape $shapes {expr {$shape in $now ? [continue] : $shape}}]]
       set added [lmap shape $now {expr {$shape in $shapes ? [continue] : $shape}}]
       lappend changes "$name: [llength $shapes] shapes before, [llength $now] now, $lost lost,\
