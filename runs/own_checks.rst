@@ -372,3 +372,49 @@ The worst setup path of flat timing is ``scan_in[20]`` into the scan data input 
 into ``t_b`` follows at -0.20 ns. The hold miss is inside ``u_engine0``: ``store_hit[13]``
 into the coordinate memory's data input, which the engine's own run passes at +0.019 ns
 with its pin's clock at the view's latency. The skew is 3 ps inside its limit.
+
+Own checks of full_4
+--------------------
+
+The own checks ran by hand on the databases of ``full_4`` (090ee64), beside and after the
+sign-off runs. The top's ``clk`` is whole after its ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Result
+   * - checks_68
+     - clock trunk
+     - FAIL, 6 misses: the four engine pin nets (the climb from the Metal2 pin),
+       ``clk_root_net`` (41.2 um of Metal4) and ``clk`` (15.1 um of Metal4 near the root);
+       global route of the top took the trunk rule off ``clk`` and ``clk_root_net``
+       (GRT-0273); ``clk_trunk_west_net`` passes this time
+   * - checks_69
+     - clock tree, flat
+     - FAIL: skew 0.616 ns at the aged slow corner against 0.6 ns (0.594 ns at the slow
+       corner), insertion 4.148 ns; top registers 3.298 to 3.645 ns, engine registers
+       3.469 to 3.914 ns
+   * - checks_70
+     - scan shift
+     - PASS
+   * - checks_71
+     - top floorplan and scan
+     - PASS
+   * - checks_72
+     - engine floorplan and scan
+     - PASS with the two pending items open: utilization 57.2% and the pool's centre at
+       1,489, 198 um
+   * - checks_73
+     - flat timing
+     - FAIL: setup -0.217 ns at the aged slow corner (TNS -11.85 ns), +0.018 ns at the
+       slow corner; hold -0.004 ns at the fast corner in both modes
+
+The skew miss runs from the top's earliest register, ``u_reorder_buffer/hold_fit[3][39]``,
+to ``u_engine3/u_residual/plane_q[3]``, a register whose clock the engine's useful skew
+delayed; the engine's own skew allowance of 0.15 ns is counted against its own level, not
+the flat one. Flat setup is the engines' own line-fit path, and across the boundary the
+worst is ``scan_in[16]`` into the scan data input of ``u_engine1/u_pool/carry_q[46]`` in
+``func`` at -0.112 ns. The hold miss lies inside an engine, which its own run passes at
++0.020 ns.

@@ -13,58 +13,56 @@ Cuts, iteration count and engine enables are set over AXI4-Lite.
 ![routed engine](doc/fit_engine_routed.png)
 
 The picture is the flow's final view of the routed engine after its ECO
-(`full_2`, converted from the flow's report picture as `make routed-pictures`
+(`full_4`, converted from the flow's report picture as `make routed-pictures`
 does): the two coordinate SRAMs along the port edge at the top (north), the
 weight SRAM on the far edge, the logic between them and the TopMetal1 straps
 over all. The routed top of the same build is in `doc/blackfish_tf_routed.png`,
 the placed top in `doc/blackfish_tf_placed.png`.
 
-**The design is not signed off.** The latest builds started from clean clones with an
-empty `build/` and ran the steps of `make signoff` by hand, so that two could share the
-machine: `full_3` on 4873189 and `full_3b` on b8663fb, which tried the engine's clock pin
-on Metal5. Both engines ended SIGNOFF OPEN with 27 passed: setup misses by about 0.2 ns at
-the aged slow corner (the pool into the line fit's `t_b`), and the engine is 68,049 cells
-against 54,000. The shift-count path that failed in `full_2` now passes. Hold, slew, DRC,
-LVS, antenna, equivalence, IR drop, power, the bench, coverage, gate-level runs and mutants
-pass. The top of `full_3` ended SIGNOFF FAIL with 20 passed: its ECO left `clk` open between
-the pin and the root buffer, which fails routing, LVS and parasitics, and 7 pins are over
-the slew limit. The tops on the Metal5-pin engine stopped in their ECO on `clk` (`full_3b`,
-`full_3c`), so main keeps the engine's Metal2 clock pin (6679c13) and puts the top's `clk`
-pin back on Metal4, the arrangement that `full_2` built through its ECO. The top of
-that arrangement stopped in the same place (`full_3d`), so `make signoff` on main stops
-at the top's ECO. The RTL is not
-frozen: the engine misses its cycle budget by about 30%, and a model study (`sched_25`)
-finds that only a pool of six lanes with a shorter product latency and one Newton step
-reaches it.
+**The design is not signed off.** The latest build, `full_4` on 090ee64, reused the engine
+of `full_3` up to its routing (a copy of that build, whose content hashes were unchanged)
+and ran the rest of the steps of `make signoff` by hand: the engine's post-route ECO and
+views, both sign-off runs and the project's own checks. The top's post-route ECO now holds
+the routed clock trunk out of its detailed route (`flow/trunk_hold.tcl`); before, the
+router ripped `clk` up at the root and left it open (`full_3`) or stopped on it (`full_3b`
+to `full_3e`). So `make signoff` no longer stops at the top's ECO, and the top's routing,
+LVS, parasitics, setup, hold and slew checks pass (`signoff_top_15`, and
+`signoff_top_16` without the pending rows that no longer fail). The engine ends SIGNOFF OPEN
+with 26 passed: setup misses by 0.217 ns at the aged slow corner (the pool into the line
+fit's `t_b`), and it is 68,049 cells against 54,000. The top is open on the engine's
+verdict, the cycle budget (its latency run, coverage, mutants and gate-level latency run
+wait on it) and its goals. The RTL is not frozen: the engine misses its cycle budget by
+about 30%, and a model study (`sched_25`) finds that only a pool of six lanes with a
+shorter product latency and one Newton step reaches it.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.2016 ns after the five-round post-route ECO (24 of 13,805 endpoints, TNS -2.608 ns), u_pool/product[38] through the line fit to u_line/t_b[9]; +0.131 ns at the slow corner; -0.2067 ns on 18 endpoints with the Metal5 clock pin (`full_3b`); -0.172 ns in `full_2` on the shift-count path, which now passes | `full_3`, 4873189 |
+| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.2168 ns after the five-round post-route ECO (26 of 13,805 endpoints, TNS -2.928 ns), u_pool/product[38] through the line fit to u_line/t_b[9]; +0.132 ns at the slow corner; -0.2016 ns in `full_3` | `full_4`, 090ee64 |
 | Engine setup WNS after placement | >= -0.36 ns at placement | -0.184 ns (TNS -2.55 ns), `scripts/report_placed_timing.tcl` on the placement of `full_2` | `etime_28`, 4a9891e |
 | Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.67 ns (TNS -1.43 ns) after the tree's repair; -0.59 ns at global route; -1.087 ns on the extracted engine before the ECO | `full_3`, 4873189 |
-| Engine hold WNS, routed | >= 0 ns | +0.019 ns (fast corner, store_hit[13] into the coordinate memory) | `full_3`, 4873189 |
-| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | pass | `full_3`, 4873189 |
-| Top setup WNS, routed, with the routed engine's views | >= 0 ns | -0.091 ns (1 of 4,740 endpoints), reorder buffer tag_release to read_enable[3], on a top whose clk is open after its ECO; the slow corner (+0.357 ns) and hold (+0.069 ns) pass; -0.047 ns in `full_2` | `full_3`, 4873189 |
+| Engine hold WNS, routed | >= 0 ns | +0.020 ns (fast corner) | `full_4`, 090ee64 |
+| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | pass | `full_4`, 090ee64 |
+| Top setup WNS, routed, with the routed engine's views | >= 0 ns | +0.077 ns at the aged slow corner; hold +0.093 ns; -0.091 ns in `full_3`, whose clk was open | `signoff_top_15` (`full_4`), 090ee64 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this build | `trtl_26`, 8e97f41 |
-| Top slew | 0.9 ns | 7 pins over, worst wire6909/A and ANTENNA_175/A at 1.207 ns; none in `full_2` | `full_3`, 4873189 |
+| Top slew | 0.9 ns | pass (the electrical check); 7 pins over in `full_3`, on scan inputs that global route took 2.6 mm up the lower channel | `signoff_top_15` (`full_4`), 090ee64 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `full_2`, 4a9891e |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top; 355 in a model study at six lanes with product latency 5 and one Newton step | model at 5aa0d01, `sched_21`, `sched_25` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench; 455 + 14 in the same study | model at 5aa0d01, `sched_21`, `sched_25` |
-| Engine size (signoff size check) | at most 54,000 cells | 68,049 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `full_3`, 4873189 |
+| Engine size (signoff size check) | at most 54,000 cells | 68,049 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `full_4`, 090ee64 |
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `full_2`, 4a9891e |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
 | Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 853 and 854 flops; the top's own 4 of 505 and 506; all 36 chains of the top flush | `checks_63`, 4873189 |
-| Flat timing, both levels routed | >= 0 ns | setup -0.203 ns at the aged slow corner (TNS -10.82 ns) and -0.060 ns at the slow corner, both on scan_in[20] into an engine scan data input in func, and the engines' own line-fit path; hold -0.005 ns at the fast corner (an engine's store_hit[13] into its coordinate memory), on a top whose clk is open after its ECO | `checks_66`, 4873189 |
-| Clock skew, flat | 0.6 ns | 0.597 ns at the aged slow corner over 29,345 registers of both levels, on a top whose clk is open after its ECO; 0.557 ns in `checks_56` | `checks_62`, 4873189 |
-| Insertion delay, flat | 5.1 ns | 3.893 ns | `checks_62`, 4873189 |
-| Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access (the climb from each engine's Metal2 clock pin, clk_trunk_west_net and clk_root_net); with the engine's clock pin on Metal5 the routed top before its ECO had 5 (the engine pin nets lost the trunk rule at global route) | `checks_61`, 4873189; `full_3b`, b8663fb |
+| Flat timing, both levels routed | >= 0 ns | setup -0.217 ns at the aged slow corner (TNS -11.85 ns), the engines' own line-fit path, and -0.112 ns across the boundary on scan_in[16] into an engine scan data input in func; +0.018 ns at the slow corner; hold -0.004 ns at the fast corner inside an engine | `checks_73` (`full_4`), 090ee64 |
+| Clock skew, flat | 0.6 ns | 0.616 ns at the aged slow corner over 29,345 registers (top 3.298 to 3.645 ns, engines 3.469 to 3.914 ns, the latest a register that the engine's useful skew delayed); 0.594 ns at the slow corner; 0.597 ns in `checks_62` | `checks_69` (`full_4`), 090ee64 |
+| Insertion delay, flat | 5.1 ns | 4.148 ns | `checks_69` (`full_4`), 090ee64 |
+| Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, all from the top's routing before its ECO: the climb from each engine's Metal2 clock pin, clk_root_net (41.2 um of Metal4) and clk (15.1 um of Metal4 near the root), whose trunk rule global route took off; the ECO leaves the trunk as routed | `checks_68` (`full_4`), 090ee64 |
 | Idle against full-load power | 15% | 2.7% (12.33 mW idle against 454.71 mW under full load, standard cells of both routed levels at the typical corner) | `checks_67`, 4873189 |
-| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_3`, 4873189 |
-| Top DRC, LVS, antenna, equivalence | clean | DRC, antenna and equivalence pass; LVS and routing fail on clk in two pieces after the ECO | `full_3`, 4873189 |
-| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_3`, 4873189 |
-| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `full_3`, 4873189 |
+| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_4`, 090ee64 |
+| Top DRC, LVS, antenna, equivalence | clean | pass, with routing and parasitics; in `full_3` LVS and routing failed on clk in two pieces after the ECO | `signoff_top_15` (`full_4`), 090ee64 |
+| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_4`, 090ee64 |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `full_4`, 090ee64 |
 | Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists; that run fails as on RTL | `full_3`, 4873189 |
 | IR drop | 1.8% engine, 1.2% top | engine 0.093% at 106.45 mW, top 0.434% at 451.2 mW with the engines counted | `full_3`, 4873189 |
 | Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`), top die 4,735.68 x 2,370.06 um (11,217,020 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `full_2`, 4a9891e |
@@ -72,7 +70,10 @@ reaches it.
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
 record in `runs/`. `full_2`, `full_3` and `full_3b` each started from an empty
 folder on a clean checkout. `full_2` ran `make signoff` as one command; `full_3`
-and `full_3b` ran its steps by hand, side by side.
+and `full_3b` ran its steps by hand, side by side. `full_4` started from a copy
+of `full_3`'s build, whose engine up to routing its content hashes kept, and
+ran the remaining steps by hand; no build of 090ee64 has started from an empty
+folder.
 
 ## What is open
 
@@ -85,24 +86,34 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   355 and 455 cycles, which needs a new engine datapath. The finer seed for one
   Newton step is in the model as an option (`newton_1`): 256 entries of 13 bits,
   precision unchanged, 452 cycles at four lanes.
-- Engine setup -0.207 ns at the aged slow corner (`full_3b`) on the pool's
+- Engine setup -0.217 ns at the aged slow corner (`full_4`) on the pool's
   product into the line fit, about 35 levels of logic launched late on the fit
-  tree. Each ECO repair round loses 0.2 to 0.3 ns between its view and the
-  routed result.
+  tree. Each ECO repair round's view gains about 0.2 ns that the routed engine
+  does not keep; read on the repaired netlist with the older extraction, the
+  path already misses (`sta_check_1`), so the loss lies mostly in the session's
+  own view of its changes.
 - The engine is 68,049 cells against 54,000. Register widths from interval
   bounds save 1,309 cells in synthesis and cost placed timing
   (`size_study`, branch `size`, not merged).
-- The top's ECO routes `clk` again without its trunk guides and leaves it
-  open (`full_3`) or stops on it (`full_3b`, `full_3c`, `full_3d`, and
-  `full_3e` without the setup margin), so `make signoff` on main stops there. Main has the arrangement of `full_2` (top `clk`
-  on Metal4, engine clock pin on Metal2) with this stop's engine.
-- The top misses setup by 0.091 ns on one endpoint and has 7 slew pins
-  (`full_3`); its levels check is open with the engine's verdict.
+- The top's levels check is open with the engine's verdict, and its goals with
+  the cycle budget.
+- Flat skew 0.616 ns against 0.6 ns (`checks_69`): the latest register is one
+  that the engine's useful skew delayed, 0.616 ns after the top's earliest.
+- Flat timing: the engines' line-fit path, the scan inputs into the engines'
+  scan data inputs in func (-0.112 ns), and a hold miss of 4 ps inside an
+  engine that the engine's own run passes at +0.020 ns (`checks_73`).
 - The clock trunks leave Metal5 and TopMetal1 at each engine's clock pin, on
-  clk_trunk_west_net and on clk_root_net (`checks_61`, 6 misses). With the
-  engine's clock pin on Metal5 (branch `pin`) the engine's trunk passes, but
-  the top's global route takes the trunk rule off the engine pin nets for want
-  of capacity in the pin's gcells inside the engine (`full_3b`, 5 misses).
+  clk_root_net and on clk near the root (`checks_68`, 6 misses), all in the
+  top's routing before its ECO, where global route took the trunk rule off clk
+  and clk_root_net. With the engine's clock pin on Metal5 (branch `pin`) the
+  engine's trunk passes, but the top's global route takes the trunk rule off
+  the engine pin nets for want of capacity in the pin's gcells inside the
+  engine (`full_3b`, 5 misses).
+- The scan inputs run up the lower channel, where no cell can stand; in
+  `full_3` global route took them 2.6 mm for 1.2 mm and 7 pins went over the
+  slew limit, and neither a buffer at the port nor routing them again in the
+  ECO mended that (`eco_scratch_6`, `eco_scratch_10`). `full_4` passes the
+  slew limit with its own routes, so nothing holds this from coming back.
 - The multiplier pool is placed beside the weight SRAM, not in the middle of
   the band; a placement region for it stops the global placer (`pool_1`).
 - Six hits within 3 LSB of each other at x = 30000 overflow a 36-bit register
@@ -111,6 +122,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The engine's outline is derived but not built; the RTL is not frozen.
 - The own trunk check judges shapes and not connection, so it passed the open
   `clk` of `full_3`.
+- The top's ECO holds the trunk only around detailed route, so its global
+  route does not count the trunk's shapes; it laid a new scan input across the
+  held trunk in `eco_scratch_6`, and the router left 4 shorts there.
 
 ## Building
 
