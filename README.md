@@ -98,7 +98,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The top's levels check is open with the engine's verdict, and its goals with
   the cycle budget.
 - Flat skew 0.616 ns against 0.6 ns (`checks_69`): the latest register is one
-  that the engine's useful skew delayed, 0.616 ns after the top's earliest.
+  that the engine's useful skew delayed, 0.616 ns after the top's earliest. The
+  top's branch balance moves whole branches by swapping delay cells and cannot
+  lift the earliest register of a branch whose registers spread over 0.35 ns.
 - Flat timing: the engines' line-fit path, the scan inputs into the engines'
   scan data inputs in func (-0.112 ns), and a hold miss of 4 ps inside an
   engine that the engine's own run passes at +0.020 ns (`checks_73`).
