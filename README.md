@@ -99,8 +99,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   the cycle budget.
 - Flat skew 0.616 ns against 0.6 ns (`checks_69`): the latest register is one
   that the engine's useful skew delayed, 0.616 ns after the top's earliest. The
-  top's branch balance moves whole branches by swapping delay cells and cannot
-  lift the earliest register of a branch whose registers spread over 0.35 ns.
+  top's branch balance moves whole branches by swapping delay cells; it cannot
+  lift the top's earliest register alone, and the top's registers spread over
+  0.35 ns (3.298 to 3.645 ns).
 - Flat timing: the engines' line-fit path, the scan inputs into the engines'
   scan data inputs in func (-0.112 ns), and a hold miss of 4 ps inside an
   engine that the engine's own run passes at +0.020 ns (`checks_73`).
