@@ -410,6 +410,9 @@ sign-off runs. The top's ``clk`` is whole after its ECO.
      - flat timing
      - FAIL: setup -0.217 ns at the aged slow corner (TNS -11.85 ns), +0.018 ns at the
        slow corner; hold -0.004 ns at the fast corner in both modes
+   * - checks_74
+     - idle against full-load power
+     - PASS: 2.7% (12.32 mW idle against 454.73 mW under full load)
 
 The skew miss runs from the top's earliest register, ``u_reorder_buffer/hold_fit[3][39]``,
 to ``u_engine3/u_residual/plane_q[3]``, a register whose clock the engine's useful skew

@@ -53,12 +53,12 @@ shorter product latency and one Newton step reaches it.
 | Engine size (signoff size check) | at most 54,000 cells | 68,049 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `full_4`, 090ee64 |
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `full_2`, 4a9891e |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
-| Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 853 and 854 flops; the top's own 4 of 505 and 506; all 36 chains of the top flush | `checks_63`, 4873189 |
+| Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 853 and 854 flops; the top's own 4 of 505 and 506 (`checks_63`); all 36 chains of the top flush | `checks_70` (`full_4`), 090ee64 |
 | Flat timing, both levels routed | >= 0 ns | setup -0.217 ns at the aged slow corner (TNS -11.85 ns), the engines' own line-fit path, and -0.112 ns across the boundary on scan_in[16] into an engine scan data input in func; +0.018 ns at the slow corner; hold -0.004 ns at the fast corner inside an engine | `checks_73` (`full_4`), 090ee64 |
 | Clock skew, flat | 0.6 ns | 0.616 ns at the aged slow corner over 29,345 registers (top 3.298 to 3.645 ns, engines 3.469 to 3.914 ns, the latest a register that the engine's useful skew delayed); 0.594 ns at the slow corner; 0.597 ns in `checks_62` | `checks_69` (`full_4`), 090ee64 |
 | Insertion delay, flat | 5.1 ns | 4.148 ns | `checks_69` (`full_4`), 090ee64 |
 | Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, all from the top's routing before its ECO: the climb from each engine's Metal2 clock pin, clk_root_net (41.2 um of Metal4) and clk (15.1 um of Metal4 near the root), whose trunk rule global route took off; the ECO leaves the trunk as routed | `checks_68` (`full_4`), 090ee64 |
-| Idle against full-load power | 15% | 2.7% (12.33 mW idle against 454.71 mW under full load, standard cells of both routed levels at the typical corner) | `checks_67`, 4873189 |
+| Idle against full-load power | 15% | 2.7% (12.32 mW idle against 454.73 mW under full load, standard cells of both routed levels at the typical corner) | `checks_74` (`full_4`), 090ee64 |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_4`, 090ee64 |
 | Top DRC, LVS, antenna, equivalence | clean | pass, with routing and parasitics; in `full_3` LVS and routing failed on clk in two pieces after the ECO | `signoff_top_15` (`full_4`), 090ee64 |
 | Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_4`, 090ee64 |
