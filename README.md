@@ -44,9 +44,9 @@ shorter product latency and one Newton step reaches it.
 | Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.67 ns (TNS -1.43 ns) after the tree's repair; -0.59 ns at global route; -1.087 ns on the extracted engine before the ECO | `full_3`, 4873189 |
 | Engine hold WNS, routed | >= 0 ns | +0.020 ns (fast corner) | `full_4`, 090ee64 |
 | Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | pass | `full_4`, 090ee64 |
-| Top setup WNS, routed, with the routed engine's views | >= 0 ns | +0.077 ns at the aged slow corner; hold +0.093 ns; -0.091 ns in `full_3`, whose clk was open | `signoff_top_15` (`full_4`), 090ee64 |
+| Top setup WNS, routed, with the routed engine's views | >= 0 ns | +0.077 ns at the aged slow corner, +0.362 ns at the slow corner; hold +0.093 ns; -0.091 ns in `full_3`, whose clk was open | `signoff_top_16` (`full_4`), 090ee64 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this build | `trtl_26`, 8e97f41 |
-| Top slew | 0.9 ns | pass (the electrical check); 7 pins over in `full_3`, on scan inputs that global route took 2.6 mm up the lower channel | `signoff_top_15` (`full_4`), 090ee64 |
+| Top slew | 0.9 ns | pass (the electrical check); 7 pins over in `full_3`, on scan inputs that global route took 2.6 mm up the lower channel | `signoff_top_16` (`full_4`), 090ee64 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `full_2`, 4a9891e |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top; 355 in a model study at six lanes with product latency 5 and one Newton step | model at 5aa0d01, `sched_21`, `sched_25` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench; 455 + 14 in the same study | model at 5aa0d01, `sched_21`, `sched_25` |
@@ -60,12 +60,12 @@ shorter product latency and one Newton step reaches it.
 | Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, all from the top's routing before its ECO: the climb from each engine's Metal2 clock pin, clk_root_net (41.2 um of Metal4) and clk (15.1 um of Metal4 near the root), whose trunk rule global route took off; the ECO leaves the trunk as routed | `checks_68` (`full_4`), 090ee64 |
 | Idle against full-load power | 15% | 2.7% (12.32 mW idle against 454.73 mW under full load, standard cells of both routed levels at the typical corner) | `checks_74` (`full_4`), 090ee64 |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_4`, 090ee64 |
-| Top DRC, LVS, antenna, equivalence | clean | pass, with routing and parasitics; in `full_3` LVS and routing failed on clk in two pieces after the ECO | `signoff_top_15` (`full_4`), 090ee64 |
+| Top DRC, LVS, antenna, equivalence | clean | pass, with routing and parasitics; in `full_3` LVS and routing failed on clk in two pieces after the ECO | `signoff_top_16` (`full_4`), 090ee64 |
 | Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_4`, 090ee64 |
 | Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `full_4`, 090ee64 |
-| Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists; that run fails as on RTL | `full_3`, 4873189 |
-| IR drop | 1.8% engine, 1.2% top | engine 0.093% at 106.45 mW, top 0.434% at 451.2 mW with the engines counted | `full_3`, 4873189 |
-| Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`), top die 4,735.68 x 2,370.06 um (11,217,020 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `full_2`, 4a9891e |
+| Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists; that run fails as on RTL | `signoff_top_16` (`full_4`), 090ee64 |
+| IR drop | 1.8% engine, 1.2% top | engine 0.093% at 106.47 mW, top 0.434% at 451.25 mW with the engines counted | `full_4`, `signoff_top_16`, 090ee64 |
+| Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`; built 2,274.56 x 1,005.48 um, 2,287,025 um2), top die 4,731.36 x 2,370.06 um (11,213,607 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `full_4`, 090ee64 |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
 record in `runs/`. `full_2`, `full_3` and `full_3b` each started from an empty
