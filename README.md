@@ -46,7 +46,7 @@ shorter product latency and one Newton step reaches it.
 | Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | pass | `full_4`, 090ee64 |
 | Top setup WNS, routed, with the routed engine's views | >= 0 ns | +0.077 ns at the aged slow corner, +0.362 ns at the slow corner; hold +0.093 ns; -0.091 ns in `full_3`, whose clk was open | `signoff_top_16` (`full_4`), 090ee64 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this build | `trtl_26`, 8e97f41 |
-| Top slew | 0.9 ns | pass (the electrical check); 7 pins over in `full_3`, on scan inputs that global route took 2.6 mm up the lower channel | `signoff_top_16` (`full_4`), 090ee64 |
+| Top slew | 0.9 ns | pass (the electrical check); 7 pins over in `full_3`, on scan inputs up the lower channel, where the routed top of `full_3d` took scan_in[9] 2.6 mm for 1.2 mm | `signoff_top_16` (`full_4`), 090ee64 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `full_2`, 4a9891e |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top; 355 in a model study at six lanes with product latency 5 and one Newton step | model at 5aa0d01, `sched_21`, `sched_25` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench; 455 + 14 in the same study | model at 5aa0d01, `sched_21`, `sched_25` |
@@ -113,10 +113,13 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   the engine pin nets for want of capacity in the pin's gcells inside the
   engine (`full_3b`, 5 misses).
 - The scan inputs run up the lower channel, where no cell can stand; in
-  `full_3` global route took them 2.6 mm for 1.2 mm and 7 pins went over the
-  slew limit, and neither a buffer at the port nor routing them again in the
-  ECO mended that (`eco_scratch_6`, `eco_scratch_10`). `full_4` passes the
-  slew limit with its own routes, so nothing holds this from coming back.
+  `full_3` 7 pins on them went over the slew limit, and the routed top of
+  `full_3d` took scan_in[9] 2.6 mm for 1.2 mm. A buffer at the port was
+  legalized 1.2 mm away at the spine; its new nets kept the slew limit but
+  left 4 shorts with the held trunk (`eco_scratch_6`). Routing the old nets
+  again kept their detour (`eco_scratch_10`). Both were dropped. `full_4`
+  passes the slew limit with its own routes, and nothing in the flow holds
+  this from coming back.
 - The multiplier pool is placed beside the weight SRAM, not in the middle of
   the band; a placement region for it stops the global placer (`pool_1`).
 - Six hits within 3 LSB of each other at x = 30000 overflow a 36-bit register
