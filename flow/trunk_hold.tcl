@@ -101,6 +101,9 @@ proc trunk_hold {} {
       puts "trunk_hold: [$net getName] has no wire and is routed again"
       continue
     }
+    if {[$net isSpecial]} {
+      error "trunk_hold: [$net getName] is a special net"
+    }
     lappend nets $net
   }
   # the trunk's nets and cells are dont-touch, which forbids disconnecting
@@ -116,9 +119,6 @@ proc trunk_hold {} {
     [lindex $mark 0] setDoNotTouch false
   }
   foreach net $nets {
-    if {[$net isSpecial]} {
-      error "trunk_hold: [$net getName] is a special net"
-    }
     # the router stops on guides that reach no pin (DRT-0218); they are
     # kept here and given back on release
     set guides {}
@@ -130,7 +130,6 @@ proc trunk_hold {} {
     $net clearGuides
     set wire [$net getWire]
     set obstructions [trunk_block_wire $net $wire]
-    set shapes [llength $obstructions]
     set iterms [$net getITerms]
     set bterms [$net getBTerms]
     $wire detach
@@ -142,7 +141,7 @@ proc trunk_hold {} {
     # net has nothing to route
     dict set ::trunk_held [$net getName] [list [trunk_wire_signature $wire] $guides [trunk_wire_shapes $net $wire] $wire \
       $obstructions $iterms $bterms]
-    puts "trunk_hold: [$net getName] held, $shapes obstructions"
+    puts "trunk_hold: [$net getName] held, [llength $obstructions] obstructions"
   }
   if {![dict size $::trunk_held]} {
     error "trunk_hold: no trunk net was held"
