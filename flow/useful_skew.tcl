@@ -8,8 +8,10 @@
 # - at its late arrival, by at most the setup slack of the paths that it
 #   launches, less a margin, since they start later by the same amount;
 # - at its late arrival, to at most the latest arrival at any register of the
-#   level plus an allowance: the flat skew check allows 0.6 ns and read
-#   0.378 ns (checks_44), so the spread may grow by 0.15 ns at most;
+#   level plus an allowance of 0.05 ns: the flat skew check allows 0.6 ns;
+#   with 0.15 ns it read 0.616 ns (checks_69, full_4), where the engine's
+#   u_residual/plane_q[3] was delayed 0.087 ns past the engine's latest
+#   arrival, which leaves about 0.53 ns without that delay;
 # - at its early arrival, times 1.1 for the derates, by at most its hold
 #   slack at the data and scan inputs, less the ECO's hold margin, read once
 #   with the test ports free (hold_slacks), since its hold requirement grows
@@ -22,7 +24,7 @@
 set ::skew_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set ::skew_setup_margin 0.03e-9
 set ::skew_hold_margin 0.05e-9
-set ::skew_spread_allowance 0.15e-9
+set ::skew_spread_allowance 0.05e-9
 set ::skew_min_gain 0.03e-9
 
 # pin_arrival (flow/clock_branches.tcl) on a timing graph brought up to date,

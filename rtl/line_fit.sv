@@ -54,14 +54,15 @@ module line_fit
   logic [15:0] dz_d;
   logic [15:0] dz_e;
   logic [15:0] dz_f;
-  logic [15:0] t_b;
+  logic signed [17:0] t_b;
+  logic [15:0] t_b_saturated;
   logic [15:0] t_c;
   logic [15:0] cubic_b;
   logic [15:0] s_c;
   logic [15:0] s_d;
   logic [15:0] s_e;
   logic [15:0] qs_d;
-  logic [15:0] t_next;
+  logic signed [17:0] t_next;
   logic [15:0] cubic_next;
   logic [15:0] s_next;
   logic [15:0] qs_next;
@@ -151,7 +152,13 @@ module line_fit
     end
   end
 
-  assign t_next = saturate16(round_shift(33'($signed(pool_product[0])) + 33'($signed(pool_product[1])), 15));
+  // The projection is registered rounded but not yet saturated, and saturated after the
+  // register: the sum of two products, its rounding and the saturation did not fit one
+  // cycle (u_pool/product into u_line/t_b at the aged slow corner, full_4). Each product of
+  // two signed 16-bit operands lies within 2^30, so the rounded sum lies within 2^16 and
+  // fits 18 signed bits: the saturated value is the same as before.
+  assign t_next = 18'(round_shift(33'($signed(pool_product[0])) + 33'($signed(pool_product[1])), 15));
+  assign t_b_saturated = saturate16(33'(t_b));
   assign cubic_next = saturate16(round_shift(33'($signed(pool_product[2])), 15));
   assign s_next = saturate16(33'($signed(t_c)) + round_shift(33'($signed(pool_product[0])), 14));
   assign qs_next = saturate16(round_shift(33'($signed(pool_product[1])), 15));
@@ -169,7 +176,7 @@ module line_fit
       cubic_b <= cubic_next;
     end
     if (history[3]) begin
-      t_c <= t_b;
+      t_c <= t_b_saturated;
     end
     if (history[4]) begin
       weight_c <= weight_b;
@@ -200,7 +207,7 @@ module line_fit
   // issue, each lane selected by its own phase copy
   assign pool_claim = phase ? (history[3] | history[7] | history[11]) : first_issue;
   assign issue_a[1] = {qs_d, qs_d, weight_d, cubic_b};
-  assign issue_b[1] = {dz_f, s_e, s_c, t_b};
+  assign issue_b[1] = {dz_f, s_e, s_c, t_b_saturated};
   assign issue_a[0] = {operand_weight_z, cubic, tangent[1], tangent[0]};
   assign issue_b[0] = {operand_dz, operand_r, operand_y, operand_x};
 
