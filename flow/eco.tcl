@@ -222,7 +222,10 @@ if {$eco_step eq "drivers"} {
       set_case_analysis 0 [get_ports $::env(ECO_HOLD_CASE)]
     }
     eco_report "hold view ([join $::env(CORNERS) {, }])"
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+    # 0.08 ns: with 0.05 the engine's worst hold, a memory's write data,
+    # read +0.020 ns at sign-off and -0.004 ns in flat timing (engine
+    # signoff and checks_73 on full_4)
+    repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
   }
 }
 
