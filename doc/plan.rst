@@ -381,9 +381,14 @@ The post-route ECO of each level ends its setup repair with useful skew. A
 register whose data input still fails setup gets a delay cell on its own
 clock pin, as long as the paths that it launches keep 30 ps of setup slack,
 its hold slack at the data and scan inputs (read with the test ports free)
-keeps the ECO's hold margin of 50 ps, and its clock arrives no more than
-0.15 ns after the latest register of its level, so that the flat skew, 0.378
-ns against 0.6 ns in ``checks_44``, grows by 0.15 ns at most. The engine's
+keeps the useful-skew step's hold margin of 50 ps, and its clock arrives no more than
+0.05 ns after the latest register of its level. The allowance was 0.15 ns
+until ``full_4``, where the flat skew read 0.616 ns against 0.6 ns
+(``checks_69``): the latest register of the flat design was an engine
+register that the step had delayed 0.087 ns past the engine's latest arrival.
+The ECO's hold repair asks for 80 ps (50 ps until ``full_4``, whose engine
+kept +20 ps at sign-off and -4 ps in flat timing, at a memory's write
+data). The engine's
 worst path after its ECO in ``engine_signoff_9`` ended at a register clocked
 0.36 ns before the register that launched it. In ``engine_eco_6`` the step delayed 82
 registers and the flat skew came to 0.519 ns (``checks_48``); the worst path
