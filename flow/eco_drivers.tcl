@@ -147,6 +147,33 @@ foreach net [$block getNets] {
     lappend slow_nets $net
   }
 }
+# pins over their own Liberty limit, which can lie below the slew target: a
+# memory's address pin allows 0.595 ns at the aged slow corner, and one read
+# 0.636 ns after the engine's ECO in full_5 (its sign-off's electrical check);
+# each such net is driven to 90% of its pin's limit
+set limit_nets {}
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 4
+set slew_report [sta::redirect_string_end]
+foreach line [split $slew_report "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin_name limit slew]} {
+    error "eco_drivers: unparsed line of the slew report: $line"
+  }
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq "" || [$pin is_top_level_port]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend limit_nets [list [$iterm getNet] [expr {0.9 * $limit * 1e-9}]]
+  puts [format "eco: %s at %.3f ns over its own limit of %.3f ns" $pin_name $slew $limit]
+}
 set path_drivers [lsort -unique $path_drivers]
 puts "eco: [llength $path_drivers] drivers over [format %.2f [expr {$eco_path_slew * 1e9}]] ns on failing setup paths"
 puts "eco: [llength $slow_nets] nets over [format %.2f [expr {$eco_slew_target * 1e9}]] ns of slew"
@@ -158,6 +185,13 @@ foreach iterm $path_drivers {
   set driver [eco_driver [$iterm getNet]]
   if {$driver ne ""} {
     eco_strengthen $driver $eco_path_slew
+  }
+}
+foreach entry $limit_nets {
+  lassign $entry net target
+  set driver [eco_driver $net]
+  if {$driver ne ""} {
+    eco_strengthen $driver $target
   }
 }
 foreach net $slow_nets {
