@@ -39,18 +39,18 @@ shorter product latency and one Newton step reaches it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.2168 ns after the five-round post-route ECO (26 of 13,805 endpoints, TNS -2.928 ns), u_pool/product[38] through the line fit to u_line/t_b[9]; +0.132 ns at the slow corner; -0.2016 ns in `full_3` | `full_4`, 090ee64 |
+| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.0565 ns after the five-round post-route ECO (8 of 13,809 endpoints, TNS -0.186 ns), u_pool/product[39] through the residual unit's accumulation to u_residual/chi_sum[35]; +0.231 ns at the slow corner; -0.2168 ns in `full_4` on the line fit's `t_b`, which `full_5` saturates after its register; -0.023 ns after one more repair round in a scratch folder (`eco_scratch_12`) | `full_5`, 474e77e |
 | Engine setup WNS after placement | >= -0.36 ns at placement | -0.184 ns (TNS -2.55 ns), `scripts/report_placed_timing.tcl` on the placement of `full_2` | `etime_28`, 4a9891e |
-| Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.67 ns (TNS -1.43 ns) after the tree's repair; -0.59 ns at global route; -1.087 ns on the extracted engine before the ECO | `full_3`, 4873189 |
-| Engine hold WNS, routed | >= 0 ns | +0.020 ns (fast corner) | `full_4`, 090ee64 |
-| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | pass | `full_4`, 090ee64 |
+| Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.12 ns after the tree's repair; -0.49 ns at global route; -0.500 ns on the extracted engine before the ECO (-0.67, -0.59 and -1.087 ns in `full_3` and `full_4`) | `full_5`, 474e77e |
+| Engine hold WNS, routed | >= 0 ns | +0.085 ns (fast corner), with the ECO's hold margin of 80 ps; +0.020 ns in `full_4` with 50 ps | `full_5`, 474e77e |
+| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | one pin over its own limit: u_store/u_coord_xy/u_mem/B_ADDR[2] at 0.636 ns against 0.595 ns, below the ECO driver pass's 0.72 ns target; the pass now takes pins over their own limit too (fb04d44), which mended it on `full_5`'s result in `eco_scratch_12`, not yet in a full build | `full_5`, 474e77e |
 | Top setup WNS, routed, with the routed engine's views | >= 0 ns | +0.077 ns at the aged slow corner, +0.362 ns at the slow corner; hold +0.093 ns; -0.091 ns in `full_3`, whose clk was open | `signoff_top_16` (`full_4`), 090ee64 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this build | `trtl_26`, 8e97f41 |
 | Top slew | 0.9 ns | pass (the electrical check); 7 pins over in `full_3`, on scan inputs up the lower channel, where the routed top of `full_3d` took scan_in[9] 2.6 mm for 1.2 mm | `signoff_top_16` (`full_4`), 090ee64 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `full_2`, 4a9891e |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top; 355 in a model study at six lanes with product latency 5 and one Newton step | model at 5aa0d01, `sched_21`, `sched_25` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench; 455 + 14 in the same study | model at 5aa0d01, `sched_21`, `sched_25` |
-| Engine size (signoff size check) | at most 54,000 cells | 68,049 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `full_4`, 090ee64 |
+| Engine size (signoff size check) | at most 54,000 cells | 68,041 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `full_5`, 474e77e |
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `full_2`, 4a9891e |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
 | Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 853 and 854 flops; the top's own 4 of 505 and 506 (`checks_63`); all 36 chains of the top flush | `checks_70` (`full_4`), 090ee64 |
@@ -59,10 +59,10 @@ shorter product latency and one Newton step reaches it.
 | Insertion delay, flat | 5.1 ns | 4.148 ns | `checks_69` (`full_4`), 090ee64 |
 | Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, all from the top's routing before its ECO: the climb from each engine's Metal2 clock pin, clk_root_net (41.2 um of Metal4) and clk (15.1 um of Metal4 near the root), whose trunk rule global route took off; the ECO leaves the trunk as routed | `checks_68` (`full_4`), 090ee64 |
 | Idle against full-load power | 15% | 2.7% (12.32 mW idle against 454.73 mW under full load, standard cells of both routed levels at the typical corner) | `checks_74` (`full_4`), 090ee64 |
-| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_4`, 090ee64 |
+| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_5`, 474e77e |
 | Top DRC, LVS, antenna, equivalence | clean | pass, with routing and parasitics; in `full_3` LVS and routing failed on clk in two pieces after the ECO | `signoff_top_16` (`full_4`), 090ee64 |
-| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_4`, 090ee64 |
-| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `full_4`, 090ee64 |
+| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_5`, 474e77e |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; the same two survive as in `full_4`: survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `full_5`, 474e77e |
 | Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists; that run fails as on RTL | `signoff_top_16` (`full_4`), 090ee64 |
 | IR drop | 1.8% engine, 1.2% top | engine 0.093% at 106.47 mW, top 0.434% at 451.25 mW with the engines counted | `full_4`, `signoff_top_16`, 090ee64 |
 | Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`; built 2,274.56 x 1,005.48 um, 2,287,025 um2), top die 4,731.36 x 2,370.06 um (11,213,607 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `full_4`, 090ee64 |
@@ -86,42 +86,46 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   355 and 455 cycles, which needs a new engine datapath. The finer seed for one
   Newton step is in the model as an option (`newton_1`): 256 entries of 13 bits,
   precision unchanged, 452 cycles at four lanes.
-- Engine setup -0.217 ns at the aged slow corner (`full_4`) on the pool's
-  product into the line fit, about 35 levels of logic launched late on the fit
-  tree. Each ECO repair round's view gains about 0.2 ns that the routed engine
-  does not keep; read on the repaired netlist with the older extraction, the
-  path already misses (`sta_check_1`), so the loss lies mostly in the session's
-  own view of its changes.
-- The engine is 68,049 cells against 54,000. Register widths from interval
+- Engine setup -0.0565 ns at the aged slow corner (`full_5`, 8 endpoints): the
+  pool's product into the residual unit's accumulation (`chi_sum`), two bits of
+  the line fit's `s_c` and one scalar register. Saturating the line fit's `t_b`
+  after its register (8b11793) took the old worst path, -0.217 ns in `full_4`,
+  out of the list (`sta_check_2`, `sta_check_3`). One more repair round on
+  `full_5`'s result reached -0.023 ns (`eco_scratch_12`); it is not in the flow.
+- Engine slew: one memory address pin at 0.636 ns against its own limit of
+  0.595 ns (`full_5`), which the ECO's driver pass did not look at below its
+  0.72 ns target. The pass now takes such pins (fb04d44, mended in
+  `eco_scratch_12`); no full build has run it.
+- The engine is 68,041 cells against 54,000 (`full_5`). Register widths from interval
   bounds save 1,309 cells in synthesis and cost placed timing
   (`size_study`, branch `size`, not merged).
 - The top's levels check is open with the engine's verdict, and its goals with
   the cycle budget.
-- Flat skew 0.616 ns against 0.6 ns (`checks_69`): the latest register is one
-  that the engine's useful skew delayed, 0.616 ns after the top's earliest. The
-  top's branch balance moves whole branches by swapping delay cells; it cannot
-  lift the top's earliest register alone, and the top's registers spread over
-  0.35 ns (3.298 to 3.645 ns).
-- Flat timing: the engines' line-fit path, the scan inputs into the engines'
-  scan data inputs in func (-0.112 ns), and a hold miss of 4 ps inside an
-  engine that the engine's own run passes at +0.020 ns (`checks_73`).
+- Flat timing: the engines' own miss (-0.057 ns) and the scan inputs into the
+  engines' scan data inputs in func (-0.053 ns on scan_in[16], `checks_80`).
+  Flat hold now passes (+0.051 ns) and so does the flat skew (0.537 ns,
+  `checks_76`), after the ECO's hold margin went to 80 ps and the useful-skew
+  allowance to 0.05 ns.
 - The clock trunks leave Metal5 and TopMetal1 at each engine's clock pin, on
-  clk_root_net and on clk near the root (`checks_68`, 6 misses), all in the
+  clk_root_net and on clk near the root (`checks_75`, 6 misses; clk took
+  112.9 um of Metal4 in `full_5` against 15.1 um in `full_4`), all in the
   top's routing before its ECO, where global route took the trunk rule off clk
-  and clk_root_net. With the engine's clock pin on Metal5 (branch `pin`) the
-  engine's trunk passes, but the top's global route takes the trunk rule off
-  the engine pin nets for want of capacity in the pin's gcells inside the
-  engine (`full_3b`, 5 misses).
+  and clk_root_net. The root's output pin lies under the spine's pair of
+  TopMetal1 supply straps; moving the root east of them put it 90 um north
+  beside the branch run and made the misses larger (`trunk_1`). At the engine
+  pins, the router's Metal5 run lies 5.9 um from the engine's pin, beyond the
+  check's 5 um of pin access, which a gcell-wide guide cannot prevent. With the
+  engine's clock pin on Metal5 (branch `pin`) the engine's trunk passes, but
+  the top's global route takes the trunk rule off the engine pin nets for want
+  of capacity in the pin's gcells inside the engine (`full_3b`, 5 misses).
 - The scan inputs run up the lower channel, where no cell can stand; in
   `full_3` 7 pins on them went over the slew limit, and the routed top of
   `full_3d` took scan_in[9] 2.6 mm for 1.2 mm. A buffer at the port was
   legalized 1.2 mm away at the spine; its new nets kept the slew limit but
   left 4 shorts with the held trunk (`eco_scratch_6`). Routing the old nets
-  again kept their detour (`eco_scratch_10`). Both were dropped. `full_4`
-  passes the slew limit with its own routes, and nothing in the flow holds
-  this from coming back.
-- The multiplier pool is placed beside the weight SRAM, not in the middle of
-  the band; a placement region for it stops the global placer (`pool_1`).
+  again kept their detour (`eco_scratch_10`). Both were dropped. `full_4` and
+  `full_5` pass the slew limit on these nets with their own routes, and nothing
+  in the flow holds this from coming back.
 - Six hits within 3 LSB of each other at x = 30000 overflow a 36-bit register
   (the model stops, the engine wraps); no test holds such a candidate
   (engine arithmetic document, Known limits of the method).
