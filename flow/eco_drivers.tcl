@@ -70,10 +70,7 @@ proc eco_driver {net} {
   }
   set inst [$driver getInst]
   set master [$inst getMaster]
-  # a hardened block's or a memory's output pin counts too, with a buffer at
-  # the pin: u_engine1/scan_out[2] drove 7 pins of the top at 1.30 ns along
-  # the spine (full_5, the top's sign-off), and no top cell drove that net
-  if {[$inst isDoNotTouch] || [string match -nocase *clk* [$inst getName]]} {
+  if {[$master isBlock] || [$inst isDoNotTouch] || [string match -nocase *clk* [$inst getName]]} {
     return ""
   }
   # a hold repair's delay cell has one strength, so one over the limit gets a
@@ -120,13 +117,7 @@ proc eco_strengthen {driver target} {
     return
   }
   set bmaster [expr {$slew > 1.2e-9 || [llength [$net getITerms]] > 8 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  if {[[$inst getMaster] isBlock]} {
-    set box [$driver getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  } else {
-    lassign [$inst getLocation] x y
-  }
+  lassign [$inst getLocation] x y
   insert_buffer -buffer_cell $bmaster -net [get_nets [$net getName]] \
     -location [list [to_um $x] [to_um $y]] -buffer_name eco_drive -net_name eco_drive_net
   dict incr ::eco_driver_counts buffered
