@@ -13,27 +13,30 @@ Cuts, iteration count and engine enables are set over AXI4-Lite.
 ![routed engine](doc/fit_engine_routed.png)
 
 The picture is the flow's final view of the routed engine after its ECO
-(`full_4`, converted from the flow's report picture as `make routed-pictures`
+(`full_5`, converted from the flow's report picture as `make routed-pictures`
 does): the two coordinate SRAMs along the port edge at the top (north), the
 weight SRAM on the far edge, the logic between them and the TopMetal1 straps
 over all. The routed top of the same build is in `doc/blackfish_tf_routed.png`,
 the placed top in `doc/blackfish_tf_placed.png`.
 
-**The design is not signed off.** The latest build, `full_4` on 090ee64, reused the engine
-of `full_3` up to its routing (a copy of that build, whose content hashes were unchanged)
-and ran the rest of the steps of `make signoff` by hand: the engine's post-route ECO and
-views, both sign-off runs and the project's own checks. The top's post-route ECO now holds
-the routed clock trunk out of its detailed route (`flow/trunk_hold.tcl`); before, the
-router ripped `clk` up at the root and left it open (`full_3`) or stopped on it (`full_3b`
-to `full_3e`). So `make signoff` no longer stops at the top's ECO, and the top's routing,
-LVS, parasitics, setup, hold and slew checks pass (`signoff_top_15`, and
-`signoff_top_16` without the pending rows that no longer fail). The engine ends SIGNOFF OPEN
-with 26 passed: setup misses by 0.217 ns at the aged slow corner (the pool into the line
-fit's `t_b`), and it is 68,049 cells against 54,000. The top is open on the engine's
-verdict, the cycle budget (its latency run, coverage, mutants and gate-level latency run
-wait on it) and its goals. The RTL is not frozen: the engine misses its cycle budget by
+**The design is not signed off.** The latest build, `full_5`, started from an empty
+folder on a clean clone of 474e77e and ran the steps of `make signoff` by hand: the
+engine to its views, both sign-off runs and the project's own checks. Its top was built
+again after two later changes of the ECO's driver pass (`full_5c`, on 0be3df6; see
+below). The line fit now registers its projection before the saturation (8b11793), which
+took the engine's worst path of `full_4` (-0.217 ns) out; the engine ends SIGNOFF FAIL
+with 25 passed: setup misses by 0.0565 ns at the aged slow corner (the pool into the
+residual unit's accumulation), one memory address pin is 0.04 ns over its own slew limit,
+and it is 68,041 cells against 54,000. The flat skew (0.537 ns) and flat hold (+0.051 ns)
+now pass. The top ends SIGNOFF FAIL with 24 passed (`signoff_top_19`, `full_5c`): one net that an engine's scan output drives along the spine is over the slew limit; setup (+0.0335 ns), hold, routing and LVS pass; it is open on the engine's verdict, the cycle budget (its latency run, coverage, mutants and gate-level latency run wait on it) and its goals. The RTL is not frozen: the engine misses its cycle budget by
 about 30%, and a model study (`sched_25`) finds that only a pool of six lanes with a
 shorter product latency and one Newton step reaches it.
+
+The code of main differs from the build of the engine in `full_5` in the ECO's driver
+pass alone: it now also takes a pin over its own Liberty slew limit (fb04d44), tried on
+`full_5`'s engine in a scratch folder (`eco_scratch_12`) and run at the top in `full_5c`,
+not yet in an engine build. A pass that also buffered nets driven by a block's pins
+(`full_5b`) was reverted.
 
 ## Targets and measured results
 
@@ -44,36 +47,36 @@ shorter product latency and one Newton step reaches it.
 | Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.12 ns after the tree's repair; -0.49 ns at global route; -0.500 ns on the extracted engine before the ECO (-0.67, -0.59 and -1.087 ns in `full_3` and `full_4`) | `full_5`, 474e77e |
 | Engine hold WNS, routed | >= 0 ns | +0.085 ns (fast corner), with the ECO's hold margin of 80 ps; +0.020 ns in `full_4` with 50 ps | `full_5`, 474e77e |
 | Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | one pin over its own limit: u_store/u_coord_xy/u_mem/B_ADDR[2] at 0.636 ns against 0.595 ns, below the ECO driver pass's 0.72 ns target; the pass now takes pins over their own limit too (fb04d44), which mended it on `full_5`'s result in `eco_scratch_12`, not yet in a full build | `full_5`, 474e77e |
-| Top setup WNS, routed, with the routed engine's views | >= 0 ns | +0.077 ns at the aged slow corner, +0.362 ns at the slow corner; hold +0.093 ns; -0.091 ns in `full_3`, whose clk was open | `signoff_top_16` (`full_4`), 090ee64 |
+| Top setup WNS, routed, with the routed engine's views | >= 0 ns | +0.0335 ns at the aged slow corner, +0.288 ns at the slow corner; hold +0.078 ns; +0.077 ns in `full_4` | `signoff_top_19` (`full_5c`), 0be3df6 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this build | `trtl_26`, 8e97f41 |
-| Top slew | 0.9 ns | pass (the electrical check); 7 pins over in `full_3`, on scan inputs up the lower channel, where the routed top of `full_3d` took scan_in[9] 2.6 mm for 1.2 mm | `signoff_top_16` (`full_4`), 090ee64 |
+| Top slew | 0.9 ns | 7 pins over on one net, net2792, which `u_engine1/scan_out[2]` drives along the spine past 4 antenna diodes: 1.297 ns; no cell of the top drives it, so the ECO's driver pass leaves it; buffered at the engine's pin it passed but left spacing misses at the held trunk (`full_5b`, reverted); `full_4` passed | `signoff_top_19` (`full_5c`), 0be3df6 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `full_2`, 4a9891e |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top; 355 in a model study at six lanes with product latency 5 and one Newton step | model at 5aa0d01, `sched_21`, `sched_25` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench; 455 + 14 in the same study | model at 5aa0d01, `sched_21`, `sched_25` |
 | Engine size (signoff size check) | at most 54,000 cells | 68,041 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `full_5`, 474e77e |
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `full_2`, 4a9891e |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
-| Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 853 and 854 flops; the top's own 4 of 505 and 506 (`checks_63`); all 36 chains of the top flush | `checks_70` (`full_4`), 090ee64 |
-| Flat timing, both levels routed | >= 0 ns | setup -0.217 ns at the aged slow corner (TNS -11.85 ns), the engines' own line-fit path, and -0.112 ns across the boundary on scan_in[16] into an engine scan data input in func; +0.018 ns at the slow corner; hold -0.004 ns at the fast corner inside an engine | `checks_73` (`full_4`), 090ee64 |
-| Clock skew, flat | 0.6 ns | 0.616 ns at the aged slow corner over 29,345 registers (top 3.298 to 3.645 ns, engines 3.469 to 3.914 ns, the latest a register that the engine's useful skew delayed); 0.594 ns at the slow corner; 0.597 ns in `checks_62` | `checks_69` (`full_4`), 090ee64 |
-| Insertion delay, flat | 5.1 ns | 4.148 ns | `checks_69` (`full_4`), 090ee64 |
-| Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, all from the top's routing before its ECO: the climb from each engine's Metal2 clock pin, clk_root_net (41.2 um of Metal4) and clk (15.1 um of Metal4 near the root), whose trunk rule global route took off; the ECO leaves the trunk as routed | `checks_68` (`full_4`), 090ee64 |
+| Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 854 and 855 flops; the top's own 4 of 505 and 506 (`checks_63`); all 36 chains of the top flush | `checks_83` (`full_5c`), 0be3df6 |
+| Flat timing, both levels routed | >= 0 ns | setup -0.170 ns at the aged slow corner (TNS -1.07 ns) and -0.023 ns at the slow corner, both across the boundary on scan_in[16] and scan_in[21] into engines' scan data inputs in func; -0.057 ns inside the engines, as the engine's own run; hold +0.051 ns at the fast corner (-0.004 ns in `full_4`) | `checks_86` (`full_5c`), 0be3df6 |
+| Clock skew, flat | 0.6 ns | 0.537 ns at the aged slow corner over 29,353 registers (top 3.384 to 3.698 ns, engines 3.553 to 3.921 ns); 0.518 ns at the slow corner; 0.616 ns in `full_4`, where a register that the engine's useful skew delayed was the latest | `checks_82` (`full_5c`), 0be3df6 |
+| Insertion delay, flat | 5.1 ns | 4.158 ns | `checks_82` (`full_5c`), 0be3df6 |
+| Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, all from the top's routing before its ECO: the climb from each engine's Metal2 clock pin (3.78 um of Metal2, or 7.56 um of Metal4 at the flipped engines' pin buffers), clk_root_net (6.24 um of Metal3) and clk (112.9 um of Metal4 near the root), whose trunk rule global route took off; the ECO leaves the trunk as routed | `checks_81` (`full_5c`), 0be3df6 |
 | Idle against full-load power | 15% | 2.7% (12.32 mW idle against 454.73 mW under full load, standard cells of both routed levels at the typical corner) | `checks_74` (`full_4`), 090ee64 |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_5`, 474e77e |
-| Top DRC, LVS, antenna, equivalence | clean | pass, with routing and parasitics; in `full_3` LVS and routing failed on clk in two pieces after the ECO | `signoff_top_16` (`full_4`), 090ee64 |
+| Top DRC, LVS, antenna, equivalence | clean | pass, with routing and parasitics | `signoff_top_19` (`full_5c`), 0be3df6 |
 | Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_5`, 474e77e |
 | Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; the same two survive as in `full_4`: survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `full_5`, 474e77e |
-| Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists; that run fails as on RTL | `signoff_top_16` (`full_4`), 090ee64 |
-| IR drop | 1.8% engine, 1.2% top | engine 0.093% at 106.47 mW, top 0.434% at 451.25 mW with the engines counted | `full_4`, `signoff_top_16`, 090ee64 |
-| Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`; built 2,274.56 x 1,005.48 um, 2,287,025 um2), top die 4,731.36 x 2,370.06 um (11,213,607 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `full_4`, 090ee64 |
+| Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists; that run fails as on RTL | `signoff_top_19` (`full_5c`), 0be3df6 |
+| IR drop | 1.8% engine, 1.2% top | engine 0.105% at 107.41 mW, top 0.438% at 455.70 mW with the engines counted | `full_5`, `signoff_top_19`, 0be3df6 |
+| Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`; built 2,274.56 x 1,005.48 um, 2,287,025 um2), top die 4,733.28 x 2,370.06 um (11,218,158 um2, built) | plan, Outline (`engine_eco_3`, 2f71f68); `full_5`, 474e77e; `full_5c`, 0be3df6 |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
-record in `runs/`. `full_2`, `full_3` and `full_3b` each started from an empty
-folder on a clean checkout. `full_2` ran `make signoff` as one command; `full_3`
-and `full_3b` ran its steps by hand, side by side. `full_4` started from a copy
-of `full_3`'s build, whose engine up to routing its content hashes kept, and
-ran the remaining steps by hand; no build of 090ee64 has started from an empty
-folder.
+record in `runs/`. `full_2`, `full_3`, `full_3b` and `full_5` each started from an
+empty folder on a clean checkout. `full_2` ran `make signoff` as one command; the
+others ran its steps by hand, side by side. `full_4` started from a copy of `full_3`'s
+build. `full_5`'s top was built three times on the same engine views: at 474e77e
+(`signoff_top_17`), with block-driven nets buffered (`full_5b`, reverted), and at
+0be3df6 (`full_5c`), whose figures the table gives for the top.
 
 ## What is open
 
@@ -101,8 +104,16 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   (`size_study`, branch `size`, not merged).
 - The top's levels check is open with the engine's verdict, and its goals with
   the cycle budget.
-- Flat timing: the engines' own miss (-0.057 ns) and the scan inputs into the
-  engines' scan data inputs in func (-0.053 ns on scan_in[16], `checks_80`).
+- Top slew: net2792, driven by `u_engine1/scan_out[2]` from the engine's edge
+  along the spine past 4 antenna diodes, reaches 1.297 ns against 0.9 ns
+  (`signoff_top_17`, `signoff_top_19`). No cell of the top drives it, so the
+  ECO's driver pass leaves it. A buffer at the engine's pin mended it, but the
+  new nets by the clock root broke spacing to the held trunk and a reorder-buffer
+  path missed setup by 0.288 ns (`full_5b`), so that pass was reverted.
+- Flat timing: the scan inputs into the engines' scan data inputs in func
+  (-0.170 ns on scan_in[16] at the aged slow corner, -0.023 ns at the slow
+  corner, `checks_86`; -0.053 ns on `full_5`'s first top, `checks_80`) and the
+  engines' own miss (-0.057 ns).
   Flat hold now passes (+0.051 ns) and so does the flat skew (0.537 ns,
   `checks_76`), after the ECO's hold margin went to 80 ps and the useful-skew
   allowance to 0.05 ns.
