@@ -421,3 +421,51 @@ the flat one. Flat setup is the engines' own line-fit path, and across the bound
 worst is ``scan_in[16]`` into the scan data input of ``u_engine1/u_pool/carry_q[46]`` in
 ``func`` at -0.112 ns. The hold miss lies inside an engine, which its own run passes at
 +0.020 ns.
+
+Own checks of full_5
+--------------------
+
+The own checks ran by hand on the databases of ``full_5``: ``checks_75`` to ``checks_80`` on
+its first top (474e77e), and ``checks_81`` to ``checks_87`` on ``full_5c``, the same engine
+with the top's ECO run again at 0be3df6. The table gives the second set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Result
+   * - checks_81
+     - clock trunk
+     - FAIL, 6 misses: the four engine pin nets, ``clk_root_net`` (6.24 um of Metal3) and
+       ``clk`` (112.9 um of Metal4 near the root, 15.1 um in ``full_4``); global route of
+       the top took the trunk rule off ``clk`` and ``clk_root_net`` again
+   * - checks_82
+     - clock tree, flat
+     - PASS: skew 0.537 ns at the aged slow corner, insertion 4.158 ns
+   * - checks_83
+     - scan shift
+     - PASS
+   * - checks_84
+     - top floorplan
+     - PASS
+   * - checks_85
+     - engine floorplan and scan
+     - PASS with the utilization item open (57.2%); the pool's cells centre at 1,193, 149 um,
+       inside the band, and its pending row went
+   * - checks_86
+     - flat timing
+     - FAIL: setup -0.170 ns at the aged slow corner (TNS -1.07 ns), -0.023 ns at the slow
+       corner; hold +0.051 ns at the fast corner
+   * - checks_87
+     - idle against full-load power
+     - POWER_RESULT
+
+The flat skew passes with the useful-skew allowance at 0.05 ns: the latest register is
+``u_engine2/u_scalar/fields[122]`` at 3.921 ns and the earliest the top's
+``u_reorder_buffer/hold_fit[0][90]`` at 3.384 ns. Flat hold passes with the ECO's hold
+margin at 80 ps. Both flat setup misses run across the boundary, from ``scan_in[16]`` and
+``scan_in[21]`` into engines' scan data inputs in ``func``; on ``full_5``'s first top the
+worst of them was -0.053 ns (``checks_80``), so the ECO of ``full_5c`` moved them by about
+0.12 ns, which the top's own sign-off, timing the engine by its views, does not see.
+Inside the engines the worst is the engine's own -0.057 ns.
