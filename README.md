@@ -145,7 +145,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   `clk` of `full_3`.
 - The top's ECO holds the trunk only around detailed route, so its global
   route does not count the trunk's shapes; it laid a new scan input across the
-  held trunk in `eco_scratch_6`, and the router left 4 shorts there.
+  held trunk in `eco_scratch_6`, and the router left 4 shorts there; in
+  `full_5b` new nets by the root left three spacing misses with it.
 
 ## Building
 
