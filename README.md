@@ -26,9 +26,13 @@ again after two later changes of the ECO's driver pass (`full_5c`, on 0be3df6; s
 below). The line fit now registers its projection before the saturation (8b11793), which
 took the engine's worst path of `full_4` (-0.217 ns) out; the engine ends SIGNOFF FAIL
 with 25 passed: setup misses by 0.0565 ns at the aged slow corner (the pool into the
-residual unit's accumulation), one memory address pin is 0.04 ns over its own slew limit,
-and it is 68,041 cells against 54,000. The flat skew (0.537 ns) and flat hold (+0.051 ns)
-now pass. The top ends SIGNOFF FAIL with 24 passed (`signoff_top_19`, `full_5c`): one net that an engine's scan output drives along the spine is over the slew limit; setup (+0.0335 ns), hold, routing and LVS pass; it is open on the engine's verdict, the cycle budget (its latency run, coverage, mutants and gate-level latency run wait on it) and its goals. The RTL is not frozen: the engine misses its cycle budget by
+residual unit's accumulation), one memory address pin is 0.04 ns over its own slew
+limit, and it is 68,041 cells against 54,000. The flat skew (0.537 ns) and flat hold
+(+0.051 ns) now pass. The top ends SIGNOFF FAIL with 24 passed (`signoff_top_19`,
+`full_5c`): one net that an engine's scan output drives along the spine is over the slew
+limit; setup (+0.0335 ns), hold, routing and LVS pass; it is open on the engine's
+verdict, the cycle budget (its latency run, coverage, mutants and gate-level latency run
+wait on it) and its goals. The RTL is not frozen: the engine misses its cycle budget by
 about 30%, and a model study (`sched_25`) finds that only a pool of six lanes with a
 shorter product latency and one Newton step reaches it.
 
