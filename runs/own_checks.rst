@@ -459,7 +459,7 @@ with the top's ECO run again at 0be3df6. The table gives the second set.
        corner; hold +0.051 ns at the fast corner
    * - checks_87
      - idle against full-load power
-     - POWER_RESULT
+     - PASS: 3.1% (14.08 mW idle against 459.36 mW under full load)
 
 The flat skew passes with the useful-skew allowance at 0.05 ns: the latest register is
 ``u_engine2/u_scalar/fields[122]`` at 3.921 ns and the earliest the top's

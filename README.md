@@ -65,7 +65,7 @@ not yet in an engine build. A pass that also buffered nets driven by a block's p
 | Clock skew, flat | 0.6 ns | 0.537 ns at the aged slow corner over 29,353 registers (top 3.384 to 3.698 ns, engines 3.553 to 3.921 ns); 0.518 ns at the slow corner; 0.616 ns in `full_4`, where a register that the engine's useful skew delayed was the latest | `checks_82` (`full_5c`), 0be3df6 |
 | Insertion delay, flat | 5.1 ns | 4.158 ns | `checks_82` (`full_5c`), 0be3df6 |
 | Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, all from the top's routing before its ECO: the climb from each engine's Metal2 clock pin (3.78 um of Metal2, or 7.56 um of Metal4 at the flipped engines' pin buffers), clk_root_net (6.24 um of Metal3) and clk (112.9 um of Metal4 near the root), whose trunk rule global route took off; the ECO leaves the trunk as routed | `checks_81` (`full_5c`), 0be3df6 |
-| Idle against full-load power | 15% | 2.7% (12.32 mW idle against 454.73 mW under full load, standard cells of both routed levels at the typical corner) | `checks_74` (`full_4`), 090ee64 |
+| Idle against full-load power | 15% | 3.1% (14.08 mW idle against 459.36 mW under full load, standard cells of both routed levels at the typical corner); 2.7% in `full_4` | `checks_87` (`full_5c`), 0be3df6 |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `full_5`, 474e77e |
 | Top DRC, LVS, antenna, equivalence | clean | pass, with routing and parasitics | `signoff_top_19` (`full_5c`), 0be3df6 |
 | Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `full_5`, 474e77e |
