@@ -150,8 +150,9 @@ foreach net [$block getNets] {
 # pins over their own Liberty limit, which can lie below the slew target: a
 # memory's address pin allows 0.595 ns at the aged slow corner, and one read
 # 0.636 ns after the engine's ECO in full_5 (its sign-off's electrical check);
-# each such net is driven to 90% of its pin's limit
-set limit_nets {}
+# each such net is driven to 90% of its lowest such limit, or to the slew
+# target where that is lower, as the slow-net pass would drive it
+set limit_targets [dict create]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 4
 set slew_report [sta::redirect_string_end]
@@ -171,7 +172,11 @@ foreach line [split $slew_report "\n"] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     continue
   }
-  lappend limit_nets [list [$iterm getNet] [expr {0.9 * $limit * 1e-9}]]
+  set net [$iterm getNet]
+  set target [expr {min(0.9 * $limit * 1e-9, $eco_slew_target)}]
+  if {![dict exists $limit_targets $net] || $target < [dict get $limit_targets $net]} {
+    dict set limit_targets $net $target
+  }
   puts [format "eco: %s at %.3f ns over its own limit of %.3f ns" $pin_name $slew $limit]
 }
 set path_drivers [lsort -unique $path_drivers]
@@ -187,8 +192,7 @@ foreach iterm $path_drivers {
     eco_strengthen $driver $eco_path_slew
   }
 }
-foreach entry $limit_nets {
-  lassign $entry net target
+dict for {net target} $limit_targets {
   set driver [eco_driver $net]
   if {$driver ne ""} {
     eco_strengthen $driver $target
