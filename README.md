@@ -39,8 +39,11 @@ shorter product latency and one Newton step reaches it.
 The code of main differs from the build of the engine in `full_5` in the ECO's driver
 pass alone: it now also takes a pin over its own Liberty slew limit (fb04d44), tried on
 `full_5`'s engine in a scratch folder (`eco_scratch_12`) and run at the top in `full_5c`,
-not yet in an engine build. A pass that also buffered nets driven by a block's pins
-(`full_5b`) was reverted.
+not yet in an engine build. fed97a5 then gave that pass one target per net, the lowest
+of 90% of its pins' limits and the pass's 0.72 ns slew target (`full_5c` drove nets over
+a 0.9 ns limit only to 0.81 ns); on `full_5`'s engine it makes the same single change
+(`eco_scratch_13`), and no build has run it. A pass that also buffered nets driven by a
+block's pins (`full_5b`) was reverted.
 
 ## Targets and measured results
 
