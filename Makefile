@@ -153,12 +153,11 @@ $(BUILD)/fit_engine/final.done: $(BUILD)/fit_engine/route.done
 engine-final: $(BUILD)/fit_engine/final.done
 
 # engine: post-route ECO on extracted parasitics, in a flow variant of its
-# own, in three rounds, each routed and extracted again: the drivers that
-# sizing cannot mend (flow/eco_drivers.tcl); sizing, useful skew
-# (flow/useful_skew.tcl) and hold repair; and the drivers again, for the
-# nets that the second round's routing and antenna diodes left over the slew
-# limit (11 pins after two rounds in engine_signoff_9); then the flow's
-# final report and GDS on the result
+# own, in rounds, each routed and extracted again: the drivers that sizing
+# cannot mend (flow/eco_drivers.tcl); then three times sizing, useful skew
+# (flow/useful_skew.tcl) and hold repair, each followed by the drivers again,
+# for the nets that routing and antenna diodes left over the slew limit;
+# then the flow's final report and GDS on the result
 # The ECO and the final report extract with the kit's own rules, as sign-off
 # does. They read the routed engine exactly as the platform's did (-0.831 ns);
 # the gap to sign-off's -1.241 ns is its 12% capacitance at the slow corners.
@@ -168,8 +167,8 @@ ORFS_ENGINE_ECO = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW
   $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
 HASH_INPUTS_engine_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/inserted_cells.tcl \
   flow/useful_skew.tcl flow/trunk_hold.tcl
-# the routed engine's ECO: drivers, then two rounds of setup repair with useful
-# skew, each followed by drivers; each repair asks for this much slack in its
+# the routed engine's ECO: drivers, then three rounds of setup repair with
+# useful skew, each followed by drivers; each repair asks for this much slack in its
 # own view (ns), since rerouting takes part of it back
 ENGINE_ECO_SETUP_MARGIN := 0.1
 HASH_SETTINGS_engine_eco = $(ECO_RCX_RULES) $(ENGINE_ECO_SETUP_MARGIN)
@@ -178,7 +177,7 @@ $(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.
 	rm -rf $(ENGINE_ECO_RESULTS)
 	mkdir -p $(ENGINE_ECO_RESULTS)
 	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_0_routed.odb
-	for name in 6_0_routed 6_0_drivers 6_0_repair 6_0_fill 6_0_repair2 6_1_fill 6_final; do cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/$$name.sdc; done
+	for name in 6_0_routed 6_0_drivers 6_0_repair 6_0_fill 6_0_repair2 6_0_fill2 6_0_repair3 6_1_fill 6_final; do cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/$$name.sdc; done
 	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_ECO_RESULTS)/
 	$(ORFS_ENGINE_ECO) ECO_EXTRACT=1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract
 	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_OUTPUT=6_0_drivers \
@@ -189,8 +188,12 @@ $(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_slew
 	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_INPUT=6_0_fill ECO_OUTPUT=6_0_repair2 \
 	  ECO_USEFUL_SKEW=1 ECO_SETUP_MARGIN=$(ENGINE_ECO_SETUP_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco2
-	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_INPUT=6_0_repair2 \
+	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_INPUT=6_0_repair2 ECO_OUTPUT=6_0_fill2 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_slew2
+	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_INPUT=6_0_fill2 ECO_OUTPUT=6_0_repair3 \
+	  ECO_USEFUL_SKEW=1 ECO_SETUP_MARGIN=$(ENGINE_ECO_SETUP_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco3
+	$(ORFS_ENGINE_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_INPUT=6_0_repair3 \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_slew3
 	$(ORFS_ENGINE_ECO) do-6_report
 	$(ORFS_ENGINE_ECO) do-gds
 	touch $@
