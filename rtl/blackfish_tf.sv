@@ -279,6 +279,7 @@ module blackfish_tf
     .clk_ctrl(clk_ctrl),
     .clk(clk),
     .rst_n(ctrl_rst_n),
+    .core_rst_n(core_rst_n),
     .reg_write(reg_write),
     .reg_write_address(reg_write_address),
     .reg_write_data(reg_write_data),

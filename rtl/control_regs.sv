@@ -4,6 +4,7 @@ module control_regs
   input  logic                      clk_ctrl,
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      core_rst_n,
   input  logic                      reg_write,
   input  logic [7:0]                reg_write_address,
   input  logic [31:0]               reg_write_data,
@@ -73,8 +74,30 @@ module control_regs
     endcase
   end
 
+  // copies of the core's status and counters
+  // The core reset clears them synchronously, so a read never samples the counters while
+  // their asynchronous clear is still on its way. The copies follow one clk edge behind.
+  logic [4*ENGINES-1:0] outstanding_copy;
+  logic [TAG_WIDTH:0] tags_copy;
+  logic [31:0] candidates_copy;
+  logic [31:0] results_copy;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      outstanding_copy <= '0;
+      tags_copy <= '0;
+      candidates_copy <= '0;
+      results_copy <= '0;
+    end else begin
+      outstanding_copy <= outstanding_status;
+      tags_copy <= tags_in_use;
+      candidates_copy <= candidates_in;
+      results_copy <= results_out;
+    end
+  end
+
   // read multiplexer
-  // status and counters come from the core clock, which shares the source edge, so they
+  // the copies run on clk, which shares the source edge of the control clock, so they
   // are read without synchronization
   always_comb begin
     reg_read_data = '0;
@@ -83,9 +106,9 @@ module control_regs
       ENGINE_ENABLE_ADDRESS: reg_read_data[3:0] = enable_register;
       RESIDUAL_CUT_ADDRESS: reg_read_data[15:0] = cut_register;
       FIT_CONTROL_ADDRESS: reg_read_data[5:0] = {refit_register, 1'b0, iterations_register};
-      STATUS_ADDRESS: reg_read_data[24:0] = {tags_in_use, outstanding_status};
-      CANDIDATES_IN_ADDRESS: reg_read_data = candidates_in;
-      RESULTS_OUT_ADDRESS: reg_read_data = results_out;
+      STATUS_ADDRESS: reg_read_data[24:0] = {tags_copy, outstanding_copy};
+      CANDIDATES_IN_ADDRESS: reg_read_data = candidates_copy;
+      RESULTS_OUT_ADDRESS: reg_read_data = results_copy;
       ID_ADDRESS: reg_read_data = BLOCK_ID;
       default: reg_read_error = 1'b1;
     endcase
@@ -95,7 +118,9 @@ module control_regs
   assign enable_setting = enable_register;
 
   // configuration to the engines, registered on clk
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the control reset acts synchronously here, because the engines take these every cycle
+  // under the core reset alone
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_cut <= CUT_DEFAULT;
       cfg_iterations <= ITERATIONS_DEFAULT;

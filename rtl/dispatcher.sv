@@ -73,10 +73,12 @@ module dispatcher
 
   // engine enables on the core clock
   // The register sits here rather than in control_regs, so the choice below starts from a
-  // local flop. It keeps the control reset, as the configuration does. On the gated
-  // datapath clock it follows the setting only while that clock runs, which is enough,
-  // because the gate is open at the edge that takes a first beat and at every edge after.
-  always_ff @(posedge clk or negedge ctrl_rst_n) begin
+  // local flop. The control reset reaches it synchronously, because an asynchronous set
+  // would change the choice at an untimed point in the cycle while the core registers
+  // that take it keep running. On the gated datapath clock it follows the setting only
+  // while that clock runs, which is enough, because the gate is open at the edge that
+  // takes a first beat and at every edge after.
+  always_ff @(posedge clk) begin
     if (!ctrl_rst_n) begin
       engine_enable <= ENABLE_DEFAULT;
     end else begin
