@@ -501,7 +501,11 @@ class Engine:
                        d0=clip(r["OD"]), chi2=max(0, min(0xFFE, r["OC"])))
             if not self.line_reserved:
                 out.update(tanl=clip(r["OT"]), z0=clip(r["OZ"]))
-            out["mask"] = sum(1 << h["layer"] for h, k in zip(self.hits, self.kept) if k)
+            mask = 0
+            for h, k in zip(self.hits, self.kept):
+                if k:
+                    mask |= 1 << h["layer"]
+            out["mask"] = mask
         else:
             out["kept"] = [False] * self.n
         if self.overflow:
