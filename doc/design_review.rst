@@ -59,10 +59,16 @@ reviewed.
        two engines can take one candidate.
      - serious
      - Both resets are asserted and released on ``clk`` edges through
-       synchronizers on the ungated clock; candidates started after a
-       control reset use the default configuration.
+       synchronizers on the ungated clock. The registers that carry one
+       domain's values into the other (engine enables, configuration to the
+       engines, status and counter copies) take their reset values
+       synchronously, so no asynchronous clear reaches the other domain.
+       Candidates started after a control reset use the default
+       configuration.
      - ``test=reset`` at both levels, passing in bench_6 and bench_11, and on
-       both top netlists from every start in bench_10
+       both top netlists from every start in bench_10;
+       ``scripts/check_reset_crossing.tcl`` (``make check-reset-crossing``,
+       not in CI) on the routed top
    * - R5
      - An all-axial candidate makes the line solve singular, a refit can do
        the same, and a cut of 0 refits a three-hit candidate down to one hit.

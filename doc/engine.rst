@@ -551,11 +551,14 @@ coordinates exceed ``2^e`` (a candidate whose first or last hit is not its outer
 saturate. The scaling leaves ``r`` with about 12 significant bits when ``e`` is 15, which
 gives the largest single errors of the precision study.
 
-A value derived from the origin and shifted up by 8 bits can leave the 36-bit registers.
-Six hits within 3 LSB of each other at ``x = 30000`` stop the model with an overflow of
-``P4`` on ``SHI P3 GX -8``, and the engine wraps the value. Such a candidate lies near a
-degenerate plane, whose result the specification defines, and what the engine returns
-for it is not known. No test holds one, and it is an open miss.
+A value derived from the origin and shifted up by 8 bits can leave the 36-bit registers,
+and the model then stops with an overflow while the engine wraps the value. This happens
+on legal candidates that no track produces: hits drawn at random over the whole
+coordinate range (about 9% of such candidates), hits at the ends of the range, and tight
+clusters such as six hits within 3 LSB of each other at ``x = 30000`` (an overflow of
+``P4`` on ``SHI P3 GX -8``). It happened on none of 3,000 realistic tracks. The Interface
+leaves every field of such a result free except the candidate number and the chi-square
+of a candidate of more than 24 beats.
 
 Size
 ----

@@ -207,6 +207,9 @@ candidates that cannot be fitted:
      - circle parameters as fitted, tan(lambda) and z0 12'h800
    * - more than 24 beats
      - fit of the first 24 hits, chi-square 12'hfff
+   * - the reference model stops on an overflow
+     - the candidate number as usual, chi-square 12'hfff when it has more
+       than 24 beats, other fields free
 
 Every candidate returns exactly one result, and results leave in the order in
 which the candidates' first beats arrived. The bit-exact values of every other
@@ -275,8 +278,9 @@ nothing. All eight address bits are decoded, so an unaligned address such as
 0x01 is another address. A write to a read-only register completes with OKAY
 and changes nothing.
 
-The slave takes one write and one read at a time, and every AXI output comes
-from a flop on ``clk_ctrl``. In the timing below, edges are ``clk_ctrl`` edges.
+The write and read channels work independently. Each takes one access at a
+time, and a read is accepted and answered while a write is in progress, and
+the reverse. Every AXI output comes from a flop on ``clk_ctrl``. In the timing below, edges are ``clk_ctrl`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +288,8 @@ from a flop on ``clk_ctrl``. In the timing below, edges are ``clk_ctrl`` edges.
    * - Channel
      - Behaviour
    * - write address, write data
-     - ``axi_awready`` and ``axi_wready`` are 1 while the slave is idle. Each
+     - ``axi_awready`` and ``axi_wready`` are 1 while no write is in
+       progress. Each
        falls after the edge that accepts its channel, so address and data may
        arrive in either order or together.
    * - write response
@@ -294,17 +299,19 @@ from a flop on ``clk_ctrl``. In the timing below, edges are ``clk_ctrl`` edges.
        the response, so the next write is accepted one edge later at the
        earliest.
    * - read address, read data
-     - ``axi_arready`` is 1 while the slave is idle. ``axi_rdata`` and
+     - ``axi_arready`` is 1 while no read is in progress. ``axi_rdata`` and
        ``axi_rresp`` hold the register value as it was before the edge that
        accepts the address, and ``axi_rvalid`` rises at that edge.
        ``axi_arready`` rises again at the edge that takes the read data.
 
-``STATUS``, ``CANDIDATES_IN`` and ``RESULTS_OUT`` are read from the core
-clock without synchronization. A read returns their values from before the
-``clk`` edge that accepts the address. ``CANDIDATES_IN`` counts a candidate one
-``clk`` edge after the dispatch of its first beat. ``RESULTS_OUT`` and the
-tags in use in ``STATUS`` count a result one ``clk`` edge after its transfer
-on ``res_data``, and the tag is free for a new candidate from then on.
+``STATUS``, ``CANDIDATES_IN`` and ``RESULTS_OUT`` are read through copies
+that follow the core's counts one ``clk`` edge behind, without
+synchronization. A read returns the copies' values from before the ``clk``
+edge that accepts the address. ``CANDIDATES_IN`` counts a candidate two
+``clk`` edges after the dispatch of its first beat. ``RESULTS_OUT`` and the
+tags in use in ``STATUS`` count a result two ``clk`` edges after its transfer
+on ``res_data``. The tag is free for a new candidate one ``clk`` edge after
+that transfer.
 
 Engine choice
 -------------
@@ -312,14 +319,21 @@ Engine choice
 On the first beat of a candidate the dispatcher picks, among the enabled
 engines that hold fewer than ten candidates, the one with the fewest
 outstanding candidates. Ties go to the first engine in round-robin order after
-the engine chosen last. A candidate counts as outstanding from the dispatch of
+the engine chosen last. After the core reset, the first tie goes to engine 0.
+A candidate counts as outstanding from the dispatch of
 its first beat until its engine's fit pulse. A tag is allocated at the
 dispatch of the first beat and released when its result leaves on
 ``res_data``.
 
+A first beat is dispatched at the ``clk`` edge after the transfer that shows
+whether its candidate has ended (its own transfer when it carries the end
+flag, otherwise the next beat's). It is dispatched later only while beats
+ahead of it are still in the ingress, or while no engine or tag can take it.
+
 ``hit_ready`` comes from a flop. The ingress holds at most three beats and is
 ready in a cycle exactly when it held at most two after the previous edge, so
-beats stream at one per cycle while the dispatcher keeps up. A first beat is
+beats stream at one per cycle. Outside the core reset, ``hit_ready`` falls
+only while a first beat waits for an engine or a tag. A first beat is
 not dispatched while no engine can take it (every engine disabled or holding
 ten candidates) or while all 256 tags are allocated. It then waits in the
 ingress, at most two further beats are taken behind it, and ``hit_ready``
@@ -341,7 +355,11 @@ Both reset pins are sampled on ``clk`` by two-stage synchronizers. Counting
 the first rising ``clk`` edge at which a pin is sampled at its new level as
 edge 1, the internal reset changes after edge 2. Assertion acts at once on
 every register of its domain, so outputs of that domain fall after edge 2
-without waiting for a ``clk_ctrl`` edge.
+without waiting for a ``clk_ctrl`` edge. The copies that one domain keeps of
+the other's registers take their reset values at the first ``clk`` edge of
+the reset, edge 3. A pin sampled low at a single ``clk`` edge resets its
+domain in full. ``clk`` must run while a pin is low. The two pins may be
+released in either order.
 
 .. list-table::
    :header-rows: 1
@@ -353,13 +371,15 @@ without waiting for a ``clk_ctrl`` edge.
      - every candidate, tag, held beat, holding register and queued result is
        dropped, and the engines are reset; ``hit_ready`` and ``res_valid`` are
        0, also where a result was offered and not yet taken; counters
-       ``CANDIDATES_IN`` and ``RESULTS_OUT`` clear; the control registers
+       ``CANDIDATES_IN`` and ``RESULTS_OUT`` clear, and read 0 from after
+       edge 3; the control registers
        keep their values and the AXI port keeps working
      - ``hit_ready`` rises after edge 3, so a beat offered at edge 4 is taken;
        the beat is the first of a candidate
    * - control (``axi_aresetn``)
-     - the control registers and the configuration seen by the dispatcher
-       and the engines return to their reset values after edge 2; AXI ready
+     - the control registers return to their reset values after edge 2, and
+       the configuration seen by the dispatcher and the engines after edge 3;
+       AXI ready
        and valid outputs are 0 and a transfer in progress is dropped;
        candidates in flight go on with the configuration their engines
        already sampled, and hits and results keep flowing
@@ -392,7 +412,10 @@ Concurrent requests
    * - configuration write in the cycle an engine starts a candidate
      - the engine samples cut, iteration count and refit limit once, at the
        start of the fit; the candidate uses either the old or the new values
-       of all three, and which is free
+       of all three, and which is free. A candidate that finds its engine
+       idle uses a write that takes effect up to two ``clk`` edges after the
+       transfer that closes the candidate, and no write that takes effect
+       later
    * - engine enable cleared while the engine holds candidates
      - the engine finishes them and returns their results; it gets no new
        candidate

@@ -145,6 +145,18 @@ Both resets are sampled on ``clk`` by two-stage synchronizers on the ungated
 clock, so every register that changes on a reset changes on a timed edge.
 ``test_mode`` opens every clock gate and bypasses the synchronizers.
 
+A register cleared asynchronously by one reset never feeds a register of the
+other domain. The registers that carry one domain's values into the other
+take their reset values synchronously from the synchronized reset instead:
+the engine enables in the dispatcher and the configuration sent to the
+engines from the control reset, and the copies of the core's status and
+counters that the control port reads from the core reset. The crossing is
+then an ordinary data path that every timing step already checks. Timing the
+preset and clear arcs instead would need them enabled in every step of the
+flow, and the engine choice behind the enables already takes the whole
+cycle. The status copies run on ``clk`` because the datapath clock may stop
+during a core reset.
+
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and ``clk`` runs at 40 ns. Each engine has eight scan
 chains and the top four of its own, each of at most 1,000 flops. The plan's
@@ -333,10 +345,9 @@ both levels, measured flat.
 At the top, the ``clk`` pin feeds one root buffer beside the two clock gates
 between the middle memories. The root drives a branch buffer in the middle of
 the spine for each pair of engines that share a port gap, each of which
-drives a buffer 12 um along the spine from one engine's clock pin, and a
-local root for the top's own registers. The buffer stands aside so that the
-gcells of its output pin and of the engine's pin touch only at a corner, and
-the net cannot close on a low layer. The local root drives the datapath gate, the control-clock
+drives a buffer 30 um (four gcells) along the spine from one engine's clock
+pin, and a local root for the top's own registers. The buffer stands aside so
+that only the climb from the engine's pin leaves the trunk layers. The local root drives the datapath gate, the control-clock
 gate and the root of the ungated registers' tree, and the tree builder works
 only below these three. The trunk nets carry the double-width rule, and
 global route keeps every clock net that drives no register on Metal5 and
