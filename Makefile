@@ -576,7 +576,7 @@ OWN_CHECK_ENV = PROJECT_ROOT=$(CURDIR) TECH_DIR=$(CURDIR)/$(TECH) THREADS=$(OWN_
   ENGINE_RESULTS=$(OWN_ENGINE_RESULTS) TOP_RESULTS=$(OWN_TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) \
   EXPORT_DIR=$(OWN_CHECKS)/export $(if $(OWN_BENCH_ROOT),BENCH_ROOT=$(OWN_BENCH_ROOT))
 
-.PHONY: check-scan-shift check-clock-tree check-clock-trunk check-flat-timing check-power-ratio
+.PHONY: check-scan-shift check-clock-tree check-clock-trunk check-flat-timing check-reset-crossing check-power-ratio
 
 check-scan-shift: $(OWN_CHECK_NEEDS) $(TECH)/tech.done
 	$(OWN_CHECK_ENV) CHECK_OUT=$(OWN_CHECK_OUT)/scan_shift tclsh scripts/check_scan_shift.tcl
@@ -589,6 +589,9 @@ check-clock-trunk: $(OWN_CHECK_NEEDS)
 
 check-flat-timing: $(OWN_CHECK_NEEDS) $(TECH)/tech.done
 	$(OWN_CHECK_ENV) CHECK_OUT=$(OWN_CHECK_OUT)/flat_timing tclsh scripts/check_flat_timing.tcl
+
+check-reset-crossing: $(OWN_CHECK_NEEDS) $(TECH)/tech.done
+	$(OWN_CHECK_ENV) CHECK_OUT=$(OWN_CHECK_OUT)/reset_crossing tclsh scripts/check_reset_crossing.tcl
 
 check-power-ratio: $(OWN_CHECK_NEEDS) $(TECH)/tech.done
 	$(OWN_CHECK_ENV) CHECK_OUT=$(OWN_CHECK_OUT)/power_ratio tclsh scripts/check_power_ratio.tcl

@@ -21,6 +21,7 @@ step scan_shift make check-scan-shift
 step clock_tree make check-clock-tree
 step clock_trunk make check-clock-trunk
 step flat_timing make check-flat-timing
+step reset_crossing make check-reset-crossing
 step power_ratio make check-power-ratio
 
 summary signoff
