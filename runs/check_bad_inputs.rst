@@ -142,3 +142,23 @@ threads)::
 ``gate_forced_open.tcl`` ties only the top's datapath clock gate high. It was
 not run. The top's own 1,953 flops are under a tenth of all registers, so
 this input is not expected to move the idle figure past 15%.
+
+``check_reset_crossing.tcl`` on synthesized netlists (the top's black-box
+netlist with the engine's ``1_2_yosys.v``, no parasitics, ideal clocks). On
+the RTL of e102ebe, before the reset-crossing change, it exited 1 at every
+corner, with the three crossings listed (axi_rdata behind the core's counters,
+the dispatcher and ingress registers behind ``engine_enable``, and the
+engines' ``cut_q``, ``iterations_q`` and ``refit_limit_q`` behind the
+configuration)::
+
+  corner                       core    control  core->control  control->core
+  slow_1p08V_125C_aged        10145         91             32            104
+  MISS slow_1p08V_125C_aged: 32 register inputs of the control domain are reached from the core reset through preset or clear arcs (0 unconstrained, 32 with negative slack)
+  MISS slow_1p08V_125C_aged: 104 register inputs of the core domain are reached from the control reset through preset or clear arcs (0 unconstrained, 0 with negative slack)
+
+On 5124184 it passed with no path in either direction. ``control_clock_deleted.sdc``,
+appended to a copy of the top's ``scan.sdc`` and given by ``SDC_DIR``, removes
+``clk_ctrl``; on e102ebe every one of the 32 control-domain inputs then reads
+``setup unconstrained hold unconstrained``. A netlist with ``stage2`` renamed
+fails at every corner with ``0 registers match u_clock_reset/u_core_reset/stage2*,
+not one``.
