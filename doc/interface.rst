@@ -356,8 +356,8 @@ the first rising ``clk`` edge at which a pin is sampled at its new level as
 edge 1, the internal reset changes after edge 2. Assertion acts at once on
 every register of its domain, so outputs of that domain fall after edge 2
 without waiting for a ``clk_ctrl`` edge. The copies that one domain keeps of
-the other's registers take their reset values at the first ``clk`` edge of
-the reset, edge 3. A pin sampled low at a single ``clk`` edge resets its
+the other's registers take their reset values at edge 3, the first edge at
+which the internal reset is asserted. A pin sampled low at a single ``clk`` edge resets its
 domain in full. ``clk`` must run while a pin is low. The two pins may be
 released in either order.
 
