@@ -78,6 +78,8 @@ foreach corner $::corners code $codes {
         dict set flagged negative $from [expr {[dict get $flagged negative $from] + 1}]
       }
       dict set endpoints [list $from $to $endpoint] $corner [list $setup $hold $via]
+    } elseif {[regexp {^RESET scan_data_skipped (core|ctrl) (\d+)$} $line -> domain count]} {
+      dict set found scan $domain $count
     } elseif {[regexp {^RESET paths (core|ctrl) (\d+)$} $line -> from count]} {
       dict set found paths $from $count
     } elseif {[regexp {^RESET seconds (\d+)$} $line -> seconds]} {
@@ -88,7 +90,7 @@ foreach corner $::corners code $codes {
   }
 
   set complete 1
-  foreach key {synchronizer registers paths} {
+  foreach key {synchronizer registers scan paths} {
     foreach domain {core ctrl} {
       if {![dict exists $found $key $domain]} {
         miss "$corner: no $key line for the [dict get $names $domain] reset in $log"
@@ -106,6 +108,8 @@ foreach corner $::corners code $codes {
   puts [format "%-22s %10d %10d %14d %14d %8s" $corner \
     [dict get $found registers core] [dict get $found registers ctrl] \
     [dict get $found paths core] [dict get $found paths ctrl] [dict get $found seconds]]
+  puts [format "  scan data inputs held off by the mode: %d of the core domain, %d of the control domain" \
+    [dict get $found scan core] [dict get $found scan ctrl]]
 
   foreach from {core ctrl} {
     set to [dict get {core ctrl ctrl core} $from]

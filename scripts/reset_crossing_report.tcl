@@ -93,17 +93,37 @@ dict for {domain synchronizer} $synchronizers {
 }
 
 # data pins of each domain, without clocks and the clear and set pins
+# The timer keeps a scan flop's SCD check whatever its enable, but the chains
+# cross the domains everywhere, so a scan data pin whose SCE the mode holds
+# at 0 is left out and counted.
 set data_pins {}
+set scan_skipped {core 0 ctrl 0}
 foreach pin [dict keys $register_inputs] {
   if {[dict exists $async_pins $pin]} {
     continue
   }
   set cell [sta::Pin_instance $pin]
   dict for {domain registers} $domains {
-    if {[dict exists $registers $cell]} {
-      dict lappend data_pins $domain $pin
+    if {![dict exists $registers $cell]} {
+      continue
     }
+    if {[get_property $pin lib_pin_name] eq "SCD"} {
+      set enable {}
+      foreach other [get_pins -of_objects $cell] {
+        if {[get_property $other lib_pin_name] eq "SCE"} {
+          lappend enable $other
+        }
+      }
+      if {[llength $enable] == 1 && [sta::pin_sim_logic_value [lindex $enable 0]] eq "0"} {
+        dict incr scan_skipped $domain
+        continue
+      }
+    }
+    dict lappend data_pins $domain $pin
   }
+}
+dict for {domain count} $scan_skipped {
+  puts "RESET scan_data_skipped $domain $count"
 }
 
 # Preset and clear arcs are left out of timing by default, so a register
