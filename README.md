@@ -22,7 +22,9 @@ the placed top in `doc/blackfish_tf_placed.png`.
 **The design is not signed off.** The latest build, `full_6`, started from an empty
 folder on a new machine. The engine was built on a clean clone of f846d14 and the top on
 a clean clone of 3192007 with the engine's views, and the steps of `make signoff` ran by
-hand. The engine's inputs are the same at both commits.
+hand. The engine's RTL, constraints and flow are the same at both commits. In both
+sign-off runs the lock item was not applicable, because those clones had no copy of the
+locked limits beside them; CI compares the lock on every run.
 
 Since `full_5`, each reset reaches the other domain only through registers that take
 their reset values synchronously (5124184): the dispatcher's engine enables, the
@@ -44,8 +46,9 @@ aged slow corner on four endpoints (a third ECO repair round read +0.081 ns in i
 view and lost it when routed again), and it is 68,041 cells against 54,000. The top ends
 SIGNOFF FAIL (`signoff_top_full_6`): setup misses by 0.718 ns on `axi_aclken` into the
 control-clock gate, and 39 pins miss the slew limit, the control-clock gate's output and
-the scan inputs in the lower channel among them. Both came with the changed top's
-placement and its larger hold repair, and `full_5c` had neither. Routing, LVS, DRC, IR
+the scan inputs in the lower channel among them. `full_5c` had neither. The changed
+top's hold repair at global route put a buffer on the `axi_aclken` net; the other causes
+were not found in this session. Routing, LVS, DRC, IR
 and hold pass; the top is open on the engine's verdict and on the cycle budget. The RTL
 is not frozen: the engine misses its cycle budget by about 30%, and a model study
 (`sched_25`) finds that only a pool of six lanes with a shorter product latency and one
