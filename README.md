@@ -78,7 +78,7 @@ Newton step reaches it.
 | Clock skew, flat | 0.6 ns | 0.410 ns at the aged slow corner over 29,442 registers (3.780 to 4.190 ns); 0.399 ns at the slow corner | `checks_full_6` (clock tree), 3192007 |
 | Insertion delay, flat | 5.1 ns | 4.440 ns | `checks_full_6` (clock tree), 3192007 |
 | Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, as in `full_5c`: the four engine pin nets, clk_root_net and clk | `checks_full_6` (clock trunk), 3192007 |
-| Idle against full-load power | 15% | 3.1% (14.08 mW idle against 459.36 mW under full load, standard cells of both routed levels at the typical corner); 2.7% in `full_4` | `checks_87` (`full_5c`), 0be3df6 |
+| Idle against full-load power | 15% | 3.4% (15.65 mW idle against 461.98 mW under full load, standard cells of both routed levels at the typical corner); 3.1% in `full_5c` | `checks_full_6` (idle power), 3192007 |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `signoff_engine_full_6`, f846d14 |
 | Top DRC, LVS, antenna, equivalence | clean | pass, with routing, parasitics, clocks, crossings and faults (2 of 2) | `signoff_top_full_6` (`full_6`), 3192007 |
 | Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `signoff_engine_full_6`, f846d14 |
