@@ -41,9 +41,7 @@ repair_timing -setup {*}$::env(SETUP_REPAIR_BOUNDS) -verbose
 # tree, one corner a session, and are left out of this repair
 set_false_path -hold -from [get_clocks clk_ctrl]
 set_false_path -hold -to [get_clocks clk_ctrl]
-# the copies of the core's counters on clk and their scan neighbours brought
-# the hold buffers past the flow's 2% (RSZ-0060 at 344), so this repair gets 4%
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 4 -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_BOUNDS) -verbose
 unset_path_exceptions -hold -from [get_clocks clk_ctrl]
 unset_path_exceptions -hold -to [get_clocks clk_ctrl]
 unset_case_analysis [get_ports {scan_en test_mode}]
