@@ -357,8 +357,16 @@ grid's straps and of the trunk nets already guided, because a 7.2 um gcell
 holds one TopMetal1 trunk wire at most.
 
 The four branches (engines, ungated, datapath, control) are balanced by
-delay cells at their heads until each branch's mean register latency is
-within 0.06 ns of the latest. The engines count with the mean register
+delay cells at their heads. The engines' branch is delayed until its mean
+register latency is within 0.06 ns of the latest branch. Each of the top's
+branches is delayed while its mean lies more than 0.2 ns before the engines'
+registers, each cell sized for the gap to 0.06 ns before them, and a cell
+that takes it past the engines is made smaller or taken out. The engines'
+results reach the reorder buffer's registers through one multiplexer; these
+are the top's tightest hold paths at the fast corner, and a top branch later
+than the engines takes them under the global route's hold margin of 0.1 ns.
+The dispatcher's paths into the engines have room to spare: 0.34 ns of hold
+at the fast corner in run ``signoff_top_full_6``. The engines count with the mean register
 latency of their own tree at the aged slow corner, measured from the engine's
 clock pin on the database that its views come from. The clock tree paths of
 the engine's timing view give only its shortest and longest branch, and

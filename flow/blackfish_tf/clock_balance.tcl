@@ -134,9 +134,58 @@ set root [[$block findInst clk_local] getBBox]
 set ::root_location [list [$root xMin] [$root yMin]]
 array set ::delays {engines 0 ungated 0 control 0 datapath 0}
 
-# balance: each branch is delayed by whole cells until its mean latency is
-# within 0.06 ns of the branch that was latest before, the engines counted
-# with their own latency
+# the newest delay cell of a top branch, swapped for the next smaller one, or
+# taken out when it is the smallest: its output loads go back to its input
+# net. Returns 0 when the branch has no delay cell left to change.
+set ::smaller_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+proc shorten_branch {name} {
+  set index $::delays($name)
+  if {$index < 2} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set inst [$block findInst clk_delay_${name}_$index]
+  set master [[$inst getMaster] getName]
+  set next [lsearch -exact $::smaller_cells $master]
+  if {$next >= 0 && $next < [llength $::smaller_cells] - 1} {
+    set cell [lindex $::smaller_cells [expr {$next + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    sta::delays_invalid
+    puts "clock_balance: $name clk_delay_${name}_$index to $cell"
+    return 1
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set head {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+      lappend head $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  dict set ::branches $name $head
+  incr ::delays($name) -1
+  puts "clock_balance: $name clk_delay_${name}_$index taken out"
+  return 1
+}
+
+# balance. The engines' branch is delayed by whole cells until its mean
+# latency, with the engines' own, is within 0.06 ns of the branch that was
+# latest before. A top branch is delayed while its mean lies more than 0.2 ns
+# before the engines' registers, each cell sized for the gap to 0.06 ns
+# before them; a cell that takes it past them is made smaller or taken out,
+# and the branch then takes no more. The engines' results reach the reorder
+# buffer's registers through one multiplexer, the top's tightest hold paths
+# at the fast corner, which a top branch later than the engines takes under
+# the global route's hold margin; the dispatcher's paths into the engines
+# have room to spare (0.34 ns of hold at the fast corner, signoff_top_full_6).
+set early_limit 0.2
+set late_limit 0.06
+set done {}
+set shortened {}
 for {set round 0} {$round < 80} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -147,10 +196,25 @@ for {set round 0} {$round < 80} {incr round} {
   if {$round == 0} {
     set latest [tcl::mathfunc::max {*}[dict values $means]]
   }
+  set engines [dict get $means engines]
   set moved 0
   dict for {name mean} $means {
-    if {$latest - $mean > 0.06} {
-      delay_branch $name [expr {$latest - $mean}]
+    if {$name eq "engines"} {
+      if {$latest - $mean > 0.06} {
+        delay_branch $name [expr {$latest - $mean}]
+        set moved 1
+      }
+    } elseif {$name in $done} {
+      continue
+    } elseif {$mean > $engines} {
+      if {[shorten_branch $name]} {
+        lappend shortened $name
+        set moved 1
+      } else {
+        lappend done $name
+      }
+    } elseif {$name ni $shortened && $engines - $mean > $early_limit} {
+      delay_branch $name [expr {$engines - $late_limit - $mean}]
       set moved 1
     }
   }

@@ -90,8 +90,7 @@ export SETUP_REPAIR_BOUNDS = -repair_tns 50 -max_iterations 30
 export GRT_SLEW_MARGIN = 30
 export GRT_CAP_MARGIN = 20
 export GRT_MAX_WIRE_LENGTH = 1000
-# 4%: with the counter copies on clk the hold repair passed 2% (RSZ-0060 at 344 buffers)
-export HOLD_REPAIR_BOUNDS = -max_buffer_percent 4
+export HOLD_REPAIR_BOUNDS = -max_buffer_percent 2
 export GRT_HOLD_MARGIN = 0.1
 
 # detailed route and finish: the trunk's Metal3 obstructions are released,
