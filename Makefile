@@ -401,7 +401,8 @@ top-place: $(TOPFLOW)/place.done
 # then, in one session for each corner, the branches are balanced and setup
 # repaired at the aged slow corner, and hold repaired at the others
 HASH_INPUTS_top_cts = flow/blackfish_tf/config.mk flow/blackfish_tf/clock_trunk.tcl flow/blackfish_tf/clock_cells.tcl \
-  flow/blackfish_tf/clock_repair.tcl flow/blackfish_tf/clock_balance.tcl flow/blackfish_tf/corner_repair.tcl flow/inserted_cells.tcl
+  flow/blackfish_tf/clock_repair.tcl flow/blackfish_tf/clock_balance.tcl flow/blackfish_tf/corner_repair.tcl flow/inserted_cells.tcl \
+  flow/gate_enables.tcl
 TOPFLOW_LOGS := $(TOPFLOW)/logs/ihp-sg13g2/blackfish_tf/base
 TOPFLOW_SDC := $(CURDIR)/$(BUILD)/blackfish_tf/flow.sdc
 HOLD_CORNERS := fast_1p32V_m40C slow_1p08V_125C
@@ -447,7 +448,7 @@ top-check-fault: $(TOPFLOW)/place.done
 # fill; the stock global route step stops on overflow after its power
 # recovery, so the step is the project's own
 HASH_INPUTS_top_grt = flow/blackfish_tf/config.mk flow/blackfish_tf/engine_antennas.tcl flow/blackfish_tf/global_route.tcl \
-  flow/blackfish_tf/trunk_guides.tcl flow/common.tcl
+  flow/blackfish_tf/trunk_guides.tcl flow/common.tcl flow/gate_enables.tcl
 
 $(TOPFLOW)/grt.done: $(TOPFLOW)/cts.done $(HASH)/top_grt.sha
 	$(ORFS_TOPFLOW) clean_route
@@ -509,14 +510,18 @@ TOPFLOW_ECO_VIEWS = $(if $(ENGINE_VIEW_DIR),$(abspath $(ENGINE_VIEW_DIR)),$(CURD
 ORFS_TOPFLOW_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(TOPFLOW) NUM_CORES=$(TOPFLOW_THREADS) FLOW_VARIANT=eco TECH_DIR=$(CURDIR)/$(TECH) LOAD_ADDITIONAL_FILES=0 \
   DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW) ENGINE_VIEWS=$(TOPFLOW_ECO_VIEWS) \
-  RCX_RULES=$(ECO_RCX_RULES)
+  RCX_RULES=$(ECO_RCX_RULES) $(TOP_ECO_FLAGS)
 HASH_INPUTS_top_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/inserted_cells.tcl \
-  flow/useful_skew.tcl flow/trunk_hold.tcl flow/blackfish_tf/eco_balance.tcl
+  flow/useful_skew.tcl flow/trunk_hold.tcl flow/blackfish_tf/eco_balance.tcl flow/gate_enables.tcl
 TOP_ECO_HOLD_CASE := test_mode scan_en
 # slack that the top's setup round asks for in its own view (ns): its view read
 # +0.010 ns and the routed result -0.047 ns (full_2)
 TOP_ECO_SETUP_MARGIN := 0.1
-HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS) $(ECO_RCX_RULES) $(TOP_ECO_HOLD_CASE) $(TOP_ECO_SETUP_MARGIN)
+# the top's ECO steps the buffers of failing setup paths up together
+# (ECO_PATH_BUFFERS) and its hold repair keeps off the clock gates' enables
+# (ECO_GATE_ENABLES), as its repairs before the ECO do; the engine's does neither
+TOP_ECO_FLAGS := ECO_PATH_BUFFERS=1 ECO_GATE_ENABLES=1
+HASH_SETTINGS_top_eco = $(TOPFLOW_ECO_VIEWS) $(ECO_RCX_RULES) $(TOP_ECO_HOLD_CASE) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_FLAGS)
 
 # the top's ECO times the functional mode with test_mode held low, as
 # sign-off does; with it free the flow's view carries the reset bypass

@@ -225,7 +225,16 @@ if {$eco_step eq "drivers"} {
     # 0.08 ns: with 0.05 the engine's worst hold, a memory's write data,
     # read +0.020 ns at sign-off and -0.004 ns in flat timing (engine
     # signoff and checks_73 on full_4)
+    # ECO_GATE_ENABLES: the repair keeps off the clock gates' enables
+    # (flow/gate_enables.tcl), as the top's repairs before it do
+    if {[info exists ::env(ECO_GATE_ENABLES)]} {
+      source $::env(PROJECT_ROOT)/flow/gate_enables.tcl
+      set held [gate_enables_hold]
+    }
     repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
+    if {[info exists ::env(ECO_GATE_ENABLES)]} {
+      gate_enables_release $held
+    }
   }
 }
 

@@ -205,3 +205,42 @@ foreach net $slow_nets {
   }
 }
 puts "eco: drivers: [dict get $::eco_driver_counts sized] made stronger, [dict get $::eco_driver_counts buffered] buffered"
+
+# ECO_PATH_BUFFERS: the buffers of a failing setup path step up together.
+# Sizing one cell at a time leaves a chain of repeaters, each of which loads
+# the one before it: in full_9 the reorder buffer's side path to
+# side_fit[0][78] crossed 2.1 mm through 20 buffers and ended at -0.116 ns
+# at sign-off, and on the same extraction those buffers at buf_4 read
+# +0.454 ns and at buf_8 +1.737 ns. Each buffer of each failing path goes one
+# strength up, all of them at once, and again while a path fails, up to
+# buf_8; hold repair's cells and the clock's are left alone.
+if {[info exists ::env(ECO_PATH_BUFFERS)]} {
+  set stepped_total 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set stepped [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count $eco_path_count \
+                        -endpoint_path_count 1 -sort_by_slack] {
+      foreach pin [[$path_end path] pins] {
+        if {![$pin is_driver] || [$pin is_top_level_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $stepped $name] || ![regexp {^sg13g2_buf_[124]$} $master] || [$inst isDoNotTouch]
+            || [string match -nocase *clk* $name] || [string match hold* [lindex [split $name /] end]]} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [eco_stronger $master]]
+        dict set stepped $name 1
+      }
+    }
+    puts "eco: path buffers, round $round: [dict size $stepped] stepped up"
+    incr stepped_total [dict size $stepped]
+    if {![dict size $stepped]} {
+      break
+    }
+    sta::delays_invalid
+  }
+  puts "eco: path buffers: $stepped_total steps"
+}

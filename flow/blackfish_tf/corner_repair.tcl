@@ -35,7 +35,11 @@ if {$::env(STEP) eq "setup"} {
   repair_timing -setup -repair_tns 100 -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
 } else {
+  # hold repair keeps off the clock gates' enables (flow/gate_enables.tcl)
+  source $::env(PROJECT_ROOT)/flow/gate_enables.tcl
+  set held [gate_enables_hold]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  gate_enables_release $held
 }
 
 detailed_placement

@@ -41,7 +41,11 @@ repair_timing -setup {*}$::env(SETUP_REPAIR_BOUNDS) -verbose
 # tree, one corner a session, and are left out of this repair
 set_false_path -hold -from [get_clocks clk_ctrl]
 set_false_path -hold -to [get_clocks clk_ctrl]
+# and it keeps off the clock gates' enables (flow/gate_enables.tcl)
+source $::env(PROJECT_ROOT)/flow/gate_enables.tcl
+set held [gate_enables_hold]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_BOUNDS) -verbose
+gate_enables_release $held
 unset_path_exceptions -hold -from [get_clocks clk_ctrl]
 unset_path_exceptions -hold -to [get_clocks clk_ctrl]
 unset_case_analysis [get_ports {scan_en test_mode}]
