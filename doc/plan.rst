@@ -414,6 +414,18 @@ registers and the flat skew came to 0.519 ns (``checks_48``); the worst path
 of ``engine_signoff_10`` ends at a register whose own paths leave no room to
 delay it.
 
+At the top, the ECO's driver step also raises every buffer of each failing
+setup path one strength, all at once, up to three rounds: sizing one cell at a
+time left a chain of 20 repeaters across 2.1 mm of the reorder buffer's side
+path at -0.116 ns in ``signoff_top_full_9``, which read +0.454 ns with all of
+them at ``buf_4`` on the same extraction. Every hold repair of the top (after
+the tree, at global route and in the ECO) keeps off the nets from the clock
+gates' enables back to ports and register outputs. A gate sits at the head of
+its branch, so its enable's setup check has the least room of the top while
+its hold check is met by that same clock offset; a hold cell put on such a net
+for another of its loads is paid in full on the gate's setup (``hit_valid``
+into the datapath gate at -0.509 ns in ``signoff_top_full_9``).
+
 The post-route ECO never routes the clock trunk again. Its detailed route, in
 search and repair around markers near the top's clock root, ripped ``clk`` up
 and could not join it again under the trunk rule, which left ``clk`` open or

@@ -6,19 +6,19 @@ blackfish_tf,bench_idle_start_ns,83819.4
 blackfish_tf,bench_load_end_ns,63767.3
 blackfish_tf,bench_load_start_ns,23743.6
 blackfish_tf,bench_top_overhead_cycles,11
-blackfish_tf,cell_area_um2,312755
+blackfish_tf,cell_area_um2,308145
 blackfish_tf,core_area_um2,1.11665e+07
 blackfish_tf,die_area_um2,1.1225e+07
-blackfish_tf,excepted_endpoints,1428
+blackfish_tf,excepted_endpoints,1422
 blackfish_tf,exceptions,6
-blackfish_tf,hold_slack_ns,0.057324
+blackfish_tf,hold_slack_ns,0.095512
 blackfish_tf,max_delays_ns,23.571
 blackfish_tf,period_ns,7.142
-blackfish_tf,power_mw,458.286
-blackfish_tf,setup_slack_ns,-0.718021
+blackfish_tf,power_mw,458.179
+blackfish_tf,setup_slack_ns,0.070438
 blackfish_tf,synth_cells,9149
-blackfish_tf,timed_endpoints,11377
-blackfish_tf,wire_length_um,2.47328e+06
+blackfish_tf,timed_endpoints,11374
+blackfish_tf,wire_length_um,2.40006e+06
 fit_engine,bench_cycles,13736
 fit_engine,bench_cycles_per_candidate,116.8
 fit_engine,bench_idle_end_ns,98103.4
