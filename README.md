@@ -138,17 +138,24 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   branches in order.
 - The top's ECO steps up every buffer of each path that fails in its own view,
   which has both corners loaded (441 buffers in `full_10`); which of those paths
-  sign-off would pass was not looked at.
+  sign-off would pass was not looked at. The step also runs in the driver round
+  after the hold repair, where no hold repair follows it (it stepped none there
+  in `full_10`). The balance's removal of a cell that takes a branch past the
+  engines was not exercised in `full_8` to `full_10`.
+- The hold repairs do not buffer a net that reaches a clock gate's enable, so
+  `ctrl_enable_last`'s data input, on the control-clock gate's enable net, stays
+  under their margins (-0.039 ns in the global route's view of both corners,
+  +0.066 ns in the ECO's); sign-off reads +0.109 ns at the fast corner
+  (`full_10`).
 - The top's levels check is open with the engine's verdict, and its goals with
   the cycle budget.
 - Flat timing: the scan inputs into the engines' scan data inputs in func
   (-0.440 ns on scan_in[24] in `full_10`; -0.170 ns in `full_5c`); the top's own
   paths, shift, hold and the engines' insides pass as in their own runs.
 - The clock trunks leave Metal5 and TopMetal1 at each engine's clock pin, on
-  clk_root_net and on clk near the root (6 misses, as in `full_5c` and
-  `full_10`). The root's
-  output pin lies under the spine's pair of TopMetal1 supply straps; moving the
-  root east of them made the misses larger (`trunk_1`). At the engine pins the
+  clk_root_net and on clk near the root (6 misses in `full_10`, as in `full_5c`).
+  The root's output pin lies under the spine's pair of TopMetal1 supply straps;
+  moving the root east of them made the misses larger (`trunk_1`). At the engine pins the
   router's Metal5 run lies 5.9 um from the engine's pin, beyond the check's
   5 um of pin access, which a gcell-wide guide cannot prevent.
 - The reset-crossing check judges only registers with a clear or set pin, so a
