@@ -172,7 +172,7 @@ at 0.456 ns against its own 0.595 ns. Open as before: the bench's and the
 netlists' latency runs, coverage, mutants, levels and goals.
 
 Own checks (``checks_full_10``): reset crossings pass (``rxcheck_7``), scan
-shift, clock tree (skew 0.478 ns, insertion 4.710 ns) and top floorplan
-pass; the clock trunk fails on its 6 misses as before; flat timing fails at
+shift, clock tree (skew 0.478 ns, insertion 4.710 ns), top floorplan and
+idle power (3.4%) pass; the clock trunk fails on its 6 misses as before; flat timing fails at
 -0.440 ns (aged), all of it on the scan inputs into the engines' scan data
 inputs in func, as ``full_6`` (-0.509 ns) and ``full_5c`` (-0.170 ns) did.

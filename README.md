@@ -86,7 +86,7 @@ Newton step reaches it.
 | Clock skew, flat | 0.6 ns | 0.478 ns at the aged slow corner over 29,442 registers (3.968 to 4.447 ns); 0.463 ns at the slow corner; 0.410 ns in `full_6` | `checks_full_10` (clock tree), b7411bf |
 | Insertion delay, flat | 5.1 ns | 4.710 ns | `checks_full_10` (clock tree), b7411bf |
 | Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, as in `full_5c` and `full_6`: the four engine pin nets, clk_root_net and clk | `checks_full_10` (clock trunk), b7411bf |
-| Idle against full-load power | 15% | 3.4% (15.65 mW idle against 461.98 mW under full load, standard cells of both routed levels at the typical corner); 3.1% in `full_5c` | `checks_full_6` (idle power), 3192007 |
+| Idle against full-load power | 15% | 3.4% (15.61 mW idle against 461.85 mW under full load, standard cells of both routed levels at the typical corner); 3.4% in `full_6`, 3.1% in `full_5c` | `checks_full_10` (idle power), b7411bf |
 | Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `signoff_engine_full_6`, f846d14 |
 | Top DRC, LVS, antenna, equivalence | clean | pass, with routing, parasitics, clocks, crossings and faults (2 of 2) | `signoff_top_full_10` (`full_10`), b7411bf |
 | Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `signoff_engine_full_6`, f846d14 |
