@@ -12,17 +12,15 @@
 # other loads' own branches.
 
 # the nets from each clock gate's enable back to ports and register outputs,
-# through combinational cells and buffers
+# through combinational cells and buffers; the gates are found by instances_of
+# (flow/common.tcl), which each script that sources this one has read
 proc gate_enable_nets {} {
-  set block [ord::get_db_block]
   set found [dict create]
   set nets {}
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm GATE] getNet]
-      if {$net ne "NULL"} {
-        lappend nets $net
-      }
+  foreach inst [instances_of sg13g2_*lgcp*] {
+    set net [[$inst findITerm GATE] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
     }
   }
   while {[llength $nets]} {
