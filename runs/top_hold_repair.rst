@@ -176,3 +176,57 @@ shift, clock tree (skew 0.478 ns, insertion 4.710 ns), top floorplan and
 idle power (3.4%) pass; the clock trunk fails on its 6 misses as before; flat timing fails at
 -0.440 ns (aged), all of it on the scan inputs into the engines' scan data
 inputs in func, as ``full_6`` (-0.509 ns) and ``full_5c`` (-0.170 ns) did.
+
+Tool lines
+----------
+
+Global route's hold repair (``5_1_grt.log``) and the balance after the tree
+(``4_2_setup_slow_1p08V_125C_aged.log``):
+
+.. code-block:: text
+
+   full_6_old
+   [INFO RSZ-0046] Found 62 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 23 hold buffers.
+   clock_balance: engines   mean latency 4.634 ns over 4 pins
+   clock_balance: ungated   mean latency 4.622 ns over 28 pins
+   clock_balance: datapath  mean latency 4.581 ns over 1911 pins
+   clock_balance: control   mean latency 4.603 ns over 96 pins
+   full_6
+   [INFO RSZ-0046] Found 459 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 439 hold buffers.
+   clock_balance: engines   mean latency 4.634 ns over 4 pins
+   clock_balance: ungated   mean latency 4.601 ns over 128 pins
+   clock_balance: datapath  mean latency 4.662 ns over 1907 pins
+   clock_balance: control   mean latency 4.627 ns over 96 pins
+   full_10
+   gate_enables: 37 nets to the clock gates' enables held from hold repair
+   [INFO RSZ-0046] Found 151 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 64 hold buffers.
+   clock_balance: engines   mean latency 4.634 ns over 4 pins
+   clock_balance: ungated   mean latency 4.512 ns over 128 pins
+   clock_balance: datapath  mean latency 4.452 ns over 1907 pins
+   clock_balance: control   mean latency 4.545 ns over 96 pins
+
+The ECO of ``full_6`` (``6_0_drivers.log``) and of ``full_10``:
+
+.. code-block:: text
+
+   full_6
+   eco_balance: control  96 pins, 2.716 ns after the engines, ...
+   full_10
+   eco: path buffers, round 1: 441 stepped up
+   eco: path buffers, round 2: 0 stepped up
+
+Sign-off of ``full_10`` and the rerun of two checks without the stale rows:
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 26 items passed, 648 s
+           fail pending/slew/*: nothing fails under the pending row blackfish_tf:electrical:slew/*: remove the row
+   FAIL  slack        52 of 54 items passed, 652 s
+   SIGNOFF FAIL blackfish_tf (not signed off): 23 passed; failed: slack, electrical; open: bench, coverage, mutants, gatesim, levels, goals; ...
+   signoff_top_full_10b
+   PASS  slack        52 of 52 items passed, 53 s
+   PASS  electrical   25 of 25 items passed, 53 s

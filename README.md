@@ -82,7 +82,7 @@ Newton step reaches it.
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
 | Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 854 and 855 flops; the top's own 4 of 527 and 528; all 36 chains of the top flush | `checks_full_10` (scan shift), b7411bf |
 | Flat timing, both levels routed | >= 0 ns | setup -0.440 ns at the aged slow corner (TNS -2.15 ns) and -0.280 ns at the slow corner in func, all of it across the boundary: the scan inputs into the engines' scan data inputs (scan_in[24] into u_engine2); hold +0.071 ns at the fast corner; shift passes | `checks_full_10` (flat timing), b7411bf |
-| Reset crossings | no path from one reset's synchronizer through a clear or set arc into the other domain | none at any corner on `full_6`, `full_9` and `full_10`; 32 control and 104 core register inputs on `full_6_old` (the RTL before 5124184), 24 and 11 of them with negative setup slack at the aged slow corner (worst -1.922 ns into axi_rdata[10]) | `rxcheck_5`, `rxcheck_6`, `rxcheck_7`, `rxcheck_4` |
+| Reset crossings | no path from one reset's synchronizer through a clear or set arc into the other domain | none at any corner on `full_6`, `full_9` and `full_10`; 32 control and 104 core register inputs on `full_6_old` (the RTL before 5124184), 24 and 11 of them with negative setup slack at the aged slow corner (worst -1.922 ns into axi_rdata[10]) | `rxcheck_5` (`full_6`, 3192007), `rxcheck_6` (`full_9`, 37bc8a6), `rxcheck_7` (`full_10`, b7411bf), `rxcheck_4` (`full_6_old`, f846d14) |
 | Clock skew, flat | 0.6 ns | 0.478 ns at the aged slow corner over 29,442 registers (3.968 to 4.447 ns); 0.463 ns at the slow corner; 0.410 ns in `full_6` | `checks_full_10` (clock tree), b7411bf |
 | Insertion delay, flat | 5.1 ns | 4.710 ns | `checks_full_10` (clock tree), b7411bf |
 | Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, as in `full_5c` and `full_6`: the four engine pin nets, clk_root_net and clk | `checks_full_10` (clock trunk), b7411bf |
@@ -92,7 +92,7 @@ Newton step reaches it.
 | Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `signoff_engine_full_6`, f846d14 |
 | Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; the same two survive as before: survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `signoff_engine_full_6`, f846d14 |
 | Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists, the reset run among them; that run fails as on RTL | `signoff_top_full_10`, b7411bf |
-| IR drop | 1.8% engine, 1.2% top | engine 0.105% at 107.41 mW, top 0.440% at 458.18 mW with the engines counted; top hold +0.0955 ns | `signoff_engine_full_6`, `signoff_top_full_10` |
+| IR drop | 1.8% engine, 1.2% top | engine 0.105% at 107.41 mW, top 0.440% at 458.18 mW with the engines counted; top hold +0.0955 ns | `signoff_engine_full_6`, f846d14; `signoff_top_full_10`, b7411bf |
 | Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`; built 2,274.56 x 1,005.48 um, 2,287,025 um2), top die 11,224,983 um2 (built in `full_6` and `full_10`; 11,218,158 um2 in `full_5c`) | plan, Outline (`engine_eco_3`, 2f71f68); `full_6`, f846d14; `full_10`, b7411bf |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
