@@ -124,7 +124,7 @@ engine-cts: $(BUILD)/fit_engine/cts.done
 # engine: global route with its antenna repair; the router stops on any
 # overflow, so that detailed routing never starts on a congested design
 HASH_INPUTS_engine_global_route = flow/fit_engine/global_route.tcl flow/fit_engine/electrical.tcl flow/fit_engine/trunk_guides.tcl \
-  flow/common.tcl flow/inserted_cells.tcl
+  flow/common.tcl flow/inserted_cells.tcl flow/block_antennas.tcl
 HASH_TEXT_engine_global_route = sed -n '/^\# global route/,/^\# detailed route/p' flow/fit_engine/config.mk;
 
 $(BUILD)/fit_engine/global_route.done: $(BUILD)/fit_engine/cts.done $(HASH)/engine_global_route.sha
@@ -444,10 +444,10 @@ top-check-fault: $(TOPFLOW)/place.done
 	  echo "check_top_floorplan.tcl passed a shifted engine"; exit 1; fi
 	grep "lower channel is 50.000 um wide" $(TOPFLOW)/check_fault.log
 
-# global route with diodes at the engines' edges, then detailed route and
+# global route with diodes at the engines' and memories' edges, then detailed route and
 # fill; the stock global route step stops on overflow after its power
 # recovery, so the step is the project's own
-HASH_INPUTS_top_grt = flow/blackfish_tf/config.mk flow/blackfish_tf/engine_antennas.tcl flow/blackfish_tf/global_route.tcl \
+HASH_INPUTS_top_grt = flow/blackfish_tf/config.mk flow/block_antennas.tcl flow/blackfish_tf/global_route.tcl \
   flow/blackfish_tf/trunk_guides.tcl flow/common.tcl flow/gate_enables.tcl
 
 $(TOPFLOW)/grt.done: $(TOPFLOW)/cts.done $(HASH)/top_grt.sha

@@ -3,9 +3,9 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(PROJECT_ROOT)/flow/common.tcl
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# diodes at the engines' edges, then the route with its overflow left to
-# the detailed router
-source $::env(PROJECT_ROOT)/flow/blackfish_tf/engine_antennas.tcl
+# diodes at the engines' and the memories' edges (flow/block_antennas.tcl),
+# then the route with its overflow left to the detailed router
+source $::env(PROJECT_ROOT)/flow/block_antennas.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 30 \
   -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -1,3 +1,7 @@
+# diodes beside the memories' inputs and the gates that they drive, placed
+# before the route (flow/block_antennas.tcl)
+source $::env(PROJECT_ROOT)/flow/block_antennas.tcl
+
 # fewer tracks on the crowded lower layers, so that detailed routing finds
 # room. Metal3 and Metal5 are the only horizontal signal layers, and the
 # supply stacks under each TopMetal1 strap take tracks from both, so the
