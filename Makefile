@@ -581,7 +581,14 @@ OWN_CHECK_ENV = PROJECT_ROOT=$(CURDIR) TECH_DIR=$(CURDIR)/$(TECH) THREADS=$(OWN_
   ENGINE_RESULTS=$(OWN_ENGINE_RESULTS) TOP_RESULTS=$(OWN_TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) \
   EXPORT_DIR=$(OWN_CHECKS)/export $(if $(OWN_BENCH_ROOT),BENCH_ROOT=$(OWN_BENCH_ROOT))
 
-.PHONY: check-scan-shift check-clock-tree check-clock-trunk check-flat-timing check-reset-crossing check-power-ratio
+.PHONY: check-scan-shift check-clock-tree check-clock-trunk check-flat-timing check-reset-crossing check-power-ratio \
+  check-antennas-strict
+
+# the strict antenna check on a level's final GDS (LEVEL=fit_engine or blackfish_tf); over half an hour a level
+LEVEL ?= fit_engine
+STRICT_ANTENNA_GDS = $(if $(filter fit_engine,$(LEVEL)),$(OWN_ENGINE_RESULTS),$(OWN_TOP_RESULTS))/6_final.gds
+check-antennas-strict:
+	THREADS=$(OWN_THREADS) scripts/check_antennas_strict.sh $(STRICT_ANTENNA_GDS) $(LEVEL) $(OWN_CHECK_OUT)/antennas_$(LEVEL)
 
 check-scan-shift: $(OWN_CHECK_NEEDS) $(TECH)/tech.done
 	$(OWN_CHECK_ENV) CHECK_OUT=$(OWN_CHECK_OUT)/scan_shift tclsh scripts/check_scan_shift.tcl

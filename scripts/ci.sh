@@ -18,6 +18,7 @@ step engine_model tests/engine/run.sh
 step engine_cycles env EXTRA=+serial tests/engine/run.sh
 step top_datapath tests/top/run.sh
 step reset_xcheck scripts/reset_xcheck.sh
+step antenna_cases tests/antenna/run.sh
 step engine_place make ci-engine
 step early_engine make early-engine
 step early_top make early-top

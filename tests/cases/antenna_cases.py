@@ -1,0 +1,63 @@
+"""Writes two small GDS files for the strict antenna check (scripts/check_antennas_strict.sh).
+
+antenna_bad.gds: one gate (0.5 um2 of GatPoly over Activ) whose poly is
+contacted off the active area and joined through Metal1 and Via1 to a Metal2
+plate of 150 um2, a ratio of 300 on Metal2 with no diffusion joined: the check
+must fail on it.
+antenna_good.gds: the same with a contacted diffusion of 4 um2 beside the
+gate, joined on Metal1, as a diode cell joins a net: the check must pass.
+antenna_climb.gds: the same diffusion joined to the plate only through
+Metal3, as a driver whose route climbs above the plate's layer: the kit's own
+deck counts it as a diode and passes, the strict check must fail.
+
+Usage: $PYTHON_EXE tests/cases/antenna_cases.py OUT_DIR
+"""
+import os
+import sys
+
+import klayout.db as db
+
+ACTIV, GATPOLY, CONT, METAL1, METAL2, VIA1 = (1, 0), (5, 0), (6, 0), (8, 0), (10, 0), (19, 0)
+VIA2, METAL3 = (29, 0), (30, 0)
+
+
+def write(path, diode):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("antenna_case")
+
+    def box(layer, x0, y0, x1, y1):
+        top.shapes(layout.layer(*layer)).insert(db.DBox(x0, y0, x1, y1))
+
+    # transistor: Activ 2 x 1 um, GatPoly 0.5 um wide across it and out to a
+    # contact pad on the field
+    box(ACTIV, 0, 0, 2, 1)
+    box(GATPOLY, 0.75, -0.5, 1.25, 3)
+    box(CONT, 0.92, 2.4, 1.08, 2.56)
+    box(METAL1, 0.8, 2.2, 1.2, 2.8)
+    box(METAL1, 0.8, 2.2, 6, 2.8)
+    box(VIA1, 5.5, 2.4, 5.69, 2.59)
+    box(METAL2, 5.3, 2.0, 155.3, 3.0)
+    if diode:
+        box(ACTIV, 3, 4, 5, 6)
+        box(CONT, 3.92, 4.92, 4.08, 5.08)
+    if diode == "metal1":
+        box(METAL1, 3.8, 2.2, 4.2, 5.2)
+    if diode == "metal3":
+        # diffusion, Metal1 and a Metal2 island, up to Metal3 and down onto
+        # the plate
+        box(METAL1, 3.8, 4.8, 4.2, 5.2)
+        box(VIA1, 3.905, 4.905, 4.095, 5.095)
+        box(METAL2, 3.8, 4.8, 4.2, 6.2)
+        box(VIA2, 3.905, 5.905, 4.095, 6.095)
+        box(METAL3, 3.8, 5.8, 10.2, 6.2)
+        box(METAL3, 9.8, 2.2, 10.2, 6.2)
+        box(VIA2, 9.905, 2.405, 10.095, 2.595)
+    layout.write(path)
+
+
+out = sys.argv[1]
+os.makedirs(out, exist_ok=True)
+write(os.path.join(out, "antenna_bad.gds"), None)
+write(os.path.join(out, "antenna_good.gds"), "metal1")
+write(os.path.join(out, "antenna_climb.gds"), "metal3")
