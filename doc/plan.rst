@@ -343,7 +343,12 @@ stay within 0.6 ns and insertion delay within 5.1 ns over every register of
 both levels, measured flat.
 
 At the top, the ``clk`` pin feeds one root buffer beside the two clock gates
-between the middle memories. The root drives a branch buffer in the middle of
+between the middle memories. The lower channel has no rows, so the port's
+driving cell drives the whole wire up the channel to the root, about 1.1 mm
+on TopMetal1, and an antenna diode placed with the root beside it keeps the
+antenna repair from adding one wherever the spine has room and lengthening
+that wire: the pin and the root's input must stay under the clock
+transition limit of 0.5 ns. The root drives a branch buffer in the middle of
 the spine for each pair of engines that share a port gap, each of which
 drives a buffer 30 um (four gcells) along the spine from one engine's clock
 pin, and a local root for the top's own registers. The buffer stands aside so
@@ -425,6 +430,19 @@ its branch, so its enable's setup check has the least room of the top while
 its hold check is met by that same clock offset; a hold cell put on such a net
 for another of its loads is paid in full on the gate's setup (``hit_valid``
 into the datapath gate at -0.509 ns in ``signoff_top_full_9``).
+
+Both levels put an antenna diode (``sg13g2_antennanp``) beside each input of a
+hardened block and beside each gate that a block drives, before global
+routing: in the engine at its memories, at the top at the engines (their
+clock pins aside, whose trunk buffers stand beside them) and at the reorder
+buffer's memories. The flow's own antenna check and repair see neither the
+metal and gates inside a block (a memory's own wire from its pin to its gates
+takes up to 41% of the limit) nor that the kit's rule counts a driver or
+diode only from the metal that joins it to the gate. A diode beside the pin
+joins the net on the lower metals whatever route the net takes, and the
+flow's repair after routing mends what remains on the other nets. The
+strict antenna check (``make check-antennas-strict``) reads each level's GDS
+with that rule.
 
 The post-route ECO never routes the clock trunk again. Its detailed route, in
 search and repair around markers near the top's clock root, ripped ``clk`` up

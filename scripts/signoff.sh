@@ -23,5 +23,7 @@ step clock_trunk make check-clock-trunk
 step flat_timing make check-flat-timing
 step reset_crossing make check-reset-crossing
 step power_ratio make check-power-ratio
+step antennas_engine make check-antennas-strict LEVEL=fit_engine
+step antennas_top make check-antennas-strict LEVEL=blackfish_tf
 
 summary signoff

@@ -36,9 +36,6 @@ proc clock_buffer {name input x y {cell sg13g2_buf_16}} {
 }
 
 proc pin_centre {iterm} {
-  return [pin_centre_box [$iterm getBBox]]
-}
-
-proc pin_centre_box {box} {
+  set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

@@ -24,19 +24,26 @@ foreach iterm [concat $engine_pins $gate_pins $free_pins] {
   $iterm disconnect
 }
 
-# a buffer beside the clk pin drives the wire to the root, so that the
-# port's driving cell (the SDC's sg13g2_buf_4) drives only the few microns to
-# it: driving the whole wire from the die edge to the root, it put the pin
-# and the root's input over the clock paths' transition limit of 0.5 ns at
-# the aged slow corner
-set pin_box [[$block findBTerm clk] getBBox]
-set pin_buffer [clock_buffer clk_pin $clock_net {*}[pin_centre_box $pin_box]]
-
 # root beside the clock gates between the middle memories
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 lassign [pin_centre [lindex $gate_pins 0]] root_x root_y
-set root [clock_buffer clk_root $pin_buffer $root_x [expr {$root_y - 2 * $row_height}]]
-set trunk_nets [list $clock_net $pin_buffer $root]
+set root [clock_buffer clk_root $clock_net $root_x [expr {$root_y - 2 * $row_height}]]
+set trunk_nets [list $clock_net $root]
+
+# The clk pin lies at the south mouth of the lower channel, which has no
+# rows, so the port's driving cell (the SDC's sg13g2_buf_4) drives the whole
+# wire up the channel to the root, about 1.1 mm. That wire breaks the antenna
+# rule at the root's input, and the flow's repair after global routing puts
+# a diode where the middle of the spine has room: 155 um beyond the buffer
+# that the wire ended on in trial_clk_2, and the wire went on to it, against
+# the clock transition limit of 0.5 ns. A diode placed against the root joins
+# it there.
+set root_inst [$block findInst clk_root]
+set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] clk_root_diode]
+$diode setOrient [$root_inst getOrient]
+$diode setLocation [[$root_inst getBBox] xMax] [[$root_inst getBBox] yMin]
+$diode setPlacementStatus PLACED
+[$diode findITerm A] connect $clock_net
 
 # a branch buffer in the middle of the spine for each pair of engines that
 # face each other across it, and a buffer at each engine's clock pin
@@ -91,7 +98,7 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_dont_touch [get_nets [$net getName]]
 }
-foreach name {clk_pin clk_root clk_trunk_west clk_trunk_east clk_u_engine0 clk_u_engine1 clk_u_engine2 clk_u_engine3} {
+foreach name {clk_root clk_trunk_west clk_trunk_east clk_u_engine0 clk_u_engine1 clk_u_engine2 clk_u_engine3} {
   set_dont_touch [get_cells $name]
 }
 
