@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 out=build/ci/antenna
 rm -rf "$out"
-"${PYTHON_EXE:?PYTHON_EXE names the Python with the klayout module}" tests/cases/antenna_cases.py "$out/cases" || exit 1
+"${PYTHON_EXE:-python3}" tests/cases/antenna_cases.py "$out/cases" || exit 1
 status=0
 for case in bad:1 climb:1 good:0; do
   name=${case%:*}
