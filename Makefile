@@ -554,8 +554,11 @@ $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha $(BUILD)/blackfis
 top-eco: $(TOPFLOW)/eco.done
 
 # pictures of both routed levels for doc/: the flow's final view after each
-# level's ECO, scaled down with ImageMagick
-routed-pictures: $(BUILD)/fit_engine/eco.done $(TOPFLOW)/eco.done
+# level's ECO, scaled down with ImageMagick. The target only reads what the
+# builds left: with the ECO stages as prerequisites, a call without
+# ENGINE_VIEW_DIR rebuilt the top on the engine's unrouted views (full_11)
+routed-pictures:
+	test -f $(BUILD)/fit_engine/eco.done && test -f $(TOPFLOW)/eco.done
 	convert $(BUILD)/reports/ihp-sg13g2/fit_engine/eco/final_all.webp.png -resize 1000x -colors 256 doc/fit_engine_routed.png
 	convert $(TOPFLOW)/reports/ihp-sg13g2/blackfish_tf/eco/final_all.webp.png -resize 1000x -colors 256 doc/blackfish_tf_routed.png
 

@@ -13,21 +13,21 @@ Cuts, iteration count and engine enables are set over AXI4-Lite.
 ![routed engine](doc/fit_engine_routed.png)
 
 The picture is the flow's final view of the routed engine after its ECO
-(`full_6`, converted from the flow's report picture as `make routed-pictures`
+(`full_11`, converted from the flow's report picture as `make routed-pictures`
 does): the two coordinate SRAMs along the port edge at the top (north), the
 weight SRAM on the far edge, the logic between them and the TopMetal1 straps
-over all. The routed top of `full_10`, on that engine's views, is in
+over all. The routed top of `full_11`, on that engine's views, is in
 `doc/blackfish_tf_routed.png`, the placed top in `doc/blackfish_tf_placed.png`.
 
-**The design is not signed off.** The engine of the latest build was built from an
-empty folder on a new machine on a clean clone of f846d14 (`full_6`). The top was built
-again on a clean clone of b7411bf with that engine's views (`full_10`), and the top's
-steps of `make signoff` ran by hand. The engine's RTL, constraints and flow steps are
-the same at both commits: b7411bf changes the shared ECO scripts only behind two
-options that only the top sets. The top's
-sign-off run compared the lock; the engine's, at f846d14, found no copy of the locked
-limits beside its clone, so its lock item was not applicable (CI compares the lock on
-every run).
+**The design is not signed off.** The latest build (`full_11`) started from an empty
+folder on a new machine: the engine in the working copy with its stages as at ba95ce7
+(its inputs are the same at ab09245), then the top at ab09245 on that engine's views,
+the steps of `make signoff` by hand. Both sign-off runs compared the lock. Since
+ba95ce7 both levels put an antenna diode beside each input of a hardened block and
+beside each gate that a block drives (plan, Layers, power and clock tree;
+`runs/block_antennas.rst`), and the strict antenna check (`make
+check-antennas-strict`) reads each level's GDS with a copy of the kit's deck that
+counts a driver or diode only from the metal that joins it.
 
 Since `full_5`, each reset reaches the other domain only through registers that take
 their reset values synchronously (5124184): the dispatcher's engine enables, the
@@ -46,18 +46,19 @@ registers, keeps every hold repair off the nets that reach a clock gate's enable
 in its ECO raises the buffers of failing setup paths together (plan, Layers, power and
 clock tree; `runs/top_hold_repair.rst`).
 
-The engine ends SIGNOFF FAIL with 24 passed (`signoff_engine_full_6`). Its one failed
-check, electrical, failed only because the pending row of the memory address pin that
-full_5 missed was still listed; that pin now passes. Setup misses by 0.1026 ns at the
-aged slow corner on four endpoints (a third ECO repair round read +0.081 ns in its own
-view and lost it when routed again), and it is 68,041 cells against 54,000. The top ends
-SIGNOFF FAIL (`signoff_top_full_10`) with 23 passed: its slack and electrical checks
-failed only on their pending rows, with nothing left under them, and pass once the rows
-are removed (`signoff_top_full_10b`, `--only slack,electrical`); the bench and gate-level
-latency runs, coverage, mutants, levels and goals are open. Setup passes at every corner
-(+0.0704 ns at the aged slow corner, on a scan input into an engine), hold passes
-(+0.0955 ns), and no pin is over its slew limit; routing, LVS, DRC, antenna, IR and
-faults pass. The top is open on the engine's verdict and on the cycle budget. The RTL
+The engine ends SIGNOFF OPEN with 26 passed (`signoff_engine_full_11`): setup misses
+by 0.0918 ns at the aged slow corner on one endpoint of the scalar register file, and it
+is 68,041 cells against 54,000, both on their pending rows; electrical, antenna, DRC, LVS
+and IR pass, and the strict antenna check passes on its GDS (`ant_engine_full_11`). The
+top ends SIGNOFF FAIL (`signoff_top_full_11`) with 24 passed. Its electrical check fails
+on three scan input port nets over the 0.9 ns data limit (worst 1.072 ns), whose global
+route detoured over a reorder memory; that miss now stands in the pending list. No clock
+pin is over the 0.5 ns clock limit. Setup passes at every corner (+0.117 ns at the aged
+slow corner), hold passes (+0.109 ns), and routing, LVS, DRC, the flow's antenna check,
+IR and faults pass; the bench and gate-level latency runs, coverage, mutants, levels and
+goals are open. The strict antenna check fails on the top's GDS at two inputs of
+`u_engine0` (`ant_top_full_11`, Known issues). The top is open on the engine's verdict
+and on the cycle budget. The RTL
 is not frozen: the engine misses its cycle budget by about 30%, and a model study
 (`sched_25`) finds that only a pool of six lanes with a shorter product latency and one
 Newton step reaches it.
@@ -66,33 +67,33 @@ Newton step reaches it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.1026 ns after the seven-round post-route ECO (4 of 13,809 endpoints, TNS -0.135 ns), u_scalar/u_power_iteration/spread_q[17] into u_scalar/register_q[1260]; +0.2015 ns at the slow corner; the ECO's rounds gave -0.725 (before), -0.064, -0.041 and -0.106 ns routed; `full_5` ended at -0.0565 ns with two repair rounds | `signoff_engine_full_6` (`full_6`), f846d14 |
+| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.0918 ns after the seven-round post-route ECO (1 of 13,809 endpoints), u_scalar/u_power_iteration/spread_q[18] into u_scalar/register_q[1260]; the ECO's rounds gave -0.700 (before), -0.170, -0.054 and -0.092 ns routed in the flow's view; `full_6` ended at -0.1026 ns on the same register | `signoff_engine_full_11` (`full_11`), ab09245 |
 | Engine setup WNS after placement | >= -0.36 ns at placement | -0.184 ns (TNS -2.55 ns), `scripts/report_placed_timing.tcl` on the placement of `full_2` | `etime_28`, 4a9891e |
-| Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.725 ns on the extracted engine before the ECO (-0.500 ns in `full_5`, -1.087 ns in `full_4`) | `full_6`, f846d14 |
-| Engine hold WNS, routed | >= 0 ns | +0.0758 ns (fast corner), with the ECO's hold margin of 80 ps | `signoff_engine_full_6`, f846d14 |
-| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | every pin within its limit, including u_store/u_coord_xy/u_mem/B_ADDR[2] (0.636 ns against 0.595 ns in `full_5`), which the ECO's driver pass now takes (fb04d44, fed97a5); the check reported a failure only because that pin's pending row was still listed | `signoff_engine_full_6`, f846d14 |
-| Top setup WNS, routed, with the routed engine's views | >= 0 ns | +0.0704 ns at the aged slow corner and +0.267 ns at the slow corner (func; 4,918 endpoints, none under 0), on scan_in[24] into u_engine2/scan_in[4]; hit_valid into the datapath gate +0.415 ns, axi_aclken into the control-clock gate +1.022 ns, the reorder buffer's side path into side_fit[0][78] +0.221 ns; shift +12.895 ns; -0.718 ns in `full_6` | `signoff_top_full_10` (`full_10`), b7411bf |
+| Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.700 ns on the extracted engine before the ECO (-0.725 ns in `full_6`, -0.500 ns in `full_5`) | `full_11`, ab09245 |
+| Engine hold WNS, routed | >= 0 ns | +0.0993 ns (fast corner), with the ECO's hold margin of 80 ps | `signoff_engine_full_11`, ab09245 |
+| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | every pin within its limit; nearest u_store/u_coord_xy/u_mem/A_ADDR[1] at 0.5827 ns against its own 0.5952 ns (aged slow corner) | `signoff_engine_full_11`, ab09245 |
+| Top setup WNS, routed, with the routed engine's views | >= 0 ns | +0.117 ns at the aged slow corner and +0.302 ns at the slow corner (func), on scan_in[16] into u_engine1; shift +13.089 ns; +0.0704 ns in `full_10` | `signoff_top_full_11` (`full_11`), ab09245 |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this build | `trtl_26`, 8e97f41 |
-| Top slew | 0.9 ns | every pin within its limit at every corner; nearest u_reorder_buffer/u_rob1/u_mem/A_ADDR[0] at 0.456 ns against its own 0.595 ns (aged slow corner); 39 pins over in `full_6` | `signoff_top_full_10`, b7411bf |
+| Top slew | 0.9 ns data, 0.5 ns clock | 7 pins over at the aged slow corner and 4 at the slow corner, worst ANTENNA_162/A and wire7048/A at 1.072 ns: the port nets scan_in[21], scan_in[10] and scan_in[26], detoured in global route (pending); no clock pin over 0.5 ns, clk carrying 0.128 pF | `signoff_top_full_11`, ab09245 |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `full_2`, 4a9891e |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top; 355 in a model study at six lanes with product latency 5 and one Newton step | model at 5aa0d01, `sched_21`, `sched_25` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench; 455 + 14 in the same study | model at 5aa0d01, `sched_21`, `sched_25` |
-| Engine size (signoff size check) | at most 54,000 cells | 68,041 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `signoff_engine_full_6`, f846d14 |
+| Engine size (signoff size check) | at most 54,000 cells | 68,041 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `signoff_engine_full_11`, ab09245 |
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `full_2`, 4a9891e |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
 | Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 854 and 855 flops; the top's own 4 of 527 and 528; all 36 chains of the top flush | `checks_full_10` (scan shift), b7411bf |
-| Flat timing, both levels routed | >= 0 ns | setup -0.440 ns at the aged slow corner (TNS -2.15 ns) and -0.280 ns at the slow corner in func, all of it across the boundary: the scan inputs into the engines' scan data inputs (scan_in[24] into u_engine2); hold +0.071 ns at the fast corner; shift passes | `checks_full_10` (flat timing), b7411bf |
+| Flat timing, both levels routed | >= 0 ns | setup -0.273 ns at the aged slow corner (TNS -0.90 ns) and -0.128 ns at the slow corner in func, all of it across the boundary: the scan inputs into the engines' scan data inputs (scan_in[16] into u_engine1); hold +0.077 ns at the fast corner; shift passes | `checks_full_11` (flat timing), ab09245 |
 | Reset crossings | no path from one reset's synchronizer through a clear or set arc into the other domain | none at any corner on `full_6`, `full_9` and `full_10`; 32 control and 104 core register inputs on `full_6_old` (the RTL before 5124184), 24 and 11 of them with negative setup slack at the aged slow corner (worst -1.922 ns into axi_rdata[10]) | `rxcheck_5` (`full_6`, 3192007), `rxcheck_6` (`full_9`, 37bc8a6), `rxcheck_7` (`full_10`, b7411bf), `rxcheck_4` (`full_6_old`, f846d14) |
-| Clock skew, flat | 0.6 ns | 0.478 ns at the aged slow corner over 29,442 registers (3.968 to 4.447 ns); 0.463 ns at the slow corner; 0.410 ns in `full_6` | `checks_full_10` (clock tree), b7411bf |
-| Insertion delay, flat | 5.1 ns | 4.710 ns | `checks_full_10` (clock tree), b7411bf |
-| Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, as in `full_5c` and `full_6`: the four engine pin nets, clk_root_net and clk | `checks_full_10` (clock trunk), b7411bf |
+| Clock skew, flat | 0.6 ns | 0.501 ns at the aged slow corner over 29,442 registers (3.123 to 3.624 ns); 0.483 ns at the slow corner; 0.478 ns in `full_10` | `checks_full_11` (clock tree), ab09245 |
+| Insertion delay, flat | 5.1 ns | 3.841 ns; 4.710 ns in `full_10`, where every register of both levels was about 0.85 ns later, so the difference lies ahead of the root's branches (the clk wire of `full_10` was not measured) | `checks_full_11` (clock tree), ab09245 |
+| Clock trunk on Metal5 and TopMetal1 | every trunk net | 6 nets with shapes beyond pin access, as in `full_10` and `full_6`: the four engine pin nets, clk_root_net and clk | `checks_full_11` (clock trunk), ab09245 |
 | Idle against full-load power | 15% | 3.4% (15.61 mW idle against 461.85 mW under full load, standard cells of both routed levels at the typical corner); 3.4% in `full_6`, 3.1% in `full_5c` | `checks_full_10` (idle power), b7411bf |
-| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass | `signoff_engine_full_6`, f846d14 |
-| Top DRC, LVS, antenna, equivalence | clean | pass, with routing, parasitics, clocks, crossings and faults (2 of 2) | `signoff_top_full_10` (`full_10`), b7411bf |
-| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `signoff_engine_full_6`, f846d14 |
-| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; the same two survive as before: survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `signoff_engine_full_6`, f846d14 |
-| Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists, the reset run among them; that run fails as on RTL | `signoff_top_full_10`, b7411bf |
-| IR drop | 1.8% engine, 1.2% top | engine 0.105% at 107.41 mW, top 0.440% at 458.18 mW with the engines counted; top hold +0.0955 ns | `signoff_engine_full_6`, f846d14; `signoff_top_full_10`, b7411bf |
+| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass; the strict antenna check passes (one gate at 200.0 on Metal3, which stands) | `signoff_engine_full_11`, `ant_engine_full_11`, ab09245 |
+| Top DRC, LVS, antenna, equivalence | clean | pass, with routing, parasitics, clocks, crossings and faults; the strict antenna check fails at two inputs of u_engine0 (Known issues) | `signoff_top_full_11`, `ant_top_full_11`, ab09245 |
+| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `signoff_engine_full_11`, ab09245 |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; the same two survive as before: survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `signoff_engine_full_11`, ab09245 |
+| Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists, the reset run among them; that run fails as on RTL | `signoff_top_full_11`, ab09245 |
+| IR drop | 1.8% engine, 1.2% top | engine 0.097% at 107.42 mW, top 0.440% at 456.55 mW with the engines counted | `signoff_engine_full_11`, `signoff_top_full_11`, ab09245 |
 | Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`; built 2,274.56 x 1,005.48 um, 2,287,025 um2), top die 11,224,983 um2 (built in `full_6` and `full_10`; 11,218,158 um2 in `full_5c`) | plan, Outline (`engine_eco_3`, 2f71f68); `full_6`, f846d14; `full_10`, b7411bf |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
@@ -108,10 +109,33 @@ trial. The own checks of `full_6` ran in three streams side by side; two of the 
 ones broke on a race of the technology stamp between parallel make calls, and the
 idle-power check was twice stopped by the machine's memory limit, so those ran again
 alone. Those of `full_10` ran one after another beside the top's sign-off run.
+`full_11` started from an empty folder in the working copy after the machine was
+replaced; its engine was built once and its top on that engine's views, and its
+clock-trunk, clock-tree and flat-timing checks ran one after another beside the
+top's sign-off run (scan shift, reset crossings and idle power were not run on it).
+Its top was built a second time from the same views after `make routed-pictures`
+had rebuilt it from the engine's unrouted database (`top_rebuild_11`).
+
+## Known issues
+
+These break the kit's rules or the project's own limits where the sign-off command
+does not show it; each is named as its check names it:
+
+- fit_engine:antenna (strict deck, `make check-antennas-strict LEVEL=fit_engine`):
+  passes on `full_11` (`ant_engine_full_11`); one gate, of the cell `_2374_`
+  (sg13g2_nor2_1, away from the memories), reads 200.0 on Metal3 against 200,
+  which stands (a ratio up to 220 may).
+- blackfish_tf:antenna (strict deck, `make check-antennas-strict
+  LEVEL=blackfish_tf`): fails on `full_11` (`ant_top_full_11`) at two inputs of
+  `u_engine0`: `u_engine0/wr_hit[23]` (the engine's hold cell `hold42613` at the
+  pin) 483.3 on Metal2 and `u_engine0/wr_hit[0]` (`input5372`) 270.1 on Metal2,
+  against 200. The top's diode beside each engine input joins the net above
+  Metal2 there, so it does not protect the Metal2 below it.
 
 ## What is open
 
-Every miss stands in `signoff/pending` with its figure. The main ones:
+Every miss that the sign-off command shows stands in `signoff/pending` with its
+figure. The main ones:
 
 - Engine schedule, 467 cycles against 360 (`runs/engine_schedule.rst`), and
   with it the top's latency run, coverage, mutants and gate-level latency run.
@@ -120,13 +144,19 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   355 and 455 cycles, which needs a new engine datapath. The finer seed for one
   Newton step is in the model as an option (`newton_1`): 256 entries of 13 bits,
   precision unchanged, 452 cycles at four lanes.
-- Engine setup -0.1026 ns at the aged slow corner (`full_6`, 4 endpoints), from
-  the power iteration's `spread_q` into the scalar register file. The third ECO
-  repair round added in f846d14 read +0.081 ns in its own view and ended at
-  -0.106 ns once routed again, after -0.041 ns from the second; in `full_5` one
-  such round took the engine from -0.0565 to -0.023 ns (`eco_scratch_12`). The
-  last endpoints want an ECO on the routed engine that is routed again only
-  where it changed.
+- The top's scan inputs scan_in[21], scan_in[10] and scan_in[26] are over the
+  0.9 ns data slew limit (worst 1.072 ns, `signoff_top_full_11`): the lower
+  channel has no rows, so the SDC's port driver drives the wire up the channel
+  to the first cell in the spine, and global route took these three about
+  710 um west over `u_rob0` and back (0.38 to 0.44 pF against 0.12 to 0.30 pF
+  on the other scan inputs). Routes of the same placement with other diode sets
+  detoured other scan inputs (`grt_v1`, `grt_v2`): the crowding is where the
+  channel meets the spine.
+- Engine setup -0.0918 ns at the aged slow corner (`full_11`, 1 endpoint), from
+  the power iteration's `spread_q` into the scalar register file, as in `full_6`
+  (-0.1026 ns). The ECO's repair rounds read -0.170, -0.054 and -0.092 ns once
+  routed again; the last endpoints want an ECO on the routed engine that is
+  routed again only where it changed.
 - The engine is 68,041 cells against 54,000. Register widths from interval
   bounds save 1,309 cells in synthesis and cost placed timing (`size_study`,
   branch `size`, not merged).
@@ -189,12 +219,13 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, technology setup, vector and micro-program regeneration, bench on both levels, engine against the model, top datapath test, four-state reset simulation, engine through global placement with its checks, early sign-off checks of both levels |
-| `make signoff` | every level to GDS and views, `signoff run` on each, then the own checks (scan shift, clock tree, clock trunk, flat timing, reset crossings, idle power, floorplan and utilization, reset simulation); hours |
+| `make ci` | the test command: lock, technology setup, vector and micro-program regeneration, bench on both levels, engine against the model, top datapath test, four-state reset simulation, the strict antenna check on its three test cases, engine through global placement with its checks, early sign-off checks of both levels |
+| `make signoff` | every level to GDS and views, `signoff run` on each, then the own checks (scan shift, clock tree, clock trunk, flat timing, reset crossings, idle power, floorplan and utilization, reset simulation, strict antennas); hours |
 | `make tech` | the long-life technology setup (aged slow corner) from the installed kit |
 | `make engine-place` | engine synthesis, floorplan, grid, scan and placement |
 | `make engine-views` | the engine through clock tree, routing, the post-route ECO (`make engine-eco`), GDS and its views for the top (LEF, Liberty per corner, GDS, netlist, SPEF) |
 | `make top-final`, `make top-eco` | the top through placement, clock tree, routing and GDS on the engine's views, then its post-route ECO with the routed engine's views |
+| `make check-antennas-strict LEVEL=fit_engine` (or `blackfish_tf`) | the kit's antenna deck, copied at run time so that a driver or diode counts only from the metal that joins it to the gate, on the level's final GDS; a metal ratio up to 220 stands, anything else over the rule fails; over half an hour a level |
 | `make check-reset-crossing` | the reset-crossing report on the routed levels: every path from one reset's synchronizer, through a register it clears or sets, into a register of the other domain, with the preset and clear arcs timed at every corner |
 | `make routed-pictures` | the pictures of both routed levels in `doc/`, from the flow's final view after each ECO |
 | `tests/engine/run.sh` | the engine against the reference model on every vector set |
