@@ -77,9 +77,12 @@ memories' diodes alone.
 The strict check on the top's GDS with the engines merged fails
 (``ant_top_full_11``, 35 min at 4 threads): two engine inputs of
 ``u_engine0``, ``wr_hit[23]`` (the engine's hold cell ``hold42613`` at the
-pin, 483.3 on Metal2) and ``wr_hit[0]`` (``input5372``, 270.1 on Metal2). The
-top's diode beside each engine input does not protect a gate on Metal2 when
-the route joins it above Metal2. Not mended in this build.
+pin, 483.3 on Metal2) and ``wr_hit[0]`` (``input5372``, 270.1 on Metal2). At
+Metal2 no diffusion is joined to either gate: the top's diode beside the pin
+joins the net only through a higher metal, and the engine has no diode of its
+own at its inputs. A diode inside the engine beside each input pin, joined on
+Metal1 and Metal2, would hold whatever route the top takes; it needs the engine
+built again and was not tried.
 
 Not done
 --------

@@ -129,8 +129,9 @@ does not show it; each is named as its check names it:
   LEVEL=blackfish_tf`): fails on `full_11` (`ant_top_full_11`) at two inputs of
   `u_engine0`: `u_engine0/wr_hit[23]` (the engine's hold cell `hold42613` at the
   pin) 483.3 on Metal2 and `u_engine0/wr_hit[0]` (`input5372`) 270.1 on Metal2,
-  against 200. The top's diode beside each engine input joins the net above
-  Metal2 there, so it does not protect the Metal2 below it.
+  against 200. At Metal2 no diffusion is joined to either gate: the top's diode
+  beside each of these engine inputs joins the net only through a higher metal,
+  and inside the engine the pin reaches the gate with no diode of its own.
 
 ## What is open
 
