@@ -52,7 +52,7 @@ is 68,041 cells against 54,000, both on their pending rows; electrical, antenna,
 and IR pass, and the strict antenna check passes on its GDS (`ant_engine_full_11`). The
 top ends SIGNOFF FAIL (`signoff_top_full_11`) with 24 passed. Its electrical check fails
 on three scan input port nets over the 0.9 ns data limit (worst 1.072 ns), whose global
-route detoured over a reorder memory; that miss now stands in the pending list. No clock
+route detoured over a reorder memory; that miss now stands in the pending list, and the check reads OPEN with it (`signoff_top_full_11b`, `--only electrical`, on the top built again from the same views). No clock
 pin is over the 0.5 ns clock limit. Setup passes at every corner (+0.117 ns at the aged
 slow corner), hold passes (+0.109 ns), and routing, LVS, DRC, the flow's antenna check,
 IR and faults pass; the bench and gate-level latency runs, coverage, mutants, levels and
