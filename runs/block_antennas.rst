@@ -84,6 +84,53 @@ own at its inputs. A diode inside the engine beside each input pin, joined on
 Metal1 and Metal2, would hold whatever route the top takes; it needs the engine
 built again and was not tried.
 
+Tool lines
+----------
+
+Flow logs (``5_1_grt.log`` of the engine and of the top, ``full_11``)::
+
+  block_antennas: 1009 diodes at 3 hardened blocks, 924 at their inputs and 85 at gates that they drive
+  block_antennas: 2378 diodes at 8 hardened blocks, 1740 at their inputs and 638 at gates that they drive
+
+Sign-off (``signoff_engine_full_11``, ``signoff_top_full_11``)::
+
+  SIGNOFF OPEN fit_engine (not signed off): 26 passed; open: size, slack; not applicable: frozen, rebuilt, levels, goals, faults, record
+  SIGNOFF FAIL blackfish_tf (not signed off): 24 passed; failed: electrical; open: bench, coverage, mutants, gatesim, levels, goals; not applicable: frozen, rebuilt, record
+          fail slew/func/slow_1p08V_125C_aged: 7 pins over; worst ANTENNA_162/A 1.072 ns (at most 0.9), wire7048/A 1.072 ns (at most 0.9)
+
+Strict antenna check (``ant_engine_full_11``, then ``ant_top_full_11``)::
+
+  stands: Ant.b 200.0 on Metal3, gate at 1139.825, 942.180 um in fit_engine
+  stands: Ant.b 200.0 on Metal3, gate at 1139.825, 943.840 um in fit_engine
+  antenna_report: 2 gates over the rule, 2 standing (metal ratio up to 220), 0 failing, 0 items unread
+  antenna_report: PASS
+
+  FAIL: Ant.b 483.3 on Metal2, gate at 810.445, 998.720 um in blackfish_tf
+  FAIL: Ant.b 483.3 on Metal2, gate at 810.445, 1000.685 um in blackfish_tf
+  FAIL: Ant.b 270.1 on Metal2, gate at 795.005, 938.475 um in blackfish_tf
+  FAIL: Ant.b 270.1 on Metal2, gate at 795.005, 940.200 um in blackfish_tf
+  antenna_report: 6 gates over the rule, 2 standing (metal ratio up to 220), 4 failing, 0 items unread
+  antenna_report: FAIL
+
+Each cell input is two gate polygons, so the top's six are three inputs; the
+instances were found at those places on the databases.
+
+Clock tree check (``checks_full_11``; corner, registers, engine registers,
+min, mean, max, skew, insertion in ns)::
+
+  slow_1p08V_125C_aged       29442     27332     3.123     3.395     3.624     0.501     3.841
+
+Global-route detours (guides over 300 um beyond the pins' box, on
+``5_1_grt.odb`` of ``full_11``)::
+
+  detour: 3 nets with guides over 300 um beyond their pins' box
+    {scan_in[10]} 716
+    {scan_in[21]} 714
+    {scan_in[26]} 709
+
+The detour lines come from a script of this session outside the repository;
+it is not committed.
+
 Not done
 --------
 
