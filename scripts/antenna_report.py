@@ -1,10 +1,11 @@
 """Reads the report of the strict antenna deck (scripts/check_antennas_strict.sh)
-and prints one line a gate, with the first layer where its cumulative ratio
-breaks the rule and its ratio there, then a verdict line.
+and judges every gate on every layer and via that the deck lists for it. It
+prints one line a gate, with its highest metal ratio and its highest via
+ratio over the rule, then a verdict line.
 
-A metal ratio (Ant.b) of up to STAND against the rule's 200 is listed as
-standing; a higher one, any via ratio (Ant.d), any other category, and any
-item whose ratio cannot be read fail the check. Exits 1 on FAIL.
+A metal ratio (Ant.b) of up to STAND against the rule's 200 stands; a higher
+one, any via ratio (Ant.d), any other category, and any item whose ratio
+cannot be read fail the check. Exits 1 on FAIL.
 
 Usage: python3 scripts/antenna_report.py REPORT.lyrdb [--stand 220]
 """
@@ -32,7 +33,7 @@ def main():
     if items is None:
         print(f"antenna_report: {args.report} has no items section")
         return 1
-    # each gate once: its lowest failing layer and that layer's ratio
+    # every entry of each gate
     gates = {}
     unread = []
     for item in items:
@@ -50,22 +51,29 @@ def main():
         if polygon is None or name is None or name not in ratios:
             unread.append(f"{category} in {cell}: {polygon or 'no polygon'}")
             continue
-        key = (cell, polygon)
-        entry = (LAYER_ORDER[layer], kind, layer, ratios[name])
-        if key not in gates or entry < gates[key]:
-            gates[key] = entry
+        gates.setdefault((cell, polygon), []).append((LAYER_ORDER[layer], kind, layer, ratios[name]))
 
     failed = 0
     standing = 0
-    for (cell, polygon), (_, kind, layer, ratio) in sorted(gates.items(), key=lambda g: -g[1][3]):
+    lines = []
+    for (cell, polygon), entries in gates.items():
         points = [tuple(map(float, p.split(","))) for p in re.findall(r"[-\d.]+,[-\d.]+", polygon)]
         x = sum(p[0] for p in points) / len(points)
         y = sum(p[1] for p in points) / len(points)
-        stands = kind == "Ant.b" and ratio <= args.stand
-        standing += stands
-        failed += not stands
-        verdict = "stands" if stands else "FAIL"
-        print(f"{verdict}: {kind} {ratio:.1f} on {layer}, gate at {x:.3f}, {y:.3f} um in {cell}")
+        failing = [e for e in entries if not (e[1] == "Ant.b" and e[3] <= args.stand)]
+        worst = []
+        for kind in ("Ant.b", "Ant.d"):
+            of_kind = [e for e in entries if e[1] == kind]
+            if of_kind:
+                _, _, layer, ratio = max(of_kind, key=lambda e: (e[3], -e[0]))
+                worst.append(f"{kind} {ratio:.1f} on {layer}")
+        verdict = "FAIL" if failing else "stands"
+        standing += not failing
+        failed += bool(failing)
+        top = max(e[3] for e in entries)
+        lines.append((-top, f"{verdict}: {', '.join(worst)}; gate at {x:.3f}, {y:.3f} um in {cell}"))
+    for _, line in sorted(lines):
+        print(line)
     for line in unread:
         print(f"FAIL: unread item {line}")
     failed += len(unread)

@@ -1,14 +1,22 @@
-"""Writes two small GDS files for the strict antenna check (scripts/check_antennas_strict.sh).
+"""Writes small GDS files for the strict antenna check (scripts/check_antennas_strict.sh).
 
-antenna_bad.gds: one gate (0.5 um2 of GatPoly over Activ) whose poly is
-contacted off the active area and joined through Metal1 and Via1 to a Metal2
-plate of 150 um2, a ratio of 300 on Metal2 with no diffusion joined: the check
-must fail on it.
+Each holds one gate (0.5 um2 of GatPoly over Activ) whose poly is contacted
+off the active area.
+
+antenna_bad.gds: the gate joined through Metal1 and Via1 to a Metal2 plate of
+150 um2, a ratio of 306 on Metal2 with no diffusion joined: the check must
+fail on it.
 antenna_good.gds: the same with a contacted diffusion of 4 um2 beside the
 gate, joined on Metal1, as a diode cell joins a net: the check must pass.
 antenna_climb.gds: the same diffusion joined to the plate only through
 Metal3, as a driver whose route climbs above the plate's layer: the kit's own
 deck counts it as a diode and passes, the strict check must fail.
+antenna_layers.gds: a Metal2 plate of 100 um2 (206 on Metal2, which stands)
+and, through Via2 at its far end, a Metal3 plate of 50.4 um2 (307 on Metal3):
+the check must fail on Metal3.
+antenna_via.gds: 25.5 um2 of Metal1 joined through 11 um2 of Via1 to a Metal2
+plate of 80 um2 (211 on Metal2, which stands, and 22 on Via1 against 20): the
+check must fail on Via1.
 
 Usage: $PYTHON_EXE tests/cases/antenna_cases.py OUT_DIR
 """
@@ -36,7 +44,20 @@ def write(path, diode):
     box(CONT, 0.92, 2.4, 1.08, 2.56)
     box(METAL1, 0.8, 2.2, 1.2, 2.8)
     box(METAL1, 0.8, 2.2, 6, 2.8)
+    if diode == "via":
+        # Metal1 of 25.5 um2 in all, under 11 um2 of Via1
+        box(METAL1, 5.9, 0, 11.51, 4)
+        box(VIA1, 6.0, 0.5, 11.5, 2.5)
+        box(METAL2, 5.9, 0, 25.9, 4)
+        layout.write(path)
+        return
     box(VIA1, 5.5, 2.4, 5.69, 2.59)
+    if diode == "layers":
+        box(METAL2, 5.3, 2.0, 105.3, 3.0)
+        box(VIA2, 104.905, 2.405, 105.095, 2.595)
+        box(METAL3, 104.8, 2.0, 155.2, 3.0)
+        layout.write(path)
+        return
     box(METAL2, 5.3, 2.0, 155.3, 3.0)
     if diode:
         box(ACTIV, 3, 4, 5, 6)
@@ -61,3 +82,5 @@ os.makedirs(out, exist_ok=True)
 write(os.path.join(out, "antenna_bad.gds"), None)
 write(os.path.join(out, "antenna_good.gds"), "metal1")
 write(os.path.join(out, "antenna_climb.gds"), "metal3")
+write(os.path.join(out, "antenna_layers.gds"), "layers")
+write(os.path.join(out, "antenna_via.gds"), "via")
