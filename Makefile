@@ -25,7 +25,7 @@ ORFS_TOP_NETLIST = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk F
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all ci signoff ci-layout tech check-tech engine-synth engine-floorplan engine-global-place engine-place \
-  engine-cts engine-global-route engine-route engine-final engine-eco engine-views \
+  engine-cts engine-global-route engine-route engine-final engine-eco engine-diodes engine-views \
   top-netlist engine-picture check-engine ci-engine early early-engine early-top FORCE
 
 all: engine-place
@@ -200,6 +200,35 @@ $(BUILD)/fit_engine/eco.done: $(BUILD)/fit_engine/final.done $(HASH)/engine_eco.
 
 engine-eco: $(BUILD)/fit_engine/eco.done
 
+# engine: antenna diodes inside its edge (flow/pin_diodes.tcl) as the ECO's
+# last round, routed again, then the drivers again for the nets that the
+# round left over the slew limit (a memory address pin 2 ps over its own
+# limit in signoff_engine_diodes_2), then the final report and GDS
+ENGINE_FINAL_RESULTS := $(BUILD)/results/ihp-sg13g2/fit_engine/diodes
+ORFS_ENGINE_DIODES = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fit_engine/config.mk FLOW_VARIANT=diodes RCX_RULES=$(ECO_RCX_RULES) \
+  $(if $(ENGINE_RTL),ENGINE_RTL="$(ENGINE_RTL)")
+HASH_INPUTS_engine_diodes = flow/pin_diodes.tcl flow/common.tcl flow/trunk_hold.tcl flow/eco.tcl flow/eco_drivers.tcl \
+  flow/eco_extract.tcl flow/clock_branches.tcl flow/inserted_cells.tcl $(ENGINE_SDC)
+HASH_SETTINGS_engine_diodes = $(ECO_RCX_RULES)
+
+$(BUILD)/fit_engine/diodes.done: $(BUILD)/fit_engine/eco.done $(HASH)/engine_diodes.sha
+	rm -rf $(ENGINE_FINAL_RESULTS)
+	mkdir -p $(ENGINE_FINAL_RESULTS)
+	cp $(ENGINE_ECO_RESULTS)/6_final.odb $(ENGINE_FINAL_RESULTS)/6_0_routed.odb
+	for name in 6_0_routed 6_1_fill 6_final; do cp $(ENGINE_ECO_RESULTS)/6_final.sdc $(ENGINE_FINAL_RESULTS)/$$name.sdc; done
+	cp $(ENGINE_ECO_RESULTS)/1_2_yosys.v $(ENGINE_FINAL_RESULTS)/
+	$(ORFS_ENGINE_DIODES) PIN_DIODE_PORTS=1 PIN_DIODE_OUTPUT=6_0_diodes run RUN_SCRIPT=$(CURDIR)/flow/pin_diodes.tcl \
+	  RUN_LOG_NAME_STEM=6_0_diodes
+	$(ORFS_ENGINE_DIODES) ECO_EXTRACT=1 ECO_INPUT=6_0_diodes run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=6_0_diodes_extract
+	$(ORFS_ENGINE_DIODES) ECO_SDC=$(CURDIR)/$(BUILD)/fit_engine/flow.sdc ECO_STEP=drivers ECO_INPUT=6_0_diodes \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_slew
+	$(ORFS_ENGINE_DIODES) do-6_report
+	$(ORFS_ENGINE_DIODES) do-gds
+	touch $@
+
+engine-diodes: $(BUILD)/fit_engine/diodes.done
+
 # views of the routed engine for the top, written beside the folder and
 # moved into it once complete, so that the top never reads half a set;
 # every Liberty corner is written in a session of its own
@@ -208,15 +237,15 @@ ENGINE_VIEW_CORNERS := slow_1p08V_125C_aged slow_1p08V_125C typ_1p20V_25C fast_1
 ENGINE_VIEWS_NEW := $(ENGINE_VIEWS).new
 ENGINE_VIEWS_ENV = $(CHECK_ENV) VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS_NEW) ENGINE_ODB=$(CURDIR)/$(ENGINE_VIEWS_NEW)/fit_engine.odb
 
-$(ENGINE_VIEWS)/views.done: $(BUILD)/fit_engine/eco.done scripts/write_engine_views.tcl $(ENGINE_SDC) | $(TECH)/tech.done
+$(ENGINE_VIEWS)/views.done: $(BUILD)/fit_engine/diodes.done scripts/write_engine_views.tcl $(ENGINE_SDC) | $(TECH)/tech.done
 	rm -rf $(ENGINE_VIEWS_NEW)
 	mkdir -p $(ENGINE_VIEWS_NEW)
-	cp $(ENGINE_ECO_RESULTS)/6_final.odb $(ENGINE_VIEWS_NEW)/fit_engine.odb
-	cp $(ENGINE_ECO_RESULTS)/6_final.gds $(ENGINE_VIEWS_NEW)/fit_engine.gds
-	cp $(ENGINE_ECO_RESULTS)/6_final.v $(ENGINE_VIEWS_NEW)/fit_engine.v
-	cp $(ENGINE_ECO_RESULTS)/6_final.spef $(ENGINE_VIEWS_NEW)/fit_engine.spef
-	cp $(ENGINE_ECO_RESULTS)/6_final.sdc $(ENGINE_VIEWS_NEW)/fit_engine.sdc
-	$(ENGINE_VIEWS_ENV) ENGINE_SOURCE=$(CURDIR)/$(ENGINE_ECO_RESULTS)/6_final.odb VIEW=abstract \
+	cp $(ENGINE_FINAL_RESULTS)/6_final.odb $(ENGINE_VIEWS_NEW)/fit_engine.odb
+	cp $(ENGINE_FINAL_RESULTS)/6_final.gds $(ENGINE_VIEWS_NEW)/fit_engine.gds
+	cp $(ENGINE_FINAL_RESULTS)/6_final.v $(ENGINE_VIEWS_NEW)/fit_engine.v
+	cp $(ENGINE_FINAL_RESULTS)/6_final.spef $(ENGINE_VIEWS_NEW)/fit_engine.spef
+	cp $(ENGINE_FINAL_RESULTS)/6_final.sdc $(ENGINE_VIEWS_NEW)/fit_engine.sdc
+	$(ENGINE_VIEWS_ENV) ENGINE_SOURCE=$(CURDIR)/$(ENGINE_FINAL_RESULTS)/6_final.odb VIEW=abstract \
 	  $(OPENROAD) scripts/write_engine_views.tcl > $(ENGINE_VIEWS_NEW)/abstract.log
 	for corner in latency $(ENGINE_VIEW_CORNERS); do \
 	  $(ENGINE_VIEWS_ENV) ENGINE_SPEF=$(CURDIR)/$(ENGINE_VIEWS_NEW)/fit_engine.spef VIEW=$$corner \
@@ -236,7 +265,7 @@ ENGINE_MODES = constraints/fit_engine/func.sdc constraints/fit_engine/shift.sdc
 
 # the final database is the ECO's
 check-engine: STAGE ?= 3_3_place_gp
-check-engine: CHECK_RESULTS = $(if $(filter 6_final,$(STAGE)),$(ENGINE_ECO_RESULTS),$(ENGINE_RESULTS))
+check-engine: CHECK_RESULTS = $(if $(filter 6_final,$(STAGE)),$(ENGINE_FINAL_RESULTS),$(ENGINE_RESULTS))
 check-engine:
 	for mode in func shift; do \
 	  $(CHECK_ENV) DESIGN_ODB=$(CHECK_RESULTS)/$(STAGE).odb BLOCK=fit_engine MODE=$$mode \
@@ -390,7 +419,7 @@ top-floorplan: $(TOPFLOW)/floorplan.done
 # placement, chains stitched after global placement, setup repaired after
 # detailed placement
 $(TOPFLOW)/place.done: $(TOPFLOW)/floorplan.done flow/blackfish_tf/scan_stitch.tcl flow/blackfish_tf/dispatcher_place.tcl \
-  flow/blackfish_tf/place_repair.tcl
+  flow/blackfish_tf/place_repair.tcl flow/blackfish_tf/channel_ports.tcl
 	$(ORFS_TOPFLOW) clean_place
 	$(ORFS_TOPFLOW) do-place
 	touch $@
@@ -402,7 +431,7 @@ top-place: $(TOPFLOW)/place.done
 # repaired at the aged slow corner, and hold repaired at the others
 HASH_INPUTS_top_cts = flow/blackfish_tf/config.mk flow/blackfish_tf/clock_trunk.tcl flow/blackfish_tf/clock_cells.tcl \
   flow/blackfish_tf/clock_repair.tcl flow/blackfish_tf/clock_balance.tcl flow/blackfish_tf/corner_repair.tcl flow/inserted_cells.tcl \
-  flow/gate_enables.tcl
+  flow/gate_enables.tcl flow/blackfish_tf/channel_hold.tcl
 TOPFLOW_LOGS := $(TOPFLOW)/logs/ihp-sg13g2/blackfish_tf/base
 TOPFLOW_SDC := $(CURDIR)/$(BUILD)/blackfish_tf/flow.sdc
 HOLD_CORNERS := fast_1p32V_m40C slow_1p08V_125C
@@ -448,7 +477,7 @@ top-check-fault: $(TOPFLOW)/place.done
 # fill; the stock global route step stops on overflow after its power
 # recovery, so the step is the project's own
 HASH_INPUTS_top_grt = flow/blackfish_tf/config.mk flow/block_antennas.tcl flow/blackfish_tf/global_route.tcl \
-  flow/blackfish_tf/trunk_guides.tcl flow/common.tcl flow/gate_enables.tcl
+  flow/blackfish_tf/trunk_guides.tcl flow/common.tcl flow/gate_enables.tcl flow/blackfish_tf/channel_hold.tcl
 
 $(TOPFLOW)/grt.done: $(TOPFLOW)/cts.done $(HASH)/top_grt.sha
 	$(ORFS_TOPFLOW) clean_route
@@ -503,8 +532,9 @@ top-final: $(TOPFLOW)/final.done
 # top: post-route ECO on extracted parasitics in four rounds: drivers, then
 # setup with useful skew as the engine's, then hold in a session with only the
 # fast corner loaded, then the drivers again for the nets that the hold cells
-# left over the slew limit (3 pins in signoff_top_12), with the engine's
-# routed views when ENGINE_VIEW_DIR names them
+# left over the slew limit (3 pins in signoff_top_12), with the antenna
+# diodes at the blocks' edges (flow/pin_diodes.tcl) placed before that last
+# round, and with the engine's routed views when ENGINE_VIEW_DIR names them
 TOPFLOW_ECO_RESULTS := $(TOPFLOW)/results/ihp-sg13g2/blackfish_tf/eco
 TOPFLOW_ECO_VIEWS = $(if $(ENGINE_VIEW_DIR),$(abspath $(ENGINE_VIEW_DIR)),$(CURDIR)/$(TOPFLOW_VIEWS))
 ORFS_TOPFLOW_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -512,7 +542,7 @@ ORFS_TOPFLOW_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(
   DESIGN_CONFIG=$(CURDIR)/flow/blackfish_tf/config.mk TOPFLOW_DIR=$(CURDIR)/$(TOPFLOW) ENGINE_VIEWS=$(TOPFLOW_ECO_VIEWS) \
   RCX_RULES=$(ECO_RCX_RULES) $(TOP_ECO_FLAGS)
 HASH_INPUTS_top_eco = flow/eco.tcl flow/eco_drivers.tcl flow/eco_extract.tcl flow/clock_branches.tcl flow/inserted_cells.tcl \
-  flow/useful_skew.tcl flow/trunk_hold.tcl flow/blackfish_tf/eco_balance.tcl flow/gate_enables.tcl
+  flow/useful_skew.tcl flow/trunk_hold.tcl flow/blackfish_tf/eco_balance.tcl flow/gate_enables.tcl flow/pin_diodes.tcl
 TOP_ECO_HOLD_CASE := test_mode scan_en
 # slack that the top's setup round asks for in its own view (ns): its view read
 # +0.010 ns and the routed result -0.047 ns (full_2)
@@ -544,8 +574,10 @@ $(TOPFLOW)/eco.done: $(TOPFLOW)/final.done $(HASH)/top_eco.sha $(BUILD)/blackfis
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_setup
 	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=hold ECO_HOLD_CASE="$(TOP_ECO_HOLD_CASE)" \
 	  ECO_INPUT=6_0_setup ECO_OUTPUT=6_0_hold CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_hold
-	$(ORFS_TOPFLOW_ECO) ECO_EXTRACT=1 ECO_INPUT=6_0_hold run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_hold_extract
-	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=drivers ECO_INPUT=6_0_hold \
+	$(ORFS_TOPFLOW_ECO) PIN_DIODE_INPUT=6_0_hold PIN_DIODE_OUTPUT=6_0_diodes run RUN_SCRIPT=$(CURDIR)/flow/pin_diodes.tcl \
+	  RUN_LOG_NAME_STEM=6_0_diodes
+	$(ORFS_TOPFLOW_ECO) ECO_EXTRACT=1 ECO_INPUT=6_0_diodes run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_diodes_extract
+	$(ORFS_TOPFLOW_ECO) ECO_SDC=$(CURDIR)/$(BUILD)/blackfish_tf/eco.sdc ECO_STEP=drivers ECO_INPUT=6_0_diodes \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_slew
 	$(ORFS_TOPFLOW_ECO) do-6_report
 	$(ORFS_TOPFLOW_ECO) $(TOPFLOW_GDS_ARGS) do-gds
@@ -558,8 +590,8 @@ top-eco: $(TOPFLOW)/eco.done
 # builds left: with the ECO stages as prerequisites, a call without
 # ENGINE_VIEW_DIR rebuilt the top on the engine's unrouted views (full_11)
 routed-pictures:
-	test -f $(BUILD)/fit_engine/eco.done && test -f $(TOPFLOW)/eco.done
-	convert $(BUILD)/reports/ihp-sg13g2/fit_engine/eco/final_all.webp.png -resize 1000x -colors 256 doc/fit_engine_routed.png
+	test -f $(BUILD)/fit_engine/diodes.done && test -f $(TOPFLOW)/eco.done
+	convert $(BUILD)/reports/ihp-sg13g2/fit_engine/diodes/final_all.webp.png -resize 1000x -colors 256 doc/fit_engine_routed.png
 	convert $(TOPFLOW)/reports/ihp-sg13g2/blackfish_tf/eco/final_all.webp.png -resize 1000x -colors 256 doc/blackfish_tf_routed.png
 
 top-early: $(TOPFLOW)/place.done
@@ -579,7 +611,7 @@ OWN_THREADS ?= 4
 OWN_OPENROAD = openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
 OWN_CHECK_OUT := $(OWN_CHECKS)
 OWN_CHECK_NEEDS :=
-OWN_ENGINE_RESULTS ?= $(if $(wildcard $(ENGINE_ECO_RESULTS)/6_final.odb),$(ENGINE_ECO_RESULTS),$(ENGINE_RESULTS))
+OWN_ENGINE_RESULTS ?= $(if $(wildcard $(ENGINE_FINAL_RESULTS)/6_final.odb),$(ENGINE_FINAL_RESULTS),$(ENGINE_RESULTS))
 OWN_CHECK_ENV = PROJECT_ROOT=$(CURDIR) TECH_DIR=$(CURDIR)/$(TECH) THREADS=$(OWN_THREADS) \
   ENGINE_RESULTS=$(OWN_ENGINE_RESULTS) TOP_RESULTS=$(OWN_TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) \
   EXPORT_DIR=$(OWN_CHECKS)/export $(if $(OWN_BENCH_ROOT),BENCH_ROOT=$(OWN_BENCH_ROOT))

@@ -7,9 +7,11 @@
 # pin to its gates takes up to 41% of the limit. The kit's rule counts a
 # driver or a diode only from the metal that joins it to the gate, so a route
 # that climbs above the layer where its driver joins it breaks the rule on
-# the block's side. An sg13g2_antennanp beside each input of a block, and
-# beside each gate that a block drives, joins the net on the lower metals
-# next to the gate it protects, whatever route the net takes later.
+# the block's side. An sg13g2_antennanp goes beside each input of a block and
+# beside each gate that a block drives. The router joins it by whatever way
+# it finds, so it does not always protect the gates inside a block: the
+# engine's own diodes under its input pins, and a check of every block pin
+# after the last buffer, come in the ECO's last round (flow/pin_diodes.tcl).
 #
 # The engines' clock pins in the top are left out: each is driven by a trunk
 # buffer beside it, whose output joins the pin on the lower metals. The

@@ -21,8 +21,8 @@ reason = "the arcsine index is limited to 45 before the case, and items 0 to 45 
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/fit_engine/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/fit_engine/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/fit_engine/eco/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/fit_engine/diodes/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/fit_engine/diodes/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -38,7 +38,10 @@ if {$::env(STEP) eq "setup"} {
   # hold repair keeps off the clock gates' enables (flow/gate_enables.tcl)
   source $::env(PROJECT_ROOT)/flow/gate_enables.tcl
   set held [gate_enables_hold]
+  source $::env(PROJECT_ROOT)/flow/blackfish_tf/channel_hold.tcl
+  channel_release
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  channel_hold
   gate_enables_release $held
 }
 

@@ -35,6 +35,9 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup {*}$::env(SETUP_REPAIR_BOUNDS) -verbose
+# the channel inputs are held since placement (flow/blackfish_tf/channel_hold.tcl)
+source $::env(PROJECT_ROOT)/flow/blackfish_tf/channel_hold.tcl
+channel_release
 # with both corners loaded the control clock takes the slow latency up to its
 # gate at the fast corner too, and its registers read hold misses of 1.5 ns
 # that a session of one corner does not see; they were repaired after the
@@ -73,6 +76,7 @@ foreach net $trunk {
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
+channel_free
 write_guides $::env(RESULTS_DIR)/route.guide
 source $::env(PROJECT_ROOT)/flow/blackfish_tf/trunk_guides.tcl
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc

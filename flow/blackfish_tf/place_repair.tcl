@@ -5,8 +5,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
+source $::env(PROJECT_ROOT)/flow/blackfish_tf/channel_ports.tcl
 detailed_placement
 check_placement
+channel_hold
 estimate_parasitics -placement
 
 # repair buffers join the grid

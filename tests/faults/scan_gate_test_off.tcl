@@ -4,7 +4,12 @@
 # openroad -exit tests/faults/scan_gate_test_off.tcl, from the project's root
 source scripts/check_lib.tcl
 if {![info exists ::env(ENGINE_RESULTS)]} {
-  set ::env(ENGINE_RESULTS) build/flow/results/ihp-sg13g2/fit_engine/[expr {[file exists build/flow/results/ihp-sg13g2/fit_engine/eco/6_final.odb] ? "eco" : "base"}]
+  set ::env(ENGINE_RESULTS) build/flow/results/ihp-sg13g2/fit_engine/base
+  foreach variant {eco diodes} {
+    if {[file exists build/flow/results/ihp-sg13g2/fit_engine/$variant/6_final.odb]} {
+      set ::env(ENGINE_RESULTS) build/flow/results/ihp-sg13g2/fit_engine/$variant
+    }
+  }
 }
 lassign [level_database fit_engine] stage odb
 read_db $odb
