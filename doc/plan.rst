@@ -302,7 +302,13 @@ none in ``top_grt_7``). The dispatcher is held west of ``u_rob0`` after
 global placement, because the placer pulls it toward the middle of its write
 bus. AXI
 pins enter at the north mouth of the upper channel, and the clock, resets and
-scan pins at the south mouth of the lower one.
+scan pins at the south mouth of the lower one. The channels have no rows, so
+each input there except ``clk`` gets a buffer and an antenna diode on the
+rows nearest to its pin (the bottom of the gap between the middle memories
+for the lower channel, the spine's north edge for the upper one). They stay
+fixed, and repair leaves them and the port's net alone until the hold repair
+at global route, so the port's driving cell drives one straight run up the
+channel and no cell or diode draws the net further into the crowded gap.
 
 The top has standard-cell rows only in the spine. Rows are cut in the
 channels, under the memories and in the strips between the die's edge and
@@ -438,11 +444,18 @@ clock pins aside, whose trunk buffers stand beside them) and at the reorder
 buffer's memories. The flow's own antenna check and repair see neither the
 metal and gates inside a block (a memory's own wire from its pin to its gates
 takes up to 41% of the limit) nor that the kit's rule counts a driver or
-diode only from the metal that joins it to the gate. A diode beside the pin
-joins the net on the lower metals whatever route the net takes, and the
-flow's repair after routing mends what remains on the other nets. The
-strict antenna check (``make check-antennas-strict``) reads each level's GDS
-with that rule.
+diode only from the metal that joins it to the gate. The router joins a
+diode beside a pin by whatever way it finds, often through a Metal3 jog, so
+a diode outside a block does not protect the block's gates from the Metal2
+that reaches its pin. The engine therefore also has a diode inside its edge
+under each of its input pins (its clock pin aside), with the diode's input
+under the pin's Metal2 track, so that the pin's own Metal2 runs straight down
+to it. These diodes, and a check that every block input and every gate that a
+block drives still has a diode on its net, come in each level's post-route
+ECO after its hold repair, followed only by a round that mends drivers over
+the slew limit. The strict antenna check (``make
+check-antennas-strict``) reads each level's GDS with the kit's rule as
+stated.
 
 The post-route ECO never routes the clock trunk again. Its detailed route, in
 search and repair around markers near the top's clock root, ripped ``clk`` up

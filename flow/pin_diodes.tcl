@@ -1,20 +1,18 @@
-# Antenna diodes at hardened-block edges on a routed level, as its last ECO
-# round. PIN_DIODE_INPUT (6_0_routed) is read and PIN_DIODE_OUTPUT (6_1_fill)
-# written. With PIN_DIODE_PORTS set, each input port of the level gets a
-# diode too, since the level is itself a block at the level above.
+# Antenna diodes at hardened-block edges, as a round of a level's post-route
+# ECO after its hold repair. PIN_DIODE_INPUT (6_0_routed) is read and
+# PIN_DIODE_OUTPUT (6_1_fill) written; PIN_DIODE_PORTS also gives each input
+# port of the level a diode, since the level is a block at the level above.
 #
 # The kit's rule counts a diode only from the metal that joins it to the
-# gate. A block's abstract shows neither the gates behind its pins nor its own
-# wire to them, so a diode placed beside the pin from outside the block can be
-# joined on a higher metal than the wire that reaches those gates: the top's
-# Metal2 at an engine pin reached the engine's first gate with the top's diode
-# joined only through Metal3. The diode inside the block, beside the pin,
-# shares the pin's own Metal2. Repairs after block_antennas.tcl can also put a
-# buffer between a pin and its diode, so every block pin and every gate that a
-# block drives is checked here, after the last buffer has been placed.
+# gate, and a block's abstract shows neither the gates behind its pins nor
+# its wire to them, so a diode beside a pin outside the block can be joined
+# above the Metal2 that reaches those gates. A diode under the pin, inside
+# the block, shares the pin's own Metal2. Repairs after block_antennas.tcl can
+# put a buffer between a pin and its diode, so every block pin and every gate
+# that a block drives is checked again here.
 #
-# Trunk nets are left out: they are routed on their own layers and rerouting
-# them here would take them off.
+# Trunk nets are left out: rerouting them here would take them off their
+# layers.
 set diode_input [expr {[info exists ::env(PIN_DIODE_INPUT)] ? $::env(PIN_DIODE_INPUT) : "6_0_routed"}]
 set diode_output [expr {[info exists ::env(PIN_DIODE_OUTPUT)] ? $::env(PIN_DIODE_OUTPUT) : "6_1_fill"}]
 

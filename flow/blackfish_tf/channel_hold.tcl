@@ -7,7 +7,7 @@
 # repair cut those nets with a buffer up in the spine and sent them round the
 # memories again (wire7170 and channel_buffer6291 in top_12d), and
 # legalization pushed the diodes up to 190 um up the gap between the middle
-# memories (top_12e). So the nets and the cells are held dont-touch, and the
+# memories (top_12f). So the nets and the cells are held dont-touch, and the
 # cells fixed, from placement until global route ends. A resize would leave a
 # fixed cell overlapping its neighbour (DPL-0033 in top_12c), which the hold
 # prevents, and hold repair stops on a port whose net or buffer is held

@@ -9,10 +9,10 @@
 # nearest to its pin, so that its net stays one straight run up the channel,
 # and a diode against the buffer's input: the antenna repair put its own
 # diodes for these nets up to 100 um further up the gap, and the nets went on
-# to them and round the memories again (test_mode and scan_in[20], top_12d).
+# to them and round the memories again (test_mode and scan_in[20], top_12e).
 #
-# Buffers and diodes stand fixed, and are held from repair until global
-# route ends (channel_hold.tcl).
+# Buffers and diodes stand fixed until global route ends, and they and the
+# port nets are held from repair until its hold repair (channel_hold.tcl).
 source $::env(PROJECT_ROOT)/flow/blackfish_tf/channel_hold.tcl
 set block [ord::get_db_block]
 set channel_master [[ord::get_db] findMaster sg13g2_buf_8]
