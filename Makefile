@@ -419,7 +419,7 @@ top-floorplan: $(TOPFLOW)/floorplan.done
 # placement, chains stitched after global placement, setup repaired after
 # detailed placement
 $(TOPFLOW)/place.done: $(TOPFLOW)/floorplan.done flow/blackfish_tf/scan_stitch.tcl flow/blackfish_tf/dispatcher_place.tcl \
-  flow/blackfish_tf/place_repair.tcl flow/blackfish_tf/channel_ports.tcl
+  flow/blackfish_tf/place_repair.tcl flow/blackfish_tf/channel_ports.tcl flow/blackfish_tf/channel_hold.tcl
 	$(ORFS_TOPFLOW) clean_place
 	$(ORFS_TOPFLOW) do-place
 	touch $@
