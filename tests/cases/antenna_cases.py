@@ -29,7 +29,7 @@ ACTIV, GATPOLY, CONT, METAL1, METAL2, VIA1 = (1, 0), (5, 0), (6, 0), (8, 0), (10
 VIA2, METAL3 = (29, 0), (30, 0)
 
 
-def write(path, diode):
+def write(out, case):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("antenna_case")
@@ -44,27 +44,29 @@ def write(path, diode):
     box(CONT, 0.92, 2.4, 1.08, 2.56)
     box(METAL1, 0.8, 2.2, 1.2, 2.8)
     box(METAL1, 0.8, 2.2, 6, 2.8)
-    if diode == "via":
+
+    # the plates
+    if case == "via":
         # Metal1 of 25.5 um2 in all, under 11 um2 of Via1
         box(METAL1, 5.9, 0, 11.51, 4)
         box(VIA1, 6.0, 0.5, 11.5, 2.5)
         box(METAL2, 5.9, 0, 25.9, 4)
-        layout.write(path)
-        return
-    box(VIA1, 5.5, 2.4, 5.69, 2.59)
-    if diode == "layers":
+    elif case == "layers":
+        box(VIA1, 5.5, 2.4, 5.69, 2.59)
         box(METAL2, 5.3, 2.0, 105.3, 3.0)
         box(VIA2, 104.905, 2.405, 105.095, 2.595)
         box(METAL3, 104.8, 2.0, 155.2, 3.0)
-        layout.write(path)
-        return
-    box(METAL2, 5.3, 2.0, 155.3, 3.0)
-    if diode:
+    else:
+        box(VIA1, 5.5, 2.4, 5.69, 2.59)
+        box(METAL2, 5.3, 2.0, 155.3, 3.0)
+
+    # the diffusion and its join
+    if case in ("good", "climb"):
         box(ACTIV, 3, 4, 5, 6)
         box(CONT, 3.92, 4.92, 4.08, 5.08)
-    if diode == "metal1":
+    if case == "good":
         box(METAL1, 3.8, 2.2, 4.2, 5.2)
-    if diode == "metal3":
+    if case == "climb":
         # diffusion, Metal1 and a Metal2 island, up to Metal3 and down onto
         # the plate
         box(METAL1, 3.8, 4.8, 4.2, 5.2)
@@ -74,13 +76,10 @@ def write(path, diode):
         box(METAL3, 3.8, 5.8, 10.2, 6.2)
         box(METAL3, 9.8, 2.2, 10.2, 6.2)
         box(VIA2, 9.905, 2.405, 10.095, 2.595)
-    layout.write(path)
+    layout.write(os.path.join(out, f"antenna_{case}.gds"))
 
 
 out = sys.argv[1]
 os.makedirs(out, exist_ok=True)
-write(os.path.join(out, "antenna_bad.gds"), None)
-write(os.path.join(out, "antenna_good.gds"), "metal1")
-write(os.path.join(out, "antenna_climb.gds"), "metal3")
-write(os.path.join(out, "antenna_layers.gds"), "layers")
-write(os.path.join(out, "antenna_via.gds"), "via")
+for case in ("bad", "good", "climb", "layers", "via"):
+    write(out, case)
