@@ -75,33 +75,33 @@ six lanes with a shorter product latency and one Newton step reaches it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.0913 ns after the post-route ECO and its antenna diode round (1 of 13,809 endpoints), u_scalar/u_power_iteration/spread_q[18] into u_scalar/register_q[1260]; -0.0918 ns on `full_11` before the diode round; the ECO's rounds gave -0.700 (before), -0.170, -0.054 and -0.092 ns routed in the flow's view | `signoff_engine_full_12` (`full_12`) |
+| Engine setup WNS, aged slow corner, routed | >= 0 ns | -0.0913 ns after the post-route ECO and its antenna diode round (1 of 13,809 endpoints), u_scalar/u_power_iteration/spread_q[18] into u_scalar/register_q[1260]; -0.0918 ns on `full_11` before the diode round; the ECO's rounds gave -0.700 (before), -0.170, -0.054 and -0.092 ns routed in the flow's view | `signoff_engine_full_12` (`full_12`), 1bd411c |
 | Engine setup WNS after placement | >= -0.36 ns at placement | -0.184 ns (TNS -2.55 ns), `scripts/report_placed_timing.tcl` on the placement of `full_2` | `etime_28`, 4a9891e |
 | Engine setup WNS after the tree, flow's view at sign-off's capacitance | (no limit of its own) | -0.700 ns on the extracted engine before the ECO (-0.725 ns in `full_6`, -0.500 ns in `full_5`) | `full_11`, ab09245 |
-| Engine hold WNS, routed | >= 0 ns | +0.0758 ns (fast corner), with the ECO's hold margin of 80 ps; +0.0993 ns on `full_11` | `signoff_engine_full_12` |
-| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | every pin within its limit; the diode round left u_store/u_coord_xy/u_mem/A_ADDR[1] at 0.5972 ns against its own 0.5952 ns (`signoff_engine_diodes_2`), and the driver round after it took its buffer from buf_2 to buf_4 | `signoff_engine_full_12` |
-| Top setup WNS, routed, with the routed engine's views | >= 0 ns | +0.215 ns at the aged slow corner (u_engine2/fit_valid into u_reorder_buffer/hold_fit[2][56]) and +0.457 ns at the slow corner (func); +0.117 ns in `full_11`, on scan_in[16] into u_engine1 | `signoff_top_full_12` (`full_12`) |
+| Engine hold WNS, routed | >= 0 ns | +0.0758 ns (fast corner), with the ECO's hold margin of 80 ps; +0.0993 ns on `full_11` | `signoff_engine_full_12`, 1bd411c |
+| Engine slew, capacitance and fanout | 0.9 ns, Liberty limits | every pin within its limit; the diode round left u_store/u_coord_xy/u_mem/A_ADDR[1] at 0.5972 ns against its own 0.5952 ns (`signoff_engine_diodes_2`), and the driver round after it took its buffer from buf_2 to buf_4 | `signoff_engine_full_12`, 1bd411c |
+| Top setup WNS, routed, with the routed engine's views | >= 0 ns | +0.215 ns at the aged slow corner (u_engine2/fit_valid into u_reorder_buffer/hold_fit[2][56]) and +0.457 ns at the slow corner (func); +0.117 ns in `full_11`, on scan_in[16] into u_engine1 | `signoff_top_full_12` (`full_12`), 1bd411c |
 | Top setup WNS after placement (engine by its routed views) | >= -0.36 ns at placement | +0.122 ns (TNS 0) on the top of 8e97f41; not measured at placement in this build | `trtl_26`, 8e97f41 |
-| Top slew | 0.9 ns data, 0.5 ns clock | no pin over either limit, worst u_result_egress/entry[1][40]/SCD at 0.717 ns; `full_11` had 7 pins over, on scan_in[10], [21] and [26] (1.072 ns) | `signoff_top_full_12`, `signoff_top_full_12b` |
+| Top slew | 0.9 ns data, 0.5 ns clock | no pin over either limit, worst u_result_egress/entry[1][40]/SCD at 0.717 ns; `full_11` had 7 pins over, on scan_in[10], [21] and [26] (1.072 ns) | `signoff_top_full_12`, `signoff_top_full_12b`, 1bd411c |
 | Sustained rate | 90 cycles a candidate | 116.8 cycles a candidate (bench `test=workload`) | `full_2`, 4a9891e |
 | Engine time, 24 hits, one refit | 360 cycles | 467 cycles (`python3 model/schedule.py`), 478 on the bench with the top; 355 in a model study at six lanes with product latency 5 and one Newton step | model at 5aa0d01, `sched_21`, `sched_25` |
 | Latency, two refits, uncontended | 560 cycles | 598 + 14 = 612 cycles (model), 609 on the bench; 455 + 14 in the same study | model at 5aa0d01, `sched_21`, `sched_25` |
 | Engine size (signoff size check) | at most 54,000 cells | 68,041 cells, buffers and ties aside, half of them in the scalar unit; register widths from interval bounds (`size_study`, not merged) give 66,750 in synthesis | `signoff_engine_full_11`, ab09245 |
 | Top own size | 11,000 cells (plan) | 8,253 logic cells | `full_2`, 4a9891e |
 | Precision | rms error below 0.1 of the spread | rms error 0.006 to 0.080 of the spread over 1,000 candidates with and without one outlier; the outlier dropped in 999 of 1,000 | `prec_1` (`python3 model/precision.py --tracks 40 --draws 25`), eeaa446 |
-| Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 854 and 855 flops; the top's own 4 of 527 and 528; all 36 chains of the top flush, through the channel buffers | `checks_full_12` (scan shift) |
-| Flat timing, both levels routed | >= 0 ns | setup -0.091 ns at the aged slow corner (TNS -0.37 ns) in func, at the engines' own endpoint (register_q[1260]); every path across an engine boundary passes, the worst scan_in[24] into u_engine2 at +0.075 ns (-0.273 ns on `full_11`); hold +0.060 ns at the fast corner; shift passes | `checks_full_12` (flat timing) |
-| Reset crossings | no path from one reset's synchronizer through a clear or set arc into the other domain | none at any corner on `full_6`, `full_9`, `full_10` and `full_12`; 32 control and 104 core register inputs on `full_6_old` (the RTL before 5124184), 24 and 11 of them with negative setup slack at the aged slow corner (worst -1.922 ns into axi_rdata[10]) | `checks_full_12`, `rxcheck_5` (`full_6`, 3192007), `rxcheck_4` (`full_6_old`, f846d14) |
-| Clock skew, flat | 0.6 ns | 0.396 ns at the aged slow corner over 29,442 registers (3.260 to 3.656 ns); 0.384 ns at the slow corner; 0.501 ns in `full_11` | `checks_full_12` (clock tree) |
-| Insertion delay, flat | 5.1 ns | 3.875 ns; 3.841 ns in `full_11`, 4.710 ns in `full_10` | `checks_full_12` (clock tree) |
-| Clock trunk on Metal5 and TopMetal1 | every trunk net | 7 nets with shapes beyond pin access: the four engine pin nets, clk_root_net and clk, as in `full_11`, and a Metal4 to Metal5 via of clk_trunk_west_net | `checks_full_12` (clock trunk) |
-| Idle against full-load power | 15% | 3.4% (15.62 mW idle against 460.96 mW under full load, standard cells of both routed levels at the typical corner); 3.4% in `full_10` and `full_6`, 3.1% in `full_5c` | `checks_full_12` (idle power) |
-| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass; the strict antenna check passes (one nor2 input at 200.0 on Metal3, which stands), and with a 1000 um Metal2 plate on every input pin, standing for the top's wire, too | `signoff_engine_full_12`, `ant_engine_full_12`, `plate_diodes_2` |
-| Top DRC, LVS, antenna, equivalence | clean | pass, with routing, parasitics, clocks and crossings; the strict antenna check passes with the engines merged; only the engines' nor2 input at 200.0 on Metal3 is over the rule, and stands | `signoff_top_full_12`, `ant_top_full_12` |
-| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `signoff_engine_full_12` |
-| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; the same two survive as before: survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `signoff_engine_full_12` |
-| Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists, the reset run among them; that run fails as on RTL | `signoff_top_full_12` |
-| IR drop | 1.8% engine, 1.2% top | engine 0.098% at 107.43 mW, top 0.440% at 457.29 mW with the engines counted | `signoff_engine_full_12`, `signoff_top_full_12` |
+| Scan chains | at most 1,000 flops a chain | the engine's 8 chains of 854 and 855 flops; the top's own 4 of 527 and 528; all 36 chains of the top flush, through the channel buffers | `checks_full_12` (scan shift), 1bd411c |
+| Flat timing, both levels routed | >= 0 ns | setup -0.091 ns at the aged slow corner (TNS -0.37 ns) in func, at the engines' own endpoint (register_q[1260]); every path across an engine boundary passes, the worst scan_in[24] into u_engine2 at +0.075 ns (-0.273 ns on `full_11`); hold +0.060 ns at the fast corner; shift passes | `checks_full_12` (flat timing), 1bd411c |
+| Reset crossings | no path from one reset's synchronizer through a clear or set arc into the other domain | none at any corner on `full_6`, `full_9`, `full_10` and `full_12`; 32 control and 104 core register inputs on `full_6_old` (the RTL before 5124184), 24 and 11 of them with negative setup slack at the aged slow corner (worst -1.922 ns into axi_rdata[10]) | `checks_full_12` (1bd411c), `rxcheck_5` (`full_6`, 3192007), `rxcheck_4` (`full_6_old`, f846d14) |
+| Clock skew, flat | 0.6 ns | 0.396 ns at the aged slow corner over 29,442 registers (3.260 to 3.656 ns); 0.384 ns at the slow corner; 0.501 ns in `full_11` | `checks_full_12` (clock tree), 1bd411c |
+| Insertion delay, flat | 5.1 ns | 3.875 ns; 3.841 ns in `full_11`, 4.710 ns in `full_10` | `checks_full_12` (clock tree), 1bd411c |
+| Clock trunk on Metal5 and TopMetal1 | every trunk net | 7 nets with shapes beyond pin access: the four engine pin nets, clk_root_net and clk, as in `full_11`, and a Metal4 to Metal5 via of clk_trunk_west_net | `checks_full_12` (clock trunk), 1bd411c |
+| Idle against full-load power | 15% | 3.4% (15.62 mW idle against 460.96 mW under full load, standard cells of both routed levels at the typical corner); 3.4% in `full_10` and `full_6`, 3.1% in `full_5c` | `checks_full_12` (idle power), 1bd411c |
+| Engine DRC, LVS, antenna, equivalence, registers against the RTL | clean | pass; the strict antenna check passes (one nor2 input at 200.0 on Metal3, which stands), and with a 1000 um Metal2 plate on every input pin, standing for the top's wire, too | `signoff_engine_full_12`, `ant_engine_full_12`, 1bd411c; `plate_diodes_2` (0957050 with the change in progress) |
+| Top DRC, LVS, antenna, equivalence | clean | pass, with routing, parasitics, clocks and crossings; the strict antenna check passes with the engines merged; only the engines' nor2 input at 200.0 on Metal3 is over the rule, and stands | `signoff_top_full_12`, `ant_top_full_12`, 1bd411c |
+| Engine coverage | 90% of lines and branches | 99.24% and 98.66% | `signoff_engine_full_12`, 1bd411c |
+| Engine mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20; the same two survive as before: survivor 95 cannot be shown by any input, and survivor 17 by no input of the vector sets (`mut_17`, `runs/bench.rst`) | `signoff_engine_full_12`, 1bd411c |
+| Top gate-level simulation | every run on both netlists | every run but the latency run passes on both netlists, the reset run among them; that run fails as on RTL | `signoff_top_full_12`, 1bd411c |
+| IR drop | 1.8% engine, 1.2% top | engine 0.098% at 107.43 mW, top 0.440% at 457.29 mW with the engines counted | `signoff_engine_full_12`, `signoff_top_full_12`, 1bd411c |
 | Outlines at 54% and 52% (derived, not yet built for the engine) | | engine die 2,350.40 x 1,043.28 um (2,452,125 um2, derived on `engine_eco_3`; built 2,274.56 x 1,005.48 um, 2,287,025 um2), top die 11,224,983 um2 (built in `full_6` and `full_10`; 11,218,158 um2 in `full_5c`) | plan, Outline (`engine_eco_3`, 2f71f68); `full_6`, f846d14; `full_10`, b7411bf |
 
 Runs are listed in `runs/runs.csv`, and the runs that decided something have a
